@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Each row gives the failing case that was found, its
+severity, the fix that the plan and the specification now carry, and the
+testbench run (by its run name) or layout run that covers it. The testbench runs
+are described in tb/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The correlator streams words 100 to 102 from banks 4 to 6 and the writer
+       takes bank 6. A registered stall that froze the read pipeline would lose
+       bank 5's word 101, which is valid for one cycle only. With same-cycle
+       arbitration a plain freeze would skip word 102 instead.
+     - Requests are presented a cycle early, the stall lands on the denied
+       cycle, every SRAM read is captured the cycle after it into a skid
+       register, and a denied write holds its address and data.
+     - test=collide (writer traffic paced across search, despread and
+       subtraction, bit-exact)
+   * - R2
+     - high
+     - With d = 9 the writer takes the subtraction's read bank while its write
+       is granted. d becomes 8, read and write meet in one bank every cycle, and
+       d drifts.
+     - The subtraction is one arbiter client that needs both banks, with one
+       stall bit for both streams. An assertion holds d constant.
+     - test=collide
+   * - R3
+     - high
+     - With d = 5, the second burst reads a shared word before the first has
+       written its subtraction back, and the first subtraction of that word is
+       lost.
+     - The write pipeline drains before the next burst's first read and before
+       the iteration is reported done.
+     - test=collide (two bursts that share words, and a search right after the
+       last subtraction)
+   * - R4
+     - high
+     - soft_tready registered at the pin makes every beat go twice, or drops one
+       when tready falls.
+     - soft_tready steers the output register's load enable in the same cycle
+       through a two-entry skid buffer, the one written exception to the pin
+       rule.
+     - test=backpressure (random soft_tready, every beat exactly once and in
+       order)
+   * - R5
+     - high
+     - A configuration packet cut short after five beats leaves a mix of new
+       and old code words, which the window start copies. A good packet that
+       starts just after the window's last sample beat is half-written when the
+       copy is taken.
+     - A complete flag is cleared by a packet's first beat and set only by
+       TLAST on the tenth. The copy to the active set happens only while it is
+       set.
+     - test=config
+   * - R6
+     - high
+     - Reset arrives with the fill counter at 3,000 of 5,464. Its clock gate is
+       closed, so the synchronous reset never reaches it, and the next
+       window-ready comes 2,464 samples later. A good-CRC flag survives reset
+       the same way.
+     - Every clock gate's enable is its function enable or the reset.
+     - test=reset (reset in mid-fill and mid-iteration, then window-ready after
+       exactly W samples). The four-state reset check on the netlists does not
+       exist yet.
+   * - R7
+     - medium
+     - smp_tready and renc_tready, cleared by the same reset as the logic, stay
+       high one edge too long, so one beat is accepted and lost. An
+       asynchronous-reset synchronizer flop has no scan twin in ASAP7.
+     - sync_2ff is two scan flops sampling rst_n. The ports close one cycle
+       before the logic enters reset and open one cycle after it leaves.
+     - test=reset (a beat offered in every cycle around the assertion and the
+       release, on each input port)
+   * - R8
+     - high
+     - A writer collision two cycles after symbol k's last chip delays the chip
+       stream, so a loop counted in cycles applies symbol k's correction to a
+       different chip, and the soft value depends on when a sample beat
+       arrived.
+     - The whole despreader freezes as one and counts in chips, behind an
+       eight-word prefetch queue. Corrections from symbol k apply to the whole
+       of symbol k + 3. An assertion in the despreader holds the latency.
+     - test=collide (writer collisions across the cycles of a symbol,
+       bit-exact)
+   * - R9
+     - medium
+     - At 48 engines the passes reach past the accepted range, a burst at the
+       lower edge shows only its weaker neighbour, and a noiseless burst gives
+       two equal lags that both survive suppression.
+     - Two guard samples are searched beyond each edge and dropped after
+       suppression. Stronger means higher energy, then lower lag, and the rank
+       takes one lag a cycle in a fixed order.
+     - test=edges (bursts at both edges over two windows, one noiseless burst)
+   * - R10
+     - medium
+     - Searching only the middle third loses a weak burst masked by a 10 dB
+       stronger one 1,000 samples later, which is never cancelled in its window
+       and lies below the range in the next.
+     - The search covers every lag whose burst is complete and safe from the
+       writer (5,470 to 11,258). A decoded-lag list drops a burst already
+       decoded in this or the previous window. The specification says why a
+       whole-window search is not done.
+     - test=edges (the masked pair over two windows, and a burst in the overlap
+       decoded once)
+   * - R11
+     - high
+     - Read as elapsed time, the 5,000-cycle burst limit fails for the first
+       burst of an eight-burst iteration.
+     - The 5,000 cycles are one burst's busy cycles. The window's elapsed time is
+       bounded separately by 364,000 cycles.
+     - test=workload prints FIGURE burst_cycles and FIGURE window_cycles, and
+       the sign-off goals hold them
+   * - R12
+     - medium
+     - De-rotating every chip, two squarers an engine and a reset on every flop
+       put the design near 70,000 cells at 48 engines.
+     - De-rotation once a symbol, one squarer an engine, reset on control state
+       only. ENGINES is set from the first synthesis.
+     - Cell counts at the first synthesis and after placement, in runs/
+   * - R13
+     - medium
+     - The kit's SRAM models OR a write into the old word, so the bench
+       diverges from the model at the writer's first wrap.
+     - The project's own models of the three macros replace the word, give the
+       old word on a read during a write and X after an idle cycle.
+     - Every run that wraps the window (test=workload, test=collide,
+       test=edges)
+   * - R14
+     - medium
+     - Respreading at the rank's half-chip lag leaves a residue about 8 dB
+       below the burst at a quarter-chip error.
+     - The despreader hands each burst's timing per 32-symbol segment to the
+       canceller, which re-estimates the complex gain of each segment, and the
+       model does the same.
+     - test=offset (a burst at a 3/8-chip offset, its residue seen bit-exact in
+       later despreads)
+   * - R15
+     - medium
+     - The soft RAM and the queue RAM each have two users with no rule for a
+       shared cycle.
+     - The despreader's write and the receiver's write win. The canceller
+       fetches re-encoded words ahead. Tag and status of each soft half are in
+       registers.
+     - test=backpressure and test=decoder
+   * - R16
+     - low
+     - A tag returning just before the time-out lets subtraction start while its
+       re-estimation runs, so its gains depend on arbitration.
+     - The time-out starts after the iteration's last soft packet. Running
+       re-estimations finish first, and later tags are stale.
+     - test=timeout (arrival swept around the time-out)
+   * - R17
+     - low
+     - An iteration that subtracts nothing repeats itself until the iteration
+       limit.
+     - The window ends after an iteration that subtracted nothing.
+     - test=decoder (a window whose bursts all fail their CRC)
+   * - R18
+     - low
+     - A 64-chip coherent sum reaches 8,192, one past 14 bits, and the rank must
+       finish one lag before the next arrives.
+     - Coherent sums are 15 bits. The rank takes one lag a cycle.
+     - test=saturation, and an assertion on the rank's rate

@@ -1,0 +1,341 @@
+Huesca-SICD interface
+=====================
+
+The block has one clock, one reset, three AXI4-Stream ports and the scan ports.
+Samples and configuration arrive on the sample stream from the channelizer,
+soft decisions and status leave on the soft stream to the FEC decoder, and the
+decoder's re-encoded bits come back on the re-encoded stream. The function
+behind the ports is in the Huesca-SICD specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - south
+     - compute clock, 1.0 GHz (100 MHz in scan shift)
+   * - rst_n
+     - in
+     - 1
+     - south
+     - reset, active low, asynchronous at the pin
+   * - smp_tdata
+     - in
+     - 64
+     - west
+     - four samples, or one configuration beat
+   * - smp_tuser
+     - in
+     - 1
+     - west
+     - 0 for a sample beat, 1 for a configuration beat
+   * - smp_tlast
+     - in
+     - 1
+     - west
+     - last beat of a configuration packet (ignored on sample beats)
+   * - smp_tvalid
+     - in
+     - 1
+     - west
+     - beat valid
+   * - smp_tready
+     - out
+     - 1
+     - west
+     - high whenever the block is out of reset
+   * - soft_tdata
+     - out
+     - 64
+     - east
+     - soft-decision or status beat
+   * - soft_tuser
+     - out
+     - 1
+     - east
+     - 0 for a soft-decision packet, 1 for a status packet
+   * - soft_tlast
+     - out
+     - 1
+     - east
+     - last beat of a packet
+   * - soft_tvalid
+     - out
+     - 1
+     - east
+     - beat valid
+   * - soft_tready
+     - in
+     - 1
+     - east
+     - decoder ready; acts in the same cycle
+   * - renc_tdata
+     - in
+     - 32
+     - east
+     - re-encoded packet word
+   * - renc_tlast
+     - in
+     - 1
+     - east
+     - last word of a packet
+   * - renc_tvalid
+     - in
+     - 1
+     - east
+     - word valid
+   * - renc_tready
+     - out
+     - 1
+     - east
+     - high whenever the block is out of reset
+   * - scan_en
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional operation
+   * - scan_in
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - south
+     - scan chain outputs
+
+A transfer takes place at a rising clock edge where both valid and ready are
+high. Every output comes from a flop and every input goes to a flop first,
+except soft_tready, which steers the output register's load enable in the same
+cycle. The sample and re-encoded streams are never back-pressured after reset.
+
+Sample stream
+-------------
+
+A sample beat (smp_tuser = 0) carries four consecutive samples, the oldest in
+bits 15:0. Each sample has I in its low byte and Q in its high byte, both 8-bit
+two's complement. Two beats make one 128-bit window word, the first beat in the
+low half. The channelizer may leave any number of idle cycles between beats.
+
+A configuration beat (smp_tuser = 1) belongs to a configuration packet of ten
+beats, the last with smp_tlast = 1. Sample beats may arrive between the beats of
+a packet and are taken as samples. Each beat writes its field of the shadow set
+as it arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0 to 7
+     - 63:0
+     - preamble code bits 64b + 63 to 64b for beat b (bit i is chip i)
+   * - 8
+     - 15:0
+     - data code
+   * - 8
+     - 35:16
+     - threshold
+   * - 8
+     - 39:36
+     - carrier_kp
+   * - 8
+     - 43:40
+     - carrier_kf
+   * - 8
+     - 47:44
+     - timing_kt
+   * - 8
+     - 55:48
+     - soft_scale
+   * - 8
+     - 59:56
+     - iteration_limit
+   * - 8
+     - 63:60
+     - reserved, ignored
+   * - 9
+     - 19:0
+     - decoder_timeout
+   * - 9
+     - 63:20
+     - reserved, ignored
+
+The first configuration beat after reset or after a beat with smp_tlast = 1
+starts a packet and clears the complete flag. smp_tlast on beat 9 sets it. A
+packet that ends with smp_tlast on beat 0 to 8, or that has more than ten beats,
+leaves the flag clear and adds one to the configuration error count. Beats after
+the tenth write nothing.
+
+Soft-decision stream
+--------------------
+
+A soft-decision packet (soft_tuser = 0) has a header beat and 32 soft words,
+soft_tlast on the last. A despread that is aborted by an overrun sends its header
+alone, with the abort bit set and soft_tlast high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 7:0
+     - tag: epoch in 7:3, index in 2:0
+   * - 21:8
+     - lag, the burst's window offset in samples
+   * - 41:22
+     - energy of the peak
+   * - 45:42
+     - iteration of the window, from 0
+   * - 61:46
+     - window number, from 0 after reset, wrapping
+   * - 62
+     - 0
+   * - 63
+     - abort
+
+Soft word j (0 to 31) carries data symbols 4j to 4j + 3. Symbol 4j + u has its I
+decision in byte 2u and its Q decision in byte 2u + 1, each a 6-bit two's
+complement value sign-extended to eight bits.
+
+A status packet (soft_tuser = 1) has two beats and is sent once a window, after
+every soft-decision packet of that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - window number
+   * - 0
+     - 19:16
+     - searches run in the window
+   * - 0
+     - 27:20
+     - bursts despread to the end
+   * - 0
+     - 35:28
+     - bursts subtracted
+   * - 0
+     - 43:36
+     - re-encoded packets returned with a failed CRC
+   * - 0
+     - 51:44
+     - tags skipped at the decoder time-out
+   * - 0
+     - 52
+     - overrun: the window was ended by the next one
+   * - 0
+     - 53
+     - the window ended at the iteration limit
+   * - 0
+     - 63:54
+     - 0
+   * - 1
+     - 7:0
+     - re-encoded packets dropped since the last status packet
+   * - 1
+     - 15:8
+     - configuration packets of the wrong length since the last status packet
+   * - 1
+     - 35:16
+     - window cycles, from window-ready to the end of the window (saturating)
+   * - 1
+     - 51:36
+     - the most busy cycles of any burst of the window (saturating)
+   * - 1
+     - 63:52
+     - 0
+
+The counts of beat 0 saturate at their largest value. A burst's busy cycles are
+the cycles of its despread, its re-estimation and its subtraction, stalls
+included, from the first bank request of each to its last read or its last write
+drained.
+
+Re-encoded stream
+-----------------
+
+A re-encoded packet has a header word and eight data words, renc_tlast on the
+ninth. The header carries the tag in bits 7:0 and the CRC result in bit 8 (1 for
+a good CRC). Data word j carries data symbols 16j to 16j + 15, symbol 16j + u
+with its I bit in bit 2u and its Q bit in bit 2u + 1.
+
+A packet is accepted when its header names a tag of the current iteration
+(epoch equal to the current epoch and index below the number of tags issued)
+that has not yet returned, while the iteration still waits for the decoder. A
+tag has returned when its ninth word is accepted with renc_tlast. Every other
+packet is dropped and counted once: unknown or stale tag, a tag that has already
+returned (duplicate), renc_tlast on any word but the ninth, or more than nine
+words.
+
+Meeting requests
+----------------
+
+Where two requests meet on one address or resource, the outcome is fixed as
+follows, or the order is free and changes no output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Writer and any other client on one bank
+     - The writer wins. The other client stalls for that cycle and repeats its
+       request. Only timing changes, never a value.
+   * - Correlator, despreader, re-estimation and subtraction on one bank
+     - Round-robin among them. The order is free and changes no value, because
+       the readers only read and the subtraction runs alone.
+   * - Subtraction against the writer
+     - The writer only writes offsets 0 to A - 1 of the current window, which no
+       burst reaches, so the two never meet on a word. They can meet on a bank,
+       and the subtraction then stalls both its streams.
+   * - Despreader write and output read of the soft RAM
+     - The despreader's write wins. The output stream repeats its read in the
+       next cycle.
+   * - Receiver write and canceller read of the queue RAM
+     - The receiver's write wins. The canceller repeats its read.
+   * - Configuration packet and window start
+     - The copy to the active set is taken at the edge that accepts the sample
+       beat completing the window, from the shadow set before that edge.
+   * - Window-ready during a window
+     - Overrun: the current window ends at once as the specification describes,
+       and the new one starts.
+   * - Re-encoded packet and the decoder time-out
+     - At the edge where the time-out count reaches decoder_timeout the wait
+       closes. A packet whose ninth word has not been accepted by then is
+       dropped, and its tag is skipped.
+   * - Two re-encoded packets for one tag
+     - The first to complete is taken. Any later one is a duplicate and is
+       dropped.
+   * - Soft and status packets
+     - Never interleaved. Soft packets leave in despread order, and the status
+       packet of a window follows its last soft packet.
+   * - Reset
+     - smp_tready, renc_tready and soft_tvalid go low at least one cycle before
+       the logic enters reset and rise no earlier than one cycle after it
+       leaves. A beat offered while they are low is not taken.
+
+Reset
+-----
+
+rst_n is sampled by two flops. The ports close in the cycle after the second
+flop has seen rst_n low, and the rest of the logic is reset from the next edge
+on. After rst_n rises, the logic leaves reset first and the ports open one cycle
+later. The window fill restarts, so the first window-ready after reset comes
+after W = 16,384 new samples, and the window and epoch counters restart at 0.
+Packets in progress on any port are lost, and a packet that arrives after reset
+is taken as the first.

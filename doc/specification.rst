@@ -1,0 +1,632 @@
+Huesca-SICD specification
+=========================
+
+Huesca-SICD finds, demodulates and cancels spread-ALOHA bursts on one return
+carrier of up to 7.5 Mchip/s. Samples from the channelizer fill a circular
+window held in eight SRAM banks. A bank of lag engines searches the window for
+preambles, a despreader turns each detected burst into 6-bit soft decisions for
+the FEC decoder, and the canceller subtracts every burst that the decoder
+returns with a good CRC. A loop sequencer repeats search and cancellation within
+each window until nothing new is found. The block is hardened flat on ASAP7 at
+1.0 GHz, and the gateway die carries sixteen copies, so its area matters as
+much as its timing.
+
+The ports, packet formats and every ordering rule seen at the ports are in the
+interface description (Huesca-SICD interface). This document gives the
+function, the arithmetic that the reference model and the RTL share bit for
+bit, the unit pipelines, and the floorplan and clocking.
+
+Signal and burst format
+-----------------------
+
+Samples are complex, 8-bit two's complement I and Q, two samples per chip. A
+burst is a 32-symbol preamble followed by 128 QPSK data symbols. Each symbol is
+16 chips long. The preamble uses the 512-chip preamble code, one chip per
+preamble chip position, with the same chip on I and Q, so every preamble symbol
+is the known symbol (+1, +1). A data symbol (a_I, a_Q), with each component +1
+or -1, is spread by the 16-chip data code on both I and Q. A burst lasts 160
+symbols, 2,560 chips or 5,120 samples.
+
+A code bit of 0 stands for the chip value +1 and a code bit of 1 for -1. Bit i
+of the preamble code is chip i, and bit j of the data code is chip j of every
+data symbol.
+
+A data bit of 0 is sent as +1 and a bit of 1 as -1. A positive soft decision
+therefore favours a 0.
+
+Window arithmetic
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Window W
+     - 16,384 samples, 2,048 words of eight samples
+   * - Advance A
+     - 5,464 samples (683 words), a third of W rounded up to a whole word
+   * - Window period at 15 Msample/s
+     - 364,266 cycles at 1.0 GHz
+   * - Searched lags
+     - window offsets 5,470 to 11,258
+   * - Accepted burst starts
+     - window offsets 5,472 to 11,256
+
+Samples are numbered from reset. Sample x is stored at position x mod 16,384
+of the circular buffer, in word p/8 of that position p, bank (p/8) mod 8, row
+p/64, and lane p mod 8 of the 128-bit word (lane 0 in bits 15:0, with I in the
+low byte). Window n holds samples nA to nA + W - 1, so its offset o lies at
+position (nA + o) mod 16,384. Because A is a whole number of words, every
+window starts on a word boundary.
+
+Window n becomes ready when sample nA + W - 1 has been written. While window n
+is processed the writer fills samples nA + W onwards, which land on offsets 0
+to A - 1 of window n. A burst that starts in the accepted range, with two
+samples on each side for the early and late taps, lies in offsets 5,470 to
+16,377, so nothing that window n processes is overwritten while it is
+processed. The accepted range of one window reaches 321 samples into the next
+one's (11,256 - A = 5,792 against 5,472), so every burst start falls in at
+least one window. This works only for bursts of at most W - 2A - 15 = 5,441
+samples, which is why the burst is 5,120 samples long.
+
+The search covers exactly the lags whose burst is complete and safe from the
+writer, about 35% of the window. A lag outside that range cannot give a burst
+that this window can despread and cancel, because part of it is either not yet
+written or already overwritten by the time the window is processed. Searching
+the whole window would take about 48,000 cycles at 48 engines and would only add
+lags that are dropped anyway, so we search 5,470 to 11,258. The two guard lags
+at each end take part in peak suppression and are then dropped, so a burst at
+the edge is judged against its neighbours on both sides.
+
+Bursts that start in the overlap are accepted in two windows. The sequencer
+keeps the lags of every burst decoded with a good CRC in the current window and,
+less A, in the previous one, and drops a peak within two samples of a listed
+lag. This also stops the residue of an imperfect subtraction from being
+despread again.
+
+Arithmetic conventions
+----------------------
+
+Every multiply is followed by a round-half-up right shift, and every narrowing
+saturates. The same rules hold in the reference model and in the RTL, so the
+two agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Definition
+   * - rnd(x, n)
+     - floor((x + 2^(n-1)) / 2^n) for n > 0, and x for n = 0
+   * - satN(x)
+     - x limited to the N-bit two's complement range, -2^(N-1) to 2^(N-1) - 1
+   * - usatN(x)
+     - x limited to 0 to 2^N - 1
+   * - sgn(x)
+     - +1 for x >= 0, else -1
+   * - floor shift x >> n
+     - arithmetic shift, rounding towards minus infinity
+
+Configuration
+-------------
+
+Configuration packets arrive on the sample stream, flagged in TUSER. Each packet
+rewrites every field of a shadow set. The active set is copied from the shadow
+set at each window start, but only while the shadow set's complete flag is set.
+The first beat of a packet clears the flag, and only a TLAST on the tenth beat
+sets it, so a short, long or half-arrived packet never reaches the active set.
+A packet that ends with TLAST on any other beat, or runs past ten beats, is
+counted in the next status packet. The copy is taken at the same clock edge that
+accepts the sample beat which makes the window ready, from the shadow set as it
+was before that edge. The field layout is in the interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Reset value
+     - Use
+   * - preamble code
+     - 512
+     - 0
+     - chips of the preamble
+   * - data code
+     - 16
+     - 0
+     - chips of every data symbol
+   * - threshold
+     - 20
+     - 0xFFFFF
+     - least segment energy sum of a peak
+   * - carrier_kp
+     - 4
+     - 0
+     - phase gain, as a right shift
+   * - carrier_kf
+     - 4
+     - 0
+     - frequency gain, as a right shift
+   * - timing_kt
+     - 4
+     - 0
+     - timing gain, as a right shift
+   * - soft_scale
+     - 8
+     - 0
+     - soft-decision scale, unsigned, 8 fraction bits
+   * - iteration_limit
+     - 4
+     - 1
+     - iterations per window, 1 to 15 (0 acts as 1)
+   * - decoder_timeout
+     - 20
+     - 0xFFFFF
+     - cycles from the last soft packet to the start of subtraction
+
+Search
+------
+
+Correlation
+~~~~~~~~~~~
+
+A lag L is a window offset in samples. For lag L, chip i of the preamble (i = 0
+to 511) is sample L + 2i, so the lag's chip phase is L mod 2. With c_i = +1 or
+-1 the preamble chip and s the window sample, the coherent sums of segment g (g
+= 0 to 7) are::
+
+    C_I[g] = sum over i = 64g .. 64g+63 of c_i * s[L + 2i].I
+    C_Q[g] = sum over i = 64g .. 64g+63 of c_i * s[L + 2i].Q
+
+They are 15-bit signed, since 64 chips of -128 against -1 reach 8,192. Each
+square is narrowed to 16 bits and the sixteen squares are summed::
+
+    sq(x)     = usat16(rnd(x * x, 10))
+    energy(L) = sum over g of sq(C_I[g]) + sq(C_Q[g])      (20 bits)
+
+A segment of 64 samples at -128 against chips of -1 gives sq = 65,535, the
+saturated value.
+
+Passes
+~~~~~~
+
+With E engines (ENGINES, 32 to 64 in steps of 8), one pass correlates the E
+chip lags b + e (e = 0 to E-1) of one phase, with the base b a multiple of four
+chips. The searched chip lags run from 2,735 to 5,629 in both phases, so the
+passes of each phase start at b = 2,732 and step by E, and there are P =
+ceil(2,898 / E) of them (61 at 48 engines, 73 at 40). All passes of phase 0 run
+before those of phase 1. Engine e of a pass of phase p computes lag L = 2(b + e)
++ p. Lags outside 5,470 to 11,258 are computed but never offered to the rank.
+
+Each cycle the feed reads one word (four chips of each phase), takes the four
+chips of the pass's phase and broadcasts them together with the three chips
+before them. Engine e takes four consecutive chips of that seven-chip window at
+the fixed alignment e mod 4, and gets its four code chips from tap e/4 of the
+code delay line, which shifts four chips a cycle through the engine array. Every
+engine therefore starts its 64-chip segments on a cycle boundary, and the engines
+of one group of four start one cycle after the group before. A segment takes 16
+cycles, and the engine squares I and Q of the segment one after the other in its
+single squarer while the next segment accumulates. A pass takes 128 + E/4
+cycles plus the pipeline, and the search takes about 2P times that (about
+18,000 cycles at 48 engines).
+
+Engines hold their energy until the rank has read it, which it does during the
+next pass at one lag a cycle, in the order phase, pass, engine.
+
+Rank
+~~~~
+
+The rank keeps up to eight peaks, each an energy and a lag. Peak a is stronger
+than peak b when a's energy is higher, or the energies are equal and a's lag is
+lower, so ties resolve one way. For each offered lag L with energy at least the
+threshold, in the fixed order:
+
+1. if a kept peak lies within two samples of L (|lag - L| <= 2) and is
+   stronger, L is dropped;
+2. otherwise every kept peak within two samples of L is removed, L is inserted,
+   and if nine peaks are then kept, the weakest is removed.
+
+Kept peaks are never within two samples of each other, so step 2 removes at
+most two. When the last lag has been offered, peaks outside the accepted range
+(5,472 to 11,256) are dropped and the rest go to the sequencer strongest first.
+
+The result depends on the order, which is why the order is fixed. For example,
+energies 30, 20 and 10 at lags 6,000, 6,002 and 6,004 (all of phase 0, so
+offered in that order) keep 30 at 6,000, drop 20, and keep 10 at 6,004, since
+6,004 is four samples from the only kept peak. A noiseless burst whose two
+neighbouring lags have equal energy keeps only the lower lag.
+
+Despread and tracking
+---------------------
+
+The despreader handles one peak at a time. It reads the burst four chips a cycle
+through an eight-word prefetch queue, interpolates the early, on-time and late
+chips, despreads each symbol, de-rotates it with the NCO, runs the carrier and
+timing loops, and writes the soft decisions of the 128 data symbols.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Positions are counted in quarter samples, which are eighths of a chip. With
+timing offset tau (-4 to 3 eighths of a chip), chip k (0 to 2,559) of a burst at
+lag L is taken at position x = 4L + 8k + tau, its early tap at x - 4 and its late
+tap at x + 4 (half a chip each way). A value at position x is::
+
+    n = x >> 2,  f = x mod 4
+    y.I = (( (4 - f) * s[n].I + f * s[n+1].I ) + 2) >> 2
+    y.Q likewise
+
+The result always fits 8 bits, so no saturation is needed there. The early tap
+of chip 0 at tau = -4 reads offset L - 2, and the late tap of chip 2,559 at tau
+= 3 reads offset L + 5,120, so the burst with its taps lies in offsets L - 2 to
+L + 5,120.
+
+Symbols
+~~~~~~~
+
+For symbol m (0 to 159), the chips are k = 16m + j (j = 0 to 15), the chip value
+c is preamble chip k for m < 32 and data-code chip j otherwise, and tau is the
+symbol's timing offset tau_m. The three despread values are 13-bit signed::
+
+    S = sum over j of c * y_on(k),  Early = sum of c * y_early(k),  Late = sum of c * y_late(k)
+
+The symbol is de-rotated by the NCO's angle theta_m (10 bits, 1,024 steps a
+turn) with the sine table T[i] = floor(511 * sin(2 pi i / 1024) + 0.5) and
+cos(i) = T[(i + 256) mod 1024]::
+
+    Z.I = sat13( rnd(S.I * cos, 9) + rnd(S.Q * sin, 9) )
+    Z.Q = sat13( rnd(S.Q * cos, 9) - rnd(S.I * sin, 9) )
+
+The decision D is (+1, +1) for a preamble symbol and (sgn(Z.I), sgn(Z.Q)) for a
+data symbol. The loop errors are::
+
+    carrier error  e_c = D.I * Z.Q - D.Q * Z.I
+    timing error   e_t = (|Early.I| + |Early.Q|) - (|Late.I| + |Late.Q|)
+
+A data symbol gives two soft decisions, soft.I = sat6(rnd(Z.I * soft_scale,
+8)) and soft.Q likewise.
+
+Loops and correction latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NCO keeps a 16-bit phase P (wrapping) and a 16-bit signed frequency F, and
+the timing loop an accumulator Acc in 1/256 of an eighth of a chip, limited to
+-1,024 to 1,023. All three are zero when a burst starts. Before symbol m, for m
+>= 3, the errors of symbol m - 3 are applied::
+
+    F   = sat16( F + rnd(e_c[m-3], carrier_kf) )
+    P   = ( P + F + rnd(e_c[m-3], carrier_kp) ) mod 65,536
+    Acc = limit( Acc - rnd(e_t[m-3], timing_kt), -1,024, 1,023 )
+
+and then tau_m = Acc >> 8 and theta_m = P >> 6. Symbols 0 to 2 use the starting
+state.
+
+So the corrections from symbol k apply to the whole of symbol k + 3. The
+requirement is that a correction reaches every chip that enters 12 cycles or
+more after symbol k's last chip, which is three symbols at four chips a cycle.
+The timing correction must be in the interpolator when symbol k + 3's first
+chips enter, 9 cycles after symbol k's last chip, and the carrier correction in
+the NCO when symbol k + 3 is de-rotated, after its last chip. The whole
+despreader (prefetch output, interpolation, despread, NCO and loops) freezes as
+one on its stall and counts in chips, so a stall delays a correction without
+changing any value. The prefetch queue absorbs bank stalls, so the core freezes
+only when the queue runs dry.
+
+Hand-over to the canceller
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each burst the despreader records tau_g, the timing offset of the last
+symbol of each 32-symbol segment g (symbols 32g to 32g + 31, g = 0 to 4). The
+carrier state that the canceller needs is the complex gain of each segment,
+which it re-estimates from the window itself, so no NCO state is handed over.
+
+Cancellation
+------------
+
+Re-estimation
+~~~~~~~~~~~~~
+
+Once a burst's re-encoded packet is queued with a good CRC, the canceller
+re-estimates one complex gain per segment. The symbols D_m are (+1, +1) for the
+preamble and the re-encoded bits for the data (bit 0 as +1). For each symbol of
+segment g, S_m is the on-time despread value at the segment's tau_g, computed
+exactly as in the despreader, and::
+
+    G.I = sum over the 32 symbols of D.I * S.I + D.Q * S.Q
+    G.Q = sum over the 32 symbols of D.I * S.Q - D.Q * S.I
+    H_g = ( sat8(rnd(G.I, 10)), sat8(rnd(G.Q, 10)) )
+
+For a clean burst of amplitude A on each component, S = 16A(1 + j) for the
+preamble, so G = 1,024A and H is the chip amplitude A.
+
+Replica and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The replica of chip k (symbol m = k >> 4, segment g = k >> 9, chip value c as
+in the despreader) is::
+
+    v.I = D.I * H_g.I - D.Q * H_g.Q
+    v.Q = D.I * H_g.Q + D.Q * H_g.I
+    r_k = c * v                         (10 bits)
+
+Sample n of the window (offset) takes its timing from segment g(n) = limit((n -
+L) >> 10, 0, 4), falls in chip k(n) = (4(n - L) - tau_g(n)) >> 3, and is
+replaced by::
+
+    s[n] = ( sat8(s[n].I - r_k.I), sat8(s[n].Q - r_k.Q) )   when 0 <= k(n) <= 2,559
+
+Samples whose k(n) lies outside the burst are written back unchanged. The
+subtraction reads words (L - 1) >> 3 to (L + 5,120) >> 3 of the window, eight
+samples a cycle, and writes each back d cycles later. Bursts are subtracted in
+tag order, each against the window as the bursts before it left it.
+
+Loop sequencer
+--------------
+
+Window
+~~~~~~
+
+When a window becomes ready and the sequencer is idle, it starts the window.
+The decoded-lag list moves on: lags of the previous window are dropped, lags of
+the current window become previous ones less A, and the current part starts
+empty. The list holds up to 32 lags, and a lag that finds it full is not
+recorded.
+
+Iteration
+~~~~~~~~~
+
+An iteration is a search, then the despread of each accepted peak in rank order,
+then the subtraction of every burst with a good CRC in tag order.
+
+1. Search. The rank gives up to eight peaks. A peak within two samples of a
+   listed lag is dropped. If no peak is left, the window ends.
+2. Tags. The iteration's epoch counter (5 bits, counting every iteration since
+   reset) advances, and the remaining peaks get tags {epoch, index} with index 0
+   upwards in rank order.
+3. Despread. Each peak is despread into a free half of the soft buffer. When
+   both halves hold unsent bursts, the next despread waits. It never starts a
+   burst that it cannot finish.
+4. Re-estimation. A tag whose packet arrives with a good CRC is re-estimated as
+   soon as it is queued, during later despreads, since both only read the
+   window. Re-estimations run one at a time in the order the packets completed.
+5. Decoder wait. The decoder time-out starts in the cycle after the last beat of
+   the iteration's last soft packet is accepted. Subtraction starts once every
+   despread has finished, every queued packet has been re-estimated, and either
+   every tag has returned or decoder_timeout cycles have passed. A tag that has
+   not returned then is skipped and counted, and a packet that arrives later is
+   stale.
+6. Subtraction, in tag order, of every re-estimated burst. Its write pipeline
+   drains before the next burst's first read and before the iteration is done,
+   because two bursts can share words. Each subtracted burst's lag enters the
+   list.
+
+So every despread and every re-estimate of an iteration sees the window as it
+was before that iteration's subtractions, and the result does not depend on
+arbitration order or decoder timing.
+
+The window ends when no peak is left after the search, when the iteration limit
+is reached, or after an iteration that subtracted nothing, since the next search
+would find the same peaks. The sequencer then sends one status packet, after
+every soft packet of the window.
+
+Busy cycles
+~~~~~~~~~~~
+
+The limit of 5,000 cycles applies to the busy cycles of one burst: the cycles of
+its despread, its re-estimation and its subtraction, stalls included, but not the
+decoder's round trip or the wait for the other bursts of its iteration. Each
+takes 640 cycles plus its pipeline. An iteration of eight bursts takes about
+18,000 cycles of search, 8 x 1,300 of despread and re-estimation partly
+overlapped, and 8 x 650 of subtraction, plus the decoder's round trip, so
+several iterations fit in the 364,266-cycle period at the highest chip rate.
+
+Overrun
+~~~~~~~
+
+If the next window becomes ready before the current one has ended, the sequencer
+ends the current window at once. A despread in progress closes its soft packet
+with the abort flag, a re-estimation stops, a subtraction stops at the next word
+after draining its write pipeline, and the status packet reports the overrun.
+The new window then starts as usual. The writer would otherwise overwrite
+samples that the canceller is still changing.
+
+Units and pipelines
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Stream receiver
+     - smp_rx
+     - takes sample and configuration beats, packs two sample beats into a word,
+       counts the window fill and raises window-ready every A samples once W
+       have arrived
+   * - Configuration
+     - cfg_regs
+     - shadow and active sets, complete flag, length errors
+   * - Bank arbiter
+     - bank_arb
+     - per bank, the writer first and the rest round-robin, one registered stall
+       bit per client
+   * - Window banks
+     - win_bank x 8
+     - wrappers of fakeram_256x128
+   * - Correlator feed
+     - corr_feed
+     - pass addresses, bank read pipeline, seven-chip broadcast, code delay line
+   * - Lag engines
+     - corr_engine x ENGINES
+     - one lag a pass, four chips a cycle, one squarer
+   * - Rank
+     - corr_rank
+     - threshold, suppression, eight strongest
+   * - Despreader and tracker
+     - desp_*
+     - prefetch queue, interpolation, despread, NCO, loops, soft quantizer
+   * - Soft buffer
+     - soft_buf, soft_ram
+     - two halves of 128 words, one burst each
+   * - Output stream
+     - out_stream
+     - soft-decision and status packets, two-entry skid buffer
+   * - Re-encoded queue
+     - renc_rx, renc_ram
+     - eight 32-word slots, tag checks
+   * - Canceller
+     - canc_*
+     - re-estimation, replica, read-modify-write subtraction
+   * - Loop sequencer
+     - seq_ctrl
+     - iterations, tags, decoded-lag list, limits, time-out, status
+
+Bank access
+~~~~~~~~~~~
+
+The banks have one port, and read data is valid for one cycle only. Each client
+presents next cycle's bank request a cycle early. The arbiter decides per bank,
+registers the grant and one stall bit per client, and the stall freezes the
+client in the cycle its bank is denied. The writer always wins its bank, and the
+correlator, the despreader, the re-estimation reads and the subtraction share
+the rest round-robin. Every SRAM read is captured in the cycle after it into a
+skid register whether or not the client is stalled, and the client's pipeline
+takes the word from there when it resumes. A denied write keeps its address and
+data until it is granted.
+
+The subtraction is one client that needs its read bank and its write bank in
+the same cycle, and is granted only when both are free. It reads word w and
+writes it back d cycles later, when the read stream is on word w + d, so d must
+not be a multiple of eight, and one stall bit freezes both streams, so d never
+drifts.
+
+The registered stall must reach every engine, the code delay line and the bank
+read pipeline in the next cycle, with no multicycle exception. It drives the
+engines' clock-gate enables, so its fanout is about one pin an engine rather than
+every accumulator bit.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - u_bank0 to u_bank7
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - window, word-interleaved
+   * - u_soft_ram
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - soft decisions, two bursts
+   * - u_renc_ram
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - re-encoded queue, eight bursts
+
+The SRAMs have a typical-only Liberty view (0.218 ns clock to output, 0.05 ns
+setup and hold) and all pins on the west edge in M4. Figures that rest on these
+views are estimates. The kit's simulation models OR a write into the old word,
+so the project keeps its own models of the three macros (tb/models), which
+replace the word on a write, give the old word on a read during a write, and
+give X after an idle cycle. Every simulation names them.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, clk, which enters on the south edge. Every enable group is
+clock-gated through the clock_gate wrapper, whose ICG cell takes scan_en as its
+test enable. The SRAM clock pins hang on the register tree, early enough that
+their 50 ps hold is met with few buffers.
+
+rst_n is asynchronous at the pin and is sampled by sync_2ff, two scan flops with
+no reset of their own, because ASAP7 scan flops have no asynchronous reset.
+Every other register uses the synchronized reset synchronously. Each clock
+gate's enable is its function enable or the reset, so gated registers see the
+reset edges. Reset clears all control state (datapath registers that are always
+written before they are read need none) and restarts the window fill, so the
+first window after reset is processed only after W new samples.
+
+A reset of the clock domain is a reset of the whole block, since there is one
+domain. The ports close (smp_tready, renc_tready and soft_tvalid low) at least
+one cycle before the logic enters reset and open no earlier than one cycle after
+it leaves, so no port accepts or offers a transfer while the logic behind it is
+in reset.
+
+Every flop is on one of 16 scan chains (scan_in[15:0] to scan_out[15:0],
+scan_en), balanced by length and stitched by location after a first global
+placement. The RTL carries the scan ports and ties scan_out low. Shift runs at
+100 MHz.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as it is tall, with samples entering on
+the west and the decoder on the east. Its area is set at RTL freeze so that the
+scan-inserted synthesized cell area plus the macro area (12,289 um2) is 56% of
+the core. With 50,000 cells (about 6,300 um2) that is a core of about 33,000
+um2, near 223 x 149 um.
+
+::
+
+                                  north
+    +--------------------------------------------------------------+
+    |ch|B0 B1|ch|B2 B3|ch|B4 B5|ch|B6 B7|ch|                         |
+    |  |     |  |     |  |     |  |     |  |   despreader            |
+    |  bank arbiter, read muxes, write muxes  |   canceller  soft RAM |
+    |-----------------------------------------+              renc RAM |
+   W|  rx, cfg  |  lag engine array,           |   sequencer, rank,   |E
+    |           |  code delay line through it  |   output stream      |
+    +--------------------------------------------------------------+
+                    south: clk, rst_n, scan_en, scan_in, scan_out
+
+The eight banks sit in one row along the north edge in back-to-back pairs (even
+banks R0 with pins west, odd banks MY with pins east), so that two banks share
+each pin channel. The arbiter and the read and write muxes sit under the row.
+The lag engines fill the west and middle under the banks, in a grid whose rows
+follow the code delay line. The despreader and canceller take the east half
+under the banks. The soft and re-encoded SRAMs stand on the east edge with their
+pins facing the logic.
+
+Power
+-----
+
+Rails run on M1 and M2. The main mesh is on M8 (horizontal) and M9 (vertical),
+with M5 to M7 straps only where the via stack needs them and over the SRAMs,
+whose supply pins are M4 stripes. Signals use M1 to M7. The static drop must
+stay within 2% of the supply on each rail, assuming 3 mW per window bank and
+1.5 mW for each other SRAM (estimates). The block's supply pins are its M9
+straps.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Period
+     - 1,000 ps at SS, 0.63 V, 100 C, with 30 ps setup uncertainty and 5% OCV;
+       hold at FF with 8 ps uncertainty
+   * - smp_*
+     - 400 ps outside, min 0, against the mean clock arrival
+   * - soft_*, renc_*
+     - 500 ps outside, min 0
+   * - Inputs and outputs
+     - every output from a flop and every input to a flop first, except
+       soft_tready, which steers the output register's load enable in the same
+       cycle
+   * - Vt
+     - LVT unrestricted, SLVT at most 32% of cells
+   * - Burst
+     - at most 5,000 busy cycles (FIGURE burst_cycles)
+   * - Window
+     - all iterations of a window within 364,000 cycles from window-ready
+       (FIGURE window_cycles)
