@@ -1,0 +1,3 @@
+# Repair aims at sign-off timing. Port delays here are fixed budgets, not
+# shares of the period, so they do not grow with a missed clock.
+set_signoff_aim -ports 0

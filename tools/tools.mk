@@ -1,0 +1,24 @@
+# Tool commands
+
+THREADS ?= 8
+
+# Synthesis: $(SYNTH) OUT SDC TOP FILES..
+SYNTH = gatesyn $(ROOT)/tools/synth.tcl
+
+# Layout: $(PNR) SCRIPT, with the stage's settings in the environment
+PNR = laypnr -threads $(THREADS) -exit
+PNR_HOOK = $(ROOT)/tools/hooks/repair.tcl
+
+# Simulation
+SIM = poppy sim
+
+# Equivalence of the placed netlist with the RTL: $(EQUIV) WORK NETLIST STAGES FILES..
+EQUIV = bash $(ROOT)/tools/eqcheck.sh
+
+# Files and versions whose change must redo the steps that these tools run
+SYNTH_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/synth.tcl
+PNR_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/hooks/repair.tcl
+EQUIV_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/eqcheck.sh
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
