@@ -1,0 +1,369 @@
+# Placed design against the floorplan and scan plan
+
+source [file join [file dirname [info script]] libraries.tcl]
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+proc pass {message} {
+    puts "pass: $message"
+}
+
+foreach path [list $::env(FLOW_DEF) $::env(FLOW_NETLIST)] {
+    if {![file readable $path]} {
+        puts "FAIL: cannot read $path"
+        exit 1
+    }
+}
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_def $::env(FLOW_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# Utilization
+# The synthesized cells, each flop at its scan twin's size, and the SRAMs
+# must fill 55 to 57% of the core.
+set netlist [open $::env(FLOW_NETLIST)]
+set cell_area 0.0
+set macro_area 0.0
+while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s*([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> cell]} {
+        continue
+    }
+    regsub {^DFFHQN(x\d_ASAP7_75t_\w+)$} $cell {SDFH\1} cell
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+close $netlist
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+if {$cell_area == 0 || $macro_area == 0} {
+    fail "no cells or SRAMs found in $::env(FLOW_NETLIST)"
+} elseif {$utilization < 55.0 || $utilization > 57.0} {
+    fail [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+} else {
+    pass [format "utilization %.1f%%" $utilization]
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 1.5) > 0.01} {
+    fail [format "die aspect %.3f, not 1.5" $aspect]
+} else {
+    pass [format "die aspect %.3f" $aspect]
+}
+
+# SRAM places and orientations
+set banks {}
+set others {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        if {![regexp {u_bank(\d+)} [$inst getName] -> index]} {
+            fail "bank [$inst getName] has no index"
+            continue
+        }
+        lappend banks [list $index $inst]
+    } else {
+        lappend others $inst
+    }
+}
+if {[llength $banks] != 8 || [llength $others] != 2} {
+    fail "expected 8 banks and 2 other SRAMs, found [llength $banks] and [llength $others]"
+}
+set previous_right -1
+foreach entry [lsort -integer -index 0 $banks] {
+    lassign $entry index inst
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set wanted [expr {$index % 2 ? "MY" : "R0"}]
+    if {$orient ne $wanted} {
+        fail "[$inst getName] is $orient, not $wanted"
+    }
+    if {[$core yMax] - [$box yMax] > 0.3 * $dbu} {
+        fail "[$inst getName] is not on the north edge"
+    }
+    if {[$box xMin] < $previous_right} {
+        fail "[$inst getName] is out of order in the bank row"
+    }
+    if {$index % 2 == 1 && [$box xMin] - $previous_right > 0.1 * $dbu} {
+        fail "[$inst getName] does not stand back to back with its even neighbour"
+    }
+    set previous_right [$box xMax]
+}
+foreach inst $others {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+        fail "[$inst getName] is [$inst getOrient], so its pins do not face west"
+    }
+    if {[$core xMax] - [$box xMax] > 0.3 * $dbu} {
+        fail "[$inst getName] is not on the east edge"
+    }
+}
+if {$failures == 0} {
+    pass "SRAM places and orientations"
+}
+
+# Keep-outs
+# Every SRAM has a halo of 1 um at least, and no cell stands in it.
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || [um [$halo xMin]] < 1.0 || [um [$halo yMin]] < 1.0 || [um [$halo xMax]] < 1.0 || [um [$halo yMax]] < 1.0} {
+        fail "[$inst getName] has no halo of 1 um"
+        continue
+    }
+    set box [$inst getBBox]
+    lappend keepouts [list [$inst getName] \
+        [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout name x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            if {$intruders < 5} {
+                fail "[$inst getName] stands in the keep-out of $name"
+            }
+            incr intruders
+        }
+    }
+}
+set blockages [llength [$block getBlockages]]
+if {$blockages < 5} {
+    fail "$blockages placement blockages, expected one at each channel's mouth"
+}
+if {$intruders == 0 && $blockages >= 5} {
+    pass "keep-outs round [llength $keepouts] SRAMs, $blockages channel blockages"
+}
+
+# Pin sides
+set sides {smp_* left soft_* right renc_* right clk bottom rst_n bottom scan_* bottom}
+set misplaced 0
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_ports
+    set side ""
+    foreach {pattern wanted} $sides {
+        if {[string match $pattern $name]} {
+            set side $wanted
+            break
+        }
+    }
+    if {$side eq ""} {
+        fail "port $name has no side"
+        incr misplaced
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        fail "port $name has no pin"
+        incr misplaced
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set at [dict create \
+        left [expr {[$box xMin] == [$die xMin]}] \
+        right [expr {[$box xMax] == [$die xMax]}] \
+        bottom [expr {[$box yMin] == [$die yMin]}] \
+        top [expr {[$box yMax] == [$die yMax]}]]
+    if {![dict get $at $side]} {
+        fail "port $name is not on the $side edge"
+        incr misplaced
+    }
+    foreach box [[lindex $pins 0] getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level > 7} {
+            fail "port $name is on [[$box getTechLayer] getName]"
+            incr misplaced
+        }
+    }
+}
+if {$misplaced == 0} {
+    pass "$signal_ports ports on their edges, at M7 or below"
+}
+
+# Routing layers
+# The flow must route signals on M7 at most, and no signal wire may lie above.
+set settings [open [file join [file dirname [info script]] floorplan.tcl]]
+set text [read $settings]
+close $settings
+if {![regexp -- {set_routing_layers -signal M(\d)-M(\d)} $text -> lowest highest]} {
+    fail "the floorplan script sets no signal layers"
+} elseif {$lowest < 1 || $highest > 7} {
+    fail "signal layers M$lowest-M$highest"
+} else {
+    pass "signal layers M$lowest-M$highest"
+}
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 7} {
+                incr high_wires
+            }
+        }
+    }
+}
+if {$high_wires} {
+    fail "$high_wires signal wire shapes above M7"
+}
+
+# Scan chains
+# Each chain runs from scan_in[i] through SI and QN of its flops, and through
+# buffers and inverters only, to scan_out[i]. Together the 16 chains hold
+# every flop once, their lengths differ by 2 at most, and no chain ends on the
+# first stage of the reset synchronizer.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc next_in_chain {net} {
+    set nets [list $net]
+    for {set position 0} {$position < [llength $nets] && $position < 64} {incr position} {
+        set net [lindex $nets $position]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [$bterm getName]
+            }
+        }
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $nets} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+set flops {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[string match SDFH* $cell]} {
+        dict set flops [$inst getName] 0
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+        fail "[$inst getName] is a $cell, with no place on a chain"
+    }
+}
+set reset_net [[$block findBTerm rst_n] getNet]
+set first_stages {}
+foreach iterm [loads_of $reset_net] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend first_stages [$inst getName]
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                foreach load [loads_of [$out getNet]] {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        lappend first_stages [[$load getInst] getName]
+                    }
+                }
+            }
+        }
+    }
+}
+set lengths {}
+for {set index 0} {$index < 16} {incr index} {
+    set bterm [$block findBTerm scan_in\[$index\]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "scan_in\[$index\] is missing"
+        continue
+    }
+    set length 0
+    set last ""
+    set step [next_in_chain [$bterm getNet]]
+    while {$step ne "" && ![string match scan_out* $step]} {
+        set name [$step getName]
+        if {![dict exists $flops $name] || [dict get $flops $name]} {
+            fail "chain $index meets $name twice or off the flops"
+            break
+        }
+        dict set flops $name 1
+        incr length
+        set last $name
+        set step [next_in_chain [[$step findITerm QN] getNet]]
+    }
+    if {$step ne "scan_out\[$index\]"} {
+        fail "chain $index from scan_in\[$index\] ends at '$step', not at scan_out\[$index\]"
+    }
+    if {$last in $first_stages} {
+        fail "chain $index ends on the synchronizer's first stage $last"
+    }
+    lappend lengths $length
+}
+set unchained 0
+dict for {name seen} $flops {
+    if {!$seen} {
+        incr unchained
+    }
+}
+if {$unchained} {
+    fail "$unchained of [dict size $flops] flops are on no chain"
+}
+if {[llength $lengths] == 16 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+    fail "chain lengths $lengths differ by more than 2"
+}
+if {[llength $first_stages] == 0} {
+    fail "no synchronizer stage found behind rst_n"
+}
+if {$unchained == 0 && [llength $lengths] == 16} {
+    pass "16 chains over [dict size $flops] flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: all passed"
+exit 0

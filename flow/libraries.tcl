@@ -1,0 +1,27 @@
+# Kit views
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+set cell_lefs [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+set corner_libs [dict create]
+foreach {corner tag} {SS SS FF FF} {
+    set files {}
+    foreach vt {L SL} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
+        }
+    }
+    # The SRAMs have a typical view only, read at both corners.
+    foreach master $macro_masters {
+        lappend files $lib_dir/$master.lib
+    }
+    dict set corner_libs $corner $files
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

@@ -1,0 +1,47 @@
+# Power grid
+
+source [file join [file dirname [info script]] libraries.tcl]
+set run $::env(FLOW_RUN)
+read_db $run/floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M5 straps every 10.8 um carry the rails up to the M8 mesh through stacked
+# vias. M6 and M7 appear only as landings inside those stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.408 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The V6 cuts that pdngen packs at its default pitch break the deck's cut
+# spacing, and so do the V8 cuts; both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grid
+# The SRAMs bring their supplies as horizontal M4 stripes. Dense M5 straps
+# cross every stripe and rise to the M8 mesh like the core straps.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $sram_masters} {
+        lappend sram_masters [$master getName]
+    }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.408 -pitch 3.24 -offset 0.81
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+write_db $run/power_grid.odb
+write_def $run/power_grid.def
