@@ -1,0 +1,160 @@
+// Bank read client and prefetch queue, used by the despreader and the
+// re-estimation. Requests run ahead of the core while the queue has room for
+// every word in flight, and read data is taken in the one cycle it is valid,
+// stalled or not. With BYPASS an empty queue hands the arriving word straight
+// to the core, which lets four entries keep up with one word a cycle.
+// Returning words are matched to their grants, so the words of an aborted
+// burst are dropped however late their requests were granted.
+
+module desp_fetch #(
+    parameter DEPTH = 8,
+    parameter BYPASS = 0,
+    parameter WORDS = 642
+) (
+    input              clk,
+    input              rst,
+    input              scan_en,
+    input              start,
+    input              abort,
+    input       [10:0] first_position,
+    output             bank_req,
+    output      [10:0] bank_addr,
+    input              bank_stall,
+    input      [127:0] bank_rdata,
+    input              bank_rvalid,
+    input              pop,
+    output     [127:0] head,
+    output             head_valid
+);
+
+    reg        active;
+    reg        more;
+    reg        room;
+    reg  [9:0] requested;
+    reg  [3:0] reserved;
+    reg  [3:0] count;
+    reg [10:0] fetch_position;
+    reg        request_held;
+    reg        held_current;
+    reg [10:0] address_held;
+    reg  [1:0] returning;
+    reg  [2:0] write_pointer;
+    reg  [2:0] read_pointer;
+
+    // next request, presented a cycle ahead
+    wire present_new = active && more && room;
+
+    // a denied request is presented again unchanged
+    assign bank_req = bank_stall ? request_held : present_new;
+    assign bank_addr = bank_stall ? address_held : fetch_position;
+
+    wire new_request = !bank_stall && present_new;
+
+    // A request of this burst granted in the last cycle returns two cycles on.
+    wire granted = !bank_stall && request_held && held_current;
+    wire arrive = bank_rvalid && returning[1];
+    wire empty = count == 4'd0;
+    wire pass = BYPASS && empty;
+    wire push = arrive && !(pop && pass);
+
+    assign head_valid = !empty || pass && arrive;
+
+    wire [2:0] last_entry = DEPTH - 1;
+    wire [2:0] write_next = (write_pointer == last_entry) ? 3'd0 : write_pointer + 3'd1;
+    wire [2:0] read_next = (read_pointer == last_entry) ? 3'd0 : read_pointer + 3'd1;
+    wire [3:0] reserved_next = reserved + {3'd0, new_request} - {3'd0, pop};
+
+    // request side
+    // A request that is denied goes on being presented after an abort or a
+    // restart, as the arbiter expects, but it no longer counts as current.
+    always @(posedge clk)
+        if (rst) begin
+            active <= 1'b0;
+            more <= 1'b0;
+            requested <= 10'd0;
+            fetch_position <= 11'd0;
+            request_held <= 1'b0;
+            held_current <= 1'b0;
+            address_held <= 11'd0;
+            returning <= 2'd0;
+        end else begin
+            if (abort) begin
+                active <= 1'b0;
+            end else if (start) begin
+                active <= 1'b1;
+                more <= 1'b1;
+                requested <= 10'd0;
+                fetch_position <= first_position;
+            end else if (new_request) begin
+                more <= requested != WORDS - 1;
+                requested <= requested + 10'd1;
+                fetch_position <= fetch_position + 11'd1;
+            end
+            if (!bank_stall) begin
+                request_held <= present_new;
+                address_held <= fetch_position;
+            end
+            if (abort || start)
+                held_current <= 1'b0;
+            else if (!bank_stall)
+                held_current <= present_new;
+            if (abort || start)
+                returning <= 2'd0;
+            else
+                returning <= {returning[0], granted};
+        end
+
+    // occupancy: reserved counts queued words and words in flight
+    always @(posedge clk)
+        if (rst || start) begin
+            reserved <= 4'd0;
+            room <= 1'b1;
+            count <= 4'd0;
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+        end else begin
+            reserved <= reserved_next;
+            room <= reserved_next != DEPTH;
+            count <= count + {3'd0, push} - {3'd0, pop && !empty};
+            if (push)
+                write_pointer <= write_next;
+            if (pop && !empty)
+                read_pointer <= read_next;
+        end
+
+    // queue entries, padded to eight so that every pointer value reads zero or an entry
+    wire [1023:0] entries;
+
+    genvar index;
+    generate
+        for (index = 0; index < DEPTH; index = index + 1) begin : queue
+            wire        entry_clock;
+            reg [127:0] word;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(push && write_pointer == index || rst),
+                .test_enable(scan_en),
+                .gated_clk(entry_clock)
+            );
+
+            always @(posedge entry_clock)
+                word <= bank_rdata;
+
+            assign entries[index * 128 +: 128] = word;
+        end
+        for (index = DEPTH; index < 8; index = index + 1) begin : unused
+            assign entries[index * 128 +: 128] = 128'd0;
+        end
+    endgenerate
+
+    assign head = pass ? bank_rdata : entries[read_pointer * 128 +: 128];
+
+    no_overflow: assert property (@(posedge clk) disable iff (rst)
+        push |-> count != DEPTH || pop);
+    no_underflow: assert property (@(posedge clk) disable iff (rst)
+        pop |-> head_valid);
+    returns_in_order: assert property (@(posedge clk) disable iff (rst)
+        returning[1] |-> bank_rvalid);
+
+endmodule

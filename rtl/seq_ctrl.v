@@ -1,0 +1,869 @@
+// Loop sequencer.
+// For each window we search, drop peaks near a lag in the decoded-lag list,
+// tag the rest and despread them in rank order into free soft-buffer halves.
+// Bursts whose packets come back with a good CRC are re-estimated in the order
+// they complete, and once the decoder wait closes they are subtracted in tag
+// order. Iterations repeat until no peak is left, nothing was subtracted or
+// the iteration limit is reached, and then the window's status packet is sent.
+
+module seq_ctrl (
+    input  wire             clk,
+    input  wire             rst,
+    input  wire             scan_en,
+
+    input  wire             win_ready,
+    input  wire [10:0]      ready_base,
+    input  wire [15:0]      ready_number,
+    input  wire [3:0]       cfg_iter_limit,
+    input  wire [19:0]      cfg_timeout,
+    output reg  [10:0]      win_base,
+
+    output reg              search_start,
+    output reg              search_abort,
+    input  wire             rank_done,
+    input  wire [3:0]       peak_count,
+    input  wire [8*14-1:0]  peak_lag,
+    input  wire [8*20-1:0]  peak_energy,
+
+    output reg              desp_start,
+    output reg              desp_abort,
+    output reg  [13:0]      desp_lag,
+    output reg              desp_half,
+    input  wire             desp_done,
+    input  wire [14:0]      desp_tau_seg,
+
+    input  wire [1:0]       half_free,
+    output wire             half_start,
+    output wire             start_select,
+    output wire [61:0]      half_header,
+    output reg              half_done,
+    output reg              half_abort,
+
+    input  wire             packet_sent,
+    output reg              status_request,
+    output wire [63:0]      status_beat0,
+    output wire [63:0]      status_beat1,
+    input  wire             status_taken,
+
+    output reg              reest_start,
+    output reg              sub_start,
+    output reg              cancel_abort,
+    output reg  [2:0]       canc_index,
+    output reg  [13:0]      canc_lag,
+    output reg  [14:0]      canc_tau_seg,
+    input  wire             reest_done,
+    input  wire             sub_done,
+
+    output reg              tags_issue,
+    output reg  [4:0]       epoch,
+    output reg  [3:0]       tag_count,
+    output reg              wait_open,
+    input  wire             tag_return,
+    input  wire [2:0]       return_index,
+    input  wire             return_good,
+    input  wire [7:0]       returned,
+    input  wire [7:0]       renc_drop_count,
+    input  wire [7:0]       cfg_error_count
+);
+
+  localparam [13:0] ADVANCE = 14'd5464;
+
+  localparam [3:0] IDLE = 4'd0;
+  localparam [3:0] SEARCH = 4'd1;
+  localparam [3:0] FILTER = 4'd2;
+  localparam [3:0] TAGS = 4'd3;
+  localparam [3:0] RUN = 4'd4;
+  localparam [3:0] CLOSE = 4'd5;
+  localparam [3:0] REESTIMATE = 4'd6;
+  localparam [3:0] SUB_SCAN = 4'd7;
+  localparam [3:0] SUB_WAIT = 4'd8;
+  localparam [3:0] ABORT = 4'd9;
+  localparam [3:0] DRAIN = 4'd10;
+  localparam [3:0] STATUS = 4'd11;
+
+  reg [3:0] state;
+
+  // window
+  reg        pending;
+  reg [15:0] window_number;
+  reg [3:0]  searches;
+  reg [7:0]  despread_count;
+  reg [7:0]  subtracted_count;
+  reg [7:0]  failed_count;
+  reg [7:0]  skipped_count;
+  reg        overrun_flag;
+  reg        limit_flag;
+  reg [19:0] window_cycles;
+  reg [19:0] end_cycles;
+  reg [15:0] busy_max;
+
+  // iteration
+  reg [5:0]  filter_count;
+  reg        entry_valid;
+  reg        entry_previous;
+  reg [13:0] entry_lag;
+  reg        listed_valid;
+  reg [13:0] listed_lag;
+  reg [7:0]  peak_hit;
+  reg [23:0] tag_slot;
+  reg [3:0]  desp_next;
+  reg [2:0]  desp_index;
+  reg        desp_active;
+  reg        next_half;
+  reg [7:0]  despread_mask;
+  reg [7:0]  reestimated_mask;
+  reg [3:0]  sent_count;
+  reg        timer_run;
+  reg [19:0] timer;
+  reg [1:0]  close_wait;
+  reg        canc_active;
+  reg [3:0]  sub_index;
+  reg        subtracted_any;
+
+  // good tags in the order they returned
+  reg [2:0]  queue [0:7];
+  reg [2:0]  queue_head;
+  reg [2:0]  queue_tail;
+  reg [3:0]  queue_count;
+
+  // decoded-lag list
+  reg [31:0]       list_valid;
+  reg [31:0]       list_previous;
+  wire [32*14-1:0] list_lag;
+
+  // per-tag timing and busy cycles
+  wire [8*15-1:0] tau_store;
+  wire [8*16-1:0] busy;
+
+  function [7:0] inc8;
+    input [7:0] value;
+    begin
+      inc8 = (value == 8'hff) ? value : value + 8'd1;
+    end
+  endfunction
+
+  // tag lookups
+  wire [2:0]  queue_front = queue[queue_head];
+  wire [2:0]  desp_slot = tag_slot[3*desp_next[2:0] +: 3];
+  wire [2:0]  reest_slot = tag_slot[3*queue_front +: 3];
+  wire [2:0]  sub_slot = tag_slot[3*sub_index[2:0] +: 3];
+  wire [13:0] desp_slot_lag = peak_lag[14*desp_slot +: 14];
+  wire [19:0] desp_slot_energy = peak_energy[20*desp_slot +: 20];
+
+  wire [3:0]  iteration_limit = (cfg_iter_limit == 4'd0) ? 4'd1 : cfg_iter_limit;
+  wire [7:0]  tag_mask = ~(8'hff << tag_count);
+
+  // conditions
+  wire active = (state == SEARCH) | (state == FILTER) | (state == TAGS) | (state == RUN) |
+                (state == CLOSE) | (state == REESTIMATE) | (state == SUB_SCAN) |
+                (state == SUB_WAIT);
+  wire overrun = win_ready & active;
+  wire window_start = (state == IDLE) & pending;
+  wire no_peaks = (state == SEARCH) & rank_done & (peak_count == 4'd0);
+  wire filter_done = (state == FILTER) & (filter_count == 6'd41);
+  wire issue_now = (state == TAGS) & ~overrun & (tag_count != 4'd0);
+
+  wire desp_launch = (state == RUN) & ~overrun & ~desp_active & (desp_next != tag_count) &
+                     half_free[next_half];
+  wire desp_end = desp_active & desp_done;
+  wire reest_launch = ((state == RUN) | (state == CLOSE) | (state == REESTIMATE)) & ~overrun &
+                      ~canc_active & (queue_count != 4'd0) & despread_mask[queue_front];
+  wire canc_end = canc_active & (reest_done | sub_done);
+  wire wait_done = (state == RUN) & ~overrun & (desp_next == tag_count) & ~desp_active &
+                   ((timer_run & (timer >= cfg_timeout)) | ((returned & tag_mask) == tag_mask));
+  wire reest_idle = (queue_count == 4'd0) & ~canc_active;
+  wire sub_end = (state == SUB_SCAN) & ~overrun & (sub_index == tag_count);
+  wire sub_launch = (state == SUB_SCAN) & ~overrun & ~sub_end & reestimated_mask[sub_index[2:0]];
+  wire sub_finish = (state == SUB_WAIT) & ~overrun & sub_done;
+  wire limit_reached = searches >= iteration_limit;
+  wire natural_end = no_peaks | ((state == TAGS) & (tag_count == 4'd0)) |
+                     (sub_end & (~subtracted_any | limit_reached));
+  wire next_search = sub_end & ~natural_end;
+
+  // main state
+  always @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else if (overrun) begin
+      if (canc_active & ~reest_done & ~sub_done) begin
+        state <= ABORT;
+      end else begin
+        state <= DRAIN;
+      end
+    end else begin
+      case (state)
+        IDLE: begin
+          if (pending) begin
+            state <= SEARCH;
+          end
+        end
+        SEARCH: begin
+          if (rank_done) begin
+            state <= (peak_count == 4'd0) ? DRAIN : FILTER;
+          end
+        end
+        FILTER: begin
+          if (filter_done) begin
+            state <= TAGS;
+          end
+        end
+        TAGS: begin
+          state <= (tag_count == 4'd0) ? DRAIN : RUN;
+        end
+        RUN: begin
+          if (wait_done) begin
+            state <= CLOSE;
+          end
+        end
+        CLOSE: begin
+          if (close_wait == 2'd0) begin
+            state <= REESTIMATE;
+          end
+        end
+        REESTIMATE: begin
+          if (reest_idle) begin
+            state <= SUB_SCAN;
+          end
+        end
+        SUB_SCAN: begin
+          if (sub_launch) begin
+            state <= SUB_WAIT;
+          end else if (sub_end) begin
+            state <= natural_end ? DRAIN : SEARCH;
+          end
+        end
+        SUB_WAIT: begin
+          if (sub_done) begin
+            state <= SUB_SCAN;
+          end
+        end
+        ABORT: begin
+          if (reest_done | sub_done) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (half_free == 2'b11) begin
+            state <= STATUS;
+          end
+        end
+        default: begin
+          if (status_taken) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // window start
+  always @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else if (win_ready) begin
+      pending <= 1'b1;
+    end else if (window_start) begin
+      pending <= 1'b0;
+    end
+  end
+
+  wire window_clk;
+
+  clock_gate u_window_gate (
+      .clk        (clk),
+      .enable     (window_start | rst),
+      .test_enable(scan_en),
+      .gated_clk  (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    win_base <= ready_base;
+    window_number <= ready_number;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      window_cycles <= 20'd0;
+    end else if (win_ready) begin
+      window_cycles <= 20'd1;
+    end else if (window_cycles != 20'hfffff) begin
+      window_cycles <= window_cycles + 20'd1;
+    end
+  end
+
+  wire end_clk;
+
+  clock_gate u_end_gate (
+      .clk        (clk),
+      .enable     (overrun | (active & natural_end) | rst),
+      .test_enable(scan_en),
+      .gated_clk  (end_clk)
+  );
+
+  always @(posedge end_clk) begin
+    end_cycles <= window_cycles;
+  end
+
+  // search
+  always @(posedge clk) begin
+    if (rst) begin
+      search_start <= 1'b0;
+      search_abort <= 1'b0;
+      searches <= 4'd0;
+    end else begin
+      search_start <= window_start | (next_search & ~overrun);
+      search_abort <= overrun & (state == SEARCH) & ~rank_done;
+      if (window_start) begin
+        searches <= 4'd1;
+      end else if (next_search) begin
+        searches <= searches + 4'd1;
+      end
+    end
+  end
+
+  // filter
+  // The list is read one entry a cycle and each entry is compared with all
+  // eight peaks at once. An entry of the previous window is moved back by A
+  // first. Steps 0 to 33 read the list and collect hits, and steps 34 to 41
+  // hand out tags to the peaks that are left, in rank order.
+  wire [2:0] assign_slot = filter_count[2:0] - 3'd2;
+  wire       assign_keep = (filter_count >= 6'd34) & ({1'b0, assign_slot} < peak_count) &
+                           ~peak_hit[assign_slot];
+
+  reg [7:0] peak_match;
+  integer k;
+
+  always @(*) begin
+    for (k = 0; k < 8; k = k + 1) begin : compare
+      reg [14:0] distance;
+      distance = {1'b0, listed_lag} - {1'b0, peak_lag[14*k +: 14]} + 15'd2;
+      peak_match[k] = listed_valid & (distance <= 15'd4);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      filter_count <= 6'd0;
+      entry_valid <= 1'b0;
+      listed_valid <= 1'b0;
+      peak_hit <= 8'd0;
+      tag_count <= 4'd0;
+    end else if ((state == SEARCH) & rank_done) begin
+      filter_count <= 6'd0;
+      entry_valid <= 1'b0;
+      listed_valid <= 1'b0;
+      peak_hit <= 8'd0;
+      tag_count <= 4'd0;
+    end else if (state == FILTER) begin
+      filter_count <= filter_count + 6'd1;
+      entry_valid <= ~filter_count[5] & list_valid[filter_count[4:0]];
+      listed_valid <= entry_valid;
+      peak_hit <= peak_hit | peak_match;
+      if (assign_keep) begin
+        tag_count <= tag_count + 4'd1;
+      end
+    end
+  end
+
+  wire filter_clk;
+  wire slot_clk;
+
+  clock_gate u_filter_gate (
+      .clk        (clk),
+      .enable     ((state == FILTER) | rst),
+      .test_enable(scan_en),
+      .gated_clk  (filter_clk)
+  );
+
+  clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (((state == FILTER) & assign_keep) | rst),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+  );
+
+  always @(posedge filter_clk) begin
+    entry_lag <= list_lag[14*filter_count[4:0] +: 14];
+    entry_previous <= list_previous[filter_count[4:0]];
+    listed_lag <= entry_previous ? entry_lag - ADVANCE : entry_lag;
+  end
+
+  always @(posedge slot_clk) begin
+    tag_slot[3*tag_count[2:0] +: 3] <= assign_slot;
+  end
+
+  // tags
+  always @(posedge clk) begin
+    if (rst) begin
+      epoch <= 5'd0;
+      tags_issue <= 1'b0;
+      wait_open <= 1'b0;
+    end else begin
+      tags_issue <= issue_now;
+      if (issue_now) begin
+        epoch <= epoch + 5'd1;
+        wait_open <= 1'b1;
+      end else if (overrun | wait_done) begin
+        wait_open <= 1'b0;
+      end
+    end
+  end
+
+  // despread
+  assign half_start = desp_launch;
+  assign start_select = next_half;
+  assign half_header = {window_number, searches - 4'd1, desp_slot_energy, desp_slot_lag, epoch,
+                        desp_next[2:0]};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      desp_start <= 1'b0;
+      desp_abort <= 1'b0;
+      half_done <= 1'b0;
+      half_abort <= 1'b0;
+      desp_active <= 1'b0;
+      desp_next <= 4'd0;
+      next_half <= 1'b0;
+      despread_mask <= 8'd0;
+    end else begin
+      desp_start <= desp_launch;
+      desp_abort <= overrun & desp_active & ~desp_done;
+      half_done <= desp_end;
+      half_abort <= overrun & desp_active & ~desp_done;
+      if (issue_now) begin
+        desp_next <= 4'd0;
+      end else if (desp_launch) begin
+        desp_next <= desp_next + 4'd1;
+      end
+      if (desp_launch) begin
+        desp_active <= 1'b1;
+        next_half <= ~next_half;
+      end else if (desp_done | overrun) begin
+        desp_active <= 1'b0;
+      end
+      if (issue_now) begin
+        despread_mask <= 8'd0;
+      end else if (desp_end) begin
+        despread_mask[desp_index] <= 1'b1;
+      end
+    end
+  end
+
+  wire launch_clk;
+
+  clock_gate u_launch_gate (
+      .clk        (clk),
+      .enable     (desp_launch | rst),
+      .test_enable(scan_en),
+      .gated_clk  (launch_clk)
+  );
+
+  always @(posedge launch_clk) begin
+    desp_lag <= desp_slot_lag;
+    desp_half <= next_half;
+    desp_index <= desp_next[2:0];
+  end
+
+  // decoder wait
+  // The time-out counts from the cycle after the last beat of the last soft
+  // packet. Returns accepted just before the wait closes are still on their
+  // way from the receiver for two cycles, so we wait for them.
+  wire timer_start = (state == RUN) & packet_sent & (sent_count + 4'd1 == tag_count);
+  wire timer_step = timer_run & (timer < cfg_timeout);
+  wire timer_clk;
+
+  clock_gate u_timer_gate (
+      .clk        (clk),
+      .enable     (timer_start | timer_step | rst),
+      .test_enable(scan_en),
+      .gated_clk  (timer_clk)
+  );
+
+  always @(posedge timer_clk) begin
+    if (rst) begin
+      timer <= 20'd0;
+    end else if (timer_start) begin
+      timer <= 20'd1;
+    end else begin
+      timer <= timer + 20'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sent_count <= 4'd0;
+      timer_run <= 1'b0;
+      close_wait <= 2'd0;
+    end else begin
+      if (issue_now) begin
+        sent_count <= 4'd0;
+      end else if (packet_sent) begin
+        sent_count <= sent_count + 4'd1;
+      end
+      if (issue_now | overrun) begin
+        timer_run <= 1'b0;
+      end else if (timer_start) begin
+        timer_run <= 1'b1;
+      end
+      if (wait_done) begin
+        close_wait <= 2'd2;
+      end else if (close_wait != 2'd0) begin
+        close_wait <= close_wait - 2'd1;
+      end
+    end
+  end
+
+  // re-estimation queue
+  always @(posedge clk) begin
+    if (tag_return & return_good) begin
+      queue[queue_tail] <= return_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | issue_now | overrun) begin
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (tag_return & return_good) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (reest_launch) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, tag_return & return_good} - {3'd0, reest_launch};
+    end
+  end
+
+  // canceller
+  always @(posedge clk) begin
+    if (rst) begin
+      reest_start <= 1'b0;
+      sub_start <= 1'b0;
+      cancel_abort <= 1'b0;
+      canc_active <= 1'b0;
+      reestimated_mask <= 8'd0;
+      sub_index <= 4'd0;
+      subtracted_any <= 1'b0;
+    end else begin
+      reest_start <= reest_launch;
+      sub_start <= sub_launch;
+      cancel_abort <= overrun & canc_active & ~reest_done & ~sub_done;
+      if (reest_launch | sub_launch) begin
+        canc_active <= 1'b1;
+      end else if (reest_done | sub_done) begin
+        canc_active <= 1'b0;
+      end
+      if (issue_now) begin
+        reestimated_mask <= 8'd0;
+      end else if (canc_active & reest_done & (state != ABORT)) begin
+        reestimated_mask[canc_index] <= 1'b1;
+      end
+      if (issue_now) begin
+        sub_index <= 4'd0;
+        subtracted_any <= 1'b0;
+      end else if ((state == SUB_SCAN) & ~sub_launch & ~sub_end) begin
+        sub_index <= sub_index + 4'd1;
+      end else if (sub_finish) begin
+        sub_index <= sub_index + 4'd1;
+        subtracted_any <= 1'b1;
+      end
+    end
+  end
+
+  wire canc_clk;
+
+  clock_gate u_canc_gate (
+      .clk        (clk),
+      .enable     (reest_launch | sub_launch | rst),
+      .test_enable(scan_en),
+      .gated_clk  (canc_clk)
+  );
+
+  always @(posedge canc_clk) begin
+    if (sub_launch) begin
+      canc_index <= sub_index[2:0];
+      canc_lag <= peak_lag[14*sub_slot +: 14];
+      canc_tau_seg <= tau_store[15*sub_index[2:0] +: 15];
+    end else begin
+      canc_index <= queue_front;
+      canc_lag <= peak_lag[14*reest_slot +: 14];
+      canc_tau_seg <= tau_store[15*queue_front +: 15];
+    end
+  end
+
+  // decoded-lag list
+  reg [4:0] free_entry;
+  reg       list_full;
+  integer f;
+
+  always @(*) begin
+    free_entry = 5'd0;
+    list_full = 1'b1;
+    for (f = 31; f >= 0; f = f - 1) begin
+      if (~list_valid[f]) begin
+        free_entry = f[4:0];
+        list_full = 1'b0;
+      end
+    end
+  end
+
+  wire list_insert = sub_finish & ~list_full;
+
+  wire flags_clk;
+
+  clock_gate u_flags_gate (
+      .clk        (clk),
+      .enable     (window_start | list_insert | rst),
+      .test_enable(scan_en),
+      .gated_clk  (flags_clk)
+  );
+
+  always @(posedge flags_clk) begin
+    if (rst) begin
+      list_valid <= 32'd0;
+      list_previous <= 32'd0;
+    end else if (window_start) begin
+      list_valid <= list_valid & ~list_previous;
+      list_previous <= 32'hffffffff;
+    end else begin
+      list_valid[free_entry] <= 1'b1;
+      list_previous[free_entry] <= 1'b0;
+    end
+  end
+
+  genvar l;
+  generate
+    for (l = 0; l < 32; l = l + 1) begin : g_list
+      localparam [4:0] ENTRY = l;
+      wire entry_clk;
+      reg [13:0] lag;
+
+      clock_gate u_gate (
+          .clk        (clk),
+          .enable     ((list_insert & (free_entry == ENTRY)) | rst),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        lag <= canc_lag;
+      end
+
+      assign list_lag[14*l+13:14*l] = lag;
+    end
+  endgenerate
+
+  // status counts
+  reg [3:0] returned_count;
+  integer r;
+
+  always @(*) begin
+    returned_count = 4'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      returned_count = returned_count + {3'd0, returned[r] & tag_mask[r]};
+    end
+  end
+
+  wire [3:0] skipped_tags = tag_count - returned_count;
+  wire [8:0] skipped_sum = {1'b0, skipped_count} + {5'd0, skipped_tags};
+
+  always @(posedge clk) begin
+    if (rst | window_start) begin
+      despread_count <= 8'd0;
+      subtracted_count <= 8'd0;
+      failed_count <= 8'd0;
+      skipped_count <= 8'd0;
+      overrun_flag <= 1'b0;
+      limit_flag <= 1'b0;
+    end else if (active) begin
+      if (desp_end) begin
+        despread_count <= inc8(despread_count);
+      end
+      if (sub_finish) begin
+        subtracted_count <= inc8(subtracted_count);
+      end
+      if (tag_return & ~return_good) begin
+        failed_count <= inc8(failed_count);
+      end
+      if ((state == REESTIMATE) & reest_idle) begin
+        skipped_count <= skipped_sum[8] ? 8'hff : skipped_sum[7:0];
+      end
+      if (overrun) begin
+        overrun_flag <= 1'b1;
+      end
+      if (sub_end & limit_reached) begin
+        limit_flag <= 1'b1;
+      end
+    end
+  end
+
+  // per-tag timing and busy cycles
+  // A burst's busy cycles add up its despread, re-estimation and subtraction.
+  // The despread of one tag can end in the same cycle as the canceller's work
+  // on another, so each entry picks its writer.
+  reg [15:0] desp_cycles;
+  reg [15:0] canc_cycles;
+  reg [15:0] candidate_desp;
+  reg [15:0] candidate_canc;
+  reg        candidate_desp_valid;
+  reg        candidate_canc_valid;
+
+  wire [16:0] busy_sum = {1'b0, busy[16*canc_index +: 16]} + {1'b0, canc_cycles};
+  wire [15:0] busy_total = busy_sum[16] ? 16'hffff : busy_sum[15:0];
+
+  genvar t;
+  generate
+    for (t = 0; t < 8; t = t + 1) begin : g_tag
+      localparam [2:0] TAG = t;
+      wire desp_write = desp_end & (desp_index == TAG);
+      wire canc_write = canc_end & (canc_index == TAG);
+      wire tau_clk;
+      wire busy_clk;
+      reg [14:0] tau;
+      reg [15:0] cycles;
+
+      clock_gate u_tau_gate (
+          .clk        (clk),
+          .enable     (desp_write | rst),
+          .test_enable(scan_en),
+          .gated_clk  (tau_clk)
+      );
+
+      clock_gate u_busy_gate (
+          .clk        (clk),
+          .enable     (desp_write | canc_write | rst),
+          .test_enable(scan_en),
+          .gated_clk  (busy_clk)
+      );
+
+      always @(posedge tau_clk) begin
+        tau <= desp_tau_seg;
+      end
+
+      always @(posedge busy_clk) begin
+        cycles <= desp_write ? desp_cycles : busy_total;
+      end
+
+      assign tau_store[15*t+14:15*t] = tau;
+      assign busy[16*t+15:16*t] = cycles;
+    end
+  endgenerate
+
+  wire desp_count_clk;
+  wire canc_count_clk;
+  wire desp_candidate_clk;
+  wire canc_candidate_clk;
+
+  clock_gate u_desp_count_gate (
+      .clk        (clk),
+      .enable     (desp_launch | desp_active | rst),
+      .test_enable(scan_en),
+      .gated_clk  (desp_count_clk)
+  );
+
+  clock_gate u_canc_count_gate (
+      .clk        (clk),
+      .enable     (reest_launch | sub_launch | canc_active | rst),
+      .test_enable(scan_en),
+      .gated_clk  (canc_count_clk)
+  );
+
+  clock_gate u_desp_candidate_gate (
+      .clk        (clk),
+      .enable     (desp_end | rst),
+      .test_enable(scan_en),
+      .gated_clk  (desp_candidate_clk)
+  );
+
+  clock_gate u_canc_candidate_gate (
+      .clk        (clk),
+      .enable     (canc_end | rst),
+      .test_enable(scan_en),
+      .gated_clk  (canc_candidate_clk)
+  );
+
+  always @(posedge desp_count_clk) begin
+    if (desp_launch) begin
+      desp_cycles <= 16'd1;
+    end else if (desp_cycles != 16'hffff) begin
+      desp_cycles <= desp_cycles + 16'd1;
+    end
+  end
+
+  always @(posedge canc_count_clk) begin
+    if (reest_launch | sub_launch) begin
+      canc_cycles <= 16'd1;
+    end else if (canc_cycles != 16'hffff) begin
+      canc_cycles <= canc_cycles + 16'd1;
+    end
+  end
+
+  always @(posedge desp_candidate_clk) begin
+    candidate_desp <= desp_cycles;
+  end
+
+  always @(posedge canc_candidate_clk) begin
+    candidate_canc <= busy_total;
+  end
+
+  wire [15:0] busy_step = (candidate_desp_valid & (candidate_desp > busy_max)) ? candidate_desp : busy_max;
+
+  always @(posedge clk) begin
+    if (rst | window_start) begin
+      candidate_desp_valid <= 1'b0;
+      candidate_canc_valid <= 1'b0;
+    end else begin
+      candidate_desp_valid <= active & ~overrun & desp_end;
+      candidate_canc_valid <= active & ~overrun & canc_end;
+    end
+  end
+
+  wire max_clk;
+
+  clock_gate u_max_gate (
+      .clk        (clk),
+      .enable     (candidate_desp_valid | candidate_canc_valid | window_start | rst),
+      .test_enable(scan_en),
+      .gated_clk  (max_clk)
+  );
+
+  always @(posedge max_clk) begin
+    if (rst | window_start) begin
+      busy_max <= 16'd0;
+    end else if (candidate_canc_valid & (candidate_canc > busy_step)) begin
+      busy_max <= candidate_canc;
+    end else begin
+      busy_max <= busy_step;
+    end
+  end
+
+  // status packet
+  always @(posedge clk) begin
+    if (rst) begin
+      status_request <= 1'b0;
+    end else if ((state == DRAIN) & (half_free == 2'b11)) begin
+      status_request <= 1'b1;
+    end else if (status_taken) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  assign status_beat0 = {10'd0, limit_flag, overrun_flag, skipped_count, failed_count,
+                         subtracted_count, despread_count, searches, window_number};
+  assign status_beat1 = {12'd0, busy_max, end_cycles, cfg_error_count, renc_drop_count};
+
+  // rules of the loop
+  a_sub_after_wait: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      sub_start |-> ~wait_open);
+  a_timer_after_despread: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $rose(timer_run) |-> ~desp_active & (desp_next == tag_count));
+  a_sub_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      sub_start |-> ~desp_active);
+  a_canc_one: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (reest_launch | sub_launch) |-> ~canc_active);
+  a_status_last: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      status_request |-> (half_free == 2'b11) & ~desp_active);
+
+endmodule
