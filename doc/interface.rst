@@ -301,8 +301,10 @@ follows, or the order is free and changes no output.
        the readers only read and the subtraction runs alone.
    * - Subtraction against the writer
      - The writer only writes offsets 0 to A - 1 of the current window, which no
-       burst reaches, so the two never meet on a word. They can meet on a bank,
-       and the subtraction then stalls both its streams.
+       burst reaches, so the two never meet on a word. The writer and the
+       subtraction's write share one write-data register, so the subtraction
+       stalls both its streams in every cycle in which the writer writes, on
+       any bank.
    * - Despreader write and output read of the soft RAM
      - The despreader's write wins. The output stream repeats its read in the
        next cycle.

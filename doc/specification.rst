@@ -200,9 +200,9 @@ before those of phase 1. Engine e of a pass of phase p computes lag L = 2(b + e)
 + p. Lags outside 5,470 to 11,258 are computed but never offered to the rank.
 
 Each cycle the feed reads one word (four chips of each phase), takes the four
-chips of the pass's phase and broadcasts them together with the three chips
-before them. Engine e takes four consecutive chips of that seven-chip window at
-the fixed alignment e mod 4, and gets its four code chips from tap e/4 of the
+chips of the pass's phase and broadcasts them together with the first three
+chips of that phase in the next word. Engine e takes four consecutive chips of
+that seven-chip window at the fixed alignment e mod 4, and gets its four code chips from tap e/4 of the
 code delay line, which shifts four chips a cycle through the engine array. Every
 engine therefore starts its 64-chip segments on a cycle boundary, and the engines
 of one group of four start one cycle after the group before. A segment takes 16
