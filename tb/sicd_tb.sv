@@ -1,0 +1,1612 @@
+// Self-checking top-level testbench of sicd
+`timescale 1ns/1ps
+
+module sicd_tb;
+
+  // Case file sizes, in lines
+  localparam int SMP_LINES    = 1 << 18;
+  localparam int SOFT_LINES   = 1 << 16;
+  localparam int STATUS_LINES = 1 << 12;
+  localparam int RENC_LINES   = 1 << 15;
+
+  // Window geometry in sample beats
+  localparam int WINDOW_BEATS  = 4096;
+  localparam int ADVANCE_BEATS = 1366;
+
+  localparam int SOFT_BEATS  = 33;
+  localparam int MAX_WINDOWS = 1024;
+  localparam int MAX_PACKETS = 4096;
+  localparam int MAX_GROUPS  = 1024;
+  localparam int MAX_DROPS   = 4096;
+  localparam int SLOTS       = 32;
+
+  // Port timing around reset, in edges from the first edge that sees rst_n change
+  localparam int CLOSE_EDGES   = 3;
+  localparam int OPEN_EARLIEST = 3;
+  localparam int OPEN_LATEST   = 8;
+
+  localparam int INITIAL_RESET = 8;
+  localparam int EPISODE_RESET = 10;
+  localparam int WINDOW_MARGIN = 16;
+  localparam int RACE_MARGIN   = 8;
+  localparam int DRAIN_CYCLES  = 3000;
+
+  // Nominal unit times for placing events inside a despread or a subtraction
+  localparam int DESPREAD_CYCLES = 700;
+  localparam int SUBTRACT_CYCLES = 650;
+  localparam int REESTIMATE_CYCLES = 640;
+  localparam int MAX_FAILURES  = 10;
+
+  // Run options
+  string       test_name = "workload";
+  string       case_name;
+  string       case_dir;
+  int unsigned seed = 1;
+  int          ready_percent = 100;
+  int          jitter = 0;
+  int unsigned max_cycles = 6000000;
+  real         period_ns = 1.0;
+  bit          timing_run = 1'b0;
+  bit          sweep_timeout = 1'b0;
+
+  // Clock and ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+
+  logic [63:0] smp_tdata = '0;
+  logic        smp_tuser = 1'b0;
+  logic        smp_tlast = 1'b0;
+  logic        smp_tvalid = 1'b0;
+  wire         smp_tready;
+
+  wire  [63:0] soft_tdata;
+  wire         soft_tuser;
+  wire         soft_tlast;
+  wire         soft_tvalid;
+  logic        soft_tready = 1'b0;
+
+  logic [31:0] renc_tdata = '0;
+  logic        renc_tlast = 1'b0;
+  logic        renc_tvalid = 1'b0;
+  wire         renc_tready;
+
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  sicd dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_tdata   (smp_tdata),
+    .smp_tuser   (smp_tuser),
+    .smp_tlast   (smp_tlast),
+    .smp_tvalid  (smp_tvalid),
+    .smp_tready  (smp_tready),
+    .soft_tdata  (soft_tdata),
+    .soft_tuser  (soft_tuser),
+    .soft_tlast  (soft_tlast),
+    .soft_tvalid (soft_tvalid),
+    .soft_tready (soft_tready),
+    .renc_tdata  (renc_tdata),
+    .renc_tlast  (renc_tlast),
+    .renc_tvalid (renc_tvalid),
+    .renc_tready (renc_tready),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Every agent acts at the falling edge and drives its ports with
+  // nonblocking assignments, so the values hold across the rising edge and
+  // no agent sees another's port update of the same step. A transfer decided
+  // at a falling edge happens at rising edge cycle + 1, and every edge number
+  // below counts rising edges from time zero.
+  int unsigned cycle;
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Case files
+  logic [71:0] smp_mem [0:SMP_LINES-1];
+  logic [63:0] soft_mem [0:SOFT_LINES-1];
+  logic [63:0] status_mem [0:STATUS_LINES-1];
+  logic [43:0] renc_mem [0:RENC_LINES-1];
+  int          smp_total;
+  int          soft_total;
+  int          status_total;
+  int          renc_total;
+
+  // Failures and random numbers
+  int          failures = 0;
+  int unsigned last_activity = 0;
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d failure(s) in run %s", failures, test_name);
+      $fatal(1, "run %s failed", test_name);
+    end
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= MAX_FAILURES)
+      finish_run();
+  endtask
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // Requests from the main sequence
+  int          restart_token = 0;
+  bit          junk_request = 1'b0;
+  int          reset_token = 0;
+  int          reset_length = 0;
+  bit          overrun_hold = 1'b0;
+  int          overrun_window = 0;
+  int unsigned overrun_release_edge = 0;
+  bit          hold_answers = 1'b0;
+
+  // ------------------------------------------------------------------
+  // Reset and channelizer agent
+  // ------------------------------------------------------------------
+
+  int          reset_left = INITIAL_RESET;
+  int          reset_token_seen = 0;
+  int unsigned assert_edge = 1;
+  int unsigned release_edge = 0;
+  bit          released = 1'b0;
+  int          resets = 0;
+  // Reset entry of the case: 0 none, 1 requested, 2 asserted, 3 in reset
+  int          case_reset_state = 0;
+
+  int          channel_restart_seen = 0;
+  bit          playing = 1'b0;
+  int          entry = 1;
+  int          gap = 0;
+  int          pace = 0;
+  bit          offering = 1'b0;
+  logic [63:0] offer_data;
+  logic        offer_user;
+  logic        offer_last;
+  bit          case_done = 1'b0;
+  bit          beat_waiting = 1'b0;
+  bit          sample_first = 1'b0;
+  int          skip_entry = 0;
+  bit          junk_pending = 1'b0;
+  logic [63:0] junk_data;
+  logic        junk_user;
+  logic        junk_last;
+  int unsigned junk_random = 32'h1357_9bdf;
+  int unsigned jitter_random = 32'h2468_ace0;
+
+  int unsigned sample_beats = 0;
+  int unsigned pass_start_edge = 0;
+  int unsigned windows_ready = 0;
+  int unsigned ready_edge [0:MAX_WINDOWS-1];
+
+  // Configuration as the block sees it
+  bit          config_open = 1'b0;
+  int          config_beat = 0;
+  bit          config_complete = 1'b0;
+  logic [19:0] shadow_timeout = 20'hFFFFF;
+  logic [19:0] active_timeout = 20'hFFFFF;
+  logic [19:0] window_timeout [0:MAX_WINDOWS-1];
+  logic [19:0] shadow_threshold = 20'hFFFFF;
+  logic [19:0] active_threshold = 20'hFFFFF;
+  logic [19:0] window_threshold [0:MAX_WINDOWS-1];
+  logic [19:0] largest_timeout = 20'd0;
+
+  bit          status_done [0:65535];
+
+  task automatic start_reset(input int length);
+    rst_n <= 1'b0;
+    assert_edge <= cycle + 1;
+    released <= 1'b0;
+    reset_left <= length;
+    resets++;
+  endtask
+
+  task automatic restart_channel();
+    playing = 1'b1;
+    entry = 1;
+    gap = 0;
+    pace = 0;
+    offering = 1'b0;
+    case_done = 1'b0;
+    case_reset_state = 0;
+    sample_beats = 0;
+    pass_start_edge = 0;
+    windows_ready = 0;
+    config_open = 1'b0;
+    config_beat = 0;
+    config_complete = 1'b0;
+    shadow_timeout = 20'hFFFFF;
+    active_timeout = 20'hFFFFF;
+    shadow_threshold = 20'hFFFFF;
+    active_threshold = 20'hFFFFF;
+
+    // The first sample beat can go ahead of the configuration packet, since
+    // the active set is only copied at window-ready.
+    skip_entry = 0;
+    if (sample_first) begin
+      for (int e = 1; e <= smp_total && skip_entry == 0; e++) begin
+        if (smp_mem[e][71:68] == 4'd0)
+          skip_entry = e;
+        else if (smp_mem[e][71:68] != 4'd1 && smp_mem[e][71:68] != 4'd3)
+          break;
+      end
+      if (skip_entry != 0) begin
+        offer_data = smp_mem[skip_entry][63:0];
+        offer_user = 1'b0;
+        offer_last = 1'b0;
+        offering = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic account_beat(input logic [63:0] data, input logic user, input logic last);
+    int unsigned edge_index;
+
+    edge_index = cycle + 1;
+    last_activity = cycle;
+    if (pass_start_edge == 0)
+      pass_start_edge = edge_index;
+
+    // Samples and window-ready
+    if (user == 1'b0) begin
+      sample_beats++;
+      if (sample_beats >= WINDOW_BEATS && (sample_beats - WINDOW_BEATS) % ADVANCE_BEATS == 0) begin
+        if (config_complete) begin
+          active_timeout = shadow_timeout;
+          active_threshold = shadow_threshold;
+        end
+        if (active_timeout > largest_timeout)
+          largest_timeout = active_timeout;
+        if (windows_ready < MAX_WINDOWS) begin
+          ready_edge[windows_ready] <= edge_index;
+          window_timeout[windows_ready] <= active_timeout;
+          window_threshold[windows_ready] <= active_threshold;
+        end
+        windows_ready++;
+      end
+      return;
+    end
+
+    // Configuration packets
+    if (!config_open) begin
+      config_open = 1'b1;
+      config_beat = 0;
+      config_complete = 1'b0;
+    end
+    if (config_beat == 8)
+      shadow_threshold = data[35:16];
+    if (config_beat == 9)
+      shadow_timeout = data[19:0];
+    if (last) begin
+      config_complete = config_beat == 9;
+      config_open = 1'b0;
+    end
+    config_beat++;
+  endtask
+
+  // The sample beat that completes window overrun_window is held back in
+  // the overrun run until the main sequence picks the edge.
+  function automatic bit beat_held();
+    if (!overrun_hold || offer_user != 1'b0)
+      return 1'b0;
+    if (sample_beats + 1 != WINDOW_BEATS + ADVANCE_BEATS * overrun_window)
+      return 1'b0;
+    return overrun_release_edge == 0 || cycle + 1 < overrun_release_edge;
+  endfunction
+
+  task automatic channel_step();
+    logic [71:0] line;
+
+    // Reset pin
+    if (reset_left > 0) begin
+      reset_left <= reset_left - 1;
+      if (reset_left == 1) begin
+        rst_n <= 1'b1;
+        release_edge <= cycle + 1;
+        released <= 1'b1;
+      end
+    end else if (reset_token != reset_token_seen) begin
+      reset_token_seen <= reset_token;
+      start_reset(reset_length);
+    end else if (case_reset_state == 1) begin
+      case_reset_state = 2;
+      start_reset(int'(smp_mem[entry][31:0]));
+    end else if (case_reset_state == 2 && !released) begin
+      case_reset_state = 3;
+    end
+
+    if (restart_token != channel_restart_seen) begin
+      channel_restart_seen = restart_token;
+      restart_channel();
+    end
+
+    // Junk beats around a reset, each held until taken
+    if (junk_request || case_reset_state != 0) begin
+      if (!junk_pending) begin
+        junk_data = {next_random(junk_random), next_random(junk_random)};
+        junk_user = next_random(junk_random) % 4 == 0;
+        junk_last = next_random(junk_random) % 4 == 0;
+        junk_pending = 1'b1;
+      end
+      smp_tvalid <= 1'b1;
+      smp_tdata <= junk_data;
+      smp_tuser <= junk_user;
+      smp_tlast <= junk_last;
+      if (smp_tready === 1'b1)
+        junk_pending = 1'b0;
+      if (case_reset_state == 3 && released) begin
+        case_reset_state = 0;
+        entry++;
+      end else begin
+        return;
+      end
+    end
+
+    if (!playing) begin
+      smp_tvalid <= 1'b0;
+      return;
+    end
+
+    // Next entry
+    if (!offering) begin
+      if (gap > 0) begin
+        gap--;
+        smp_tvalid <= 1'b0;
+        return;
+      end
+      while (!offering && entry <= smp_total) begin
+        if (entry == skip_entry) begin
+          entry++;
+          continue;
+        end
+        line = smp_mem[entry];
+        case (line[71:68])
+          4'd0, 4'd1: begin
+            offer_data = line[63:0];
+            offer_user = line[68];
+            offer_last = line[64];
+            offering = 1'b1;
+            entry++;
+          end
+          4'd2: begin
+            if (!status_done[line[15:0]]) begin
+              smp_tvalid <= 1'b0;
+              return;
+            end
+            entry++;
+          end
+          4'd3: begin
+            pace = int'(line[31:0]);
+            entry++;
+          end
+          4'd4: begin
+            if (line[63:32] != 0)
+              fail($sformatf("smp.hex entry %0d asks for an expectation restart (%0d), which the bench does not support",
+                             entry, line[63:32]));
+            case_reset_state = 1;
+            smp_tvalid <= 1'b0;
+            return;
+          end
+          default: begin
+            fail($sformatf("smp.hex entry %0d has unknown kind %0d", entry, line[71:68]));
+            entry++;
+          end
+        endcase
+      end
+      if (!offering) begin
+        case_done = 1'b1;
+        smp_tvalid <= 1'b0;
+        return;
+      end
+    end
+
+    beat_waiting = beat_held();
+    if (beat_waiting) begin
+      smp_tvalid <= 1'b0;
+      return;
+    end
+
+    // Offer and account
+    smp_tvalid <= 1'b1;
+    smp_tdata <= offer_data;
+    smp_tuser <= offer_user;
+    smp_tlast <= offer_last;
+    if (smp_tready === 1'b1) begin
+      account_beat(offer_data, offer_user, offer_last);
+      offering = 1'b0;
+      gap = pace;
+      if (jitter > 0)
+        gap = gap + int'(next_random(jitter_random) % (jitter + 1));
+    end
+  endtask
+
+  always @(negedge clk) channel_step();
+
+  // ------------------------------------------------------------------
+  // Decoder agent: soft and status packets in, re-encoded packets out
+  // ------------------------------------------------------------------
+
+  int          decoder_restart_seen = 0;
+  int          soft_index = 0;
+  int          status_index = 0;
+  bit          packet_open = 1'b0;
+  bit          packet_status = 1'b0;
+  bit          packet_failed = 1'b0;
+  int          packet_beat = 0;
+  logic [63:0] status_beat0;
+  bit          valid_seen = 1'b0;
+  int unsigned valid_edge = 0;
+  int unsigned soft_valid_edge [0:MAX_PACKETS-1];
+  int unsigned soft_end_edge [0:MAX_PACKETS-1];
+  int unsigned status_valid_edge [0:MAX_WINDOWS-1];
+  int          packets_lost = 0;
+
+  int unsigned ready_random = 32'h9e37_79b9;
+  int          ready_left = 0;
+  bit          ready_state = 1'b1;
+  int          ready_low_cycles = 0;
+
+  int unsigned most_burst_cycles = 0;
+  int unsigned most_window_cycles = 0;
+  int          window_checks = 0;
+  int          count_checks = 0;
+  int          overrun_windows = 0;
+  int          aborted_packets = 0;
+  int          complete_packets [0:MAX_WINDOWS-1];
+
+  // A window whose packets the bench checks by rule alone, and the epoch
+  // offset of the model's later tags
+  int          bench_window = -1;
+  int          epoch_shift = 0;
+  bit          packet_own = 1'b0;
+  int          own_complete = 0;
+  int          own_aborted = 0;
+  int unsigned own_valid_edge [0:7];
+  logic [63:0] own_previous;
+
+  // Iterations as the expected soft packets give them
+  int          group_of [0:MAX_PACKETS-1];
+  int          group_total = 0;
+  int          group_first [0:MAX_GROUPS-1];
+  int          group_last [0:MAX_GROUPS-1];
+  int          group_window [0:MAX_GROUPS-1];
+  logic [4:0]  group_epoch [0:MAX_GROUPS-1];
+  int          group_count [0:MAX_GROUPS-1];
+  int unsigned group_close [0:MAX_GROUPS-1];
+  logic [7:0]  group_returned [0:MAX_GROUPS-1];
+  int          group_failed [0:MAX_GROUPS-1];
+  int          group_good [0:MAX_GROUPS-1];
+  bit          group_race [0:MAX_GROUPS-1];
+  int          current_group = -1;
+
+  // Re-encoded packets the block must drop
+  int unsigned drop_header_edge [0:MAX_DROPS-1];
+  int unsigned drop_end_edge [0:MAX_DROPS-1];
+  int          drop_total = 0;
+  int          drops_reported = 0;
+  int unsigned last_answer_edge [0:MAX_WINDOWS-1];
+
+  // Answer slots
+  bit          slot_used [0:SLOTS-1];
+  int unsigned slot_start [0:SLOTS-1];
+  int unsigned slot_hold [0:SLOTS-1];
+  int unsigned slot_order [0:SLOTS-1];
+  int          slot_length [0:SLOTS-1];
+  bit          slot_swept [0:SLOTS-1];
+  int          slot_group [0:SLOTS-1];
+  logic [31:0] slot_word [0:SLOTS-1][0:9];
+  bit          slot_last [0:SLOTS-1][0:9];
+  int unsigned slot_header_edge [0:SLOTS-1];
+  int unsigned answer_order = 0;
+  int          active_slot = -1;
+  int          active_word = 0;
+  bit          renc_junk_pending = 1'b0;
+  logic [31:0] renc_junk_data;
+  logic        renc_junk_last;
+  bit          renc_junk_after_release = 1'b0;
+  int unsigned renc_random = 32'h0bad_cafe;
+  int unsigned renc_words = 0;
+
+  // Time-out sweep
+  bit          sweep_pending [0:MAX_PACKETS-1];
+  int          sweep_groups = 0;
+  int          sweep_on_time = 0;
+  int          sweep_late = 0;
+  int          sweep_offset_low = 0;
+  int          sweep_offset_high = 0;
+
+  function automatic int expected_window(input int packet);
+    return int'(soft_mem[1 + SOFT_BEATS * packet][61:46]);
+  endfunction
+
+  function automatic logic [63:0] expected_header(input int packet);
+    return soft_mem[1 + SOFT_BEATS * packet];
+  endfunction
+
+  function automatic logic [4:0] epoch_offset(input int window);
+    return (bench_window >= 0 && window > bench_window) ? 5'(epoch_shift) : 5'd0;
+  endfunction
+
+  function automatic logic [63:0] shifted_header(input int packet);
+    logic [63:0] header;
+    header = expected_header(packet);
+    header[7:3] = header[7:3] + epoch_offset(int'(header[61:46]));
+    return header;
+  endfunction
+
+  function automatic logic [7:0] answer_tag(input int packet);
+    logic [7:0] tag;
+    tag = renc_mem[2 + 10 * packet][7:0];
+    tag[7:3] = tag[7:3] + epoch_offset(expected_window(packet));
+    return tag;
+  endfunction
+
+  function automatic string header_difference(input logic [63:0] expected, input logic [63:0] seen);
+    if (expected[7:0] !== seen[7:0])
+      return $sformatf("tag expected 0x%02h seen 0x%02h", expected[7:0], seen[7:0]);
+    if (expected[21:8] !== seen[21:8])
+      return $sformatf("lag expected %0d seen %0d", expected[21:8], seen[21:8]);
+    if (expected[41:22] !== seen[41:22])
+      return $sformatf("energy expected %0d seen %0d", expected[41:22], seen[41:22]);
+    if (expected[45:42] !== seen[45:42])
+      return $sformatf("iteration expected %0d seen %0d", expected[45:42], seen[45:42]);
+    if (expected[61:46] !== seen[61:46])
+      return $sformatf("window expected %0d seen %0d", expected[61:46], seen[61:46]);
+    if (expected[62] !== seen[62])
+      return $sformatf("bit 62 expected %0d seen %0d", expected[62], seen[62]);
+    return $sformatf("abort expected %0d seen %0d", expected[63], seen[63]);
+  endfunction
+
+  function automatic string soft_difference(input int beat, input logic [63:0] expected, input logic [63:0] seen);
+    for (int b = 0; b < 8; b++) begin
+      if (expected[8*b +: 8] !== seen[8*b +: 8])
+        return $sformatf("symbol %0d %s expected %0d seen %0d (byte %0d)", 4 * (beat - 1) + b / 2, (b % 2 == 0) ? "I" : "Q",
+                         $signed(expected[8*b +: 8]), $signed(seen[8*b +: 8]), b);
+    end
+    return "no difference";
+  endfunction
+
+  function automatic string status_difference(input logic [63:0] expected, input logic [63:0] seen);
+    if (expected[15:0] !== seen[15:0])
+      return $sformatf("window expected %0d seen %0d", expected[15:0], seen[15:0]);
+    if (expected[19:16] !== seen[19:16])
+      return $sformatf("searches expected %0d seen %0d", expected[19:16], seen[19:16]);
+    if (expected[27:20] !== seen[27:20])
+      return $sformatf("bursts despread expected %0d seen %0d", expected[27:20], seen[27:20]);
+    if (expected[35:28] !== seen[35:28])
+      return $sformatf("bursts subtracted expected %0d seen %0d", expected[35:28], seen[35:28]);
+    if (expected[43:36] !== seen[43:36])
+      return $sformatf("failed CRC expected %0d seen %0d", expected[43:36], seen[43:36]);
+    if (expected[51:44] !== seen[51:44])
+      return $sformatf("tags skipped expected %0d seen %0d", expected[51:44], seen[51:44]);
+    if (expected[52] !== seen[52])
+      return $sformatf("overrun expected %0d seen %0d", expected[52], seen[52]);
+    if (expected[53] !== seen[53])
+      return $sformatf("iteration limit expected %0d seen %0d", expected[53], seen[53]);
+    return $sformatf("bits 63:54 expected 0x%0h seen 0x%0h", expected[63:54], seen[63:54]);
+  endfunction
+
+  // Scheduling
+  function automatic int free_slot();
+    for (int s = 0; s < SLOTS; s++)
+      if (!slot_used[s])
+        return s;
+    return -1;
+  endfunction
+
+  task automatic add_answer(input int unsigned start, input int unsigned hold, input int line, input int length,
+                            input logic [7:0] tag, input int group, input bit swept);
+    int s;
+
+    s = free_slot();
+    if (s < 0) begin
+      fail("more than 32 re-encoded answers pending");
+      return;
+    end
+    slot_used[s] = 1'b1;
+    slot_start[s] = start;
+    slot_hold[s] = hold;
+    slot_order[s] = answer_order++;
+    slot_length[s] = length;
+    slot_swept[s] = swept;
+    slot_group[s] = group;
+    for (int w = 0; w < 9; w++) begin
+      slot_word[s][w] = renc_mem[line + 1 + w][31:0];
+      slot_last[s][w] = w == length - 1;
+    end
+    slot_word[s][0][7:0] = tag;
+  endtask
+
+  task automatic schedule_answer(input int packet, input int unsigned end_edge);
+    int          line;
+    int          action;
+    int unsigned start;
+    logic [31:0] header;
+
+    if (packet >= renc_total) begin
+      fail($sformatf("soft packet %0d has no entry in renc.hex (%0d entries)", packet, renc_total));
+      return;
+    end
+    line = 1 + 10 * packet;
+    action = int'(renc_mem[line][43:40]);
+    start = end_edge + ((renc_mem[line][31:0] == 0) ? 1 : renc_mem[line][31:0]);
+    header = renc_mem[line + 1][31:0];
+    header[7:0] = answer_tag(packet);
+
+    // Plain answers wait for the sweep in the time-out run
+    if (sweep_timeout && action == 0) begin
+      sweep_pending[packet] = 1'b1;
+      return;
+    end
+
+    case (action)
+      0: add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
+      1: ;
+      2: add_answer(start, 0, line, 6, header[7:0], group_of[packet], 1'b0);
+      3: begin
+        add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
+        add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
+      end
+      4: begin
+        add_answer(start, 0, line, 9, {header[7:3] - 5'd1, 3'd7}, group_of[packet], 1'b0);
+        add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
+      end
+      default: fail($sformatf("renc.hex packet %0d has unknown action %0d", packet, action));
+    endcase
+  endtask
+
+  // Plain answers of one iteration are placed around its time-out: the ninth
+  // words land ten edges apart, and one of them lands at the offset that the
+  // sweep gives this iteration. One answer always lands before the time-out,
+  // so the iteration subtracts something and the window end stays defined.
+  task automatic schedule_sweep(input int group, input int unsigned close_edge);
+    int unsigned ninth;
+    int          pending;
+    int          pick;
+    int          offset;
+    int          count;
+    int          shift;
+    int          offsets [0:10];
+
+    offsets = '{0, 1, -1, 2, -2, 3, -3, 4, -4, 12, -12};
+    pending = 0;
+    for (int p = group_first[group]; p <= group_last[group]; p++)
+      if (sweep_pending[p])
+        pending++;
+    if (pending == 0)
+      return;
+    pick = sweep_groups % pending;
+    offset = offsets[sweep_groups % 11];
+    sweep_groups++;
+    if (offset > 0 && pick == 0 && pending > 1)
+      pick = 1;
+
+    // The first header may not come before the iteration's last soft beat
+    shift = 0;
+    if (int'(close_edge) + offset - 10 * pick - 8 <= int'(group_close[group] - window_timeout[group_window[group]]))
+      shift = int'(group_close[group] - window_timeout[group_window[group]]) + 9 - (int'(close_edge) + offset - 10 * pick - 8);
+
+    count = 0;
+    for (int p = group_first[group]; p <= group_last[group]; p++) begin
+      if (!sweep_pending[p])
+        continue;
+      sweep_pending[p] = 1'b0;
+      ninth = int'(close_edge) + offset + shift + 10 * (count - pick);
+      add_answer(ninth - 8, ninth, 1 + 10 * p, 9, answer_tag(p), group, 1'b1);
+      count++;
+    end
+  endtask
+
+  task automatic clear_answers();
+    for (int s = 0; s < SLOTS; s++)
+      slot_used[s] = 1'b0;
+    active_slot = -1;
+    active_word = 0;
+  endtask
+
+  function automatic bit answers_idle();
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_used[s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The acceptance rule of the re-encoded stream, applied to each packet
+  // that the bench finishes sending
+  function automatic bit group_open(input int group, input int unsigned end_edge);
+    int window;
+
+    window = group_window[group];
+    if (group_close[group] != 0 && end_edge > group_close[group])
+      return 1'b0;
+    if (windows_ready > window + 1 && ready_edge[window + 1] <= end_edge)
+      return 1'b0;
+    if (status_done[window])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic classify_answer(input int s, input int unsigned end_edge);
+    logic [7:0] tag;
+    int         group;
+    bit         accepted;
+    int         window;
+
+    tag = slot_word[s][0][7:0];
+    group = current_group;
+    accepted = 1'b0;
+    if (slot_length[s] == 9 && group >= 0 && tag[7:3] == group_epoch[group] + epoch_offset(group_window[group]) &&
+        int'(tag[2:0]) < group_count[group] &&
+        !group_returned[group][tag[2:0]] && group_open(group, end_edge))
+      accepted = 1'b1;
+
+    // Answers that end close to the next window-ready race with the overrun
+    if (group >= 0) begin
+      window = group_window[group];
+      if (window < MAX_WINDOWS && end_edge > last_answer_edge[window])
+        last_answer_edge[window] = end_edge;
+      if (windows_ready > window + 1 && end_edge + RACE_MARGIN >= ready_edge[window + 1] &&
+          end_edge <= ready_edge[window + 1] + RACE_MARGIN)
+        group_race[group] = 1'b1;
+    end
+
+    if (accepted) begin
+      group_returned[group][tag[2:0]] = 1'b1;
+      if (slot_word[s][0][8])
+        group_good[group]++;
+      else
+        group_failed[group]++;
+    end else if (drop_total < MAX_DROPS) begin
+      drop_header_edge[drop_total] = slot_header_edge[s];
+      drop_end_edge[drop_total] = end_edge;
+      drop_total++;
+    end
+
+    // Sweep coverage
+    if (slot_swept[s] && slot_group[s] >= 0 && group_close[slot_group[s]] != 0) begin
+      int offset;
+      offset = int'(end_edge) - int'(group_close[slot_group[s]]);
+      if (offset < sweep_offset_low)
+        sweep_offset_low = offset;
+      if (offset > sweep_offset_high)
+        sweep_offset_high = offset;
+      if (offset >= -2 && offset <= 0)
+        sweep_on_time++;
+      if (offset >= 1 && offset <= 3)
+        sweep_late++;
+    end
+  endtask
+
+  // Status packets
+  task automatic check_counts(input int unsigned window, input logic [63:0] beat0, input logic [63:0] beat1,
+                              input int unsigned status_edge);
+    int  failed;
+    int  good;
+    int  skipped;
+    bit  skipped_known;
+    bit  race;
+    int  returned;
+    int  lower;
+    int  upper;
+
+    // Overrun from the window-ready edges
+    if (windows_ready > window + 1 && ready_edge[window + 1] + WINDOW_MARGIN < status_edge && ready_percent >= 100 &&
+        beat0[52] !== 1'b1)
+      fail($sformatf("window %0d: window %0d became ready at edge %0d, before the window ended, but the status packet (edge %0d) has no overrun flag",
+                     window, window + 1, ready_edge[window + 1], status_edge));
+    if ((windows_ready <= window + 1 || ready_edge[window + 1] >= status_edge) && beat0[52] !== 1'b0)
+      fail($sformatf("window %0d reports an overrun, but window %0d was not ready before the status packet (edge %0d)",
+                     window, window + 1, status_edge));
+
+    // Bursts despread to the end, from the complete soft packets
+    if (window < MAX_WINDOWS && beat0[27:20] != 8'(complete_packets[window]))
+      fail($sformatf("window %0d: %0d complete soft packets arrived, the status packet counts %0d bursts despread",
+                     window, complete_packets[window], beat0[27:20]));
+
+    // Counts from the answers sent
+    failed = 0;
+    good = 0;
+    skipped = 0;
+    skipped_known = 1'b1;
+    race = 1'b0;
+    for (int g = 0; g <= current_group && g < group_total; g++) begin
+      if (group_window[g] != int'(window))
+        continue;
+      failed += group_failed[g];
+      good += group_good[g];
+      race |= group_race[g];
+      returned = $countones(group_returned[g]);
+      if (returned < group_count[g]) begin
+        if (group_close[g] != 0 && group_close[g] < status_edge &&
+            !(windows_ready > window + 1 && ready_edge[window + 1] <= group_close[g] + RACE_MARGIN))
+          skipped += group_count[g] - returned;
+        else
+          skipped_known = 1'b0;
+      end
+    end
+    if (race) begin
+      $display("note: window %0d has an answer within %0d edges of the next window-ready, so its answer counts are not checked",
+               window, RACE_MARGIN);
+    end else begin
+      count_checks++;
+      if (beat0[43:36] != 8'(failed))
+        fail($sformatf("window %0d: the bench's answers give %0d failed CRC, the status packet %0d", window, failed, beat0[43:36]));
+      if (beat0[52] == 1'b0 && beat0[35:28] != 8'(good))
+        fail($sformatf("window %0d: the bench's answers give %0d bursts to subtract, the status packet %0d", window, good, beat0[35:28]));
+      if (beat0[52] == 1'b0 && skipped_known && beat0[51:44] != 8'(skipped))
+        fail($sformatf("window %0d: the bench's answers give %0d tags skipped at the time-out, the status packet %0d",
+                       window, skipped, beat0[51:44]));
+    end
+
+    // Dropped packets, counted somewhere between their header and the status snapshot
+    drops_reported += int'(beat1[7:0]);
+    lower = 0;
+    upper = 0;
+    for (int d = 0; d < drop_total; d++) begin
+      if (drop_end_edge[d] + WINDOW_MARGIN <= status_edge)
+        lower++;
+      if (drop_header_edge[d] < status_edge)
+        upper++;
+    end
+    if (drops_reported < lower || drops_reported > upper)
+      fail($sformatf("window %0d: %0d dropped packets reported so far, but the bench sent %0d to %0d that must be dropped by then",
+                     window, drops_reported, lower, upper));
+  endtask
+
+  task automatic finish_status(input logic [63:0] beat1);
+    int unsigned window;
+    int unsigned reported;
+    int unsigned measured;
+    logic [63:0] expected1;
+    int unsigned status_edge;
+
+    window = 32'(status_beat0[15:0]);
+    status_edge = status_valid_edge[status_index];
+    expected1 = status_mem[2 + 2 * status_index];
+    if (!packet_failed && expected1[15:8] !== beat1[15:8])
+      fail($sformatf("status packet %0d (window %0d) beat 1: configuration errors expected %0d seen %0d",
+                     status_index, window, expected1[15:8], beat1[15:8]));
+    if (!packet_failed && !timing_run && expected1[7:0] !== beat1[7:0])
+      fail($sformatf("status packet %0d (window %0d) beat 1: dropped packets expected %0d seen %0d",
+                     status_index, window, expected1[7:0], beat1[7:0]));
+    if (beat1[63:52] !== 12'd0)
+      fail($sformatf("status packet %0d beat 1: bits 63:52 are 0x%0h, not 0", status_index, beat1[63:52]));
+    if (status_beat0[52])
+      overrun_windows++;
+
+    // Busy and window cycles
+    if (32'(beat1[51:36]) > most_burst_cycles)
+      most_burst_cycles = 32'(beat1[51:36]);
+    if (32'(beat1[35:16]) > most_window_cycles)
+      most_window_cycles = 32'(beat1[35:16]);
+    if (window < windows_ready && window < MAX_WINDOWS && ready_percent >= 100 && status_beat0[52] == 1'b0) begin
+      reported = 32'(beat1[35:16]);
+      measured = status_edge - ready_edge[window];
+      if (measured > 32'hFFFFF)
+        measured = 32'hFFFFF;
+      window_checks++;
+      if (measured > reported + WINDOW_MARGIN || reported > measured + WINDOW_MARGIN)
+        fail($sformatf("window %0d reports %0d window cycles, the ports show %0d (window-ready at edge %0d, status at edge %0d)",
+                       window, reported, measured, ready_edge[window], status_edge));
+    end
+
+    $display("window %0d: status at edge %0d, %0d window cycles (%0d at the ports), %0d busy cycles at most, beat 0 0x%016h",
+             window, status_edge, beat1[35:16], (window < windows_ready) ? status_edge - ready_edge[window] : 0,
+             beat1[51:36], status_beat0);
+    if (!packet_failed)
+      check_counts(window, status_beat0, beat1, status_edge);
+    status_done[window] <= 1'b1;
+    status_index++;
+  endtask
+
+  // Header of a soft packet that the model's files do not hold
+  task automatic check_own_header(input logic [63:0] data);
+    int index;
+
+    index = own_complete + own_aborted;
+    if (index < 8)
+      own_valid_edge[index] = valid_edge;
+    if (own_aborted > 0)
+      fail($sformatf("soft packet of window %0d after its aborted packet", bench_window));
+    if (data[45:42] != 4'd0 || data[62] != 1'b0 || data[7:0] != {group_epoch[0], 3'(index)})
+      fail($sformatf("soft packet %0d of window %0d has header 0x%016h: tag 0x%02h and iteration 0 expected",
+                     index, bench_window, data, {group_epoch[0], 3'(index)}));
+    if (data[21:8] < 14'd5472 || data[21:8] > 14'd11256)
+      fail($sformatf("soft packet %0d of window %0d has lag %0d, outside the accepted range", index, bench_window, data[21:8]));
+    if (data[41:22] < window_threshold[bench_window])
+      fail($sformatf("soft packet %0d of window %0d has energy %0d, under the threshold %0d", index, bench_window,
+                     data[41:22], window_threshold[bench_window]));
+    if (index > 0 && (data[41:22] > own_previous[41:22] || (data[41:22] == own_previous[41:22] && data[21:8] < own_previous[21:8])))
+      fail($sformatf("soft packet %0d of window %0d (energy %0d, lag %0d) is stronger than the one before (energy %0d, lag %0d)",
+                     index, bench_window, data[41:22], data[21:8], own_previous[41:22], own_previous[21:8]));
+    own_previous = data;
+  endtask
+
+  logic [15:0] packet_window;
+
+  task automatic take_soft_beat(input logic [63:0] data, input logic user, input logic last);
+    int unsigned edge_index;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    int          group;
+
+    edge_index = cycle + 1;
+    last_activity = cycle;
+
+    // Packet start
+    if (!packet_open) begin
+      packet_open = 1'b1;
+      packet_window = data[61:46];
+      packet_status = user;
+      packet_beat = 0;
+      packet_failed = 1'b0;
+      packet_own = bench_window >= 0 && user == 1'b0 && int'(data[61:46]) == bench_window;
+      if (packet_own) begin
+        check_own_header(data);
+      end else if (user == 1'b0) begin
+        if (soft_index >= soft_total) begin
+          fail($sformatf("soft packet %0d arrives, but the case has %0d (header 0x%016h)", soft_index, soft_total, data));
+          packet_failed = 1'b1;
+        end else begin
+          soft_valid_edge[soft_index] = valid_edge;
+          current_group = group_of[soft_index];
+          if (status_done[data[61:46]])
+            fail($sformatf("soft packet %0d of window %0d arrives after that window's status packet", soft_index, data[61:46]));
+        end
+      end else begin
+        if (status_index >= status_total) begin
+          fail($sformatf("status packet %0d arrives, but the case has %0d (beat 0 0x%016h)", status_index, status_total, data));
+          packet_failed = 1'b1;
+        end else begin
+          status_valid_edge[status_index] = valid_edge;
+          if (soft_index < soft_total && expected_window(soft_index) == int'(data[15:0]))
+            fail($sformatf("status packet of window %0d arrives before soft packet %0d of that window", data[15:0], soft_index));
+        end
+      end
+    end else if (user !== packet_status) begin
+      fail($sformatf("%s packet interleaved with a %s beat at beat %0d", packet_status ? "status" : "soft",
+                     user ? "status" : "soft", packet_beat));
+      packet_failed = 1'b1;
+    end
+
+    // Beat against the model
+    if (packet_own) begin
+      for (int b = 0; b < 8; b++)
+        if (packet_beat > 0 && data[8*b+5 +: 3] != 3'b000 && data[8*b+5 +: 3] != 3'b111)
+          fail($sformatf("soft packet of window %0d, tag 0x%02h, beat %0d byte %0d is 0x%02h, not a 6-bit value",
+                         bench_window, own_previous[7:0], packet_beat, b, data[8*b +: 8]));
+    end else if (!packet_failed) begin
+      if (!packet_status) begin
+        expected = (packet_beat == 0) ? shifted_header(soft_index) : soft_mem[1 + SOFT_BEATS * soft_index + packet_beat];
+        if (data !== expected) begin
+          if (packet_beat == 0)
+            fail($sformatf("soft packet %0d (tag 0x%02h) header: %s", soft_index, expected[7:0], header_difference(expected, data)));
+          else
+            fail($sformatf("soft packet %0d (tag 0x%02h) beat %0d: %s", soft_index, soft_mem[1 + SOFT_BEATS * soft_index][7:0],
+                           packet_beat, soft_difference(packet_beat, expected, data)));
+          packet_failed = 1'b1;
+        end
+      end else if (packet_beat == 0) begin
+        status_beat0 = data;
+        expected = status_mem[1 + 2 * status_index];
+        // The answer counts depend on the bench's own timing in these runs.
+        // The searches, subtractions and skipped tags of a window cut short
+        // by an overrun are left open, so they are not compared.
+        mask = timing_run ? ~64'h000F_FFFF_F000_0000 : ~64'd0;
+        if (expected[52] || data[52])
+          mask = mask & ~64'h000F_F00F_F00F_0000;
+        if (bench_window >= 0 && int'(data[15:0]) == bench_window) begin
+          expected = {10'd0, 1'b0, 1'b1, data[51:44], 8'd0, 8'd0, 8'(own_complete), 4'd1, data[15:0]};
+          mask = ~64'd0;
+        end
+        if ((data & mask) !== (expected & mask)) begin
+          fail($sformatf("status packet %0d (window %0d) beat 0: %s", status_index, expected[15:0],
+                         status_difference(expected & mask, data & mask)));
+          packet_failed = 1'b1;
+        end
+      end
+    end
+
+    // Packet length
+    if (!packet_status) begin
+      if (packet_beat == 0 && data[63] === 1'b1) begin
+        aborted_packets++;
+        if (!last)
+          fail($sformatf("aborted soft packet %0d does not end with its header", soft_index));
+      end
+      if (packet_beat == 0 && last && data[63] !== 1'b1)
+        fail($sformatf("soft packet %0d ends with its header but has no abort flag", soft_index));
+      if (last && packet_beat != 0 && packet_beat != SOFT_BEATS - 1)
+        fail($sformatf("soft packet %0d ends after %0d beats", soft_index, packet_beat + 1));
+      if (!last && packet_beat == SOFT_BEATS - 1)
+        fail($sformatf("soft packet %0d has no tlast on beat %0d", soft_index, packet_beat));
+    end else begin
+      if (last && packet_beat != 1)
+        fail($sformatf("status packet %0d ends after %0d beats", status_index, packet_beat + 1));
+      if (!last && packet_beat == 1)
+        fail($sformatf("status packet %0d has no tlast on beat 1", status_index));
+      if (packet_beat == 1 && status_index < status_total)
+        finish_status(data);
+    end
+
+    // Packet end
+    packet_beat++;
+    valid_seen = 1'b0;
+    if (last || (!packet_status && packet_beat == SOFT_BEATS) || (packet_status && packet_beat == 2)) begin
+      if (!packet_status && packet_beat == SOFT_BEATS && int'(packet_window) < MAX_WINDOWS)
+        complete_packets[int'(packet_window)]++;
+      if (packet_own) begin
+        if (packet_beat == 1)
+          own_aborted++;
+        else
+          own_complete++;
+      end else if (!packet_status && soft_index < soft_total) begin
+        soft_end_edge[soft_index] = edge_index;
+        group = group_of[soft_index];
+        if (soft_index == group_last[group])
+          group_close[group] = edge_index + window_timeout[group_window[group]];
+        schedule_answer(soft_index, edge_index);
+        if (sweep_timeout && soft_index == group_last[group])
+          schedule_sweep(group, group_close[group]);
+        soft_index++;
+      end
+      packet_open = 1'b0;
+    end
+  endtask
+
+  function automatic bit next_ready();
+    if (ready_percent >= 100)
+      return 1'b1;
+    if (ready_left == 0) begin
+      ready_state = int'(next_random(ready_random) % 100) < ready_percent;
+      ready_left = 1 + int'(next_random(ready_random) % 8);
+      // Now and then a long stall, long enough to fill both soft-buffer halves
+      if (!ready_state && next_random(ready_random) % 32 == 0)
+        ready_left = 200 + int'(next_random(ready_random) % 1800);
+    end
+    ready_left--;
+    if (!ready_state)
+      ready_low_cycles++;
+    return ready_state;
+  endfunction
+
+  task automatic restart_decoder();
+    soft_index = 0;
+    status_index = 0;
+    packet_open = 1'b0;
+    valid_seen = 1'b0;
+    current_group = -1;
+    own_complete = 0;
+    own_aborted = 0;
+    for (int w = 0; w < MAX_WINDOWS; w++)
+      complete_packets[w] = 0;
+    for (int w = 0; w < 65536; w++)
+      status_done[w] <= 1'b0;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_close[g] = 0;
+      group_returned[g] = 8'd0;
+      group_failed[g] = 0;
+      group_good[g] = 0;
+      group_race[g] = 1'b0;
+    end
+    for (int p = 0; p < MAX_PACKETS; p++)
+      sweep_pending[p] = 1'b0;
+    for (int w = 0; w < MAX_WINDOWS; w++)
+      last_answer_edge[w] = 0;
+    drop_total = 0;
+    drops_reported = 0;
+    clear_answers();
+  endtask
+
+  task automatic send_renc();
+    int best;
+
+    // Junk words around a reset, each held until taken
+    if (junk_request || case_reset_state != 0 || (renc_junk_after_release && renc_tready !== 1'b1)) begin
+      if (!renc_junk_pending) begin
+        renc_junk_data = next_random(renc_random);
+        renc_junk_last = next_random(renc_random) % 4 == 0;
+        renc_junk_pending = 1'b1;
+      end
+      renc_tvalid <= 1'b1;
+      renc_tdata <= renc_junk_data;
+      renc_tlast <= renc_junk_last;
+      if (renc_tready === 1'b1)
+        renc_junk_pending = 1'b0;
+      renc_junk_after_release = 1'b1;
+      return;
+    end
+    renc_junk_after_release = 1'b0;
+
+    // Earliest due answer
+    if (active_slot < 0 && !hold_answers) begin
+      best = -1;
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_used[s] && slot_start[s] <= cycle + 1)
+          if (best < 0 || slot_order[s] < slot_order[best])
+            best = s;
+      active_slot = best;
+      active_word = 0;
+    end
+    if (active_slot < 0 || (active_word == slot_length[active_slot] - 1 && cycle + 1 < slot_hold[active_slot])) begin
+      renc_tvalid <= 1'b0;
+      return;
+    end
+
+    renc_tvalid <= 1'b1;
+    renc_tdata <= slot_word[active_slot][active_word];
+    renc_tlast <= slot_last[active_slot][active_word];
+    if (renc_tready === 1'b1) begin
+      last_activity = cycle;
+      renc_words++;
+      if (active_word == 0)
+        slot_header_edge[active_slot] = cycle + 1;
+      active_word++;
+      if (active_word == slot_length[active_slot]) begin
+        classify_answer(active_slot, cycle + 1);
+        slot_used[active_slot] = 1'b0;
+        active_slot = -1;
+      end
+    end
+  endtask
+
+  bit          previous_valid = 1'b0;
+  bit          previous_ready = 1'b0;
+  logic [65:0] previous_beat;
+  bit          was_quiet = 1'b1;
+
+  task automatic decoder_step();
+    bit ready;
+    bit quiet;
+
+    if (restart_token != decoder_restart_seen) begin
+      decoder_restart_seen = restart_token;
+      restart_decoder();
+    end
+
+    // Packets in flight are lost at a reset, and the drop count restarts
+    quiet = !released || junk_request || case_reset_state != 0;
+    if (quiet) begin
+      if (packet_open)
+        packets_lost++;
+      packet_open = 1'b0;
+      valid_seen = 1'b0;
+      clear_answers();
+      drop_total = 0;
+      drops_reported = 0;
+    end
+
+    ready = next_ready() || quiet;
+    soft_tready <= ready;
+
+    // Soft beats held until taken
+    if (previous_valid && !previous_ready && !quiet && !was_quiet && cycle + 1 > release_edge + OPEN_LATEST) begin
+      if (soft_tvalid !== 1'b1)
+        fail("soft_tvalid fell before its beat was taken");
+      else if ({soft_tuser, soft_tlast, soft_tdata} !== previous_beat)
+        fail($sformatf("soft beat changed before it was taken: 0x%017h then 0x%017h", previous_beat,
+                       {soft_tuser, soft_tlast, soft_tdata}));
+    end
+    previous_valid = soft_tvalid === 1'b1;
+    previous_ready = ready;
+    previous_beat = {soft_tuser, soft_tlast, soft_tdata};
+    was_quiet = quiet;
+
+    if (soft_tvalid === 1'b1 && !valid_seen) begin
+      valid_seen = 1'b1;
+      valid_edge = cycle + 1;
+    end
+    if (soft_tvalid === 1'b1 && ready && !quiet)
+      take_soft_beat(soft_tdata, soft_tuser, soft_tlast);
+
+    send_renc();
+  endtask
+
+  always @(negedge clk) decoder_step();
+
+  // ------------------------------------------------------------------
+  // Port rules
+  // ------------------------------------------------------------------
+
+  bit          smp_open_seen = 1'b0;
+  bit          renc_open_seen = 1'b0;
+  int unsigned open_edge = 0;
+  int unsigned port_close_edge = 0;
+
+  always @(negedge clk) begin : port_rules
+    int unsigned edge_index;
+    bit          must_close;
+    bit          must_open;
+
+    edge_index = cycle + 1;
+    must_close = edge_index >= assert_edge + CLOSE_EDGES && (!released || edge_index < release_edge + OPEN_EARLIEST);
+    must_open = released && rst_n === 1'b1 && edge_index >= release_edge + OPEN_LATEST;
+
+    // Closed in reset
+    if (!released && port_close_edge < assert_edge && smp_tready === 1'b0)
+      port_close_edge = edge_index;
+    if (must_close && (smp_tready !== 1'b0 || renc_tready !== 1'b0 || soft_tvalid !== 1'b0))
+      fail($sformatf("port open at edge %0d in reset (asserted at edge %0d%s): smp_tready %b renc_tready %b soft_tvalid %b",
+                     edge_index, assert_edge, released ? $sformatf(", released at edge %0d", release_edge) : "",
+                     smp_tready, renc_tready, soft_tvalid));
+
+    // Open out of reset, and staying open
+    if (released && rst_n === 1'b1 && edge_index >= release_edge + OPEN_EARLIEST) begin
+      if (smp_open_seen && smp_tready !== 1'b1)
+        fail($sformatf("smp_tready fell at edge %0d out of reset", edge_index));
+      if (renc_open_seen && renc_tready !== 1'b1)
+        fail($sformatf("renc_tready fell at edge %0d out of reset", edge_index));
+      if (smp_tready === 1'b1 && !smp_open_seen) begin
+        smp_open_seen = 1'b1;
+        open_edge = edge_index;
+        $display("reset at edge %0d: smp_tready low from edge %0d, high again from edge %0d, %0d edges after release",
+                 assert_edge, port_close_edge, open_edge, open_edge - release_edge);
+      end
+      if (renc_tready === 1'b1)
+        renc_open_seen = 1'b1;
+      if (must_open && (smp_tready !== 1'b1 || renc_tready !== 1'b1))
+        fail($sformatf("ports still closed at edge %0d, reset released at edge %0d: smp_tready %b renc_tready %b",
+                       edge_index, release_edge, smp_tready, renc_tready));
+    end else begin
+      smp_open_seen = 1'b0;
+      renc_open_seen = 1'b0;
+    end
+
+    // No unknown outputs once reset has acted
+    if (edge_index >= 1 + CLOSE_EDGES) begin
+      if ($isunknown({smp_tready, renc_tready, soft_tvalid, scan_out}))
+        fail($sformatf("unknown output: smp_tready %b renc_tready %b soft_tvalid %b scan_out %b",
+                       smp_tready, renc_tready, soft_tvalid, scan_out));
+      if (soft_tvalid === 1'b1 && $isunknown({soft_tuser, soft_tlast, soft_tdata}))
+        fail($sformatf("unknown soft beat: tuser %b tlast %b tdata %h", soft_tuser, soft_tlast, soft_tdata));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+
+  task automatic load_case();
+    logic [63:0] header;
+    logic [63:0] previous;
+
+    case_dir = {"tests/cases/", case_name};
+    $readmemh({case_dir, "/smp.hex"}, smp_mem);
+    $readmemh({case_dir, "/soft.hex"}, soft_mem);
+    $readmemh({case_dir, "/status.hex"}, status_mem);
+    $readmemh({case_dir, "/renc.hex"}, renc_mem);
+    if ($isunknown({smp_mem[0], soft_mem[0], status_mem[0], renc_mem[0]})) begin
+      fail($sformatf("case %s is missing or incomplete", case_dir));
+      finish_run();
+    end
+    smp_total = int'(smp_mem[0]);
+    soft_total = int'(soft_mem[0]);
+    status_total = int'(status_mem[0]);
+    renc_total = int'(renc_mem[0]);
+    if (smp_total >= SMP_LINES || SOFT_BEATS * soft_total >= SOFT_LINES || 2 * status_total >= STATUS_LINES ||
+        10 * renc_total >= RENC_LINES || soft_total > MAX_PACKETS || status_total > MAX_WINDOWS) begin
+      fail($sformatf("case %s is larger than the bench's tables", case_dir));
+      finish_run();
+    end
+
+    // Iterations: runs of soft packets with one window and iteration
+    group_total = 0;
+    for (int p = 0; p < soft_total; p++) begin
+      header = expected_header(p);
+      if (p == 0 || header[61:42] != previous[61:42]) begin
+        if (group_total == MAX_GROUPS) begin
+          fail("the case has more iterations than the bench's tables");
+          finish_run();
+        end
+        group_first[group_total] = p;
+        group_window[group_total] = int'(header[61:46]);
+        group_epoch[group_total] = header[7:3];
+        group_count[group_total] = 0;
+        group_total++;
+      end
+      group_of[p] = group_total - 1;
+      group_last[group_total - 1] = p;
+      group_count[group_total - 1]++;
+      previous = header;
+    end
+    $display("case %s: %0d stimulus entries, %0d soft packets in %0d iterations, %0d status packets, %0d answers",
+             case_dir, smp_total, soft_total, group_total, status_total, renc_total);
+  endtask
+
+  task automatic start_pass();
+    restart_token++;
+    junk_request = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    while (pass_start_edge == 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_released();
+    while (!(released && rst_n === 1'b1))
+      @(posedge clk);
+  endtask
+
+  function automatic bit case_finished();
+    return case_done && soft_index == soft_total && status_index == status_total && !packet_open && answers_idle();
+  endfunction
+
+  task automatic wait_case_end();
+    while (!case_finished())
+      @(posedge clk);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+  endtask
+
+  task automatic wait_edge(input int unsigned edge_index);
+    while (cycle + 1 < edge_index)
+      @(posedge clk);
+  endtask
+
+  // A reset with a beat offered on every input port in every cycle from four
+  // cycles before rst_n falls until the ports open again. The case then
+  // starts over, its first beat waiting for the first open edge.
+  task automatic reset_episode(input string where);
+    $display("reset %s at edge %0d, %0d edges into the pass", where, cycle + 5, cycle + 5 - pass_start_edge);
+    junk_request = 1'b1;
+    repeat (4) @(posedge clk);
+    reset_length = EPISODE_RESET;
+    reset_token++;
+    repeat (2) @(posedge clk);
+    wait_released();
+    start_pass();
+    if (pass_start_edge != open_edge)
+      fail($sformatf("first beat after the reset taken at edge %0d, but the port opened at edge %0d", pass_start_edge, open_edge));
+  endtask
+
+  // Where the last subtraction of a window ends, from the port events of a
+  // replay: the status packet itself when the window ended at its iteration
+  // limit, or one search time before it when the last iteration found no
+  // peak. A search takes as long as the window's first one, which is the time
+  // from window-ready to the first header less one despread.
+  function automatic int unsigned subtraction_end(output int window_found);
+    int          window;
+    int          first;
+    int unsigned search;
+    bit          empty_last;
+    logic [63:0] beat0;
+    logic [63:0] header;
+
+    window_found = -1;
+    for (int s = 0; s < status_total; s++) begin
+      beat0 = status_mem[1 + 2 * s];
+      if (beat0[35:28] == 0 || beat0[52])
+        continue;
+      window = int'(beat0[15:0]);
+      window_found = window;
+      if (beat0[53])
+        return status_valid_edge[s];
+      first = -1;
+      empty_last = 1'b1;
+      for (int p = 0; p < soft_total; p++) begin
+        if (expected_window(p) != window)
+          continue;
+        if (first < 0)
+          first = p;
+        header = expected_header(p);
+        if (header[45:42] == beat0[19:16] - 4'd1)
+          empty_last = 1'b0;
+      end
+      if (first < 0 || !empty_last || window >= int'(windows_ready))
+        continue;
+      search = soft_valid_edge[first] - ready_edge[window] - DESPREAD_CYCLES;
+      return status_valid_edge[s] - search;
+    end
+    return 0;
+  endfunction
+
+  // Reset run
+  task automatic run_reset();
+    int unsigned search_point;
+    int unsigned despread_point;
+    int unsigned subtract_point;
+    int unsigned subtract_end;
+    int          subtract_window;
+    int          window;
+
+    wait_released();
+    start_pass();
+
+    // Mid-fill. Every later pass offers its first sample beat ahead of the
+    // configuration packet, at the first edge the port is open.
+    while (sample_beats < WINDOW_BEATS / 2)
+      @(posedge clk);
+    sample_first = 1'b1;
+    reset_episode("mid-fill");
+
+    // Whole case, timing its port events
+    wait_case_end();
+    if (soft_total == 0) begin
+      fail("the reset case sends no soft packet, so no reset can be placed in a search or a despread");
+      return;
+    end
+    window = expected_window(0);
+    search_point = (ready_edge[window] + soft_valid_edge[0]) / 2 - pass_start_edge;
+    despread_point = soft_valid_edge[0] - DESPREAD_CYCLES / 2 - pass_start_edge;
+    subtract_end = subtraction_end(subtract_window);
+    subtract_point = (subtract_end == 0) ? 0 : subtract_end - SUBTRACT_CYCLES / 2 - pass_start_edge;
+
+    // The last re-estimation starts no earlier than the last answer
+    if (subtract_point != 0 && subtract_point + pass_start_edge < last_answer_edge[subtract_window] + REESTIMATE_CYCLES)
+      fail($sformatf("the subtraction point, edge %0d, is less than %0d edges after window %0d's last answer at edge %0d",
+                     subtract_point + pass_start_edge, REESTIMATE_CYCLES, subtract_window, last_answer_edge[subtract_window]));
+    else if (subtract_point != 0)
+      $display("subtraction point %0d edges after window %0d's last answer", subtract_point + pass_start_edge -
+               last_answer_edge[subtract_window], subtract_window);
+    $display("reset points: search %0d, despread %0d, subtraction %0d edges into the pass", search_point, despread_point,
+             subtract_point);
+    reset_episode("after the case");
+
+    // Mid-search, mid-despread and mid-subtraction
+    wait_edge(pass_start_edge + search_point);
+    reset_episode("mid-search");
+    wait_edge(pass_start_edge + despread_point);
+    reset_episode("mid-despread");
+    if (subtract_point == 0) begin
+      fail("no window of the reset case shows where its last subtraction ends");
+    end else begin
+      wait_edge(pass_start_edge + subtract_point);
+      reset_episode("mid-subtraction");
+    end
+
+    // Whole case again
+    wait_case_end();
+    if (resets < 5)
+      fail($sformatf("only %0d resets after the first in the reset run", resets));
+  endtask
+
+  // Time-out run: the case twice, each iteration with its answers around the
+  // time-out at the next offsets of the sweep
+  task automatic run_timeout();
+    wait_released();
+    start_pass();
+    wait_case_end();
+    reset_episode("after the case");
+    wait_case_end();
+  endtask
+
+  // Hold the beat that completes window overrun_window until edge trigger,
+  // with no answer ending near that edge
+  task automatic release_overrun(input int unsigned trigger);
+    wait_edge(trigger);
+    if (!beat_waiting)
+      fail($sformatf("the beat that completes window %0d was not waiting at edge %0d", overrun_window, trigger));
+    hold_answers = 1'b1;
+    while (active_slot >= 0)
+      @(posedge clk);
+    overrun_release_edge = cycle + 4 + RACE_MARGIN;
+    $display("window %0d completed at edge %0d", overrun_window, overrun_release_edge);
+    repeat (4 + 2 * RACE_MARGIN) @(posedge clk);
+    hold_answers = 1'b0;
+  endtask
+
+  // Overrun run. The case itself completes window 1 during window 0's search.
+  // The second pass holds window 1's last beat until window 0's second
+  // despread runs, which starts when the first one ends, shortly before its
+  // header appears. Window 0's packets are not in the model's files then, and
+  // window 1's tags come one epoch later.
+  task automatic run_overrun();
+    wait_released();
+    start_pass();
+    wait_case_end();
+    if (overrun_windows == 0)
+      fail("no overrun in the overrun case as given");
+
+    bench_window = 0;
+    epoch_shift = 1;
+    overrun_window = 1;
+    overrun_hold = 1'b1;
+    reset_episode("after the case");
+    while (own_complete + own_aborted == 0)
+      @(posedge clk);
+    release_overrun(own_valid_edge[0] + DESPREAD_CYCLES / 2);
+    wait_case_end();
+    if (own_aborted != 1 || own_complete == 0)
+      fail($sformatf("window %0d sent %0d complete and %0d aborted soft packets, at least one and exactly one expected",
+                     bench_window, own_complete, own_aborted));
+  endtask
+
+  // Plain runs
+  task automatic run_case();
+    wait_released();
+    start_pass();
+    wait_case_end();
+  endtask
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog at %0d cycles: stimulus entry %0d of %0d, soft packet %0d of %0d, status packet %0d of %0d",
+                     cycle, entry, smp_total, soft_index, soft_total, status_index, status_total));
+      finish_run();
+    end
+    if (cycle > last_activity + 200000 + largest_timeout) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles; stimulus entry %0d of %0d, soft packet %0d of %0d, status packet %0d of %0d",
+                     cycle - last_activity, entry, smp_total, soft_index, soft_total, status_index, status_total));
+      finish_run();
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    if (seed == 0)
+      seed = 1;
+    junk_random = junk_random ^ seed;
+    ready_random = ready_random ^ (seed * 32'h9e37_79b9);
+    jitter_random = jitter_random ^ (seed * 32'h85eb_ca6b);
+    renc_random = renc_random ^ (seed * 32'hc2b2_ae35);
+
+    case (test_name)
+      "backpressure": ready_percent = 50;
+      "collide": jitter = 3;
+      "timeout": begin
+        timing_run = 1'b1;
+        sweep_timeout = 1'b1;
+      end
+      "overrun": timing_run = 1'b1;
+      default: ;
+    endcase
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("jitter=%d", jitter));
+    $display("run %s, case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
+
+    for (int s = 0; s < SLOTS; s++)
+      slot_used[s] = 1'b0;
+    load_case();
+
+    case (test_name)
+      "reset": run_reset();
+      "timeout": run_timeout();
+      "overrun": run_overrun();
+      default: run_case();
+    endcase
+
+    // Checks that must have happened
+    if (window_checks == 0 && ready_percent >= 100 && status_total > 0)
+      fail("no window's cycle count was checked against the ports");
+    if (count_checks == 0 && status_total > 0)
+      fail("no window's answer counts were checked");
+    if (sweep_timeout && (sweep_on_time == 0 || sweep_late == 0))
+      fail($sformatf("the time-out sweep placed %0d answers on time and %0d just late (offsets %0d to %0d)",
+                     sweep_on_time, sweep_late, sweep_offset_low, sweep_offset_high));
+    if (ready_percent < 100 && ready_low_cycles == 0)
+      fail("soft_tready never fell in a back-pressure run");
+
+    if (test_name == "workload") begin
+      $display("FIGURE burst_cycles %0d", most_burst_cycles);
+      $display("FIGURE window_cycles %0d", most_window_cycles);
+    end
+    $display("%0d cycles, %0d soft packets, %0d status packets, %0d re-encoded words, %0d window cycle checks, %0d count checks, %0d packets cut by resets",
+             cycle, soft_index, status_index, renc_words, window_checks, count_checks, packets_lost);
+    if (sweep_timeout)
+      $display("time-out sweep: %0d answers on time within 2 edges, %0d late within 3, offsets %0d to %0d",
+               sweep_on_time, sweep_late, sweep_offset_low, sweep_offset_high);
+    finish_run();
+  end
+
+endmodule
