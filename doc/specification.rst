@@ -195,7 +195,7 @@ With E engines (ENGINES, 32 to 64 in steps of 8), one pass correlates the E
 chip lags b + e (e = 0 to E-1) of one phase, with the base b a multiple of four
 chips. The searched chip lags run from 2,735 to 5,629 in both phases, so the
 passes of each phase start at b = 2,732 and step by E, and there are P =
-ceil(2,898 / E) of them (61 at 48 engines, 73 at 40). All passes of phase 0 run
+ceil(2,898 / E) of them (91 at 32 engines, 61 at 48). All passes of phase 0 run
 before those of phase 1. Engine e of a pass of phase p computes lag L = 2(b + e)
 + p. Lags outside 5,470 to 11,258 are computed but never offered to the rank.
 
@@ -209,7 +209,8 @@ of one group of four start one cycle after the group before. A segment takes 16
 cycles, and the engine squares I and Q of the segment one after the other in its
 single squarer while the next segment accumulates. A pass takes 128 + E/4
 cycles plus the pipeline, and the search takes about 2P times that (about
-18,000 cycles at 48 engines).
+24,800 cycles at 32 engines, the count the block is built with, and 17,200 at
+48).
 
 Engines hold their energy until the rank has read it, which it does during the
 next pass at one lag a cycle, in the order phase, pass, engine.
@@ -540,9 +541,11 @@ give X after an idle cycle. Every simulation names them.
 Clocking, reset and test
 ------------------------
 
-There is one clock, clk, which enters on the south edge. Every enable group is
-clock-gated through the clock_gate wrapper, whose ICG cell takes scan_en as its
-test enable. The SRAM clock pins hang on the register tree, early enough that
+There is one clock, clk, which enters on the south edge. Every enable group of
+more than a few flops is clock-gated through the clock_gate wrapper, whose ICG
+cell takes scan_en as its test enable. The four engines of one code tap share
+their control, so they share their gates. Groups under about 16 flops load
+through an enable instead. The SRAM clock pins hang on the register tree, early enough that
 their 50 ps hold is met with few buffers.
 
 rst_n is asynchronous at the pin and is sampled by sync_2ff, two scan flops with

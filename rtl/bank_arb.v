@@ -257,18 +257,18 @@ module bank_arb (
   assign sub_rdata = joint_rdata;
 
   // Clients keep a denied request unchanged while stalled.
-  a_corr_repeat: assert property (@(posedge clk) disable iff (rst)
+  a_corr_repeat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       corr_stall |-> corr_req && corr_addr == $past(corr_addr));
-  a_desp_repeat: assert property (@(posedge clk) disable iff (rst)
+  a_desp_repeat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       desp_stall |-> desp_req && desp_addr == $past(desp_addr));
-  a_reest_repeat: assert property (@(posedge clk) disable iff (rst)
+  a_reest_repeat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       reest_stall |-> reest_req && reest_addr == $past(reest_addr));
-  a_sub_repeat: assert property (@(posedge clk) disable iff (rst)
+  a_sub_repeat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       sub_stall |-> sub_rd_req == $past(sub_rd_req) && sub_wr_req == $past(sub_wr_req)
                     && sub_rd_addr == $past(sub_rd_addr) && sub_wr_addr == $past(sub_wr_addr));
 
   // The subtraction reads and writes different banks.
-  a_sub_two_banks: assert property (@(posedge clk) disable iff (rst)
+  a_sub_two_banks: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       sub_rd_req && sub_wr_req |-> sub_rd_addr[2:0] != sub_wr_addr[2:0]);
 
   // No bank or joint register goes to two clients.
@@ -277,7 +277,7 @@ module bank_arb (
   wire [9:0] reest_granted = grant[REEST] ? reest_need : 10'd0;
   wire [9:0] sub_granted = grant[SUB] ? (sub_rd_need | sub_wr_need) : 10'd0;
 
-  a_one_client_per_bank: assert property (@(posedge clk) disable iff (rst)
+  a_one_client_per_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ((wr_need & corr_granted) | (wr_need & desp_granted) | (wr_need & reest_granted)
        | (wr_need & sub_granted) | (corr_granted & desp_granted) | (corr_granted & reest_granted)
        | (corr_granted & sub_granted) | (desp_granted & reest_granted)

@@ -27,7 +27,6 @@ module canc_reest (
     input        [3:0] bits_index,
     output             bits_advance,
     output             gain_write,
-    output       [2:0] gain_segment,
     output      [15:0] gain_value,
     output reg         active,
     output reg         done
@@ -43,7 +42,7 @@ module canc_reest (
     reg  [9:0] step;
 
     wire [13:0] first_sample = lag - 14'd2;
-    wire [10:0] first_position = win_base + {1'b0, first_sample[13:3]};
+    wire [10:0] first_position = win_base + first_sample[13:3];
 
     wire [1:0] phase = step[1:0];
 
@@ -147,12 +146,12 @@ module canc_reest (
 
     // timing offset of the segment of the next step's group
     wire [9:0] group = step - 10'd3;
-    wire [9:0] next_group = step - 10'd2;
+    wire [2:0] next_segment = 3'((step - 10'd2) >> 7);
     reg  [2:0] tau;
     reg  [1:0] decision;
 
     always @(posedge core_clock) begin
-        case (next_group[9:7])
+        case (next_segment)
             3'd0: tau <= tau_held[2:0];
             3'd1: tau <= tau_held[5:3];
             3'd2: tau <= tau_held[8:6];
@@ -163,9 +162,12 @@ module canc_reest (
     end
 
     // on-time interpolation and despread, as in the despreader
-    wire [159:0] taps;
+    wire [143:16] taps;
 
-    desp_window u_window (
+    desp_window #(
+        .FIRST(1),
+        .LAST(8)
+    ) u_window (
         .clk(core_clock),
         .head(head),
         .lane_shift(lane_shift),
@@ -213,16 +215,18 @@ module canc_reest (
     desp_despread u_on_time_q (.clk(core_clock), .values(on_time_q_values), .chips(chips), .restart(restart), .sum(on_time_q));
 
     // correlation with the decisions, restarted on each segment
-    wire signed [13:0] sign_i_i = decision[0] ? -on_time_i : on_time_i;
-    wire signed [13:0] sign_q_q = decision[1] ? -on_time_q : on_time_q;
-    wire signed [13:0] sign_i_q = decision[0] ? -on_time_q : on_time_q;
-    wire signed [13:0] sign_q_i = decision[1] ? -on_time_i : on_time_i;
+    wire signed [18:0] on_time_i_wide = {{6{on_time_i[12]}}, on_time_i};
+    wire signed [18:0] on_time_q_wide = {{6{on_time_q[12]}}, on_time_q};
+    wire signed [18:0] sign_i_i = decision[0] ? -on_time_i_wide : on_time_i_wide;
+    wire signed [18:0] sign_q_q = decision[1] ? -on_time_q_wide : on_time_q_wide;
+    wire signed [18:0] sign_i_q = decision[0] ? -on_time_q_wide : on_time_q_wide;
+    wire signed [18:0] sign_q_i = decision[1] ? -on_time_i_wide : on_time_i_wide;
 
     reg signed [18:0] gain_i;
     reg signed [18:0] gain_q;
 
-    wire [9:0] symbol = (step - 10'd9) >> 2;
-    wire segment_start = symbol[4:0] == 5'd0;
+    wire [4:0] symbol = 5'((step - 10'd9) >> 2);
+    wire segment_start = symbol == 5'd0;
     wire signed [18:0] gain_i_base = segment_start ? 19'sd0 : gain_i;
     wire signed [18:0] gain_q_base = segment_start ? 19'sd0 : gain_q;
 
@@ -232,10 +236,9 @@ module canc_reest (
     end
 
     // gain of the segment, a step after its last symbol
-    wire [9:0] gain_symbol = (step - 10'd10) >> 2;
+    wire [4:0] gain_symbol = 5'((step - 10'd10) >> 2);
 
-    assign gain_write = core_run && phase == 2'd2 && gain_symbol[4:0] == 5'd31 && step >= 10'd10 && step <= LAST_STEP;
-    assign gain_segment = gain_symbol[7:5];
+    assign gain_write = core_run && phase == 2'd2 && gain_symbol == 5'd31 && step >= 10'd10 && step <= LAST_STEP;
 
     wire signed [18:0] rounded_i = (gain_i + 19'sd512) >>> 10;
     wire signed [18:0] rounded_q = (gain_q + 19'sd512) >>> 10;

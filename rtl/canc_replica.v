@@ -7,8 +7,8 @@
 
 module canc_replica (
     input              clk,
+    input              stage_clock,
     input              rst,
-    input              scan_en,
     input              start,
     input              advance,
     input        [7:0] lane_borrow,
@@ -28,15 +28,6 @@ module canc_replica (
     output reg  [15:0] lane_select,
     output reg   [7:0] lane_in_burst
 );
-
-    wire stage_clock;
-
-    clock_gate u_stage_gate (
-        .clk(clk),
-        .enable(advance || start || rst),
-        .test_enable(scan_en),
-        .gated_clk(stage_clock)
-    );
 
     // word entering the pipeline, from -1 so that it meets its data
     reg signed [11:0] word;
@@ -107,12 +98,11 @@ module canc_replica (
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : sample
-            wire signed [2:0] tau = (segment_start && lane_borrow[lane]) ? tau_low : tau_high;
-            wire signed [6:0] quarters = lane_quarters[7 * lane +: 7];
-            wire signed [7:0] position = quarters - tau;
-            wire signed [7:0] chip = (position >>> 3) + 8'sd8;
+            wire        [2:0] tau = (segment_start && lane_borrow[lane]) ? tau_low : tau_high;
+            wire        [6:0] quarters = lane_quarters[7 * lane +: 7];
+            wire signed [7:0] position = {quarters[6], quarters} - {{5{tau[2]}}, tau};
 
-            assign lane_location[4 * lane +: 4] = chip[3:0];
+            assign lane_location[4 * lane +: 4] = 4'((position >>> 3) + 8'sd8);
         end
     endgenerate
 

@@ -8,8 +8,8 @@ module canc_saturate (
     output [7:0] result
 );
 
-    wire signed [7:0] original = sample;
-    wire signed [9:0] replica = value;
+    wire signed [10:0] original = {{3{sample[7]}}, sample};
+    wire signed [10:0] replica = {value[9], value};
 
     // chip value -1 adds the replica value instead
     wire signed [10:0] difference = negate ? original + replica : original - replica;

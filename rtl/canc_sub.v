@@ -50,7 +50,7 @@ module canc_sub (
 
     // samples L - 1 to L + 5120, from word (L - 1) / 8
     wire [13:0] first_sample = lag - 14'd1;
-    wire [10:0] first_position = win_base + {1'b0, first_sample[13:3]};
+    wire [10:0] first_position = win_base + first_sample[13:3];
 
     // lane i lies at L + 8s + i - (first_sample mod 8) - 1
     wire [3:0] lane_offset = {1'b0, first_sample[2:0]} + 4'd1;
@@ -104,8 +104,6 @@ module canc_sub (
             write_position <= 11'd0;
             read_history <= 3'd0;
             result_valid <= 1'b0;
-            read_held <= 1'b0;
-            write_held <= 1'b0;
         end else if (start) begin
             active <= 1'b1;
             done <= 1'b0;
@@ -116,18 +114,12 @@ module canc_sub (
             write_position <= first_position;
             read_history <= 3'd0;
             result_valid <= 1'b0;
-            read_held <= 1'b0;
-            write_held <= 1'b0;
         end else begin
             done <= finished;
             if (finished)
                 active <= 1'b0;
             if (abort || advance && request_count == total - 10'd1)
                 reading <= 1'b0;
-            if (!sub_stall) begin
-                read_held <= go && reading;
-                write_held <= go && result_valid;
-            end
             if (advance) begin
                 request_count <= request_count + {9'd0, reading};
                 if (reading)
@@ -137,6 +129,17 @@ module canc_sub (
                 read_history <= {read_history[1:0], reading};
                 result_valid <= read_history[2];
             end
+        end
+
+    // A request stays as presented while it is denied, whatever else the
+    // burst does in the meantime.
+    always @(posedge clk)
+        if (rst) begin
+            read_held <= 1'b0;
+            write_held <= 1'b0;
+        end else if (!sub_stall) begin
+            read_held <= go && reading;
+            write_held <= go && result_valid;
         end
 
     wire burst_clock;
@@ -222,10 +225,21 @@ module canc_sub (
     wire [15:0] lane_select;
     wire  [7:0] lane_in_burst;
 
+    // The replica and the result stage share one clock. The result takes a
+    // stray word at a start, which no write uses.
+    wire stage_clock;
+
+    clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(advance || start || rst),
+        .test_enable(scan_en),
+        .gated_clk(stage_clock)
+    );
+
     canc_replica u_replica (
         .clk(clk),
+        .stage_clock(stage_clock),
         .rst(rst),
-        .scan_en(scan_en),
         .start(start),
         .advance(advance),
         .lane_borrow(lane_borrow),
@@ -273,26 +287,17 @@ module canc_sub (
     endgenerate
 
     // result stage
-    wire stage_clock;
-
-    clock_gate u_stage_gate (
-        .clk(clk),
-        .enable(advance || rst),
-        .test_enable(scan_en),
-        .gated_clk(stage_clock)
-    );
-
     always @(posedge stage_clock)
         result <= subtracted;
 
     // the read and write streams keep their distance
     wire [10:0] stream_gap = sub_rd_addr - sub_wr_addr;
 
-    read_write_distance: assert property (@(posedge clk) disable iff (rst)
+    read_write_distance: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         sub_rd_req && sub_wr_req |-> stream_gap == DISTANCE);
-    data_in_time: assert property (@(posedge clk) disable iff (rst)
+    data_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         consume |-> !empty || sub_rvalid);
-    queue_room: assert property (@(posedge clk) disable iff (rst)
+    queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         push |-> count != 2'd3);
 
 endmodule

@@ -98,7 +98,6 @@ module canc_top (
 
     // re-estimation
     wire        gain_write;
-    wire  [2:0] gain_segment;
     wire [15:0] gain_value;
 
     canc_reest u_reest (
@@ -124,7 +123,6 @@ module canc_top (
         .bits_index(bits_index),
         .bits_advance(reest_advance),
         .gain_write(gain_write),
-        .gain_segment(gain_segment),
         .gain_value(gain_value),
         .active(reest_active),
         .done(reest_done)
@@ -139,7 +137,6 @@ module canc_top (
         .scan_en(scan_en),
         .write(gain_write),
         .write_index(reest_slot),
-        .write_segment(gain_segment),
         .write_value(gain_value),
         .read_index(sub_slot),
         .gains(gains)
@@ -175,7 +172,7 @@ module canc_top (
         .done(sub_done)
     );
 
-    one_at_a_time: assert property (@(posedge clk) disable iff (rst)
+    one_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(reest_active && sub_active));
 
 endmodule

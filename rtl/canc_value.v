@@ -6,8 +6,8 @@ module canc_value (
     output [19:0] value
 );
 
-    wire signed [7:0] gain_i = gain[7:0];
-    wire signed [7:0] gain_q = gain[15:8];
+    wire signed [9:0] gain_i = {{2{gain[7]}}, gain[7:0]};
+    wire signed [9:0] gain_q = {{2{gain[15]}}, gain[15:8]};
 
     // a decision bit of 1 stands for -1
     wire signed [9:0] i_gain_i = decision[0] ? -gain_i : gain_i;

@@ -71,33 +71,31 @@ module cfg_regs (
     end
   end
 
-  // shadow set, one clock gate a beat
-  wire [511:0] shadow_code;
+  // shadow set
+  // The eight code beats of a packet arrive in order and shift into one
+  // register, so beat b ends in bits 64b + 63 to 64b. Every shift inverts the
+  // beats that move down, because the kit's flops have only an inverted
+  // output and a stage then needs no inverter. The even beats end up
+  // inverted, and the copy to the active set turns them back. A short packet
+  // leaves the register part shifted, but it also leaves the complete flag
+  // clear, and the next complete packet shifts in all eight beats again.
+  localparam [511:0] EVEN_BEATS = {4{{64{1'b0}}, {64{1'b1}}}};
+
+  reg [511:0] shadow_code;
   reg [59:0]  shadow_fields;
   reg [19:0]  shadow_timeout;
+  wire        code_clk;
 
-  genvar b;
-  generate
-    for (b = 0; b < 8; b = b + 1) begin : g_code
-      localparam [3:0] INDEX = b;
-      wire code_clk;
+  clock_gate u_code_gate (
+      .clk        (clk),
+      .enable     ((beat_valid & (beat_index < 4'd8)) | rst),
+      .test_enable(scan_en),
+      .gated_clk  (code_clk)
+  );
 
-      clock_gate u_gate (
-          .clk        (clk),
-          .enable     ((beat_valid & (beat_index == INDEX)) | rst),
-          .test_enable(scan_en),
-          .gated_clk  (code_clk)
-      );
-
-      reg [63:0] code;
-
-      always @(posedge code_clk) begin
-        code <= beat_data;
-      end
-
-      assign shadow_code[64*b+63:64*b] = code;
-    end
-  endgenerate
+  always @(posedge code_clk) begin
+    shadow_code <= {beat_data, ~shadow_code[511:64]};
+  end
 
   wire fields_clk;
   wire timeout_clk;
@@ -146,7 +144,7 @@ module cfg_regs (
       cfg_iter_limit <= 4'd1;
       cfg_timeout <= 20'hfffff;
     end else begin
-      cfg_pre_code <= shadow_code;
+      cfg_pre_code <= shadow_code ^ EVEN_BEATS;
       cfg_data_code <= shadow_fields[15:0];
       cfg_threshold <= shadow_fields[35:16];
       cfg_kp <= shadow_fields[39:36];

@@ -4,73 +4,30 @@
 // move to the squarer, a radix-4 Booth multiplier that squares I and then Q in
 // eight steps each while the next segment accumulates, and each rounded square
 // is added to the lag's energy. The energy of a pass is copied into the chain
-// register, which shifts it towards the rank during the next pass.
+// register, which shifts it towards the rank during the next pass. The four
+// engines of one code tap share their clock gates, so the clocks come in
+// already gated.
 
 module corr_engine (
     input  wire        clk,
     input  wire        rst,
-    input  wire        scan_en,
-    input  wire        busy,
     input  wire        stall,
+
+    input  wire        step_clk,
+    input  wire        operand_clk,
+    input  wire        energy_clk,
+    input  wire        chain_clk,
 
     input  wire [63:0] chips,
     input  wire [3:0]  code,
     input  wire        acc_first,
     input  wire        sq_load,
     input  wire [2:0]  booth_step,
-    input  wire        energy_add,
     input  wire        energy_first,
     input  wire        chain_load,
-    input  wire        chain_shift,
     input  wire [19:0] chain_in,
     output reg  [19:0] chain_out
 );
-
-  // clocks
-  wire step_clk;
-  wire operand_clk;
-  wire hold_clk;
-  wire energy_clk;
-  wire chain_clk;
-
-  clock_gate u_step_gate (
-      .clk        (clk),
-      .enable     ((busy & ~stall) | rst),
-      .test_enable(scan_en),
-      .gated_clk  (step_clk)
-  );
-
-  // These three gates hang below the step gate, so the stall that freezes
-  // the step clock also freezes them.
-  clock_gate u_operand_gate (
-      .clk        (step_clk),
-      .enable     (sq_load | (booth_step == 3'd7) | rst),
-      .test_enable(scan_en),
-      .gated_clk  (operand_clk)
-  );
-
-  clock_gate u_hold_gate (
-      .clk        (step_clk),
-      .enable     (sq_load | rst),
-      .test_enable(scan_en),
-      .gated_clk  (hold_clk)
-  );
-
-  clock_gate u_energy_gate (
-      .clk        (step_clk),
-      .enable     (energy_add | rst),
-      .test_enable(scan_en),
-      .gated_clk  (energy_clk)
-  );
-
-  // The chain runs on its own clock and is not stalled. A load that a stall
-  // stretches over several cycles copies the same frozen energy each time.
-  clock_gate u_chain_gate (
-      .clk        (clk),
-      .enable     (chain_load | chain_shift | rst),
-      .test_enable(scan_en),
-      .gated_clk  (chain_clk)
-  );
 
   // coherent sums
   // A code bit of 1 is the chip -1, and we add the inverted sample plus
@@ -109,11 +66,11 @@ module corr_engine (
   wire [14:0] biased = sq_load ? acc_i : q_hold;
   wire [14:0] unbiased = {biased[14:13] - 2'd1, biased[12:0]};
 
+  // The operand clock also ticks when Q moves into the squarer. Q is then
+  // taken from the old q_hold, and the new one is not used before the next
+  // segment end loads it again.
   always @(posedge operand_clk) begin
     operand <= unbiased;
-  end
-
-  always @(posedge hold_clk) begin
     q_hold <= acc_q;
   end
 
@@ -175,7 +132,7 @@ module corr_engine (
   end
 
   // The stall freezes the whole engine in the cycle it is high.
-  a_stall_freezes_engine: assert property (@(posedge clk) disable iff (rst)
+  a_stall_freezes_engine: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       stall |=> $stable(acc_i) && $stable(acc_q) && $stable(operand) && $stable(q_hold)
                 && $stable(partial) && $stable(low) && $stable(energy));
 

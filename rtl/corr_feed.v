@@ -7,7 +7,7 @@
 // stands still in a cycle with corr_stall high.
 
 module corr_feed #(
-    parameter ENGINES = 48
+    parameter ENGINES = 32
 ) (
     input  wire                      clk,
     input  wire                      rst,
@@ -117,9 +117,13 @@ module corr_feed #(
       .gated_clk  (count_clk)
   );
 
+  // A search that starts while an old request is still denied leaves that
+  // request as it is.
   always @(posedge count_clk) begin
-    held_addr <= word_position;
-    held_phase <= phase;
+    if (advance) begin
+      held_addr <= word_position;
+      held_phase <= phase;
+    end
     if (search_start) begin
       word <= 8'd0;
       pass <= 8'd0;
@@ -244,7 +248,6 @@ module corr_feed #(
   reg [63:0]  previous;
   reg [111:0] far_chips;
   wire        word_clk;
-  wire        far_clk;
 
   clock_gate u_word_gate (
       .clk        (clk),
@@ -253,20 +256,9 @@ module corr_feed #(
       .gated_clk  (word_clk)
   );
 
-  clock_gate u_far_gate (
-      .clk        (clk),
-      .enable     (step | rst),
-      .test_enable(scan_en),
-      .gated_clk  (far_clk)
-  );
-
   always @(posedge word_clk) begin
     newest <= pop_word;
     previous <= newest;
-  end
-
-  always @(posedge far_clk) begin
-    far_chips <= chips_near;
   end
 
   assign chips_near = {newest[47:0], previous};
@@ -361,6 +353,12 @@ module corr_feed #(
     end
   end
 
+  // The far register shares the code line's clock. The extra load at a
+  // restart only takes chips that no engine uses before its first segment.
+  always @(posedge line_clk) begin
+    far_chips <= chips_near;
+  end
+
   // Taps of the far half skip one stage to match the far broadcast register.
   generate
     for (stage = 0; stage < TAPS; stage = stage + 1) begin : g_tap
@@ -383,17 +381,17 @@ module corr_feed #(
 
   // The stall reaches the read pipeline, the broadcast and the code delay
   // line in the cycle it is high.
-  a_stall_freezes_feed: assert property (@(posedge clk) disable iff (rst || restart)
+  a_stall_freezes_feed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       corr_stall |=> $stable(line) && $stable(newest) && $stable(previous) && $stable(far_chips)
                      && $stable(requested) && $stable(word_position) && $stable(sequence_word) && $stable(tail_step));
 
   // Every word we expect comes back, and the skid buffer neither runs dry
   // nor overflows.
-  a_return_expected: assert property (@(posedge clk) disable iff (rst)
+  a_return_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       return_valid[2] |-> corr_rvalid);
-  a_skid_not_dry: assert property (@(posedge clk) disable iff (rst || restart)
+  a_skid_not_dry: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       pop |-> !bypass || push);
-  a_skid_no_overflow: assert property (@(posedge clk) disable iff (rst || restart)
+  a_skid_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       fill != 2'd3 && !(fill == 2'd2 && store && !take));
 
 endmodule

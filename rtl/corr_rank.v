@@ -7,7 +7,7 @@
 // guard lags are removed and the list is handed to the sequencer.
 
 module corr_rank #(
-    parameter ENGINES = 48
+    parameter ENGINES = 32
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -355,29 +355,29 @@ module corr_rank #(
 
   // One lag a cycle: every lag that leaves the chain is placed two cycles
   // later, before the following one, and no guard removal meets a lag.
-  a_one_lag_a_cycle: assert property (@(posedge clk) disable iff (rst || restart)
+  a_one_lag_a_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       chain_shift |=> new_present);
-  a_placed_next: assert property (@(posedge clk) disable iff (rst || restart)
+  a_placed_next: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       new_present |=> placed_present);
-  a_guard_drop_alone: assert property (@(posedge clk) disable iff (rst || restart)
+  a_guard_drop_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       (drop_low_guard || drop_high_guard) |-> !placed_present && !new_present && !chain_shift);
-  a_no_ready_while_shifting: assert property (@(posedge clk) disable iff (rst || restart)
+  a_no_ready_while_shifting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       chain_shift |-> !chain_ready);
 
   // Kept peaks stay sorted and apart, so a lag removes at most two of them
   // and a guard removal at most one.
-  a_removals: assert property (@(posedge clk) disable iff (rst)
+  a_removals: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $countones(remove) <= (insert ? 2 : 1));
 
   genvar other;
 
   generate
     for (peak = 0; peak < 7; peak = peak + 1) begin : g_order
-      a_sorted: assert property (@(posedge clk) disable iff (rst)
+      a_sorted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
           kept[peak+1] |-> kept[peak]
                           && {kept_energy[peak], ~kept_lag[peak]} > {kept_energy[peak+1], ~kept_lag[peak+1]});
       for (other = peak + 1; other < 8; other = other + 1) begin : g_apart
-        a_apart: assert property (@(posedge clk) disable iff (rst)
+        a_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
             kept[other] |-> kept_lag[peak] > kept_lag[other] + 14'd2 || kept_lag[other] > kept_lag[peak] + 14'd2);
       end
     end

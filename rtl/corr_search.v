@@ -1,7 +1,7 @@
 // Preamble search: the feed, ENGINES lag engines and the rank
 
 module corr_search #(
-    parameter ENGINES = 48
+    parameter ENGINES = 32
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -27,7 +27,8 @@ module corr_search #(
 
   localparam TAPS = ENGINES / 4;
 
-  genvar engine;
+  genvar tap;
+  genvar lane;
 
   wire                   busy;
   wire [111:0]           chips_near;
@@ -65,32 +66,77 @@ module corr_search #(
   // a step later. The chain runs from the last engine to the rank.
   assign chain[20*ENGINES +: 20] = 20'd0;
 
+  // The stall reaches the array only through these enables, four for each
+  // tap of four engines.
+  wire step = busy & ~corr_stall;
+
   generate
-    for (engine = 0; engine < ENGINES; engine = engine + 1) begin : g_engine
-      localparam TAP = engine / 4;
-      localparam ALIGN = engine % 4;
+    for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap
+      wire [11:0] control = taps[12*tap +: 12];
+      wire        sq_load = control[5];
+      wire [2:0]  booth_step = control[8:6];
+      wire        energy_add = control[9];
+      wire        chain_load = control[11];
+      wire        step_clk;
+      wire        operand_clk;
+      wire        energy_clk;
+      wire        chain_clk;
 
-      wire [11:0] control = taps[12*TAP +: 12];
-      wire [63:0] chips = (TAP < TAPS / 2) ? chips_near[16*ALIGN +: 64] : chips_far[16*ALIGN +: 64];
-
-      corr_engine u_engine (
-          .clk         (clk),
-          .rst         (rst),
-          .scan_en     (scan_en),
-          .busy        (busy),
-          .stall       (corr_stall),
-          .chips       (chips),
-          .code        (control[3:0]),
-          .acc_first   (control[4]),
-          .sq_load     (control[5]),
-          .booth_step  (control[8:6]),
-          .energy_add  (control[9]),
-          .energy_first(control[10]),
-          .chain_load  (control[11]),
-          .chain_shift (chain_shift),
-          .chain_in    (chain[20*(engine+1) +: 20]),
-          .chain_out   (chain[20*engine +: 20])
+      // clocks of the four engines
+      clock_gate u_step_gate (
+          .clk        (clk),
+          .enable     (step | rst),
+          .test_enable(scan_en),
+          .gated_clk  (step_clk)
       );
+
+      clock_gate u_operand_gate (
+          .clk        (clk),
+          .enable     ((step & (sq_load | (booth_step == 3'd7))) | rst),
+          .test_enable(scan_en),
+          .gated_clk  (operand_clk)
+      );
+
+      clock_gate u_energy_gate (
+          .clk        (clk),
+          .enable     ((step & energy_add) | rst),
+          .test_enable(scan_en),
+          .gated_clk  (energy_clk)
+      );
+
+      // The chain is not stalled. A load that a stall stretches over several
+      // cycles copies the same frozen energy each time.
+      clock_gate u_chain_gate (
+          .clk        (clk),
+          .enable     (chain_load | chain_shift | rst),
+          .test_enable(scan_en),
+          .gated_clk  (chain_clk)
+      );
+
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_engine
+        localparam ENGINE = 4 * tap + lane;
+
+        wire [63:0] chips = (tap < TAPS / 2) ? chips_near[16*lane +: 64] : chips_far[16*lane +: 64];
+
+        corr_engine u_engine (
+            .clk         (clk),
+            .rst         (rst),
+            .stall       (corr_stall),
+            .step_clk    (step_clk),
+            .operand_clk (operand_clk),
+            .energy_clk  (energy_clk),
+            .chain_clk   (chain_clk),
+            .chips       (chips),
+            .code        (control[3:0]),
+            .acc_first   (control[4]),
+            .sq_load     (sq_load),
+            .booth_step  (booth_step),
+            .energy_first(control[10]),
+            .chain_load  (chain_load),
+            .chain_in    (chain[20*(ENGINE+1) +: 20]),
+            .chain_out   (chain[20*ENGINE +: 20])
+        );
+      end
     end
   endgenerate
 

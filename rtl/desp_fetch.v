@@ -38,8 +38,15 @@ module desp_fetch #(
     reg        held_current;
     reg [10:0] address_held;
     reg  [1:0] returning;
-    reg  [2:0] write_pointer;
-    reg  [2:0] read_pointer;
+
+    // queue pointers, wide enough for DEPTH entries, which must be 4 or 8
+    localparam POINTER_BITS = (DEPTH > 4) ? 3 : 2;
+    localparam ENTRIES = 1 << POINTER_BITS;
+    localparam LAST = DEPTH - 1;
+    localparam [POINTER_BITS-1:0] LAST_ENTRY = LAST[POINTER_BITS-1:0];
+
+    reg [POINTER_BITS-1:0] write_pointer;
+    reg [POINTER_BITS-1:0] read_pointer;
 
     // next request, presented a cycle ahead
     wire present_new = active && more && room;
@@ -59,9 +66,8 @@ module desp_fetch #(
 
     assign head_valid = !empty || pass && arrive;
 
-    wire [2:0] last_entry = DEPTH - 1;
-    wire [2:0] write_next = (write_pointer == last_entry) ? 3'd0 : write_pointer + 3'd1;
-    wire [2:0] read_next = (read_pointer == last_entry) ? 3'd0 : read_pointer + 3'd1;
+    wire [POINTER_BITS-1:0] write_next = (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+    wire [POINTER_BITS-1:0] read_next = (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
     wire [3:0] reserved_next = reserved + {3'd0, new_request} - {3'd0, pop};
 
     // request side
@@ -110,8 +116,8 @@ module desp_fetch #(
             reserved <= 4'd0;
             room <= 1'b1;
             count <= 4'd0;
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
+            write_pointer <= {POINTER_BITS{1'b0}};
+            read_pointer <= {POINTER_BITS{1'b0}};
         end else begin
             reserved <= reserved_next;
             room <= reserved_next != DEPTH;
@@ -122,8 +128,8 @@ module desp_fetch #(
                 read_pointer <= read_next;
         end
 
-    // queue entries, padded to eight so that every pointer value reads zero or an entry
-    wire [1023:0] entries;
+    // queue entries, one for every pointer value
+    wire [128*ENTRIES-1:0] entries;
 
     genvar index;
     generate
@@ -143,18 +149,18 @@ module desp_fetch #(
 
             assign entries[index * 128 +: 128] = word;
         end
-        for (index = DEPTH; index < 8; index = index + 1) begin : unused
+        for (index = DEPTH; index < ENTRIES; index = index + 1) begin : padding
             assign entries[index * 128 +: 128] = 128'd0;
         end
     endgenerate
 
     assign head = pass ? bank_rdata : entries[read_pointer * 128 +: 128];
 
-    no_overflow: assert property (@(posedge clk) disable iff (rst)
+    no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         push |-> count != DEPTH || pop);
-    no_underflow: assert property (@(posedge clk) disable iff (rst)
+    no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         pop |-> head_valid);
-    returns_in_order: assert property (@(posedge clk) disable iff (rst)
+    returns_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         returning[1] |-> bank_rvalid);
 
 endmodule

@@ -8,8 +8,8 @@ module desp_interp (
     output reg [7:0] value
 );
 
-    wire signed [7:0] first = sample;
-    wire signed [7:0] second = sample_next;
+    wire signed [11:0] first = {{4{sample[7]}}, sample};
+    wire signed [11:0] second = {{4{sample_next[7]}}, sample_next};
 
     // (4 - f) * s[n] + f * s[n+1] written as 4 * s[n] + f * difference
     wire signed [11:0] difference = second - first;
@@ -19,6 +19,6 @@ module desp_interp (
 
     // a convex combination always fits eight bits
     always @(posedge clk)
-        value <= total[9:2];
+        value <= 8'(total >>> 2);
 
 endmodule

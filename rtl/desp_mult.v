@@ -23,10 +23,10 @@ module desp_mult #(
     end
 
     wire signed [23:0] rounding = 24'sd1 <<< (SHIFT - 1);
-    wire signed [23:0] full = high_part * 24'sd32 + low_part + rounding;
-    wire signed [23:0] shifted = full >>> SHIFT;
+    wire signed [23:0] low_wide = {{5{low_part[18]}}, low_part};
+    wire signed [23:0] full = high_part * 24'sd32 + low_wide + rounding;
 
     always @(posedge clk)
-        product <= shifted[13:0];
+        product <= 14'(full >>> SHIFT);
 
 endmodule

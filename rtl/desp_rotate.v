@@ -5,6 +5,7 @@
 
 module desp_rotate (
     input                    clk,
+    input                    core_clock,
     input                    rst,
     input                    scan_en,
     input                    run,
@@ -16,45 +17,13 @@ module desp_rotate (
     output reg signed [12:0] rotated_q
 );
 
-    wire core_clock;
     wire sum_clock;
-    wire first_clock;
-    wire rotated_i_clock;
-    wire rotated_q_clock;
-
-    clock_gate u_core_gate (
-        .clk(clk),
-        .enable(run || rst),
-        .test_enable(scan_en),
-        .gated_clk(core_clock)
-    );
 
     clock_gate u_sum_gate (
         .clk(clk),
         .enable(run && phase == 2'd1 || rst),
         .test_enable(scan_en),
         .gated_clk(sum_clock)
-    );
-
-    clock_gate u_first_gate (
-        .clk(clk),
-        .enable(run && phase[0] || rst),
-        .test_enable(scan_en),
-        .gated_clk(first_clock)
-    );
-
-    clock_gate u_rotated_i_gate (
-        .clk(clk),
-        .enable(run && phase == 2'd0 || rst),
-        .test_enable(scan_en),
-        .gated_clk(rotated_i_clock)
-    );
-
-    clock_gate u_rotated_q_gate (
-        .clk(clk),
-        .enable(run && phase == 2'd2 || rst),
-        .test_enable(scan_en),
-        .gated_clk(rotated_q_clock)
     );
 
     // cosine in even phases, sine in odd ones
@@ -94,27 +63,27 @@ module desp_rotate (
     // first product of each pair
     reg signed [13:0] first_product;
 
-    always @(posedge first_clock)
-        first_product <= product;
+    always @(posedge core_clock)
+        if (run && phase[0])
+            first_product <= product;
 
     // sums of the pairs, limited to 13 bits
     wire signed [14:0] rotated_i_sum = first_product + product;
     wire signed [14:0] rotated_q_sum = first_product - product;
 
-    always @(posedge rotated_i_clock)
-        if (rotated_i_sum > 15'sd4095)
-            rotated_i <= 13'sd4095;
-        else if (rotated_i_sum < -15'sd4096)
-            rotated_i <= -13'sd4096;
-        else
-            rotated_i <= rotated_i_sum[12:0];
+    wire signed [12:0] limited_i = (rotated_i_sum > 15'sd4095) ? 13'sd4095
+                                 : (rotated_i_sum < -15'sd4096) ? -13'sd4096
+                                 : rotated_i_sum[12:0];
+    wire signed [12:0] limited_q = (rotated_q_sum > 15'sd4095) ? 13'sd4095
+                                 : (rotated_q_sum < -15'sd4096) ? -13'sd4096
+                                 : rotated_q_sum[12:0];
 
-    always @(posedge rotated_q_clock)
-        if (rotated_q_sum > 15'sd4095)
-            rotated_q <= 13'sd4095;
-        else if (rotated_q_sum < -15'sd4096)
-            rotated_q <= -13'sd4096;
-        else
-            rotated_q <= rotated_q_sum[12:0];
+    always @(posedge core_clock)
+        if (run && phase == 2'd0)
+            rotated_i <= limited_i;
+
+    always @(posedge core_clock)
+        if (run && phase == 2'd2)
+            rotated_q <= limited_q;
 
 endmodule

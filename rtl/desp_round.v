@@ -14,10 +14,12 @@ module desp_round #(
 
     reg signed [WIDTH+1:0] biased;
 
-    always @(posedge clk)
-        biased <= value + half;
+    wire signed [WIDTH+1:0] value_wide = {{2{value[WIDTH-1]}}, value};
 
     always @(posedge clk)
-        result <= biased >>> shift;
+        biased <= value_wide + half;
+
+    always @(posedge clk)
+        result <= WIDTH'(biased >>> shift);
 
 endmodule

@@ -2,6 +2,7 @@
 
 module desp_soft (
     input               clk,
+    input               core_clock,
     input               rst,
     input               scan_en,
     input               run,
@@ -13,15 +14,7 @@ module desp_soft (
     output reg   [63:0] word
 );
 
-    wire core_clock;
     wire word_clock;
-
-    clock_gate u_core_gate (
-        .clk(clk),
-        .enable(run || rst),
-        .test_enable(scan_en),
-        .gated_clk(core_clock)
-    );
 
     clock_gate u_word_gate (
         .clk(clk),

@@ -42,7 +42,7 @@ module desp_top (
     reg  [9:0] step;
 
     wire [13:0] first_sample = desp_lag - 14'd2;
-    wire [10:0] first_position = win_base + {1'b0, first_sample[13:3]};
+    wire [10:0] first_position = win_base + first_sample[13:3];
 
     wire         head_valid;
     wire [127:0] head;
@@ -137,9 +137,11 @@ module desp_top (
     wire preamble = step < 10'd143;
     wire soft_i_shift = phase == 2'd3 && step >= 10'd143 && step <= 10'd651;
     wire soft_q_shift = phase == 2'd1 && step >= 10'd145 && step <= 10'd653;
-    wire [3:0] soft_step = step[3:0] - 4'd1;
-    wire [8:0] word_step = step[8:0] - 9'd145;
-    wire word_end = soft_q_shift && soft_step[3:2] == 2'b11;
+
+    // The Q value of step 16w + 157 completes soft word w.
+    wire word_end = soft_q_shift && step[3:2] == 2'b11;
+    wire [4:0] soft_word = step[8:4] - 5'd9;
+
     wire segment_end = phase == 2'd3 && step[6:0] == 7'd127 && step <= 10'd639;
 
     // interpolation
@@ -225,6 +227,7 @@ module desp_top (
 
     desp_rotate u_rotate (
         .clk(clk),
+        .core_clock(core_clock),
         .rst(rst),
         .scan_en(scan_en),
         .run(core_run),
@@ -239,8 +242,8 @@ module desp_top (
     // carrier and timing loops
     desp_loop u_loop (
         .clk(clk),
+        .core_clock(core_clock),
         .rst(rst),
-        .scan_en(scan_en),
         .run(core_run),
         .clear(desp_start),
         .timing_load(timing_load),
@@ -265,6 +268,7 @@ module desp_top (
     // soft decisions
     desp_soft u_soft (
         .clk(clk),
+        .core_clock(core_clock),
         .rst(rst),
         .scan_en(scan_en),
         .run(core_run),
@@ -284,7 +288,7 @@ module desp_top (
         end else begin
             soft_we <= core_run && word_end;
             if (core_run && word_end)
-                soft_waddr <= {half, 2'b00, word_step[8:4]};
+                soft_waddr <= {half, 2'b00, soft_word};
             desp_done <= soft_we && soft_waddr[4:0] == 5'd31;
         end
 
@@ -310,15 +314,15 @@ module desp_top (
     wire [9:0] rotated_symbol = (step - 10'd15) >> 2;
     wire [9:0] lookup_symbol = (step - 10'd8) >> 2;
 
-    timing_three_symbols: assert property (@(posedge core_clock) disable iff (rst || desp_start)
+    timing_three_symbols: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
         core_run && timing_write |->
             $past(timing_load, 5) && $past(despread_symbol, 5) + 10'd3 == interpolated_symbol + 10'd1);
-    timing_whole_symbol: assert property (@(posedge core_clock) disable iff (rst || desp_start)
+    timing_whole_symbol: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
         core_run && timing_write |-> group[1:0] == 2'd3);
-    carrier_three_symbols: assert property (@(posedge core_clock) disable iff (rst || desp_start)
+    carrier_three_symbols: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
         core_run && phase_write |->
             $past(carrier_load, 4) && $past(rotated_symbol, 4) + 10'd3 == lookup_symbol + 10'd1);
-    carrier_whole_symbol: assert property (@(posedge core_clock) disable iff (rst || desp_start)
+    carrier_whole_symbol: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
         core_run && phase_write |-> phase == 2'd3);
 
 endmodule

@@ -383,7 +383,7 @@ module seq_ctrl (
   );
 
   always @(posedge filter_clk) begin
-    entry_lag <= list_lag[14*filter_count[4:0] +: 14];
+    entry_lag <= list_lag[14*filter_count[4:0] +: 14] ^ {14{filter_count[0]}};
     entry_previous <= list_previous[filter_count[4:0]];
     listed_lag <= entry_previous ? entry_lag - ADVANCE : entry_lag;
   end
@@ -594,21 +594,13 @@ module seq_ctrl (
   end
 
   // decoded-lag list
-  reg [4:0] free_entry;
-  reg       list_full;
-  integer f;
-
-  always @(*) begin
-    free_entry = 5'd0;
-    list_full = 1'b1;
-    for (f = 31; f >= 0; f = f - 1) begin
-      if (~list_valid[f]) begin
-        free_entry = f[4:0];
-        list_full = 1'b0;
-      end
-    end
-  end
-
+  // A new lag shifts in at entry 0, so the valid entries are always entries 0
+  // up, the current window's ahead of the previous one's, and a window start
+  // drops the previous ones from the far end. The filter compares every entry
+  // with every peak, so the order of the entries changes nothing. Every shift
+  // inverts the lags that move on, which saves an inverter behind each of the
+  // kit's flops, so the odd entries hold their lag inverted.
+  wire list_full = list_valid[31];
   wire list_insert = sub_finish & ~list_full;
 
   wire flags_clk;
@@ -628,32 +620,26 @@ module seq_ctrl (
       list_valid <= list_valid & ~list_previous;
       list_previous <= 32'hffffffff;
     end else begin
-      list_valid[free_entry] <= 1'b1;
-      list_previous[free_entry] <= 1'b0;
+      list_valid <= {list_valid[30:0], 1'b1};
+      list_previous <= {list_previous[30:0], 1'b0};
     end
   end
 
-  genvar l;
-  generate
-    for (l = 0; l < 32; l = l + 1) begin : g_list
-      localparam [4:0] ENTRY = l;
-      wire entry_clk;
-      reg [13:0] lag;
+  reg  [32*14-1:0] list_entries;
+  wire             list_clk;
 
-      clock_gate u_gate (
-          .clk        (clk),
-          .enable     ((list_insert & (free_entry == ENTRY)) | rst),
-          .test_enable(scan_en),
-          .gated_clk  (entry_clk)
-      );
+  clock_gate u_list_gate (
+      .clk        (clk),
+      .enable     (list_insert | rst),
+      .test_enable(scan_en),
+      .gated_clk  (list_clk)
+  );
 
-      always @(posedge entry_clk) begin
-        lag <= canc_lag;
-      end
+  always @(posedge list_clk) begin
+    list_entries <= {~list_entries[31*14-1:0], canc_lag};
+  end
 
-      assign list_lag[14*l+13:14*l] = lag;
-    end
-  endgenerate
+  assign list_lag = list_entries;
 
   // status counts
   reg [3:0] returned_count;
@@ -719,30 +705,21 @@ module seq_ctrl (
       localparam [2:0] TAG = t;
       wire desp_write = desp_end & (desp_index == TAG);
       wire canc_write = canc_end & (canc_index == TAG);
-      wire tau_clk;
-      wire busy_clk;
+      wire tag_clk;
       reg [14:0] tau;
       reg [15:0] cycles;
 
-      clock_gate u_tau_gate (
-          .clk        (clk),
-          .enable     (desp_write | rst),
-          .test_enable(scan_en),
-          .gated_clk  (tau_clk)
-      );
-
-      clock_gate u_busy_gate (
+      clock_gate u_gate (
           .clk        (clk),
           .enable     (desp_write | canc_write | rst),
           .test_enable(scan_en),
-          .gated_clk  (busy_clk)
+          .gated_clk  (tag_clk)
       );
 
-      always @(posedge tau_clk) begin
-        tau <= desp_tau_seg;
-      end
-
-      always @(posedge busy_clk) begin
+      always @(posedge tag_clk) begin
+        if (desp_write) begin
+          tau <= desp_tau_seg;
+        end
         cycles <= desp_write ? desp_cycles : busy_total;
       end
 

@@ -3,7 +3,7 @@
 // cycle before the logic enters reset and open one cycle after it leaves.
 
 module sicd #(
-    parameter ENGINES = 48
+    parameter ENGINES = 32
 ) (
     input  wire        clk,
     input  wire        rst_n,
