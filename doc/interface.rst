@@ -223,7 +223,7 @@ every soft-decision packet of that window.
      - window number
    * - 0
      - 19:16
-     - searches run in the window
+     - searches started in the window, including one cut short by an overrun
    * - 0
      - 27:20
      - bursts despread to the end
@@ -241,7 +241,8 @@ every soft-decision packet of that window.
      - overrun: the window was ended by the next one
    * - 0
      - 53
-     - the window ended at the iteration limit
+     - the window ended because its iteration count reached the limit, whether
+       or not the last iteration subtracted anything
    * - 0
      - 63:54
      - 0

@@ -351,14 +351,16 @@ in the despreader) is::
     v.Q = D.I * H_g.Q + D.Q * H_g.I
     r_k = c * v                         (10 bits)
 
-Sample n of the window (offset) takes its timing from segment g(n) = limit((n -
-L) >> 10, 0, 4), falls in chip k(n) = (4(n - L) - tau_g(n)) >> 3, and is
-replaced by::
+The timing loop centres chip k on its on-time position 4L + 8k + tau, with the
+early and late taps half a chip either side, so the chip covers the positions
+from half a chip before that point to half a chip after it. Sample n of the
+window (offset) takes its timing from segment g(n) = limit((n - L) >> 10, 0, 4),
+falls in chip k(n) = (4(n - L) - tau_g(n) + 4) >> 3, and is replaced by::
 
     s[n] = ( sat8(s[n].I - r_k.I), sat8(s[n].Q - r_k.Q) )   when 0 <= k(n) <= 2,559
 
 Samples whose k(n) lies outside the burst are written back unchanged. The
-subtraction reads words (L - 1) >> 3 to (L + 5,120) >> 3 of the window, eight
+subtraction reads words (L - 2) >> 3 to (L + 5,119) >> 3 of the window, eight
 samples a cycle, and writes each back d cycles later. Bursts are subtracted in
 tag order, each against the window as the bursts before it left it.
 

@@ -165,13 +165,8 @@ def bursts_from(generator, specs, config, allow_aligned=False):
     return bursts
 
 
-def random_specs(generator, first, last, count, amplitudes, placed, offsets=(-0.25, 0.0), spacing=40):
-    """Random bursts in [first, last), spacing samples apart and never aligned with one in placed.
-
-    Starts on a lag or a quarter sample before one keep the timing offset at
-    0 or -1. Above 0 the replica gives the first sample of every chip the
-    previous chip, so such bursts are placed only where a case needs them.
-    """
+def random_specs(generator, first, last, count, amplitudes, placed, offsets=(0.0, 0.25, 0.5, 0.75), spacing=40):
+    """Random bursts in [first, last), spacing samples apart and never aligned with one in placed."""
     specs = []
     for _ in range(100000):
         if len(specs) == count:
@@ -209,15 +204,6 @@ def status_field(run, window, shift, bits):
 
 def all_good(run, case):
     assert all(row[5] for row in outcomes(case)), "a burst failed its CRC"
-
-
-def ends_at_limit_with_nothing(run):
-    """A window that ends at the limit after subtracting nothing, where the status flag is open."""
-    for record in run.details:
-        last = record["iterations"][-1]["bursts"] if record["iterations"] else []
-        if record["status"].at_limit and not any("changed" in burst for burst in last):
-            return True
-    return False
 
 
 # cases
@@ -312,7 +298,7 @@ def collide():
     generator = np.random.default_rng(51)
     config = BASE
 
-    # 5584 ends in word 1338 and 10705 starts in it
+    # 5584 ends in word 1337 and 10705 starts in it
     specs = [(5584.0, 60, 30, 0.0), (10705.0, 50, -50, 0.001), (7777.0, 45, 100, -0.001),
              (start_of(1, 7008.0), 45, -60, 0.0), (start_of(1, 9414.0), 50, 45, 0.001)]
     bursts = bursts_from(generator, specs, config)
@@ -338,7 +324,7 @@ def collide():
         all_good(run, case)
         tags = {burst["lag"]: burst["tag"] for burst in steps(run, 0)[0]["bursts"] if "changed" in burst}
         assert tags[5584] < tags[10705]
-        assert (5584 + model.BURST_SAMPLES) >> 3 == (10705 - 1) >> 3
+        assert (5584 + model.BURST_SAMPLES - 1) >> 3 == (10705 - 2) >> 3
 
     return Case("collide", "writer traffic during search, despread and subtraction", bursts, 2, stream.entries,
                 Decoder(bursts, generator), total_samples(2), check)
@@ -491,8 +477,16 @@ def saturation():
 def offset():
     generator = np.random.default_rng(111)
     config = dataclasses.replace(BASE, threshold=14000, soft_scale=8)
+
+    # With lag 1 mod 8, sample L + 1024g - 1 shares its word with segment g
+    # but takes the timing of segment g - 1. The burst at 5801.15 settles
+    # between tau 0 and 1, so its timing changes from segment to segment and
+    # that sample falls in another chip than segment g would give it. This
+    # start was picked because such a sample lies under the weak burst's
+    # second despread, and the check below catches any change that loses it.
     specs = [(10000.75, 60, 35, 0.0, "3/8-chip offset"), (8504.0, 18, -30, 0.0, "weak, under the offset burst"),
-             (start_of(1, 6536.0), 40, 100, 0.0, "window 1, over the residue")]
+             (start_of(1, 6536.0), 40, 100, 0.0, "window 1, over the residue"),
+             (5801.15, 30, 60, 0.0, "timing offset changing between segments")]
     bursts = bursts_from(generator, specs, config)
     stream = plain_stream(bursts, 2, 3, 112, config)
 
@@ -502,6 +496,11 @@ def offset():
         assert offset_burst["lag"] == 10001 and offset_burst["despread"].segment_tau[-1] != 0
         assert [(row[1], row[5]) for row in rows if row[4] == 8504.0] == [(0, False), (1, True)]
         assert [row[5] for row in rows if row[4] == start_of(1, 6536.0)] == [True]
+
+        changing = [burst for burst in steps(run, 0)[0]["bursts"] if burst["lag"] == 5801 and "changed" in burst]
+        tau = changing[0]["despread"].segment_tau
+        crossings = [5801 + 1024 * g - 1 for g in range(1, model.SEGMENTS) if (tau[g - 1] > 0) != (tau[g] > 0)]
+        assert any(8502 <= sample < 8504 + model.BURST_SAMPLES for sample in crossings)
 
     return Case("offset", "a burst at a 3/8-chip offset and the despreads that see its residue", bursts, 2,
                 stream.entries, Decoder(bursts, generator), total_samples(2), check)
@@ -571,7 +570,6 @@ def main():
         if not arguments.quiet:
             print(summary(case, model_run))
         case.check(model_run, case)
-        assert not ends_at_limit_with_nothing(model_run), case.name
         write_case(case, model_run, os.path.join(arguments.out, case.name))
     if not arguments.quiet:
         print(f"generated in {time.time() - begin:.1f} s")

@@ -361,12 +361,12 @@ def subtract(window_i, window_q, lag, segment_tau, gains, bits, config):
     """Replica subtraction in place. Returns the number of samples changed."""
     chips = config.chip_values()
     decisions = symbol_decisions(bits)
-    first = ((lag - 1) >> 3) * 8
-    last = ((lag + BURST_SAMPLES) >> 3) * 8 + 7
+    first = ((lag - 2) >> 3) * 8
+    last = ((lag + BURST_SAMPLES - 1) >> 3) * 8 + 7
     changed = 0
     for n in range(first, last + 1):
         g = min(max((n - lag) >> 10, 0), SEGMENTS - 1)
-        k = (4 * (n - lag) - segment_tau[g]) >> 3
+        k = (4 * (n - lag) - segment_tau[g] + 4) >> 3
         if k < 0 or k >= CHIPS:
             continue
         d_i, d_q = decisions[k >> 4]
@@ -527,6 +527,11 @@ class Sicd:
         window_q = self.buffer_q[positions].copy()
         iteration_limit = max(config.iteration_limit, 1)
         iteration = 0
+
+        # the next window arrives during the first search, which still counts
+        if overrun:
+            status.searches = 1
+
         while not overrun:
 
             # search
@@ -596,10 +601,10 @@ class Sicd:
             window_q = np.array(values_q, np.int64)
 
             iteration += 1
-            if not good:
-                break
             if iteration >= iteration_limit:
                 status.at_limit = True
+                break
+            if not good:
                 break
 
         self.buffer_i[positions] = window_i

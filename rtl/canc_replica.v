@@ -12,6 +12,7 @@ module canc_replica (
     input              start,
     input              advance,
     input        [7:0] lane_borrow,
+    input              second_borrow,
     input       [55:0] lane_quarters,
     input       [14:0] tau_segments,
     input       [79:0] gains,
@@ -92,13 +93,18 @@ module canc_replica (
     wire  [2:0] tau_low = tau_table[3 * previous_segment +: 3];
     wire       segment_start = word[6:0] == 7'd0;
 
+    // With lag mod 8 = 1, lane 0 of a segment's second word holds sample
+    // L + 1024g - 1, which still takes the timing of segment g - 1.
+    wire       segment_second = word[6:0] == 7'd1 && second_borrow;
+
     // chip of each sample, counted from chip 4s - 8
     wire [31:0] lane_location;
 
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : sample
-            wire        [2:0] tau = (segment_start && lane_borrow[lane]) ? tau_low : tau_high;
+            wire              previous = segment_start && lane_borrow[lane] || lane == 0 && segment_second;
+            wire        [2:0] tau = previous ? tau_low : tau_high;
             wire        [6:0] quarters = lane_quarters[7 * lane +: 7];
             wire signed [7:0] position = {quarters[6], quarters} - {{5{tau[2]}}, tau};
 

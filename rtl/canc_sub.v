@@ -45,15 +45,16 @@ module canc_sub (
     reg [10:0] read_position;
     reg [10:0] write_position;
     reg  [7:0] lane_borrow;
+    reg        second_borrow;
     reg [55:0] lane_quarters;
     reg [14:0] tau_held;
 
-    // samples L - 1 to L + 5120, from word (L - 1) / 8
-    wire [13:0] first_sample = lag - 14'd1;
+    // samples L - 2 to L + 5119, from word (L - 2) / 8
+    wire [13:0] first_sample = lag - 14'd2;
     wire [10:0] first_position = win_base + first_sample[13:3];
 
-    // lane i lies at L + 8s + i - (first_sample mod 8) - 1
-    wire [3:0] lane_offset = {1'b0, first_sample[2:0]} + 4'd1;
+    // lane i lies at L + 8s + i - (first_sample mod 8) - 2
+    wire [3:0] lane_offset = {1'b0, first_sample[2:0]} + 4'd2;
     wire [7:0] borrow_mask;
     wire [55:0] quarters;
 
@@ -63,7 +64,7 @@ module canc_sub (
             wire signed [6:0] relative = lane - {3'd0, lane_offset};
 
             assign borrow_mask[lane] = lane < lane_offset;
-            assign quarters[7 * lane +: 7] = relative * 7'sd4;
+            assign quarters[7 * lane +: 7] = relative * 7'sd4 + 7'sd4;
         end
     endgenerate
 
@@ -108,7 +109,7 @@ module canc_sub (
             active <= 1'b1;
             done <= 1'b0;
             reading <= 1'b1;
-            total <= (lag[2:0] == 3'd0) ? 10'd642 : 10'd641;
+            total <= (lag[2:0] == 3'd1) ? 10'd642 : 10'd641;
             request_count <= 10'd0;
             read_position <= first_position;
             write_position <= first_position;
@@ -153,6 +154,7 @@ module canc_sub (
 
     always @(posedge burst_clock) begin
         lane_borrow <= borrow_mask;
+        second_borrow <= lane_offset == 4'd9;
         lane_quarters <= quarters;
         tau_held <= tau_segments;
     end
@@ -243,6 +245,7 @@ module canc_sub (
         .start(start),
         .advance(advance),
         .lane_borrow(lane_borrow),
+        .second_borrow(second_borrow),
         .lane_quarters(lane_quarters),
         .tau_segments(tau_held),
         .gains(gains),
