@@ -388,8 +388,17 @@ module seq_ctrl (
     listed_lag <= entry_previous ? entry_lag - ADVANCE : entry_lag;
   end
 
+  // Decode the tag here rather than index tag_slot with it. Yosys reads a
+  // variable part-select on the left as a shift by a negative offset, and
+  // the mutant runs build its output in Verilator, which gets that shift wrong.
+  integer n;
+
   always @(posedge slot_clk) begin
-    tag_slot[3*tag_count[2:0] +: 3] <= assign_slot;
+    for (n = 0; n < 8; n = n + 1) begin
+      if (tag_count[2:0] == n) begin
+        tag_slot[3*n +: 3] <= assign_slot;
+      end
+    end
   end
 
   // tags
