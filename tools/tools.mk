@@ -12,6 +12,9 @@ PNR_HOOK = $(ROOT)/tools/hooks/repair.tcl
 # Simulation
 SIM = poppy sim
 
+# Zero-delay netlist simulation with the kit's cell models: $(call SIM_GATES,TOP,FILE_LIST)
+SIM_GATES = $(SIM) -nospecify --top $(1) -f $(2)
+
 # Equivalence of the placed netlist with the RTL: $(EQUIV) WORK NETLIST STAGES FILES..
 EQUIV = bash $(ROOT)/tools/eqcheck.sh
 
