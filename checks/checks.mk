@@ -1,0 +1,60 @@
+# Own checks of what the sign-off command does not measure
+
+CHECKS_BUILD   := $(BUILD)/checks
+CHECK_STAGE    ?= final
+CHECK_NETLIST  ?= $(FLOW_RUN)/$(CHECK_STAGE).v
+CHECK_DEF      ?= $(FLOW_RUN)/$(CHECK_STAGE).def
+CHECK_SYNTH    ?= $(FLOW_BUILD)/synth/sicd.v
+CHECK_TIMEOUT  ?= 1800
+
+.PHONY: checks check-scan check-reset check-targets checks-faults
+
+checks: check-scan check-reset check-targets
+
+# $(call scan_shift,NETLIST,WORK)
+scan_shift = python3 checks/netlist_sim.py $(1) checks/scan_shift_tb.sv $(2) && \
+  python3 checks/scan_shift.py --netlist $(1) --work $(2) --timeout $(CHECK_TIMEOUT) -- $(call SIM_GATES,scan_shift_tb,$(2)/files.f)
+
+# $(call reset_x,NETLIST,WORK)
+reset_x = python3 checks/netlist_sim.py $(1) checks/reset_tb.sv $(2) && \
+  { timeout $(CHECK_TIMEOUT) $(call SIM_GATES,reset_tb,$(2)/files.f) > $(2)/simulation.log 2>&1; status=$$?; \
+    grep -m 11 "reset_x" $(2)/simulation.log; test $$status -eq 0 || echo "reset_x: FAIL, the simulator ended with status $$status"; \
+    test $$status -eq 0 && grep -q "^reset_x: pass" $(2)/simulation.log; }
+
+# $(call layout_targets,DEF,SDC,WORK)
+layout_targets = mkdir -p $(3) && \
+  { CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_REPORTS=$(3) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init checks/layout_targets.tcl > $(3)/layout_targets.log 2>&1; status=$$?; \
+    grep "^layout_targets:" $(3)/layout_targets.log || tail -5 $(3)/layout_targets.log; test $$status -eq 0; }
+
+check-scan:
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD)/scan_shift)
+
+check-reset:
+	$(call reset_x,$(CHECK_SYNTH),$(CHECKS_BUILD)/reset_synth)
+	$(call reset_x,$(CHECK_NETLIST),$(CHECKS_BUILD)/reset_$(CHECK_STAGE))
+
+check-targets:
+	$(call layout_targets,$(CHECK_DEF),$(FUNC_SDC),$(CHECKS_BUILD)/targets)
+
+# Bad inputs, each of which must fail its check: a scan chain cut at one
+# flop's SI, the region reset of the output stream cut, every LVT cell made
+# SLVT, and a func SDC with a third of the period and a multicycle stall.
+FAULTS_BUILD := $(CHECKS_BUILD)/faults
+
+checks-faults:
+	@mkdir -p $(FAULTS_BUILD)
+	python3 checks/cut_pin.py $(CHECK_NETLIST) 'u_arb.corr_stall$$_DFF_P_' SI $(FAULTS_BUILD)/chain_cut.v
+	! ( $(call scan_shift,$(FAULTS_BUILD)/chain_cut.v,$(FAULTS_BUILD)/scan_shift) ) > $(FAULTS_BUILD)/scan_shift.log 2>&1
+	grep "FAIL chain .* breaks" $(FAULTS_BUILD)/scan_shift.log
+	python3 checks/cut_pin.py $(CHECK_SYNTH) 'rst_ctrl$$_DFF_P_' D $(FAULTS_BUILD)/reset_cut.v
+	! ( $(call reset_x,$(FAULTS_BUILD)/reset_cut.v,$(FAULTS_BUILD)/reset_x) ) > $(FAULTS_BUILD)/reset_x.log 2>&1
+	grep -m 1 "unknown control output" $(FAULTS_BUILD)/reset_x.log
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(CHECK_DEF) > $(FAULTS_BUILD)/all_slvt.def
+	sed 's/^set period 1000$$/set period 330/' $(FUNC_SDC) > $(FAULTS_BUILD)/func.sdc
+	echo 'set_multicycle_path 2 -setup -from [get_cells u_arb.sub_stall*]' >> $(FAULTS_BUILD)/func.sdc
+	! ( $(call layout_targets,$(FAULTS_BUILD)/all_slvt.def,$(FAULTS_BUILD)/func.sdc,$(FAULTS_BUILD)/targets) ) > $(FAULTS_BUILD)/targets.log 2>&1
+	grep "FAIL SLVT share" $(FAULTS_BUILD)/targets.log
+	grep "FAIL multicycle exception" $(FAULTS_BUILD)/targets.log
+	grep "FAIL stall bit sub_stall is captured" $(FAULTS_BUILD)/targets.log
+	grep "FAIL stall path worst setup slack -" $(FAULTS_BUILD)/targets.log
+	@echo "checks-faults: every bad input failed its check"
