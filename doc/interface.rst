@@ -264,8 +264,11 @@ every soft-decision packet of that window.
 
 The counts of beat 0 saturate at their largest value. A burst's busy cycles are
 the cycles of its despread, its re-estimation and its subtraction, stalls
-included, from the first bank request of each to its last read or its last write
-drained.
+included, each counted from the cycle the sequencer starts it to the cycle it
+reports done: the despread after its last soft word is written, the
+re-estimation after its last gain is stored, and the subtraction after its last
+write has drained. The count therefore includes each pipeline's tail (about 20
+cycles for a despread beyond its last bank read).
 
 Re-encoded stream
 -----------------

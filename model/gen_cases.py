@@ -21,6 +21,7 @@ PREAMBLE_ONE = int.from_bytes(np.random.default_rng(1001).bytes(64), "little")
 PREAMBLE_TWO = int.from_bytes(np.random.default_rng(1002).bytes(64), "little")
 DATA_ONE = 0x2B7C
 DATA_TWO = 0x3ED4
+DATA_THREE = 0x947E
 
 # The decoder is taken to correct up to this many hard-decision errors in a
 # burst's 256 bits, about what a rate-1/2 soft-decision code manages.
@@ -245,7 +246,8 @@ def reset():
 def configuration():
     generator = np.random.default_rng(31)
     first = BASE
-    second = dataclasses.replace(BASE, preamble=PREAMBLE_TWO, data_code=DATA_TWO, soft_scale=7, threshold=70000)
+    second = dataclasses.replace(BASE, preamble=PREAMBLE_TWO, data_code=DATA_TWO, soft_scale=7, threshold=70000,
+                                 carrier_kf=8)
     specs_first = [(6200.0, 50, 30, 0.0), (start_of(1, 7000), 50, -60, 0.001), (start_of(2, 7500.25), 55, 90, 0.0),
                    (start_of(3, 8200.0), 50, 10, -0.001)]
     specs_second = [(start_of(1, 9000.0), 55, 120, 0.0), (start_of(2, 9800.0), 55, -20, 0.0),
@@ -377,17 +379,20 @@ def decoder():
     coder = Decoder(bursts, generator)
     coder.overrides = {
         (0, 0, 0): Override(action=model.UNKNOWN_FIRST),
-        (0, 0, 1): Override(action=model.TWICE),
+        (0, 0, 1): Override(crc=False),
         (0, 0, 2): Override(action=model.SHORT),
         (0, 0, 3): Override(action=model.SILENT),
-        (0, 0, 4): Override(crc=False),
+        (0, 0, 4): Override(action=model.TWICE),
         (0, 0, 5): Override(delay=config.decoder_timeout + 1500),
     }
     coder.failing_windows = {1}
 
     def check(run, case):
         first = [burst["answer"].action for burst in steps(run, 0)[0]["bursts"]]
-        assert first == [model.UNKNOWN_FIRST, model.TWICE, model.SHORT, model.SILENT, model.ANSWER, model.ANSWER]
+        assert first == [model.UNKNOWN_FIRST, model.ANSWER, model.SHORT, model.SILENT, model.TWICE, model.ANSWER]
+        duplicate = steps(run, 0)[0]["bursts"][4]
+        assert duplicate["returned"] and "changed" in duplicate
+        assert any(abs(burst["lag"] - duplicate["lag"]) < model.BURST_SAMPLES for burst in steps(run, 0)[1]["bursts"])
         assert len(steps(run, 0)) >= 3 and status_field(run, 1, 16, 4) == 1
         assert status_field(run, 1, 28, 8) == 0 and status_field(run, 1, 36, 8) == 2
 
@@ -476,7 +481,10 @@ def saturation():
 
 def offset():
     generator = np.random.default_rng(111)
-    config = dataclasses.replace(BASE, threshold=14000, soft_scale=8)
+
+    # This data code also has aperiodic sidelobes of at most 2, and its last
+    # chip is -1, so the replicas under the weak burst depend on bit 15.
+    config = dataclasses.replace(BASE, threshold=14000, soft_scale=8, data_code=DATA_THREE)
 
     # With lag 1 mod 8, sample L + 1024g - 1 shares its word with segment g
     # but takes the timing of segment g - 1. The burst at 5801.15 settles

@@ -21,13 +21,13 @@ module sicd_tb;
   localparam int SLOTS       = 32;
 
   // Port timing around reset, in edges from the first edge that sees rst_n change
-  localparam int CLOSE_EDGES   = 3;
-  localparam int OPEN_EARLIEST = 3;
-  localparam int OPEN_LATEST   = 8;
+  localparam int CLOSE_EDGES = 3;
+  localparam int OPEN_EDGES  = 5;
 
   localparam int INITIAL_RESET = 8;
   localparam int EPISODE_RESET = 10;
   localparam int WINDOW_MARGIN = 16;
+  localparam int CYCLES_MARGIN = 8;
   localparam int RACE_MARGIN   = 8;
   localparam int DRAIN_CYCLES  = 3000;
 
@@ -36,6 +36,16 @@ module sicd_tb;
   localparam int SUBTRACT_CYCLES = 650;
   localparam int REESTIMATE_CYCLES = 640;
   localparam int MAX_FAILURES  = 10;
+
+  // Busy cycles of one burst
+  localparam int BURST_PHASE  = 640;
+  localparam int BURST_BUDGET = 5000;
+  localparam int BUSY_MARGIN  = 2;
+
+  // Stimulus of single runs
+  localparam int FLOOD_PACKETS      = 300;
+  localparam int HEADER_STALL       = 1000;
+  localparam int STATUS_HOLD_MARGIN = 200;
 
   // Run options
   string       test_name = "workload";
@@ -48,6 +58,8 @@ module sicd_tb;
   real         period_ns = 1.0;
   bit          timing_run = 1'b0;
   bit          sweep_timeout = 1'b0;
+  int          flood_window = -1;
+  int          header_stall = 0;
 
   // Clock and ports
   logic        clk = 1'b0;
@@ -158,6 +170,14 @@ module sicd_tb;
   int unsigned overrun_release_edge = 0;
   bit          hold_answers = 1'b0;
 
+  // Status packet of hold_status_window held from its first offer until the
+  // next window has run its first despread. Its wait entry passes once the
+  // packet is offered.
+  int          hold_status_window = -1;
+  bit          status_hold_seen = 1'b0;
+  bit          status_holding = 1'b0;
+  int unsigned status_hold_delay = 0;
+
   // ------------------------------------------------------------------
   // Reset and channelizer agent
   // ------------------------------------------------------------------
@@ -167,6 +187,8 @@ module sicd_tb;
   int unsigned assert_edge = 1;
   int unsigned release_edge = 0;
   bit          released = 1'b0;
+  // First edge of the open period that the latest reset ended, 0 if none
+  int unsigned open_before = 0;
   int          resets = 0;
   // Reset entry of the case: 0 none, 1 requested, 2 asserted, 3 in reset
   int          case_reset_state = 0;
@@ -192,6 +214,7 @@ module sicd_tb;
   int unsigned jitter_random = 32'h2468_ace0;
 
   int unsigned sample_beats = 0;
+  int unsigned last_sample_edge = 0;
   int unsigned pass_start_edge = 0;
   int unsigned windows_ready = 0;
   int unsigned ready_edge [0:MAX_WINDOWS-1];
@@ -211,6 +234,7 @@ module sicd_tb;
   bit          status_done [0:65535];
 
   task automatic start_reset(input int length);
+    open_before <= (released && cycle + 1 >= release_edge + OPEN_EDGES) ? release_edge + OPEN_EDGES : 0;
     rst_n <= 1'b0;
     assert_edge <= cycle + 1;
     released <= 1'b0;
@@ -227,6 +251,7 @@ module sicd_tb;
     case_done = 1'b0;
     case_reset_state = 0;
     sample_beats = 0;
+    last_sample_edge = 0;
     pass_start_edge = 0;
     windows_ready = 0;
     config_open = 1'b0;
@@ -267,6 +292,7 @@ module sicd_tb;
     // Samples and window-ready
     if (user == 1'b0) begin
       sample_beats++;
+      last_sample_edge = edge_index;
       if (sample_beats >= WINDOW_BEATS && (sample_beats - WINDOW_BEATS) % ADVANCE_BEATS == 0) begin
         if (config_complete) begin
           active_timeout = shadow_timeout;
@@ -386,7 +412,7 @@ module sicd_tb;
             entry++;
           end
           4'd2: begin
-            if (!status_done[line[15:0]]) begin
+            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window)) begin
               smp_tvalid <= 1'b0;
               return;
             end
@@ -462,6 +488,13 @@ module sicd_tb;
   int          ready_left = 0;
   bit          ready_state = 1'b1;
   int          ready_low_cycles = 0;
+  int          stall_left = 0;
+
+  // One-word packets that the block must drop, sent after the first soft
+  // packet of flood_window
+  int          flood_left = 0;
+  bit          flood_done = 1'b0;
+  logic [7:0]  flood_tag;
 
   int unsigned most_burst_cycles = 0;
   int unsigned most_window_cycles = 0;
@@ -719,6 +752,8 @@ module sicd_tb;
       slot_used[s] = 1'b0;
     active_slot = -1;
     active_word = 0;
+    flood_left = 0;
+    stall_left = 0;
   endtask
 
   function automatic bit answers_idle();
@@ -839,6 +874,11 @@ module sicd_tb;
           skipped += group_count[g] - returned;
         else
           skipped_known = 1'b0;
+
+        // With tags outstanding, only an overrun ends the window before the time-out
+        if (beat0[52] == 1'b0 && group_close[g] != 0 && status_edge <= group_close[g])
+          fail($sformatf("window %0d: status packet at edge %0d, but %0d tags of an iteration were outstanding until the time-out at edge %0d",
+                         window, status_edge, group_count[g] - returned, group_close[g]));
       end
     end
     if (race) begin
@@ -855,8 +895,8 @@ module sicd_tb;
                        window, skipped, beat0[51:44]));
     end
 
-    // Dropped packets, counted somewhere between their header and the status snapshot
-    drops_reported += int'(beat1[7:0]);
+    // Dropped packets, counted somewhere between their header and the status
+    // snapshot. A count of 255 stands for 255 or more.
     lower = 0;
     upper = 0;
     for (int d = 0; d < drop_total; d++) begin
@@ -865,9 +905,59 @@ module sicd_tb;
       if (drop_header_edge[d] < status_edge)
         upper++;
     end
-    if (drops_reported < lower || drops_reported > upper)
-      fail($sformatf("window %0d: %0d dropped packets reported so far, but the bench sent %0d to %0d that must be dropped by then",
-                     window, drops_reported, lower, upper));
+    if (beat1[7:0] == 8'hff) begin
+      if (upper < drops_reported + 255)
+        fail($sformatf("window %0d: the dropped count is saturated, but the bench sent only %0d packets to drop since the last status packet",
+                       window, upper - drops_reported));
+      drops_reported = (lower > drops_reported + 255) ? lower : drops_reported + 255;
+    end else begin
+      drops_reported += int'(beat1[7:0]);
+      if (drops_reported < lower || drops_reported > upper)
+        fail($sformatf("window %0d: %0d dropped packets reported so far, but the bench sent %0d to %0d that must be dropped by then",
+                       window, drops_reported, lower, upper));
+    end
+  endtask
+
+  // Every phase of a burst takes at least BURST_PHASE cycles, so a window
+  // with a complete soft packet shows at least one phase and a window that
+  // subtracted a burst at least three. When a window subtracts nothing and
+  // takes no sample beat after its window-ready, its despreads run alone on
+  // the banks and back to back, so none lasts longer than the gap between two
+  // consecutive headers.
+  task automatic check_busy(input int unsigned window, input int unsigned busy);
+    int          headers;
+    int unsigned gap;
+    int unsigned previous;
+
+    if (complete_packets[window] > 0 && busy < BURST_PHASE)
+      fail($sformatf("window %0d despread %0d bursts, but reports %0d busy cycles at most", window,
+                     complete_packets[window], busy));
+    if (status_beat0[35:28] != 8'd0 && busy < 3 * BURST_PHASE)
+      fail($sformatf("window %0d subtracted %0d bursts, but reports %0d busy cycles at most", window,
+                     status_beat0[35:28], busy));
+    if (busy > BURST_BUDGET)
+      fail($sformatf("window %0d reports %0d busy cycles for one burst, over the budget of %0d", window, busy, BURST_BUDGET));
+
+    if (status_beat0[35:28] != 8'd0 || ready_percent < 100 || header_stall > 0 || hold_status_window >= 0 ||
+        window >= windows_ready || last_sample_edge > ready_edge[window])
+      return;
+    headers = 0;
+    gap = 0;
+    previous = 0;
+    for (int p = 0; p < soft_index; p++) begin
+      if (expected_window(p) != int'(window))
+        continue;
+      if (headers > 0 && soft_valid_edge[p] - previous > gap)
+        gap = soft_valid_edge[p] - previous;
+      previous = soft_valid_edge[p];
+      headers++;
+    end
+    if (headers < 2)
+      return;
+    $display("window %0d: %0d busy cycles at most, %0d edges at most between soft headers", window, busy, gap);
+    if (busy > gap + BUSY_MARGIN)
+      fail($sformatf("window %0d reports %0d busy cycles, but its despreads ran alone and %0d edges apart at most",
+                     window, busy, gap));
   endtask
 
   task automatic finish_status(input logic [63:0] beat1);
@@ -883,6 +973,8 @@ module sicd_tb;
     if (!packet_failed && expected1[15:8] !== beat1[15:8])
       fail($sformatf("status packet %0d (window %0d) beat 1: configuration errors expected %0d seen %0d",
                      status_index, window, expected1[15:8], beat1[15:8]));
+    if (int'(window) == flood_window)
+      expected1[7:0] = (int'(expected1[7:0]) + FLOOD_PACKETS > 255) ? 8'hff : expected1[7:0] + 8'(FLOOD_PACKETS);
     if (!packet_failed && !timing_run && expected1[7:0] !== beat1[7:0])
       fail($sformatf("status packet %0d (window %0d) beat 1: dropped packets expected %0d seen %0d",
                      status_index, window, expected1[7:0], beat1[7:0]));
@@ -902,10 +994,13 @@ module sicd_tb;
       if (measured > 32'hFFFFF)
         measured = 32'hFFFFF;
       window_checks++;
-      if (measured > reported + WINDOW_MARGIN || reported > measured + WINDOW_MARGIN)
+      if (measured > reported + CYCLES_MARGIN || reported > measured + CYCLES_MARGIN)
         fail($sformatf("window %0d reports %0d window cycles, the ports show %0d (window-ready at edge %0d, status at edge %0d)",
                        window, reported, measured, ready_edge[window], status_edge));
     end
+
+    if (status_beat0[52] == 1'b0 && window < MAX_WINDOWS)
+      check_busy(window, 32'(beat1[51:36]));
 
     $display("window %0d: status at edge %0d, %0d window cycles (%0d at the ports), %0d busy cycles at most, beat 0 0x%016h",
              window, status_edge, beat1[35:16], (window < windows_ready) ? status_edge - ready_edge[window] : 0,
@@ -1046,6 +1141,10 @@ module sicd_tb;
         finish_status(data);
     end
 
+    // Long stall after each soft header, where the run asks for it
+    if (!packet_status && packet_beat == 0 && !last && header_stall > 0)
+      stall_left = header_stall;
+
     // Packet end
     packet_beat++;
     valid_seen = 1'b0;
@@ -1062,6 +1161,11 @@ module sicd_tb;
         group = group_of[soft_index];
         if (soft_index == group_last[group])
           group_close[group] = edge_index + window_timeout[group_window[group]];
+        if (!flood_done && int'(packet_window) == flood_window) begin
+          flood_done = 1'b1;
+          flood_left = FLOOD_PACKETS;
+          flood_tag = answer_tag(soft_index);
+        end
         schedule_answer(soft_index, edge_index);
         if (sweep_timeout && soft_index == group_last[group])
           schedule_sweep(group, group_close[group]);
@@ -1072,6 +1176,11 @@ module sicd_tb;
   endtask
 
   function automatic bit next_ready();
+    if (stall_left > 0) begin
+      stall_left--;
+      ready_low_cycles++;
+      return 1'b0;
+    end
     if (ready_percent >= 100)
       return 1'b1;
     if (ready_left == 0) begin
@@ -1112,6 +1221,7 @@ module sicd_tb;
       last_answer_edge[w] = 0;
     drop_total = 0;
     drops_reported = 0;
+    flood_done = 1'b0;
     clear_answers();
   endtask
 
@@ -1134,6 +1244,25 @@ module sicd_tb;
       return;
     end
     renc_junk_after_release = 1'b0;
+
+    // Flood ahead of the answers. Each packet names the tag just sent with a
+    // good CRC, so only its early renc_tlast makes it a drop.
+    if (active_slot < 0 && flood_left > 0) begin
+      renc_tvalid <= 1'b1;
+      renc_tdata <= {23'd0, 1'b1, flood_tag};
+      renc_tlast <= 1'b1;
+      if (renc_tready === 1'b1) begin
+        last_activity = cycle;
+        renc_words++;
+        flood_left--;
+        if (drop_total < MAX_DROPS) begin
+          drop_header_edge[drop_total] = cycle + 1;
+          drop_end_edge[drop_total] = cycle + 1;
+          drop_total++;
+        end
+      end
+      return;
+    end
 
     // Earliest due answer
     if (active_slot < 0 && !hold_answers) begin
@@ -1193,11 +1322,29 @@ module sicd_tb;
       drops_reported = 0;
     end
 
-    ready = next_ready() || quiet;
+    // Status packet held while the next window fills and runs
+    if (hold_status_window >= 0 && !status_hold_seen && !quiet && !packet_open && soft_tvalid === 1'b1 &&
+        soft_tuser === 1'b1 && int'(soft_tdata[15:0]) == hold_status_window) begin
+      status_hold_seen = 1'b1;
+      status_holding = 1'b1;
+      status_hold_delay = 0;
+      for (int p = soft_index - 1; p >= 0; p--)
+        if (expected_window(p) == hold_status_window)
+          status_hold_delay = soft_valid_edge[p] - ready_edge[hold_status_window];
+      $display("status packet of window %0d held from edge %0d", hold_status_window, cycle + 1);
+    end
+    if (status_holding && (quiet || (windows_ready > hold_status_window + 1 &&
+        cycle + 1 >= ready_edge[hold_status_window + 1] + status_hold_delay + STATUS_HOLD_MARGIN))) begin
+      status_holding = 1'b0;
+      $display("status packet of window %0d released at edge %0d, window %0d ready at edge %0d",
+               hold_status_window, cycle + 1, hold_status_window + 1, ready_edge[hold_status_window + 1]);
+    end
+
+    ready = (next_ready() && !status_holding) || quiet;
     soft_tready <= ready;
 
     // Soft beats held until taken
-    if (previous_valid && !previous_ready && !quiet && !was_quiet && cycle + 1 > release_edge + OPEN_LATEST) begin
+    if (previous_valid && !previous_ready && !quiet && !was_quiet && cycle + 1 >= release_edge + OPEN_EDGES) begin
       if (soft_tvalid !== 1'b1)
         fail("soft_tvalid fell before its beat was taken");
       else if ({soft_tuser, soft_tlast, soft_tdata} !== previous_beat)
@@ -1226,47 +1373,44 @@ module sicd_tb;
   // ------------------------------------------------------------------
 
   bit          smp_open_seen = 1'b0;
-  bit          renc_open_seen = 1'b0;
   int unsigned open_edge = 0;
   int unsigned port_close_edge = 0;
 
+  // The ports keep their state up to edge CLOSE_EDGES - 1 after the first
+  // edge that sees rst_n low, are closed from there up to edge OPEN_EDGES - 1
+  // after the first edge that sees it high, and are open from that edge on.
   always @(negedge clk) begin : port_rules
     int unsigned edge_index;
     bit          must_close;
     bit          must_open;
 
     edge_index = cycle + 1;
-    must_close = edge_index >= assert_edge + CLOSE_EDGES && (!released || edge_index < release_edge + OPEN_EARLIEST);
-    must_open = released && rst_n === 1'b1 && edge_index >= release_edge + OPEN_LATEST;
+    must_close = edge_index >= assert_edge + CLOSE_EDGES && (!released || edge_index < release_edge + OPEN_EDGES);
+    must_open = (released && edge_index >= release_edge + OPEN_EDGES) ||
+                (open_before != 0 && edge_index >= open_before && edge_index < assert_edge + CLOSE_EDGES);
 
     // Closed in reset
-    if (!released && port_close_edge < assert_edge && smp_tready === 1'b0)
+    if (port_close_edge < assert_edge && edge_index >= assert_edge && smp_tready === 1'b0)
       port_close_edge = edge_index;
     if (must_close && (smp_tready !== 1'b0 || renc_tready !== 1'b0 || soft_tvalid !== 1'b0))
       fail($sformatf("port open at edge %0d in reset (asserted at edge %0d%s): smp_tready %b renc_tready %b soft_tvalid %b",
                      edge_index, assert_edge, released ? $sformatf(", released at edge %0d", release_edge) : "",
                      smp_tready, renc_tready, soft_tvalid));
 
-    // Open out of reset, and staying open
-    if (released && rst_n === 1'b1 && edge_index >= release_edge + OPEN_EARLIEST) begin
-      if (smp_open_seen && smp_tready !== 1'b1)
-        fail($sformatf("smp_tready fell at edge %0d out of reset", edge_index));
-      if (renc_open_seen && renc_tready !== 1'b1)
-        fail($sformatf("renc_tready fell at edge %0d out of reset", edge_index));
+    // Open outside reset
+    if (must_open && (smp_tready !== 1'b1 || renc_tready !== 1'b1))
+      fail($sformatf("port closed at edge %0d out of reset (asserted at edge %0d%s): smp_tready %b renc_tready %b",
+                     edge_index, assert_edge, released ? $sformatf(", released at edge %0d", release_edge) : "",
+                     smp_tready, renc_tready));
+    if (released && edge_index >= release_edge + OPEN_EDGES) begin
       if (smp_tready === 1'b1 && !smp_open_seen) begin
         smp_open_seen = 1'b1;
         open_edge = edge_index;
         $display("reset at edge %0d: smp_tready low from edge %0d, high again from edge %0d, %0d edges after release",
                  assert_edge, port_close_edge, open_edge, open_edge - release_edge);
       end
-      if (renc_tready === 1'b1)
-        renc_open_seen = 1'b1;
-      if (must_open && (smp_tready !== 1'b1 || renc_tready !== 1'b1))
-        fail($sformatf("ports still closed at edge %0d, reset released at edge %0d: smp_tready %b renc_tready %b",
-                       edge_index, release_edge, smp_tready, renc_tready));
     end else begin
       smp_open_seen = 1'b0;
-      renc_open_seen = 1'b0;
     end
 
     // No unknown outputs once reset has acted
@@ -1362,14 +1506,16 @@ module sicd_tb;
   // A reset with a beat offered on every input port in every cycle from four
   // cycles before rst_n falls until the ports open again. The case then
   // starts over, its first beat waiting for the first open edge.
-  task automatic reset_episode(input string where);
-    $display("reset %s at edge %0d, %0d edges into the pass", where, cycle + 5, cycle + 5 - pass_start_edge);
+  task automatic reset_episode(input string where, input int length = EPISODE_RESET);
+    $display("reset %s at edge %0d for %0d cycles, %0d edges into the pass", where, cycle + 5, length,
+             cycle + 5 - pass_start_edge);
     junk_request = 1'b1;
     repeat (4) @(posedge clk);
-    reset_length = EPISODE_RESET;
+    reset_length = length;
     reset_token++;
     repeat (2) @(posedge clk);
     wait_released();
+    wait_edge(release_edge + OPEN_EDGES - 1);
     start_pass();
     if (pass_start_edge != open_edge)
       fail($sformatf("first beat after the reset taken at edge %0d, but the port opened at edge %0d", pass_start_edge, open_edge));
@@ -1467,7 +1613,7 @@ module sicd_tb;
       fail("no window of the reset case shows where its last subtraction ends");
     end else begin
       wait_edge(pass_start_edge + subtract_point);
-      reset_episode("mid-subtraction");
+      reset_episode("mid-subtraction", 1);
     end
 
     // Whole case again
@@ -1477,11 +1623,16 @@ module sicd_tb;
   endtask
 
   // Time-out run: the case twice, each iteration with its answers around the
-  // time-out at the next offsets of the sweep
+  // time-out at the next offsets of the sweep. In the first pass window 0's
+  // status packet waits at the port until window 1 runs its despreads.
   task automatic run_timeout();
+    hold_status_window = 0;
     wait_released();
     start_pass();
     wait_case_end();
+    if (!status_hold_seen)
+      fail("the status packet of window 0 was never held");
+    hold_status_window = -1;
     reset_episode("after the case");
     wait_case_end();
   endtask
@@ -1502,8 +1653,8 @@ module sicd_tb;
   endtask
 
   // Overrun run. The case itself completes window 1 during window 0's search.
-  // The second pass holds window 1's last beat until window 0's second
-  // despread runs, which starts when the first one ends, shortly before its
+  // The second pass holds window 1's last beat until window 0's third
+  // despread runs, which starts when the second one ends, shortly before its
   // header appears. Window 0's packets are not in the model's files then, and
   // window 1's tags come one epoch later.
   task automatic run_overrun();
@@ -1518,12 +1669,12 @@ module sicd_tb;
     overrun_window = 1;
     overrun_hold = 1'b1;
     reset_episode("after the case");
-    while (own_complete + own_aborted == 0)
+    while (own_complete + own_aborted < 2)
       @(posedge clk);
-    release_overrun(own_valid_edge[0] + DESPREAD_CYCLES / 2);
+    release_overrun(own_valid_edge[1] + DESPREAD_CYCLES / 2);
     wait_case_end();
-    if (own_aborted != 1 || own_complete == 0)
-      fail($sformatf("window %0d sent %0d complete and %0d aborted soft packets, at least one and exactly one expected",
+    if (own_aborted != 1 || own_complete < 2)
+      fail($sformatf("window %0d sent %0d complete and %0d aborted soft packets, at least two and exactly one expected",
                      bench_window, own_complete, own_aborted));
   endtask
 
@@ -1562,7 +1713,11 @@ module sicd_tb;
     renc_random = renc_random ^ (seed * 32'hc2b2_ae35);
 
     case (test_name)
-      "backpressure": ready_percent = 50;
+      "backpressure": begin
+        ready_percent = 50;
+        header_stall = HEADER_STALL;
+      end
+      "decoder": flood_window = 1;
       "collide": jitter = 3;
       "timeout": begin
         timing_run = 1'b1;
