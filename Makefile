@@ -7,8 +7,9 @@ BUILD := build
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
+include checks/checks.mk
 
-.PHONY: all test bench mutants ci signoff lock clean
+.PHONY: all test bench mutants layout-checks ci signoff lock clean
 
 all: place
 
@@ -17,23 +18,28 @@ lock:
 
 # Function checks on the RTL
 bench: cases-check
-	signoff run signoff/sicd.toml --only lock,design,bench
+	signoff run signoff/sicd.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/sicd.toml --only mutants
+	signoff run signoff/sicd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j 6
 
-# Everything that a landing must pass
-test: ci
-
-ci: lock cases-check
-	signoff run signoff/sicd.toml --only lock,design,bench
+# Layout checks up to placement
+layout-checks:
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) flowcheck
 
-signoff: place
+# Everything that a landing must pass: the function checks and the layout
+# checks run side by side.
+test: ci
+
+ci: cases-check
+	$(MAKE) -j 2 mutants layout-checks
+
+signoff: final
 	signoff run signoff/sicd.toml
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -108,8 +108,8 @@ foreach entry [lsort -integer -index 0 $banks] {
     if {[$box xMin] < $previous_right} {
         fail "[$inst getName] is out of order in the bank row"
     }
-    if {$index % 2 == 1 && [$box xMin] - $previous_right > 0.1 * $dbu} {
-        fail "[$inst getName] does not stand back to back with its even neighbour"
+    if {$index % 2 == 1 && [$box xMin] != $previous_right} {
+        fail "[$inst getName] does not abut its even neighbour"
     }
     set previous_right [$box xMax]
 }

@@ -31,44 +31,8 @@ optimize_mirroring
 check_placement
 
 # SLVT share
-# Repair swaps cells to SLVT freely. Where that passes 32% of the cells, the
-# SLVT cells with the most setup slack go back to their LVT twins.
-set slvt_cap 0.32
-set db [ord::get_db]
-set logic {}
-set slvt {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
-        continue
-    }
-    lappend logic $inst
-    if {[string match *_ASAP7_75t_SL $name]} {
-        lappend slvt $inst
-    }
-}
-set excess [expr {[llength $slvt] - int(floor($slvt_cap * [llength $logic]))}]
-if {$excess > 0} {
-    set ranked {}
-    foreach inst $slvt {
-        set slack 1e30
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-            set slack [expr {min($slack, [get_property $pin slack_max])}]
-        }
-        lappend ranked [list $slack $inst]
-    }
-    set swapped 0
-    foreach entry [lsort -real -decreasing -index 0 $ranked] {
-        if {$swapped >= $excess} {
-            break
-        }
-        set inst [lindex $entry 1]
-        set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
-        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-            incr swapped
-        }
-    }
-    puts "detail_place: $swapped SLVT cells returned to LVT"
+source [file join [file dirname [info script]] slvt_share.tcl]
+if {[limit_slvt_share 0.32]} {
     estimate_parasitics -placement
     repair_timing -setup -skip_vt_swap
     detailed_placement

@@ -119,7 +119,13 @@ set x [expr {$core_left + $west_channel}]
 set channels [list [list [expr {$x - $west_channel}] $x]]
 foreach entry $banks {
     lassign $entry index inst
-    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+
+    # Each pair starts on a site. The odd bank abuts its even neighbour
+    # exactly, because a gap of a fraction of a site between them leaves
+    # their M4 shapes 20 nm apart, under the spacing rule.
+    if {$index % 2 == 0} {
+        set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    }
     set orientation [expr {$index % 2 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation
     set x [expr {$x + $bank_width}]

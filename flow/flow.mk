@@ -3,14 +3,18 @@
 FLOW_BUILD := $(BUILD)/flow
 FLOW_RUN   := $(FLOW_BUILD)/run
 FUNC_SDC   := constraints/sicd_func.sdc
+SHIFT_SDC  := constraints/sicd_shift.sdc
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 OPENROAD   ?= openroad
 CONVERT    ?= convert
+KLAYOUT    ?= klayout
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 PICTURE    ?= runs/sicd_placed.png
+ROUTED_PICTURE ?= runs/sicd_routed.png
 
-STAGE_ENV = FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v
+STAGE_ENV = FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v
 
-.PHONY: synth floorplan place picture equivalence early flowcheck flow-times FORCE
+.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times FORCE
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
 # stamp file holds the hashes of its inputs and is rewritten only when they
@@ -90,13 +94,82 @@ $(FLOW_RUN)/global_place.odb: $(FLOW_RUN)/global_place.stamp
 	$(call timed,global_place,$(STAGE_ENV) FLOW_FROM=scan_stitch FLOW_TO=global_place FLOW_INCREMENTAL=1 $(PNR) flow/global_place.tcl)
 
 $(FLOW_RUN)/detail_place.stamp: $(FLOW_RUN)/global_place.odb FORCE
-	$(call stamp,$(FLOW_RUN)/global_place.odb flow/detail_place.tcl flow/report_place.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(FLOW_RUN)/global_place.odb flow/detail_place.tcl flow/slvt_share.tcl flow/report_place.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
 
 $(FLOW_RUN)/detail_place.def: $(FLOW_RUN)/detail_place.stamp
 	$(call timed,detail_place,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/detail_place.tcl)
 	$(call timed,report_place,$(STAGE_ENV) $(PNR) flow/report_place.tcl)
 	@awk '/^Total / {print "overflow", $$NF}' $(FLOW_RUN)/report_place.log >> $(FLOW_RUN)/detail_place.summary
 	@cat $(FLOW_RUN)/detail_place.summary
+
+# Clock tree, scan order and repair
+clock_tree: $(FLOW_RUN)/clock_repair.def
+
+$(FLOW_RUN)/clock_tree.stamp: $(FLOW_RUN)/detail_place.def FORCE
+	$(call stamp,$(FLOW_RUN)/detail_place.odb flow/clock_tree.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/clock_tree.odb: $(FLOW_RUN)/clock_tree.stamp
+	$(call timed,clock_tree,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/clock_tree.tcl)
+	@grep -h "^clock_tree:" $(FLOW_RUN)/clock_tree.log
+
+$(FLOW_RUN)/scan_reorder.stamp: $(FLOW_RUN)/clock_tree.odb FORCE
+	$(call stamp,$(FLOW_RUN)/clock_tree.odb flow/scan_reorder.tcl flow/libraries.tcl,)
+
+$(FLOW_RUN)/scan_reorder.odb: $(FLOW_RUN)/scan_reorder.stamp
+	$(call timed,scan_reorder,$(STAGE_ENV) $(PNR) flow/scan_reorder.tcl)
+	@grep -h "^scan_reorder:" $(FLOW_RUN)/scan_reorder.log
+
+$(FLOW_RUN)/clock_repair.stamp: $(FLOW_RUN)/scan_reorder.odb FORCE
+	$(call stamp,$(FLOW_RUN)/scan_reorder.odb flow/clock_repair.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/clock_repair.def: $(FLOW_RUN)/clock_repair.stamp
+	$(call timed,clock_repair,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/clock_repair.tcl)
+	@cat $(FLOW_RUN)/clock_repair.summary
+
+# Global routing
+global_route: $(FLOW_RUN)/global_route.def
+
+$(FLOW_RUN)/global_route.stamp: $(FLOW_RUN)/clock_repair.def FORCE
+	$(call stamp,$(FLOW_RUN)/clock_repair.odb flow/global_route.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/global_route.def: $(FLOW_RUN)/global_route.stamp
+	$(call timed,global_route,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/global_route.tcl)
+	@awk '/^Total / {overflow = $$NF} /GRT-9010/ && match($$0, /by [0-9]+ tracks/) {overflow = substr($$0, RSTART + 3, RLENGTH - 10)} END {print "overflow", overflow}' $(FLOW_RUN)/global_route.log >> $(FLOW_RUN)/global_route.summary
+	@cat $(FLOW_RUN)/global_route.summary
+
+# Detailed routing
+route: $(FLOW_RUN)/detail_route.def
+
+$(FLOW_RUN)/detail_route.stamp: $(FLOW_RUN)/global_route.def FORCE
+	$(call stamp,$(FLOW_RUN)/global_route.odb flow/detail_route.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/detail_route.def: $(FLOW_RUN)/detail_route.stamp
+	$(call timed,detail_route,$(STAGE_ENV) $(PNR) flow/detail_route.tcl)
+	@awk '/DRT-0199/ {count = $$NF + 0} END {print "router_violations", count}' $(FLOW_RUN)/detail_route.log >> $(FLOW_RUN)/detail_route.summary
+	@cat $(FLOW_RUN)/detail_route.summary
+
+# Fillers, GDS and the final reports
+final: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
+
+$(FLOW_RUN)/finish.stamp: $(FLOW_RUN)/detail_route.def FORCE
+	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/finish.tcl flow/libraries.tcl $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/final.def: $(FLOW_RUN)/finish.stamp
+	$(call timed,finish,$(STAGE_ENV) $(PNR) flow/finish.tcl)
+
+$(FLOW_RUN)/gds.stamp: $(FLOW_RUN)/final.def FORCE
+	$(call stamp,$(FLOW_RUN)/final.def flow/gds_merge.py,$(KLAYOUT_VERSION))
+
+$(FLOW_RUN)/final.gds: $(FLOW_RUN)/gds.stamp
+	$(call timed,gds_merge,$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FLOW_RUN)/final.def -rd gds_file=$@)
+	@grep -h "^gds_merge:" $(FLOW_RUN)/gds_merge.log
+
+$(FLOW_RUN)/report_final.stamp: $(FLOW_RUN)/final.def FORCE
+	$(call stamp,$(FLOW_RUN)/final.odb flow/report_final.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/final.summary: $(FLOW_RUN)/report_final.stamp
+	$(call timed,report_final,$(STAGE_ENV) $(PNR) flow/report_final.tcl)
+	@cat $@
 
 flow-times:
 	@cat $(FLOW_RUN)/times.txt
@@ -111,6 +184,17 @@ $(PICTURE): $(FLOW_RUN)/picture.stamp
 	@mkdir -p $(@D)
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RUN)/detail_place.def FLOW_PICTURE=$(abspath $(FLOW_RUN))/placed_full.png $(OPENROAD) -exit -no_init flow/picture.tcl)
 	$(CONVERT) $(FLOW_RUN)/placed_full.png -resize 60% -colors 8 $@
+
+# Picture of the routed layout
+routed_picture: $(ROUTED_PICTURE)
+
+$(FLOW_RUN)/routed_picture.stamp: $(FLOW_RUN)/final.def FORCE
+	$(call stamp,$(FLOW_RUN)/final.def flow/picture.tcl flow/libraries.tcl,)
+
+$(ROUTED_PICTURE): $(FLOW_RUN)/routed_picture.stamp
+	@mkdir -p $(@D)
+	$(call timed,routed_picture,QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RUN)/final.def FLOW_PICTURE=$(abspath $(FLOW_RUN))/routed_full.png $(OPENROAD) -exit -no_init flow/picture.tcl)
+	$(CONVERT) $(FLOW_RUN)/routed_full.png -resize 50% -colors 16 $@
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_BUILD)/equivalence/pass

@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The V6 cuts that pdngen packs at its default pitch break the deck's cut
-# spacing, and so do the V8 cuts; both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# spacing, and so do the V8 cuts; both get a wider cut pitch. A stack from
+# M5 to M8 under a full M8 strap leaves M6 and M7 landings 1.54 um tall,
+# over the 0.64 um that M6 allows (M6.W.2), with V7 cuts that M7 does not
+# enclose (V7.M7.EN.1). Eight rows of cuts keep the landings at 0.60 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
@@ -39,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.408 -pitch 3.24 -offset 0.81
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 pdngen
 

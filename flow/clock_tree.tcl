@@ -1,0 +1,168 @@
+# Clock tree
+
+source [file join [file dirname [info script]] libraries.tcl]
+set run $::env(FLOW_RUN)
+read_db $run/detail_place.odb
+define_corners SS FF
+dict for {corner files} $corner_libs {
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+}
+read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] rc.tcl]
+set_dont_use $dont_use
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+    source $::env(FLOW_HOOK)
+}
+
+# The platform prices clock wires at 51 ohm/um, where the trunks run on M5
+# at 19. The higher figure would make the tree deeper than it needs to be.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# Left on, they would get a macro tree of their own, balanced apart from the
+# registers. They go back on the register tree after it is built.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend srams [list $inst [$pin getNet]]
+        $pin disconnect
+    }
+}
+
+# Register tree
+# The gated branches are balanced against the free ones. The skew bound
+# keeps the tree builder from spending skew on timing.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 30 -max_slew 60
+estimate_parasitics -placement
+
+# Arrival of a rising clock edge at a pin, late side, in one scene
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "clock_tree: no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# SRAM clock buffers
+# Each SRAM gets a buffer in its pin channel, beside its clock pin, fed from
+# an ungated tree net. The net is the one, of the eight nearest that arrive
+# early enough, that brings the SRAM's edge closest to 30 ps (FF) before the
+# registers' mean. The launching flop's clock-to-output then covers part of
+# the 50 ps hold at the SRAM inputs, and the paths from the arbiter's
+# registers into the SRAMs can spare the setup that it costs. The clock pins
+# sit at the north edge, 84 um up the channels, so the wire to them counts
+# and each choice is timed rather than estimated.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set target [expr {[mean_clock_arrival clk FF] - 30}]
+
+proc gated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+proc center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [gated $net]} {
+        continue
+    }
+    set arrival [clock_arrival [get_pins [get_full_name [$driver getInst]]/Y] FF]
+    lappend taps [list $net {*}[center [$driver getInst]] $arrival]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set halo [expr {round(1.3 * $dbu)}]
+set row [expr {round(0.27 * $dbu)}]
+foreach entry $srams {
+    lassign $entry inst old_net
+    set pin [$inst findITerm clk]
+    lassign [center $pin] pin_x pin_y
+    set inst_box [$inst getBBox]
+    if {$pin_x - [$inst_box xMin] < [$inst_box xMax] - $pin_x} {
+        set x [expr {[$inst_box xMin] - $halo - [$buffer_master getWidth]}]
+    } else {
+        set x [expr {[$inst_box xMax] + $halo}]
+    }
+    regsub -all {[^A-Za-z0-9]+} [$inst getName] _ stem
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$stem]
+    set net [odb::dbNet_create $block sram_clock_$stem]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x [expr {$pin_y - 2 * $row}]
+    $buffer setPlacementStatus PLACED
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap tap_net tap_x tap_y arrival
+        if {$arrival < $target - 20} {
+            lappend ranked [list [expr {abs($tap_x - $x) + abs($tap_y - $pin_y)}] $tap_net]
+        }
+    }
+    set best {}
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 7] {
+        set tap_net [lindex $candidate 1]
+        [$buffer findITerm A] connect $tap_net
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins [$inst getName]/clk] FF]
+        if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $tap_net $arrival]
+        }
+        [$buffer findITerm A] disconnect
+    }
+    lassign $best tap_net arrival
+    [$buffer findITerm A] connect $tap_net
+    puts [format "clock_tree: %s from %s at %.1f ps (FF), aim %.1f" [$inst getName] [$tap_net getName] $arrival $target]
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells sram_clock_buffer_*]
+
+# Report
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+set register_ff [mean_clock_arrival clk FF]
+set register_ss [mean_clock_arrival clk SS]
+foreach entry $srams {
+    set pin [get_pins [[lindex $entry 0] getName]/clk]
+    puts [format "clock_tree: %s clock %.1f ps before the registers (FF), %.1f (SS)" \
+        [[lindex $entry 0] getName] [expr {$register_ff - [clock_arrival $pin FF]}] [expr {$register_ss - [clock_arrival $pin SS]}]]
+}
+puts [format "clock_tree: register mean %.1f ps (FF), %.1f ps (SS)" $register_ff $register_ss]
+report_clock_skew -scenes SS
+report_clock_skew -scenes FF
+
+write_db $run/clock_tree.odb
+write_def $run/clock_tree.def

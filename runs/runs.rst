@@ -1,0 +1,96 @@
+Layout runs
+===========
+
+Every run below started from the flow's own synthesis and ran in
+``build/flow/run`` unless a trial folder is named. Setup is at SS and hold at
+FF, both in functional mode, from the flow's reports: estimated wires up to
+global routing, extracted ones after detailed routing. Sign-off figures are
+given where a sign-off run was made. Overflow counts tracks over the global
+router's adjusted capacity, and DRC counts the router's own markers, then the
+sign-off deck's markers outside the stock classes. Area is the standard-cell
+area without fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Commit, folder
+   * - First clock tree, 48 engines (``clock_tree_hold.rst``)
+     - clock repair
+     - +18.0 ps
+     - 0
+     - 0.0 ps
+     -
+     -
+     - 76,400 cells
+     - 0604197 and working tree
+   * - Second clock tree, timed SRAM taps
+     - clock repair
+     - +18.1 ps
+     - 0
+     - -0.1 ps
+     -
+     -
+     - 79,821 cells
+     - 0604197 and working tree
+   * - Scan chains reordered by clock leaf
+     - clock repair
+     - +5.4 ps
+     - 0
+     - +3.4 ps
+     -
+     -
+     - 72,313 cells
+     - 0604197 and working tree
+   * - Tree slew aim 75 ps (dropped)
+     - clock repair
+     - -0.5 ps
+     - -0.5 ps
+     - +5.0 ps
+     -
+     -
+     - 72,861 cells
+     - 0604197 and working tree, ``build/flow/trial_cts``
+   * - Global routing, quarter adjustment (``global_route_congestion.rst``)
+     - global route
+     - +33.9 ps
+     - 0
+     - +0.4 ps
+     - 120
+     -
+     - 73,255 cells
+     - 0604197 and working tree
+   * - Route 1, 48 engines (``signoff_route1.rst``)
+     - sign-off
+     - +49.1 ps (sign-off +109.7)
+     - 0
+     - +5.1 ps (sign-off +12.0, shift -31.3)
+     - 1
+     - 0, then 133
+     - 73,859 cells, 12,188 um2
+     - 0604197 and working tree, ``build/signoff/sicd_route1``
+   * - Route 2, 32 engines, shift mode in repair, grid vias in eight rows
+     - GDS
+     - +33.1 ps
+     - 0
+     - +2.9 ps (shift +2.9)
+     - 4
+     - 4
+     - 62,263 cells
+     - 75704c6 and working tree
+   * - Route 3, banks abutting exactly
+     - GDS
+     - +31.7 ps
+     - 0
+     - +4.3 ps (shift +4.3)
+     - 1
+     - 0
+     - 60,923 cells, 10,184 um2
+     - 331c6dc and working tree
