@@ -7,7 +7,7 @@ CHECK_DEF      ?= $(FLOW_RUN)/$(CHECK_STAGE).def
 CHECK_SYNTH    ?= $(FLOW_BUILD)/synth/sicd.v
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: checks check-scan check-reset check-targets checks-faults
+.PHONY: checks check-scan check-reset check-targets checks-faults flowcheck-fault
 
 checks: check-scan check-reset check-targets
 
@@ -41,7 +41,15 @@ check-targets:
 # SLVT, and a func SDC with a third of the period and a multicycle stall.
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
-checks-faults:
+# The floorplan check on a placed DEF whose bank 0 is mirrored
+flowcheck-fault:
+	@mkdir -p $(FAULTS_BUILD)
+	sed -E 's/(u_bank0.u_mem fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) N /\1 FN /' $(FLOW_RUN)/detail_place.def > $(FAULTS_BUILD)/mirrored_bank.def
+	! ( FLOW_DEF=$(FAULTS_BUILD)/mirrored_bank.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
+	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl ) > $(FAULTS_BUILD)/flowcheck.log 2>&1
+	grep "u_bank0.u_mem is MY, not R0" $(FAULTS_BUILD)/flowcheck.log
+
+checks-faults: flowcheck-fault
 	@mkdir -p $(FAULTS_BUILD)
 	python3 checks/cut_pin.py $(CHECK_NETLIST) 'u_arb.corr_stall$$_DFF_P_' SI $(FAULTS_BUILD)/chain_cut.v
 	! ( $(call scan_shift,$(FAULTS_BUILD)/chain_cut.v,$(FAULTS_BUILD)/scan_shift) ) > $(FAULTS_BUILD)/scan_shift.log 2>&1
