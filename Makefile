@@ -21,7 +21,7 @@ bench: cases-check
 	signoff run signoff/sicd.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/sicd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j 6
+	signoff run signoff/sicd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 6
 
 # Layout checks up to placement
 layout-checks:

@@ -42,6 +42,7 @@ whole run at the head is still owed. RTL freeze has not been declared.
 | Layers | signals M1 to M7, supplies up to M9 | held (routing check of the sign-off command) | route 3 |
 | Static IR drop | 2% per rail | 1.67% (estimate: SRAM power from the limits) | route 3 |
 | Stall path | one cycle, no multicycle exception | no exception; worst setup slack +206.9 ps at SS | route 3 layout, `make checks` |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches, no exclusion | commit fc8a41c, `--only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | commit 2bc7c43, `--only design,bench,mutants` |
 | Clock skew, insertion | sign-off limits | 45.4 ps, 234.5 ps at SS | route 3 |
 
@@ -52,7 +53,8 @@ The test command, which the landing check runs, is:
     make test
 
 It checks the locked limits, regenerates the model's cases and compares them
-with the committed ones, runs the testbench through the sign-off command, runs
+with the committed ones, runs the testbench, coverage and mutants through the
+sign-off command, runs
 the flow through detailed placement, proves the placed netlist equal to the
 RTL, runs the early sign-off on the placed DEF and holds the placed design to
 the floorplan and scan targets (`make flowcheck`).
@@ -104,7 +106,7 @@ Open:
   the rest of the block. The largest candidates are the canceller's 640-flop
   gain store, which could live in the unused words of the re-encoded RAM's
   slots, and the re-estimation's four-word queue.
-- RTL freeze, the frozen outline in the limits, and coverage in CI.
+- RTL freeze and the frozen outline in the limits.
 - Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
 - The floorplan check (`make flowcheck`) stops in its routing-layer part on a
   routed DEF, so it runs on the placed DEF only.
