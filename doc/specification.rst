@@ -573,10 +573,12 @@ Floorplan
 ---------
 
 The die is a rectangle 1.5 times as wide as it is tall, with samples entering on
-the west and the decoder on the east. Its area is set at RTL freeze so that the
+the west and the decoder on the east. Its area was set at RTL freeze so that the
 scan-inserted synthesized cell area plus the macro area (12,289 um2) is 56% of
-the core. With 50,000 cells (about 6,300 um2) that is a core of about 33,000
-um2, near 223 x 149 um.
+the core. The plan's 50,000 cells (about 6,300 um2) would have given a core of
+about 33,000 um2. The frozen design has 9,226 um2 of scan-inserted cells, so the
+core is 241.002 x 159.570 um (38,457 um2, 591 rows) and the die, with six rows
+and thirty sites of margin, 244.242 x 162.810 um.
 
 ::
 

@@ -42,25 +42,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the cells and SRAMs at 56%. The die is 1.5 times as wide as
-# it is tall, with a margin of six rows and thirty sites around the core.
-set utilization 0.56
-set aspect 1.5
+# Frozen at RTL freeze. The core was sized then so that the scan-inserted cell
+# area (9,225.6 um2) and the SRAMs (12,289.2 um2) filled 56% of it, in a die
+# 1.5 times as wide as it is tall, with a margin of six rows and thirty sites
+# around the core.
 set row_height 0.270
 set site_width 0.054
+set rows 591
+set sites 4463
 set margin_x [expr {30 * $site_width}]
 set margin_y [expr {6 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set margin [expr {($margin_x + $margin_y) / 2}]
-set b [expr {-2 * $margin * ($aspect + 1)}]
-set c [expr {4 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {$aspect * $die_height}]
-set sites [expr {int(round(($die_width - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -45,3 +45,19 @@ reason = "rst_n is asynchronous at the pin and is sampled by the two flops of sy
 # Activity for power and drop, from the testbench's workload run
 [power]
 workload = "test=workload"
+
+# Outline, frozen at RTL freeze (die 244.242 x 162.810 um, core 241.002 x 159.570 um)
+[[goal]]
+figure = "die_width_um"
+min = 244.24
+max = 244.25
+
+[[goal]]
+figure = "die_height_um"
+min = 162.80
+max = 162.82
+
+[[goal]]
+figure = "core_area_um2"
+min = 38456
+max = 38458

@@ -23,7 +23,18 @@ The layout has been taken to GDS. Its last whole sign-off run (route 3, on the
 RTL of commit 331c6dc) passed every timing, layout and deck check, and failed
 only the mutant bars, which the testbench now meets, and the record of figures.
 The RTL has changed once since then (commit 2c640d0, the same function), so a
-whole run at the head is still owed. RTL freeze has not been declared.
+whole run at the head is still owed.
+
+## RTL freeze
+
+The RTL is frozen at its state of commit 2c640d0. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, named in its
+commit message. The outline was fixed at the freeze: the scan-inserted
+synthesized cell area (9,225.6 um2) plus the SRAMs (12,289.2 um2) fill 55.9% of
+a core of 241.002 x 159.570 um (38,456.7 um2, 591 rows of 4,463 sites), in a die
+of 244.242 x 162.810 um (39,765.0 um2), 1.5 times as wide as it is tall. The
+floorplan script uses these figures, and goals in `signoff/sicd.toml` hold the
+layout to them.
 
 ## Targets and measured results
 
@@ -37,7 +48,7 @@ whole run at the head is still owed. RTL freeze has not been declared.
 | Window cycles | at most 364,000 | 88,596 | commit 331c6dc, same run |
 | Bench | bit-exact against the model | 11 of 11 runs pass | commit 331c6dc, same run |
 | SLVT share | at most 32% of cells | 13.9% | route 3 layout, `make checks` |
-| Outline | 1.5:1, 56% utilization, fixed at RTL freeze | die 244.2 x 162.8 um, core 241.0 x 159.6 um, 55.9%; not yet frozen | route 3, `make flowcheck` |
+| Outline | 1.5:1, 56% utilization, fixed at RTL freeze | frozen: die 244.242 x 162.810 um (39,765 um2), core 241.002 x 159.570 um (38,457 um2), 55.9% | floorplan of the landing check at commit 8a56178, route 3 |
 | Pin edges | smp west, soft and renc east, clock, reset and scan south | held | `make flowcheck` on the placed DEF |
 | Layers | signals M1 to M7, supplies up to M9 | held (routing check of the sign-off command) | route 3 |
 | Static IR drop | 2% per rail | 1.67% (estimate: SRAM power from the limits) | route 3 |
@@ -106,7 +117,8 @@ Open:
   the rest of the block. The largest candidates are the canceller's 640-flop
   gain store, which could live in the unused words of the re-encoded RAM's
   slots, and the re-estimation's four-word queue.
-- RTL freeze and the frozen outline in the limits.
+- The frozen outline stands as goals in `signoff/sicd.toml`, because the locked
+  limits do not carry it yet.
 - Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
 - The floorplan check (`make flowcheck`) stops in its routing-layer part on a
   routed DEF, so it runs on the placed DEF only.
