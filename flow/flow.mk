@@ -14,7 +14,7 @@ ROUTED_PICTURE ?= runs/sicd_routed.png
 
 STAGE_ENV = FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v
 
-.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times FORCE
+.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times handoff FORCE
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
 # stamp file holds the hashes of its inputs and is rewritten only when they
@@ -215,3 +215,20 @@ early: $(FLOW_RUN)/detail_place.def
 flowcheck: $(FLOW_RUN)/detail_place.def
 	FLOW_DEF=$(FLOW_RUN)/detail_place.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and one Liberty
+# timing model per corner, each corner written in a session of its own
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
+	@mkdir -p $(HANDOFF)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$corner"; \
+	  FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds
+	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)

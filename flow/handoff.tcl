@@ -1,0 +1,36 @@
+# Hand-off views of sicd from the routed database: abstract LEF, netlist and,
+# for one corner a session, the Liberty timing model
+
+source [file join [file dirname [info script]] libraries.tcl]
+set run $::env(FLOW_RUN)
+set out $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+read_db $run/final.odb
+
+# One corner a session, because a second corner loaded with the first gives
+# the fast view the slow clock-to-output.
+set tag [dict get {SS SS TT TT FF FF} $corner]
+set files {}
+foreach vt {L SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
+    }
+}
+foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+}
+foreach file $files {
+    read_liberty $file
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] rc.tcl]
+read_spef $run/final.spef
+
+write_timing_model -library_name sicd_$corner $out/sicd_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/sicd.lef
+    write_verilog $out/sicd.v
+}
