@@ -72,8 +72,9 @@ the floorplan and scan targets (`make flowcheck`).
 
 Other targets: `make cases` (regenerate `tests/cases`), `make synth`,
 `make floorplan`, `make place`, `make route`, `make final` (GDS),
-`make picture`, `make equivalence`, `make early`, `make signoff` (the whole
-sign-off run on the routed design). Every stage saves a database under
+`make picture`, `make equivalence`, `make early`, `make handoff` (GDS, LEF,
+Liberty per corner, netlist, SPEF, SDC into `build/handoff`), `make signoff`
+(the whole sign-off run on the routed design, then the project's own checks). Every stage saves a database under
 `build/flow/run` and reruns only when the content of its inputs changes.
 
 The project needs the sign-off command `signoff` on the path, which is the
@@ -119,7 +120,8 @@ Open:
   slots, and the re-estimation's four-word queue.
 - The frozen outline stands as goals in `signoff/sicd.toml`, because the locked
   limits do not carry it yet.
-- Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
+- The hand-off views (`make handoff`) have been written once, and are not yet
+  held to the layout by a `[[rebuilt]]` entry.
 - The floorplan check (`make flowcheck`) stops in its routing-layer part on a
   routed DEF, so it runs on the placed DEF only.
 - The testbench's runs took 45 s together on a loaded machine in the last
