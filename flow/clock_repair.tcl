@@ -32,8 +32,8 @@ repair_timing -setup
 # The dont-use list bars every cell under x1 drive, the hold buffers (HB*)
 # among them. They are freed for hold repair alone, where one of them does
 # the work of several BUFx2. A hold margin just under zero stops the repair
-# from padding ends that already meet hold, against coupling that sign-off
-# does not time. That padding took 2,291 buffers at global routing.
+# from padding ends that already meet hold against coupling, which sign-off
+# does not time.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin -0.1
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

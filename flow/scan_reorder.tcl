@@ -58,7 +58,7 @@ proc next_flop {net} {
     return ""
 }
 
-# The driver of a scan output, and the net into it
+# The driver of a scan output
 proc scan_out_driver {index} {
     foreach iterm [[port_net scan_out\[$index\]] getITerms] {
         if {[$iterm isOutputSignal]} {
