@@ -12,18 +12,19 @@ macros.
 
 ![Routed layout](runs/sicd_routed.png)
 
-The picture is a routed trial layout (route 1 at 48 engines, described in
-`runs/signoff_route1.rst`). The banks stand in a
+The picture is an earlier routed trial layout (route 1 at 48 engines,
+described in `runs/signoff_route1.rst`).
+stand in route 4. The banks stand in a
 row along the north edge, the two small SRAMs on the east edge, and the logic
 fills the south.
 
-**Status: not signed off.** The RTL is complete at full size with 32 lag
-engines and passes every testbench run bit-exact against the reference model.
-The layout has been taken to GDS. Its last whole sign-off run (route 3, on the
-RTL of commit 331c6dc) passed every timing, layout and deck check, and failed
-only the mutant bars, which the testbench now meets, and the record of figures.
-The RTL has changed once since then (commit 2c640d0, the same function), so a
-whole run at the head is still owed.
+**Status: the sign-off command gave SIGNOFF PASS** on route 4, the layout of
+the frozen RTL (commit 8a56178, RTL of 2c640d0, `build/signoff/sicd_route4`,
+`runs/signoff_route4.rst`). The design is not yet declared signed off, because
+that run was made on the working build rather than by `make signoff` from a
+clean checkout, and the project's own checks have not all been repeated on the
+route-4 layout (see Open below). The RTL has 32 lag engines and passes every
+testbench run bit-exact against the reference model.
 
 ## RTL freeze
 
@@ -40,9 +41,9 @@ layout to them.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | met, worst setup slack +111.0 ps | route 3, RTL of 331c6dc, `runs/signoff_route3.rst` |
-| Hold at FF | 8 ps uncertainty | met, +10.5 ps in both modes | route 3 |
-| Placed cells | about 50,000 | not met: 60,923 (51,394 synthesized) | route 3 |
+| Clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | met, worst setup slack +102.1 ps | route 4, commit 8a56178, `runs/signoff_route4.rst` |
+| Hold at FF | 8 ps uncertainty | met, +8.5 ps in both modes | route 4 |
+| Placed cells | about 50,000 | not met: 59,496 (51,394 synthesized) | route 4 |
 | ENGINES | 32 to 64, nearest 50,000 cells | 32 | `runs/first_synthesis.rst`, commit d9c3209 |
 | Burst busy cycles | at most 5,000 | 1,962 | commit 331c6dc, `signoff run --only lock,design,bench` |
 | Window cycles | at most 364,000 | 88,596 | commit 331c6dc, same run |
@@ -50,12 +51,13 @@ layout to them.
 | SLVT share | at most 32% of cells | 13.9% | route 3 layout, `make checks` |
 | Outline | 1.5:1, 56% utilization, fixed at RTL freeze | frozen: die 244.242 x 162.810 um (39,765 um2), core 241.002 x 159.570 um (38,457 um2), 55.9% | floorplan of the landing check at commit 8a56178, route 3 |
 | Pin edges | smp west, soft and renc east, clock, reset and scan south | held | `make flowcheck` on the placed DEF |
-| Layers | signals M1 to M7, supplies up to M9 | held (routing check of the sign-off command) | route 3 |
-| Static IR drop | 2% per rail | 1.67% (estimate: SRAM power from the limits) | route 3 |
+| Layers | signals M1 to M7, supplies up to M9 | held (routing check of the sign-off command) | route 4 |
+| Static IR drop | 2% per rail | 1.66% (estimate: SRAM power from the limits) | route 4 |
 | Stall path | one cycle, no multicycle exception | no exception; worst setup slack +206.9 ps at SS | route 3 layout, `make checks` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches, no exclusion | commit fc8a41c, `--only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | commit 2bc7c43, `--only design,bench,mutants` |
-| Clock skew, insertion | sign-off limits | 45.4 ps, 234.5 ps at SS | route 3 |
+| Clock skew, insertion | sign-off limits | 46.6 ps, 234.6 ps at SS | route 4 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | route 4 |
 
 ## Using it
 
@@ -110,9 +112,11 @@ fail on a bad input.
 
 Open:
 
-- A whole sign-off run on the head, and its record in `runs/signoff.csv`
-  (listed in `signoff/pending`). Route 3 ran on the RTL of 331c6dc, before the
-  tag-slot write of `seq_ctrl` was recoded.
+- `make signoff` from a clean checkout, which rebuilds the layout with the
+  frozen outline in the floorplan script and runs the own checks after the
+  sign-off command. The own checks (scan shift, four-state reset, SLVT share,
+  stall path) passed on the route-3 layout; on route 4 they were started but
+  not finished before this landing.
 - Placed cells: 60,923 against about 50,000. ENGINES is already at its
   smallest legal value (`runs/first_synthesis.rst`), so savings must come from
   the rest of the block. The largest candidates are the canceller's 640-flop
