@@ -13,10 +13,8 @@ macros.
 ![Routed layout](runs/sicd_routed.png)
 
 The picture is an earlier routed trial layout (route 1 at 48 engines,
-described in `runs/signoff_route1.rst`).
-stand in route 4. The banks stand in a
-row along the north edge, the two small SRAMs on the east edge, and the logic
-fills the south.
+described in `runs/signoff_route1.rst`). The banks stand in a row along the north edge, the two small SRAMs on the
+east edge, and the logic fills the south.
 
 **Status: the sign-off command gave SIGNOFF PASS** on route 4, the layout of
 the frozen RTL (commit 8a56178, RTL of 2c640d0, `build/signoff/sicd_route4`,
