@@ -18,10 +18,10 @@ east edge, and the logic fills the south.
 
 **Status: the sign-off command gave SIGNOFF PASS** on route 4, the layout of
 the frozen RTL (commit 8a56178, RTL of 2c640d0, `build/signoff/sicd_route4`,
-`runs/signoff_route4.rst`). The design is not yet declared signed off, because
-that run was made on the working build rather than by `make signoff` from a
-clean checkout, and the project's own checks have not all been repeated on the
-route-4 layout (see Open below). The RTL has 32 lag engines and passes every
+`runs/signoff_route4.rst`). The project's own checks (scan shift through every
+chain, four-state reset, SLVT share, stall path) also pass on route 4. The
+design is not yet declared signed off, because that run was made on the
+working build rather than by `make signoff` from a clean checkout. The RTL has 32 lag engines and passes every
 testbench run bit-exact against the reference model.
 
 ## RTL freeze
@@ -46,12 +46,13 @@ layout to them.
 | Burst busy cycles | at most 5,000 | 1,962 | commit 331c6dc, `signoff run --only lock,design,bench` |
 | Window cycles | at most 364,000 | 88,596 | commit 331c6dc, same run |
 | Bench | bit-exact against the model | 11 of 11 runs pass | commit 331c6dc, same run |
-| SLVT share | at most 32% of cells | 13.9% | route 3 layout, `make checks` |
+| SLVT share | at most 32% of cells | 13.4% (7,971 of 59,496 cells) | route 4, `make checks` |
 | Outline | 1.5:1, 56% utilization, fixed at RTL freeze | frozen: die 244.242 x 162.810 um (39,765 um2), core 241.002 x 159.570 um (38,457 um2), 55.9% | floorplan of the landing check at commit 8a56178, route 3 |
 | Pin edges | smp west, soft and renc east, clock, reset and scan south | held | `make flowcheck` on the placed DEF |
 | Layers | signals M1 to M7, supplies up to M9 | held (routing check of the sign-off command) | route 4 |
 | Static IR drop | 2% per rail | 1.66% (estimate: SRAM power from the limits) | route 4 |
-| Stall path | one cycle, no multicycle exception | no exception; worst setup slack +206.9 ps at SS | route 3 layout, `make checks` |
+| Stall path | one cycle, no multicycle exception | no exception; worst setup slack +283.2 ps at SS, extracted | route 4, `make checks` |
+| Scan | every flop on 16 balanced chains | 16 chains, 847 to 849 flops, all 13,559 flops shift | route 4, `make checks` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches, no exclusion | commit fc8a41c, `--only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | commit 2bc7c43, `--only design,bench,mutants` |
 | Clock skew, insertion | sign-off limits | 46.6 ps, 234.6 ps at SS | route 4 |
@@ -112,9 +113,7 @@ Open:
 
 - `make signoff` from a clean checkout, which rebuilds the layout with the
   frozen outline in the floorplan script and runs the own checks after the
-  sign-off command. The own checks (scan shift, four-state reset, SLVT share,
-  stall path) passed on the route-3 layout; on route 4 they were started but
-  not finished before this landing.
+  sign-off command, has not been run yet.
 - Placed cells: 60,923 against about 50,000. ENGINES is already at its
   smallest legal value (`runs/first_synthesis.rst`), so savings must come from
   the rest of the block. The largest candidates are the canceller's 640-flop
