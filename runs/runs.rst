@@ -85,12 +85,21 @@ area without fillers.
      - 4
      - 62,263 cells
      - 75704c6 and working tree
-   * - Route 3, banks abutting exactly
-     - GDS
-     - +31.7 ps
+   * - Route 3, banks abutting exactly (``signoff_route3.rst``)
+     - sign-off
+     - +31.7 ps (sign-off +111.0)
      - 0
-     - +4.3 ps (shift +4.3)
+     - +4.3 ps (sign-off +10.5 in both modes)
      - 1
+     - 0, then 0
+     - 60,923 cells, 10,037 um2
+     - 331c6dc and working tree, ``build/signoff/sicd_route3``
+   * - Route 4, no hold padding (``hold_padding.rst``, ``signoff_route4.rst``)
+     - sign-off, PASS
+     - +15.2 ps (sign-off +102.1)
      - 0
-     - 60,923 cells, 10,184 um2
-     - 331c6dc and working tree
+     - +3.0 ps (sign-off +8.5 in both modes)
+     - 1
+     - 0, then 0
+     - 59,496 cells, 9,954 um2
+     - 8a56178 (RTL of 2c640d0), ``build/signoff/sicd_route4``
