@@ -60,9 +60,9 @@ Ports
      - soft-decision or status beat
    * - soft_tuser
      - out
-     - 1
+     - 3
      - east
-     - 0 for a soft-decision packet, 1 for a status packet
+     - packet kind, first beat and restart flags (see the soft-decision stream)
    * - soft_tlast
      - out
      - 1
@@ -181,7 +181,28 @@ the tenth write nothing.
 Soft-decision stream
 --------------------
 
-A soft-decision packet (soft_tuser = 0) has a header beat and 32 soft words,
+Every beat of the soft stream carries three TUSER bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - soft_tuser bit
+     - Meaning
+   * - 0
+     - 0 for a soft-decision packet, 1 for a status packet
+   * - 1
+     - first beat of a packet
+   * - 2
+     - first beat of the first packet after reset
+
+The first-beat flag lets the decoder find the start of a packet without
+counting beats. A reset of the block ends the packet in progress without its
+TLAST (see Reset), so the decoder must drop an unfinished packet when a beat
+with soft_tuser[1] = 1 arrives. The restart flag tells the decoder that every
+burst it still holds from this block belongs to a run before the reset. It must
+drop them and return none of their re-encoded packets.
+
+A soft-decision packet (soft_tuser[0] = 0) has a header beat and 32 soft words,
 soft_tlast on the last. A despread that is aborted by an overrun sends its header
 alone, with the abort bit set and soft_tlast high.
 
@@ -209,7 +230,7 @@ Soft word j (0 to 31) carries data symbols 4j to 4j + 3. Symbol 4j + u has its I
 decision in byte 2u and its Q decision in byte 2u + 1, each a 6-bit two's
 complement value sign-extended to eight bits.
 
-A status packet (soft_tuser = 1) has two beats and is sent once a window, after
+A status packet (soft_tuser[0] = 1) has two beats and is sent once a window, after
 every soft-decision packet of that window.
 
 .. list-table::
@@ -286,6 +307,15 @@ packet is dropped and counted once: unknown or stale tag, a tag that has already
 returned (duplicate), renc_tlast on any word but the ninth, or more than nine
 words.
 
+A packet that comes back after its iteration has stopped waiting carries an
+older epoch, so it is stale and is dropped, even when the same index has been
+issued again in a later iteration. The 5-bit epoch repeats after 32
+iterations, and each iteration starts with a full search of about 24,000
+cycles, so the decoder must return each packet within 700,000 cycles of the
+last beat of its soft-decision packet, or not at all. After a reset the epoch
+restarts at 0, which is why the decoder drops the bursts it holds when it sees
+the restart flag.
+
 Meeting requests
 ----------------
 
@@ -333,7 +363,9 @@ follows, or the order is free and changes no output.
    * - Reset
      - smp_tready, renc_tready and soft_tvalid go low at least one cycle before
        the logic enters reset and rise no earlier than one cycle after it
-       leaves. A beat offered while they are low is not taken.
+       leaves. A beat offered while they are low is not taken. soft_tvalid
+       falls even when its beat has not been taken, and the packet in progress
+       is never finished.
 
 Reset
 -----
@@ -345,3 +377,9 @@ later. The window fill restarts, so the first window-ready after reset comes
 after W = 16,384 new samples, and the window and epoch counters restart at 0.
 Packets in progress on any port are lost, and a packet that arrives after reset
 is taken as the first.
+
+The decoder is not reset with the block. When the block is reset in the middle
+of a soft-decision packet, soft_tvalid falls without a transfer, which
+AXI4-Stream does not allow towards a receiver that stays out of reset. The
+decoder must accept this and keep the unfinished packet until the next first
+beat, which carries both soft_tuser[1] and soft_tuser[2], and then drop it.

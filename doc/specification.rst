@@ -76,13 +76,13 @@ that this window can despread and cancel, because part of it is either not yet
 written or already overwritten by the time the window is processed. Searching
 the whole window would take about 48,000 cycles at 48 engines and would only add
 lags that are dropped anyway, so we search 5,470 to 11,258. The two guard lags
-at each end take part in peak suppression and are then dropped, so a burst at
-the edge is judged against its neighbours on both sides.
+at each end only serve as neighbours in the rank, so a burst at the edge is
+judged against its neighbours on both sides.
 
 Bursts that start in the overlap are accepted in two windows. The sequencer
 keeps the lags of every burst decoded with a good CRC in the current window and,
-less A, in the previous one, and drops a peak within two samples of a listed
-lag. This also stops the residue of an imperfect subtraction from being
+less A, in the previous one, and the rank takes no peak within two samples of a
+listed lag. This also stops the residue of an imperfect subtraction from being
 despread again.
 
 Arithmetic conventions
@@ -191,52 +191,59 @@ saturated value.
 Passes
 ~~~~~~
 
-With E engines (ENGINES, 32 to 64 in steps of 8), one pass correlates the E
-chip lags b + e (e = 0 to E-1) of one phase, with the base b a multiple of four
-chips. The searched chip lags run from 2,735 to 5,629 in both phases, so the
-passes of each phase start at b = 2,732 and step by E, and there are P =
-ceil(2,898 / E) of them (91 at 32 engines, 61 at 48). All passes of phase 0 run
-before those of phase 1. Engine e of a pass of phase p computes lag L = 2(b + e)
-+ p. Lags outside 5,470 to 11,258 are computed but never offered to the rank.
+With E engines (ENGINES, 32 to 64 in steps of 8), one pass correlates E
+consecutive lags L = 2b + e (e = 0 to E-1), with the chip base b a multiple of
+four chips. Engine e therefore takes chip phase e mod 2 and chip lag b + (e >>
+1), so each phase gets E/2 engines. The searched chip lags run from 2,735 to
+5,629 in both phases, so the passes start at b = 2,732 and step by E/2 chips,
+and there are P = ceil(2,898 / (E/2)) of them (182 at 32 engines, 121 at 48).
+Lags outside 5,470 to 11,258 are computed but never offered to the rank.
 
-Each cycle the feed reads one word (four chips of each phase), takes the four
-chips of the pass's phase and broadcasts them together with the first three
-chips of that phase in the next word. Engine e takes four consecutive chips of
-that seven-chip window at the fixed alignment e mod 4, and gets its four code chips from tap e/4 of the
-code delay line, which shifts four chips a cycle through the engine array. Every
-engine therefore starts its 64-chip segments on a cycle boundary, and the engines
-of one group of four start one cycle after the group before. A segment takes 16
-cycles, and the engine squares I and Q of the segment one after the other in its
-single squarer while the next segment accumulates. A pass takes 128 + E/4
-cycles plus the pipeline, and the search takes about 2P times that (about
-24,800 cycles at 32 engines, the count the block is built with, and 17,200 at
-48).
+Each cycle the feed reads one word (four chips of each phase) and broadcasts
+its eight samples together with the first six samples (three chips of each
+phase) of the next word. Engine e takes four consecutive chips of its phase's
+seven-chip window at the fixed alignment (e >> 1) mod 4, and gets its four
+code chips from tap e/8 of the code delay line, which shifts four chips a cycle
+through the engine array. Every engine therefore starts its 64-chip segments on
+a cycle boundary, and the engines of one group of eight start one cycle after
+the group before. A segment takes 16 cycles, and the engine squares I and Q of
+the segment one after the other in its single squarer while the next segment
+accumulates. A pass takes 128 + E/8 cycles plus the pipeline, and the search
+takes about P times that (about 24,000 cycles at 32 engines, the count the
+block is built with).
 
 Engines hold their energy until the rank has read it, which it does during the
-next pass at one lag a cycle, in the order phase, pass, engine.
+next pass at one lag a cycle in engine order. The rank therefore sees every lag
+in ascending order, both phases interleaved.
 
 Rank
 ~~~~
 
-The rank keeps up to eight peaks, each an energy and a lag. Peak a is stronger
-than peak b when a's energy is higher, or the energies are equal and a's lag is
-lower, so ties resolve one way. For each offered lag L with energy at least the
-threshold, in the fixed order:
+A lag L is a peak when all of the following hold:
 
-1. if a kept peak lies within two samples of L (|lag - L| <= 2) and is
-   stronger, L is dropped;
-2. otherwise every kept peak within two samples of L is removed, L is inserted,
-   and if nine peaks are then kept, the weakest is removed.
+1. L lies in the accepted range (5,472 to 11,256);
+2. its energy is at least the threshold;
+3. L is stronger than each of the lags L - 2, L - 1, L + 1 and L + 2, where lag
+   a is stronger than lag b when a's energy is higher, or the energies are
+   equal and a is the lower lag;
+4. no lag of the decoded-lag list lies within two samples of L.
 
-Kept peaks are never within two samples of each other, so step 2 removes at
-most two. When the last lag has been offered, peaks outside the accepted range
-(5,472 to 11,256) are dropped and the rest go to the sequencer strongest first.
+The rank keeps the eight strongest peaks and hands them to the sequencer
+strongest first. Every accepted lag has its four neighbours in the searched
+range, so the guard lags at each end only take part in the comparison of rule
+3. The neighbours count whatever their energy, so a lag next to a stronger one
+is never a peak, even when that neighbour is below the threshold or listed.
 
-The result depends on the order, which is why the order is fixed. For example,
-energies 30, 20 and 10 at lags 6,000, 6,002 and 6,004 (all of phase 0, so
-offered in that order) keep 30 at 6,000, drop 20, and keep 10 at 6,004, since
-6,004 is four samples from the only kept peak. A noiseless burst whose two
-neighbouring lags have equal energy keeps only the lower lag.
+Two peaks are never within two samples of each other, and the result depends
+neither on the order in which lags are offered nor on the order of the eight
+peaks' arrival. For example, with energies 12, 60, 100 and 61 at lags 5,999 to
+6,002 only 6,001 is a peak, so a weaker burst elsewhere is not pushed out of
+the eight places by 5,999 or 6,002. A noiseless burst whose two neighbouring
+lags have equal energy gives a peak at the lower lag.
+
+Rule 4 is applied before a peak takes a place, so the residues of cancelled
+bursts, which often stay above the threshold, never crowd out a weaker new
+burst. The list is not changed during a search.
 
 Despread and tracking
 ---------------------
@@ -279,8 +286,8 @@ cos(i) = T[(i + 256) mod 1024]::
     Z.I = sat13( rnd(S.I * cos, 9) + rnd(S.Q * sin, 9) )
     Z.Q = sat13( rnd(S.Q * cos, 9) - rnd(S.I * sin, 9) )
 
-The decision D is (+1, +1) for a preamble symbol and (sgn(Z.I), sgn(Z.Q)) for a
-data symbol. The loop errors are::
+The decision D is the known symbol (+1, +1) for a preamble symbol and (sgn(Z.I),
+sgn(Z.Q)) for a data symbol. The loop errors are::
 
     carrier error  e_c = D.I * Z.Q - D.Q * Z.I
     timing error   e_t = (|Early.I| + |Early.Q|) - (|Late.I| + |Late.Q|)
@@ -294,14 +301,20 @@ Loops and correction latency
 The NCO keeps a 16-bit phase P (wrapping) and a 16-bit signed frequency F, and
 the timing loop an accumulator Acc in 1/256 of an eighth of a chip, limited to
 -1,024 to 1,023. All three are zero when a burst starts. Before symbol m, for m
->= 3, the errors of symbol m - 3 are applied::
+>= 3, the timing error of symbol m - 3 is applied::
+
+    Acc = limit( Acc - rnd(e_t[m-3], timing_kt), -1,024, 1,023 )
+
+Before symbol 4, P is set to the acquired phase P_0 (below) and F stays 0.
+Before symbol m, for m >= 7, the carrier error of symbol m - 3 is applied::
 
     F   = sat16( F + rnd(e_c[m-3], carrier_kf) )
     P   = ( P + F + rnd(e_c[m-3], carrier_kp) ) mod 65,536
-    Acc = limit( Acc - rnd(e_t[m-3], timing_kt), -1,024, 1,023 )
 
-and then tau_m = Acc >> 8 and theta_m = P >> 6. Symbols 0 to 2 use the starting
-state.
+The carrier errors of symbols 0 to 3 are never applied, because those symbols
+are de-rotated at phase 0 and their errors measure the phase that P_0 has
+already taken out. Each symbol then uses tau_m = Acc >> 8 and theta_m = P >> 6.
+Symbols 0 to 2 use the starting state, and symbols 0 to 3 use theta = 0.
 
 So the corrections from symbol k apply to the whole of symbol k + 3. The
 requirement is that a correction reaches every chip that enters 12 cycles or
@@ -313,6 +326,39 @@ despreader (prefetch output, interpolation, despread, NCO and loops) freezes as
 one on its stall and counts in chips, so a stall delays a correction without
 changing any value. The prefetch queue absorbs bank stalls, so the core freezes
 only when the queue runs dry.
+
+Phase acquisition
+~~~~~~~~~~~~~~~~~
+
+The search is non-coherent, so a burst arrives with any carrier phase. A loop
+that starts at phase 0 pulls in only part of that range within the preamble,
+and a burst beyond it comes out rotated by a quarter or half turn, with a
+failed CRC. The despreader therefore measures the phase of the first two
+preamble symbols and starts the NCO there.
+
+With S_0 and S_1 the on-time despread values of symbols 0 and 1 (before
+de-rotation), the known symbol (+1, +1) is taken out by a multiply with (1 - j)::
+
+    a = (S_0.I + S_1.I) + (S_0.Q + S_1.Q)
+    b = (S_0.Q + S_1.Q) - (S_0.I + S_1.I)
+
+The angle of (a, b) is found in 1/65,536 of a turn by a vectoring CORDIC of
+eight steps. First, if a < 0, both a and b are negated and z = 32,768,
+otherwise z = 0. Then for i = 0 to 7::
+
+    if b >= 0:  a, b, z = a + (b >> i), b - (a >> i), z + T_i
+    else:       a, b, z = a - (b >> i), b + (a >> i), z - T_i
+
+with the floor shifts taken on the values before the step and T = 8,192,
+4,836, 2,555, 1,297, 651, 326, 163 and 81 (atan(2^-i) in 1/65,536 of a turn,
+rounded). P_0 = z mod 65,536. The values fit 18 bits signed, and the result is
+within about half a degree of the true angle. For example, a clean burst of
+amplitude A received rotated by 90 degrees gives S_0 + S_1 = 32A(-1 + j), so a
+= 0 and b = 64A, and P_0 = 16,311 (theta = 254, a quarter turn less 0.4
+degree).
+
+P_0 must be in the NCO when symbol 4 is de-rotated, after its last chip, which
+is 12 cycles after symbol 1's last chip, the same latency as a loop correction.
 
 Hand-over to the canceller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,8 +428,8 @@ Iteration
 An iteration is a search, then the despread of each accepted peak in rank order,
 then the subtraction of every burst with a good CRC in tag order.
 
-1. Search. The rank gives up to eight peaks. A peak within two samples of a
-   listed lag is dropped. If no peak is left, the window ends.
+1. Search. The rank gives up to eight peaks, none of them within two samples
+   of a listed lag. If it gives none, the window ends.
 2. Tags. The iteration's epoch counter (5 bits, counting every iteration since
    reset) advances, and the remaining peaks get tags {epoch, index} with index 0
    upwards in rank order.
@@ -408,7 +454,7 @@ So every despread and every re-estimate of an iteration sees the window as it
 was before that iteration's subtractions, and the result does not depend on
 arbitration order or decoder timing.
 
-The window ends when no peak is left after the search, when the iteration limit
+The window ends when the search gives no peak, when the iteration limit
 is reached, or after an iteration that subtracted nothing, since the next search
 would find the same peaks. The sequencer then sends one status packet, after
 every soft packet of the window.
@@ -466,7 +512,8 @@ Units and pipelines
      - one lag a pass, four chips a cycle, one squarer
    * - Rank
      - corr_rank
-     - threshold, suppression, eight strongest
+     - threshold, comparison with the neighbours and the decoded-lag list,
+       eight strongest
    * - Despreader and tracker
      - desp_*
      - prefetch queue, interpolation, despread, NCO, loops, soft quantizer
