@@ -217,18 +217,22 @@ flowcheck: $(FLOW_RUN)/detail_place.def
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and one Liberty
-# timing model per corner, each corner written in a session of its own
+# timing model per corner, each corner written in a session of its own. The
+# timing models come from a copy of the SDC without the input driving cell,
+# which would otherwise be counted into every arc from an input.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 
 handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/sicd_view.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $$corner"; \
-	  FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	  FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(HANDOFF)/sicd_view.sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	done
 	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds
 	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	rm $(HANDOFF)/sicd_view.sdc
 	@ls $(HANDOFF)
