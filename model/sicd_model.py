@@ -206,35 +206,63 @@ def segment_sums(window_i, window_q, lag, preamble):
     return rows
 
 
-def offer_order():
-    return list(range(SEARCH_FIRST, SEARCH_LAST + 1, 2)) + list(range(SEARCH_FIRST + 1, SEARCH_LAST + 1, 2))
-
-
-OFFER_ORDER = offer_order()
-
-
 def stronger(a, b):
     return a[0] > b[0] or (a[0] == b[0] and a[1] < b[1])
 
 
-def rank(energy, threshold):
-    """Peaks (energy, lag) that survive threshold, suppression and range, strongest first."""
-    kept = []
-    for lag in OFFER_ORDER:
-        value = int(energy[lag - SEARCH_FIRST])
-        if value < threshold:
+def rank(energy, threshold, listed=()):
+    """Peaks (energy, lag) of the accepted range, at most eight, strongest first."""
+    peaks = []
+    for lag in range(ACCEPT_FIRST, ACCEPT_LAST + 1):
+        candidate = (int(energy[lag - SEARCH_FIRST]), lag)
+        if candidate[0] < threshold:
             continue
-        offered = (value, lag)
-        near = [peak for peak in kept if abs(peak[1] - lag) <= SUPPRESS]
-        if any(stronger(peak, offered) for peak in near):
+        neighbours = [(int(energy[other - SEARCH_FIRST]), other)
+                      for other in range(lag - SUPPRESS, lag + SUPPRESS + 1) if other != lag]
+        if not all(stronger(candidate, neighbour) for neighbour in neighbours):
             continue
-        kept = [peak for peak in kept if abs(peak[1] - lag) > SUPPRESS]
-        kept.append(offered)
-        if len(kept) > PEAKS:
-            weakest = min(kept, key=lambda peak: (peak[0], -peak[1]))
-            kept.remove(weakest)
-    kept = [peak for peak in kept if ACCEPT_FIRST <= peak[1] <= ACCEPT_LAST]
-    return sorted(kept, key=lambda peak: (-peak[0], peak[1]))
+        if any(abs(lag - other) <= SUPPRESS for other in listed):
+            continue
+        peaks.append(candidate)
+    return sorted(peaks, key=lambda peak: (-peak[0], peak[1]))[:PEAKS]
+
+
+def rank_self_test():
+    """Rank three small energy profiles with known answers and return the failures."""
+    failures = []
+    energy = np.zeros(SEARCH_LAST - SEARCH_FIRST + 1, np.int64)
+
+    def place(lag, value):
+        energy[lag - SEARCH_FIRST] = value
+
+    # a weak burst at 9,000 against a cluster at 5,999 to 6,002
+    for lag, value in ((5999, 12), (6000, 60), (6001, 100), (6002, 61), (9000, 11)):
+        place(lag, value)
+    for number in range(6):
+        place(7000 + 100 * number, 20 + number)
+    expected = [(100, 6001)] + [(25 - number, 7500 - 100 * number) for number in range(6)] + [(11, 9000)]
+    result = rank(energy, 10)
+    if result != expected:
+        failures.append(f"cluster: expected {expected}, got {result}")
+
+    # eight listed residues and a weak new burst
+    energy[:] = 0
+    residues = [5600 + 400 * number for number in range(8)]
+    for number, lag in enumerate(residues):
+        place(lag + 1, 500 + number)
+    place(10000, 40)
+    result = rank(energy, 10, [lag + (number % 3) for number, lag in enumerate(residues)])
+    if result != [(40, 10000)]:
+        failures.append(f"listed: expected [(40, 10000)], got {result}")
+
+    # equal neighbours give the lower lag
+    energy[:] = 0
+    place(8600, 90)
+    place(8601, 90)
+    result = rank(energy, 10)
+    if result != [(90, 8600)]:
+        failures.append(f"equal pair: expected [(90, 8600)], got {result}")
+    return failures
 
 
 # despread and tracking
@@ -509,9 +537,6 @@ class Sicd:
             elif kind == RESET:
                 self.reset()
 
-    def listed(self, lag):
-        return any(abs(lag - other) <= SUPPRESS for other in self.listed_previous + self.listed_current)
-
     def process_window(self, overrun):
         config = self.active
         self.listed_previous = [lag - ADVANCE for lag in self.listed_current]
@@ -537,14 +562,13 @@ class Sicd:
             # search
             energy = correlate(window_i, window_q, config.preamble_chips())
             status.searches += 1
-            ranked = rank(energy, config.threshold)
-            peaks = [peak for peak in ranked if not self.listed(peak[1])]
-            step = {"ranked": ranked, "peaks": peaks, "bursts": [],
-                    "listed": self.listed_previous + self.listed_current}
+            listed = self.listed_previous + self.listed_current
+            peaks = rank(energy, config.threshold, listed)
+            step = {"ranked": peaks, "peaks": peaks, "bursts": [], "listed": listed}
             if self.keep_details:
                 step["energy"] = energy
                 step["segments"] = {lag: segment_sums(window_i, window_q, lag, config.preamble_chips())
-                                    for _, lag in ranked}
+                                    for _, lag in peaks}
             record["iterations"].append(step)
             if not peaks:
                 break
@@ -765,7 +789,15 @@ def main():
     parser.add_argument("--tag", type=lambda text: int(text, 0), help="only this burst tag")
     parser.add_argument("--summary", action="store_true", help="leave out the per-symbol lines")
     parser.add_argument("--sine", action="store_true", help="print the sine table")
+    parser.add_argument("--self-test", action="store_true", help="check the rank on small known profiles")
     arguments = parser.parse_args()
+    if arguments.self_test:
+        failures = rank_self_test()
+        for message in failures:
+            print("rank self-test failed: " + message)
+        if failures:
+            sys.exit(1)
+        print("rank self-test passed")
     if arguments.sine:
         for i, value in enumerate(SINE):
             print(f"{i:4d} {value:4d} {value & 0x3FF:03x}")
