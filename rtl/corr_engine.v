@@ -4,7 +4,7 @@
 // move to the squarer, a radix-4 Booth multiplier that squares I and then Q in
 // eight steps each while the next segment accumulates, and each rounded square
 // is added to the lag's energy. The energy of a pass is copied into the chain
-// register, which shifts it towards the rank during the next pass. The four
+// register, which shifts it towards the rank during the next pass. The eight
 // engines of one code tap share their clock gates, so the clocks come in
 // already gated.
 

@@ -1,10 +1,10 @@
 // Correlator feed.
-// We read one window word a step through the bank arbiter, 128 + ENGINES/4
-// words a pass, and keep the four chips of the pass's phase. Two words in a
-// row make the seven-chip broadcast, and a code delay line of four chips a
-// step, with the segment, squarer and energy controls beside the code, runs
-// through the engine array. The read return runs on, and every other stage
-// stands still in a cycle with corr_stall high.
+// We read one window word a step through the bank arbiter, 128 + ENGINES/8
+// words a pass. Two words in a row make the broadcast of seven chips of each
+// phase, and a code delay line of four chips a step, with the segment,
+// squarer and energy controls beside the code, runs through the engine array.
+// The read return runs on, and every other stage stands still in a cycle with
+// corr_stall high.
 
 module corr_feed #(
     parameter ENGINES = 32
@@ -26,23 +26,22 @@ module corr_feed #(
     input  wire                      corr_rvalid,
 
     output reg                       busy,
-    output wire [111:0]              chips_near,
-    output wire [111:0]              chips_far,
-    output wire [12*(ENGINES/4)-1:0] taps,
+    output wire [223:0]              chips_near,
+    output wire [223:0]              chips_far,
+    output wire [12*(ENGINES/8)-1:0] taps,
     output reg                       chain_ready
 );
 
-  localparam TAPS = ENGINES / 4;
+  localparam TAPS = ENGINES / 8;
   localparam STAGES = TAPS + 1;
   localparam PASS_LENGTH = 128 + TAPS;
   localparam [7:0] PASS_WORDS = PASS_LENGTH[7:0];
   localparam [10:0] PASS_STEP = TAPS[10:0];
-  localparam PASS_COUNT = (2898 + ENGINES - 1) / ENGINES;
+  localparam PASS_COUNT = (5796 + ENGINES - 1) / ENGINES;
   localparam [7:0] PASSES = PASS_COUNT[7:0];
   localparam [10:0] FIRST_WORD = 11'd683;
   localparam [7:0] LOAD_STEP = 8'd146;
 
-  genvar lane;
   genvar stage;
 
   wire restart = search_start | search_abort;
@@ -63,22 +62,18 @@ module corr_feed #(
   reg        present_on;
   reg        held_req;
   reg [10:0] held_addr;
-  reg        held_phase;
   reg [7:0]  word;
   reg [7:0]  pass;
-  reg        phase;
   reg [10:0] word_position;
   reg [10:0] pass_position;
 
   wire [10:0] first_position = win_base + FIRST_WORD;
   wire        pass_end = word == PASS_WORDS - 8'd1;
-  wire        phase_end = pass_end & (pass == PASSES - 8'd1);
+  wire        search_end = pass_end & (pass == PASSES - 8'd1);
 
   // A denied request is presented again while the stall is high.
   assign corr_req = corr_stall ? held_req : present_on;
   assign corr_addr = corr_stall ? held_addr : word_position;
-
-  wire request_phase = corr_stall ? held_phase : phase;
 
   // A request presented before a restart is still presented while it is
   // denied, as the arbiter expects, but its word is not wanted.
@@ -102,7 +97,7 @@ module corr_feed #(
         present_on <= 1'b0;
       end else if (search_start) begin
         present_on <= 1'b1;
-      end else if (advance & phase_end & phase) begin
+      end else if (advance & search_end) begin
         present_on <= 1'b0;
       end
     end
@@ -122,18 +117,10 @@ module corr_feed #(
   always @(posedge count_clk) begin
     if (advance) begin
       held_addr <= word_position;
-      held_phase <= phase;
     end
     if (search_start) begin
       word <= 8'd0;
       pass <= 8'd0;
-      phase <= 1'b0;
-      word_position <= first_position;
-      pass_position <= first_position;
-    end else if (phase_end) begin
-      word <= 8'd0;
-      pass <= 8'd0;
-      phase <= 1'b1;
       word_position <= first_position;
       pass_position <= first_position;
     end else if (pass_end) begin
@@ -149,11 +136,9 @@ module corr_feed #(
 
   // read return
   // A request presented in cycle t and granted returns in cycle t + 3,
-  // stalled or not. We track our own requests to know each word's phase, and
-  // forget them on a restart so that late words of an aborted search are
-  // dropped.
+  // stalled or not. We track our own requests, and forget them on a restart
+  // so that late words of an aborted search are dropped.
   reg [2:0] return_valid;
-  reg [2:0] return_phase;
 
   always @(posedge clk) begin
     if (rst | restart) begin
@@ -163,34 +148,24 @@ module corr_feed #(
     end
   end
 
-  always @(posedge clk) begin
-    return_phase <= {return_phase[1:0], request_phase};
-  end
-
-  wire        push = corr_rvalid & return_valid[2];
-  wire [63:0] push_word;
-
-  generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-      assign push_word[16*lane +: 16] = corr_rdata[32*lane + 16*return_phase[2] +: 16];
-    end
-  endgenerate
+  wire         push = corr_rvalid & return_valid[2];
+  wire [127:0] push_word = corr_rdata;
 
   // skid buffer
   // Word k is used at the third step after its request. It arrives one to
   // three steps after the request, so at most two words wait here.
-  reg  [2:0]  requested;
-  reg  [1:0]  fill;
-  reg         write_slot;
-  reg         read_slot;
-  reg  [63:0] slot0;
-  reg  [63:0] slot1;
+  reg  [2:0]   requested;
+  reg  [1:0]   fill;
+  reg          write_slot;
+  reg          read_slot;
+  reg  [127:0] slot0;
+  reg  [127:0] slot1;
 
-  wire        pop = requested[2] & advance;
-  wire        bypass = fill == 2'd0;
-  wire        store = push & ~(pop & bypass);
-  wire        take = pop & ~bypass;
-  wire [63:0] pop_word = bypass ? push_word : (read_slot ? slot1 : slot0);
+  wire         pop = requested[2] & advance;
+  wire         bypass = fill == 2'd0;
+  wire         store = push & ~(pop & bypass);
+  wire         take = pop & ~bypass;
+  wire [127:0] pop_word = bypass ? push_word : (read_slot ? slot1 : slot0);
 
   always @(posedge clk) begin
     if (rst | restart) begin
@@ -242,11 +217,11 @@ module corr_feed #(
   end
 
   // broadcast
-  // The near half of the array takes the four chips of the older word and
-  // three of the newer one, and the far half the same a step later.
-  reg [63:0]  newest;
-  reg [63:0]  previous;
-  reg [111:0] far_chips;
+  // The near half of the array takes the eight samples of the older word and
+  // the first six of the newer one, and the far half the same a step later.
+  reg [127:0] newest;
+  reg [127:0] previous;
+  reg [223:0] far_chips;
   wire        word_clk;
 
   clock_gate u_word_gate (
@@ -261,7 +236,7 @@ module corr_feed #(
     previous <= newest;
   end
 
-  assign chips_near = {newest[47:0], previous};
+  assign chips_near = {newest[95:0], previous};
   assign chips_far = far_chips;
 
   // control sequence
@@ -305,7 +280,7 @@ module corr_feed #(
       if (sequence_pass_end) begin
         sequence_word <= 8'd0;
         sequence_pass <= sequence_pass + 8'd1;
-        sequence_live <= sequence_live & (sequence_pass != 8'd2 * PASSES - 8'd1);
+        sequence_live <= sequence_live & (sequence_pass != PASSES - 8'd1);
         tail_on <= sequence_live;
         tail_step <= PASS_WORDS - 8'd1;
       end else begin

@@ -1,10 +1,9 @@
 // Threshold and rank of the correlator peaks.
 // After each pass we shift the engines' energies out of the chain, one lag a
-// cycle in engine order, and keep up to eight peaks sorted strongest first.
-// A lag is compared with the kept peaks in one cycle and placed in the next,
-// and its comparisons move with the peaks while the lag before it is placed,
-// so placing always sees the list that the previous lag left. At the end the
-// guard lags are removed and the list is handed to the sequencer.
+// cycle, and the lags of the whole search arrive in ascending order. A lag is
+// judged once the two lags after it have arrived, against its four
+// neighbours, the threshold and the decoded-lag list, and a peak is then
+// inserted into a table of eight kept strongest first.
 
 module corr_rank #(
     parameter ENGINES = 32
@@ -17,6 +16,10 @@ module corr_rank #(
     input  wire             search_abort,
     input  wire [19:0]      cfg_threshold,
 
+    input  wire [31:0]      list_valid,
+    input  wire [31:0]      list_previous,
+    input  wire [32*14-1:0] list_lag,
+
     input  wire             chain_ready,
     input  wire [19:0]      chain_head,
     output reg              chain_shift,
@@ -27,359 +30,316 @@ module corr_rank #(
     output wire [8*20-1:0]  peak_energy
 );
 
-  localparam PASS_COUNT = (2898 + ENGINES - 1) / ENGINES;
-  localparam [7:0] PASSES = PASS_COUNT[7:0];
-  localparam [12:0] FIRST_BASE = 13'd2732;
-  localparam [12:0] BASE_STEP = ENGINES[12:0];
+  localparam PASS_COUNT = (5796 + ENGINES - 1) / ENGINES;
   localparam LAST_INDEX = ENGINES - 1;
+  localparam LAST_VALUE = 5464 + ENGINES * PASS_COUNT - 1;
   localparam [6:0] LAST_ENGINE = LAST_INDEX[6:0];
-  localparam [13:0] SEARCH_LOW = 14'd5470;
-  localparam [13:0] SEARCH_HIGH = 14'd11258;
-  localparam [13:0] ACCEPT_LOW = 14'd5472;
-  localparam [13:0] ACCEPT_HIGH = 14'd11256;
+  localparam [13:0] FIRST_LAG = 14'd5464;
+  localparam [13:0] LAST_LAG = LAST_VALUE[13:0];
+  localparam [13:0] ADVANCE = 14'd5464;
+  localparam [13:0] CENTRE_LOW = 14'd5474;
+  localparam [13:0] CENTRE_HIGH = 14'd11258;
 
   integer slot;
+  genvar entry;
 
   wire restart = search_start | search_abort;
 
-  // pass order
+  // chain order
   reg        active;
-  reg [7:0]  pass;
-  reg        phase;
-  reg [12:0] base;
   reg [6:0]  shift_left;
   reg [13:0] lag;
-  reg        finishing;
-  reg [2:0]  finish_step;
+  reg [13:0] lag_ahead;
+  reg [4:0]  finish;
 
-  wire last_shift = chain_shift & (shift_left == 7'd0);
-  wire last_pass = phase & (pass == PASSES - 8'd1);
+  wire pass_shifted = chain_shift & (shift_left == 7'd0);
+  wire last_shift = chain_shift & (lag == LAST_LAG);
 
   always @(posedge clk) begin
     if (rst | restart) begin
       active <= search_start;
-      pass <= 8'd0;
-      phase <= 1'b0;
-      base <= FIRST_BASE;
       chain_shift <= 1'b0;
-      finishing <= 1'b0;
+      finish <= 5'd0;
     end else begin
       if (active & chain_ready) begin
         chain_shift <= 1'b1;
-      end else if (last_shift) begin
+      end else if (pass_shifted) begin
         chain_shift <= 1'b0;
       end
       if (last_shift) begin
-        if (last_pass) begin
-          active <= 1'b0;
-          finishing <= 1'b1;
-        end else if (pass == PASSES - 8'd1) begin
-          pass <= 8'd0;
-          phase <= 1'b1;
-          base <= FIRST_BASE;
-        end else begin
-          pass <= pass + 8'd1;
-          base <= base + BASE_STEP;
-        end
+        active <= 1'b0;
       end
-      if (finish_step == 3'd4) begin
-        finishing <= 1'b0;
-      end
+      finish <= {finish[3:0], last_shift};
     end
   end
 
-  always @(posedge clk) begin
+  wire count_clk;
+
+  clock_gate u_count_gate (
+      .clk        (clk),
+      .enable     (search_start | chain_ready | chain_shift | rst),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+  );
+
+  // The lag ahead is the same lag counted in the previous window's offsets,
+  // which is how the list holds that window's lags.
+  always @(posedge count_clk) begin
     if (chain_ready) begin
       shift_left <= LAST_ENGINE;
-      lag <= {base, phase};
     end else if (chain_shift) begin
       shift_left <= shift_left - 7'd1;
-      lag <= lag + 14'd2;
+    end
+    if (search_start) begin
+      lag <= FIRST_LAG;
+      lag_ahead <= FIRST_LAG + ADVANCE;
+    end else if (chain_shift) begin
+      lag <= lag + 14'd1;
+      lag_ahead <= lag_ahead + 14'd1;
     end
   end
 
-  // Two cycles after the last lag leaves the chain it has been placed. The
-  // two guard removals follow, and then the result is ready.
-  always @(posedge clk) begin
-    if (rst | restart) begin
-      finish_step <= 3'd0;
-    end else if (finishing) begin
-      finish_step <= finish_step + 3'd1;
-    end
-  end
-
-  wire drop_low_guard = finishing & (finish_step == 3'd2);
-  wire drop_high_guard = finishing & (finish_step == 3'd3);
+  // arrival
+  // Each lag is compared with every listed lag here, and the centre flag
+  // says whether the lag two before it lies in the accepted range.
+  reg        arrived;
+  reg [19:0] arrived_energy;
+  reg [13:0] arrived_lag;
+  reg        arrived_centre;
+  reg [31:0] arrived_listed;
+  wire       arrival_clk;
 
   always @(posedge clk) begin
     if (rst | restart) begin
-      rank_done <= 1'b0;
+      arrived <= 1'b0;
     end else begin
-      rank_done <= finishing & (finish_step == 3'd4);
+      arrived <= chain_shift;
     end
   end
 
-  // threshold
-  reg        new_valid;
-  reg        new_present;
-  reg [19:0] new_energy;
-  reg [13:0] new_lag;
-  reg        new_guard_low;
-  reg        new_guard_high;
+  clock_gate u_arrival_gate (
+      .clk        (clk),
+      .enable     (chain_shift | rst),
+      .test_enable(scan_en),
+      .gated_clk  (arrival_clk)
+  );
 
-  wire offered = (lag >= SEARCH_LOW) & (lag <= SEARCH_HIGH);
+  always @(posedge arrival_clk) begin
+    arrived_energy <= chain_head;
+    arrived_lag <= lag;
+    arrived_centre <= (lag >= CENTRE_LOW) & (lag <= CENTRE_HIGH);
+    for (slot = 0; slot < 32; slot = slot + 1) begin
+      arrived_listed[slot] <= list_valid[slot]
+                              & (list_lag[14*slot +: 14] == (list_previous[slot] ? lag_ahead : lag));
+    end
+  end
+
+  // five-lag window
+  // After lag n arrives the window holds lags n - 4 to n, and its centre is
+  // n - 2. Each lag is compared with the two before it on arrival, and the
+  // centre needs the results of itself and of the two lags after it.
+  reg        judged;
+  reg [19:0] energy_newest;
+  reg [19:0] energy_next;
+  reg [19:0] energy_centre;
+  reg [13:0] lag_newest;
+  reg [2:0]  above_one;
+  reg [2:0]  above_two;
+  reg [4:0]  listed_near;
+  reg        centre_accepted;
+  reg        centre_over;
+  wire       window_clk;
 
   always @(posedge clk) begin
     if (rst | restart) begin
-      new_valid <= 1'b0;
-      new_present <= 1'b0;
+      judged <= 1'b0;
     end else begin
-      new_valid <= chain_shift & offered & (chain_head >= cfg_threshold);
-      new_present <= chain_shift;
+      judged <= arrived;
     end
   end
 
-  always @(posedge clk) begin
-    new_energy <= chain_head;
-    new_lag <= lag;
-    new_guard_low <= lag < ACCEPT_LOW;
-    new_guard_high <= lag > ACCEPT_HIGH;
+  clock_gate u_window_gate (
+      .clk        (clk),
+      .enable     (arrived | rst),
+      .test_enable(scan_en),
+      .gated_clk  (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    energy_newest <= arrived_energy;
+    energy_next <= energy_newest;
+    energy_centre <= energy_next;
+    lag_newest <= arrived_lag;
+    above_one <= {above_one[1:0], arrived_energy > energy_newest};
+    above_two <= {above_two[1:0], arrived_energy > energy_next};
+    listed_near <= {listed_near[3:0], |arrived_listed};
+    centre_accepted <= arrived_centre;
+    centre_over <= energy_next >= cfg_threshold;
   end
 
-  // kept peaks
+  // A tie goes to the lower lag, so the centre must beat the lags before it
+  // and at least equal the lags after it.
+  wire peak = judged & centre_accepted & centre_over & above_one[2] & above_two[2]
+              & ~above_one[1] & ~above_two[0] & ~|listed_near;
+
+  // candidate peak and its comparison with the table
+  reg        candidate;
+  reg [19:0] candidate_energy;
+  reg [13:0] candidate_lag;
+  wire       candidate_clk;
+
+  always @(posedge clk) begin
+    if (rst | restart) begin
+      candidate <= 1'b0;
+    end else begin
+      candidate <= peak;
+    end
+  end
+
+  clock_gate u_candidate_gate (
+      .clk        (clk),
+      .enable     (peak | rst),
+      .test_enable(scan_en),
+      .gated_clk  (candidate_clk)
+  );
+
+  always @(posedge candidate_clk) begin
+    candidate_energy <= energy_centre;
+    candidate_lag <= lag_newest - 14'd2;
+  end
+
+  // A kept peak has a lower lag than the candidate, so it stays ahead on
+  // equal energy.
   reg [7:0]  kept;
   reg [19:0] kept_energy [0:7];
   reg [13:0] kept_lag [0:7];
-  reg [7:0]  kept_low;
-  reg [7:0]  kept_high;
-
-  // lag being placed, with its comparisons against the kept peaks
-  reg        placed_valid;
-  reg        placed_present;
-  reg [19:0] placed_energy;
-  reg [13:0] placed_lag;
-  reg        placed_guard_low;
-  reg        placed_guard_high;
-  reg [7:0]  placed_near;
-  reg [7:0]  placed_stronger;
-
-  // comparisons of the new lag
-  // A peak is stronger than the new lag when its energy is higher, or equal
-  // with a lower lag. Near means at most two samples apart.
-  reg [7:0]  new_near;
-  reg [7:0]  new_stronger;
-  reg [14:0] distance;
+  reg [7:0]  ahead;
 
   always @* begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
-      distance = {1'b0, kept_lag[slot]} - {1'b0, new_lag} + 15'd2;
-      new_near[slot] = distance <= 15'd4;
-      new_stronger[slot] = {kept_energy[slot], ~kept_lag[slot]} > {new_energy, ~new_lag};
+      ahead[slot] = kept[slot] & (kept_energy[slot] >= candidate_energy);
     end
   end
 
-  wire [14:0] placed_distance = {1'b0, placed_lag} - {1'b0, new_lag} + 15'd2;
-  wire        placed_near_new = placed_distance <= 15'd4;
-  wire        placed_stronger_new = {placed_energy, ~placed_lag} > {new_energy, ~new_lag};
+  reg        placing;
+  reg [7:0]  placing_ahead;
+  reg [19:0] placing_energy;
+  reg [13:0] placing_lag;
+  wire       placing_clk;
 
-  // placement
-  // The new lag goes in after the peaks stronger than it, the near peaks
-  // (all weaker, else it is dropped) leave, and the rest move down one place,
-  // stay, or move up one place past one or two removed peaks. A guard removal
-  // takes out at most one peak and moves the rest up.
-  wire [7:0] stronger = kept & placed_stronger;
-  wire [7:0] near = kept & placed_near;
-  wire       drop = |(near & stronger);
-  wire       insert = placed_valid & ~drop & ~(&stronger);
-  wire [7:0] at_place = ~stronger & {stronger[6:0], 1'b1};
-  wire [7:0] remove = insert ? near
-                    : drop_low_guard ? kept & kept_low
-                    : drop_high_guard ? kept & kept_high
-                    : 8'd0;
-
-  reg [7:0] removed_before;
-  reg [7:0] two_removed_before;
-  reg [7:0] move_down;
-  reg [7:0] stay;
-  reg [7:0] move_up;
-  reg       seen;
-  reg       seen_two;
-
-  always @* begin
-    seen = 1'b0;
-    seen_two = 1'b0;
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      removed_before[slot] = seen;
-      two_removed_before[slot] = seen_two;
-      seen_two = seen_two | (seen & remove[slot]);
-      seen = seen | remove[slot];
-    end
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      if (!kept[slot] || remove[slot]) begin
-        move_down[slot] = 1'b0;
-        stay[slot] = 1'b0;
-        move_up[slot] = 1'b0;
-      end else if (insert && !stronger[slot]) begin
-        move_down[slot] = !removed_before[slot];
-        stay[slot] = removed_before[slot] && !two_removed_before[slot];
-        move_up[slot] = two_removed_before[slot];
-      end else begin
-        move_down[slot] = 1'b0;
-        stay[slot] = !removed_before[slot];
-        move_up[slot] = removed_before[slot];
-      end
+  always @(posedge clk) begin
+    if (rst | restart) begin
+      placing <= 1'b0;
+    end else begin
+      placing <= candidate;
     end
   end
 
-  // new list and the moved comparisons of the next lag
-  reg [7:0]  next_kept;
-  reg [19:0] next_energy [0:7];
-  reg [13:0] next_lag [0:7];
-  reg [7:0]  next_low;
-  reg [7:0]  next_high;
-  reg [7:0]  moved_near;
-  reg [7:0]  moved_stronger;
-
-  always @* begin
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      next_kept[slot] = 1'b0;
-      next_energy[slot] = 20'd0;
-      next_lag[slot] = 14'd0;
-      next_low[slot] = 1'b0;
-      next_high[slot] = 1'b0;
-      moved_near[slot] = 1'b0;
-      moved_stronger[slot] = 1'b0;
-      if (slot > 0 && move_down[slot-1]) begin
-        next_kept[slot] = 1'b1;
-        next_energy[slot] = kept_energy[slot-1];
-        next_lag[slot] = kept_lag[slot-1];
-        next_low[slot] = kept_low[slot-1];
-        next_high[slot] = kept_high[slot-1];
-        moved_near[slot] = new_near[slot-1];
-        moved_stronger[slot] = new_stronger[slot-1];
-      end
-      if (stay[slot]) begin
-        next_kept[slot] = 1'b1;
-        next_energy[slot] = kept_energy[slot];
-        next_lag[slot] = kept_lag[slot];
-        next_low[slot] = kept_low[slot];
-        next_high[slot] = kept_high[slot];
-        moved_near[slot] = new_near[slot];
-        moved_stronger[slot] = new_stronger[slot];
-      end
-      if (slot < 7 && move_up[slot+1]) begin
-        next_kept[slot] = 1'b1;
-        next_energy[slot] = kept_energy[slot+1];
-        next_lag[slot] = kept_lag[slot+1];
-        next_low[slot] = kept_low[slot+1];
-        next_high[slot] = kept_high[slot+1];
-        moved_near[slot] = new_near[slot+1];
-        moved_stronger[slot] = new_stronger[slot+1];
-      end
-      if (insert && at_place[slot]) begin
-        next_kept[slot] = 1'b1;
-        next_energy[slot] = placed_energy;
-        next_lag[slot] = placed_lag;
-        next_low[slot] = placed_guard_low;
-        next_high[slot] = placed_guard_high;
-        moved_near[slot] = placed_near_new;
-        moved_stronger[slot] = placed_stronger_new;
-      end
-    end
-  end
-
-  wire list_change = insert | drop_low_guard | drop_high_guard;
-  wire list_clk;
-
-  clock_gate u_list_gate (
+  clock_gate u_placing_gate (
       .clk        (clk),
-      .enable     (list_change | rst),
+      .enable     (candidate | rst),
       .test_enable(scan_en),
-      .gated_clk  (list_clk)
+      .gated_clk  (placing_clk)
+  );
+
+  always @(posedge placing_clk) begin
+    placing_ahead <= ahead;
+    placing_energy <= candidate_energy;
+    placing_lag <= candidate_lag;
+  end
+
+  // insertion
+  // The peaks ahead stay, the candidate takes the first place after them,
+  // and the rest move down one place, the last one out of the table.
+  wire       insert = placing & ~&placing_ahead;
+  wire [7:0] at_place = ~placing_ahead & {placing_ahead[6:0], 1'b1};
+  wire       table_clk;
+
+  clock_gate u_table_gate (
+      .clk        (clk),
+      .enable     (insert | rst),
+      .test_enable(scan_en),
+      .gated_clk  (table_clk)
   );
 
   always @(posedge clk) begin
     if (rst | restart) begin
       kept <= 8'd0;
-    end else if (list_change) begin
-      kept <= next_kept;
+    end else if (insert) begin
+      kept <= {kept[6:0], 1'b1};
     end
   end
 
-  always @(posedge list_clk) begin
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      kept_energy[slot] <= next_energy[slot];
-      kept_lag[slot] <= next_lag[slot];
+  always @(posedge table_clk) begin
+    if (at_place[0]) begin
+      kept_energy[0] <= placing_energy;
+      kept_lag[0] <= placing_lag;
     end
-    kept_low <= next_low;
-    kept_high <= next_high;
-  end
-
-  always @(posedge clk) begin
-    if (rst | restart) begin
-      placed_valid <= 1'b0;
-      placed_present <= 1'b0;
-    end else begin
-      placed_valid <= new_valid;
-      placed_present <= new_present;
+    for (slot = 1; slot < 8; slot = slot + 1) begin
+      if (at_place[slot]) begin
+        kept_energy[slot] <= placing_energy;
+        kept_lag[slot] <= placing_lag;
+      end else if (!placing_ahead[slot]) begin
+        kept_energy[slot] <= kept_energy[slot-1];
+        kept_lag[slot] <= kept_lag[slot-1];
+      end
     end
-  end
-
-  always @(posedge clk) begin
-    placed_energy <= new_energy;
-    placed_lag <= new_lag;
-    placed_guard_low <= new_guard_low;
-    placed_guard_high <= new_guard_high;
-    placed_near <= list_change ? moved_near : new_near;
-    placed_stronger <= list_change ? moved_stronger : new_stronger;
   end
 
   // result
+  // The last lag leaves the chain in the cycle before finish[0], and five
+  // cycles later the table holds its final peaks.
   always @(posedge clk) begin
     if (rst | restart) begin
+      rank_done <= 1'b0;
       peak_count <= 4'd0;
-    end else if (finishing & (finish_step == 3'd4)) begin
-      peak_count <= {3'd0, kept[0]} + {3'd0, kept[1]} + {3'd0, kept[2]} + {3'd0, kept[3]}
-                  + {3'd0, kept[4]} + {3'd0, kept[5]} + {3'd0, kept[6]} + {3'd0, kept[7]};
+    end else begin
+      rank_done <= finish[4];
+      if (finish[4]) begin
+        peak_count <= {3'd0, kept[0]} + {3'd0, kept[1]} + {3'd0, kept[2]} + {3'd0, kept[3]}
+                    + {3'd0, kept[4]} + {3'd0, kept[5]} + {3'd0, kept[6]} + {3'd0, kept[7]};
+      end
     end
   end
 
-  genvar peak;
-
   generate
-    for (peak = 0; peak < 8; peak = peak + 1) begin : g_peak
-      assign peak_lag[14*peak +: 14] = kept_lag[peak];
-      assign peak_energy[20*peak +: 20] = kept_energy[peak];
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_peak
+      assign peak_lag[14*entry +: 14] = kept_lag[entry];
+      assign peak_energy[20*entry +: 20] = kept_energy[entry];
     end
   endgenerate
 
-  // One lag a cycle: every lag that leaves the chain is placed two cycles
-  // later, before the following one, and no guard removal meets a lag.
-  a_one_lag_a_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
-      chain_shift |=> new_present);
-  a_placed_next: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
-      new_present |=> placed_present);
-  a_guard_drop_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
-      (drop_low_guard || drop_high_guard) |-> !placed_present && !new_present && !chain_shift);
+  // Two peaks lie at least three lags apart, so a candidate is placed before
+  // the next one is compared with the table.
+  a_candidates_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
+      candidate |-> !$past(candidate) && !$past(candidate, 2));
   a_no_ready_while_shifting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       chain_shift |-> !chain_ready);
+  a_search_drained: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
+      finish[4] |-> !arrived && !judged && !candidate && !placing);
 
-  // Kept peaks stay sorted and apart, so a lag removes at most two of them
-  // and a guard removal at most one.
-  a_removals: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      $countones(remove) <= (insert ? 2 : 1));
+  // The kept peaks are a sorted prefix of the table, apart from each other
+  // and clear of every listed lag.
+  a_ahead_prefix: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
+      placing |-> (placing_ahead & (placing_ahead + 8'd1)) == 8'd0);
 
   genvar other;
 
   generate
-    for (peak = 0; peak < 7; peak = peak + 1) begin : g_order
+    for (entry = 0; entry < 7; entry = entry + 1) begin : g_order
       a_sorted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-          kept[peak+1] |-> kept[peak]
-                          && {kept_energy[peak], ~kept_lag[peak]} > {kept_energy[peak+1], ~kept_lag[peak+1]});
-      for (other = peak + 1; other < 8; other = other + 1) begin : g_apart
+          kept[entry+1] |-> kept[entry]
+                           && {kept_energy[entry], ~kept_lag[entry]} > {kept_energy[entry+1], ~kept_lag[entry+1]});
+      for (other = entry + 1; other < 8; other = other + 1) begin : g_apart
         a_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-            kept[other] |-> kept_lag[peak] > kept_lag[other] + 14'd2 || kept_lag[other] > kept_lag[peak] + 14'd2);
+            kept[other] |-> kept_lag[entry] > kept_lag[other] + 14'd2 || kept_lag[other] > kept_lag[entry] + 14'd2);
       end
+    end
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_listed
+      a_clear_of_list: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
+          insert && list_valid[entry]
+          |-> (list_previous[entry] ? list_lag[14*entry +: 14] - ADVANCE : list_lag[14*entry +: 14])
+              - placing_lag + 14'd2 > 14'd4);
     end
   endgenerate
 

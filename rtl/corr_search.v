@@ -12,6 +12,9 @@ module corr_search #(
     input  wire [10:0]      win_base,
     input  wire [511:0]     cfg_pre_code,
     input  wire [19:0]      cfg_threshold,
+    input  wire [31:0]      list_valid,
+    input  wire [31:0]      list_previous,
+    input  wire [32*14-1:0] list_lag,
 
     output wire             corr_req,
     output wire [10:0]      corr_addr,
@@ -25,14 +28,14 @@ module corr_search #(
     output wire [8*20-1:0]  peak_energy
 );
 
-  localparam TAPS = ENGINES / 4;
+  localparam TAPS = ENGINES / 8;
 
   genvar tap;
   genvar lane;
 
   wire                   busy;
-  wire [111:0]           chips_near;
-  wire [111:0]           chips_far;
+  wire [223:0]           chips_near;
+  wire [223:0]           chips_far;
   wire [12*TAPS-1:0]     taps;
   wire                   chain_ready;
   wire                   chain_shift;
@@ -61,13 +64,14 @@ module corr_search #(
       .chain_ready  (chain_ready)
   );
 
-  // Engine e takes chips e mod 4 to e mod 4 + 3 of the broadcast and the
-  // code of tap e / 4. Taps in the far half of the array take the broadcast
-  // a step later. The chain runs from the last engine to the rank.
+  // Engine e takes chips (e >> 1) mod 4 to (e >> 1) mod 4 + 3 of phase e mod 2
+  // from the broadcast, and the code of tap e / 8. Taps in the far half of the
+  // array take the broadcast a step later. The chain runs from the last
+  // engine to the rank, so the rank sees the lags in ascending order.
   assign chain[20*ENGINES +: 20] = 20'd0;
 
   // The stall reaches the array only through these enables, four for each
-  // tap of four engines.
+  // tap of eight engines.
   wire step = busy & ~corr_stall;
 
   generate
@@ -82,7 +86,7 @@ module corr_search #(
       wire        energy_clk;
       wire        chain_clk;
 
-      // clocks of the four engines
+      // clocks of the eight engines
       clock_gate u_step_gate (
           .clk        (clk),
           .enable     (step | rst),
@@ -113,10 +117,13 @@ module corr_search #(
           .gated_clk  (chain_clk)
       );
 
-      for (lane = 0; lane < 4; lane = lane + 1) begin : g_engine
-        localparam ENGINE = 4 * tap + lane;
+      for (lane = 0; lane < 8; lane = lane + 1) begin : g_engine
+        localparam ENGINE = 8 * tap + lane;
 
-        wire [63:0] chips = (tap < TAPS / 2) ? chips_near[16*lane +: 64] : chips_far[16*lane +: 64];
+        // Sample lane of the broadcast is chip lane / 2 of phase lane mod 2.
+        wire [223:0] broadcast = (tap < TAPS / 2) ? chips_near : chips_far;
+        wire [63:0]  chips = {broadcast[16*(lane+6) +: 16], broadcast[16*(lane+4) +: 16],
+                              broadcast[16*(lane+2) +: 16], broadcast[16*lane +: 16]};
 
         corr_engine u_engine (
             .clk         (clk),
@@ -149,6 +156,9 @@ module corr_search #(
       .search_start (search_start),
       .search_abort (search_abort),
       .cfg_threshold(cfg_threshold),
+      .list_valid   (list_valid),
+      .list_previous(list_previous),
+      .list_lag     (list_lag),
       .chain_ready  (chain_ready),
       .chain_head   (chain[19:0]),
       .chain_shift  (chain_shift),

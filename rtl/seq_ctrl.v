@@ -1,6 +1,6 @@
 // Loop sequencer.
-// For each window we search, drop peaks near a lag in the decoded-lag list,
-// tag the rest and despread them in rank order into free soft-buffer halves.
+// For each window we search, tag the peaks that the rank gives and despread
+// them in rank order into free soft-buffer halves.
 // Bursts whose packets come back with a good CRC are re-estimated in the order
 // they complete, and once the decoder wait closes they are subtracted in tag
 // order. Iterations repeat until no peak is left, nothing was subtracted or
@@ -24,6 +24,9 @@ module seq_ctrl (
     input  wire [3:0]       peak_count,
     input  wire [8*14-1:0]  peak_lag,
     input  wire [8*20-1:0]  peak_energy,
+    output reg  [31:0]      list_valid,
+    output reg  [31:0]      list_previous,
+    output wire [32*14-1:0] list_lag,
 
     output reg              desp_start,
     output reg              desp_abort,
@@ -66,20 +69,17 @@ module seq_ctrl (
     input  wire [7:0]       cfg_error_count
 );
 
-  localparam [13:0] ADVANCE = 14'd5464;
-
   localparam [3:0] IDLE = 4'd0;
   localparam [3:0] SEARCH = 4'd1;
-  localparam [3:0] FILTER = 4'd2;
-  localparam [3:0] TAGS = 4'd3;
-  localparam [3:0] RUN = 4'd4;
-  localparam [3:0] CLOSE = 4'd5;
-  localparam [3:0] REESTIMATE = 4'd6;
-  localparam [3:0] SUB_SCAN = 4'd7;
-  localparam [3:0] SUB_WAIT = 4'd8;
-  localparam [3:0] ABORT = 4'd9;
-  localparam [3:0] DRAIN = 4'd10;
-  localparam [3:0] STATUS = 4'd11;
+  localparam [3:0] TAGS = 4'd2;
+  localparam [3:0] RUN = 4'd3;
+  localparam [3:0] CLOSE = 4'd4;
+  localparam [3:0] REESTIMATE = 4'd5;
+  localparam [3:0] SUB_SCAN = 4'd6;
+  localparam [3:0] SUB_WAIT = 4'd7;
+  localparam [3:0] ABORT = 4'd8;
+  localparam [3:0] DRAIN = 4'd9;
+  localparam [3:0] STATUS = 4'd10;
 
   reg [3:0] state;
 
@@ -98,14 +98,6 @@ module seq_ctrl (
   reg [15:0] busy_max;
 
   // iteration
-  reg [5:0]  filter_count;
-  reg        entry_valid;
-  reg        entry_previous;
-  reg [13:0] entry_lag;
-  reg        listed_valid;
-  reg [13:0] listed_lag;
-  reg [7:0]  peak_hit;
-  reg [23:0] tag_slot;
   reg [3:0]  desp_next;
   reg [2:0]  desp_index;
   reg        desp_active;
@@ -126,11 +118,6 @@ module seq_ctrl (
   reg [2:0]  queue_tail;
   reg [3:0]  queue_count;
 
-  // decoded-lag list
-  reg [31:0]       list_valid;
-  reg [31:0]       list_previous;
-  wire [32*14-1:0] list_lag;
-
   // per-tag timing and busy cycles
   wire [8*15-1:0] tau_store;
   wire [8*16-1:0] busy;
@@ -142,26 +129,21 @@ module seq_ctrl (
     end
   endfunction
 
-  // tag lookups
+  // Tag index i is peak i of the rank.
   wire [2:0]  queue_front = queue[queue_head];
-  wire [2:0]  desp_slot = tag_slot[3*desp_next[2:0] +: 3];
-  wire [2:0]  reest_slot = tag_slot[3*queue_front +: 3];
-  wire [2:0]  sub_slot = tag_slot[3*sub_index[2:0] +: 3];
-  wire [13:0] desp_slot_lag = peak_lag[14*desp_slot +: 14];
-  wire [19:0] desp_slot_energy = peak_energy[20*desp_slot +: 20];
+  wire [13:0] desp_peak_lag = peak_lag[14*desp_next[2:0] +: 14];
+  wire [19:0] desp_peak_energy = peak_energy[20*desp_next[2:0] +: 20];
 
   wire [3:0]  iteration_limit = (cfg_iter_limit == 4'd0) ? 4'd1 : cfg_iter_limit;
   wire [7:0]  tag_mask = ~(8'hff << tag_count);
 
   // conditions
-  wire active = (state == SEARCH) | (state == FILTER) | (state == TAGS) | (state == RUN) |
-                (state == CLOSE) | (state == REESTIMATE) | (state == SUB_SCAN) |
-                (state == SUB_WAIT);
+  wire active = (state == SEARCH) | (state == TAGS) | (state == RUN) | (state == CLOSE) |
+                (state == REESTIMATE) | (state == SUB_SCAN) | (state == SUB_WAIT);
   wire overrun = win_ready & active;
   wire window_start = (state == IDLE) & pending;
   wire no_peaks = (state == SEARCH) & rank_done & (peak_count == 4'd0);
-  wire filter_done = (state == FILTER) & (filter_count == 6'd41);
-  wire issue_now = (state == TAGS) & ~overrun & (tag_count != 4'd0);
+  wire issue_now = (state == TAGS) & ~overrun;
 
   wire desp_launch = (state == RUN) & ~overrun & ~desp_active & (desp_next != tag_count) &
                      half_free[next_half];
@@ -176,8 +158,7 @@ module seq_ctrl (
   wire sub_launch = (state == SUB_SCAN) & ~overrun & ~sub_end & reestimated_mask[sub_index[2:0]];
   wire sub_finish = (state == SUB_WAIT) & ~overrun & sub_done;
   wire limit_reached = searches >= iteration_limit;
-  wire natural_end = no_peaks | ((state == TAGS) & (tag_count == 4'd0)) |
-                     (sub_end & (~subtracted_any | limit_reached));
+  wire natural_end = no_peaks | (sub_end & (~subtracted_any | limit_reached));
   wire next_search = sub_end & ~natural_end;
 
   // main state
@@ -199,16 +180,11 @@ module seq_ctrl (
         end
         SEARCH: begin
           if (rank_done) begin
-            state <= (peak_count == 4'd0) ? DRAIN : FILTER;
-          end
-        end
-        FILTER: begin
-          if (filter_done) begin
-            state <= TAGS;
+            state <= (peak_count == 4'd0) ? DRAIN : TAGS;
           end
         end
         TAGS: begin
-          state <= (tag_count == 4'd0) ? DRAIN : RUN;
+          state <= RUN;
         end
         RUN: begin
           if (wait_done) begin
@@ -321,83 +297,11 @@ module seq_ctrl (
     end
   end
 
-  // filter
-  // The list is read one entry a cycle and each entry is compared with all
-  // eight peaks at once. An entry of the previous window is moved back by A
-  // first. Steps 0 to 33 read the list and collect hits, and steps 34 to 41
-  // hand out tags to the peaks that are left, in rank order.
-  wire [2:0] assign_slot = filter_count[2:0] - 3'd2;
-  wire       assign_keep = (filter_count >= 6'd34) & ({1'b0, assign_slot} < peak_count) &
-                           ~peak_hit[assign_slot];
-
-  reg [7:0] peak_match;
-  integer k;
-
-  always @(*) begin
-    for (k = 0; k < 8; k = k + 1) begin : compare
-      reg [14:0] distance;
-      distance = {1'b0, listed_lag} - {1'b0, peak_lag[14*k +: 14]} + 15'd2;
-      peak_match[k] = listed_valid & (distance <= 15'd4);
-    end
-  end
-
   always @(posedge clk) begin
     if (rst) begin
-      filter_count <= 6'd0;
-      entry_valid <= 1'b0;
-      listed_valid <= 1'b0;
-      peak_hit <= 8'd0;
       tag_count <= 4'd0;
     end else if ((state == SEARCH) & rank_done) begin
-      filter_count <= 6'd0;
-      entry_valid <= 1'b0;
-      listed_valid <= 1'b0;
-      peak_hit <= 8'd0;
-      tag_count <= 4'd0;
-    end else if (state == FILTER) begin
-      filter_count <= filter_count + 6'd1;
-      entry_valid <= ~filter_count[5] & list_valid[filter_count[4:0]];
-      listed_valid <= entry_valid;
-      peak_hit <= peak_hit | peak_match;
-      if (assign_keep) begin
-        tag_count <= tag_count + 4'd1;
-      end
-    end
-  end
-
-  wire filter_clk;
-  wire slot_clk;
-
-  clock_gate u_filter_gate (
-      .clk        (clk),
-      .enable     ((state == FILTER) | rst),
-      .test_enable(scan_en),
-      .gated_clk  (filter_clk)
-  );
-
-  clock_gate u_slot_gate (
-      .clk        (clk),
-      .enable     (((state == FILTER) & assign_keep) | rst),
-      .test_enable(scan_en),
-      .gated_clk  (slot_clk)
-  );
-
-  always @(posedge filter_clk) begin
-    entry_lag <= list_lag[14*filter_count[4:0] +: 14] ^ {14{filter_count[0]}};
-    entry_previous <= list_previous[filter_count[4:0]];
-    listed_lag <= entry_previous ? entry_lag - ADVANCE : entry_lag;
-  end
-
-  // Decode the tag here rather than index tag_slot with it. Yosys reads a
-  // variable part-select on the left as a shift by a negative offset, and
-  // the mutant runs build its output in Verilator, which gets that shift wrong.
-  integer n;
-
-  always @(posedge slot_clk) begin
-    for (n = 0; n < 8; n = n + 1) begin
-      if (tag_count[2:0] == n) begin
-        tag_slot[3*n +: 3] <= assign_slot;
-      end
+      tag_count <= peak_count;
     end
   end
 
@@ -421,7 +325,7 @@ module seq_ctrl (
   // despread
   assign half_start = desp_launch;
   assign start_select = next_half;
-  assign half_header = {window_number, searches - 4'd1, desp_slot_energy, desp_slot_lag, epoch,
+  assign half_header = {window_number, searches - 4'd1, desp_peak_energy, desp_peak_lag, epoch,
                         desp_next[2:0]};
 
   always @(posedge clk) begin
@@ -468,7 +372,7 @@ module seq_ctrl (
   );
 
   always @(posedge launch_clk) begin
-    desp_lag <= desp_slot_lag;
+    desp_lag <= desp_peak_lag;
     desp_half <= next_half;
     desp_index <= desp_next[2:0];
   end
@@ -593,11 +497,11 @@ module seq_ctrl (
   always @(posedge canc_clk) begin
     if (sub_launch) begin
       canc_index <= sub_index[2:0];
-      canc_lag <= peak_lag[14*sub_slot +: 14];
+      canc_lag <= peak_lag[14*sub_index[2:0] +: 14];
       canc_tau_seg <= tau_store[15*sub_index[2:0] +: 15];
     end else begin
       canc_index <= queue_front;
-      canc_lag <= peak_lag[14*reest_slot +: 14];
+      canc_lag <= peak_lag[14*queue_front +: 14];
       canc_tau_seg <= tau_store[15*queue_front +: 15];
     end
   end
@@ -605,8 +509,8 @@ module seq_ctrl (
   // decoded-lag list
   // A new lag shifts in at entry 0, so the valid entries are always entries 0
   // up, the current window's ahead of the previous one's, and a window start
-  // drops the previous ones from the far end. The filter compares every entry
-  // with every peak, so the order of the entries changes nothing. Every shift
+  // drops the previous ones from the far end. The rank compares every entry
+  // with every lag, so the order of the entries changes nothing. Every shift
   // inverts the lags that move on, which saves an inverter behind each of the
   // kit's flops, so the odd entries hold their lag inverted.
   wire list_full = list_valid[31];
@@ -648,7 +552,17 @@ module seq_ctrl (
     list_entries <= {~list_entries[31*14-1:0], canc_lag};
   end
 
-  assign list_lag = list_entries;
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_list
+      if (entry % 2 == 1) begin : g_inverted
+        assign list_lag[14*entry +: 14] = ~list_entries[14*entry +: 14];
+      end else begin : g_plain
+        assign list_lag[14*entry +: 14] = list_entries[14*entry +: 14];
+      end
+    end
+  endgenerate
 
   // status counts
   reg [3:0] returned_count;

@@ -279,13 +279,16 @@ module sicd #(
   );
 
   // search
-  wire [10:0]     win_base;
-  wire            search_start;
-  wire            search_abort;
-  wire            rank_done;
-  wire [3:0]      peak_count;
-  wire [8*14-1:0] peak_lag;
-  wire [8*20-1:0] peak_energy;
+  wire [10:0]      win_base;
+  wire             search_start;
+  wire             search_abort;
+  wire             rank_done;
+  wire [3:0]       peak_count;
+  wire [8*14-1:0]  peak_lag;
+  wire [8*20-1:0]  peak_energy;
+  wire [31:0]      list_valid;
+  wire [31:0]      list_previous;
+  wire [32*14-1:0] list_lag;
 
   corr_search #(
       .ENGINES(ENGINES)
@@ -298,6 +301,9 @@ module sicd #(
       .win_base     (win_base),
       .cfg_pre_code (cfg_pre_code),
       .cfg_threshold(cfg_threshold),
+      .list_valid   (list_valid),
+      .list_previous(list_previous),
+      .list_lag     (list_lag),
       .corr_req     (corr_req),
       .corr_addr    (corr_addr),
       .corr_stall   (corr_stall),
@@ -435,6 +441,9 @@ module sicd #(
       .peak_count     (peak_count),
       .peak_lag       (peak_lag),
       .peak_energy    (peak_energy),
+      .list_valid     (list_valid),
+      .list_previous  (list_previous),
+      .list_lag       (list_lag),
       .desp_start     (desp_start),
       .desp_abort     (desp_abort),
       .desp_lag       (desp_lag),
