@@ -197,7 +197,8 @@ four chips. Engine e therefore takes chip phase e mod 2 and chip lag b + (e >>
 1), so each phase gets E/2 engines. The searched chip lags run from 2,735 to
 5,629 in both phases, so the passes start at b = 2,732 and step by E/2 chips,
 and there are P = ceil(2,898 / (E/2)) of them (182 at 32 engines, 121 at 48).
-Lags outside 5,470 to 11,258 are computed but never offered to the rank.
+Lags outside 5,470 to 11,258 are computed and pass through the rank, but
+they are never a peak nor a neighbour of one.
 
 Each cycle the feed reads one word (four chips of each phase) and broadcasts
 its eight samples together with the first six samples (three chips of each
