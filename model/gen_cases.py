@@ -48,6 +48,7 @@ class Override:
     action: int = None
     delay: int = None
     crc: bool = None
+    after: int = 0
 
 
 class Decoder:
@@ -80,7 +81,8 @@ class Decoder:
             good = override.crc if override.crc is not None else good
         bits = burst.bits if good else hard
         self.log.append((request, burst, errors, good, action))
-        return model.Answer(action, delay, model.renc_words(request.tag, good, bits))
+        after = override.after if override else 0
+        return model.Answer(action, delay, model.renc_words(request.tag, good, bits), after)
 
 
 @dataclasses.dataclass
@@ -138,8 +140,12 @@ def plain_stream(bursts, windows, noise, seed, config, quiet=()):
     return stream
 
 
-def phase_limit(amplitude):
-    """Largest carrier phase, in degrees, that the carrier loop pulls in within the preamble."""
+def phase_spread(amplitude):
+    """Spread of the random carrier phases, in degrees, of the cases that predate phase acquisition.
+
+    The despreader takes any phase, so this is no longer a limit. It only keeps
+    the random draws, and so the committed stimulus, of those cases as they were.
+    """
     if amplitude < 20:
         return 90
     if amplitude < 40:
@@ -160,13 +166,14 @@ def bursts_from(generator, specs, config, allow_aligned=False):
         assert allow_aligned or not any(aligned(start, other) for other in starts[i + 1:]), start
     bursts = []
     for start, amplitude, phase, frequency, *note in specs:
-        assert abs(phase) <= phase_limit(amplitude), (start, amplitude, phase)
+        assert -180 <= phase <= 360, (start, phase)
         bursts.append(Burst(start, amplitude, math.radians(phase), frequency / 32, channel.random_bits(generator),
                             config.preamble, config.data_code, note=note[0] if note else ""))
     return bursts
 
 
-def random_specs(generator, first, last, count, amplitudes, placed, offsets=(0.0, 0.25, 0.5, 0.75), spacing=40):
+def random_specs(generator, first, last, count, amplitudes, placed, offsets=(0.0, 0.25, 0.5, 0.75), spacing=40,
+                 phases=None):
     """Random bursts in [first, last), spacing samples apart and never aligned with one in placed."""
     specs = []
     for _ in range(100000):
@@ -175,8 +182,8 @@ def random_specs(generator, first, last, count, amplitudes, placed, offsets=(0.0
         start = float(generator.integers(first, last)) + float(generator.choice(offsets))
         if all(abs(start - other) >= spacing and not aligned(start, other) for other in placed):
             amplitude = float(generator.uniform(*amplitudes))
-            limit = phase_limit(amplitude)
-            specs.append((start, amplitude, float(generator.uniform(-limit, limit)),
+            spread = phase_spread(amplitude) if phases is None else phases
+            specs.append((start, amplitude, float(generator.uniform(-spread, spread)),
                           float(generator.uniform(-0.002, 0.002))))
             placed.append(start)
     raise ValueError(f"no room for {count} bursts in {first} to {last}")
@@ -439,6 +446,10 @@ def overrun():
         assert status_field(run, 0, 52, 1) == 1 and not steps(run, 0)
         all_good(run, case)
 
+        # the overrun run answers window 0's first two packets late, under
+        # indices that window 1 issues again
+        assert len(steps(run, 1)[0]["bursts"]) >= 2
+
     return Case("overrun", "window 1 fills at full rate during window 0's search", bursts, 2, stream.entries,
                 Decoder(bursts, generator), total_samples(2), check)
 
@@ -514,8 +525,164 @@ def offset():
                 stream.entries, Decoder(bursts, generator), total_samples(2), check)
 
 
+def stale():
+    generator = np.random.default_rng(121)
+    config = dataclasses.replace(BASE, iteration_limit=2)
+
+    # A (index 1) misses the time-out, and B fails its CRC once, so that the
+    # second iteration despreads B with index 1 again. A's packet then comes
+    # back during that iteration's wait, ahead of B's own. E, in window 1
+    # alone, lies over B's tail, so a block that took A's packet for B's
+    # leaves a residue that E's soft decisions show.
+    specs = [(5600.0, 55, 20, 0.0, "C"), (7016.0, 48, -70, 0.001, "A, late"),
+             (8016.0, 42, 110, 0.0, "B, index of A again"), (start_of(1, 6210.0), 40, -30, 0.0, "E, over B's tail")]
+    bursts = bursts_from(generator, specs, config)
+    stream = plain_stream(bursts, 2, 3, 122, config)
+    coder = Decoder(bursts, generator)
+    late_after = 3
+    late_delay = 30
+    coder.overrides = {
+        (0, 0, 1): Override(action=model.LATE, delay=late_delay, after=late_after),
+        (0, 0, 2): Override(crc=False),
+    }
+
+    def check(run, case):
+        first, second = steps(run, 0)
+        assert [burst["lag"] for burst in first["bursts"]] == [5600, 7016, 8016]
+        assert [burst["lag"] for burst in second["bursts"]] == [7016, 8016]
+        late, reused = first["bursts"][1], second["bursts"][1]
+        assert late["answer"].action == model.LATE and not late["returned"]
+        assert late["tag"] & 7 == reused["tag"] & 7 and late["tag"] != reused["tag"]
+
+        # A's packet lands after B's second soft packet, the last of its
+        # iteration, and ahead of every answer of that iteration
+        assert 1 + late_after == 4 and len(run.soft_packets) > 4
+        assert all(late_delay < burst["answer"].delay for burst in second["bursts"])
+        assert reused["returned"] and "changed" in reused and all("changed" in burst for burst in second["bursts"])
+        assert status_field(run, 0, 44, 8) == 1 and status_field(run, 0, 36, 8) == 1
+        assert run.status_packets[0][1] & 255 == 1
+
+        # E is decoded, and its data symbols overlap B's samples
+        assert [(row[1], row[5]) for row in outcomes(case) if row[0] == 1] == [(0, True)]
+        assert start_of(1, 6210.0) + 2 * model.PREAMBLE_CHIPS < bursts[2].end
+
+    return Case("stale", "a late packet whose index is reused in the next iteration", bursts, 2, stream.entries,
+                coder, total_samples(2), check)
+
+
+def rank_example():
+    """The rank of the specification's example energies, scaled by 1,000.
+
+    Lags 5,999 and 6,002 must not push the eighth peak (11,000 at 10,500) out
+    of the eight places, although both are stronger than it.
+    """
+    energy = np.zeros(model.SEARCH_LAST - model.SEARCH_FIRST + 1, np.int64)
+    values = {5999: 12, 6000: 60, 6001: 100, 6002: 61,
+              5600: 90, 6400: 80, 7000: 70, 8000: 50, 9000: 40, 10000: 30, 10500: 11}
+    for lag, value in values.items():
+        energy[lag - model.SEARCH_FIRST] = 1000 * value
+    expected = [(1000 * values[lag], lag) for lag in (6001, 5600, 6400, 7000, 8000, 9000, 10000, 10500)]
+    ranked = model.rank(energy, 10000)
+    assert ranked == expected, ranked
+
+
+def rank_order():
+    generator = np.random.default_rng(131)
+    config = dataclasses.replace(BASE, threshold=10000, soft_scale=8, iteration_limit=1)
+
+    # The strong burst peaks at lag 6,001. Its even neighbour 6,002 beats
+    # 6,000, and a weaker burst two samples earlier lifts lag 5,999, which is
+    # three samples from 6,002. The other six bursts have even peaks and the
+    # weak one at 10,950 is the eighth.
+    specs = [(6001.4, 44, 30, 0.0, "strong, peak at 6001"), (10950.0, 16, 20, 0.0, "weak, eighth")]
+    placed = [5999.0, 6001.4, 10950.0]
+    others = random_specs(generator, 5472, 5960, 3, (26, 34), placed, offsets=(0.0,), spacing=60)
+    others += random_specs(generator, 10860, 11257, 3, (26, 34), placed, offsets=(0.0,), spacing=60)
+    specs += [(start + start % 2, *rest) for start, *rest in others]
+    bursts = bursts_from(generator, specs, config)
+    bursts += bursts_from(generator, [(5999.0, 24, -60, 0.0, "lifts lag 5999")], config, allow_aligned=True)
+    stream = plain_stream(bursts, 1, 3, 132, config)
+
+    def check(run, case):
+        step = steps(run, 0)[0]
+
+        def energy(lag):
+            return int(step["energy"][lag - model.SEARCH_FIRST])
+
+        # shape around the strong burst
+        assert energy(6001) > max(energy(lag) for lag in (5999, 6000, 6002, 6003))
+        assert energy(6002) > energy(6000) and energy(6002) > energy(6004)
+        assert energy(5999) > energy(10950) >= config.threshold
+        assert all(int(start) % 2 == 0 for start, *_ in specs[1:])
+
+        ranked = [lag for _, lag in step["ranked"]]
+        assert len(ranked) == model.PEAKS and ranked[0] == 6001 and ranked[-1] == 10950, ranked
+        assert 5999 not in ranked and 6002 not in ranked
+        assert [row[5] for row in outcomes(case) if row[3] in (6001, 10950)] == [True, True]
+        rank_example()
+
+    return Case("rank", "a weak eighth peak against the neighbours of a strong one", bursts, 1, stream.entries,
+                Decoder(bursts, generator), total_samples(1), check)
+
+
+def residue():
+    generator = np.random.default_rng(141)
+    config = dataclasses.replace(BASE, threshold=6000, soft_scale=8, iteration_limit=2)
+
+    # Eight strong bursts on whole samples leave residues of about a quarter
+    # of their energy on the odd lags, since the replica holds each chip for
+    # a whole chip while the pulse is a triangle. Each stays above the
+    # threshold and above the weak ninth burst.
+    ninth = 8401.0
+    placed = [ninth]
+    specs = random_specs(generator, 5472, 5900, 4, (36, 42), placed, offsets=(0.0,), spacing=60)
+    specs += random_specs(generator, 10880, 11257, 4, (36, 42), placed, offsets=(0.0,), spacing=60)
+    specs.append((ninth, 12, 40.0, 0.0, "ninth, weak"))
+    bursts = bursts_from(generator, specs, config)
+    stream = plain_stream(bursts, 1, 3, 142, config)
+
+    def check(run, case):
+        first, second = steps(run, 0)
+        strong = sorted(int(start) for start, *_ in specs[:8])
+        assert sorted(burst["lag"] for burst in first["bursts"]) == strong
+        assert all("changed" in burst for burst in first["bursts"])
+
+        # every residue outranks the ninth burst
+        def energy(lag):
+            return int(second["energy"][lag - model.SEARCH_FIRST])
+
+        for lag in strong:
+            residue_energy = max(energy(lag + offset) for offset in range(-2, 3))
+            assert residue_energy >= config.threshold and residue_energy > energy(int(ninth)), (lag, residue_energy)
+
+        assert [(burst["lag"], burst["tag"] & 7) for burst in second["bursts"]] == [(int(ninth), 0)]
+        assert [(row[1], row[5]) for row in outcomes(case) if row[4] == ninth] == [(1, True)]
+
+    return Case("residue", "residues of eight cancelled bursts and a weak ninth", bursts, 1, stream.entries,
+                Decoder(bursts, generator), total_samples(1), check)
+
+
+def phase():
+    generator = np.random.default_rng(151)
+    config = dataclasses.replace(BASE, threshold=20000, soft_scale=8, iteration_limit=1)
+    specs = [(5520.0, 40, 90.0, 0.0, "quarter turn"), (5790.5, 24, 180.0, 0.001, "half turn"),
+             (6100.25, 48, 270.0, -0.001, "three quarter turn")]
+    placed = [spec[0] for spec in specs]
+    specs += random_specs(generator, 10880, 11257, 3, (22, 45), placed, phases=180)
+    bursts = bursts_from(generator, specs, config)
+    stream = plain_stream(bursts, 1, 3, 152, config)
+
+    def check(run, case):
+        rows = outcomes(case)
+        assert len(rows) == len(bursts) and all(row[1] == 0 for row in rows)
+        all_good(run, case)
+
+    return Case("phase", "bursts at a quarter, half and three quarter turn and at random phases", bursts, 1,
+                stream.entries, Decoder(bursts, generator), total_samples(1), check)
+
+
 CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, timeout, overrun, saturation,
-         offset]
+         offset, stale, rank_order, residue, phase]
 
 
 # files
@@ -534,7 +701,7 @@ def write_case(case, model_run, directory):
           [kind << 68 | last << 64 | data for kind, last, data in case.entries])
     renc = []
     for answer in model_run.answers:
-        renc.append(answer.action << 40 | answer.delay)
+        renc.append(answer.action << 40 | answer.after << 32 | answer.delay)
         renc += answer.words
     write("renc.hex", 11, len(model_run.answers), renc)
     write("soft.hex", 16, len(model_run.soft_packets), sum(model_run.soft_packets, []))

@@ -38,7 +38,7 @@ RENC_WORDS = 8
 SAMPLE, CONFIG, WAIT, PACE, RESET = range(5)
 
 # decoder answer actions
-ANSWER, SILENT, SHORT, TWICE, UNKNOWN_FIRST = range(5)
+ANSWER, SILENT, SHORT, TWICE, UNKNOWN_FIRST, LATE = range(6)
 
 saturations = collections.Counter()
 
@@ -451,6 +451,7 @@ class Answer:
     action: int
     delay: int
     words: list
+    after: int = 0
 
 
 @dataclasses.dataclass
@@ -488,6 +489,7 @@ class Sicd:
         self.listed_current = []
         self.listed_previous = []
         self.dropped = 0
+        self.late = []
 
     def run(self, entries):
         overruns = iter(overrun_flags(entries))
@@ -508,6 +510,19 @@ class Sicd:
                 self.port.take(data, last)
             elif kind == RESET:
                 self.reset()
+
+    def late_arrivals(self, iteration):
+        """Count the late packets that the decoder sends after the soft packet just sent.
+
+        A late packet always lands in a later iteration's decoder wait, where
+        its epoch is stale, so it is dropped and counted in the current window.
+        """
+        for late in self.late:
+            late["left"] -= 1
+            if late["left"] == 0:
+                assert (late["window"], late["iteration"]) != (self.window, iteration), "late packet in its own iteration"
+                self.dropped += 1
+        self.late = [late for late in self.late if late["left"] > 0]
 
     def listed(self, lag):
         return any(abs(lag - other) <= SUPPRESS for other in self.listed_previous + self.listed_current)
@@ -560,8 +575,11 @@ class Sicd:
                 status.despread += 1
                 header = soft_header(tag, lag, peak_energy, iteration, self.window)
                 self.soft_packets.append([header] + soft_words(result.soft))
+                self.late_arrivals(iteration)
                 answer = self.decoder(Request(self.window, iteration, tag, lag, peak_energy, result.soft))
                 self.answers.append(answer)
+                if answer.action == LATE:
+                    self.late.append({"left": answer.after, "window": self.window, "iteration": iteration})
                 bursts.append({"tag": tag, "lag": lag, "energy": peak_energy, "despread": result,
                                "answer": answer})
             step["bursts"] = bursts
@@ -672,7 +690,8 @@ def read_answers(path):
     answers = []
     for p in range(words[0]):
         block = words[1 + 10 * p:11 + 10 * p]
-        answers.append(Answer(block[0] >> 40 & 15, block[0] & 0xFFFFFFFF, [w & 0xFFFFFFFF for w in block[1:]]))
+        answers.append(Answer(block[0] >> 40 & 15, block[0] & 0xFFFFFFFF, [w & 0xFFFFFFFF for w in block[1:]],
+                              block[0] >> 32 & 0xFF))
     return answers
 
 
