@@ -537,7 +537,15 @@ def stale():
     specs = [(5600.0, 55, 20, 0.0, "C"), (7016.0, 48, -70, 0.001, "A, late"),
              (8016.0, 42, 110, 0.0, "B, index of A again"), (start_of(1, 6210.0), 40, -30, 0.0, "E, over B's tail")]
     bursts = bursts_from(generator, specs, config)
-    stream = plain_stream(bursts, 2, 3, 122, config)
+    stream = Stream(*render(bursts, 2, 3, 122))
+    stream.config(config)
+    stream.fill(0)
+    stream.wait(0)
+
+    # one iteration is enough for E
+    stream.config(dataclasses.replace(config, iteration_limit=1))
+    stream.fill(1)
+    stream.wait(1)
     coder = Decoder(bursts, generator)
     late_after = 3
     late_delay = 30
