@@ -74,7 +74,8 @@
    "+test=timeout +seed=5",
    "+test=overrun",
    "+test=saturation",
-   "+test=offset"
+   "+test=offset",
+   "+test=review"
   ]
  },
  "spec": "doc/specification.rst",

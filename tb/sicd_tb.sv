@@ -60,6 +60,7 @@ module sicd_tb;
   bit          sweep_timeout = 1'b0;
   int          flood_window = -1;
   int          header_stall = 0;
+  string       review_cases = "stale,rank,residue,phase";
 
   // Clock and ports
   logic        clk = 1'b0;
@@ -72,7 +73,7 @@ module sicd_tb;
   wire         smp_tready;
 
   wire  [63:0] soft_tdata;
-  wire         soft_tuser;
+  wire  [2:0]  soft_tuser;
   wire         soft_tlast;
   wire         soft_tvalid;
   logic        soft_tready = 1'b0;
@@ -169,6 +170,13 @@ module sicd_tb;
   int          overrun_window = 0;
   int unsigned overrun_release_edge = 0;
   bit          hold_answers = 1'b0;
+
+  // The decoder is not reset with the block in the review run. It then holds
+  // soft_tready low for the cut and drops what it holds on the stream's flags.
+  bit          decoder_kept = 1'b0;
+  bit          cut_hold = 1'b0;
+  int unsigned cut_edge = 0;
+  bit          stale_answers = 1'b0;
 
   // Status packet of hold_status_window held from its first offer until the
   // next window has run its first despread. Its wait entry passes once the
@@ -484,6 +492,25 @@ module sicd_tb;
   int unsigned status_valid_edge [0:MAX_WINDOWS-1];
   int          packets_lost = 0;
 
+  // Soft-stream flags as the bench expects them
+  bit          frame_open = 1'b0;
+  bit          restart_expected = 1'b1;
+  int          first_beats = 0;
+  int          restart_beats = 0;
+
+  // What the kept decoder drops
+  int          unfinished_dropped = 0;
+  int          held_dropped = 0;
+  bit          cut_offered = 1'b0;
+  bit          cut_fell = 1'b0;
+
+  // Late answers: sent after a later soft packet of the case
+  localparam int LATE_SLOTS = 8;
+  int          late_total = 0;
+  int          late_source [0:LATE_SLOTS-1];
+  int          late_target [0:LATE_SLOTS-1];
+  int          stale_sent = 0;
+
   int unsigned ready_random = 32'h9e37_79b9;
   int          ready_left = 0;
   bit          ready_state = 1'b1;
@@ -701,8 +728,55 @@ module sicd_tb;
         add_answer(start, 0, line, 9, {header[7:3] - 5'd1, 3'd7}, group_of[packet], 1'b0);
         add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
       end
+      5: begin
+        if (late_total == LATE_SLOTS) begin
+          fail("more than 8 late answers pending");
+        end else begin
+          late_source[late_total] = packet;
+          late_target[late_total] = packet + int'(renc_mem[line][39:32]);
+          late_total++;
+        end
+      end
       default: fail($sformatf("renc.hex packet %0d has unknown action %0d", packet, action));
     endcase
+  endtask
+
+  // Late answers due after this packet, each timed from its end
+  task automatic schedule_late(input int packet, input int unsigned end_edge);
+    int kept;
+    int line;
+
+    kept = 0;
+    for (int l = 0; l < late_total; l++) begin
+      if (late_target[l] == packet) begin
+        line = 1 + 10 * late_source[l];
+        add_answer(end_edge + renc_mem[line][31:0], 0, line, 9, answer_tag(late_source[l]), group_of[late_source[l]], 1'b0);
+        $display("late answer of soft packet %0d (tag 0x%02h) due at edge %0d, after soft packet %0d", late_source[l],
+                 answer_tag(late_source[l]), end_edge + renc_mem[line][31:0], packet);
+      end else begin
+        late_source[kept] = late_source[l];
+        late_target[kept] = late_target[l];
+        kept++;
+      end
+    end
+    late_total = kept;
+  endtask
+
+  // Answers to the first two complete packets of the overrun window, sent
+  // during the next window's first decoder wait under indices it has issued
+  // again. The first has a good CRC and the second a failed one, so a block
+  // that took either for the new tag shows it in its counts.
+  task automatic schedule_stale(input int unsigned end_edge);
+    int s;
+
+    for (int k = 0; k < 2 && k < own_complete; k++) begin
+      s = free_slot();
+      add_answer(end_edge + 1, 0, 1, 9, {group_epoch[0], 3'(k)}, 0, 1'b0);
+      if (s >= 0)
+        slot_word[s][0][8] = k == 0;
+      stale_sent++;
+    end
+    $display("%0d stale answers of window %0d due at edge %0d", stale_sent, bench_window, end_edge + 1);
   endtask
 
   // Plain answers of one iteration are placed around its time-out: the ninth
@@ -754,13 +828,14 @@ module sicd_tb;
     active_word = 0;
     flood_left = 0;
     stall_left = 0;
+    late_total = 0;
   endtask
 
   function automatic bit answers_idle();
     for (int s = 0; s < SLOTS; s++)
       if (slot_used[s])
         return 1'b0;
-    return 1'b1;
+    return late_total == 0;
   endfunction
 
   // The acceptance rule of the re-encoded stream, applied to each packet
@@ -1167,6 +1242,9 @@ module sicd_tb;
           flood_tag = answer_tag(soft_index);
         end
         schedule_answer(soft_index, edge_index);
+        schedule_late(soft_index, edge_index);
+        if (stale_answers && group == 0 && soft_index == group_last[0])
+          schedule_stale(edge_index);
         if (sweep_timeout && soft_index == group_last[group])
           schedule_sweep(group, group_close[group]);
         soft_index++;
@@ -1199,7 +1277,8 @@ module sicd_tb;
   task automatic restart_decoder();
     soft_index = 0;
     status_index = 0;
-    packet_open = 1'b0;
+    if (!decoder_kept)
+      packet_open = 1'b0;
     valid_seen = 1'b0;
     current_group = -1;
     own_complete = 0;
@@ -1222,14 +1301,15 @@ module sicd_tb;
     drop_total = 0;
     drops_reported = 0;
     flood_done = 1'b0;
-    clear_answers();
+    if (!decoder_kept)
+      clear_answers();
   endtask
 
   task automatic send_renc();
     int best;
 
     // Junk words around a reset, each held until taken
-    if (junk_request || case_reset_state != 0 || (renc_junk_after_release && renc_tready !== 1'b1)) begin
+    if (!decoder_kept && (junk_request || case_reset_state != 0 || (renc_junk_after_release && renc_tready !== 1'b1))) begin
       if (!renc_junk_pending) begin
         renc_junk_data = next_random(renc_random);
         renc_junk_last = next_random(renc_random) % 4 == 0;
@@ -1298,21 +1378,82 @@ module sicd_tb;
 
   bit          previous_valid = 1'b0;
   bit          previous_ready = 1'b0;
-  logic [65:0] previous_beat;
+  logic [67:0] previous_beat;
   bit          was_quiet = 1'b1;
+
+  // Both flags on every beat taken. A reset ends the packet in progress, and
+  // the first packet after it carries the restart flag.
+  task automatic check_flags();
+    int unsigned edge_index;
+    string       place;
+
+    edge_index = cycle + 1;
+    if (frame_open)
+      place = "continues a packet";
+    else if (restart_expected)
+      place = "starts the first packet after reset";
+    else
+      place = "starts a packet";
+    if (soft_tuser[1] !== !frame_open)
+      fail($sformatf("soft beat at edge %0d: first-beat flag %b, but the beat %s", edge_index, soft_tuser[1], place));
+    if (soft_tuser[2] !== (!frame_open && restart_expected))
+      fail($sformatf("soft beat at edge %0d: restart flag %b, but the beat %s", edge_index, soft_tuser[2], place));
+    if (!frame_open) begin
+      first_beats++;
+      if (restart_expected)
+        restart_beats++;
+      frame_open = 1'b1;
+      restart_expected = 1'b0;
+    end
+    if (soft_tlast === 1'b1)
+      frame_open = 1'b0;
+  endtask
+
+  // The kept decoder drops an unfinished packet at the next first beat, and
+  // the bursts it holds at the restart flag
+  task automatic kept_flags();
+    int held;
+
+    if (soft_tuser[1] === 1'b1 && packet_open) begin
+      unfinished_dropped++;
+      $display("decoder drops an unfinished packet of %0d beats at edge %0d", packet_beat, cycle + 1);
+      packet_open = 1'b0;
+    end
+    if (soft_tuser[2] === 1'b1) begin
+      held = 0;
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_used[s])
+          held++;
+      held_dropped += held + late_total;
+      if (held + late_total > 0)
+        $display("decoder drops %0d held bursts at the restart flag, edge %0d", held + late_total, cycle + 1);
+      clear_answers();
+      hold_answers = 1'b0;
+    end
+  endtask
 
   task automatic decoder_step();
     bit ready;
     bit quiet;
+    bit closed;
 
     if (restart_token != decoder_restart_seen) begin
       decoder_restart_seen = restart_token;
       restart_decoder();
     end
 
+    // The ports are closed by a reset, which ends any packet
+    closed = cycle + 1 >= assert_edge + CLOSE_EDGES && (!released || cycle + 1 < release_edge + OPEN_EDGES);
+    if (closed) begin
+      frame_open = 1'b0;
+      restart_expected = 1'b1;
+    end
+    if (cut_hold && released && release_edge > cut_edge && cycle + 1 >= release_edge + OPEN_EDGES + 20)
+      cut_hold = 1'b0;
+
     // Packets in flight are lost at a reset, and the drop count restarts
     quiet = !released || junk_request || case_reset_state != 0;
-    if (quiet) begin
+    if (quiet && !decoder_kept) begin
       if (packet_open)
         packets_lost++;
       packet_open = 1'b0;
@@ -1324,7 +1465,7 @@ module sicd_tb;
 
     // Status packet held while the next window fills and runs
     if (hold_status_window >= 0 && !status_hold_seen && !quiet && !packet_open && soft_tvalid === 1'b1 &&
-        soft_tuser === 1'b1 && int'(soft_tdata[15:0]) == hold_status_window) begin
+        soft_tuser[0] === 1'b1 && int'(soft_tdata[15:0]) == hold_status_window) begin
       status_hold_seen = 1'b1;
       status_holding = 1'b1;
       status_hold_delay = 0;
@@ -1340,11 +1481,18 @@ module sicd_tb;
                hold_status_window, cycle + 1, hold_status_window + 1, ready_edge[hold_status_window + 1]);
     end
 
-    ready = (next_ready() && !status_holding) || quiet;
+    ready = (next_ready() && !status_holding && !cut_hold) || (quiet && !decoder_kept);
     soft_tready <= ready;
 
-    // Soft beats held until taken
-    if (previous_valid && !previous_ready && !quiet && !was_quiet && cycle + 1 >= release_edge + OPEN_EDGES) begin
+    // Soft beats held until taken. The kept decoder sees soft_tvalid fall
+    // without a transfer once the reset closes the port.
+    if (decoder_kept && previous_valid && !previous_ready && soft_tvalid !== 1'b1 && cycle + 1 >= assert_edge + CLOSE_EDGES &&
+        !released && cut_offered)
+      cut_fell = 1'b1;
+    if (decoder_kept && cut_hold && soft_tvalid === 1'b1 && !ready && !closed && !cut_fell)
+      cut_offered = 1'b1;
+    if (previous_valid && !previous_ready && (decoder_kept ? !closed && !(cycle + 1 >= assert_edge + CLOSE_EDGES && !released) :
+        !quiet && !was_quiet) && cycle + 1 >= release_edge + OPEN_EDGES) begin
       if (soft_tvalid !== 1'b1)
         fail("soft_tvalid fell before its beat was taken");
       else if ({soft_tuser, soft_tlast, soft_tdata} !== previous_beat)
@@ -1360,8 +1508,12 @@ module sicd_tb;
       valid_seen = 1'b1;
       valid_edge = cycle + 1;
     end
-    if (soft_tvalid === 1'b1 && ready && !quiet)
-      take_soft_beat(soft_tdata, soft_tuser, soft_tlast);
+    if (soft_tvalid === 1'b1 && ready)
+      check_flags();
+    if (soft_tvalid === 1'b1 && ready && decoder_kept)
+      kept_flags();
+    if (soft_tvalid === 1'b1 && ready && (!quiet || decoder_kept))
+      take_soft_beat(soft_tdata, soft_tuser[0], soft_tlast);
 
     send_renc();
   endtask
@@ -1506,7 +1658,7 @@ module sicd_tb;
   // A reset with a beat offered on every input port in every cycle from four
   // cycles before rst_n falls until the ports open again. The case then
   // starts over, its first beat waiting for the first open edge.
-  task automatic reset_episode(input string where, input int length = EPISODE_RESET);
+  task automatic reset_episode(input string where, input int length = EPISODE_RESET, input string next_case = "");
     $display("reset %s at edge %0d for %0d cycles, %0d edges into the pass", where, cycle + 5, length,
              cycle + 5 - pass_start_edge);
     junk_request = 1'b1;
@@ -1515,6 +1667,10 @@ module sicd_tb;
     reset_token++;
     repeat (2) @(posedge clk);
     wait_released();
+    if (next_case != "") begin
+      case_name = next_case;
+      load_case();
+    end
     wait_edge(release_edge + OPEN_EDGES - 1);
     start_pass();
     if (pass_start_edge != open_edge)
@@ -1668,6 +1824,7 @@ module sicd_tb;
     epoch_shift = 1;
     overrun_window = 1;
     overrun_hold = 1'b1;
+    stale_answers = 1'b1;
     reset_episode("after the case");
     while (own_complete + own_aborted < 2)
       @(posedge clk);
@@ -1676,6 +1833,65 @@ module sicd_tb;
     if (own_aborted != 1 || own_complete < 2)
       fail($sformatf("window %0d sent %0d complete and %0d aborted soft packets, at least two and exactly one expected",
                      bench_window, own_complete, own_aborted));
+    if (stale_sent != 2)
+      fail($sformatf("%0d stale answers sent during window %0d's first decoder wait, 2 expected", stale_sent, bench_window + 1));
+  endtask
+
+  // Review run: the cases of +cases= in turn, with a reset before each and a
+  // decoder that is never reset. The first case is cut by a reset in the
+  // middle of its second soft packet, while soft_tready is low and the
+  // decoder still holds the first burst, and is then played whole.
+  function automatic int split_cases(input string list, output string names [0:7]);
+    int count;
+    int start;
+
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start && count < 8)
+          names[count++] = list.substr(start, i - 1);
+        start = i + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_review();
+    string names [0:7];
+    int    count;
+
+    count = split_cases(review_cases, names);
+    decoder_kept = 1'b1;
+    wait_released();
+    start_pass();
+
+    // The first packet carries the restart flag, which releases held
+    // bursts, so the decoder starts holding only after it
+    while (!packet_open)
+      @(posedge clk);
+    hold_answers = 1'b1;
+    while (!(packet_open && soft_index == 1 && packet_beat >= 10))
+      @(posedge clk);
+    cut_hold = 1'b1;
+    cut_edge = cycle + 1;
+    $display("decoder holds soft_tready low from edge %0d, after beat %0d of soft packet 1", cycle + 1, packet_beat - 1);
+    repeat (4) @(posedge clk);
+    if (answers_idle())
+      fail("the decoder holds no burst at the cut");
+    reset_episode("in the middle of a soft packet");
+    wait_case_end();
+    if (!cut_offered || !cut_fell)
+      fail("no soft beat was offered and then withdrawn by the reset at the cut");
+    if (unfinished_dropped != 1)
+      fail($sformatf("the decoder dropped %0d unfinished packets, 1 expected", unfinished_dropped));
+    if (held_dropped < 1)
+      fail("the decoder dropped no held burst at the restart flag");
+
+    for (int c = 1; c < count; c++) begin
+      reset_episode({"before case ", names[c]}, EPISODE_RESET, names[c]);
+      wait_case_end();
+    end
   endtask
 
   // Plain runs
@@ -1705,6 +1921,7 @@ module sicd_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("cases=%s", review_cases));
     if (seed == 0)
       seed = 1;
     junk_random = junk_random ^ seed;
@@ -1732,12 +1949,21 @@ module sicd_tb;
 
     for (int s = 0; s < SLOTS; s++)
       slot_used[s] = 1'b0;
+    if (test_name == "review") begin
+      string names [0:7];
+      if (split_cases(review_cases, names) == 0) begin
+        fail("the review run names no case");
+        finish_run();
+      end
+      case_name = names[0];
+    end
     load_case();
 
     case (test_name)
       "reset": run_reset();
       "timeout": run_timeout();
       "overrun": run_overrun();
+      "review": run_review();
       default: run_case();
     endcase
 
@@ -1751,6 +1977,8 @@ module sicd_tb;
                      sweep_on_time, sweep_late, sweep_offset_low, sweep_offset_high));
     if (ready_percent < 100 && ready_low_cycles == 0)
       fail("soft_tready never fell in a back-pressure run");
+    if (first_beats == 0 || restart_beats == 0)
+      fail($sformatf("%0d first beats and %0d restart flags checked", first_beats, restart_beats));
 
     if (test_name == "workload") begin
       $display("FIGURE burst_cycles %0d", most_burst_cycles);
@@ -1758,6 +1986,9 @@ module sicd_tb;
     end
     $display("%0d cycles, %0d soft packets, %0d status packets, %0d re-encoded words, %0d window cycle checks, %0d count checks, %0d packets cut by resets",
              cycle, soft_index, status_index, renc_words, window_checks, count_checks, packets_lost);
+    $display("flags checked on %0d first beats, %0d of them after a reset", first_beats, restart_beats);
+    if (decoder_kept)
+      $display("kept decoder: %0d unfinished packets and %0d held bursts dropped", unfinished_dropped, held_dropped);
     if (sweep_timeout)
       $display("time-out sweep: %0d answers on time within 2 edges, %0d late within 3, offsets %0d to %0d",
                sweep_on_time, sweep_late, sweep_offset_low, sweep_offset_high);
