@@ -1583,12 +1583,19 @@ module sicd_tb;
     logic [63:0] header;
     logic [63:0] previous;
 
+    // A missing file leaves its count all ones, not the previous case's.
+    // Unknown values would read as 0 in a two-state simulator.
     case_dir = {"tests/cases/", case_name};
+    smp_mem[0] = '1;
+    soft_mem[0] = '1;
+    status_mem[0] = '1;
+    renc_mem[0] = '1;
     $readmemh({case_dir, "/smp.hex"}, smp_mem);
     $readmemh({case_dir, "/soft.hex"}, soft_mem);
     $readmemh({case_dir, "/status.hex"}, status_mem);
     $readmemh({case_dir, "/renc.hex"}, renc_mem);
-    if ($isunknown({smp_mem[0], soft_mem[0], status_mem[0], renc_mem[0]})) begin
+    if ($isunknown({smp_mem[0], soft_mem[0], status_mem[0], renc_mem[0]}) || smp_mem[0] === '1 || soft_mem[0] === '1 ||
+        status_mem[0] === '1 || renc_mem[0] === '1) begin
       fail($sformatf("case %s is missing or incomplete", case_dir));
       finish_run();
     end
