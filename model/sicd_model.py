@@ -285,6 +285,30 @@ def despread_symbol(window_i, window_q, lag, chips, m, tau):
     return (on_i, on_q), (early_i, early_q), (late_i, late_q)
 
 
+ARCTANGENTS = (8192, 4836, 2555, 1297, 651, 326, 163, 81)
+
+
+def acquire_phase(first, second):
+    """Carrier phase of preamble symbols 0 and 1, in 1/65,536 of a turn."""
+    total_i = first[0] + second[0]
+    total_q = first[1] + second[1]
+
+    # remove the known symbol (+1, +1)
+    a = total_i + total_q
+    b = total_q - total_i
+
+    # vectoring CORDIC, quadrant first
+    z = 0
+    if a < 0:
+        a, b, z = -a, -b, 32768
+    for i, step in enumerate(ARCTANGENTS):
+        if b >= 0:
+            a, b, z = a + (b >> i), b - (a >> i), z + step
+        else:
+            a, b, z = a - (b >> i), b + (a >> i), z - step
+    return z & 0xFFFF
+
+
 def despread(window_i, window_q, lag, config):
     chips = config.chip_values()
     phase = frequency = accumulator = 0
@@ -294,12 +318,17 @@ def despread(window_i, window_q, lag, config):
     soft = []
     for m in range(SYMBOLS):
 
-        # corrections of symbol m - 3
+        # timing correction of symbol m - 3
         if m >= 3:
-            frequency = sat(frequency + rnd(carrier_errors[m - 3], config.carrier_kf), 16, "nco frequency")
-            phase = (phase + frequency + rnd(carrier_errors[m - 3], config.carrier_kp)) & 0xFFFF
             accumulator = limit(accumulator - rnd(timing_errors[m - 3], config.timing_kt), -1024, 1023,
                                 "timing accumulator")
+
+        # acquired phase, then carrier corrections of symbol m - 3
+        if m == 4:
+            phase = acquire_phase(symbols[0].on_time, symbols[1].on_time)
+        if m >= 7:
+            frequency = sat(frequency + rnd(carrier_errors[m - 3], config.carrier_kf), 16, "nco frequency")
+            phase = (phase + frequency + rnd(carrier_errors[m - 3], config.carrier_kp)) & 0xFFFF
         tau = accumulator >> 8
         theta = phase >> 6
 
