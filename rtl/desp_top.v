@@ -3,7 +3,8 @@
 // soft quantizer advances in steps only, so the core freezes as one when the
 // queue runs dry and a stall changes no value. The errors of symbol m update
 // the loop state between the last group of symbol m + 2 and the first group
-// of symbol m + 3.
+// of symbol m + 3, and the carrier loop starts from symbol 4 at the phase
+// acquired from symbols 0 and 1.
 
 module desp_top (
     input              clk,
@@ -132,8 +133,8 @@ module desp_top (
     wire timing_load = phase == 2'd1;
     wire timing_write = phase == 2'd2 && step >= 10'd14;
     wire carrier_load = phase == 2'd3;
-    wire frequency_write = phase == 2'd2 && step >= 10'd18;
-    wire phase_write = phase == 2'd3 && step >= 10'd19;
+    wire frequency_write = phase == 2'd2 && step >= 10'd34;
+    wire phase_write = phase == 2'd3 && step >= 10'd35;
     wire preamble = step < 10'd143;
     wire soft_i_shift = phase == 2'd3 && step >= 10'd143 && step <= 10'd651;
     wire soft_q_shift = phase == 2'd1 && step >= 10'd145 && step <= 10'd653;
@@ -143,6 +144,17 @@ module desp_top (
     wire [4:0] soft_word = step[8:4] - 5'd9;
 
     wire segment_end = phase == 2'd3 && step[6:0] == 7'd127 && step <= 10'd639;
+
+    // Phase acquisition takes the sums of symbols 0 and 1 in steps 9 and 13,
+    // the quadrant in step 14 and CORDIC iterations 0 to 7 in steps 15 to
+    // 22, and loads the NCO in step 23, the last step before symbol 4's
+    // first table lookup.
+    wire acquire_first = step == 10'd9;
+    wire acquire_second = step == 10'd13;
+    wire acquire_quadrant = step == 10'd14;
+    wire acquire_iterate = step >= 10'd15 && step <= 10'd22;
+    wire [2:0] iteration = step[2:0] + 3'd1;
+    wire phase_load = step == 10'd23;
 
     // interpolation
     wire  [2:0] tau;
@@ -244,6 +256,7 @@ module desp_top (
         .clk(clk),
         .core_clock(core_clock),
         .rst(rst),
+        .scan_en(scan_en),
         .run(core_run),
         .clear(desp_start),
         .timing_load(timing_load),
@@ -251,7 +264,15 @@ module desp_top (
         .carrier_load(carrier_load),
         .frequency_write(frequency_write),
         .phase_write(phase_write),
+        .acquire_first(acquire_first),
+        .acquire_second(acquire_second),
+        .acquire_quadrant(acquire_quadrant),
+        .acquire_iterate(acquire_iterate),
+        .iteration(iteration),
+        .phase_load(phase_load),
         .preamble(preamble),
+        .on_time_i(on_time_i),
+        .on_time_q(on_time_q),
         .early_i(early_i),
         .early_q(early_q),
         .late_i(late_i),
@@ -309,6 +330,9 @@ module desp_top (
     // at a loop write comes from the symbol whose sums were at the despread
     // output five (timing) or four (carrier) steps before, and the state
     // written serves the symbol three after it, from its first group on.
+    // The carrier errors of symbols 0 to 3 are never applied, and the
+    // acquired phase, taken from the sums of symbol 1 ten steps before,
+    // serves symbol 4 from its first table lookup on.
     wire [9:0] interpolated_symbol = group >> 2;
     wire [9:0] despread_symbol = (step - 10'd9) >> 2;
     wire [9:0] rotated_symbol = (step - 10'd15) >> 2;
@@ -324,5 +348,10 @@ module desp_top (
             $past(carrier_load, 4) && $past(rotated_symbol, 4) + 10'd3 == lookup_symbol + 10'd1);
     carrier_whole_symbol: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
         core_run && phase_write |-> phase == 2'd3);
+    carrier_from_symbol_4: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
+        core_run && (frequency_write || phase_write) |-> $past(rotated_symbol, 3) >= 10'd4);
+    acquisition_before_symbol_4: assert property (@(posedge core_clock) disable iff (rst !== 1'b0 || desp_start)
+        core_run && phase_load |->
+            phase == 2'd3 && lookup_symbol + 10'd1 == 10'd4 && $past(despread_symbol, 10) == 10'd1 && $past(phase, 10) == 2'd1);
 
 endmodule
