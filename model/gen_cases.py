@@ -344,7 +344,7 @@ def edges():
     config = dataclasses.replace(BASE, threshold=20000, soft_scale=8)
     specs = [
         (5472.0, 45, 20, 0.0, "low edge"),
-        (10000.0, 19, -40, 0.0, "X, masked"),
+        (10000.0, 19, 60, 0.0, "X, masked"),
         (11010.0, 60, 60, 0.0, "Y, masking and in the overlap"),
         (11256.0, 45, -110, 0.001, "high edge and in the overlap"),
         (start_of(1, 11256.0), 50, 130, -0.001, "high edge of window 1 and in the overlap"),
@@ -470,7 +470,7 @@ def saturation():
     # carrier gains at their largest the loop swings chaotically, and this
     # start was picked because its swing drives the frequency register into
     # saturation. The check below catches any change that loses it.
-    loose = bursts_from(generator, [(start_of(2, 7000.0), 150, 40, 0.1, "loops unstable")], second)
+    loose = bursts_from(generator, [(start_of(2, 7000.0), 150, 40, 0.05, "loops unstable")], second)
     bursts = strong + loose
     stream = Stream(*render(bursts, 3, 3, 102))
     stream.config(first)
