@@ -4,7 +4,9 @@
 // sequencer asks for it. Beats pass through one register stage into a
 // two-entry buffer in front of the output register. soft_tready acts in the
 // same cycle on the load enable of that register and on the buffer's read
-// side, and reaches nothing upstream.
+// side, and reaches nothing upstream. Each beat carries its kind, first-beat
+// and restart flags through the buffer, and the restart flag marks the first
+// beat issued after reset.
 
 module out_stream (
     input  wire         clk,
@@ -13,7 +15,7 @@ module out_stream (
     input  wire         port_open,
 
     output reg  [63:0]  soft_tdata,
-    output reg          soft_tuser,
+    output reg  [2:0]   soft_tuser,
     output reg          soft_tlast,
     output reg          soft_tvalid,
     input  wire         soft_tready,
@@ -155,14 +157,32 @@ module out_stream (
     endcase
   end
 
-  wire stage_user = push_kind_q[1];
+  // flags
+  // Headers and status beat 0 open a packet. Only the first of them after
+  // reset carries the restart flag, so the pending bit clears as that beat
+  // enters the buffer, which then empties through the port or by reset.
+  reg restart_pending;
+
+  wire stage_kind = push_kind_q[1];
+  wire stage_first = ~push_kind_q[0];
+  wire stage_restart = stage_first & restart_pending;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      restart_pending <= 1'b1;
+    end else if (push_q & stage_first) begin
+      restart_pending <= 1'b0;
+    end
+  end
 
   assign status_taken = push_q & (push_kind_q == KIND_STATUS1);
 
   // skid buffer
   reg [63:0] fifo_data_0;
   reg [63:0] fifo_data_1;
-  reg [1:0]  fifo_user;
+  reg [1:0]  fifo_kind;
+  reg [1:0]  fifo_first;
+  reg [1:0]  fifo_restart;
   reg [1:0]  fifo_last;
 
   wire load = ~soft_tvalid | soft_tready | ~port_open;
@@ -194,18 +214,24 @@ module out_stream (
     fifo_data_1 <= stage_data;
   end
 
-  // These four are reset so that the idle output carries known flags.
+  // The flag bits are reset so that the idle output carries known flags.
   always @(posedge clk) begin
     if (rst) begin
-      fifo_user <= 2'b00;
+      fifo_kind <= 2'b00;
+      fifo_first <= 2'b00;
+      fifo_restart <= 2'b00;
       fifo_last <= 2'b00;
     end else begin
       if (write_0) begin
-        fifo_user[0] <= stage_user;
+        fifo_kind[0] <= stage_kind;
+        fifo_first[0] <= stage_first;
+        fifo_restart[0] <= stage_restart;
         fifo_last[0] <= push_last_q;
       end
       if (write_1) begin
-        fifo_user[1] <= stage_user;
+        fifo_kind[1] <= stage_kind;
+        fifo_first[1] <= stage_first;
+        fifo_restart[1] <= stage_restart;
         fifo_last[1] <= push_last_q;
       end
     end
@@ -243,10 +269,10 @@ module out_stream (
 
   always @(posedge out_clk) begin
     if (rst) begin
-      soft_tuser <= 1'b0;
+      soft_tuser <= 3'b000;
       soft_tlast <= 1'b0;
     end else begin
-      soft_tuser <= fifo_user[fifo_rd_ptr];
+      soft_tuser <= {fifo_restart[fifo_rd_ptr], fifo_first[fifo_rd_ptr], fifo_kind[fifo_rd_ptr]};
       soft_tlast <= fifo_last[fifo_rd_ptr];
     end
   end
@@ -263,15 +289,23 @@ module out_stream (
     if (rst) begin
       packet_sent <= 1'b0;
     end else begin
-      packet_sent <= soft_tvalid & soft_tready & soft_tlast & ~soft_tuser;
+      packet_sent <= soft_tvalid & soft_tready & soft_tlast & ~soft_tuser[0];
     end
   end
 
   // packets never interleave
   a_next_beat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (soft_tvalid & soft_tready & ~soft_tlast) |=> (~soft_tvalid | (soft_tuser == $past(soft_tuser))));
+      (soft_tvalid & soft_tready & ~soft_tlast) |=> (~soft_tvalid | ((soft_tuser[0] == $past(soft_tuser[0])) & ~soft_tuser[1])));
   a_buffer_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (soft_tvalid & ~soft_tlast & (fifo_count != 2'd0)) |-> (fifo_user[fifo_rd_ptr] == soft_tuser));
+      (soft_tvalid & ~soft_tlast & (fifo_count != 2'd0)) |-> ((fifo_kind[fifo_rd_ptr] == soft_tuser[0]) & ~fifo_first[fifo_rd_ptr]));
+
+  // flags
+  a_first_after_last: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (soft_tvalid & soft_tready & soft_tlast) |=> (~soft_tvalid | soft_tuser[1]));
+  a_restart_on_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      soft_tvalid |-> (~soft_tuser[2] | soft_tuser[1]));
+  a_restart_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (soft_tvalid & soft_tuser[2]) |-> ~restart_pending);
   a_status_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       start_status |-> ((fifo_count == 2'd0) | fifo_last[~fifo_wr_ptr]) & (~push_q | push_last_q));
   a_valid_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -15,7 +15,7 @@ module sicd #(
     output wire        smp_tready,
 
     output wire [63:0] soft_tdata,
-    output wire        soft_tuser,
+    output wire [2:0]  soft_tuser,
     output wire        soft_tlast,
     output wire        soft_tvalid,
     input  wire        soft_tready,
