@@ -16,7 +16,7 @@ module reset_tb;
 
   wire        smp_tready;
   wire [63:0] soft_tdata;
-  wire        soft_tuser;
+  wire [2:0]  soft_tuser;
   wire        soft_tlast;
   wire        soft_tvalid;
   wire        renc_tready;
@@ -71,7 +71,7 @@ module reset_tb;
   integer packets = 0;
   integer seed = 1;
   reg     reset_acted = 1'b0;
-  reg [4:0] controls;
+  reg [6:0] controls;
 
   // An unknown state slows the simulation down, so the run stops at the
   // tenth error.

@@ -9,7 +9,7 @@ module scan_shift_tb;
 
   wire        smp_tready;
   wire [63:0] soft_tdata;
-  wire        soft_tuser;
+  wire [2:0]  soft_tuser;
   wire        soft_tlast;
   wire        soft_tvalid;
   wire        renc_tready;

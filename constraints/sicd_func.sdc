@@ -40,7 +40,7 @@ set_output_delay {*}$outside -max 400 [get_ports smp_tready]
 set_output_delay {*}$outside -min 0 [get_ports smp_tready]
 
 # soft-decision stream (decoder, across the die)
-set soft_out [get_ports {soft_tdata* soft_tuser soft_tlast soft_tvalid}]
+set soft_out [get_ports {soft_tdata* soft_tuser* soft_tlast soft_tvalid}]
 set_output_delay {*}$outside -max 500 $soft_out
 set_output_delay {*}$outside -min 0 $soft_out
 set_input_delay {*}$outside -max 500 [get_ports soft_tready]
