@@ -6,7 +6,12 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Each row gives the failing case that was found, its
 severity, the fix that the plan and the specification now carry, and the
 testbench run (by its run name) or layout run that covers it. The testbench runs
-are described in tb/README.rst.
+are described in the testbench description (Huesca-SICD testbench, Runs).
+
+Rows R19 to R23 come from a second review of the plan, made by the same method
+after the first sign-off. Their fixes changed the search order, the rank, the
+despreader's carrier start and the soft stream's TUSER after the RTL freeze,
+within the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +178,59 @@ are described in tb/README.rst.
        finish one lag before the next arrives.
      - Coherent sums are 15 bits. The rank takes one lag a cycle.
      - test=saturation, and an assertion on the rank's rate
+   * - R19
+     - high
+     - Burst A of one iteration misses the decoder time-out, and a burst B of
+       the next iteration is despread with A's index. A's packet then arrives
+       with a good CRC while B's iteration waits. If it were taken, A's
+       symbols would be subtracted at B's timing and B never cancelled.
+     - The tag carries the 5-bit epoch, which advances every iteration, so
+       A's packet is stale and dropped. The interface description now bounds
+       the decoder's round trip by the time the epoch takes to repeat, and
+       the restart flag on the soft stream makes the decoder drop what it
+       holds from before a reset, after which the epoch restarts at 0.
+     - test=review (stale case), test=overrun (answers of an overrun window
+       during the next window's wait)
+   * - R20
+     - high
+     - Eight strong bursts are subtracted in iteration 1 and leave residues
+       above the threshold and above a weak ninth burst. The rank kept the
+       eight strongest peaks before listed lags were dropped, so the
+       residues took every place, nothing was despread, and the window ended
+       with the ninth burst lost.
+     - The rank takes the decoded-lag list and drops a listed peak before it
+       can take one of the eight places.
+     - test=review (residue case)
+   * - R21
+     - high
+     - The search passes on energy and lag only, and the NCO started each
+       burst at phase 0. The carrier loop pulled in only part of the phase
+       range within the preamble, so a burst near a half turn came out
+       rotated with a failed CRC.
+     - The despreader sets the NCO's starting phase from the first two
+       preamble symbols by an eight-step CORDIC, and the carrier loop starts
+       from symbol 7. Both are specified bit for bit.
+     - test=review (phase case: quarter, half and three-quarter turns and
+       random phases)
+   * - R22
+     - medium
+     - All even lags were offered to the rank before all odd lags, and the
+       rank suppressed neighbours as lags arrived. A shoulder lag of a strong
+       burst, three samples from the kept even peak, could evict the eighth
+       true peak before the burst's own peak removed it, leaving seven.
+     - Each pass correlates consecutive lags of both phases, so the rank sees
+       every lag in ascending order. A lag is a peak when it beats its four
+       neighbours within two samples, and the eight strongest peaks are
+       kept, whatever the order of arrival.
+     - test=review (rank case), and the rank of the example energies checked
+       in the case generator
+   * - R23
+     - medium
+     - A reset of the block alone during a soft packet withdraws soft_tvalid
+       and never sends the packet's TLAST. The decoder, which is not reset,
+       takes the next packet's beats as a continuation.
+     - soft_tuser carries a first-beat flag and a restart flag. The interface
+       description requires the decoder to drop an unfinished packet at the
+       next first beat and to accept soft_tvalid falling at this reset.
+     - test=review (reset in the middle of a soft packet with soft_tready
+       low, the decoder kept through the reset)
