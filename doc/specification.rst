@@ -467,7 +467,7 @@ The limit of 5,000 cycles applies to the busy cycles of one burst: the cycles of
 its despread, its re-estimation and its subtraction, stalls included, but not the
 decoder's round trip or the wait for the other bursts of its iteration. Each
 takes 640 cycles plus its pipeline. An iteration of eight bursts takes about
-18,000 cycles of search, 8 x 1,300 of despread and re-estimation partly
+24,000 cycles of search, 8 x 1,300 of despread and re-estimation partly
 overlapped, and 8 x 650 of subtraction, plus the decoder's round trip, so
 several iterations fit in the 364,266-cycle period at the highest chip rate.
 
