@@ -164,7 +164,7 @@ module out_stream (
   reg restart_pending;
 
   wire stage_kind = push_kind_q[1];
-  wire stage_first = ~push_kind_q[0];
+  wire stage_first = (push_kind_q == KIND_HEADER) | (push_kind_q == KIND_STATUS0);
   wire stage_restart = stage_first & restart_pending;
 
   always @(posedge clk) begin
