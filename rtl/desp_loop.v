@@ -295,6 +295,6 @@ module desp_loop (
 
     // a frozen core keeps its loop state
     frozen_state: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        !run && !clear |=> $stable(frequency) && $stable(phase_accumulator) && $stable(timing_accumulator));
+        !rst && !run && !clear |=> $stable(frequency) && $stable(phase_accumulator) && $stable(timing_accumulator));
 
 endmodule
