@@ -37,7 +37,7 @@ test: ci
 ci: cases-check
 	$(MAKE) -j 2 mutants layout-checks
 
-signoff: final
+signoff: final handoff
 	signoff run signoff/sicd.toml
 	$(MAKE) checks
 

@@ -14,7 +14,7 @@ ROUTED_PICTURE ?= runs/sicd_routed.png
 
 STAGE_ENV = FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v
 
-.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times handoff FORCE
+.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times handoff views FORCE
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
 # stamp file holds the hashes of its inputs and is rewritten only when they
@@ -231,8 +231,16 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	  FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(HANDOFF)/sicd_view.sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	done
+	sed -i '1s|^# generated-by: .*$$|# written by make handoff|' $(HANDOFF)/sicd.lef
+	sed -i '1s|^/\* generated-by: .*$$|/* written by make handoff */|' $(HANDOFF)/sicd_*.lib
 	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds
 	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
 	rm $(HANDOFF)/sicd_view.sdc
 	@ls $(HANDOFF)
+
+# Committed copies of the abstract and the timing models, which the sign-off
+# command compares with the ones just built. Renew them with this target after
+# a layout change.
+views: handoff
+	cp $(HANDOFF)/sicd.lef $(HANDOFF)/sicd_SS.lib $(HANDOFF)/sicd_TT.lib $(HANDOFF)/sicd_FF.lib views/

@@ -42,6 +42,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and is sampled by the two flops of sync_2ff"
 
+# Hand-off views, committed for integration and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/sicd.lef"
+built = "build/handoff/sicd.lef"
+
+[[rebuilt]]
+committed = "views/sicd_*.lib"
+built = "build/handoff/sicd_*.lib"
+
 # Activity for power and drop, from the testbench's workload run
 [power]
 workload = "test=workload"
