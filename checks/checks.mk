@@ -7,9 +7,9 @@ CHECK_DEF      ?= $(FLOW_RUN)/$(CHECK_STAGE).def
 CHECK_SYNTH    ?= $(FLOW_BUILD)/synth/sicd.v
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: checks check-scan check-reset check-targets checks-faults flowcheck-fault
+.PHONY: checks check-scan check-reset check-targets check-floorplan checks-faults flowcheck-fault
 
-checks: check-scan check-reset check-targets
+checks: check-scan check-reset check-targets check-floorplan
 
 # $(call scan_shift,NETLIST,WORK)
 scan_shift = python3 checks/netlist_sim.py $(1) checks/scan_shift_tb.sv $(2) && \
@@ -36,18 +36,29 @@ check-reset:
 check-targets:
 	$(call layout_targets,$(CHECK_DEF),$(FUNC_SDC),$(CHECKS_BUILD)/targets)
 
+# The floorplan and scan targets, held on the routed DEF as well
+check-floorplan:
+	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
+	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
 # Bad inputs, each of which must fail its check: a scan chain cut at one
 # flop's SI, the region reset of the output stream cut, every LVT cell made
 # SLVT, and a func SDC with a third of the period and a multicycle stall.
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
-# The floorplan check on a placed DEF whose bank 0 is mirrored
+# The floorplan check on a placed DEF whose bank 0 is mirrored, and on a
+# routed DEF with one signal wire segment moved to M8
 flowcheck-fault:
 	@mkdir -p $(FAULTS_BUILD)
 	sed -E 's/(u_bank0.u_mem fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) N /\1 FN /' $(FLOW_RUN)/detail_place.def > $(FAULTS_BUILD)/mirrored_bank.def
 	! ( FLOW_DEF=$(FAULTS_BUILD)/mirrored_bank.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl ) > $(FAULTS_BUILD)/flowcheck.log 2>&1
 	grep "u_bank0.u_mem is MY, not R0" $(FAULTS_BUILD)/flowcheck.log
+	awk '/^NETS /{nets = 1} nets && !moved && / NEW M4 /{sub(/ NEW M4 /, " NEW M8 "); moved = 1} {print}' \
+	  $(CHECK_DEF) > $(FAULTS_BUILD)/wire_on_m8.def
+	! ( FLOW_DEF=$(FAULTS_BUILD)/wire_on_m8.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
+	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl ) > $(FAULTS_BUILD)/flowcheck_m8.log 2>&1
+	grep "signal wire segments above M7: 1$$" $(FAULTS_BUILD)/flowcheck_m8.log
 
 checks-faults: flowcheck-fault
 	@mkdir -p $(FAULTS_BUILD)

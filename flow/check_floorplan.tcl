@@ -229,22 +229,25 @@ if {![regexp -- {set_routing_layers -signal M(\d)-M(\d)} $text -> lowest highest
 } else {
     pass "signal layers M$lowest-M$highest"
 }
+# Signal wires are read from the DEF's NETS section, since the database's
+# wire objects give no shapes in this shell.
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 7} {
-                incr high_wires
-            }
-        }
+set in_nets 0
+set def_file [open $::env(FLOW_DEF)]
+while {[gets $def_file line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        set in_nets 0
+    } elseif {$in_nets && [regexp {(ROUTED|NEW) M(\d+) } $line -> kind level] && $level > 7} {
+        incr high_wires
     }
 }
+close $def_file
 if {$high_wires} {
-    fail "$high_wires signal wire shapes above M7"
+    fail "signal wire segments above M7: $high_wires"
+} else {
+    pass "no signal wire above M7"
 }
 
 # Scan chains
@@ -295,19 +298,21 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is a $cell, with no place on a chain"
     }
 }
+# The synchronizer's first stage is the flop whose D the reset port reaches,
+# through the input buffer and any hold buffers that the flow put in between.
 set reset_net [[$block findBTerm rst_n] getNet]
 set first_stages {}
-foreach iterm [loads_of $reset_net] {
-    set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend first_stages [$inst getName]
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                foreach load [loads_of [$out getNet]] {
-                    if {[[$load getMTerm] getName] eq "D"} {
-                        lappend first_stages [[$load getInst] getName]
-                    }
+set reset_nets [list $reset_net]
+for {set position 0} {$position < [llength $reset_nets] && $position < 16} {incr position} {
+    foreach iterm [loads_of [lindex $reset_nets $position]] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend first_stages [$inst getName]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend reset_nets [$out getNet]
                 }
             }
         }
