@@ -539,6 +539,8 @@ module sicd_tb;
   int          own_complete = 0;
   int          own_aborted = 0;
   int unsigned own_valid_edge [0:7];
+  int          own_returned = 0;
+  int unsigned own_answer_end = 0;
   logic [63:0] own_previous;
 
   // Iterations as the expected soft packets give them
@@ -570,6 +572,7 @@ module sicd_tb;
   int unsigned slot_order [0:SLOTS-1];
   int          slot_length [0:SLOTS-1];
   bit          slot_swept [0:SLOTS-1];
+  bit          slot_own [0:SLOTS-1];
   int          slot_group [0:SLOTS-1];
   logic [31:0] slot_word [0:SLOTS-1][0:9];
   bit          slot_last [0:SLOTS-1][0:9];
@@ -686,6 +689,7 @@ module sicd_tb;
     slot_order[s] = answer_order++;
     slot_length[s] = length;
     slot_swept[s] = swept;
+    slot_own[s] = 1'b0;
     slot_group[s] = group;
     for (int w = 0; w < 9; w++) begin
       slot_word[s][w] = renc_mem[line + 1 + w][31:0];
@@ -821,6 +825,19 @@ module sicd_tb;
     end
   endtask
 
+  // Answer to a complete packet of the window checked by rule, with a good
+  // CRC. It returns its tag while the window still waits for the decoder.
+  task automatic answer_own(input int index);
+    int s;
+
+    s = free_slot();
+    add_answer(cycle + 1, 0, 1, 9, {group_epoch[0], 3'(index)}, -1, 1'b0);
+    if (s >= 0) begin
+      slot_word[s][0][8] = 1'b1;
+      slot_own[s] = 1'b1;
+    end
+  endtask
+
   task automatic clear_answers();
     for (int s = 0; s < SLOTS; s++)
       slot_used[s] = 1'b0;
@@ -862,6 +879,18 @@ module sicd_tb;
     tag = slot_word[s][0][7:0];
     group = current_group;
     accepted = 1'b0;
+    if (slot_own[s]) begin
+      if (slot_length[s] == 9 && !status_done[bench_window] &&
+          (windows_ready <= bench_window + 1 || end_edge + RACE_MARGIN < ready_edge[bench_window + 1])) begin
+        own_returned++;
+        own_answer_end = end_edge;
+      end else if (drop_total < MAX_DROPS) begin
+        drop_header_edge[drop_total] = slot_header_edge[s];
+        drop_end_edge[drop_total] = end_edge;
+        drop_total++;
+      end
+      return;
+    end
     if (slot_length[s] == 9 && group >= 0 && tag[7:3] == group_epoch[group] + epoch_offset(group_window[group]) &&
         int'(tag[2:0]) < group_count[group] &&
         !group_returned[group][tag[2:0]] && group_open(group, end_edge))
@@ -1283,6 +1312,8 @@ module sicd_tb;
     current_group = -1;
     own_complete = 0;
     own_aborted = 0;
+    own_returned = 0;
+    own_answer_end = 0;
     for (int w = 0; w < MAX_WINDOWS; w++)
       complete_packets[w] = 0;
     for (int w = 0; w < 65536; w++)
@@ -1818,7 +1849,9 @@ module sicd_tb;
   // Overrun run. The case itself completes window 1 during window 0's search.
   // The second pass holds window 1's last beat until window 0's third
   // despread runs, which starts when the second one ends, shortly before its
-  // header appears. Window 0's packets are not in the model's files then, and
+  // header appears. Window 0's first burst is answered with a good CRC once
+  // its second packet has ended, so the overrun also cuts that burst's
+  // re-estimation. Window 0's packets are not in the model's files then, and
   // window 1's tags come one epoch later.
   task automatic run_overrun();
     wait_released();
@@ -1835,8 +1868,17 @@ module sicd_tb;
     reset_episode("after the case");
     while (own_complete + own_aborted < 2)
       @(posedge clk);
+    answer_own(0);
     release_overrun(own_valid_edge[1] + DESPREAD_CYCLES / 2);
     wait_case_end();
+    if (own_returned != 1)
+      fail($sformatf("window %0d's answer to its first packet was not taken ahead of the overrun", bench_window));
+    else if (ready_edge[overrun_window] >= own_answer_end + REESTIMATE_CYCLES)
+      fail($sformatf("window %0d became ready %0d edges after window %0d's answer, too late to cut its re-estimation",
+                     overrun_window, ready_edge[overrun_window] - own_answer_end, bench_window));
+    else
+      $display("window %0d became ready %0d edges after window %0d's answer, inside its re-estimation",
+               overrun_window, ready_edge[overrun_window] - own_answer_end, bench_window);
     if (own_aborted != 1 || own_complete < 2)
       fail($sformatf("window %0d sent %0d complete and %0d aborted soft packets, at least two and exactly one expected",
                      bench_window, own_complete, own_aborted));
