@@ -10,12 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M5 straps every 10.8 um carry the rails up to the M8 mesh through stacked
-# vias. M6 and M7 appear only as landings inside those stacks.
+# M5 straps every 5.4 um carry the rails up to the M8 mesh through stacked
+# vias. M6 and M7 appear only as landings inside those stacks. The rows
+# between the SRAM pairs end at the SRAM halos, so a rail there is fed from
+# one side only, and at a 10.8 um pitch up to 10 um of it ran to the first
+# strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.408 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.408 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
