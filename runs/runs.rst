@@ -103,3 +103,30 @@ area without fillers.
      - 0, then 0
      - 59,496 cells, 9,954 um2
      - 8a56178 (RTL of 2c640d0), ``build/signoff/sicd_route4``
+   * - Search rewrite alone (order-free rank, both phases a pass), trial
+     - GDS
+     - +28.7 ps
+     - 0
+     - +5.7 ps
+     - 3
+     - 0
+     - 62,698 cells
+     - 7409357, a separate trial checkout
+   * - Route 5, RTL with design review rows R19 to R23 (``signoff_route5.rst``)
+     - sign-off, FAIL (IR drop, record)
+     - +35.5 ps (sign-off +79.4)
+     - 0
+     - -0.4 ps (sign-off +5.6 in both modes)
+     - 2
+     - 0, then 0
+     - 60,992 cells, 10,309 um2
+     - 136ce73, ``build/signoff/sicd_route5``
+   * - M5 core straps every 5.4 um, trial (``ir_channel_straps.rst``)
+     - GDS, sign-off IR drop only (1.22%)
+     - +61.1 ps
+     - 0
+     - +5.2 ps
+     - 4
+     - 0
+     - 63,940 cells
+     - cf27306 and the new grid, a separate trial checkout
