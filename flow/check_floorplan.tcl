@@ -266,7 +266,7 @@ proc loads_of {net} {
 }
 proc next_in_chain {net} {
     set nets [list $net]
-    for {set position 0} {$position < [llength $nets] && $position < 64} {incr position} {
+    for {set position 0} {$position < [llength $nets]} {incr position} {
         set net [lindex $nets $position]
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {

@@ -35,10 +35,12 @@ proc hop_length {chain} {
     expr {double($total) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# The flop whose SI a net reaches, through buffers and inverters
+# The flop whose SI a net reaches, through buffers and inverters. The walk
+# has no depth limit, because placement repair can bury the next SI deep in
+# the buffer tree of a flop with many functional loads.
 proc next_flop {net} {
     set nets [list $net]
-    for {set position 0} {$position < [llength $nets] && $position < 64} {incr position} {
+    for {set position 0} {$position < [llength $nets]} {incr position} {
         foreach iterm [[lindex $nets $position] getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -81,6 +83,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
     }
     lappend chains $chain
+}
+set chained 0
+foreach chain $chains {
+    incr chained [llength $chain]
+}
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flop_count
+    }
+}
+if {$chained != $flop_count} {
+    error "scan_reorder: the chains hold $chained flops, the design $flop_count"
 }
 
 # Reset synchronizer pairs stay together, first stage ahead. The first
