@@ -278,7 +278,7 @@ proc next_in_chain {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return $inst
             }
-            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $nets} {
                         lappend nets [$out getNet]

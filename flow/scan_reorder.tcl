@@ -35,9 +35,10 @@ proc hop_length {chain} {
     expr {double($total) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# The flop whose SI a net reaches, through buffers and inverters. The walk
-# has no depth limit, because placement repair can bury the next SI deep in
-# the buffer tree of a flop with many functional loads.
+# The flop whose SI a net reaches, through buffers and inverters, the clock
+# inverters among them, which repair also uses on data nets. The walk has no
+# depth limit, because repair can bury the next SI deep in the buffer tree
+# of a flop with many functional loads.
 proc next_flop {net} {
     set nets [list $net]
     for {set position 0} {$position < [llength $nets]} {incr position} {
@@ -49,7 +50,7 @@ proc next_flop {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return $inst
             }
-            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL" && $out ni $nets} {
                     lappend nets $out
@@ -85,8 +86,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend chains $chain
 }
 set chained 0
+set lengths {}
 foreach chain $chains {
     incr chained [llength $chain]
+    lappend lengths [llength $chain]
 }
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -95,7 +98,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$chained != $flop_count} {
-    error "scan_reorder: the chains hold $chained flops, the design $flop_count"
+    error "scan_reorder: the chains hold $chained flops ($lengths), the design $flop_count"
 }
 
 # Reset synchronizer pairs stay together, first stage ahead. The first
@@ -214,7 +217,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             continue
         }
         set out [[$inst findITerm Y] getNet]

@@ -44,7 +44,7 @@ proc fanout_nets {net} {
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                     continue
                 }
                 foreach out [$inst getITerms] {

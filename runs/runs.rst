@@ -130,7 +130,7 @@ area without fillers.
      - 0
      - 63,940 cells
      - cf27306 and the new grid, a separate trial checkout
-   * - Route 6, M5 core straps every 5.4 um (``scan_reorder_depth.rst``)
+   * - Route 6, M5 core straps every 5.4 um (``scan_reorder_walk.rst``)
      - GDS; scan check FAIL (chain 5 cut), sign-off stopped
      - +61.1 ps
      - 0

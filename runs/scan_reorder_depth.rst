@@ -1,36 +1,0 @@
-Scan chain cut by the reorder walk
-==================================
-
-Route 6 (commit 877fd3e's flow with the 5.4 um straps of commit c406e1b)
-reached GDS with setup +61.1 ps and hold +5.2 ps in the flow's extracted
-report, but the project's scan shift check on its routed netlist failed::
-
-    scan_shift: chain  5 shifts through 699 flops, inverted
-    scan_shift: FAIL the chains hold 13806 flops, the netlist 13981
-
-The floorplan check, now run on the routed DEF as well, failed in the same
-place::
-
-    FAIL: 175 of 13981 flops are on no chain
-    FAIL: chain lengths 873 874 874 874 873 699 874 874 873 874 874 874 874 874 874 874 differ by more than 2
-
-The same check on the placed DEF, and the shift check on the placed netlist,
-passed with 873 and 874 flops a chain. The 699th flop of chain 5 is
-``u_arb.bank_addr[16]``, whose output drives the address pins of all eight
-banks through a buffer tree that placement repair built. The next flop's SI
-hung deep in that tree. ``flow/scan_reorder.tcl`` walked from each QN to the
-next SI breadth first over at most 64 nets, so the walk ended there, the
-chain was taken to be 699 flops long, and the reorder moved ``scan_out[5]``'s
-buffer onto ``bank_addr[16]``. The last 175 flops of the chain were left
-shifting into nothing. Route 5 had the same walk and passed by luck of its
-buffer trees.
-
-The reorder now walks with no depth limit (every net is visited once) and
-stops with an error when its chains do not hold every scan flop of the
-design. The floorplan check's walk lost its limit too. The shift check and
-the floorplan check on the routed design are part of ``make checks``.
-
-The sign-off command passed route 6 on every check that ran before the run
-was stopped (lock, rebuilt, size, structure, bench, design, crossings,
-coverage, equiv, placement, grid, macros, parasitics, electrical, slack,
-corners, lvs), since it does not trace scan chains.
