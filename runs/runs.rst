@@ -139,3 +139,12 @@ area without fillers.
      - 0
      - 63,940 cells
      - c406e1b, ``build/signoff/sicd_route6`` (stopped)
+   * - Route 7, chain walk mended (``signoff_route7.rst``)
+     - sign-off, PASS
+     - +47.1 ps (sign-off +75.7)
+     - 0
+     - +4.8 ps (sign-off +10.2 in both modes)
+     - 5
+     - 0, then 0
+     - 64,087 cells, 10,478 um2
+     - c48b62e, ``build/signoff/sicd_route7``
