@@ -70,3 +70,25 @@ is still at a clock leaf buffer at a row end of the channel between banks 1
 and 2, now 8.9 mV. Power and IR drop rest on the SRAMs' estimated power, and
 paths through the SRAMs on their typical-only views, so those figures are
 estimates.
+
+Release run
+-----------
+
+``make signoff`` was then run from a clean clone of commit 1937729 whose
+``build`` was a link to an empty folder. It synthesized and laid out the block
+again (the flow's figures at every stage equal route 7's: 64,087 cells, 6,498
+hold buffers, setup +47.1 ps and hold +4.8 ps in the flow's extracted
+report), wrote the hand-off views, and ran the sign-off command and the
+project's own checks. It took 38 minutes and ended::
+
+    SIGNOFF PASS sicd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    scan_shift: pass, 16 chains over all 13981 flops, lengths 873 to 874
+    reset_x: pass, 40000 edges, resets from edges 1 and 20000, 18 packets out
+    layout_targets: all passed
+    check_floorplan: all passed
+
+The record check compared all 17 figures with ``runs/signoff.csv`` and passed,
+and the rebuilt check found the new views equal to the committed ones. The
+lock check was not applicable there, since the clone stands outside the
+project's folder and has no copy of the locked limits to compare with; the
+same limits file is in the repository and was compared in route 7's run.
