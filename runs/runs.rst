@@ -148,3 +148,12 @@ area without fillers.
      - 0, then 0
      - 64,087 cells, 10,478 um2
      - c48b62e, ``build/signoff/sicd_route7``
+   * - Release run, ``make signoff`` from a clean checkout (``signoff_route7.rst``)
+     - sign-off, PASS, own checks pass
+     - +47.1 ps (sign-off +75.7)
+     - 0
+     - +4.8 ps (sign-off +10.2 in both modes)
+     - 5
+     - 0, then 0
+     - 64,087 cells, 10,478 um2
+     - 1937729, a clean clone with an empty build folder
