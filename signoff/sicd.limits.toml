@@ -88,3 +88,9 @@ max = 5000
 [[goal]]
 figure = "bench_window_cycles"
 max = 364000
+
+# Outline, fixed at RTL freeze: die 244.242 x 162.810 um, aspect 1.5:1,
+# 56% utilization of its core
+[[goal]]
+figure = "die_area_um2"
+max = 39766

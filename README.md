@@ -61,7 +61,7 @@ otherwise.
 | Window cycles | at most 364,000 | 86,285 | route 7's sign-off run (bench) |
 | Bench | bit-exact against the model | 12 of 12 runs pass | route 7's sign-off run |
 | SLVT share | at most 32% of cells | 14.6% (9,325 of 64,087 cells) | route 7, `make checks` |
-| Outline | 1.5:1, 56% utilization, fixed at RTL freeze | frozen: die 244.242 x 162.810 um (39,765 um2), core 241.002 x 159.570 um (38,457 um2), 55.9% at the freeze | commit 8a56178, held by the goals on route 7 |
+| Outline | die area at most 39,766 um2 (locked limit `die_area_um2`); 1.5:1, 56% utilization, fixed at RTL freeze | frozen: die 244.242 x 162.810 um (39,765 um2), core 241.002 x 159.570 um (38,457 um2), 55.9% at the freeze | commit 8a56178, held by the goals on route 7 |
 | Pin edges | smp west, soft and renc east, clock, reset and scan south | held | `make checks` (floorplan check on the routed DEF), route 7 |
 | Layers | signals M1 to M7, supplies up to M9 | held | route 7 (routing check, and the floorplan check on the routed DEF) |
 | Static IR drop | 2% per rail | 1.28% (estimate: SRAM power from the limits) | route 7 |
@@ -143,8 +143,6 @@ Open:
   candidates are the canceller's 640-flop gain store, which could live in the
   unused words of the re-encoded RAM's slots, and the re-estimation's
   four-word queue.
-- The frozen outline stands as goals in `signoff/sicd.toml`, because the locked
-  limits do not carry it.
 - The testbench's runs take 36 to 42 s together depending on machine load,
   against the 40 s that the sign-off command notes.
 - The flow's own hold figure at FF (+4.8 ps, extracted) is under the sign-off
