@@ -109,9 +109,24 @@ module sicd_tb;
     .scan_out    (scan_out)
   );
 
+  // Clock. Every delay here is a constant, because a delay read from a
+  // variable makes the simulator evaluate most of the design in its active
+  // region, which slowed every run by about a third. A half period is built
+  // from steps of 500, 100, 10 and 1 ps.
+  int unsigned half_ps;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    half_ps = int'(period_ns * 500.0);
+    if (half_ps == 0)
+      $fatal(1, "period_ns=%0f is under 2 ps", period_ns);
+    forever begin
+      repeat (half_ps / 500) #0.5;
+      repeat (half_ps % 500 / 100) #0.1;
+      repeat (half_ps % 100 / 10) #0.01;
+      repeat (half_ps % 10) #0.001;
+      clk = ~clk;
+    end
   end
 
   // Every agent acts at the falling edge and drives its ports with
