@@ -25,3 +25,6 @@ EQUIV_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/eqcheck.sh
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+
+# Commands of the steps that make test runs, which no package provides
+TEST_COMMANDS = gatesyn laypnr eqcheck
