@@ -9,7 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: all test bench mutants layout-checks ci signoff lock clean
+.PHONY: all test bench mutants layout-checks ci tool-check signoff lock clean
 
 all: place
 
@@ -36,6 +36,13 @@ test: ci
 
 ci: cases-check
 	$(MAKE) -j 2 mutants layout-checks
+
+# Commands that no package provides: the sign-off command, OpenROAD and the
+# tools of tools/README.rst
+tool-check:
+	@for tool in signoff openroad $(TEST_COMMANDS); do \
+		command -v $$tool > /dev/null || { echo "missing command $$tool, which no package provides (see README.md and tools/README.rst)"; exit 1; }; \
+	done
 
 signoff: final handoff
 	signoff run signoff/sicd.toml

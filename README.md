@@ -100,6 +100,9 @@ The project needs the sign-off command `signoff` on the path, which is the
 project's sign-off: only SIGNOFF PASS is signed off. The synthesis, layout,
 simulation and equivalence tools, their versions and the step each one runs
 are described in `tools/README.rst`. Python 3 with numpy runs the model.
+The landing check (`.ci/run`) installs make, Python 3 with pip, numpy,
+Verilator and Yosys where they are missing, and stops with a message when
+a command that no package provides is missing (`make tool-check`).
 
 ## Layout of the repository
 
