@@ -126,7 +126,8 @@ a command that no package provides is missing (`make tool-check`).
 Closed: the specification, interface description and design review with both
 reviews (rows R1 to R23); the reference model and its cases; the RTL of every
 unit at full size with the engine count set from the first synthesis; the
-testbench, which passes all twelve runs bit-exact and meets the mutant bars;
+testbench, which passes all twelve runs bit-exact in about 31 s of CPU time
+together (`tb/README.rst`, Run time) and meets the mutant bars;
 constraints for both modes; the flow to GDS with scan inserted, stitched and
 reordered, a clock tree with the SRAMs on the register tree, and repair in
 both modes; the hand-off views, committed and held by the sign-off command's
@@ -146,8 +147,6 @@ Open:
   candidates are the canceller's 640-flop gain store, which could live in the
   unused words of the re-encoded RAM's slots, and the re-estimation's
   four-word queue.
-- The testbench's runs take 36 to 42 s together depending on machine load,
-  against the 40 s that the sign-off command notes.
 - The flow's own hold figure at FF (+4.8 ps, extracted) is under the sign-off
   command's (+10.2 ps), so the flow repairs a little more than sign-off needs.
 
