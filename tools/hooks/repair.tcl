@@ -1,3 +1,6 @@
-# Repair aims at sign-off timing. Port delays here are fixed budgets, not
-# shares of the period, so they do not grow with a missed clock.
-set_signoff_aim -ports 0
+# Repair aims at the sign-off command's timing, which reads the Liberty
+# tables on extracted wires with no coupling and no margin on late data, and
+# counts port delays as fixed budgets. The tool's default adds coupling and
+# a share on late data, which made hold at FF read 5 ps worse than sign-off
+# and padded thousands of ends that sign-off passes.
+set_signoff_aim -placed
