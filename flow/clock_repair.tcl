@@ -31,9 +31,10 @@ repair_timing -setup
 
 # The dont-use list bars every cell under x1 drive, the hold buffers (HB*)
 # among them. They are freed for hold repair alone, where one of them does
-# the work of several BUFx2. A hold margin just under zero stops the repair
-# from padding ends that already meet hold against coupling, which sign-off
-# does not time.
+# the work of several BUFx2. Repair stops at zero. Sign-off reads a few port
+# paths up to 3 ps worse, because with both corners loaded the port budgets
+# count from a register about 2 ps off the FF mean. A 3 ps margin here cost
+# about 2,000 buffers, so the post-route ECO covers those paths instead.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin -0.1
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -41,6 +41,133 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew 30 -max_slew 60
 estimate_parasitics -placement
 
+# Shared branches for gates that talk directly
+# A hold check between two gated groups gets credit only for the tree that
+# they share, and with 5% derates each side of an unshared 150 ps costs about
+# 15 ps. Where the registers of one gate feed those of another directly or
+# through one cell, both gates are hung on the same tree net. A move stays
+# only if it cuts the hold TNS at FF and keeps the setup WNS at SS at 10 ps
+# or what it was.
+proc clock_sinks {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[string match *BUF* [[$inst getMaster] getName]] || [string match *INV* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[clock_sinks $output]
+            }
+        } else {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_register {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+
+set gate_of [dict create]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
+            dict set gate_of $sink $inst
+        }
+    }
+}
+
+set links [dict create]
+foreach gate $gates {
+    foreach register [clock_sinks [[$gate findITerm GCLK] getNet]] {
+        if {![is_register $register]} {
+            continue
+        }
+        set net [[$register findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set load [$term getInst]
+            if {[is_register $load]} {
+                lappend loads $load
+            } elseif {![[$load getMaster] isBlock] && [$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} {
+                foreach next [[[$load findITerm Y] getNet] getITerms] {
+                    if {[$next isInputSignal] && [is_register [$next getInst]]} {
+                        lappend loads [$next getInst]
+                    }
+                }
+            }
+        }
+        foreach load [lsort -unique $loads] {
+            if {[dict exists $gate_of $load] && [dict get $gate_of $load] ne $gate} {
+                dict incr links [list $gate [dict get $gate_of $load]]
+            }
+        }
+    }
+}
+
+proc hold_tns {} {
+    estimate_parasitics -placement
+    list [sta::total_negative_slack -min -scene FF] [sta::worst_slack -max -scene SS]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+lassign [hold_tns] tns setup
+set setup_floor [expr {min($setup, 10.0)}]
+puts [format "clock_tree: before shared branches, hold TNS %.1f ps (FF), setup WNS %.1f ps (SS)" $tns $setup]
+set pairs {}
+dict for {pair count} $links {
+    lappend pairs [list $count {*}$pair]
+}
+foreach entry [lsort -integer -decreasing -index 0 $pairs] {
+    lassign $entry count launch capture
+    if {$count < 32} {
+        break
+    }
+    set launch_term [$launch findITerm CLK]
+    set capture_term [$capture findITerm CLK]
+    set launch_feed [$launch_term getNet]
+    set capture_feed [$capture_term getNet]
+    set result [format "clock_tree: %s -> %s, %d registers" [$launch getName] [$capture getName] $count]
+    if {$launch_feed eq $capture_feed} {
+        puts "$result, already on one net"
+        continue
+    }
+    set best {}
+    foreach {term feed} [list $launch_term $capture_feed $capture_term $launch_feed] {
+        set old [$term getNet]
+        $term disconnect
+        $term connect $feed
+        lassign [hold_tns] trial_tns trial_setup
+        if {$trial_tns > $tns && $trial_setup >= $setup_floor && (![llength $best] || $trial_tns > [lindex $best 2])} {
+            set best [list $term $feed $trial_tns $trial_setup]
+        }
+        $term disconnect
+        $term connect $old
+    }
+    if {[llength $best]} {
+        lassign $best term feed tns setup
+        $term disconnect
+        $term connect $feed
+        puts [format "%s, %s moved to %s: hold TNS %.1f ps, setup WNS %.1f ps" $result [[$term getInst] getName] [$feed getName] $tns $setup]
+    } else {
+        puts "$result, left as built"
+    }
+}
+lassign [hold_tns] tns setup
+puts [format "clock_tree: after shared branches, hold TNS %.1f ps (FF), setup WNS %.1f ps (SS)" $tns $setup]
+
 # Arrival of a rising clock edge at a pin, late side, in one scene
 proc clock_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }

@@ -14,7 +14,7 @@ ROUTED_PICTURE ?= runs/sicd_routed.png
 
 STAGE_ENV = FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v
 
-.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times handoff views FORCE
+.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times hold-groups handoff views FORCE
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
 # stamp file holds the hashes of its inputs and is rewritten only when they
@@ -170,6 +170,11 @@ $(FLOW_RUN)/report_final.stamp: $(FLOW_RUN)/final.def FORCE
 $(FLOW_RUN)/final.summary: $(FLOW_RUN)/report_final.stamp
 	$(call timed,report_final,$(STAGE_ENV) $(PNR) flow/report_final.tcl)
 	@cat $@
+
+# Hold misses behind the clock tree, before repair, by register group
+hold-groups: $(FLOW_RUN)/scan_reorder.odb
+	$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/report_hold_groups.tcl > $(FLOW_RUN)/hold_groups.log 2>&1 || { tail -20 $(FLOW_RUN)/hold_groups.log; exit 1; }
+	@head -25 $(FLOW_RUN)/reports/hold_groups_scan_reorder.rpt
 
 flow-times:
 	@cat $(FLOW_RUN)/times.txt
