@@ -1,0 +1,570 @@
+Huesca-SICD integration notes
+=============================
+
+The gateway die carries sixteen instances of ``sicd``, one for each return
+carrier. Each is a hard block of 244.242 x 162.810 um with its own clock tree,
+scan chains and power grid. In the data path it meets only two neighbours: the
+channelizer, which abuts its west edge, and the FEC decoder, which sits across
+the die to the east. What the block does is in the specification (Huesca-SICD
+specification), and the port protocol with every ordering rule is in the
+interface description (Huesca-SICD interface). This note covers what the chip
+team needs to place, connect, time and test the block.
+
+Unless a table says otherwise, every figure comes from route 7, the layout
+that was signed off (commit c48b62e, sign-off run recorded in
+``runs/signoff_route7.rst``). The block will be laid out again, so the figures
+are kept in tables to be renewed with each layout. The tables of ports, scan
+pins, supply straps and clock paths are generated from the committed views:
+after ``make views``, ``python3 doc/view_tables.py`` writes them again.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the routed database into
+``build/handoff``. The abstract and the timing models are also committed in
+``views/``, and the sign-off command checks that they equal the ones just
+built, so the committed copies match the layout of the last sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``build/handoff/sicd.gds``
+     - routed block with the kit's cell layouts, top cell ``sicd``
+   * - Abstract
+     - ``views/sicd.lef``
+     - outline, signal pins, supply straps and obstructions
+   * - Timing models
+     - ``views/sicd_SS.lib``, ``views/sicd_TT.lib``, ``views/sicd_FF.lib``
+     - one model per corner, functional mode (see below)
+   * - Netlist
+     - ``build/handoff/sicd.v``
+     - routed netlist with the scan chains stitched, the clock tree and the
+       hold buffers
+   * - Parasitics
+     - ``build/handoff/sicd.spef``
+     - extracted from the routed block with the kit's single set of wire values
+   * - Constraints
+     - ``build/handoff/sicd_func.sdc``, ``build/handoff/sicd_shift.sdc``
+     - the block's SDC of each mode, as used for sign-off
+   * - Standalone constraints
+     - ``build/handoff/sicd_func_standalone.sdc``,
+       ``build/handoff/sicd_shift_standalone.sdc``
+     - each mode's SDC with the port budgets written as plain delays, written
+       by ``make handoff``
+   * - Timing reports
+     - ``build/handoff/reports/``
+     - timing reports at SS and FF, written by ``make handoff``
+
+The SRAM cells in the GDS are empty. The kit has no layout for its SRAMs, so
+each of the three SRAM masters is a named cell with nothing in it, and the
+chip's DRC and LVS need the SRAMs' own layouts in their place.
+
+The mode SDCs count every port budget from the mean clock arrival at the
+block's registers. They get that point from a procedure of the sign-off
+command (``source /opt/signoff/sdc.tcl``), so they can only be read where the
+command is installed. The standalone SDCs carry the same budgets without it and
+are the ones to use at the chip level.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models were written from the routed database with its extracted
+parasitics, one corner in each session, from the functional SDC (``scan_en``
+held at 0) without its input driving cell. They are therefore all functional
+mode. There is no model of the shift mode, so shift timing at the chip level is
+done on the netlist and parasitics with the shift SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Corner
+     - Mode
+     - Cell libraries
+   * - ``sicd_SS.lib``
+     - slow, 0.63 V, 100 C
+     - func
+     - kit SS, LVT and SLVT
+   * - ``sicd_TT.lib``
+     - typical, 0.70 V, 25 C
+     - func
+     - kit TT, LVT and SLVT
+   * - ``sicd_FF.lib``
+     - fast, 0.77 V, 0 C
+     - func
+     - kit FF, LVT and SLVT
+
+The SRAMs have a typical view only, and it is read at every corner, so arcs
+that pass through an SRAM carry typical values in the SS and FF models too. The
+model's ``area`` attribute (22,517 um2) is not the footprint. The footprint is
+the abstract's outline, 39,765 um2.
+
+Outline and pins
+----------------
+
+The outline is 244.242 um wide and 162.810 um tall, with its origin at the
+south-west corner. Sixteen instances take about 636,240 um2 before any channel
+between them. The pin edges follow the data flow for an instance placed
+without rotation (R0): samples on the west edge, both decoder streams on the
+east edge, and clock, reset and scan on the south edge. Mirroring the block
+moves the edges with it.
+
+Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the
+outline, on M4 at the west and east edges and on M5 at the south edge. The
+position below is measured along the edge from the south-west corner (y on the
+west and east edges, x on the south edge). Bus bits are not in index order
+within their span, and the abstract gives each one.
+
+.. begin generated ports
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``smp_tvalid``
+     - in
+     - west
+     - M4
+     - 66.732
+   * - ``smp_tuser``
+     - in
+     - west
+     - M4
+     - 66.828
+   * - ``smp_tready``
+     - out
+     - west
+     - M4
+     - 66.924
+   * - ``smp_tdata[63:0]``
+     - in
+     - west
+     - M4
+     - 67.020 to 73.164
+   * - ``smp_tlast``
+     - in
+     - west
+     - M4
+     - 67.692
+   * - ``soft_tvalid``
+     - out
+     - east
+     - M4
+     - 54.252
+   * - ``soft_tuser[2:0]``
+     - out
+     - east
+     - M4
+     - 54.348 to 54.540
+   * - ``soft_tready``
+     - in
+     - east
+     - M4
+     - 54.636
+   * - ``soft_tlast``
+     - out
+     - east
+     - M4
+     - 54.732
+   * - ``soft_tdata[63:0]``
+     - out
+     - east
+     - M4
+     - 54.828 to 61.356
+   * - ``renc_tdata[31:0]``
+     - in
+     - east
+     - M4
+     - 59.532 to 64.236
+   * - ``renc_tvalid``
+     - in
+     - east
+     - M4
+     - 59.628
+   * - ``renc_tready``
+     - out
+     - east
+     - M4
+     - 59.724
+   * - ``renc_tlast``
+     - in
+     - east
+     - M4
+     - 61.452
+   * - ``scan_en``
+     - in
+     - south
+     - M5
+     - 39.276
+   * - ``clk``
+     - in
+     - south
+     - M5
+     - 124.044
+   * - ``rst_n``
+     - in
+     - south
+     - M5
+     - 187.020
+
+.. end generated ports
+
+All stream pins lie below the SRAMs: the west pins under the bank row and the
+east pins under the re-encoded queue RAM. The scan pins are listed with the
+scan chains.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at
+100 MHz in scan shift. The block's tree starts at the pin with a BUFx16f root
+buffer, and the SRAM clock pins are fed from it a little ahead of the
+registers, on purpose, to help their hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (route 7, SS)
+     - Value
+   * - Insertion delay, clk pin to the registers' mean
+     - 251.3 ps
+   * - Skew over all registers
+     - 38.6 ps
+   * - Skew over the registers at the ports
+     - 17.5 ps
+
+The timing models carry the tree as clock-tree path delays from the pin,
+given here for a rising edge with a transition of 20 ps at the pin. The skew
+above is taken over the registers alone, leaving out the SRAMs and the clock
+gates, and the spread between the models' earliest and latest paths is wider.
+
+.. begin generated clock
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Supply, temperature
+     - clk capacitance (fF)
+     - Earliest clock path (ps)
+     - Latest clock path (ps)
+     - Minimum period (ps)
+   * - ``sicd_SS.lib``
+     - 0.63 V, 100 C
+     - 9.81
+     - 160.1
+     - 260.7
+     - 952.9
+   * - ``sicd_TT.lib``
+     - 0.70 V, 25 C
+     - 9.99
+     - 126.6
+     - 199.2
+     - 689.4
+   * - ``sicd_FF.lib``
+     - 0.77 V, 0 C
+     - 10.27
+     - 106.5
+     - 164.8
+     - 564.9
+
+.. end generated clock
+
+The block was timed with ``clk`` driven by a BUFx4_ASAP7_75t_L, the driving
+cell of its SDC. We ask for a transition of at most 40 ps at the pin. The
+models accept up to about 307 ps, but the latency grows with the transition
+(at SS the latest path is 4.0 ps longer at 40 ps than at 20 ps).
+
+The port budgets of both neighbours are counted from the mean clock arrival at
+the block's registers, not from the pin. At SS that point lies 251.3 ps after
+the edge at ``clk``. A channelizer register clocked at the same moment as the
+block's registers has the whole 400 ps of its budget. If the chip's tree clocks
+the channelizer 30 ps earlier than that, the channelizer gains 30 ps of setup
+on ``smp_*`` and loses 30 ps of hold against the block's minimum of 0, which it
+then has to make up with delay of its own.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. Inside, it is sampled by
+two scan flops (``sync_2ff``), and every other register takes the synchronized
+reset synchronously, so ``clk`` must run while ``rst_n`` is low. Its path to the
+first synchronizer flop is bounded to 500 ps and has no hold check. In the
+testbench a reset of one cycle, aligned to the clock, is enough. We ask for at
+least two cycles at the chip level so that the synchronizer sees the reset
+whatever its phase.
+
+The ports close before the logic enters reset and open after it has left, so no
+port takes or offers a beat while the logic behind it is in reset. With F the
+first rising edge that sees ``rst_n`` low and R the first that sees it high
+again, the testbench holds the block to the following (testbench description,
+Huesca-SICD testbench, section Checks in every run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edges
+     - ``smp_tready``, ``renc_tready``
+     - ``soft_tvalid``
+   * - up to F + 2
+     - as before the reset, so a beat can still be taken
+     - as before the reset
+   * - F + 3 to R + 4
+     - low, and a beat offered is lost
+     - low, even in the middle of a packet
+   * - from R + 5
+     - high
+     - high when a packet is ready
+
+After a reset the window fill starts again, so the first window is processed
+only once 16,384 new samples have arrived, and the window and epoch counters
+start at 0. A soft-decision packet that was cut by the reset never gets its
+TLAST. The first beat after the reset carries both the first-beat and the
+restart flag (``soft_tuser[1]`` and ``soft_tuser[2]``). The decoder's part in
+this is listed under Neighbours.
+
+Scan
+----
+
+Every flop of the block is on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0, 4 and 8 hold 873 flops and the others 874, which
+makes 13,981 in all (route 7, scan stitch step). A load therefore takes 874
+shift cycles, 8.74 us at 100 MHz. Each chain was
+stitched in its own sixteenth of the core, counted from the west, so its two
+ports stand close together below that stripe.
+
+.. begin generated scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - scan_in x (um)
+     - scan_out x (um)
+   * - 0
+     - 6.156
+     - 12.108
+   * - 1
+     - 21.228
+     - 27.084
+   * - 2
+     - 42.156
+     - 36.300
+   * - 3
+     - 51.372
+     - 57.228
+   * - 4
+     - 66.444
+     - 72.396
+   * - 5
+     - 81.516
+     - 87.372
+   * - 6
+     - 96.588
+     - 102.444
+   * - 7
+     - 111.660
+     - 116.940
+   * - 8
+     - 126.732
+     - 131.244
+   * - 9
+     - 141.804
+     - 147.660
+   * - 10
+     - 156.780
+     - 157.836
+   * - 11
+     - 171.852
+     - 172.428
+   * - 12
+     - 186.924
+     - 187.404
+   * - 13
+     - 201.996
+     - 203.052
+   * - 14
+     - 222.924
+     - 217.068
+   * - 15
+     - 232.236
+     - 232.140
+
+.. end generated scan
+
+``scan_en`` high selects the shift mode, in which every flop takes its scan
+input and every clock gate is held open through its test enable. ``scan_en``
+is a constant in each mode's SDC, so no path is timed while it changes, and
+the tester must change it while the clock is stopped. Capture runs in
+functional mode with ``scan_en`` low, and the block is timed for it at
+1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ``scan_en``
+     - Budgets outside the block
+   * - func
+     - 1.0 GHz
+     - 0
+     - ``scan_in``, ``scan_out`` and ``scan_en`` 400 ps (40% of the period),
+       minimum 0
+   * - shift
+     - 100 MHz
+     - 1
+     - every port 4 ns (40% of the period), minimum 0
+
+The scan flops have an inverted output only, and each takes the previous one's
+output as its scan input, so a chain inverts its data once for each flop and
+once for each inverter that timing repair put on a chain net. The scan shift
+check accepts either polarity and prints each chain's. The polarities were not
+recorded for route 7, so the test pattern setup must take them from the
+netlist.
+
+Supplies and routing over the block
+-----------------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+vertical M9 straps of its own grid, which run almost the full height of the
+outline.
+
+.. begin generated supplies
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Strap centres, x (um)
+     - y (um)
+   * - VDD
+     - M9
+     - 8
+     - 1.60
+     - 12.82, 45.22, 77.62, 110.02, 142.42, 174.82, 207.22, 239.62
+     - 1.611 to 161.199
+   * - VSS
+     - M9
+     - 8
+     - 1.60
+     - 9.62, 42.02, 74.42, 106.82, 139.22, 171.62, 204.02, 236.42
+     - 1.611 to 161.199
+
+.. end generated supplies
+
+The abstract obstructs every layer from M1 to M9 over the whole outline.
+Signals inside the block use M1 to M7, and the block's own grid uses M1, M2,
+M5, M8 and M9, so no chip-level wire may cross the block on any layer. The only
+exception is the chip's M9 supply grid, whose straps must lie on the block's
+``VDD`` and ``VSS`` straps. With the chip's M9 grid at the block's pitch of
+32.4 um, instances whose origins are a multiple of 32.4 um apart keep their
+straps on the chip's tracks. Eight pitches (259.2 um) leave a channel of
+14.958 um between two instances in a row.
+
+The static drop is limited to 2% of the supply, and the drops of the chip grid
+and of the block add. The block's figure is taken from its M9 straps to the
+worst cell, with every strap held at the supply along its length. The chip
+grid therefore has what the block leaves, measured at the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Static drop
+     - Source
+   * - Block, from its M9 straps to the worst cell
+     - 1.28% (about 9 mV at 0.70 V)
+     - route 7, estimate
+   * - Chip grid, up to the block's M9 straps
+     - at most 0.72% (5.0 mV at 0.70 V)
+     - 2% less the block's figure
+   * - Power of one instance
+     - 73.7 mW, about 105 mA at 0.70 V
+     - route 7, estimate
+   * - Power of sixteen instances
+     - 1,179 mW
+     - route 7, estimate
+
+The block's sign-off holds it to 2% on its own, so a later layout may take more
+of the budget than route 7 did, and the chip grid's share must be worked out
+again from each layout's figure. The drop is computed at the typical corner
+with the testbench's sustained workload as activity.
+
+Neighbours
+----------
+
+The port budgets below are those that the block was closed against. Each is
+counted from the mean clock arrival at the block's registers (see Clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Neighbour
+     - Budget outside the block
+     - Drive and load
+   * - ``smp_tdata``, ``smp_tuser``, ``smp_tlast``, ``smp_tvalid`` (in),
+       ``smp_tready`` (out)
+     - channelizer, abutting the west edge
+     - 400 ps, minimum 0
+     - inputs driven as by a BUFx4_ASAP7_75t_L, 3 fF on ``smp_tready``
+   * - ``soft_tdata``, ``soft_tuser``, ``soft_tlast``, ``soft_tvalid`` (out),
+       ``soft_tready`` (in)
+     - decoder, across the die
+     - 500 ps, minimum 0
+     - 6 fF on each output, ``soft_tready`` driven as by a BUFx4_ASAP7_75t_L
+   * - ``renc_tdata``, ``renc_tlast``, ``renc_tvalid`` (in), ``renc_tready``
+       (out)
+     - decoder, across the die
+     - 500 ps, minimum 0
+     - inputs driven as by a BUFx4_ASAP7_75t_L, 6 fF on ``renc_tready``
+
+The decoder's 500 ps must hold the whole wire across the die and its own
+setup, with the block's pins seeing no more than 6 fF. In practice that means a
+repeater right at each east pin. ``soft_tready`` is the one input that acts in
+the same cycle. It steers the load enable of the output register and its skid
+buffer with no register at the pin, so the 500 ps outside the block is a hard
+limit there too.
+
+The channelizer's part is short. The block never back-pressures the sample
+stream, so the channelizer needs no buffer for it. ``smp_tready`` is low only
+around a reset, and a beat offered while it is low is lost. A configuration
+packet has ten beats, with ``smp_tlast`` on the last, and any other length is
+dropped and counted.
+
+The decoder has four rules to keep:
+
+- It returns each re-encoded packet within 700,000 cycles of the last beat of
+  its soft-decision packet, or not at all. The 5-bit tag epoch repeats after
+  32 iterations, so a later answer could be taken for another burst.
+- It drops an unfinished soft-decision packet when a beat with the first-beat
+  flag (``soft_tuser[1]``) arrives.
+- On the restart flag (``soft_tuser[2]``) it drops every burst that it still
+  holds from this block and returns none of their re-encoded packets.
+- It accepts ``soft_tvalid`` falling without a transfer when the block is
+  reset, because the decoder is not reset with the block.
+
+Estimates
+---------
+
+Three things rest on SRAM models that are not final, and every figure built
+on them is an estimate:
+
+- SRAM timing comes from a typical-only Liberty view, read at every corner and
+  derated by 10% in the SDC. Every path through an SRAM in the timing models
+  depends on it.
+- SRAM power is taken as 3 mW for each window bank and 1.5 mW for each of the
+  two other SRAMs. The block's power and static drop depend on it.
+- SRAM layout is absent, and the GDS leaves those cells empty.
