@@ -14,7 +14,8 @@ much as its timing.
 The ports, packet formats and every ordering rule seen at the ports are in the
 interface description (Huesca-SICD interface). This document gives the
 function, the arithmetic that the reference model and the RTL share bit for
-bit, the unit pipelines, and the floorplan and clocking.
+bit, the unit pipelines, and the floorplan, power grid, clock tree and scan
+chains as they were built.
 
 Signal and burst format
 -----------------------
@@ -614,19 +615,15 @@ in reset.
 
 Every flop is on one of 16 scan chains (scan_in[15:0] to scan_out[15:0],
 scan_en), balanced by length and stitched by location after a first global
-placement. The RTL carries the scan ports and ties scan_out low. Shift runs at
-100 MHz.
+placement (see Scan chains). The RTL carries the scan ports and ties scan_out
+low. Shift runs at 100 MHz.
 
 Floorplan
 ---------
 
 The die is a rectangle 1.5 times as wide as it is tall, with samples entering on
-the west and the decoder on the east. Its area was set at RTL freeze so that the
-scan-inserted synthesized cell area plus the macro area (12,289 um2) is 56% of
-the core. The plan's 50,000 cells (about 6,300 um2) would have given a core of
-about 33,000 um2. The frozen design has 9,226 um2 of scan-inserted cells, so the
-core is 241.002 x 159.570 um (38,457 um2, 591 rows) and the die, with six rows
-and thirty sites of margin, 244.242 x 162.810 um.
+the west and the decoder on the east. The ten SRAMs stand along the north and
+east edges, and the logic fills the south.
 
 ::
 
@@ -649,15 +646,308 @@ follow the code delay line. The despreader and canceller take the east half
 under the banks. The soft and re-encoded SRAMs stand on the east edge with their
 pins facing the logic.
 
-Power
------
+Outline
+~~~~~~~
 
-Rails run on M1 and M2. The main mesh is on M8 (horizontal) and M9 (vertical),
-with M5 to M7 straps only where the via stack needs them and over the SRAMs,
-whose supply pins are M4 stripes. Signals use M1 to M7. The static drop must
-stay within 2% of the supply on each rail, assuming 3 mW per window bank and
-1.5 mW for each other SRAM (estimates). The block's supply pins are its M9
-straps.
+The outline was fixed at RTL freeze (commit 2c640d0) from that netlist's
+scan-inserted cell area, which counts every flop at the size of the scan flop
+that replaces it. The core must hold the cells and the SRAMs at 56%
+utilization::
+
+    (9,225.6 um2 of cells + 12,289.2 um2 of SRAMs) / 0.56 = 38,419 um2
+
+The core is cut into rows of 0.270 um and sites of 0.054 um, with a margin of
+six rows and thirty sites (1.62 um on every side) to the die edge. The die,
+not the core, is 1.5 times as wide as it is tall. With 591 rows the core is
+159.570 um tall and the die 162.810 um, so the die is 244.215 um wide and the
+core 240.975 um, which rounds up to 4,463 sites (241.002 um). The core then has
+38,456.7 um2, and 590 rows would have given only 38,323 um2. The plan's
+estimate of 50,000 cells (about 6,300 um2) would have needed a core of about
+33,000 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 244.242 x 162.810 um (39,765 um2)
+     - RTL freeze, held by the goals on route 7
+   * - Core
+     - 241.002 x 159.570 um, 591 rows of 4,463 sites (38,456.7 um2)
+     - RTL freeze, held by the goals on route 7
+   * - Utilization at freeze
+     - 55.9% (9,225.6 um2 of cells)
+     - RTL freeze synthesis
+   * - Utilization of route 7's netlist
+     - 56.5% (9,432.3 um2 of cells)
+     - route 7, floorplan step
+   * - Utilization placed
+     - 59.6%
+     - route 7, sign-off placement figure
+
+The placed figure is higher than the synthesized one mostly because of the
+hold buffers (see Clock tree).
+
+SRAMs and channels
+~~~~~~~~~~~~~~~~~~
+
+The bank row is pushed against the top of the core. The width left beside the
+eight banks and the soft RAM, 241.002 - 9 x 16.72 = 90.52 um, is shared by four
+full pin channels and a west channel 60% as wide, because the west channel
+serves bank 0 alone. That makes 90.52 / 4.6 = 19.68 um for a full channel and
+11.81 um for the west one. Each even bank starts on a site, and each odd bank
+abuts its even neighbour exactly, because a gap of a fraction of a site leaves
+their M4 shapes closer than the spacing rule allows. The channel east of bank
+7 also serves the soft RAM's pins.
+
+The soft RAM stands in the north-east corner. The re-encoded queue RAM stands
+below it on the east edge, 8.64 um lower, on a row boundary. Both face west.
+
+.. list-table:: SRAM placement (route 7, floorplan step)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+   * - u_bank0.u_mem
+     - fakeram_256x128
+     - 13.446, 77.232
+     - R0
+   * - u_bank1.u_mem
+     - fakeram_256x128
+     - 30.166, 77.232
+     - MY
+   * - u_bank2.u_mem
+     - fakeram_256x128
+     - 66.582, 77.232
+     - R0
+   * - u_bank3.u_mem
+     - fakeram_256x128
+     - 83.302, 77.232
+     - MY
+   * - u_bank4.u_mem
+     - fakeram_256x128
+     - 119.718, 77.232
+     - R0
+   * - u_bank5.u_mem
+     - fakeram_256x128
+     - 136.438, 77.232
+     - MY
+   * - u_bank6.u_mem
+     - fakeram_256x128
+     - 172.854, 77.232
+     - R0
+   * - u_bank7.u_mem
+     - fakeram_256x128
+     - 189.574, 77.232
+     - MY
+   * - u_soft_ram.u_mem
+     - fakeram_256x64
+     - 225.902, 119.232
+     - R0
+   * - u_renc_ram.u_mem
+     - fakeram7_256x32
+     - 234.262, 68.352
+     - R0
+
+As placed, the west channel is 11.826 um wide, the three inner channels
+19.696 um and the channel between bank 7 and the soft RAM 19.608 um.
+
+Keep-outs and pins
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM has a halo of 1.08 um (four rows), which keeps cells off its pins
+and supply stripes. The rows are cut at the halos, and tap cells stand every
+25 um with end caps at every cut. The mouth of each channel gets a soft
+placement blockage, from 8 um below the bank row to 4 um into it, so that global
+placement leaves room there for the wires to the bank pins. A sixth blockage
+of the same size stands at the west face of the re-encoded queue RAM. Signals
+are routed on M2 to M7 and the clock on M4 to M7. Nothing but the power grid
+uses M8 and M9.
+
+Pins sit on M4 on the west and east edges and on M5 on the south edge, at
+least two tracks apart and 4 um clear of the corners. The stream ports stay
+below the SRAMs: the sample ports below the bank row and the decoder ports
+below the re-encoded queue RAM, each at least 4 um clear of it. clk stands
+within 2 um of the middle of the south edge, and the two ports of scan chain i
+within 3 um of the middle of the i-th sixteenth of the core, counted from the
+west. Each pin's position is in the integration notes (Huesca-SICD integration
+notes, section Outline and pins).
+
+Power grid
+----------
+
+The rails of the rows run on M1 and M2. Vertical M5 straps carry them up to
+a horizontal M8 mesh and a vertical M9 mesh, whose straps are the block's
+supply pins. M6 and M7 appear only as landings inside the via stacks. Signals
+use M1 to M7. The SRAMs bring their supplies as horizontal M4 stripes, and
+denser M5 straps over each SRAM cross those stripes and rise to M8.
+
+.. list-table:: Power grid (``flow/power_grid.tcl``, route 7)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - horizontal
+     - row rails
+     - 0.018
+     - every row (0.270)
+   * - M5
+     - vertical
+     - core straps, VDD and VSS 0.408 um apart
+     - 0.12
+     - 5.4, from 2.7
+   * - M5
+     - vertical
+     - SRAM straps, over each SRAM
+     - 0.12
+     - 3.24, from 0.81
+   * - M8
+     - horizontal
+     - mesh, VDD and VSS 1.6 um apart
+     - 1.6
+     - 16.2, from 4.0
+   * - M9
+     - vertical
+     - mesh and supply pins, VDD and VSS 1.6 um apart
+     - 1.6
+     - 32.4, from 8.0
+
+The M5 to M8 vias are cut at a pitch of 0.078 um in at most eight rows, and
+the M8 to M9 vias at 0.114 um. The default cut pitch breaks the deck's cut
+spacing, and a full stack under a 1.6 um M8 strap would leave M6 landings
+wider than that layer allows.
+
+The pitch of the M5 core straps is set by the static drop, which must stay
+within 2% of the supply on each rail with 3 mW for each window bank and
+1.5 mW for each other SRAM (estimates). In the channels and beside the small
+SRAMs the rows end at a halo, so their rails are fed from one side only, and
+the worst drop sits at such a row end. It grows with the length of rail
+between the row end and the first strap. With straps every 10.8 um, route 5
+had 10.3 um of rail at the worst row end and dropped 2.95%. A trial at 5.4 um
+left 4.9 um and dropped 1.22% (``runs/ir_channel_straps.rst``). Both give
+about 0.25% to 0.29% for each micrometre of rail fed from one side. At the
+higher figure a strap every 5.4 um keeps any row end under about 1.6%, which
+still leaves about 0.4% of the 2% to the chip grid.
+
+.. list-table:: Static drop (estimate, SRAM power from the limits)
+   :header-rows: 1
+
+   * - Run
+     - M5 pitch
+     - Rail at the worst row end
+     - Worst drop
+   * - Route 5
+     - 10.8 um
+     - 10.3 um
+     - 2.95%
+   * - Trial
+     - 5.4 um
+     - 4.9 um
+     - 1.22%
+   * - Route 7
+     - 5.4 um
+     - not recorded
+     - 1.28%
+
+The block and the chip grid share the 2%, because their drops add. How much
+route 7 leaves to the chip is worked out in the integration notes (Huesca-SICD
+integration notes, section Supplies and routing over the block).
+
+Clock tree and scan chains
+--------------------------
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built after detailed placement, from a BUFx16f root buffer with
+BUFx4, BUFx8 and BUFx12f buffers, to a skew bound of 30 ps and a slew of
+60 ps. Its wires run on M4 to M7 and are priced at M5's resistance, where the
+trunks run, since the kit's default clock wire value would make the tree
+deeper than it needs to be. The gated branches are balanced against the free
+ones.
+
+The SRAM clock pins are taken off before the tree is built, because the tree
+builder would otherwise give them a tree of their own, balanced apart from the
+registers. Afterwards each SRAM gets a BUFx4 in its pin channel, beside its
+clock pin, fed from the one of the eight nearest ungated tree nets that brings
+the SRAM's edge closest to 30 ps (FF) before the registers' mean. The
+launching flop's clock-to-output then covers part of the SRAMs' 50 ps hold, and
+the paths from the arbiter into the SRAMs can spare the setup that this costs.
+
+Hold is repaired at FF after the tree, with the kit's hold buffers (HB1xp67 to
+HB4xp67), which no other step may use.
+
+.. list-table:: Clock tree (route 7)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Flops
+     - 13,981
+     - route 7
+   * - Clock gates (ICGx1)
+     - 95
+     - route 7, synthesis
+   * - Insertion delay at SS, clk to the registers' mean
+     - 251.3 ps
+     - route 7, sign-off
+   * - Skew at SS, all registers and port registers
+     - 38.6 ps and 17.5 ps
+     - route 7, sign-off
+   * - Hold buffers
+     - 6,498
+     - route 7
+   * - Buffer levels
+     - not recorded
+     -
+
+Most hold buffers sit on direct paths between registers behind different
+clock gates, which the tree puts up to 17 ps apart at FF. Two trials of the
+tree stage with tighter skew settings gave the same tree, so the count stays
+as it came (``runs/ir_channel_straps.rst``).
+
+Scan chains
+~~~~~~~~~~~
+
+Each flop is swapped for its scan twin (SDFHx1 to SDFHx3, which like the
+original flop has only an inverted output) right after the power grid. The
+chains are stitched after a first global placement. The core is cut into 16
+upright stripes holding equal numbers of flops. Chain i takes the i-th stripe
+from the west, climbs its west half and comes down its east half, so that both
+ends lie near the south edge where its ports are. The two flops of the reset
+synchronizer stay together on one chain, first stage first.
+
+After the clock tree the chains are stitched again within each chain, by
+nearest neighbour from the scan input, where a step to another leaf of the tree
+costs as much as 20 um of wire. Flops on one leaf then follow one another, and
+the hold check on each scan input sees the skew of one leaf instead of that
+between two branches (``runs/clock_tree_hold.rst``). scan_en reaches its loads
+through a tree of BUFx4 buffers with 24 loads on each leaf buffer.
+
+.. list-table:: Scan chains (route 7)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Chains
+     - 16
+   * - Flops on chains
+     - 13,981, every flop of the block
+   * - Chain length
+     - 873 flops (chains 0, 4 and 8), 874 flops (the others)
+   * - scan_en tree
+     - 3 levels
+   * - Shift
+     - 100 MHz, 874 cycles for one load
 
 Budgets
 -------
