@@ -975,3 +975,30 @@ Budgets
    * - Window
      - all iterations of a window within 364,000 cycles from window-ready
        (FIGURE window_cycles)
+
+Known limitations
+-----------------
+
+These limits of the design were found by the model, the two reviews and the
+runs. No test hides any of them.
+
+- All bursts share one data code, so two bursts whose starts are within about
+  two chips of a whole number of symbols apart despread into each other.
+- One subtraction removes about 7 dB of a lone burst on average over the
+  timing offsets (``model/residue.py``). The linear pulse of the channel model
+  sets this limit.
+- The de-rotated symbol never reaches its 13-bit saturation, since its largest
+  value is 2,888.
+- The tag epoch repeats after 32 iterations. A decoder that returned a packet
+  more than about 700,000 cycles late could have it taken for a later burst,
+  so the interface description makes that bound a rule for the decoder
+  (Huesca-SICD interface, section Re-encoded stream).
+- The lags of a cancelled burst's residue still serve as neighbours in the
+  rank. A weaker new burst within two samples of a stronger residue lag is
+  therefore not a peak while that residue stays.
+- Some mutants survive every run (in route 7's sign-off run, 1 of 30 over all
+  modules and 2 of 20 in the control logic). Each was shown to change nothing
+  at the ports (Huesca-SICD testbench, section Surviving mutants).
+- The RTL assertions assume that the flops start from a known value or X.
+  Started from random values, some of them fire on the first edge, before the
+  reset has acted.
