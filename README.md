@@ -75,7 +75,7 @@ Python 3 with numpy runs the model.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface description, integration notes, design review |
+| `doc/` | specification, interface description, integration notes, release notes, design review |
 | `rtl/` | the RTL, one module per file, top `sicd` |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases (stimulus and expected packets) |
