@@ -832,7 +832,8 @@ SRAMs the rows end at a halo, so their rails are fed from one side only, and
 the worst drop sits at such a row end. It grows with the length of rail
 between the row end and the first strap. With straps every 10.8 um, route 5
 had 10.3 um of rail at the worst row end and dropped 2.95%. A trial at 5.4 um
-left 4.9 um and dropped 1.22% (``runs/ir_channel_straps.rst``). Both give
+put the first strap 4.9 um from that row end, by the strap offsets, and
+dropped 1.22% (``runs/ir_channel_straps.rst``). Both give
 about 0.25% to 0.29% for each micrometre of rail fed from one side. At the
 higher figure a strap every 5.4 um keeps any row end under about 1.6%, which
 still leaves about 0.4% of the 2% to the chip grid.
@@ -850,11 +851,11 @@ still leaves about 0.4% of the 2% to the chip grid.
      - 2.95%
    * - Trial
      - 5.4 um
-     - 4.9 um
+     - 4.9 um, by the strap offsets
      - 1.22%
    * - Route 7
      - 5.4 um
-     - not recorded
+     - not recorded (a row end in the same channel)
      - 1.28%
 
 The block and the chip grid share the 2%, because their drops add. How much
@@ -906,14 +907,12 @@ HB4xp67), which no other step may use.
    * - Hold buffers
      - 6,498
      - route 7
-   * - Buffer levels
-     - not recorded
-     -
 
-Most hold buffers sit on direct paths between registers behind different
-clock gates, which the tree puts up to 17 ps apart at FF. Two trials of the
-tree stage with tighter skew settings gave the same tree, so the count stays
-as it came (``runs/ir_channel_straps.rst``).
+The number of buffer levels in the tree was not recorded for route 7. Most
+hold buffers sit on direct paths between registers behind different clock
+gates, which the tree puts up to 17 ps apart at FF. Two trials of the tree
+stage with tighter skew settings gave the same tree, so the count stays as it
+came (``runs/ir_channel_straps.rst``).
 
 Scan chains
 ~~~~~~~~~~~
