@@ -57,7 +57,7 @@ built, so the committed copies match the layout of the last sign-off run.
        by ``make handoff``
    * - Timing reports
      - ``build/handoff/reports/``
-     - timing reports at SS and FF, written by ``make handoff``
+     - the block's timing at SS and FF, written by ``make handoff``
 
 The SRAM cells in the GDS are empty. The kit has no layout for its SRAMs, so
 each of the three SRAM masters is a named cell with nothing in it, and the
@@ -337,9 +337,9 @@ Scan
 Every flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0, 4 and 8 hold 873 flops and the others 874, which
 makes 13,981 in all (route 7, scan stitch step). A load therefore takes 874
-shift cycles, 8.74 us at 100 MHz. Each chain was
-stitched in its own sixteenth of the core, counted from the west, so its two
-ports stand close together below that stripe.
+shift cycles, 8.74 us at 100 MHz. Chain i runs through the i-th of sixteen
+upright stripes of the core, counted from the west, and its two ports stand
+together below that stripe.
 
 .. begin generated scan
 
@@ -475,7 +475,7 @@ straps on the chip's tracks. Eight pitches (259.2 um) leave a channel of
 
 The static drop is limited to 2% of the supply, and the drops of the chip grid
 and of the block add. The block's figure is taken from its M9 straps to the
-worst cell, with every strap held at the supply along its length. The chip
+worst cell, with the supply applied at the straps. The chip
 grid therefore has what the block leaves, measured at the straps.
 
 .. list-table::
