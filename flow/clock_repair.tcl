@@ -22,6 +22,7 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
     source $::env(FLOW_HOOK)
 }
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_budgets.tcl]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -31,10 +32,8 @@ repair_timing -setup
 
 # The dont-use list bars every cell under x1 drive, the hold buffers (HB*)
 # among them. They are freed for hold repair alone, where one of them does
-# the work of several BUFx2. Repair stops at zero. Sign-off reads a few port
-# paths up to 3 ps worse, because with both corners loaded the port budgets
-# count from a register about 2 ps off the FF mean. A 3 ps margin here cost
-# about 2,000 buffers, so the post-route ECO covers those paths instead.
+# the work of several BUFx2. Repair stops at zero, because a 3 ps margin
+# cost about 2,000 more buffers (runs/clock_structure.rst).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin -0.1
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -34,6 +34,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Timing on the routes
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] port_budgets.tcl]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
