@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 set run $::env(FLOW_RUN)
-read_db $run/detail_route.odb
+read_db $run/eco.odb
 
 # Fill every gap in the rows, each with fillers of its neighbours' Vt.
 # Decap cells stay out, because placed after routing they can break

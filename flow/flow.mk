@@ -14,7 +14,7 @@ ROUTED_PICTURE ?= runs/sicd_routed.png
 
 STAGE_ENV = FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v
 
-.PHONY: synth floorplan place clock_tree global_route route final routed_picture picture equivalence early flowcheck flow-times handoff views FORCE
+.PHONY: synth floorplan place clock_tree global_route route eco final routed_picture picture equivalence early flowcheck flow-times handoff views FORCE
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
 # stamp file holds the hashes of its inputs and is rewritten only when they
@@ -148,11 +148,22 @@ $(FLOW_RUN)/detail_route.def: $(FLOW_RUN)/detail_route.stamp
 	@awk '/DRT-0199/ {count = $$NF + 0} END {print "router_violations", count}' $(FLOW_RUN)/detail_route.log >> $(FLOW_RUN)/detail_route.summary
 	@cat $(FLOW_RUN)/detail_route.summary
 
+# Timing on extracted wires and repair of what fails
+eco: $(FLOW_RUN)/eco.def
+
+$(FLOW_RUN)/eco.stamp: $(FLOW_RUN)/detail_route.def FORCE
+	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/eco.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(FLOW_RUN)/eco.def: $(FLOW_RUN)/eco.stamp
+	$(call timed,eco,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl)
+	@awk '/DRT-0199/ {count = $$NF + 0; seen = 1} END {if (seen) print "router_violations", count}' $(FLOW_RUN)/eco.log >> $(FLOW_RUN)/eco.summary
+	@cat $(FLOW_RUN)/eco.summary
+
 # Fillers, GDS and the final reports
 final: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 
-$(FLOW_RUN)/finish.stamp: $(FLOW_RUN)/detail_route.def FORCE
-	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/finish.tcl flow/libraries.tcl $(PNR_FILES),$(PNR_VERSION))
+$(FLOW_RUN)/finish.stamp: $(FLOW_RUN)/eco.def FORCE
+	$(call stamp,$(FLOW_RUN)/eco.odb flow/finish.tcl flow/libraries.tcl $(PNR_FILES),$(PNR_VERSION))
 
 $(FLOW_RUN)/final.def: $(FLOW_RUN)/finish.stamp
 	$(call timed,finish,$(STAGE_ENV) $(PNR) flow/finish.tcl)

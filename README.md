@@ -87,7 +87,8 @@ RTL, runs the early sign-off on the placed DEF and holds the placed design to
 the floorplan and scan targets (`make flowcheck`).
 
 Other targets: `make cases` (regenerate `tests/cases`), `make synth`,
-`make floorplan`, `make place`, `make route`, `make final` (GDS),
+`make floorplan`, `make place`, `make route`, `make eco` (timing on the
+routed design after extraction, and repair of what fails), `make final` (GDS),
 `make picture`, `make equivalence`, `make early`, `make handoff` (GDS, LEF,
 Liberty per corner, netlist, SPEF, SDC into `build/handoff`), `make views`
 (renews the committed LEF and Liberty in `views/` after a layout change),
