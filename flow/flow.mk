@@ -130,7 +130,7 @@ $(FLOW_RUN)/clock_repair.def: $(FLOW_RUN)/clock_repair.stamp
 global_route: $(FLOW_RUN)/global_route.def
 
 $(FLOW_RUN)/global_route.stamp: $(FLOW_RUN)/clock_repair.def FORCE
-	$(call stamp,$(FLOW_RUN)/clock_repair.odb flow/global_route.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(FLOW_RUN)/clock_repair.odb flow/global_route.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION)$(if $(FLOW_SKIP_REPAIR), skip_repair=$(FLOW_SKIP_REPAIR)))
 
 $(FLOW_RUN)/global_route.def: $(FLOW_RUN)/global_route.stamp
 	$(call timed,global_route,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/global_route.tcl)

@@ -40,20 +40,24 @@ report_tns
 
 # Repair
 # Cells that repair adds or moves are routed again at the end of the edits.
-global_route -start_incremental
-repair_design
-repair_timing -setup
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin -0.1
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-detailed_placement
+# FLOW_SKIP_REPAIR=1 leaves the repair out, which gives the post-route ECO a
+# routed design with real violations to close.
 source [file join [file dirname [info script]] slvt_share.tcl]
-if {[limit_slvt_share 0.32]} {
-    repair_timing -setup -skip_vt_swap
+if {![info exists ::env(FLOW_SKIP_REPAIR)] || $::env(FLOW_SKIP_REPAIR) ne "1"} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin -0.1
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
     detailed_placement
+    if {[limit_slvt_share 0.32]} {
+        repair_timing -setup -skip_vt_swap
+        detailed_placement
+    }
+    check_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 }
-check_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # Reports
 estimate_parasitics -global_routing
