@@ -22,8 +22,8 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # Extraction
-# Every scene reads the SPEF by its own read_spef -corner. Read once for all
-# scenes, the fast corner's hold drifts away from sign-off's.
+# Each scene reads the SPEF with its own read_spef -corner, because a single
+# read for all scenes leaves the fast corner's hold off sign-off's.
 proc extract_and_time {} {
     global platform run
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -41,6 +41,9 @@ proc extract_and_time {} {
     set missing {}
     foreach pin [regexp -all -inline {\S+/\S+} $text] {
         set net [get_nets -of_objects [get_pins $pin]]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
         if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
             lappend missing $pin
         }
@@ -82,14 +85,15 @@ proc violation_count {state} {
 }
 
 proc report_violators {file} {
-    with_output_to_variable text {
-        foreach {path_delay scene} {max SS max shift_SS min FF min shift_FF} {
+    set out [open $file w]
+    foreach {check path_delay scene} {Setup max SS Setup max shift_SS Hold min FF Hold min shift_FF} {
+        with_output_to_variable text {
             report_checks -path_delay $path_delay -scenes $scene -format end -slack_max 0 -group_path_count 1000 -digits 1
         }
-        report_check_types -max_slew -max_capacitance -violators
+        puts $out "$check at $scene\n$text"
     }
-    set out [open $file w]
-    puts $out $text
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+    puts $out "Slew and capacitance\n$text"
     close $out
 }
 
@@ -114,6 +118,27 @@ proc layout_snapshot {} {
         dict set nets [$net getName] [lsort $pins]
     }
     list $cells $nets
+}
+
+proc wire_snapshot {} {
+    set wires [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set wires [$net getName] [list [$wire getLength] [$wire count]]
+        }
+    }
+    return $wires
+}
+
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 
 proc write_summary {lines} {
@@ -150,6 +175,7 @@ if {[violation_count $before] == 0} {
 }
 
 lassign [layout_snapshot] cells_before nets_before
+set wires_before [wire_snapshot]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
@@ -157,17 +183,20 @@ global_route -start_incremental
 
 # Sizing
 # Buffers and logic changes stay out of the first pass, so that most fixes
-# keep every cell where it stands.
+# keep every cell where it stands. Setup repair aims 5 ps past zero, because
+# the changed cells' nets are routed again and can take a few ps back.
+set setup_margin 5
 set setup_fail [expr {[dict get $before setup_fail_ss] + [dict get $before setup_fail_shift_ss]}]
 if {$setup_fail > 0} {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp
     set setup_fail [expr {[failing_ends max SS] + [failing_ends max shift_SS]}]
 }
 
 # Buffering
 if {$setup_fail > 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
 }
 
 # Hold
@@ -219,7 +248,7 @@ dict for {name state} $cells_after {
     if {$master ne $old_master} {
         lappend resized [format "%-60s %-28s %s" $name $old_master $master]
         # A swap between Vt flavours keeps the footprint and pins, so its
-        # wires stay as they are.
+        # wires need not be taken off.
         if {[regsub {_SL$} $master _L] ne [regsub {_SL$} $old_master _L]} {
             lappend touched $name
         }
@@ -238,30 +267,21 @@ dict for {name state} $cells_before {
 }
 
 # Nets whose pins changed or moved lose their wires and are routed again.
-set reroute [dict create]
+set cleared [dict create]
 dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set reroute $name 1
+        dict set cleared $name 1
     }
 }
 foreach name [lsort -unique $touched] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] 1
+            dict set cleared [$net getName] 1
         }
     }
 }
-proc destroy_wires {names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-destroy_wires [dict keys $reroute]
+destroy_wires [dict keys $cleared]
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Detailed routing
@@ -288,15 +308,22 @@ for {set attempt 1} {1} {incr attempt} {
         error "eco: DRT-1231 names no pin that could be found: $message"
     }
     puts "eco: routing again after DRT-1231 on [llength $blocked] nets"
-    foreach name $blocked {
-        dict set reroute $name 1
-    }
     global_route -start_incremental
     destroy_wires $blocked
     global_route -end_incremental
 }
 
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+
+# Wiring can change beyond the nets cleared here, so every net whose wires
+# differ afterwards counts as rerouted.
+set wires_after [wire_snapshot]
+set rerouted {}
+dict for {name shape} $wires_after {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $shape} {
+        lappend rerouted $name
+    }
+}
 
 # Change report
 set out [open $reports/eco_changes.rpt w]
@@ -308,8 +335,8 @@ puts $out "\nResized cells ([llength $resized]): name, old master, new master"
 puts $out [join $resized \n]
 puts $out "\nMoved cells ([llength $moved]): name, old and new x and y in um"
 puts $out [join $moved \n]
-puts $out "\nRerouted nets ([dict size $reroute])"
-puts $out [join [lsort [dict keys $reroute]] \n]
+puts $out "\nRerouted nets ([llength $rerouted])"
+puts $out [join [lsort $rerouted] \n]
 close $out
 
 # Timing after
@@ -321,7 +348,8 @@ report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $repor
 
 lappend summary cells_added [llength $added] cells_removed [llength $removed] \
     cells_resized [llength $resized] cells_moved [llength $moved] \
-    nets_rerouted [dict size $reroute] antenna_violations $antennas
+    nets_cleared [dict size $cleared] nets_rerouted [llength $rerouted] \
+    antenna_violations $antennas
 dict for {key value} $after {
     lappend summary after_$key $value
 }
