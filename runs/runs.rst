@@ -157,3 +157,21 @@ area without fillers.
      - 0, then 0
      - 64,087 cells, 10,478 um2
      - 1937729, a clean clone with an empty build folder
+   * - ECO stage on route 7's database, no change (``eco_stage.rst``)
+     - GDS, identical to the build without the stage
+     - +47.1 ps
+     - 0
+     - +4.8 ps
+     - 5
+     - 0
+     - 64,087 cells
+     - b3e2f66, a copy of the main build of d2a6963
+   * - No repair at global routing, then the ECO stage (``eco_stage.rst``)
+     - GDS; sign-off slack and electrical only, PASS (FAIL on slew before the ECO)
+     - +36.3 ps (sign-off +68.6)
+     - 0
+     - +0.2 ps (sign-off +9.2 in both modes)
+     - 5
+     - 0
+     - 63,351 cells
+     - b9ef5b1, ``build/flow/norepair``, ``build/signoff/eco_norepair_slack``
