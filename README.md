@@ -66,7 +66,9 @@ the RTL, runs the early sign-off on the placed DEF and holds the placed design
 to the floorplan and scan targets. `make signoff` builds everything from the
 RTL to GDS, writes the hand-off views into `build/handoff` and runs the whole
 sign-off and the project's own checks. Single stages run with `make synth`,
-`make place`, `make route`, `make final`, `make handoff` and `make checks`.
+`make place`, `make route`, `make eco` (timing on the extracted routed
+design and repair of what fails), `make final`, `make handoff` and
+`make checks`.
 
 The sign-off command `signoff` must be on the path, and only its SIGNOFF PASS
 counts as signed off. The synthesis, layout, simulation and equivalence tools,
