@@ -31,6 +31,7 @@ proc extract_and_time {} {
     foreach scene {SS FF shift_SS shift_FF} {
         read_spef -corner $scene $run/eco.spef
     }
+    source [file join [file dirname [info script]] port_budgets.tcl]
 
     # Outputs that drive nothing (the full adders' CON) have no wire and stay
     # unannotated. Any other driver without parasitics stops the stage.
@@ -68,25 +69,29 @@ proc timing_state {} {
     dict create \
         setup_fail_ss [failing_ends max SS] \
         setup_fail_shift_ss [failing_ends max shift_SS] \
+        hold_fail_ss [failing_ends min SS] \
         hold_fail_ff [failing_ends min FF] \
+        hold_fail_shift_ss [failing_ends min shift_SS] \
         hold_fail_shift_ff [failing_ends min shift_FF] \
         max_slew [sta::max_slew_violation_count] \
         max_cap [sta::max_capacitance_violation_count] \
         setup_wns_ss_ps [format %.1f [sta::worst_slack -max -scene SS]] \
         setup_wns_shift_ss_ps [format %.1f [sta::worst_slack -max -scene shift_SS]] \
+        hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene SS]] \
         hold_wns_ff_ps [format %.1f [sta::worst_slack -min -scene FF]] \
         hold_wns_shift_ff_ps [format %.1f [sta::worst_slack -min -scene shift_FF]]
 }
 
 proc violation_count {state} {
     expr {[dict get $state setup_fail_ss] + [dict get $state setup_fail_shift_ss]
-          + [dict get $state hold_fail_ff] + [dict get $state hold_fail_shift_ff]
+          + [dict get $state hold_fail_ss] + [dict get $state hold_fail_ff]
+          + [dict get $state hold_fail_shift_ss] + [dict get $state hold_fail_shift_ff]
           + [dict get $state max_slew] + [dict get $state max_cap]}
 }
 
 proc report_violators {file} {
     set out [open $file w]
-    foreach {check path_delay scene} {Setup max SS Setup max shift_SS Hold min FF Hold min shift_FF} {
+    foreach {check path_delay scene} {Setup max SS Setup max shift_SS Hold min SS Hold min FF Hold min shift_SS Hold min shift_FF} {
         with_output_to_variable text {
             report_checks -path_delay $path_delay -scenes $scene -format end -slack_max 0 -group_path_count 1000 -digits 1
         }
@@ -201,9 +206,10 @@ if {$setup_fail > 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacita
 
 # Hold
 # The hold buffers are freed for this repair alone, as behind the clock tree.
-if {[failing_ends min FF] + [failing_ends min shift_FF] > 0} {
+# Sign-off checks hold at every corner, so the slow one counts too.
+if {[failing_ends min SS] + [failing_ends min FF] + [failing_ends min shift_SS] + [failing_ends min shift_FF] > 0} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    repair_timing -hold -hold_margin -0.1
+    repair_timing -hold -hold_margin 0
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 

@@ -152,7 +152,7 @@ $(FLOW_RUN)/detail_route.def: $(FLOW_RUN)/detail_route.stamp
 eco: $(FLOW_RUN)/eco.def
 
 $(FLOW_RUN)/eco.stamp: $(FLOW_RUN)/detail_route.def FORCE
-	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/eco.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/eco.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
 
 $(FLOW_RUN)/eco.def: $(FLOW_RUN)/eco.stamp
 	$(call timed,eco,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl)
