@@ -48,5 +48,11 @@ signoff: final handoff
 	signoff run signoff/sicd.toml
 	$(MAKE) checks
 
+# Release run: the sign-off run with the release bars, where nothing may be
+# open, and the project's own checks
+release: final handoff
+	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release
+	$(MAKE) checks
+
 clean:
 	rm -rf $(BUILD)/*
