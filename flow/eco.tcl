@@ -206,10 +206,12 @@ if {$setup_fail > 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacita
 
 # Hold
 # The hold buffers are freed for this repair alone, as behind the clock tree.
-# Sign-off checks hold at every corner, so the slow one counts too.
+# Sign-off checks hold at every corner, so the slow one counts too. Only the
+# ends that miss are mended. Without -hold_missed_only a margin of 0 also
+# pads ends that meet hold narrowly, which took 919 buffers for one miss.
 if {[failing_ends min SS] + [failing_ends min FF] + [failing_ends min shift_SS] + [failing_ends min shift_FF] > 0} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 0 -hold_missed_only
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 

@@ -8,7 +8,8 @@ global routing, extracted ones after detailed routing. Sign-off figures are
 given where a sign-off run was made. Overflow counts tracks over the global
 router's adjusted capacity, and DRC counts the router's own markers, then the
 sign-off deck's markers outside the stock classes. Area is the standard-cell
-area without fillers.
+area without fillers. Hold buffers are the cells that hold repair added, in
+all stages.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,7 @@ area without fillers.
      - Overflow
      - DRC
      - Cells, area
+     - Hold buffers
      - Commit, folder
    * - First clock tree, 48 engines (``clock_tree_hold.rst``)
      - clock repair
@@ -30,6 +32,7 @@ area without fillers.
      -
      -
      - 76,400 cells
+     - 8,725
      - 0604197 and working tree
    * - Second clock tree, timed SRAM taps
      - clock repair
@@ -39,6 +42,7 @@ area without fillers.
      -
      -
      - 79,821 cells
+     - 12,104
      - 0604197 and working tree
    * - Scan chains reordered by clock leaf
      - clock repair
@@ -48,6 +52,7 @@ area without fillers.
      -
      -
      - 72,313 cells
+     - 4,740
      - 0604197 and working tree
    * - Tree slew aim 75 ps (dropped)
      - clock repair
@@ -57,6 +62,7 @@ area without fillers.
      -
      -
      - 72,861 cells
+     - 5,184
      - 0604197 and working tree, ``build/flow/trial_cts``
    * - Global routing, quarter adjustment (``global_route_congestion.rst``)
      - global route
@@ -66,6 +72,7 @@ area without fillers.
      - 120
      -
      - 73,255 cells
+     - not recorded
      - 0604197 and working tree
    * - Route 1, 48 engines (``signoff_route1.rst``)
      - sign-off
@@ -75,6 +82,7 @@ area without fillers.
      - 1
      - 0, then 133
      - 73,859 cells, 12,188 um2
+     - not recorded
      - 0604197 and working tree, ``build/signoff/sicd_route1``
    * - Route 2, 32 engines, shift mode in repair, grid vias in eight rows
      - GDS
@@ -84,6 +92,7 @@ area without fillers.
      - 4
      - 4
      - 62,263 cells
+     - not recorded
      - 75704c6 and working tree
    * - Route 3, banks abutting exactly (``signoff_route3.rst``)
      - sign-off
@@ -93,6 +102,7 @@ area without fillers.
      - 1
      - 0, then 0
      - 60,923 cells, 10,037 um2
+     - 5,061
      - 331c6dc and working tree, ``build/signoff/sicd_route3``
    * - Route 4, no hold padding (``hold_padding.rst``, ``signoff_route4.rst``)
      - sign-off, PASS
@@ -102,6 +112,7 @@ area without fillers.
      - 1
      - 0, then 0
      - 59,496 cells, 9,954 um2
+     - 3,678
      - 8a56178 (RTL of 2c640d0), ``build/signoff/sicd_route4``
    * - Search rewrite alone (order-free rank, both phases a pass), trial
      - GDS
@@ -111,6 +122,7 @@ area without fillers.
      - 3
      - 0
      - 62,698 cells
+     - not recorded
      - 7409357, a separate trial checkout
    * - Route 5, RTL with design review rows R19 to R23 (``signoff_route5.rst``)
      - sign-off, FAIL (IR drop, record)
@@ -120,6 +132,7 @@ area without fillers.
      - 2
      - 0, then 0
      - 60,992 cells, 10,309 um2
+     - 3,657
      - 136ce73, ``build/signoff/sicd_route5``
    * - M5 core straps every 5.4 um, trial (``ir_channel_straps.rst``)
      - GDS, sign-off IR drop only (1.22%)
@@ -129,6 +142,7 @@ area without fillers.
      - 4
      - 0
      - 63,940 cells
+     - 6,593
      - cf27306 and the new grid, a separate trial checkout
    * - Route 6, M5 core straps every 5.4 um (``scan_reorder_walk.rst``)
      - GDS; scan check FAIL (chain 5 cut), sign-off stopped
@@ -138,6 +152,7 @@ area without fillers.
      - 4
      - 0
      - 63,940 cells
+     - 6,593
      - c406e1b, ``build/signoff/sicd_route6`` (stopped)
    * - Route 7, chain walk mended (``signoff_route7.rst``)
      - sign-off, PASS
@@ -147,6 +162,7 @@ area without fillers.
      - 5
      - 0, then 0
      - 64,087 cells, 10,478 um2
+     - 6,498
      - c48b62e, ``build/signoff/sicd_route7``
    * - Release run, ``make signoff`` from a clean checkout (``signoff_route7.rst``)
      - sign-off, PASS, own checks pass
@@ -156,6 +172,7 @@ area without fillers.
      - 5
      - 0, then 0
      - 64,087 cells, 10,478 um2
+     - 6,498
      - 1937729, a clean clone with an empty build folder
    * - ECO stage on route 7's database, no change (``eco_stage.rst``)
      - GDS, identical to the build without the stage
@@ -165,6 +182,7 @@ area without fillers.
      - 5
      - 0
      - 64,087 cells
+     - 6,498
      - b3e2f66, a copy of the main build of d2a6963
    * - No repair at global routing, then the ECO stage (``eco_stage.rst``)
      - GDS; sign-off slack and electrical only, PASS (FAIL on slew before the ECO)
@@ -174,4 +192,5 @@ area without fillers.
      - 5
      - 0
      - 63,351 cells
+     - 5,778 (all from clock repair)
      - b9ef5b1, ``build/flow/norepair``, ``build/signoff/eco_norepair_slack``
