@@ -222,8 +222,22 @@ flowcheck: $(FLOW_RUN)/detail_place.def
 # which would otherwise be counted into every arc from an input.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# The hand-off SDC is timed without the aim at sign-off that the routed
+# database keeps. The hook is named here rather than in tools/tools.mk,
+# since every change to that file reruns the layout stages.
+TIMING_HOOK := $(ROOT)/tools/hooks/timing.tcl
+
+# $(call handoff_session,SCRIPT,SDC): one session of SCRIPT for the mode and
+# corner in the shell variables mode and corner
+define handoff_session
+FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(2) FLOW_HOOK=$(TIMING_HOOK) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+  $(PNR) flow/$(1).tcl > $(HANDOFF)/$(1)_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)_$${mode}_$$corner.log; exit 1; }
+endef
 
 handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/sicd_view.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -233,10 +247,15 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	done
 	sed -i '1s|^# generated-by: .*$$|# written by make handoff|' $(HANDOFF)/sicd.lef
 	sed -i '1s|^/\* generated-by: .*$$|/* written by make handoff */|' $(HANDOFF)/sicd_*.lib
+	rm $(HANDOFF)/sicd_view.sdc
+	@# Standalone SDC of each mode at SS and FF
+	@for mode in $(HANDOFF_MODES); do for corner in SS FF; do \
+	  echo "handoff: $$mode $$corner"; \
+	  $(call handoff_session,handoff_sdc,constraints/sicd_$$mode.sdc); \
+	  grep -h "^handoff_sdc:" $(HANDOFF)/handoff_sdc_$${mode}_$$corner.log; \
+	done; done
 	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds
 	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
-	rm $(HANDOFF)/sicd_view.sdc
 	@ls $(HANDOFF)
 
 # Committed copies of the abstract and the timing models, which the sign-off
