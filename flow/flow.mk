@@ -224,9 +224,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# The hand-off SDC is timed without the aim at sign-off that the routed
-# database keeps. The hook is named here rather than in tools/tools.mk,
-# since every change to that file reruns the layout stages.
+# The hand-off SDC and timing reports are timed without the aim at sign-off
+# that the routed database keeps. The hook is named here rather than in
+# tools/tools.mk, since every change to that file reruns the layout stages.
 TIMING_HOOK := $(ROOT)/tools/hooks/timing.tcl
 
 # $(call handoff_session,SCRIPT,SDC): one session of SCRIPT for the mode and
@@ -248,15 +248,16 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	sed -i '1s|^# generated-by: .*$$|# written by make handoff|' $(HANDOFF)/sicd.lef
 	sed -i '1s|^/\* generated-by: .*$$|/* written by make handoff */|' $(HANDOFF)/sicd_*.lib
 	rm $(HANDOFF)/sicd_view.sdc
-	@# Standalone SDC of each mode at SS and FF
+	@# Standalone SDC of each mode at SS and FF, then its timing reports
 	@for mode in $(HANDOFF_MODES); do for corner in SS FF; do \
 	  echo "handoff: $$mode $$corner"; \
 	  $(call handoff_session,handoff_sdc,constraints/sicd_$$mode.sdc); \
+	  $(call handoff_session,handoff_timing,$(HANDOFF)/sicd_$${mode}_$$corner.sdc); \
 	  grep -h "^handoff_sdc:" $(HANDOFF)/handoff_sdc_$${mode}_$$corner.log; \
 	done; done
 	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds
 	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
-	@ls $(HANDOFF)
+	@ls $(HANDOFF) $(HANDOFF)/timing
 
 # Committed copies of the abstract and the timing models, which the sign-off
 # command compares with the ones just built. Renew them with this target after
