@@ -7,9 +7,9 @@ CHECK_DEF      ?= $(FLOW_RUN)/$(CHECK_STAGE).def
 CHECK_SYNTH    ?= $(FLOW_BUILD)/synth/sicd.v
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: checks check-scan check-reset check-targets check-floorplan checks-faults flowcheck-fault
+.PHONY: checks check-scan check-reset check-targets check-floorplan checks-faults flowcheck-fault handoff-sdc-check handoff-sdc-fault
 
-checks: check-scan check-reset check-targets check-floorplan
+checks: check-scan check-reset check-targets check-floorplan handoff-sdc-check
 
 # $(call scan_shift,NETLIST,WORK)
 scan_shift = python3 checks/netlist_sim.py $(1) checks/scan_shift_tb.sv $(2) && \
@@ -41,9 +41,35 @@ check-floorplan:
 	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
+# The standalone hand-off SDC against the flow's SDC, endpoint by endpoint on
+# every port path, at SS and FF in both modes. OpenROAD times both from the
+# routed DEF, because it reads an output delay with a reference pin as the
+# sign-off command does. The layout tool reads it the other way round, with
+# the reference's early arrival for setup and its late one for hold.
+SDC_CHECK := $(CHECKS_BUILD)/handoff_sdc
+SDC_TOLERANCE := 0.5
+SDC_CASES := func_SS func_FF shift_SS shift_FF
+
+# $(call port_slack,SDC,CORNER,TABLE)
+port_slack = rm -f $(3) && mkdir -p $(dir $(3)) && \
+  { CHECK_DEF=$(FLOW_RUN)/final.def CHECK_SPEF=$(FLOW_RUN)/final.spef CHECK_SDC=$(1) CHECK_CORNER=$(2) CHECK_TABLE=$(3) \
+    timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init checks/port_slack.tcl > $(basename $(3)).log 2>&1 || \
+    { tail -5 $(basename $(3)).log; exit 1; }; }
+
+$(SDC_CHECK)/%_flow.txt: FORCE
+	$(call port_slack,constraints/sicd_$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),$@)
+
+$(SDC_CHECK)/%_standalone.txt: FORCE
+	$(call port_slack,$(HANDOFF)/sicd_$*.sdc,$(word 2,$(subst _, ,$*)),$@)
+
+handoff-sdc-check: $(foreach case,$(SDC_CASES),$(SDC_CHECK)/$(case)_flow.txt $(SDC_CHECK)/$(case)_standalone.txt)
+	python3 checks/compare_slack.py --tolerance $(SDC_TOLERANCE) \
+	  $(foreach case,$(SDC_CASES),--pair $(case) $(SDC_CHECK)/$(case)_flow.txt $(SDC_CHECK)/$(case)_standalone.txt)
+
 # Bad inputs, each of which must fail its check: a scan chain cut at one
 # flop's SI, the region reset of the output stream cut, every LVT cell made
-# SLVT, and a func SDC with a third of the period and a multicycle stall.
+# SLVT, a func SDC with a third of the period and a multicycle stall, and a
+# hand-off SDC with one budget 5 ps longer.
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
 # The floorplan check on a placed DEF whose bank 0 is mirrored, and on a
@@ -60,7 +86,18 @@ flowcheck-fault:
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl ) > $(FAULTS_BUILD)/flowcheck_m8.log 2>&1
 	grep "signal wire segments above M7: 1$$" $(FAULTS_BUILD)/flowcheck_m8.log
 
-checks-faults: flowcheck-fault
+# The standalone func SDC at SS with the sample inputs' -max delay 5 ps longer
+handoff-sdc-fault: $(SDC_CHECK)/func_SS_flow.txt
+	@mkdir -p $(FAULTS_BUILD)/handoff_sdc
+	awk '!done && /^set_input_delay .* -max .*smp_tdata/ {$$5 += 5; done = 1} {print}' \
+	  $(HANDOFF)/sicd_func_SS.sdc > $(FAULTS_BUILD)/handoff_sdc/sicd_func_SS.sdc
+	$(call port_slack,$(FAULTS_BUILD)/handoff_sdc/sicd_func_SS.sdc,SS,$(FAULTS_BUILD)/handoff_sdc/func_SS_standalone.txt)
+	! python3 checks/compare_slack.py --tolerance $(SDC_TOLERANCE) --pair func_SS \
+	  $(SDC_CHECK)/func_SS_flow.txt $(FAULTS_BUILD)/handoff_sdc/func_SS_standalone.txt > $(FAULTS_BUILD)/handoff_sdc/compare.log
+	grep -m 1 "FAIL func_SS: setup at u_rx.beat_data" $(FAULTS_BUILD)/handoff_sdc/compare.log
+	tail -1 $(FAULTS_BUILD)/handoff_sdc/compare.log
+
+checks-faults: flowcheck-fault handoff-sdc-fault
 	@mkdir -p $(FAULTS_BUILD)
 	python3 checks/cut_pin.py $(CHECK_NETLIST) 'u_arb.corr_stall$$_DFF_P_' SI $(FAULTS_BUILD)/chain_cut.v
 	! ( $(call scan_shift,$(FAULTS_BUILD)/chain_cut.v,$(FAULTS_BUILD)/scan_shift) ) > $(FAULTS_BUILD)/scan_shift.log 2>&1
