@@ -259,8 +259,11 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
 	@ls $(HANDOFF) $(HANDOFF)/timing
 
-# Committed copies of the abstract and the timing models, which the sign-off
-# command compares with the ones just built. Renew them with this target after
-# a layout change.
+# Committed copies of the abstract, the timing models, the standalone SDC and
+# the timing summaries, which the sign-off command compares with the ones just
+# built. Renew them with this target after a layout change.
 views: handoff
 	cp $(HANDOFF)/sicd.lef $(HANDOFF)/sicd_SS.lib $(HANDOFF)/sicd_TT.lib $(HANDOFF)/sicd_FF.lib views/
+	cp $(HANDOFF)/sicd_func_SS.sdc $(HANDOFF)/sicd_func_FF.sdc $(HANDOFF)/sicd_shift_SS.sdc $(HANDOFF)/sicd_shift_FF.sdc views/
+	@mkdir -p views/timing
+	cp $(HANDOFF)/timing/*.rpt views/timing/

@@ -51,6 +51,14 @@ built = "build/handoff/sicd.lef"
 committed = "views/sicd_*.lib"
 built = "build/handoff/sicd_*.lib"
 
+[[rebuilt]]
+committed = "views/sicd_*_*.sdc"
+built = "build/handoff/sicd_*_*.sdc"
+
+[[rebuilt]]
+committed = "views/timing/*.rpt"
+built = "build/handoff/timing/*.rpt"
+
 # Activity for power and drop, from the testbench's workload run
 [power]
 workload = "test=workload"
