@@ -157,3 +157,12 @@ area without fillers.
      - 0, then 0
      - 64,087 cells, 10,478 um2
      - 1937729, a clean clone with an empty build folder
+   * - Hand-off SDC and timing reports, route 7 rebuilt (``handoff_sdc.rst``)
+     - hand-off views, SDC check pass, sign-off slack and clocks PASS
+     - +79.5 ps with the aim off (sign-off +75.7)
+     - 0
+     - +10.5 ps with the aim off (sign-off +10.2)
+     - 5
+     - not run
+     - 64,087 cells
+     - layout of d2a6963, hand-off from 4b2035f, ``build/handoff``

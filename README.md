@@ -89,8 +89,11 @@ the floorplan and scan targets (`make flowcheck`).
 Other targets: `make cases` (regenerate `tests/cases`), `make synth`,
 `make floorplan`, `make place`, `make route`, `make final` (GDS),
 `make picture`, `make equivalence`, `make early`, `make handoff` (GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC into `build/handoff`), `make views`
-(renews the committed LEF and Liberty in `views/` after a layout change),
+Liberty per corner, netlist, SPEF, a standalone SDC per mode and corner, and
+SS setup and FF hold timing reports into `build/handoff`), `make views`
+(renews the committed LEF, Liberty, SDC and timing summaries in `views/`
+after a layout change), `make handoff-sdc-check` (times every port path under
+the flow's SDC and under the standalone one, `runs/handoff_sdc.rst`),
 `make checks` and `make checks-faults` (the project's own checks, and each of
 them seen to fail on a bad input), `make signoff` (the layout, the hand-off
 views, the whole sign-off run and the project's own checks). Every stage saves a database under
@@ -115,7 +118,7 @@ are described in `tools/README.rst`. Python 3 with numpy runs the model.
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records and the layout pictures |
-| `views/` | hand-off abstract and timing models (generated) |
+| `views/` | hand-off abstract, timing models, SDC and timing summaries (generated) |
 | `checks/` | the project's own checks and their notes |
 
 ## What is closed and what is open
@@ -126,10 +129,12 @@ unit at full size with the engine count set from the first synthesis; the
 testbench, which passes all twelve runs bit-exact and meets the mutant bars;
 constraints for both modes; the flow to GDS with scan inserted, stitched and
 reordered, a clock tree with the SRAMs on the register tree, and repair in
-both modes; the hand-off views, committed and held by the sign-off command's
-rebuilt check; the project's own checks (scan shift through every chain,
-four-state reset, SLVT share, stall path, floorplan and scan targets on the
-routed DEF), each seen to fail on a bad input.
+both modes; the hand-off views (abstract, timing models, a standalone SDC
+per mode and corner, timing summaries), committed and held by the sign-off
+command's rebuilt check; the project's own checks (scan shift through every
+chain, four-state reset, SLVT share, stall path, floorplan and scan targets on
+the routed DEF, the hand-off SDC against the flow's), each seen to fail on a
+bad input.
 
 Open:
 
@@ -147,6 +152,12 @@ Open:
   against the 40 s that the sign-off command notes.
 - The flow's own hold figure at FF (+4.8 ps, extracted) is under the sign-off
   command's (+10.2 ps), so the flow repairs a little more than sign-off needs.
+  The flow's reports carry the repair's aim at sign-off, which the routed
+  database keeps. With it turned off, the same database reads +79.5 ps setup
+  and +10.5 ps hold (`runs/handoff_sdc.rst`).
+- The Liberty views are still written with that aim on, and from an SDC read
+  before the SPEF, so their port arcs count from a reference register 9.7 ps
+  early of the mean at SS (`runs/handoff_sdc.rst`).
 
 Known weaknesses of the design, found by the model, the reviews and the runs
 (none is hidden by a test):
