@@ -2,15 +2,16 @@ Hand-off SDC and timing reports
 ===============================
 
 The project's SDC counts every port budget from the clock arrival at one
-register near the mean arrival of all registers, which the sign-off command's
-helper finds while the SDC is read. An integrator cannot read it without the
-helper and our routed design, and ``make handoff`` only copied it. The
+register near the mean arrival of all registers, which a script of the
+sign-off command (``/opt/signoff/sdc.tcl``) finds while the SDC is read. An
+integrator cannot read it without that script and our routed design, and
+``make handoff`` only copied it. The
 hand-off now carries a standalone SDC of each mode at SS and FF with the
 budgets as plain delays at the ``clk`` port, and timing reports of setup at
 SS and hold at FF in both modes. The run below used the routed database
 rebuilt from commit d2a6963, which gave route 7's figures again (64,087
 cells, 6,498 hold buffers). ``make handoff`` wrote only the views, and the
-committed copies and the check's figures come from commit 4b2035f.
+committed copies and the check's figures come from commit 7cfa9df.
 
 Two readings of a reference pin
 -------------------------------
@@ -127,7 +128,7 @@ failed on exactly the 67 sample input endpoints::
     sdc_compare: FAIL 67 endpoints differ by more than 0.5 ps or are missing
 
 Before this change the hand-off folder held a copy of the flow's SDC, which
-names the helper, and no timing report. The committed views now include the
+sources that script, and no timing report. The committed views now include the
 four SDC files and the four summaries, and the sign-off command's rebuilt
 check found all 12 committed views equal to the ones just built.
 

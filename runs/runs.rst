@@ -165,4 +165,4 @@ area without fillers.
      - 5
      - not run
      - 64,087 cells
-     - layout of d2a6963, hand-off from 4b2035f, ``build/handoff``
+     - layout of d2a6963, hand-off from 7cfa9df, ``build/handoff``
