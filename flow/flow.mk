@@ -257,6 +257,7 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	done; done
 	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds
 	cp $(FLOW_RUN)/final.spef $(HANDOFF)/sicd.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
 	@ls $(HANDOFF) $(HANDOFF)/timing
 
 # Committed copies of the abstract, the timing models, the standalone SDC and

@@ -5,13 +5,13 @@ The project's SDC counts every port budget from the clock arrival at one
 register near the mean arrival of all registers, which a script of the
 sign-off command (``/opt/signoff/sdc.tcl``) finds while the SDC is read. An
 integrator cannot read it without that script and our routed design, and
-``make handoff`` only copied it. The
-hand-off now carries a standalone SDC of each mode at SS and FF with the
-budgets as plain delays at the ``clk`` port, and timing reports of setup at
-SS and hold at FF in both modes. The run below used the routed database
-rebuilt from commit d2a6963, which gave route 7's figures again (64,087
-cells, 6,498 hold buffers). ``make handoff`` wrote only the views, and the
-committed copies and the check's figures come from commit 7cfa9df.
+``make handoff`` only copied it. The hand-off now carries a standalone SDC of
+each mode at SS and FF with the budgets as plain delays at the ``clk`` port,
+and timing reports of setup at SS and hold at FF in both modes. The run below
+used the routed database rebuilt from commit d2a6963, which gave route 7's
+figures again (64,087 cells, 6,498 hold buffers). ``make handoff`` wrote only
+the views, and the committed copies and the check's figures come from commit
+7cfa9df.
 
 Two readings of a reference pin
 -------------------------------
@@ -127,10 +127,11 @@ failed on exactly the 67 sample input endpoints::
     sdc_compare: FAIL func_SS: setup at u_rx.beat_data[0]$_DFF_P_/D (from smp_tdata[0]) has 349.115 ps under the flow's SDC and 344.019 ps under the standalone one
     sdc_compare: FAIL 67 endpoints differ by more than 0.5 ps or are missing
 
-Before this change the hand-off folder held a copy of the flow's SDC, which
-sources that script, and no timing report. The committed views now include the
-four SDC files and the four summaries, and the sign-off command's rebuilt
-check found all 12 committed views equal to the ones just built.
+Before this change the hand-off folder held only a copy of the flow's SDC,
+which sources that script, and no timing report. It keeps that copy beside the
+standalone files. The committed views now include the four SDC files and the
+four summaries, and the sign-off command's rebuilt check found all 12
+committed views equal to the ones just built.
 
 What was not done
 -----------------
