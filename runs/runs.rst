@@ -194,3 +194,13 @@ all stages.
      - 63,351 cells
      - 5,778 (all from clock repair)
      - b9ef5b1, ``build/flow/norepair``, ``build/signoff/eco_norepair_slack``
+   * - Hand-off SDC and timing reports, route 7 rebuilt (``handoff_sdc.rst``)
+     - hand-off views, SDC check pass, sign-off slack and clocks PASS
+     - +79.5 ps with the aim off (sign-off +75.7)
+     - 0
+     - +10.5 ps with the aim off (sign-off +10.2)
+     - 5
+     - not run
+     - 64,087 cells
+     - 6,498
+     - layout of d2a6963, hand-off from 7cfa9df, ``build/handoff``

@@ -92,7 +92,7 @@ a command that no package provides is missing (`make tool-check`).
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records and the layout pictures |
-| `views/` | hand-off abstract and timing models (generated) |
+| `views/` | hand-off abstract, timing models, SDC and timing summaries (generated) |
 | `checks/` | the project's own checks and their notes |
 
 ## What is closed and what is open
@@ -100,7 +100,8 @@ a command that no package provides is missing (`make tool-check`).
 Closed: the specification, the interface description and both design reviews
 (rows R1 to R23), the reference model, the RTL at full size, the testbench
 (twelve runs bit-exact, mutant bars met), constraints for both modes, the flow
-to GDS with scan and clock tree, the hand-off views and the project's own
+to GDS with scan and clock tree, the hand-off views (abstract, timing models,
+a standalone SDC per mode and corner, timing summaries) and the project's own
 checks, each seen to fail on a bad input.
 
 Open:
@@ -109,6 +110,12 @@ Open:
   (specification, section Clock tree).
 - The flow's own hold figure at FF (+4.8 ps, extracted) is under the sign-off
   command's (+10.2 ps), so the flow repairs a little more than sign-off needs.
+  The flow's reports carry the repair's aim at sign-off, which the routed
+  database keeps. With it turned off, the same database reads +79.5 ps setup
+  and +10.5 ps hold (`runs/handoff_sdc.rst`).
+- The Liberty views are still written with that aim on, and from an SDC read
+  before the SPEF, so their port arcs count from a reference register 9.7 ps
+  early of the mean at SS (`runs/handoff_sdc.rst`).
 
 The design's known limitations are listed in the specification, section Known
 limitations.
