@@ -258,7 +258,7 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/sicd_view.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $$corner"; \
-	  FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(HANDOFF)/sicd_view.sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	  FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(HANDOFF)/sicd_view.sdc FLOW_HOOK=$(TIMING_HOOK) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	done
 	sed -i '1s|^# generated-by: .*$$|# written by make handoff|' $(HANDOFF)/sicd.lef
