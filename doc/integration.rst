@@ -51,13 +51,15 @@ built, so the committed copies match the layout of the last sign-off run.
      - ``build/handoff/sicd_func.sdc``, ``build/handoff/sicd_shift.sdc``
      - the block's SDC of each mode, as used for sign-off
    * - Standalone constraints
-     - ``build/handoff/sicd_func_standalone.sdc``,
-       ``build/handoff/sicd_shift_standalone.sdc``
-     - each mode's SDC with the port budgets written as plain delays, written
-       by ``make handoff``
+     - ``views/sicd_func_SS.sdc``, ``views/sicd_func_FF.sdc``,
+       ``views/sicd_shift_SS.sdc``, ``views/sicd_shift_FF.sdc``
+     - each mode's SDC at SS and FF with the port budgets written as plain
+       delays at the ``clk`` port (views notes, section SDC)
    * - Timing reports
-     - ``build/handoff/reports/``
-     - the block's timing at SS and FF, written by ``make handoff``
+     - ``build/handoff/reports/``, summaries in ``views/timing/``
+     - setup at SS and hold at FF in both modes on the extracted wires: worst
+       paths, the port paths of every interface, and clock latency and skew
+       at the port registers
 
 The SRAM cells in the GDS are empty. The kit has no layout for its SRAMs, so
 each of the three SRAM masters is a named cell with nothing in it, and the

@@ -38,10 +38,10 @@ Contents
    * - Constraints, both modes
      - ``build/handoff/sicd_func.sdc``, ``build/handoff/sicd_shift.sdc``
    * - Standalone constraints, both modes
-     - ``build/handoff/sicd_func_standalone.sdc``,
-       ``build/handoff/sicd_shift_standalone.sdc``
+     - ``views/sicd_func_SS.sdc``, ``views/sicd_func_FF.sdc``,
+       ``views/sicd_shift_SS.sdc``, ``views/sicd_shift_FF.sdc``
    * - Timing reports at SS and FF
-     - ``build/handoff/reports/``
+     - ``build/handoff/reports/``, summaries in ``views/timing/``
    * - Documents
      - specification, interface description, integration notes, design review
 
