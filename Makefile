@@ -9,7 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: all test bench mutants layout-checks ci tool-check signoff lock clean
+.PHONY: all test bench mutants layout-checks ci tool-check signoff release lock clean
 
 all: place
 
@@ -46,13 +46,13 @@ tool-check:
 
 signoff: final handoff
 	signoff run signoff/sicd.toml
-	$(MAKE) checks
+	$(MAKE) -j 4 checks
 
 # Release run: the sign-off run with the release bars, where nothing may be
 # open, and the project's own checks
 release: final handoff
 	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release
-	$(MAKE) checks
+	$(MAKE) -j 4 checks
 
 clean:
 	rm -rf $(BUILD)/*
