@@ -14,6 +14,18 @@ from pathlib import Path
 STEP = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)\s+\((\S+)\)")
 
 
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
+
+
+def clock_arrival(part):
+    """Arrival of the clock at the register pin of one half of a path, from its edge."""
+    edge = re.search(r"([\d.]+)\s+([\d.]+)\s+clock \S+ \(rise edge\)", part)
+    pins = re.findall(r"([\d.]+) [v^] \S+/(?:CLK|clk) \(", part)
+    if not (edge and pins):
+        return None
+    return (float(pins[-1]) - float(edge.group(2))) * 1000
+
+
 def paths(report):
     text = report.read_text()
     blocks = text.split("Startpoint: ")[1:]
@@ -24,31 +36,36 @@ def paths(report):
         end = re.search(r"Endpoint: (\S+)", block)
         group = re.search(r"Path Group: (.+)", block)
         slack = re.search(r"(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block)
-        if not (end and group and slack):
+        if not (end and group and slack) or "data arrival time" not in block:
             raise SystemExit(f"quote_paths: unparsed path in {report}: {block[:200]}")
-        # data path: from the launch point to the data arrival line
-        data = block.split("data arrival time")[0]
-        lines = data.splitlines()
+        launch, capture = block.split("data arrival time", 1)
+
+        # data path: from the launch register's clock pin or the port's
+        # external delay to the data arrival line
         steps = []
         after_clock = False
-        for line in lines:
-            if "/CLK (" in line or "input external delay" in line:
+        for line in launch.splitlines():
+            if re.search(r"/(CLK|clk) \(", line) or "input external delay" in line:
                 after_clock = True
                 continue
             if not after_clock:
                 continue
             match = STEP.match(line)
             if match:
-                steps.append((float(match.group(1)) * 1000, match.group(2), match.group(3)))
+                pin = match.group(2).rsplit("/", 1)[-1]
+                kind = match.group(3) if pin in OUTPUT_PINS else "wire"
+                steps.append((float(match.group(1)) * 1000, kind))
         steps.sort(reverse=True)
-        largest = ", ".join(f"{cell} {delay:.1f}" for delay, pin, cell in steps[:3])
-        clocks = re.findall(r"([\d.]+) [v^] \S+/CLK \(", block)
-        credit = re.search(r"(-?[\d.]+)\s+[\d.]+\s+clock reconvergence pessimism", block)
-        clock = "port"
-        if len(clocks) == 2:
-            clock = f"{float(clocks[0]) * 1000:.1f} / {float(clocks[1]) * 1000:.1f}"
-        elif len(clocks) == 1:
-            clock = f"port / {float(clocks[0]) * 1000:.1f}"
+        largest = ", ".join(f"{kind} {delay:.1f}" for delay, kind in steps[:3])
+
+        launch_clock = clock_arrival(launch)
+        capture_clock = clock_arrival(capture)
+        first = "port" if launch_clock is None else f"{launch_clock:.1f}"
+        if "input external delay" in launch:
+            first = f"reference {first}"
+        second = "-" if capture_clock is None else f"{capture_clock:.1f}"
+        clock = f"{first} / {second}"
+        credit = re.search(r"(-?[\d.]+)\s+[\d.]+\s+clock reconvergence pessimism", capture)
         if credit:
             clock += f", credit {abs(float(credit.group(1))) * 1000:.1f}"
         yield start, end.group(1), group.group(1).strip(), float(slack.group(1)) * 1000, largest, clock
