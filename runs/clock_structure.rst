@@ -81,9 +81,9 @@ Two changes to the tree were tried on the table-only aim.
   registers that one gate's flops feed directly or through one cell, and for
   every pair with 32 or more such registers tries hanging one gate on the
   other's tree net. A move stays if it cuts the hold TNS at FF and keeps the
-  setup WNS at SS at 10 ps or above. On the current placement 22 pairs are
-  already on one net, two moves were kept, and the hold TNS before repair
-  went from -3,655 to -3,296 ps.
+  setup WNS at SS at 10 ps or above. On the current placement 50 pairs
+  qualify, 29 of them are already on one net as built, two moves were kept,
+  and the hold TNS before repair went from -3,655 to -3,296 ps.
 
 The SRAM taps stay as they were, fed 15 to 47 ps (FF) ahead of the
 registers' mean.

@@ -3,8 +3,8 @@ Post-route ECO stage
 
 ``make eco`` runs between detailed routing and the fillers. It extracts the
 routed design, times it at SS and FF in both modes, and counts the setup ends
-that fail at SS, the hold ends that fail at FF and the pins over their slew or
-capacitance limit. When all counts are zero it passes ``detail_route.odb`` on
+that fail at SS, the hold ends that fail at SS or FF and the pins over their
+slew or capacitance limit. When all counts are zero it passes ``detail_route.odb`` on
 as ``eco.odb`` unchanged. Otherwise it repairs by sizing, then by buffering,
 then hold buffers, legalises only the changed cells, clears and reroutes
 their nets, and times the result again. The changes go to
@@ -134,13 +134,42 @@ Router violations                  0                0
 
 It took 77 s.
 
+Route 8
+-------
+
+Route 8 is the first layout built with the stage in the flow (commit
+374e2d4 and its successors, ``build/flow/run``). After the repair aim and
+the port budgets were brought to sign-off's reading
+(``clock_structure.rst``), its routed database read one real hold miss in
+both modes::
+
+    Hold at FF
+    u_rx.beat_data[60]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  173.7  172.9   -0.8 (VIOLATED)
+
+The stage now also counts hold misses at SS, which sign-off checks, and
+re-reads the SDCs once the extracted wires are in. Its first run on route 8
+repaired hold with a margin of 0, which in this repair also pads the ends
+that meet hold narrowly: it added 919 hold buffers for the one miss and left
+hold at +7.7 ps. The repair now mends only the ends that miss
+(``-hold_missed_only``), and the same database gave::
+
+    cells_added 1
+    cells_resized 0
+    nets_rerouted 2
+    before_hold_wns_ff_ps -0.8
+    after_hold_wns_ff_ps 0.8
+    after_hold_wns_ss_ps 3.6
+    router_violations 0
+
+The added cell is one HB1xp67 in front of ``u_rx.beat_data[60]``. The stage
+took 70 s at eight threads.
+
 What was not checked
 --------------------
 
 - No run met DRT-1231, so the stage's second route after that error has not
   run. No run removed a cell either.
-- Hold at SS is repaired with the rest but does not by itself start the
-  repair. Sign-off found it met (+19.3 ps) before and after the ECO on the
-  demonstration database.
+- On the demonstration database, hold at SS did not yet start a repair by
+  itself. Sign-off found it met (+19.3 ps) before and after the ECO there.
 - The demonstration database had no full sign-off run: DRC, LVS, routing,
   equivalence and the project's own checks were not run on it.

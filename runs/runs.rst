@@ -204,3 +204,53 @@ all stages.
      - 64,087 cells
      - 6,498
      - layout of d2a6963, hand-off from 7cfa9df, ``build/handoff``
+   * - Trial A, repair aim at table timing (``clock_structure.rst``)
+     - GDS; sign-off slack, clocks and electrical only, FAIL (hold -1.3 ps)
+     - +43.1 ps (sign-off +45.0)
+     - 0
+     - +0.3 ps (sign-off -1.3)
+     - 2
+     - 0
+     - 56,179 cells
+     - 723
+     - 35c3dbe and working tree, ``build/signoff/aim_slack`` in that tree
+   * - Trial B, gates at their sinks and shared branches (dropped)
+     - clock repair
+     - +23.0 ps
+     - 0
+     - +4.4 ps
+     -
+     -
+     - 56,728 cells
+     - 852
+     - 35c3dbe and working tree
+   * - Trial C, shared branches, 3 ps hold margin (dropped)
+     - GDS
+     - +38.4 ps
+     - 0
+     - +5.5 ps
+     - 2
+     - 0
+     - 58,220 cells
+     - 2,772
+     - a117ac1 and working tree
+   * - Trial D, shared branches (``clock_structure.rst``)
+     - GDS; sign-off slack and clocks only, FAIL (hold -4.5 ps)
+     - +60.6 ps
+     - 0
+     - -1.3 ps (sign-off -4.5)
+     - 6
+     - 0
+     - 56,176 cells
+     - 658
+     - a117ac1, ``build/signoff/final3_slack`` in that tree
+   * - Trial E, SDCs read again on the wires
+     - GDS
+     - +31.6 ps
+     - 0
+     - -0.8 ps
+     - 4
+     - 0
+     - 56,219 cells
+     - 738
+     - 077f06c
