@@ -19,6 +19,7 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
     source $::env(FLOW_HOOK)
 }
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_budgets.tcl]
 
 # A register group is its name with every index starred, so that the 32
 # engines or 128 bits of a word count as one.

@@ -91,26 +91,30 @@ registers' mean.
 Results
 -------
 
-All trials ran the flow from the same placement at eight threads, in
-``build/flow/run`` of a working tree over commit 35c3dbe and its successors.
-Figures are the flow's own, on extracted wires at the end, unless the row
-names sign-off.
+The trials ran the flow from the same placement, in ``build/flow/run`` of a
+working tree over commit 35c3dbe and its successors, at eight threads. Trial
+B ran its tree and clock repair at four threads in a scratch folder. Route 8
+is the layout of ``signoff_route8.rst``, built with the SDCs read again on
+the wires and the ECO stage. Figures are the flow's own, on extracted wires
+at the end, unless the row names sign-off. The hold misses before repair are
+counted by ``make hold-groups``, which for route 8 also reads the SDCs again
+on the wires.
 
-======================================  ========  ========  ========  ========  ========
-Figure                                  Route 7   A         B         C         D
-======================================  ========  ========  ========  ========  ========
-Repair aim                              default   tables    tables    tables    tables
-Gates at sinks, shared branches         no, no    no, no    yes, yes  no, yes   no, yes
-Hold margin in repair                   -0.1 ps   -0.1 ps   -0.1 ps   3 ps      -0.1 ps
-Hold misses before repair (endpoints)   2,837     249       291       254       254
-Hold buffers after clock repair         5,778     588       852       914       540
-Hold buffers in all                     6,498     723       n/a       2,772     658
-Placed cells                            64,087    56,179    n/a       58,220    56,176
-Setup WNS at SS                         +47.1 ps  +43.1 ps  n/a       +38.4 ps  +60.6 ps
-Hold WNS at FF                          +4.8 ps   +0.3 ps   n/a       +5.5 ps   -1.3 ps
-Sign-off setup WNS, clock group, SS     +113.8    +45.0     n/a       n/a       n/a
-Sign-off hold WNS at FF                 +10.2     -1.3      n/a       n/a       -4.5
-======================================  ========  ========  ========  ========  ========
+======================================  ========  ========  ========  ========  ========  ========
+Figure                                  Route 7   A         B         C         D         Route 8
+======================================  ========  ========  ========  ========  ========  ========
+Repair aim                              default   tables    tables    tables    tables    tables
+Gates at sinks, shared branches         no, no    no, no    yes, yes  no, yes   no, yes   no, yes
+Hold margin in repair                   -0.1 ps   -0.1 ps   -0.1 ps   3 ps      -0.1 ps   -0.1 ps
+Hold misses before repair (endpoints)   2,837     249       291       254       254       258
+Hold buffers after clock repair         5,778     588       852       914       540       590
+Hold buffers in all                     6,498     723       n/a       2,772     658       739
+Placed cells                            64,087    56,179    n/a       58,220    56,176    56,220
+Setup WNS at SS                         +47.1 ps  +43.1 ps  n/a       +38.4 ps  +60.6 ps  +31.6 ps
+Hold WNS at FF                          +4.8 ps   +0.3 ps   n/a       +5.5 ps   -1.3 ps   +0.8 ps
+Sign-off setup WNS, clock group, SS     +113.8    +45.0     n/a       n/a       n/a       +34.3
+Sign-off hold WNS at FF                 +10.2     -1.3      n/a       n/a       -4.5      +1.3
+======================================  ========  ========  ========  ========  ========  ========
 
 Trial B stopped after clock repair. Trial C shows what a hold margin costs:
 3 ps bought 2,100 more buffers. In trials A and D every sign-off hold miss was
@@ -120,8 +124,15 @@ above explains.
 What is still open
 ------------------
 
-The groups that still need most of the hold buffers behind the tree (trial D,
-254 endpoints before repair) are the fetch queues' words into the
+The groups that still need most of the hold buffers behind the tree (route
+8, 258 endpoints before repair) are the fetch queues' words into the
 despreader's window (36), the ``renc_tdata`` port into ``u_renc.word_data``
 (32), the engines' result chains into the rank (17) and the subtractor's held
-write data into the arbiter (15).
+write data into the arbiter (15). The fetch queues' gates each feed fewer
+than 32 window registers, so the shared-branch step does not try them.
+
+Route 8's hold slack at sign-off is +1.3 ps, because repair now stops at
+zero. The flow's extracted timing reads port paths 0 to 2.5 ps worse than
+sign-off and the other paths within about a picosecond of it, and the ECO
+stage mends what misses on the extracted wires, so the margin is small by
+design rather than by chance.

@@ -254,3 +254,13 @@ all stages.
      - 56,219 cells
      - 738
      - 077f06c
+   * - Route 8, repair at table timing, shared branches, ECO stage (``signoff_route8.rst``)
+     - sign-off, PASS
+     - +31.6 ps (sign-off +34.3)
+     - 0
+     - +0.8 ps (sign-off +1.3 in both modes)
+     - 4
+     - 0, then 0
+     - 56,220 cells, 9,920 um2
+     - 739
+     - e5803cb, ``build/signoff/sicd_route8``
