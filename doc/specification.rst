@@ -883,10 +883,25 @@ the SRAM's edge closest to 30 ps (FF) before the registers' mean. The
 launching flop's clock-to-output then covers part of the SRAMs' 50 ps hold, and
 the paths from the arbiter into the SRAMs can spare the setup that this costs.
 
-Hold is repaired at FF after the tree, with the kit's hold buffers (HB1xp67 to
-HB4xp67), which no other step may use.
+Right after the tree is built, clock gates whose registers feed each other
+directly are hung on one tree net where that helps. The stage lists the gate
+pairs by the registers that one gate's flops feed directly or through one
+cell. For each pair with 32 or more, it tries moving either gate's clock
+input to the other's net, and keeps a move that cuts the hold TNS at FF while
+the setup WNS at SS stays at 10 ps or above. A hold check between two groups
+gets credit only for the tree that they share, and with the 5% derates each
+side of an unshared 150 ps costs about 15 ps, so a shared net saves hold
+buffers on every register of the pair.
 
-.. list-table:: Clock tree (route 7)
+Hold is repaired after the tree and again at global routing, with the kit's
+hold buffers (HB1xp67 to HB4xp67), which no other step may use. Repair times
+the Liberty tables alone, as sign-off does, without coupling or a share on
+late data, and reads the SDCs again once the wires have parasitics, so that
+the port budgets count from the register nearest the mean on those wires
+(``runs/clock_structure.rst``). The post-route ECO stage mends what still
+misses on the extracted wires (``runs/eco_stage.rst``).
+
+.. list-table:: Clock tree (route 8)
    :header-rows: 1
 
    * - Figure
@@ -894,25 +909,27 @@ HB4xp67), which no other step may use.
      - Source
    * - Flops
      - 13,981
-     - route 7
+     - route 8
    * - Clock gates (ICGx1)
      - 95
-     - route 7, synthesis
+     - route 8, synthesis
+   * - Gate pairs on one net
+     - 50 pairs: 29 on one net as built, 2 moved, 19 left
+     - route 8, clock tree stage
    * - Insertion delay at SS, clk to the registers' mean
-     - 251.3 ps
-     - route 7, sign-off
+     - LATENCY
+     - route 8, sign-off
    * - Skew at SS, all registers and port registers
-     - 38.6 ps and 17.5 ps
-     - route 7, sign-off
+     - SKEW
+     - route 8, sign-off
    * - Hold buffers
-     - 6,498
-     - route 7
+     - 739 (590 behind the tree, 148 at global routing, 1 in the ECO)
+     - route 8
 
-The number of buffer levels in the tree was not recorded for route 7. Most
-hold buffers sit on direct paths between registers behind different clock
-gates, which the tree puts up to 17 ps apart at FF. Two trials of the tree
-stage with tighter skew settings gave the same tree, so the count stays as it
-came (``runs/ir_channel_straps.rst``).
+The hold misses that remain behind the tree (254 endpoints before repair in
+the trial that preceded route 8) are mostly the fetch queues' words into the
+despreader's window, the ``renc_tdata`` inputs and the engines' result chains
+into the rank.
 
 Scan chains
 ~~~~~~~~~~~

@@ -132,7 +132,7 @@ write data into the arbiter (15). The fetch queues' gates each feed fewer
 than 32 window registers, so the shared-branch step does not try them.
 
 Route 8's hold slack at sign-off is +1.3 ps, because repair now stops at
-zero. The flow's extracted timing reads port paths 0 to 2.5 ps worse than
-sign-off and the other paths within about a picosecond of it, and the ECO
-stage mends what misses on the extracted wires, so the margin is small by
-design rather than by chance.
+zero. The flow's extracted timing read trial D's port paths 0 to 2.5 ps
+worse than sign-off, route 8's worst hold read +0.8 ps in the flow against
++1.3 ps at sign-off, and the ECO stage mends what misses on the extracted
+wires. The margin is small by design.
