@@ -673,22 +673,22 @@ estimate of 50,000 cells (about 6,300 um2) would have needed a core of about
      - Source
    * - Die
      - 244.242 x 162.810 um (39,765 um2)
-     - RTL freeze, held by the goals on route 7
+     - RTL freeze, held by the limit and goals on route 8
    * - Core
      - 241.002 x 159.570 um, 591 rows of 4,463 sites (38,456.7 um2)
-     - RTL freeze, held by the goals on route 7
+     - RTL freeze, held by the goals on route 8
    * - Utilization at freeze
      - 55.9% (9,225.6 um2 of cells)
      - RTL freeze synthesis
-   * - Utilization of route 7's netlist
+   * - Utilization of the present netlist
      - 56.5% (9,432.3 um2 of cells)
-     - route 7, floorplan step
+     - routes 7 and 8, floorplan step
    * - Utilization placed
-     - 59.6%
-     - route 7, sign-off placement figure
+     - 58.1%
+     - route 8, sign-off placement figure
 
-The placed figure is higher than the synthesized one mostly because of the
-hold buffers (see Clock tree).
+The placed figure is higher than the synthesized one because of the clock
+tree, the repair buffers and the hold buffers (see Clock tree).
 
 SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
@@ -705,7 +705,7 @@ their M4 shapes closer than the spacing rule allows. The channel east of bank
 The soft RAM stands in the north-east corner. The re-encoded queue RAM stands
 below it on the east edge, 8.64 um lower, on a row boundary. Both face west.
 
-.. list-table:: SRAM placement (route 7, floorplan step)
+.. list-table:: SRAM placement (routes 7 and 8, floorplan step)
    :header-rows: 1
 
    * - Instance
@@ -786,7 +786,7 @@ supply pins. M6 and M7 appear only as landings inside the via stacks. Signals
 use M1 to M7. The SRAMs bring their supplies as horizontal M4 stripes, and
 denser M5 straps over each SRAM cross those stripes and rise to M8.
 
-.. list-table:: Power grid (``flow/power_grid.tcl``, route 7)
+.. list-table:: Power grid (``flow/power_grid.tcl``, routes 7 and 8)
    :header-rows: 1
 
    * - Layer
@@ -857,9 +857,13 @@ still leaves about 0.4% of the 2% to the chip grid.
      - 5.4 um
      - not recorded (a row end in the same channel)
      - 1.28%
+   * - Route 8
+     - 5.4 um
+     - not recorded
+     - 1.26%
 
 The block and the chip grid share the 2%, because their drops add. How much
-route 7 leaves to the chip is worked out in the integration notes (Huesca-SICD
+route 8 leaves to the chip is worked out in the integration notes (Huesca-SICD
 integration notes, section Supplies and routing over the block).
 
 Clock tree and scan chains
@@ -917,10 +921,10 @@ misses on the extracted wires (``runs/eco_stage.rst``).
      - 50 pairs: 29 on one net as built, 2 moved, 19 left
      - route 8, clock tree stage
    * - Insertion delay at SS, clk to the registers' mean
-     - LATENCY
+     - 266.0 ps
      - route 8, sign-off
    * - Skew at SS, all registers and port registers
-     - SKEW
+     - 34.9 ps and 9.9 ps
      - route 8, sign-off
    * - Hold buffers
      - 739 (590 behind the tree, 148 at global routing, 1 in the ECO)
@@ -949,7 +953,7 @@ the hold check on each scan input sees the skew of one leaf instead of that
 between two branches (``runs/clock_tree_hold.rst``). scan_en reaches its loads
 through a tree of BUFx4 buffers with 24 loads on each leaf buffer.
 
-.. list-table:: Scan chains (route 7)
+.. list-table:: Scan chains (routes 7 and 8)
    :header-rows: 1
 
    * - Figure
@@ -1012,7 +1016,7 @@ runs. No test hides any of them.
 - The lags of a cancelled burst's residue still serve as neighbours in the
   rank. A weaker new burst within two samples of a stronger residue lag is
   therefore not a peak while that residue stays.
-- Some mutants survive every run (in route 7's sign-off run, 1 of 30 over all
+- Some mutants survive every run (in the sign-off runs of routes 7 and 8, 1 of 30 over all
   modules and 2 of 20 in the control logic). Each was shown to change nothing
   at the ports (Huesca-SICD testbench, section Surviving mutants).
 - The RTL assertions assume that the flops start from a known value or X.
