@@ -10,9 +10,9 @@ specification), and the port protocol with every ordering rule is in the
 interface description (Huesca-SICD interface). This note covers what the chip
 team needs to place, connect, time and test the block.
 
-Unless a table says otherwise, every figure comes from route 7, the layout
-that was signed off (commit c48b62e, sign-off run recorded in
-``runs/signoff_route7.rst``). The block will be laid out again, so the figures
+Unless a table says otherwise, every figure comes from route 8, the layout
+that was signed off (flow of commit e5803cb, views of commit 46cd9de,
+sign-off run recorded in ``runs/signoff_route8.rst``). The block will be laid out again, so the figures
 are kept in tables to be renewed with each layout. The tables of ports, scan
 pins, supply straps and clock paths are generated from the committed views:
 after ``make views``, ``python3 doc/view_tables.py`` writes them again.
@@ -234,14 +234,14 @@ registers, on purpose, to help their hold.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (route 7, SS)
+   * - Figure (route 8, SS)
      - Value
    * - Insertion delay, clk pin to the registers' mean
-     - 251.3 ps
+     - 266.0 ps
    * - Skew over all registers
-     - 38.6 ps
+     - 34.9 ps
    * - Skew over the registers at the ports
-     - 17.5 ps
+     - 9.9 ps
 
 The timing models carry the tree as clock-tree path delays from the pin,
 given here for a rising edge with a transition of 20 ps at the pin. The skew
@@ -261,22 +261,22 @@ gates, and the spread between the models' earliest and latest paths is wider.
      - Minimum period (ps)
    * - ``sicd_SS.lib``
      - 0.63 V, 100 C
-     - 9.81
-     - 160.1
-     - 260.7
-     - 952.9
+     - 9.79
+     - 137.7
+     - 277.3
+     - 968.4
    * - ``sicd_TT.lib``
      - 0.70 V, 25 C
-     - 9.99
-     - 126.6
-     - 199.2
-     - 689.4
+     - 9.97
+     - 107.8
+     - 210.5
+     - 700.2
    * - ``sicd_FF.lib``
      - 0.77 V, 0 C
-     - 10.27
-     - 106.5
-     - 164.8
-     - 564.9
+     - 10.24
+     - 89.5
+     - 173.4
+     - 564.8
 
 .. end generated clock
 
@@ -286,7 +286,7 @@ models accept up to about 307 ps, but the latency grows with the transition
 (at SS the latest path is 4.0 ps longer at 40 ps than at 20 ps).
 
 The port budgets of both neighbours are counted from the mean clock arrival at
-the block's registers, not from the pin. At SS that point lies 251.3 ps after
+the block's registers, not from the pin. At SS that point lies 266.0 ps after
 the edge at ``clk``. A channelizer register clocked at the same moment as the
 block's registers has the whole 400 ps of its budget. If the chip's tree clocks
 the channelizer 30 ps earlier than that, the channelizer gains 30 ps of setup
@@ -338,7 +338,7 @@ Scan
 
 Every flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0, 4 and 8 hold 873 flops and the others 874, which
-makes 13,981 in all (route 7, scan stitch step). A load therefore takes 874
+makes 13,981 in all (route 8, scan stitch step). A load therefore takes 874
 shift cycles, 8.74 us at 100 MHz. Chain i runs through the i-th of sixteen
 upright stripes of the core, counted from the west, and its two ports stand
 together below that stripe.
@@ -429,9 +429,10 @@ functional mode with ``scan_en`` low, and the block is timed for it at
 The scan flops have an inverted output only, and each takes the previous one's
 output as its scan input, so a chain inverts its data once for each flop and
 once for each inverter that timing repair put on a chain net. The scan shift
-check accepts either polarity and prints each chain's. The polarities were not
-recorded for route 7, so the test pattern setup must take them from the
-netlist.
+check accepts either polarity and prints each chain's. In route 8,
+chains 0, 4 and 8 invert and the others pass their data true (``make checks``
+on route 8). Each layout can change this, so the test pattern setup must take
+the polarities from the netlist that it uses.
 
 Supplies and routing over the block
 -----------------------------------
@@ -487,20 +488,20 @@ grid therefore has what the block leaves, measured at the straps.
      - Static drop
      - Source
    * - Block, from its M9 straps to the worst cell
-     - 1.28% (about 9 mV at 0.70 V)
-     - route 7, estimate
+     - 1.26% (8.8 mV at 0.70 V)
+     - route 8, estimate
    * - Chip grid, up to the block's M9 straps
-     - at most 0.72% (5.0 mV at 0.70 V)
+     - at most 0.74% (5.2 mV at 0.70 V)
      - 2% less the block's figure
    * - Power of one instance
-     - 73.7 mW, about 105 mA at 0.70 V
-     - route 7, estimate
+     - 72.7 mW, about 104 mA at 0.70 V
+     - route 8, estimate
    * - Power of sixteen instances
-     - 1,179 mW
-     - route 7, estimate
+     - 1,163 mW
+     - route 8, estimate
 
 The block's sign-off holds it to 2% on its own, so a later layout may take more
-of the budget than route 7 did, and the chip grid's share must be worked out
+of the budget than route 8 did, and the chip grid's share must be worked out
 again from each layout's figure. The drop is computed at the typical corner
 with the testbench's sustained workload as activity.
 
