@@ -4,8 +4,6 @@ Huesca-SICD release notes
 Release 1.0
 -----------
 
-Release run: to be recorded.
-
 Release 1.0 is the first hand-off of ``sicd`` to chip integration. The block
 is the return-link burst demodulator with 32 lag engines, hardened flat on
 ASAP7 at 1.0 GHz with ten SRAMs, in the outline fixed at RTL freeze
@@ -46,54 +44,58 @@ Contents
      - specification, interface description, integration notes, design review
 
 The RTL, the testbench, the reference model and the flow that built the views
-are in the same commit as the release.
+are in the same commit as the release, which is tagged ``v1.0``. The release
+run is ``make release`` from a fresh clone of that commit with an empty build
+folder: it builds the layout, writes the hand-off views, runs the sign-off
+command with ``--release`` and then the project's own checks. Its record is
+``runs/release_1.0.rst``.
 
 Figures
 ~~~~~~~
 
-The figures below are route 7's (commit c48b62e, sign-off run
-``build/signoff/sicd_route7``, ``runs/signoff_route7.rst``) and will be
-replaced by the release run's.
+The figures below are route 8's (flow of commit e5803cb, sign-off run
+``build/signoff/sicd_route8``, ``runs/signoff_route8.rst``), the layout that
+the release run rebuilds.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Route 7
+     - Route 8
    * - Worst setup slack, SS, func
      - 0 or more at 1.0 GHz
-     - +75.7 ps
-   * - Worst hold slack, FF, func and shift
-     - 0 or more
-     - +10.2 ps
-   * - Clock insertion delay and skew, SS
+     - +34.3 ps
+   * - Worst hold slack, func and shift
+     - 0 or more at every corner
+     - +1.3 ps at FF, +4.5 ps at TT, +5.2 ps at SS
+   * - Clock insertion delay, skew and port skew, SS
      - sign-off limits
-     - 251.3 ps and 38.6 ps
+     - 266.0 ps, 34.9 ps and 9.9 ps
    * - Placed cells
      - about 50,000 (estimate)
-     - 64,087, of which 6,498 hold buffers
+     - 56,220, of which 739 hold buffers
    * - Synthesized cells
      -
      - 52,632
    * - Cell area
      -
-     - 10,478 um2
+     - 9,920 um2
    * - Die
      - at most 39,766 um2
      - 244.242 x 162.810 um (39,765 um2)
    * - SLVT share
      - at most 32% of cells
-     - 14.6%
+     - 5.9%
    * - Stall path, SS
      - one cycle, no exception
-     - +330.5 ps
+     - +240.1 ps
    * - Static IR drop
      - 2% per rail, block and chip together
-     - 1.28% (estimate)
+     - 1.26% (estimate)
    * - Power
      -
-     - 73.7 mW (estimate)
+     - 72.7 mW (estimate)
    * - Scan chains
      - 16, every flop
      - 873 to 874 flops, 13,981 in all
@@ -109,6 +111,9 @@ replaced by the release run's.
    * - Mutants caught, all and control
      - 85% and 70%
      - 96.7% and 90%
+   * - Standalone SDC against the project's
+     - equal slack within 0.5 ps
+     - 1,686 port endpoints within 0.311 ps
    * - Sign-off command
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks passed
@@ -116,15 +121,15 @@ replaced by the release run's.
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-- The placed cell count is well above the estimate of 50,000, even with
-  ENGINES at its smallest legal value, 32. Hold buffers make up most of what
-  layout adds.
+- The placed cell count, 56,220, is above the estimate of 50,000, even with
+  ENGINES at its smallest legal value, 32. The layout adds 3,588 cells to the
+  synthesized netlist, 739 of them hold buffers.
+- Hold slack at sign-off is small (+1.3 ps at FF), because repair stops at
+  zero on sign-off's reading of the timing.
 - The SRAMs have typical-only timing views and estimated power, so every
   figure that rests on them is an estimate. The GDS leaves the SRAM cells
   empty, because the kit has no layout for them.
-- The polarity of each scan chain is not recorded and must be taken from the
-  netlist.
-- The testbench's runs take 36 to 42 s together, against the 40 s that the
-  sign-off command notes.
+- Scan chain polarity follows the layout (route 8: chains 0, 4 and 8 invert)
+  and must be taken from the netlist.
 - The design's known limitations are listed in the specification (Huesca-SICD
   specification, section Known limitations).
