@@ -4,7 +4,12 @@ Huesca-SICD release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of ``sicd`` to chip integration. The block
+Release 1.0 is commit ec2fdbb, tagged ``v1.0``. Its release run, ``make
+release`` from a fresh clone of that commit with an empty build folder, gave
+SIGNOFF PASS with ``--release`` (30 checks passed, nothing open) and passed
+the project's own checks in 2,637 s (``runs/release_1.0.rst``).
+
+It is the first hand-off of ``sicd`` to chip integration. The block
 is the return-link burst demodulator with 32 lag engines, hardened flat on
 ASAP7 at 1.0 GHz with ten SRAMs, in the outline fixed at RTL freeze
 (244.242 x 162.810 um). How to place, connect, time and test it is in the
@@ -54,8 +59,9 @@ Figures
 ~~~~~~~
 
 The figures below are route 8's (flow of commit e5803cb, sign-off run
-``build/signoff/sicd_route8``, ``runs/signoff_route8.rst``), the layout that
-the release run rebuilds.
+``build/signoff/sicd_route8``, ``runs/signoff_route8.rst``). The release run
+rebuilt the same layout, and its record check found every recorded figure
+equal.
 
 .. list-table::
    :header-rows: 1

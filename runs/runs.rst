@@ -264,3 +264,13 @@ all stages.
      - 56,220 cells, 9,920 um2
      - 739
      - e5803cb, ``build/signoff/sicd_route8``
+   * - Release 1.0, ``make release`` from a fresh clone (``release_1.0.rst``)
+     - sign-off with ``--release``, PASS, own checks pass
+     - +31.6 ps (sign-off +34.3)
+     - 0
+     - +0.8 ps (sign-off +1.3 in both modes)
+     - 4
+     - 0, then 0
+     - 56,220 cells, 9,920 um2
+     - 739
+     - ec2fdbb (tag v1.0), a fresh clone beside the project's folder

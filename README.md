@@ -16,8 +16,12 @@ Route 8, the layout that was signed off. The banks stand in a row along the
 north edge, the two small SRAMs on the east edge, and the logic fills the
 south.
 
-**Status: signed off.** Route 8 gave SIGNOFF PASS with 29 checks passed, and
-the project's own checks passed on the same build (`runs/signoff_route8.rst`).
+**Status: released as 1.0.** Release 1.0 is commit ec2fdbb, tagged `v1.0`.
+`make release` from a fresh clone of it rebuilt route 8 to the last cell,
+gave SIGNOFF PASS with `--release` (30 checks passed, nothing open) and
+passed the project's own checks (`runs/release_1.0.rst`). Route 8's own
+sign-off run is recorded in `runs/signoff_route8.rst`, and the release in
+`doc/release_notes.rst`.
 The RTL was frozen at commit 2c640d0 with 32 lag engines, and the outline was
 fixed from it (specification, section Floorplan). The second design review's
 rows R19 to R23 changed the RTL after the freeze, within the frozen outline.
@@ -50,7 +54,7 @@ commit 46cd9de, built in `build/flow/run`, sign-off run
 | Mutants | 85% of all and 70% of control mutants caught | 96.7% (29 of 30) and 90% (18 of 20) | route 8's sign-off run |
 | Clock skew, insertion | sign-off limits | 34.9 ps, 266.0 ps at SS; port registers within 9.9 ps | route 8 |
 | Hand-off views | rebuilt equal to the committed ones | `views/` equal to `make handoff`'s; the standalone SDC times 1,686 port endpoints within 0.311 ps of the project's | route 8 (rebuilt check, `make checks`) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | route 8 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; with `--release`, 30 passed | route 8; release 1.0 run from a fresh clone of ec2fdbb |
 
 ## Using it
 
