@@ -21,8 +21,7 @@ south.
 gave SIGNOFF PASS with `--release` (30 checks passed, nothing open) and
 passed the project's own checks (`runs/release_1.0.rst`). Route 8's own
 sign-off run is recorded in `runs/signoff_route8.rst`, and the release in
-`doc/release_notes.rst`.
-The RTL was frozen at commit 2c640d0 with 32 lag engines, and the outline was
+`doc/release_notes.rst`. The RTL was frozen at commit 2c640d0 with 32 lag engines, and the outline was
 fixed from it (specification, section Floorplan). The second design review's
 rows R19 to R23 changed the RTL after the freeze, within the frozen outline.
 
