@@ -996,6 +996,60 @@ Budgets
      - all iterations of a window within 364,000 cycles from window-ready
        (FIGURE window_cycles)
 
+Area recovery
+-------------
+
+Release 1.0 placed 56,220 cells (9,920 um2) against the estimate of about
+50,000, with ENGINES already at 32. The release 1.1 aims at about 50,000 placed
+cells, about 11% less cell area, with the function at the ports, the stall path
+and every timing, power and test target held. The SRAMs, ENGINES and the
+function are not touched. The savings below are planned from the area record
+of release 1.0 (tables Cells by unit and Cells that layout added, by kind),
+largest first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Saving
+     - What changes
+     - Expected
+   * - Flip-flops of the register queues
+     - The despreader's prefetch queue holds 8 words of 128 bits (1,024
+       flip-flops). With the bypass that the re-estimation already uses, an
+       empty queue hands the arriving word to the core, and four entries keep
+       up with one word a cycle. The subtraction's held write word and read
+       queue (640 flip-flops) are checked the same way.
+     - 512 to 768 flip-flops, 1,000 to 1,400 cells
+   * - Placement buffers
+     - The first global placement keeps the buffers of its own repair passes
+       (2,017 cells). Placement runs with that repair virtual, and the repair
+       after detailed placement, which times every net, buffers only what
+       slew, capacitance and setup then need.
+     - up to 1,500 cells
+   * - Configuration sets
+     - The preamble code is held twice (1,024 flip-flops), once as written and
+       once as used. Two banks with a select bit that flips at window-ready,
+       only after a complete packet, give the readers the same code at every
+       cycle with one register less per bit.
+     - 512 flip-flops, net 300 to 500 cells after the select muxes
+   * - Widths and duplicates
+     - Registers wider than the values that the arithmetic above lets them
+       hold, copies of one word, and pipeline registers whose value is also
+       held elsewhere, in the search, sequencer, arbiter, windows, gain store
+       and streams.
+     - a few hundred cells
+   * - Synthesis effort
+     - The synthesis runs at its highest effort but one, which takes about a
+       minute more.
+     - 855 cells
+   * - Hold buffers
+     - Fewer flip-flops on the tree need fewer hold buffers. Repair still stops
+       at zero on the sign-off reading.
+     - follows the flip-flops
+
+Flip-flops that need no scan are not counted: every flip-flop stays on a
+chain. A reset is kept wherever the four-state reset check needs it.
+
 Known limitations
 -----------------
 
