@@ -1,10 +1,26 @@
 Huesca-SICD release notes
 =========================
 
+Each release is named by its commit. The repository carries no tags, so a
+clone shows a release only by the commit in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layout
+     - Release run
+   * - 1.0
+     - ec2fdbb
+     - route 8
+     - ``make release`` from a fresh clone, SIGNOFF PASS with ``--release``
+       (release 1.0 run record)
+
 Release 1.0
 -----------
 
-Release 1.0 is commit ec2fdbb, tagged ``v1.0``. Its release run, ``make
+Release 1.0 is commit ec2fdbb. Its release run, ``make
 release`` from a fresh clone of that commit with an empty build folder, gave
 SIGNOFF PASS with ``--release`` (30 checks passed, nothing open) and passed
 the project's own checks in 2,637 s (``runs/release_1.0.rst``).
@@ -49,7 +65,7 @@ Contents
      - specification, interface description, integration notes, design review
 
 The RTL, the testbench, the reference model and the flow that built the views
-are in the same commit as the release, which is tagged ``v1.0``. The release
+are in the release commit, ec2fdbb. The release
 run is ``make release`` from a fresh clone of that commit with an empty build
 folder: it builds the layout, writes the hand-off views, runs the sign-off
 command with ``--release`` and then the project's own checks. Its record is

@@ -1,7 +1,8 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit ec2fdbb, tagged ``v1.0``. Its layout is route 8
+Release 1.0 is commit ec2fdbb. The repository carries no tag for it; the
+release notes name each release by its commit. Its layout is route 8
 (``signoff_route8.rst``). The release run was made from a fresh clone of that
 commit placed beside the project's own folder, so that the sign-off command's
 lock check had the locked limits to compare with, and with ``build`` linked
@@ -37,3 +38,14 @@ the committed ones in ``views/``. The project's own checks gave::
 checks that the sign-off command leaves as not applicable are so for every
 run of this block: nothing is frozen, the kit has no antenna rules, there is
 no hardened sub-block, and no project fault is listed.
+
+Second rebuild
+--------------
+
+A second rebuild was made as a new user would make it: ``make signoff`` from
+a fresh clone of main at commit 1df9cac, which differs from ec2fdbb in
+records and notes only, placed beside the locked files with ``build`` linked
+to an empty folder. It took 38 minutes and gave SIGNOFF PASS (30 checks
+passed, the lock and record checks included), the project's own checks
+passed, and every figure in the README's table of targets came out equal to
+route 8's.

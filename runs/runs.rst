@@ -273,4 +273,4 @@ all stages.
      - 0, then 0
      - 56,220 cells, 9,920 um2
      - 739
-     - ec2fdbb (tag v1.0), a fresh clone beside the project's folder
+     - ec2fdbb, a fresh clone beside the project's folder

@@ -16,8 +16,14 @@ Route 8, the layout that was signed off. The banks stand in a row along the
 north edge, the two small SRAMs on the east edge, and the logic fills the
 south.
 
-**Status: released as 1.0.** Release 1.0 is commit ec2fdbb, tagged `v1.0`.
-`make release` from a fresh clone of it rebuilt route 8 to the last cell,
+**Status: released as 1.0.** Releases are named by commit, and the
+repository carries no tags:
+
+| Release | Commit | Layout | Release run |
+| --- | --- | --- | --- |
+| 1.0 | ec2fdbb | route 8 | `runs/release_1.0.rst` |
+
+`make release` from a fresh clone of ec2fdbb rebuilt route 8 to the last cell,
 gave SIGNOFF PASS with `--release` (30 checks passed, nothing open) and
 passed the project's own checks (`runs/release_1.0.rst`). Route 8's own
 sign-off run is recorded in `runs/signoff_route8.rst`, and the release in
