@@ -75,6 +75,12 @@ printed by ``runs/area_table.py units`` from the synthesis report.
 
 Total with SRAMs: 53,758 cells, 13,989 flip-flops, 20,495.2 um2 including the SRAMs.
 
+A kept level also costs inverters at its borders that the flat netlist does
+not have. For the configuration unit this is about 500 of its 2,459 cells
+(its active set feeds the readers from the flip-flops' inverted outputs in the
+flat netlist), so a change that only moves such inverters shows in this table
+and not in the flat count.
+
 Within the units, the search's 32 engines take 19,744 cells and 3,840
 flip-flops (617 cells and 120 flip-flops each), and the largest register
 groups outside them are these (flat synthesis, flip-flops by register name):
@@ -142,12 +148,18 @@ so every count is 10 above the README's.
      - 148
      - 3,523
      - +172.6
+   * - scan_stitch
+     - 55,137
+     - 626
+     - 0
+     - 0
+     - +63.9
    * - global_place
      - 54,713
-     - 941
-     - 739
-     - 2,209
-     - +72.9
+     - 620
+     - 1,044
+     - 2,504
+     - +9.0
    * - detail_place
      - 54,946
      - 233
@@ -160,12 +172,18 @@ so every count is 10 above the README's.
      - 0
      - 0
      - +158.8
+   * - scan_reorder
+     - 55,561
+     - 0
+     - 46
+     - 0
+     - -3.4
    * - clock_repair
      - 56,123
      - 985
-     - 469
+     - 423
      - 1,888
-     - +53.9
+     - +57.3
    * - global_route
      - 56,229
      - 213
@@ -215,10 +233,10 @@ so every count is 10 above the README's.
      - +661
      - +158.8
    * - scan enable tree
-     - 321
-     - 10
+     - 626
+     - 315
      - +311
-     - +78.4
+     - +31.8
    * - port buffers
      - 192
      - 16
@@ -240,8 +258,10 @@ Synthesized cells 52,642, final cells 56,230; 17,024 synthesized cells changed m
 The first global placement adds most of the buffers: 2,017 cells, kept from
 the repair that timing-driven placement runs at two overflow points. The
 detailed placement's own repair found only 7 nets to mend on top of them. The
-clock tree (661 cells), the scan enable tree (311) and the port buffers (176)
-follow from the design and the sign-off rules. Hold repair adds 739 buffers.
+same timing-driven placement takes out about half of the 626 buffers of the
+scan enable tree that the stitching builds. The clock tree (661 cells), the
+scan enable tree (311) and the port buffers (176) follow from the design and
+the sign-off rules. Hold repair adds 739 buffers.
 The "other" row is mostly synthesis buffers that timing-driven placement
 removed.
 

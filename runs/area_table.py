@@ -12,7 +12,7 @@ Prints reStructuredText list tables.
 import re
 import sys
 
-STAGES = ["scan_swap", "global_place_first", "global_place", "detail_place", "clock_tree",
+STAGES = ["scan_swap", "global_place_first", "scan_stitch", "global_place", "detail_place", "clock_tree", "scan_reorder",
           "clock_repair", "global_route", "detail_route", "eco", "final"]
 PHYSICAL = re.compile(r"^(TAP_|PHY_EDGE_|FILLER_|DECAP)")
 KINDS = [
