@@ -59,9 +59,11 @@ built = "build/handoff/sicd_*_*.sdc"
 committed = "views/timing/*.rpt"
 built = "build/handoff/timing/*.rpt"
 
-# Activity for power and drop, from the testbench's workload run
+# Activity for power and drop, from the testbench's workload run, with power
+# reported at the slow corner
 [power]
 workload = "test=workload"
+corner = "SS"
 
 # Outline, frozen at RTL freeze (die 244.242 x 162.810 um, core 241.002 x 159.570 um)
 [[goal]]
