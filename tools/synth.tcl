@@ -35,7 +35,7 @@ read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 report_results
 report_results > $out_dir/results.txt
