@@ -168,6 +168,88 @@ foreach entry [lsort -integer -decreasing -index 0 $pairs] {
 lassign [hold_tns] tns setup
 puts [format "clock_tree: after shared branches, hold TNS %.1f ps (FF), setup WNS %.1f ps (SS)" $tns $setup]
 
+# Earlier clock for the worst launches
+# The worst setup paths run from a few gated groups whose clock arrives after
+# that of the registers they feed. For each gate that launches one of the 20
+# worst paths at SS, we try its clock pin on each tree net above it and on the
+# nets that feed the gates of the registers it reaches. A move stays only if
+# it raises the setup WNS at SS by 1 ps or more and keeps the hold TNS at FF.
+proc worst_setup_paths {count} {
+    set found {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[get_property $start direction] eq "output" && [get_property $end direction] eq "input"} {
+            lappend found [list [get_full_name [get_property $start instance]] [get_full_name [get_property $end instance]] [get_property $path slack]]
+        }
+    }
+    return $found
+}
+
+proc tree_nets_above {net} {
+    set found {}
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        lappend found $net
+    }
+    return $found
+}
+
+set launches [dict create]
+foreach path [worst_setup_paths 20] {
+    lassign $path start end slack
+    set start_inst [$block findInst $start]
+    set end_inst [$block findInst $end]
+    if {$start_inst eq "NULL" || $end_inst eq "NULL" || ![dict exists $gate_of $start_inst]} {
+        continue
+    }
+    set gate [dict get $gate_of $start_inst]
+    if {![dict exists $launches $gate]} {
+        dict set launches $gate {}
+    }
+    if {[dict exists $gate_of $end_inst] && [dict get $gate_of $end_inst] ne $gate} {
+        dict lappend launches $gate [[[dict get $gate_of $end_inst] findITerm CLK] getNet]
+    }
+}
+dict for {gate captures} $launches {
+    set term [$gate findITerm CLK]
+    set old [$term getNet]
+    set candidates [lsort -unique [concat [tree_nets_above $old] $captures]]
+    set best {}
+    foreach feed $candidates {
+        if {$feed eq $old} {
+            continue
+        }
+        $term disconnect
+        $term connect $feed
+        lassign [hold_tns] trial_tns trial_setup
+        puts [format "clock_tree: early launch %s on %s: setup WNS %.1f ps, hold TNS %.1f ps" [$gate getName] [$feed getName] $trial_setup $trial_tns]
+        if {$trial_setup >= $setup + 1.0 && $trial_tns >= $tns && (![llength $best] || $trial_setup > [lindex $best 1])} {
+            set best [list $feed $trial_setup $trial_tns]
+        }
+        $term disconnect
+        $term connect $old
+    }
+    if {[llength $best]} {
+        lassign $best feed setup tns
+        $term disconnect
+        $term connect $feed
+        puts [format "clock_tree: early launch %s moved to %s: setup WNS %.1f ps, hold TNS %.1f ps" [$gate getName] [$feed getName] $setup $tns]
+    } else {
+        puts [format "clock_tree: early launch %s left on %s" [$gate getName] [$old getName]]
+    }
+}
+lassign [hold_tns] tns setup
+puts [format "clock_tree: after early launches, hold TNS %.1f ps (FF), setup WNS %.1f ps (SS)" $tns $setup]
+
 # Arrival of a rising clock edge at a pin, late side, in one scene
 proc clock_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }

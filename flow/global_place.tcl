@@ -20,7 +20,7 @@ set options {}
 if {[info exists ::env(FLOW_INCREMENTAL)] && $::env(FLOW_INCREMENTAL)} {
     lappend options -incremental
 }
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 {*}$options
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1 {*}$options
 
 estimate_parasitics -placement
 report_worst_slack -max

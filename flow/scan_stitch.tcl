@@ -158,9 +158,9 @@ set lengths [lmap chain $chains { llength $chain }]
 puts "scan_stitch: chain lengths $lengths"
 
 # scan_en tree
-# Every SE pin is grouped with its neighbours, 24 to a leaf buffer, and the
+# Every SE pin is grouped with its neighbours, 48 to a leaf buffer, and the
 # leaves are grouped again until one level fits on the port.
-set leaf_size 24
+set leaf_size 48
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set scan_en_net [port_net scan_en]
 set loads [lmap flop $flops { $flop findITerm SE }]
