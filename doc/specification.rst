@@ -247,6 +247,15 @@ Rule 4 is applied before a peak takes a place, so the residues of cancelled
 bursts, which often stay above the threshold, never crowd out a weaker new
 burst. The list is not changed during a search.
 
+The rank judges lag L in the cycle in which lag L + 2 arrives from the chain.
+The sequencer keeps each listed lag as its position in the circular buffer,
+(8 win_base + L) mod 16,384. A lag of the previous window keeps its position
+when the window moves on, and in the new window that position is its lag less
+A. The rank counts the position of each arriving lag beside the lag itself and
+compares it with all 32 entries, whichever window they came from. Listed lags,
+counted in the current window, lie between 8 and 11,256 and searched lags
+between 5,464 and 11,287, so two positions are equal only for equal lags.
+
 Despread and tracking
 ---------------------
 

@@ -1,9 +1,9 @@
 // Threshold and rank of the correlator peaks.
 // After each pass we shift the engines' energies out of the chain, one lag a
 // cycle, and the lags of the whole search arrive in ascending order. A lag is
-// judged once the two lags after it have arrived, against its four
-// neighbours, the threshold and the decoded-lag list, and a peak is then
-// inserted into a table of eight kept strongest first.
+// judged as the second lag after it arrives, against its four neighbours, the
+// threshold and the decoded-lag list, and a peak is then inserted into a table
+// of eight kept strongest first.
 
 module corr_rank #(
     parameter ENGINES = 32
@@ -14,18 +14,18 @@ module corr_rank #(
 
     input  wire             search_start,
     input  wire             search_abort,
+    input  wire [10:0]      win_base,
     input  wire [19:0]      cfg_threshold,
 
     input  wire [31:0]      list_valid,
-    input  wire [31:0]      list_previous,
-    input  wire [32*14-1:0] list_lag,
+    input  wire [32*14-1:0] list_position,
 
     input  wire             chain_ready,
     input  wire [19:0]      chain_head,
     output reg              chain_shift,
 
     output reg              rank_done,
-    output reg  [3:0]       peak_count,
+    output wire [3:0]       peak_count,
     output wire [8*14-1:0]  peak_lag,
     output wire [8*20-1:0]  peak_energy
 );
@@ -36,7 +36,7 @@ module corr_rank #(
   localparam [6:0] LAST_ENGINE = LAST_INDEX[6:0];
   localparam [13:0] FIRST_LAG = 14'd5464;
   localparam [13:0] LAST_LAG = LAST_VALUE[13:0];
-  localparam [13:0] ADVANCE = 14'd5464;
+  localparam [10:0] FIRST_WORD = 11'd683;
   localparam [13:0] CENTRE_LOW = 14'd5474;
   localparam [13:0] CENTRE_HIGH = 14'd11258;
 
@@ -49,7 +49,7 @@ module corr_rank #(
   reg        active;
   reg [6:0]  shift_left;
   reg [13:0] lag;
-  reg [13:0] lag_ahead;
+  reg [13:0] position;
   reg [4:0]  finish;
 
   wire pass_shifted = chain_shift & (shift_left == 7'd0);
@@ -82,8 +82,10 @@ module corr_rank #(
       .gated_clk  (count_clk)
   );
 
-  // The lag ahead is the same lag counted in the previous window's offsets,
-  // which is how the list holds that window's lags.
+  // The list holds window positions rather than lags, so that one position
+  // beside the lag serves the entries of both windows. The position of lag L
+  // is (8 win_base + L) mod 16,384, and a lag of the previous window keeps its
+  // position, which is its lag less A in this window.
   always @(posedge count_clk) begin
     if (chain_ready) begin
       shift_left <= LAST_ENGINE;
@@ -92,21 +94,21 @@ module corr_rank #(
     end
     if (search_start) begin
       lag <= FIRST_LAG;
-      lag_ahead <= FIRST_LAG + ADVANCE;
+      position <= {win_base + FIRST_WORD, 3'd0};
     end else if (chain_shift) begin
       lag <= lag + 14'd1;
-      lag_ahead <= lag_ahead + 14'd1;
+      position <= position + 14'd1;
     end
   end
 
   // arrival
-  // Each lag is compared with every listed lag here, and the centre flag
+  // Each lag is compared with every listed position here, and the centre flag
   // says whether the lag two before it lies in the accepted range.
   reg        arrived;
   reg [19:0] arrived_energy;
-  reg [13:0] arrived_lag;
   reg        arrived_centre;
-  reg [31:0] arrived_listed;
+  reg        arrived_listed;
+  reg [31:0] listed_match;
   wire       arrival_clk;
 
   always @(posedge clk) begin
@@ -124,39 +126,30 @@ module corr_rank #(
       .gated_clk  (arrival_clk)
   );
 
+  always @* begin
+    for (slot = 0; slot < 32; slot = slot + 1) begin
+      listed_match[slot] = list_valid[slot] & (list_position[14*slot +: 14] == position);
+    end
+  end
+
   always @(posedge arrival_clk) begin
     arrived_energy <= chain_head;
-    arrived_lag <= lag;
     arrived_centre <= (lag >= CENTRE_LOW) & (lag <= CENTRE_HIGH);
-    for (slot = 0; slot < 32; slot = slot + 1) begin
-      arrived_listed[slot] <= list_valid[slot]
-                              & (list_lag[14*slot +: 14] == (list_previous[slot] ? lag_ahead : lag));
-    end
+    arrived_listed <= |listed_match;
   end
 
   // five-lag window
-  // After lag n arrives the window holds lags n - 4 to n, and its centre is
-  // n - 2. Each lag is compared with the two before it on arrival, and the
-  // centre needs the results of itself and of the two lags after it.
-  reg        judged;
+  // While lag n is in the arrival register, the window holds lags n - 4 to
+  // n - 1 and the centre is n - 2. Each lag is compared with the two before it
+  // on arrival, and the centre is judged then, with the results of itself and
+  // of lag n - 1 from the window and those of lag n as they arrive. The count
+  // shows n + 1 in that cycle.
   reg [19:0] energy_newest;
   reg [19:0] energy_next;
-  reg [19:0] energy_centre;
-  reg [13:0] lag_newest;
-  reg [2:0]  above_one;
-  reg [2:0]  above_two;
-  reg [4:0]  listed_near;
-  reg        centre_accepted;
-  reg        centre_over;
+  reg [1:0]  above_one;
+  reg [1:0]  above_two;
+  reg [3:0]  listed_near;
   wire       window_clk;
-
-  always @(posedge clk) begin
-    if (rst | restart) begin
-      judged <= 1'b0;
-    end else begin
-      judged <= arrived;
-    end
-  end
 
   clock_gate u_window_gate (
       .clk        (clk),
@@ -165,24 +158,25 @@ module corr_rank #(
       .gated_clk  (window_clk)
   );
 
+  wire newest_above_one = arrived_energy > energy_newest;
+  wire newest_above_two = arrived_energy > energy_next;
+
   always @(posedge window_clk) begin
     energy_newest <= arrived_energy;
     energy_next <= energy_newest;
-    energy_centre <= energy_next;
-    lag_newest <= arrived_lag;
-    above_one <= {above_one[1:0], arrived_energy > energy_newest};
-    above_two <= {above_two[1:0], arrived_energy > energy_next};
-    listed_near <= {listed_near[3:0], |arrived_listed};
-    centre_accepted <= arrived_centre;
-    centre_over <= energy_next >= cfg_threshold;
+    above_one <= {above_one[0], newest_above_one};
+    above_two <= {above_two[0], newest_above_two};
+    listed_near <= {listed_near[2:0], arrived_listed};
   end
 
   // A tie goes to the lower lag, so the centre must beat the lags before it
   // and at least equal the lags after it.
-  wire peak = judged & centre_accepted & centre_over & above_one[2] & above_two[2]
-              & ~above_one[1] & ~above_two[0] & ~|listed_near;
+  wire peak = arrived & arrived_centre & (energy_next >= cfg_threshold) & above_one[1] & above_two[1]
+              & ~above_one[0] & ~newest_above_two & ~arrived_listed & ~|listed_near;
 
   // candidate peak and its comparison with the table
+  // Peaks lie at least three lags apart, so the candidate registers hold
+  // until the candidate is placed.
   reg        candidate;
   reg [19:0] candidate_energy;
   reg [13:0] candidate_lag;
@@ -204,8 +198,8 @@ module corr_rank #(
   );
 
   always @(posedge candidate_clk) begin
-    candidate_energy <= energy_centre;
-    candidate_lag <= lag_newest - 14'd2;
+    candidate_energy <= energy_next;
+    candidate_lag <= lag - 14'd3;
   end
 
   // A kept peak has a lower lag than the candidate, so it stays ahead on
@@ -223,8 +217,6 @@ module corr_rank #(
 
   reg        placing;
   reg [7:0]  placing_ahead;
-  reg [19:0] placing_energy;
-  reg [13:0] placing_lag;
   wire       placing_clk;
 
   always @(posedge clk) begin
@@ -244,8 +236,6 @@ module corr_rank #(
 
   always @(posedge placing_clk) begin
     placing_ahead <= ahead;
-    placing_energy <= candidate_energy;
-    placing_lag <= candidate_lag;
   end
 
   // insertion
@@ -272,13 +262,13 @@ module corr_rank #(
 
   always @(posedge table_clk) begin
     if (at_place[0]) begin
-      kept_energy[0] <= placing_energy;
-      kept_lag[0] <= placing_lag;
+      kept_energy[0] <= candidate_energy;
+      kept_lag[0] <= candidate_lag;
     end
     for (slot = 1; slot < 8; slot = slot + 1) begin
       if (at_place[slot]) begin
-        kept_energy[slot] <= placing_energy;
-        kept_lag[slot] <= placing_lag;
+        kept_energy[slot] <= candidate_energy;
+        kept_lag[slot] <= candidate_lag;
       end else if (!placing_ahead[slot]) begin
         kept_energy[slot] <= kept_energy[slot-1];
         kept_lag[slot] <= kept_lag[slot-1];
@@ -287,20 +277,19 @@ module corr_rank #(
   end
 
   // result
-  // The last lag leaves the chain in the cycle before finish[0], and five
-  // cycles later the table holds its final peaks.
+  // The last lag leaves the chain in the cycle before finish[0], and the
+  // table holds its final peaks from finish[2] on. The count is read only with
+  // rank_done.
   always @(posedge clk) begin
     if (rst | restart) begin
       rank_done <= 1'b0;
-      peak_count <= 4'd0;
     end else begin
       rank_done <= finish[4];
-      if (finish[4]) begin
-        peak_count <= {3'd0, kept[0]} + {3'd0, kept[1]} + {3'd0, kept[2]} + {3'd0, kept[3]}
-                    + {3'd0, kept[4]} + {3'd0, kept[5]} + {3'd0, kept[6]} + {3'd0, kept[7]};
-      end
     end
   end
+
+  assign peak_count = {3'd0, kept[0]} + {3'd0, kept[1]} + {3'd0, kept[2]} + {3'd0, kept[3]}
+                    + {3'd0, kept[4]} + {3'd0, kept[5]} + {3'd0, kept[6]} + {3'd0, kept[7]};
 
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_peak
@@ -316,7 +305,7 @@ module corr_rank #(
   a_no_ready_while_shifting: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       chain_shift |-> !chain_ready);
   a_search_drained: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
-      finish[4] |-> !arrived && !judged && !candidate && !placing);
+      finish[4] |-> !arrived && !candidate && !placing);
 
   // The kept peaks are a sorted prefix of the table, apart from each other
   // and clear of every listed lag.
@@ -338,8 +327,7 @@ module corr_rank #(
     for (entry = 0; entry < 32; entry = entry + 1) begin : g_listed
       a_clear_of_list: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
           insert && list_valid[entry]
-          |-> (list_previous[entry] ? list_lag[14*entry +: 14] - ADVANCE : list_lag[14*entry +: 14])
-              - placing_lag + 14'd2 > 14'd4);
+          |-> list_position[14*entry +: 14] - {win_base + candidate_lag[13:3], candidate_lag[2:0]} + 14'd2 > 14'd4);
     end
   endgenerate
 

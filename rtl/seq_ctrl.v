@@ -513,8 +513,12 @@ module seq_ctrl (
   // with every lag, so the order of the entries changes nothing. Every shift
   // inverts the lags that move on, which saves an inverter behind each of the
   // kit's flops, so the odd entries hold their lag inverted.
+  // Each lag is kept as its window position, (8 win_base + lag) mod 16,384,
+  // which stays the same when the window moves on. The rank then compares
+  // every entry with one position, whichever window the entry came from.
   wire list_full = list_valid[31];
   wire list_insert = sub_finish & ~list_full;
+  wire [13:0] list_position = {win_base + canc_lag[13:3], canc_lag[2:0]};
 
   wire flags_clk;
 
@@ -549,7 +553,7 @@ module seq_ctrl (
   );
 
   always @(posedge list_clk) begin
-    list_entries <= {~list_entries[31*14-1:0], canc_lag};
+    list_entries <= {~list_entries[31*14-1:0], list_position};
   end
 
   genvar entry;
