@@ -557,6 +557,13 @@ skid register whether or not the client is stalled, and the client's pipeline
 takes the word from there when it resumes. A denied write keeps its address and
 data until it is granted.
 
+The correlator, the despreader and the subtraction share one skid register,
+which the arbiter grants like a ninth bank. They never read at the same time,
+because a despread follows its search and the subtraction follows the last
+despread of its iteration. The re-estimation reads during despreads, so it has
+a skid register of its own. The writer and the subtraction's writes share one
+write-data register in the same way.
+
 The subtraction is one client that needs its read bank and its write bank in
 the same cycle, and is granted only when both are free. It reads word w and
 writes it back d cycles later, when the read stream is on word w + d, so d must

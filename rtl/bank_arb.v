@@ -23,7 +23,7 @@ module bank_arb (
     input  wire          desp_req,
     input  wire [10:0]   desp_addr,
     output reg           desp_stall,
-    output reg  [127:0]  desp_rdata,
+    output wire [127:0]  desp_rdata,
     output reg           desp_rvalid,
 
     input  wire          reest_req,
@@ -49,9 +49,10 @@ module bank_arb (
 );
 
   // Two registers besides the banks are taken like a ninth and a tenth bank.
-  // The correlator and the subtraction's reads return through one data
-  // register, and the writer and the subtraction's writes go through one
-  // write-data register that feeds every bank.
+  // The correlator, the despreader and the subtraction's reads return through
+  // one data register, and the writer and the subtraction's writes go through
+  // one write-data register that feeds every bank. The three readers that
+  // share the read register never run at the same time.
   localparam [9:0] JOINT_READ = 10'h100;
   localparam [9:0] WRITE_DATA = 10'h200;
 
@@ -81,7 +82,7 @@ module bank_arb (
   wire       sub_req = sub_rd_req | sub_wr_req;
   wire [9:0] wr_need = wr_req ? (WRITE_DATA | {2'b00, wr_bank}) : 10'd0;
   wire [9:0] corr_need = corr_req ? (JOINT_READ | {2'b00, corr_bank}) : 10'd0;
-  wire [9:0] desp_need = desp_req ? {2'b00, desp_bank} : 10'd0;
+  wire [9:0] desp_need = desp_req ? (JOINT_READ | {2'b00, desp_bank}) : 10'd0;
   wire [9:0] reest_need = reest_req ? {2'b00, reest_bank} : 10'd0;
   wire [9:0] sub_rd_need = sub_rd_req ? (JOINT_READ | {2'b00, sub_rd_bank}) : 10'd0;
   wire [9:0] sub_wr_need = sub_wr_req ? (WRITE_DATA | {2'b00, sub_wr_bank}) : 10'd0;
@@ -194,8 +195,8 @@ module bank_arb (
   reg [7:0]   joint_output;
   reg         joint_access_sub;
   reg         joint_output_sub;
-  reg [7:0]   desp_access;
-  reg [7:0]   desp_output;
+  reg         joint_access_desp;
+  reg         joint_output_desp;
   reg [7:0]   reest_access;
   reg [7:0]   reest_output;
   reg [127:0] joint_rdata;
@@ -206,8 +207,8 @@ module bank_arb (
       joint_output <= 8'd0;
       joint_access_sub <= 1'b0;
       joint_output_sub <= 1'b0;
-      desp_access <= 8'd0;
-      desp_output <= 8'd0;
+      joint_access_desp <= 1'b0;
+      joint_output_desp <= 1'b0;
       reest_access <= 8'd0;
       reest_output <= 8'd0;
       corr_rvalid <= 1'b0;
@@ -215,17 +216,17 @@ module bank_arb (
       desp_rvalid <= 1'b0;
       reest_rvalid <= 1'b0;
     end else begin
-      joint_access <= corr_use | sub_rd_use;
+      joint_access <= corr_use | desp_use | sub_rd_use;
       joint_access_sub <= grant[SUB] & sub_rd_req;
-      desp_access <= desp_use;
+      joint_access_desp <= grant[DESP];
       reest_access <= reest_use;
       joint_output <= joint_access;
       joint_output_sub <= joint_access_sub;
-      desp_output <= desp_access;
+      joint_output_desp <= joint_access_desp;
       reest_output <= reest_access;
-      corr_rvalid <= (|joint_output) & ~joint_output_sub;
+      corr_rvalid <= (|joint_output) & ~joint_output_sub & ~joint_output_desp;
       sub_rvalid <= (|joint_output) & joint_output_sub;
-      desp_rvalid <= |desp_output;
+      desp_rvalid <= joint_output_desp;
       reest_rvalid <= |reest_output;
     end
   end
@@ -233,27 +234,24 @@ module bank_arb (
   // An idle bank reads as unknown, so only the selected bank is let through
   // and a read register with no read this cycle loads zero.
   reg [127:0] joint_word;
-  reg [127:0] desp_word;
   reg [127:0] reest_word;
 
   always @* begin
     joint_word = 128'd0;
-    desp_word = 128'd0;
     reest_word = 128'd0;
     for (source = 0; source < 8; source = source + 1) begin
       joint_word = joint_word | ({128{joint_output[source]}} & bank_rdata[128*source +: 128]);
-      desp_word = desp_word | ({128{desp_output[source]}} & bank_rdata[128*source +: 128]);
       reest_word = reest_word | ({128{reest_output[source]}} & bank_rdata[128*source +: 128]);
     end
   end
 
   always @(posedge clk) begin
     joint_rdata <= joint_word;
-    desp_rdata <= desp_word;
     reest_rdata <= reest_word;
   end
 
   assign corr_rdata = joint_rdata;
+  assign desp_rdata = joint_rdata;
   assign sub_rdata = joint_rdata;
 
   // Clients keep a denied request unchanged while stalled.
@@ -266,6 +264,10 @@ module bank_arb (
   a_sub_repeat: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       sub_stall |-> sub_rd_req == $past(sub_rd_req) && sub_wr_req == $past(sub_wr_req)
                     && sub_rd_addr == $past(sub_rd_addr) && sub_wr_addr == $past(sub_wr_addr));
+
+  // The readers of the shared read register take turns.
+  a_joint_readers_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      desp_req |-> ~corr_req & ~sub_req);
 
   // The subtraction reads and writes different banks.
   a_sub_two_banks: assert property (@(posedge clk) disable iff (rst !== 1'b0)
