@@ -618,8 +618,6 @@ module seq_ctrl (
   // on another, so each entry picks its writer.
   reg [15:0] desp_cycles;
   reg [15:0] canc_cycles;
-  reg [15:0] candidate_desp;
-  reg [15:0] candidate_canc;
   reg        candidate_desp_valid;
   reg        candidate_canc_valid;
 
@@ -657,12 +655,12 @@ module seq_ctrl (
 
   wire desp_count_clk;
   wire canc_count_clk;
-  wire desp_candidate_clk;
-  wire canc_candidate_clk;
 
+  // The despread count stops in the cycle the despread ends, so that it still
+  // holds the tag's count in the next cycle, when the maximum takes it.
   clock_gate u_desp_count_gate (
       .clk        (clk),
-      .enable     (desp_launch | desp_active | rst),
+      .enable     (desp_launch | (desp_active & ~desp_done) | rst),
       .test_enable(scan_en),
       .gated_clk  (desp_count_clk)
   );
@@ -672,20 +670,6 @@ module seq_ctrl (
       .enable     (reest_launch | sub_launch | canc_active | rst),
       .test_enable(scan_en),
       .gated_clk  (canc_count_clk)
-  );
-
-  clock_gate u_desp_candidate_gate (
-      .clk        (clk),
-      .enable     (desp_end | rst),
-      .test_enable(scan_en),
-      .gated_clk  (desp_candidate_clk)
-  );
-
-  clock_gate u_canc_candidate_gate (
-      .clk        (clk),
-      .enable     (canc_end | rst),
-      .test_enable(scan_en),
-      .gated_clk  (canc_candidate_clk)
   );
 
   always @(posedge desp_count_clk) begin
@@ -704,14 +688,11 @@ module seq_ctrl (
     end
   end
 
-  always @(posedge desp_candidate_clk) begin
-    candidate_desp <= desp_cycles;
-  end
-
-  always @(posedge canc_candidate_clk) begin
-    candidate_canc <= busy_total;
-  end
-
+  // In the cycle after a tag's busy cycles are written, the count of a
+  // despread still stands in desp_cycles and a canceller's total in the tag's
+  // own entry, which canc_index still selects.
+  wire [15:0] candidate_desp = desp_cycles;
+  wire [15:0] candidate_canc = busy[16*canc_index +: 16];
   wire [15:0] busy_step = (candidate_desp_valid & (candidate_desp > busy_max)) ? candidate_desp : busy_max;
 
   always @(posedge clk) begin
