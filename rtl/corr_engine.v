@@ -101,7 +101,9 @@ module corr_engine (
   // partial product
   // The sum starts from 512 so that the square arrives rounded. The low two
   // bits of every step leave the partial sum, and we keep those of the last
-  // three steps, which are bits 10 to 15 of the square.
+  // three steps, which are bits 10 to 15 of the square. The middle pair is
+  // held inverted, so that each pair loads from the inverted output of the
+  // kit's flops before it without an inverter.
   reg  [13:0] partial;
   reg  [5:0]  low;
 
@@ -110,7 +112,7 @@ module corr_engine (
 
   always @(posedge step_clk) begin
     partial <= step_sum[15:2];
-    low <= {step_sum[1:0], low[5:2]};
+    low <= {step_sum[1:0], ~low[5:4], ~low[3:2]};
   end
 
   // energy
@@ -119,7 +121,7 @@ module corr_engine (
   // 65,535.
   reg  [19:0] energy;
 
-  wire [16:0] rounded = {partial[10:0], low};
+  wire [16:0] rounded = {partial[10:0], low[5:4], ~low[3:2], low[1:0]};
   wire [15:0] square = rounded[15:0] | {16{rounded[16]}};
   wire [19:0] energy_base = energy_first ? 20'd0 : energy;
 
