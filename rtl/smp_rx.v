@@ -32,8 +32,8 @@ module smp_rx (
 
   // Words to the next window-ready, less one because the count ends at zero
   // (2,048 words for W, then 683 for A).
-  localparam [11:0] FIRST_WORDS = 12'd2047;
-  localparam [11:0] ADVANCE_WORDS = 12'd682;
+  localparam [10:0] FIRST_WORDS = 11'd2047;
+  localparam [10:0] ADVANCE_WORDS = 11'd682;
 
   // port register
   reg        ready_q;
@@ -102,9 +102,8 @@ module smp_rx (
   assign cfg_data = beat_data;
 
   // fill count
-  reg [11:0] words_left;
-  reg [15:0] next_number;
-  wire       window_done = wr_req & (words_left == 12'd0);
+  reg [10:0] words_left;
+  wire       window_done = wr_req & (words_left == 11'd0);
   wire       count_clk;
 
   clock_gate u_count_gate (
@@ -120,15 +119,17 @@ module smp_rx (
       words_left <= FIRST_WORDS;
     end else begin
       write_pos <= write_pos + 11'd1;
-      if (words_left == 12'd0) begin
+      if (words_left == 11'd0) begin
         words_left <= ADVANCE_WORDS;
       end else begin
-        words_left <= words_left - 12'd1;
+        words_left <= words_left - 11'd1;
       end
     end
   end
 
   // window position and number
+  // The number counts up at each window-ready, from all ones at reset, so the
+  // first window is number 0.
   wire window_clk;
 
   clock_gate u_window_gate (
@@ -140,15 +141,14 @@ module smp_rx (
 
   always @(posedge window_clk) begin
     if (rst) begin
-      next_number <= 16'd0;
+      ready_number <= 16'hffff;
     end else begin
-      next_number <= next_number + 16'd1;
+      ready_number <= ready_number + 16'd1;
     end
   end
 
   always @(posedge window_clk) begin
     ready_base <= write_pos + 11'd1;
-    ready_number <= next_number;
   end
 
   always @(posedge clk) begin
