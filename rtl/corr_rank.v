@@ -204,10 +204,10 @@ module corr_rank #(
 
   // A kept peak has a lower lag than the candidate, so it stays ahead on
   // equal energy.
-  reg [7:0]  kept;
-  reg [19:0] kept_energy [0:7];
-  reg [13:0] kept_lag [0:7];
-  reg [7:0]  ahead;
+  reg  [7:0]  kept;
+  wire [19:0] kept_energy [0:7];
+  wire [13:0] kept_lag [0:7];
+  reg  [7:0]  ahead;
 
   always @* begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
@@ -240,17 +240,11 @@ module corr_rank #(
 
   // insertion
   // The peaks ahead stay, the candidate takes the first place after them,
-  // and the rest move down one place, the last one out of the table.
+  // and the rest move down one place, the last one out of the table. Each
+  // place has its own clock gate, so a place ahead keeps its peak with its
+  // clock held.
   wire       insert = placing & ~&placing_ahead;
   wire [7:0] at_place = ~placing_ahead & {placing_ahead[6:0], 1'b1};
-  wire       table_clk;
-
-  clock_gate u_table_gate (
-      .clk        (clk),
-      .enable     (insert | rst),
-      .test_enable(scan_en),
-      .gated_clk  (table_clk)
-  );
 
   always @(posedge clk) begin
     if (rst | restart) begin
@@ -260,21 +254,35 @@ module corr_rank #(
     end
   end
 
-  always @(posedge table_clk) begin
-    if (at_place[0]) begin
-      kept_energy[0] <= candidate_energy;
-      kept_lag[0] <= candidate_lag;
-    end
-    for (slot = 1; slot < 8; slot = slot + 1) begin
-      if (at_place[slot]) begin
-        kept_energy[slot] <= candidate_energy;
-        kept_lag[slot] <= candidate_lag;
-      end else if (!placing_ahead[slot]) begin
-        kept_energy[slot] <= kept_energy[slot-1];
-        kept_lag[slot] <= kept_lag[slot-1];
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_place
+      wire        place_clk;
+      reg  [19:0] energy;
+      reg  [13:0] lag;
+
+      clock_gate u_gate (
+          .clk        (clk),
+          .enable     ((insert & ~placing_ahead[entry]) | rst),
+          .test_enable(scan_en),
+          .gated_clk  (place_clk)
+      );
+
+      if (entry == 0) begin : g_first
+        always @(posedge place_clk) begin
+          energy <= candidate_energy;
+          lag <= candidate_lag;
+        end
+      end else begin : g_later
+        always @(posedge place_clk) begin
+          energy <= at_place[entry] ? candidate_energy : kept_energy[entry-1];
+          lag <= at_place[entry] ? candidate_lag : kept_lag[entry-1];
+        end
       end
+
+      assign kept_energy[entry] = energy;
+      assign kept_lag[entry] = lag;
     end
-  end
+  endgenerate
 
   // result
   // The last lag leaves the chain in the cycle before finish[0], and the
