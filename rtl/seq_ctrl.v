@@ -257,10 +257,9 @@ module seq_ctrl (
     window_number <= ready_number;
   end
 
+  // No reset: window-ready starts the count before any status packet reads it.
   always @(posedge clk) begin
-    if (rst) begin
-      window_cycles <= 20'd0;
-    end else if (win_ready) begin
+    if (win_ready) begin
       window_cycles <= 20'd1;
     end else if (window_cycles != 20'hfffff) begin
       window_cycles <= window_cycles + 20'd1;
@@ -392,10 +391,9 @@ module seq_ctrl (
       .gated_clk  (timer_clk)
   );
 
+  // No reset: timer_run, which is reset, qualifies every read of the count.
   always @(posedge timer_clk) begin
-    if (rst) begin
-      timer <= 20'd0;
-    end else if (timer_start) begin
+    if (timer_start) begin
       timer <= 20'd1;
     end else begin
       timer <= timer + 20'd1;
