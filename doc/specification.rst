@@ -247,6 +247,15 @@ Rule 4 is applied before a peak takes a place, so the residues of cancelled
 bursts, which often stay above the threshold, never crowd out a weaker new
 burst. The list is not changed during a search.
 
+The rank judges lag L in the cycle in which lag L + 2 arrives from the chain.
+The sequencer keeps each listed lag as its position in the circular buffer,
+(8 win_base + L) mod 16,384. A lag of the previous window keeps its position
+when the window moves on, and in the new window that position is its lag less
+A. The rank counts the position of each arriving lag beside the lag itself and
+compares it with all 32 entries, whichever window they came from. Listed lags,
+counted in the current window, lie between 8 and 11,256 and searched lags
+between 5,464 and 11,287, so two positions are equal only for equal lags.
+
 Despread and tracking
 ---------------------
 
@@ -547,6 +556,13 @@ the rest round-robin. Every SRAM read is captured in the cycle after it into a
 skid register whether or not the client is stalled, and the client's pipeline
 takes the word from there when it resumes. A denied write keeps its address and
 data until it is granted.
+
+The correlator, the despreader and the subtraction share one skid register,
+which the arbiter grants like a ninth bank. They never read at the same time,
+because a despread follows its search and the subtraction follows the last
+despread of its iteration. The re-estimation reads during despreads, so it has
+a skid register of its own. The writer and the subtraction's writes share one
+write-data register in the same way.
 
 The subtraction is one client that needs its read bank and its write bank in
 the same cycle, and is granted only when both are free. It reads word w and

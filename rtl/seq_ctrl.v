@@ -257,10 +257,9 @@ module seq_ctrl (
     window_number <= ready_number;
   end
 
+  // No reset: window-ready starts the count before any status packet reads it.
   always @(posedge clk) begin
-    if (rst) begin
-      window_cycles <= 20'd0;
-    end else if (win_ready) begin
+    if (win_ready) begin
       window_cycles <= 20'd1;
     end else if (window_cycles != 20'hfffff) begin
       window_cycles <= window_cycles + 20'd1;
@@ -392,10 +391,9 @@ module seq_ctrl (
       .gated_clk  (timer_clk)
   );
 
+  // No reset: timer_run, which is reset, qualifies every read of the count.
   always @(posedge timer_clk) begin
-    if (rst) begin
-      timer <= 20'd0;
-    end else if (timer_start) begin
+    if (timer_start) begin
       timer <= 20'd1;
     end else begin
       timer <= timer + 20'd1;
@@ -513,8 +511,12 @@ module seq_ctrl (
   // with every lag, so the order of the entries changes nothing. Every shift
   // inverts the lags that move on, which saves an inverter behind each of the
   // kit's flops, so the odd entries hold their lag inverted.
+  // Each lag is kept as its window position, (8 win_base + lag) mod 16,384,
+  // which stays the same when the window moves on. The rank then compares
+  // every entry with one position, whichever window the entry came from.
   wire list_full = list_valid[31];
   wire list_insert = sub_finish & ~list_full;
+  wire [13:0] list_position = {win_base + canc_lag[13:3], canc_lag[2:0]};
 
   wire flags_clk;
 
@@ -549,7 +551,7 @@ module seq_ctrl (
   );
 
   always @(posedge list_clk) begin
-    list_entries <= {~list_entries[31*14-1:0], canc_lag};
+    list_entries <= {~list_entries[31*14-1:0], list_position};
   end
 
   genvar entry;
@@ -614,8 +616,6 @@ module seq_ctrl (
   // on another, so each entry picks its writer.
   reg [15:0] desp_cycles;
   reg [15:0] canc_cycles;
-  reg [15:0] candidate_desp;
-  reg [15:0] candidate_canc;
   reg        candidate_desp_valid;
   reg        candidate_canc_valid;
 
@@ -653,12 +653,12 @@ module seq_ctrl (
 
   wire desp_count_clk;
   wire canc_count_clk;
-  wire desp_candidate_clk;
-  wire canc_candidate_clk;
 
+  // The despread count stops in the cycle the despread ends, so that it still
+  // holds the tag's count in the next cycle, when the maximum takes it.
   clock_gate u_desp_count_gate (
       .clk        (clk),
-      .enable     (desp_launch | desp_active | rst),
+      .enable     (desp_launch | (desp_active & ~desp_done) | rst),
       .test_enable(scan_en),
       .gated_clk  (desp_count_clk)
   );
@@ -668,20 +668,6 @@ module seq_ctrl (
       .enable     (reest_launch | sub_launch | canc_active | rst),
       .test_enable(scan_en),
       .gated_clk  (canc_count_clk)
-  );
-
-  clock_gate u_desp_candidate_gate (
-      .clk        (clk),
-      .enable     (desp_end | rst),
-      .test_enable(scan_en),
-      .gated_clk  (desp_candidate_clk)
-  );
-
-  clock_gate u_canc_candidate_gate (
-      .clk        (clk),
-      .enable     (canc_end | rst),
-      .test_enable(scan_en),
-      .gated_clk  (canc_candidate_clk)
   );
 
   always @(posedge desp_count_clk) begin
@@ -700,14 +686,11 @@ module seq_ctrl (
     end
   end
 
-  always @(posedge desp_candidate_clk) begin
-    candidate_desp <= desp_cycles;
-  end
-
-  always @(posedge canc_candidate_clk) begin
-    candidate_canc <= busy_total;
-  end
-
+  // In the cycle after a tag's busy cycles are written, the count of a
+  // despread still stands in desp_cycles and a canceller's total in the tag's
+  // own entry, which canc_index still selects.
+  wire [15:0] candidate_desp = desp_cycles;
+  wire [15:0] candidate_canc = busy[16*canc_index +: 16];
   wire [15:0] busy_step = (candidate_desp_valid & (candidate_desp > busy_max)) ? candidate_desp : busy_max;
 
   always @(posedge clk) begin
