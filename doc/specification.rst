@@ -251,9 +251,9 @@ Despread and tracking
 ---------------------
 
 The despreader handles one peak at a time. It reads the burst four chips a cycle
-through an eight-word prefetch queue, interpolates the early, on-time and late
-chips, despreads each symbol, de-rotates it with the NCO, runs the carrier and
-timing loops, and writes the soft decisions of the 128 data symbols.
+from the banks, interpolates the early, on-time and late chips, despreads each
+symbol, de-rotates it with the NCO, runs the carrier and timing loops, and
+writes the soft decisions of the 128 data symbols.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -324,10 +324,16 @@ more after symbol k's last chip, which is three symbols at four chips a cycle.
 The timing correction must be in the interpolator when symbol k + 3's first
 chips enter, 9 cycles after symbol k's last chip, and the carrier correction in
 the NCO when symbol k + 3 is de-rotated, after its last chip. The whole
-despreader (prefetch output, interpolation, despread, NCO and loops) freezes as
-one on its stall and counts in chips, so a stall delays a correction without
-changing any value. The prefetch queue absorbs bank stalls, so the core freezes
-only when the queue runs dry.
+despreader (window, interpolation, despread, NCO and loops) freezes as one
+while its next word is missing and counts in chips, so a stall delays a
+correction without changing any value.
+
+The despreader has no prefetch queue. It requests one word a cycle, which is
+also the rate at which the core takes them, so a queue in front of the core
+would never fill, and a denied read costs the core one cycle at any queue depth.
+The core takes every word from the arbiter's read register in the cycle it
+arrives. The re-estimation does keep a four-word queue (with a bypass), because
+it also waits for re-encoded bits.
 
 Phase acquisition
 ~~~~~~~~~~~~~~~~~
@@ -518,7 +524,7 @@ Units and pipelines
        eight strongest
    * - Despreader and tracker
      - desp_*
-     - prefetch queue, interpolation, despread, NCO, loops, soft quantizer
+     - bank reads, interpolation, despread, NCO, loops, soft quantizer
    * - Soft buffer
      - soft_buf, soft_ram
      - two halves of 128 words, one burst each

@@ -2,7 +2,8 @@
 // re-estimation. Requests run ahead of the core while the queue has room for
 // every word in flight, and read data is taken in the one cycle it is valid,
 // stalled or not. With BYPASS an empty queue hands the arriving word straight
-// to the core, which lets four entries keep up with one word a cycle.
+// to the core, which lets four entries keep up with one word a cycle. With
+// DEPTH 0 there is no queue, for a core that takes every word as it arrives.
 // Returning words are matched to their grants, so the words of an aborted
 // burst are dropped however late their requests were granted.
 
@@ -29,24 +30,13 @@ module desp_fetch #(
 
     reg        active;
     reg        more;
-    reg        room;
+    wire       room;
     reg  [9:0] requested;
-    reg  [3:0] reserved;
-    reg  [3:0] count;
     reg [10:0] fetch_position;
     reg        request_held;
     reg        held_current;
     reg [10:0] address_held;
     reg  [1:0] returning;
-
-    // queue pointers, wide enough for DEPTH entries, which must be 4 or 8
-    localparam POINTER_BITS = (DEPTH > 4) ? 3 : 2;
-    localparam ENTRIES = 1 << POINTER_BITS;
-    localparam LAST = DEPTH - 1;
-    localparam [POINTER_BITS-1:0] LAST_ENTRY = LAST[POINTER_BITS-1:0];
-
-    reg [POINTER_BITS-1:0] write_pointer;
-    reg [POINTER_BITS-1:0] read_pointer;
 
     // next request, presented a cycle ahead
     wire present_new = active && more && room;
@@ -60,15 +50,6 @@ module desp_fetch #(
     // A request of this burst granted in the last cycle returns two cycles on.
     wire granted = !bank_stall && request_held && held_current;
     wire arrive = bank_rvalid && returning[1];
-    wire empty = count == 4'd0;
-    wire pass = BYPASS && empty;
-    wire push = arrive && !(pop && pass);
-
-    assign head_valid = !empty || pass && arrive;
-
-    wire [POINTER_BITS-1:0] write_next = (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
-    wire [POINTER_BITS-1:0] read_next = (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
-    wire [3:0] reserved_next = reserved + {3'd0, new_request} - {3'd0, pop};
 
     // request side
     // A request that is denied goes on being presented after an abort or a
@@ -110,56 +91,98 @@ module desp_fetch #(
                 returning <= {returning[0], granted};
         end
 
-    // occupancy: reserved counts queued words and words in flight
-    always @(posedge clk)
-        if (rst || start) begin
-            reserved <= 4'd0;
-            room <= 1'b1;
-            count <= 4'd0;
-            write_pointer <= {POINTER_BITS{1'b0}};
-            read_pointer <= {POINTER_BITS{1'b0}};
-        end else begin
-            reserved <= reserved_next;
-            room <= reserved_next != DEPTH;
-            count <= count + {3'd0, push} - {3'd0, pop && !empty};
-            if (push)
-                write_pointer <= write_next;
-            if (pop && !empty)
-                read_pointer <= read_next;
-        end
-
-    // queue entries, one for every pointer value
-    wire [128*ENTRIES-1:0] entries;
-
-    genvar index;
     generate
-        for (index = 0; index < DEPTH; index = index + 1) begin : queue
-            wire        entry_clock;
-            reg [127:0] word;
+        if (DEPTH == 0) begin : direct
+            // The core takes each word from the arbiter's read register in
+            // the cycle it arrives, so nothing is held here and requests need
+            // no credit. The valid flag is our own returning bit rather than
+            // the arbiter's, which keeps the core's clock enable off the long
+            // wire from the banks. Every grant returns on time (see
+            // returns_in_order below).
+            assign room = 1'b1;
+            assign head = bank_rdata;
+            assign head_valid = returning[1];
 
-            clock_gate u_gate (
-                .clk(clk),
-                .enable(push && write_pointer == index || rst),
-                .test_enable(scan_en),
-                .gated_clk(entry_clock)
-            );
+            taken_on_arrival: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                arrive |-> pop);
+            no_early_pop: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                pop |-> arrive);
+        end else begin : queued
+            reg  [3:0] reserved;
+            reg        room_left;
+            reg  [3:0] count;
 
-            always @(posedge entry_clock)
-                word <= bank_rdata;
+            // queue pointers, wide enough for DEPTH entries, at most 8
+            localparam POINTER_BITS = (DEPTH > 4) ? 3 : (DEPTH > 2) ? 2 : 1;
+            localparam ENTRIES = 1 << POINTER_BITS;
+            localparam LAST = DEPTH - 1;
+            localparam [POINTER_BITS-1:0] LAST_ENTRY = LAST[POINTER_BITS-1:0];
 
-            assign entries[index * 128 +: 128] = word;
-        end
-        for (index = DEPTH; index < ENTRIES; index = index + 1) begin : padding
-            assign entries[index * 128 +: 128] = 128'd0;
+            reg [POINTER_BITS-1:0] write_pointer;
+            reg [POINTER_BITS-1:0] read_pointer;
+
+            wire empty = count == 4'd0;
+            wire pass = BYPASS && empty;
+            wire push = arrive && !(pop && pass);
+
+            assign room = room_left;
+            assign head_valid = !empty || pass && arrive;
+
+            wire [POINTER_BITS-1:0] write_next = (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+            wire [POINTER_BITS-1:0] read_next = (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+            wire [3:0] reserved_next = reserved + {3'd0, new_request} - {3'd0, pop};
+
+            // occupancy: reserved counts queued words and words in flight
+            always @(posedge clk)
+                if (rst || start) begin
+                    reserved <= 4'd0;
+                    room_left <= 1'b1;
+                    count <= 4'd0;
+                    write_pointer <= {POINTER_BITS{1'b0}};
+                    read_pointer <= {POINTER_BITS{1'b0}};
+                end else begin
+                    reserved <= reserved_next;
+                    room_left <= reserved_next != DEPTH;
+                    count <= count + {3'd0, push} - {3'd0, pop && !empty};
+                    if (push)
+                        write_pointer <= write_next;
+                    if (pop && !empty)
+                        read_pointer <= read_next;
+                end
+
+            // queue entries, one for every pointer value
+            wire [128*ENTRIES-1:0] entries;
+
+            genvar index;
+            for (index = 0; index < DEPTH; index = index + 1) begin : queue
+                wire        entry_clock;
+                reg [127:0] word;
+
+                clock_gate u_gate (
+                    .clk(clk),
+                    .enable(push && write_pointer == index || rst),
+                    .test_enable(scan_en),
+                    .gated_clk(entry_clock)
+                );
+
+                always @(posedge entry_clock)
+                    word <= bank_rdata;
+
+                assign entries[index * 128 +: 128] = word;
+            end
+            for (index = DEPTH; index < ENTRIES; index = index + 1) begin : padding
+                assign entries[index * 128 +: 128] = 128'd0;
+            end
+
+            assign head = pass ? bank_rdata : entries[read_pointer * 128 +: 128];
+
+            no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                push |-> count != DEPTH || pop);
+            no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                pop |-> head_valid);
         end
     endgenerate
 
-    assign head = pass ? bank_rdata : entries[read_pointer * 128 +: 128];
-
-    no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        push |-> count != DEPTH || pop);
-    no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        pop |-> head_valid);
     returns_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         returning[1] |-> bank_rvalid);
 

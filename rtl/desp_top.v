@@ -1,10 +1,10 @@
-// The despreader and tracker take one word of the prefetch queue, four
-// chips, in each step of the core. Every stage from the queue output to the
-// soft quantizer advances in steps only, so the core freezes as one when the
-// queue runs dry and a stall changes no value. The errors of symbol m update
-// the loop state between the last group of symbol m + 2 and the first group
-// of symbol m + 3, and the carrier loop starts from symbol 4 at the phase
-// acquired from symbols 0 and 1.
+// The despreader and tracker take one word of the burst, four chips, in each
+// step of the core, in the cycle it arrives from the bank arbiter. Every
+// stage from the window to the soft quantizer advances in steps only, so the
+// core freezes as one when a word is late and a stall changes no value. The
+// errors of symbol m update the loop state between the last group of symbol
+// m + 2 and the first group of symbol m + 3, and the carrier loop starts from
+// symbol 4 at the phase acquired from symbols 0 and 1.
 
 module desp_top (
     input              clk,
@@ -89,8 +89,10 @@ module desp_top (
         soft_scale <= cfg_soft_scale;
     end
 
+    // The core takes a word in every cycle that one arrives, so a queue
+    // would never fill. A denied read costs the core one cycle at any depth.
     desp_fetch #(
-        .DEPTH(8),
+        .DEPTH(0),
         .WORDS(WORDS)
     ) u_fetch (
         .clk(clk),
