@@ -558,7 +558,14 @@ The subtraction is one client that needs its read bank and its write bank in
 the same cycle, and is granted only when both are free. It reads word w and
 writes it back d cycles later, when the read stream is on word w + d, so d must
 not be a multiple of eight, and one stall bit freezes both streams, so d never
-drifts.
+drifts. In the RTL d is 4. A word is subtracted three steps after its read, and
+it waits for that step in a two-word queue. A stall leaves at most two granted
+reads waiting, because the denied step's own read has not been granted. The
+subtraction also pauses when the re-encoded decisions for its next word are
+missing, which would land a third word, so it relies on those decisions being
+fetched about 64 words ahead. During a subtraction the queue RAM takes at most
+the eight data words of one late packet, so such a pause never comes while
+reads are in flight, and an assertion in the subtraction checks that.
 
 The registered stall must reach every engine, the code delay line and the bank
 read pipeline in the next cycle, with no multicycle exception. It drives the

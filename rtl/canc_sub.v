@@ -2,7 +2,7 @@
 // step presents the read of word s and the write of word s - DISTANCE as one
 // request, and one stall freezes both, which keeps the distance fixed. Read
 // data returns three cycles after its grant, stalled or not, and waits in a
-// three-word queue for the step that subtracts it, three steps after its read.
+// two-word queue for the step that subtracts it, three steps after its read.
 
 module canc_sub (
     input              clk,
@@ -159,7 +159,10 @@ module canc_sub (
         tau_held <= tau_segments;
     end
 
-    // held request
+    // Held request. The result stage moves on in the cycle that presents a
+    // write, before its stall is known, and the arbiter's write register
+    // takes the writer's data when the writer wins, so the data of a denied
+    // write must be kept here.
     wire held_clock;
 
     clock_gate u_held_gate (
@@ -175,31 +178,35 @@ module canc_sub (
         write_data_held <= result;
     end
 
-    // read data queue, bypassed when empty
+    // Read data queue, bypassed when empty. Two words are enough while only
+    // the arbiter holds a step, because a denied step leaves at most two
+    // granted reads behind it. A pause for missing decisions would land a
+    // third, but the decisions are fetched some 64 words ahead, so none comes
+    // while reads are in flight (decisions_ahead below).
     reg   [1:0] count;
-    reg   [1:0] write_pointer;
-    reg   [1:0] read_pointer;
+    reg         write_pointer;
+    reg         read_pointer;
     wire        empty = count == 2'd0;
     wire        push = sub_rvalid && !(consume && empty);
     wire        pop = consume && !empty;
-    wire [511:0] entries;
+    wire [255:0] entries;
 
     always @(posedge clk)
         if (rst || start) begin
             count <= 2'd0;
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
         end else begin
             count <= count + {1'b0, push} - {1'b0, pop};
             if (push)
-                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+                write_pointer <= !write_pointer;
             if (pop)
-                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+                read_pointer <= !read_pointer;
         end
 
     genvar index;
     generate
-        for (index = 0; index < 3; index = index + 1) begin : queue
+        for (index = 0; index < 2; index = index + 1) begin : queue
             wire        entry_clock;
             reg [127:0] word;
 
@@ -216,8 +223,6 @@ module canc_sub (
             assign entries[128 * index +: 128] = word;
         end
     endgenerate
-
-    assign entries[511:384] = 128'd0;
 
     wire [127:0] fetched = empty ? sub_rdata : entries[128 * read_pointer +: 128];
 
@@ -301,6 +306,8 @@ module canc_sub (
     data_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         consume |-> !empty || sub_rvalid);
     queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        push |-> count != 2'd3);
+        push |-> count != 2'd2 || pop);
+    decisions_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        active && missing |-> read_history == 3'd0);
 
 endmodule
