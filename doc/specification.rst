@@ -332,8 +332,10 @@ The despreader has no prefetch queue. It requests one word a cycle, which is
 also the rate at which the core takes them, so a queue in front of the core
 would never fill, and a denied read costs the core one cycle at any queue depth.
 The core takes every word from the arbiter's read register in the cycle it
-arrives. The re-estimation does keep a four-word queue (with a bypass), because
-it also waits for re-encoded bits.
+arrives. The re-estimation does keep a queue, because it also waits for
+re-encoded bits. Its queue has two words and a bypass, and it holds every word
+in flight, so the re-estimation reads a word every other cycle and takes about
+1,290 cycles a burst.
 
 Phase acquisition
 ~~~~~~~~~~~~~~~~~
@@ -472,9 +474,11 @@ Busy cycles
 
 The limit of 5,000 cycles applies to the busy cycles of one burst: the cycles of
 its despread, its re-estimation and its subtraction, stalls included, but not the
-decoder's round trip or the wait for the other bursts of its iteration. Each
-takes 640 cycles plus its pipeline. An iteration of eight bursts takes about
-24,000 cycles of search, 8 x 1,300 of despread and re-estimation partly
+decoder's round trip or the wait for the other bursts of its iteration. The
+despread and the subtraction each take 640 cycles plus their pipelines, and the
+re-estimation about 1,290, because it reads a word every other cycle, so a burst
+without stalls has about 2,600 busy cycles. An iteration of eight bursts takes
+about 24,000 cycles of search, 8 x 1,950 of despread and re-estimation partly
 overlapped, and 8 x 650 of subtraction, plus the decoder's round trip, so
 several iterations fit in the 364,266-cycle period at the highest chip rate.
 

@@ -99,8 +99,11 @@ module canc_reest (
         tau_held <= tau_segments;
     end
 
+    // Two entries keep two reads in flight, so the burst streams at a word
+    // every other cycle, about 1,290 cycles in all. That leaves the burst's
+    // busy cycles well inside their limit and saves two 128-bit entries.
     desp_fetch #(
-        .DEPTH(4),
+        .DEPTH(2),
         .BYPASS(1),
         .WORDS(WORDS)
     ) u_fetch (

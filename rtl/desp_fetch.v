@@ -2,8 +2,9 @@
 // re-estimation. Requests run ahead of the core while the queue has room for
 // every word in flight, and read data is taken in the one cycle it is valid,
 // stalled or not. With BYPASS an empty queue hands the arriving word straight
-// to the core, which lets four entries keep up with one word a cycle. With
-// DEPTH 0 there is no queue, for a core that takes every word as it arrives.
+// to the core, and DEPTH entries then give DEPTH words in four cycles, so four
+// keep up with one word a cycle. With DEPTH 0 there is no queue, for a core
+// that takes every word as it arrives.
 // Returning words are matched to their grants, so the words of an aborted
 // burst are dropped however late their requests were granted.
 
