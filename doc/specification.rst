@@ -260,9 +260,9 @@ Despread and tracking
 ---------------------
 
 The despreader handles one peak at a time. It reads the burst four chips a cycle
-through an eight-word prefetch queue, interpolates the early, on-time and late
-chips, despreads each symbol, de-rotates it with the NCO, runs the carrier and
-timing loops, and writes the soft decisions of the 128 data symbols.
+from the banks, interpolates the early, on-time and late chips, despreads each
+symbol, de-rotates it with the NCO, runs the carrier and timing loops, and
+writes the soft decisions of the 128 data symbols.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -333,10 +333,18 @@ more after symbol k's last chip, which is three symbols at four chips a cycle.
 The timing correction must be in the interpolator when symbol k + 3's first
 chips enter, 9 cycles after symbol k's last chip, and the carrier correction in
 the NCO when symbol k + 3 is de-rotated, after its last chip. The whole
-despreader (prefetch output, interpolation, despread, NCO and loops) freezes as
-one on its stall and counts in chips, so a stall delays a correction without
-changing any value. The prefetch queue absorbs bank stalls, so the core freezes
-only when the queue runs dry.
+despreader (window, interpolation, despread, NCO and loops) freezes as one
+while its next word is missing and counts in chips, so a stall delays a
+correction without changing any value.
+
+The despreader has no prefetch queue. It requests one word a cycle, which is
+also the rate at which the core takes them, so a queue in front of the core
+would never fill, and a denied read costs the core one cycle at any queue depth.
+The core takes every word from the arbiter's read register in the cycle it
+arrives. The re-estimation does keep a queue, because it also waits for
+re-encoded bits. Its queue has two words and a bypass, and it holds every word
+in flight, so the re-estimation reads a word every other cycle and takes about
+1,290 cycles a burst.
 
 Phase acquisition
 ~~~~~~~~~~~~~~~~~
@@ -475,9 +483,11 @@ Busy cycles
 
 The limit of 5,000 cycles applies to the busy cycles of one burst: the cycles of
 its despread, its re-estimation and its subtraction, stalls included, but not the
-decoder's round trip or the wait for the other bursts of its iteration. Each
-takes 640 cycles plus its pipeline. An iteration of eight bursts takes about
-24,000 cycles of search, 8 x 1,300 of despread and re-estimation partly
+decoder's round trip or the wait for the other bursts of its iteration. The
+despread and the subtraction each take 640 cycles plus their pipelines, and the
+re-estimation about 1,290, because it reads a word every other cycle, so a burst
+without stalls has about 2,600 busy cycles. An iteration of eight bursts takes
+about 24,000 cycles of search, 8 x 1,950 of despread and re-estimation partly
 overlapped, and 8 x 650 of subtraction, plus the decoder's round trip, so
 several iterations fit in the 364,266-cycle period at the highest chip rate.
 
@@ -527,7 +537,7 @@ Units and pipelines
        eight strongest
    * - Despreader and tracker
      - desp_*
-     - prefetch queue, interpolation, despread, NCO, loops, soft quantizer
+     - bank reads, interpolation, despread, NCO, loops, soft quantizer
    * - Soft buffer
      - soft_buf, soft_ram
      - two halves of 128 words, one burst each
@@ -568,7 +578,14 @@ The subtraction is one client that needs its read bank and its write bank in
 the same cycle, and is granted only when both are free. It reads word w and
 writes it back d cycles later, when the read stream is on word w + d, so d must
 not be a multiple of eight, and one stall bit freezes both streams, so d never
-drifts.
+drifts. In the RTL d is 4. A word is subtracted three steps after its read, and
+it waits for that step in a two-word queue. A stall leaves at most two granted
+reads waiting, because the denied step's own read has not been granted. The
+subtraction also pauses when the re-encoded decisions for its next word are
+missing, which would land a third word, so it relies on those decisions being
+fetched about 64 words ahead. During a subtraction the queue RAM takes at most
+the eight data words of one late packet, so such a pause never comes while
+reads are in flight, and an assertion in the subtraction checks that.
 
 The registered stall must reach every engine, the code delay line and the bank
 read pipeline in the next cycle, with no multicycle exception. It drives the
