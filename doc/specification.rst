@@ -682,21 +682,21 @@ pins facing the logic.
 Outline
 ~~~~~~~
 
-The outline was fixed at RTL freeze (commit 2c640d0) from that netlist's
-scan-inserted cell area, which counts every flop at the size of the scan flop
-that replaces it. The core must hold the cells and the SRAMs at 56%
-utilization::
+The outline was fixed again at the release 1.1 RTL freeze (commit 2e55852)
+from that netlist's scan-inserted cell area, which counts every flop at the
+size of the scan flop that replaces it. The core must hold the cells and the
+SRAMs at 56% utilization::
 
-    (9,225.6 um2 of cells + 12,289.2 um2 of SRAMs) / 0.56 = 38,419 um2
+    (8,453.2 um2 of cells + 12,289.2 um2 of SRAMs) / 0.56 = 37,040 um2
 
 The core is cut into rows of 0.270 um and sites of 0.054 um, with a margin of
 six rows and thirty sites (1.62 um on every side) to the die edge. The die,
-not the core, is 1.5 times as wide as it is tall. With 591 rows the core is
-159.570 um tall and the die 162.810 um, so the die is 244.215 um wide and the
-core 240.975 um, which rounds up to 4,463 sites (241.002 um). The core then has
-38,456.7 um2, and 590 rows would have given only 38,323 um2. The plan's
-estimate of 50,000 cells (about 6,300 um2) would have needed a core of about
-33,000 um2.
+not the core, is 1.5 times as wide as it is tall. With 581 rows the core is
+156.870 um tall and the die 160.110 um, so the die is 240.165 um wide and the
+core 236.925 um, which rounds up to 4,388 sites (236.952 um). The core then
+has 37,170.7 um2, and 580 rows would not hold the area. ``flow/outline.py``
+makes this derivation from the cell area. Release 1.0 was fixed the same way
+from 9,225.6 um2 of cells at 244.242 x 162.810 um.
 
 .. list-table::
    :header-rows: 1
@@ -705,22 +705,16 @@ estimate of 50,000 cells (about 6,300 um2) would have needed a core of about
      - Value
      - Source
    * - Die
-     - 244.242 x 162.810 um (39,765 um2)
-     - RTL freeze, held by the limit and goals on route 8
+     - 240.192 x 160.110 um (38,457 um2)
+     - release 1.1 RTL freeze
    * - Core
-     - 241.002 x 159.570 um, 591 rows of 4,463 sites (38,456.7 um2)
-     - RTL freeze, held by the goals on route 8
+     - 236.952 x 156.870 um, 581 rows of 4,388 sites (37,170.7 um2)
+     - release 1.1 RTL freeze
    * - Utilization at freeze
-     - 55.9% (9,225.6 um2 of cells)
+     - 55.8% (8,453.2 um2 of cells)
      - RTL freeze synthesis
-   * - Utilization of the present netlist
-     - 56.5% (9,432.3 um2 of cells)
-     - routes 7 and 8, floorplan step
-   * - Utilization placed
-     - 58.1%
-     - route 8, sign-off placement figure
 
-The placed figure is higher than the synthesized one because of the clock
+The placed utilization is higher than the synthesized one because of the clock
 tree, the repair buffers and the hold buffers (see Clock tree).
 
 SRAMs and channels

@@ -42,14 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Frozen at RTL freeze. The core was sized then so that the scan-inserted cell
-# area (9,225.6 um2) and the SRAMs (12,289.2 um2) filled 56% of it, in a die
-# 1.5 times as wide as it is tall, with a margin of six rows and thirty sites
-# around the core.
+# Frozen at the release 1.1 RTL freeze. flow/outline.py sized the core so
+# that the scan-inserted cell area (8,453.2 um2) and the SRAMs (12,289.2 um2)
+# fill 56% of it, in a die 1.5 times as wide as it is tall, with a margin of
+# six rows and thirty sites around the core.
 set row_height 0.270
 set site_width 0.054
-set rows 591
-set sites 4463
+set rows 581
+set sites 4388
 set margin_x [expr {30 * $site_width}]
 set margin_y [expr {6 * $row_height}]
 set core_height [expr {$rows * $row_height}]

@@ -65,18 +65,18 @@ built = "build/handoff/timing/*.rpt"
 workload = "test=workload"
 corner = "SS"
 
-# Outline, frozen at RTL freeze (die 244.242 x 162.810 um, core 241.002 x 159.570 um)
+# Outline, frozen at the release 1.1 RTL freeze (die 240.192 x 160.110 um, core 236.952 x 156.870 um)
 [[goal]]
 figure = "die_width_um"
-min = 244.24
-max = 244.25
+min = 240.19
+max = 240.20
 
 [[goal]]
 figure = "die_height_um"
-min = 162.80
-max = 162.82
+min = 160.10
+max = 160.12
 
 [[goal]]
 figure = "core_area_um2"
-min = 38456
-max = 38458
+min = 37170
+max = 37172
