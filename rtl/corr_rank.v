@@ -14,7 +14,7 @@ module corr_rank #(
 
     input  wire             search_start,
     input  wire             search_abort,
-    input  wire [10:0]      win_base,
+    input  wire [10:0]      list_base,
     input  wire [19:0]      cfg_threshold,
 
     input  wire [31:0]      list_valid,
@@ -82,9 +82,9 @@ module corr_rank #(
       .gated_clk  (count_clk)
   );
 
-  // The list holds window positions rather than lags, so that one position
-  // beside the lag serves the entries of both windows. The position of lag L
-  // is (8 win_base + L) mod 16,384, and a lag of the previous window keeps its
+  // The list holds positions rather than lags, so that one position beside
+  // the lag serves the entries of both windows. The position of lag L is
+  // (8 list_base + L) mod 16,384, and a lag of the previous window keeps its
   // position, which is its lag less A in this window.
   always @(posedge count_clk) begin
     if (chain_ready) begin
@@ -94,7 +94,7 @@ module corr_rank #(
     end
     if (search_start) begin
       lag <= FIRST_LAG;
-      position <= {win_base + FIRST_WORD, 3'd0};
+      position <= {list_base + FIRST_WORD, 3'd0};
     end else if (chain_shift) begin
       lag <= lag + 14'd1;
       position <= position + 14'd1;
@@ -335,7 +335,7 @@ module corr_rank #(
     for (entry = 0; entry < 32; entry = entry + 1) begin : g_listed
       a_clear_of_list: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
           insert && list_valid[entry]
-          |-> list_position[14*entry +: 14] - {win_base + candidate_lag[13:3], candidate_lag[2:0]} + 14'd2 > 14'd4);
+          |-> list_position[14*entry +: 14] - {list_base + candidate_lag[13:3], candidate_lag[2:0]} + 14'd2 > 14'd4);
     end
   endgenerate
 

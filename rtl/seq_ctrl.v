@@ -17,6 +17,7 @@ module seq_ctrl (
     input  wire [3:0]       cfg_iter_limit,
     input  wire [19:0]      cfg_timeout,
     output reg  [10:0]      win_base,
+    output reg  [10:0]      list_base,
 
     output reg              search_start,
     output reg              search_abort,
@@ -25,7 +26,6 @@ module seq_ctrl (
     input  wire [8*14-1:0]  peak_lag,
     input  wire [8*20-1:0]  peak_energy,
     output reg  [31:0]      list_valid,
-    output reg  [31:0]      list_previous,
     output wire [32*14-1:0] list_lag,
 
     output reg              desp_start,
@@ -68,6 +68,8 @@ module seq_ctrl (
     input  wire [7:0]       renc_drop_count,
     input  wire [7:0]       cfg_error_count
 );
+
+  localparam [10:0] ADVANCE_WORDS = 11'd683;
 
   localparam [3:0] IDLE = 4'd0;
   localparam [3:0] SEARCH = 4'd1;
@@ -255,6 +257,19 @@ module seq_ctrl (
   always @(posedge window_clk) begin
     win_base <= ready_base;
     window_number <= ready_number;
+  end
+
+  // list base
+  // The list's positions count started windows, not the buffer's advance.
+  // A window-ready that passes while the sequencer drains or sends a status
+  // starts no window, and the next window must still see the previous
+  // window's lags at their lag less A, as with lags kept as lags.
+  always @(posedge window_clk) begin
+    if (rst) begin
+      list_base <= 11'd0;
+    end else begin
+      list_base <= list_base + ADVANCE_WORDS;
+    end
   end
 
   // No reset: window-ready starts the count before any status packet reads it.
@@ -511,12 +526,15 @@ module seq_ctrl (
   // with every lag, so the order of the entries changes nothing. Every shift
   // inverts the lags that move on, which saves an inverter behind each of the
   // kit's flops, so the odd entries hold their lag inverted.
-  // Each lag is kept as its window position, (8 win_base + lag) mod 16,384,
-  // which stays the same when the window moves on. The rank then compares
-  // every entry with one position, whichever window the entry came from.
+  // Each lag is kept as its position, (8 list_base + lag) mod 16,384, which
+  // stays the same when the next window starts, and is its lag less A there.
+  // The rank then compares every entry with one position, whichever window the
+  // entry came from.
+  reg  [31:0] list_previous;
+
   wire list_full = list_valid[31];
   wire list_insert = sub_finish & ~list_full;
-  wire [13:0] list_position = {win_base + canc_lag[13:3], canc_lag[2:0]};
+  wire [13:0] list_position = {list_base + canc_lag[13:3], canc_lag[2:0]};
 
   wire flags_clk;
 

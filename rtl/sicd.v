@@ -280,6 +280,7 @@ module sicd #(
 
   // search
   wire [10:0]      win_base;
+  wire [10:0]      list_base;
   wire             search_start;
   wire             search_abort;
   wire             rank_done;
@@ -287,7 +288,6 @@ module sicd #(
   wire [8*14-1:0]  peak_lag;
   wire [8*20-1:0]  peak_energy;
   wire [31:0]      list_valid;
-  wire [31:0]      list_previous;
   wire [32*14-1:0] list_lag;
 
   corr_search #(
@@ -299,10 +299,10 @@ module sicd #(
       .search_start (search_start),
       .search_abort (search_abort),
       .win_base     (win_base),
+      .list_base    (list_base),
       .cfg_pre_code (cfg_pre_code),
       .cfg_threshold(cfg_threshold),
       .list_valid   (list_valid),
-      .list_previous(list_previous),
       .list_lag     (list_lag),
       .corr_req     (corr_req),
       .corr_addr    (corr_addr),
@@ -435,6 +435,7 @@ module sicd #(
       .cfg_iter_limit (cfg_iter_limit),
       .cfg_timeout    (cfg_timeout),
       .win_base       (win_base),
+      .list_base      (list_base),
       .search_start   (search_start),
       .search_abort   (search_abort),
       .rank_done      (rank_done),
@@ -442,7 +443,6 @@ module sicd #(
       .peak_lag       (peak_lag),
       .peak_energy    (peak_energy),
       .list_valid     (list_valid),
-      .list_previous  (list_previous),
       .list_lag       (list_lag),
       .desp_start     (desp_start),
       .desp_abort     (desp_abort),
