@@ -13,6 +13,12 @@ after the first sign-off. Their fixes changed the search order, the rank, the
 despreader's carrier start and the soft stream's TUSER after the RTL freeze,
 within the frozen outline.
 
+Rows R24 to R26 come from the review of the release 1.1 area changes
+(specification, section Area recovery), made by the same method on the changed
+RTL against the requirements and the specification. The reviewer compared the
+ports of both releases cycle by cycle on stimulus of its own, and ran the
+testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -94,8 +100,9 @@ within the frozen outline.
        stream, so a loop counted in cycles applies symbol k's correction to a
        different chip, and the soft value depends on when a sample beat
        arrived.
-     - The whole despreader freezes as one and counts in chips, behind an
-       eight-word prefetch queue. Corrections from symbol k apply to the whole
+     - The whole despreader freezes as one and counts in chips, and takes each
+       bank word in the cycle it arrives (release 1.0 had an eight-word
+       prefetch queue in front). Corrections from symbol k apply to the whole
        of symbol k + 3. An assertion in the despreader holds the latency.
      - test=collide (writer collisions across the cycles of a symbol,
        bit-exact)
@@ -234,3 +241,40 @@ within the frozen outline.
        next first beat and to accept soft_tvalid falling at this reset.
      - test=review (reset in the middle of a soft packet with soft_tready
        low, the decoder kept through the reset)
+   * - R24
+     - medium
+     - Release 1.1 first kept each decoded lag as its buffer position counted
+       from the window base. The decoder holds soft_tready low in window 0's
+       second iteration, window 1 overruns it, and window 2 becomes ready
+       while the sequencer still drains, so window 1 never starts. Window 2
+       then saw window 0's lag 5,476 at 5,476 less 2A, and its new burst at
+       10,932 was never despread. Release 1.0 and the model despread it.
+     - The positions count from a list base that advances by A at each window
+       start, not from the window base, so a lag of the previous started
+       window is always at its lag less A, as in release 1.0. The same
+       stimulus now gives release 1.0's status packets.
+     - the reviewer's skipped-window stimulus on both releases (not part of
+       the testbench, which is unchanged); the twelve testbench runs
+   * - R25
+     - low
+     - A window-ready that arrives while the sequencer aborts, drains or sends
+       a status packet, with a window already pending, is lost. Window 1 of
+       the R24 case is never searched and gets no status packet, in release
+       1.0 as in 1.1, while the interface description gives one status packet
+       a window. The decoder must hold soft_tready low for most of a window
+       period at the highest sample rate to cause it.
+     - None in this release: present since release 1.0 and not changed by the
+       area work. Listed in the specification, section Known limitations.
+     - the reviewer's skipped-window stimulus (status windows 0, 2 and 3)
+   * - R26
+     - low
+     - The re-estimation reads a word every other cycle (two-word queue), so
+       an iteration of eight bursts costs about 40,700 cycles instead of
+       35,600. With eight bursts in every iteration, eight iterations fit in
+       the 364,000-cycle window budget instead of ten; at an iteration limit
+       of 9 the window would take about 365,900 cycles.
+     - Accepted for 258 flip-flops: the busy cycles of a burst stay at about
+       2,600 against 5,000, and the specification's busy-cycle section and
+       Known limitations give how many full iterations fit.
+     - test=workload (burst_cycles 2,602, window_cycles 92,043); the
+       reviewer's iteration costs, by calculation

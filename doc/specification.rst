@@ -248,11 +248,13 @@ bursts, which often stay above the threshold, never crowd out a weaker new
 burst. The list is not changed during a search.
 
 The rank judges lag L in the cycle in which lag L + 2 arrives from the chain.
-The sequencer keeps each listed lag as its position in the circular buffer,
-(8 win_base + L) mod 16,384. A lag of the previous window keeps its position
-when the window moves on, and in the new window that position is its lag less
-A. The rank counts the position of each arriving lag beside the lag itself and
-compares it with all 32 entries, whichever window they came from. Listed lags,
+The sequencer keeps each listed lag as a position, (8 B + L) mod 16,384,
+where the list base B advances by A/8 = 683 words at every window start. A
+lag of the previous window keeps its position when the next window starts, and
+in that window the position is its lag less A. B counts started windows, not
+the buffer's advance, so a window-ready that starts no window (Overrun) changes
+nothing. The rank counts the position of each arriving lag beside the lag
+itself and compares it with all 32 entries, whichever window they came from. Listed lags,
 counted in the current window, lie between 8 and 11,256 and searched lags
 between 5,464 and 11,287, so two positions are equal only for equal lags.
 
@@ -488,8 +490,10 @@ despread and the subtraction each take 640 cycles plus their pipelines, and the
 re-estimation about 1,290, because it reads a word every other cycle, so a burst
 without stalls has about 2,600 busy cycles. An iteration of eight bursts takes
 about 24,000 cycles of search, 8 x 1,950 of despread and re-estimation partly
-overlapped, and 8 x 650 of subtraction, plus the decoder's round trip, so
-several iterations fit in the 364,266-cycle period at the highest chip rate.
+overlapped, and 8 x 650 of subtraction, plus the decoder's round trip, about
+40,700 cycles in all with a decoder that answers 300 cycles after each packet.
+Eight such iterations fit in the 364,000-cycle window budget (ten in release
+1.0, whose re-estimation read a word a cycle).
 
 Overrun
 ~~~~~~~
@@ -1100,6 +1104,19 @@ runs. No test hides any of them.
 - Some mutants survive every run (in the sign-off runs of routes 7 and 8, 1 of 30 over all
   modules and 2 of 20 in the control logic). Each was shown to change nothing
   at the ports (Huesca-SICD testbench, section Surviving mutants).
+- A window-ready that arrives while the sequencer aborts, drains or sends a
+  status packet, with a window already pending, is lost, and that window gets
+  no search and no status packet (design review R25). The decoder must hold
+  soft_tready low for most of a window period to cause it.
+- With eight bursts in every iteration, eight iterations fit in the window
+  budget (design review R26). An iteration limit of 9 or more can then
+  overrun at the highest sample rate.
+- Three mutants of all modules and three of the control logic survive the
+  twelve runs in release 1.1 (sign-off run of the 1.1 layout). Two are new:
+  the despread cycle count with bit 5 inverted, which the decoder run caught
+  while a despread took 661 cycles and misses now that it takes 660, and the
+  re-estimation's fetch requesting in idle cycles, which costs bank cycles
+  only. The testbench is locked, so no run was added for them.
 - The RTL assertions assume that the flops start from a known value or X.
   Started from random values, some of them fire on the first edge, before the
   reset has acted.
