@@ -20,7 +20,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.408 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.0
+# The M9 pairs are the block's supply pins. As many pairs as the core width
+# holds are centred on it, so that the outermost pair of each net lands over
+# the east and west edge columns whatever the die. With a fixed offset the
+# 1.1 outline lost its east VDD strap, and the re-encoded RAM in the east
+# column dropped 3.1%.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_width [expr {double([$core_box xMax] - [$core_box xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set m9_pairs [expr {int(($core_width - 2 * 1.6 - 1.6) / 32.4) + 1}]
+set m9_offset [expr {0.08 * floor(($core_width - ($m9_pairs - 1) * 32.4 - 2 * 1.6 - 1.6) / 2 / 0.08)}]
+puts [format "power_grid: %d M9 pairs from %.2f um" $m9_pairs $m9_offset]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
