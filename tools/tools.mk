@@ -8,6 +8,7 @@ SYNTH = gatesyn $(ROOT)/tools/synth.tcl
 # Layout: $(PNR) SCRIPT, with the stage's settings in the environment
 PNR = laypnr -threads $(THREADS) -exit
 PNR_HOOK = $(ROOT)/tools/hooks/repair.tcl
+ECO_HOOK = $(ROOT)/tools/hooks/eco_hold.tcl
 
 # Simulation
 SIM = poppy sim
@@ -21,6 +22,7 @@ EQUIV = bash $(ROOT)/tools/eqcheck.sh
 # Files and versions whose change must redo the steps that these tools run
 SYNTH_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/synth.tcl
 PNR_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/hooks/repair.tcl
+ECO_FILES = $(ROOT)/tools/hooks/eco_hold.tcl
 EQUIV_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/eqcheck.sh
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
