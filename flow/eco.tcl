@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 set run $::env(FLOW_RUN)
-read_db $run/detail_route.odb
+# The first round starts from the routed database. A second round starts
+# from the first one's result and mends what the first left, since a mended
+# end's nets are only timed on extracted wires once they are routed again.
+set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "eco" : "eco_round$round"}]
+read_db $run/[expr {$round == 1 ? "detail_route" : "eco"}].odb
 define_corners SS FF
 dict for {corner files} $corner_libs {
     foreach file $files {
@@ -16,6 +21,9 @@ source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use
 if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
     source $::env(FLOW_HOOK)
+}
+if {[info exists ::env(FLOW_ECO_HOOK)] && $::env(FLOW_ECO_HOOK) ne ""} {
+    source $::env(FLOW_ECO_HOOK)
 }
 set reports $run/reports
 file mkdir $reports
@@ -147,8 +155,8 @@ proc destroy_wires {names} {
 }
 
 proc write_summary {lines} {
-    global run
-    set out [open $run/eco.summary w]
+    global run tag
+    set out [open $run/$tag.summary w]
     foreach {key value} $lines {
         puts $out "$key $value"
     }
@@ -157,7 +165,7 @@ proc write_summary {lines} {
 
 extract_and_time
 set before [timing_state]
-report_violators $reports/eco_before.rpt
+report_violators $reports/${tag}_before.rpt
 set summary {}
 dict for {key value} $before {
     lappend summary before_$key $value
@@ -168,11 +176,13 @@ dict for {key value} $before {
 # time of now, because file copy keeps the source's and make would then see
 # them older than their stamp.
 if {[violation_count $before] == 0} {
-    foreach kind {odb def} {
-        file copy -force $run/detail_route.$kind $run/eco.$kind
-        file mtime $run/eco.$kind [clock seconds]
+    if {$round == 1} {
+        foreach kind {odb def} {
+            file copy -force $run/detail_route.$kind $run/eco.$kind
+            file mtime $run/eco.$kind [clock seconds]
+        }
     }
-    set out [open $reports/eco_changes.rpt w]
+    set out [open $reports/${tag}_changes.rpt w]
     puts $out "no violations, no change"
     close $out
     write_summary [list result "no violations, no change" {*}$summary]
@@ -206,12 +216,14 @@ if {$setup_fail > 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacita
 
 # Hold
 # The hold buffers are freed for this repair alone, as behind the clock tree.
-# Sign-off checks hold at every corner, so the slow one counts too. Only the
-# ends that miss are mended. Without -hold_missed_only a margin of 0 also
-# pads ends that meet hold narrowly, which took 919 buffers for one miss.
+# Sign-off checks hold at every corner, so the slow one counts too. The ECO
+# hook can limit the repair to the ends that miss and aim them past zero,
+# since a margin on every end padded 919 ends for one miss on route 8 and a
+# mended end gave back 1.9 ps when routed again on route 9.
+set missed_hold_options [expr {[info exists ::missed_hold_options] ? $::missed_hold_options : {}}]
 if {[failing_ends min SS] + [failing_ends min FF] + [failing_ends min shift_SS] + [failing_ends min shift_FF] > 0} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 0 -hold_missed_only
+    repair_timing -hold -hold_margin 0 {*}$missed_hold_options
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 
@@ -290,14 +302,14 @@ foreach name [lsort -unique $touched] {
     }
 }
 destroy_wires [dict keys $cleared]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_${tag}.rpt
 
 # Detailed routing
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that repair never touched. Those nets lose their wires too and the route
 # runs again.
 set route_command [list detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $reports/eco_drc.rpt -verbose 1]
+    -output_drc $reports/${tag}_drc.rpt -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
     if {![catch $route_command message]} {
         break
@@ -321,7 +333,7 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -end_incremental
 }
 
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+set antennas [check_antennas -report_file $reports/${tag}_antenna.rpt]
 
 # Wiring can change beyond the nets cleared here, so every net whose wires
 # differ afterwards counts as rerouted.
@@ -334,7 +346,7 @@ dict for {name shape} $wires_after {
 }
 
 # Change report
-set out [open $reports/eco_changes.rpt w]
+set out [open $reports/${tag}_changes.rpt w]
 puts $out "Added cells ([llength $added]): name, master, x and y in um"
 puts $out [join $added \n]
 puts $out "\nRemoved cells ([llength $removed]): name, master"
@@ -350,9 +362,9 @@ close $out
 # Timing after
 extract_and_time
 set after [timing_state]
-report_violators $reports/eco_after.rpt
-report_checks -path_delay max -scenes SS -group_path_count 20 -fields {capacitance slew fanout} -digits 1 > $reports/eco_setup_ss.rpt
-report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $reports/eco_hold_ff.rpt
+report_violators $reports/${tag}_after.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {capacitance slew fanout} -digits 1 > $reports/${tag}_setup_ss.rpt
+report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $reports/${tag}_hold_ff.rpt
 
 lappend summary cells_added [llength $added] cells_removed [llength $removed] \
     cells_resized [llength $resized] cells_moved [llength $moved] \

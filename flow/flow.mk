@@ -152,12 +152,15 @@ $(FLOW_RUN)/detail_route.def: $(FLOW_RUN)/detail_route.stamp
 eco: $(FLOW_RUN)/eco.def
 
 $(FLOW_RUN)/eco.stamp: $(FLOW_RUN)/detail_route.def FORCE
-	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/eco.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(FLOW_RUN)/detail_route.odb flow/eco.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES) $(ECO_FILES),$(PNR_VERSION))
 
 $(FLOW_RUN)/eco.def: $(FLOW_RUN)/eco.stamp
-	$(call timed,eco,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl)
+	$(call timed,eco,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK) $(PNR) flow/eco.tcl)
 	@awk '/DRT-0199/ {count = $$NF + 0; seen = 1} END {if (seen) print "router_violations", count}' $(FLOW_RUN)/eco.log >> $(FLOW_RUN)/eco.summary
 	@cat $(FLOW_RUN)/eco.summary
+	$(call timed,eco_round2,$(STAGE_ENV) FLOW_ECO_ROUND=2 FLOW_HOOK=$(PNR_HOOK) FLOW_ECO_HOOK=$(ECO_HOOK) $(PNR) flow/eco.tcl)
+	@awk '/DRT-0199/ {count = $$NF + 0; seen = 1} END {if (seen) print "router_violations", count}' $(FLOW_RUN)/eco_round2.log >> $(FLOW_RUN)/eco_round2.summary
+	@cat $(FLOW_RUN)/eco_round2.summary
 
 # Fillers, GDS and the final reports
 final: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
