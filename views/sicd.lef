@@ -9,13 +9,13 @@ END UNITS
 MACRO sicd
   FOREIGN sicd 0 0 ;
   CLASS BLOCK ;
-  SIZE 244.242 BY 162.81 ;
+  SIZE 240.192 BY 160.11 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.032 0 124.056 0.084 ;
+        RECT  122.016 0 122.04 0.084 ;
     END
   END clk
   PIN renc_tdata[0]
@@ -23,7 +23,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 64.224 244.242 64.248 ;
+        RECT  240.108 61.536 240.192 61.56 ;
     END
   END renc_tdata[0]
   PIN renc_tdata[10]
@@ -31,7 +31,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.904 244.242 59.928 ;
+        RECT  240.108 61.44 240.192 61.464 ;
     END
   END renc_tdata[10]
   PIN renc_tdata[11]
@@ -39,7 +39,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.016 244.242 62.04 ;
+        RECT  240.108 61.344 240.192 61.368 ;
     END
   END renc_tdata[11]
   PIN renc_tdata[12]
@@ -47,7 +47,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 64.128 244.242 64.152 ;
+        RECT  240.108 61.248 240.192 61.272 ;
     END
   END renc_tdata[12]
   PIN renc_tdata[13]
@@ -55,7 +55,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 64.032 244.242 64.056 ;
+        RECT  240.108 61.152 240.192 61.176 ;
     END
   END renc_tdata[13]
   PIN renc_tdata[14]
@@ -63,7 +63,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.936 244.242 63.96 ;
+        RECT  240.108 61.056 240.192 61.08 ;
     END
   END renc_tdata[14]
   PIN renc_tdata[15]
@@ -71,7 +71,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.84 244.242 63.864 ;
+        RECT  240.108 60.96 240.192 60.984 ;
     END
   END renc_tdata[15]
   PIN renc_tdata[16]
@@ -79,7 +79,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.744 244.242 63.768 ;
+        RECT  240.108 60.864 240.192 60.888 ;
     END
   END renc_tdata[16]
   PIN renc_tdata[17]
@@ -87,7 +87,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.648 244.242 63.672 ;
+        RECT  240.108 60.768 240.192 60.792 ;
     END
   END renc_tdata[17]
   PIN renc_tdata[18]
@@ -95,7 +95,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.552 244.242 63.576 ;
+        RECT  240.108 60.672 240.192 60.696 ;
     END
   END renc_tdata[18]
   PIN renc_tdata[19]
@@ -103,7 +103,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.456 244.242 63.48 ;
+        RECT  240.108 60.576 240.192 60.6 ;
     END
   END renc_tdata[19]
   PIN renc_tdata[1]
@@ -111,7 +111,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.36 244.242 63.384 ;
+        RECT  240.108 60.48 240.192 60.504 ;
     END
   END renc_tdata[1]
   PIN renc_tdata[20]
@@ -119,7 +119,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.264 244.242 63.288 ;
+        RECT  240.108 60.384 240.192 60.408 ;
     END
   END renc_tdata[20]
   PIN renc_tdata[21]
@@ -127,7 +127,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.168 244.242 63.192 ;
+        RECT  240.108 60.288 240.192 60.312 ;
     END
   END renc_tdata[21]
   PIN renc_tdata[22]
@@ -135,7 +135,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 63.072 244.242 63.096 ;
+        RECT  240.108 60.192 240.192 60.216 ;
     END
   END renc_tdata[22]
   PIN renc_tdata[23]
@@ -143,7 +143,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.976 244.242 63 ;
+        RECT  240.108 60.096 240.192 60.12 ;
     END
   END renc_tdata[23]
   PIN renc_tdata[24]
@@ -151,7 +151,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.88 244.242 62.904 ;
+        RECT  240.108 60 240.192 60.024 ;
     END
   END renc_tdata[24]
   PIN renc_tdata[25]
@@ -159,7 +159,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.784 244.242 62.808 ;
+        RECT  240.108 59.904 240.192 59.928 ;
     END
   END renc_tdata[25]
   PIN renc_tdata[26]
@@ -167,7 +167,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.688 244.242 62.712 ;
+        RECT  240.108 59.808 240.192 59.832 ;
     END
   END renc_tdata[26]
   PIN renc_tdata[27]
@@ -175,7 +175,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.592 244.242 62.616 ;
+        RECT  240.108 59.712 240.192 59.736 ;
     END
   END renc_tdata[27]
   PIN renc_tdata[28]
@@ -183,7 +183,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.496 244.242 62.52 ;
+        RECT  240.108 59.616 240.192 59.64 ;
     END
   END renc_tdata[28]
   PIN renc_tdata[29]
@@ -191,7 +191,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.4 244.242 62.424 ;
+        RECT  240.108 59.52 240.192 59.544 ;
     END
   END renc_tdata[29]
   PIN renc_tdata[2]
@@ -199,7 +199,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.304 244.242 62.328 ;
+        RECT  240.108 59.424 240.192 59.448 ;
     END
   END renc_tdata[2]
   PIN renc_tdata[30]
@@ -207,7 +207,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.208 244.242 62.232 ;
+        RECT  240.108 59.328 240.192 59.352 ;
     END
   END renc_tdata[30]
   PIN renc_tdata[31]
@@ -215,7 +215,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 62.112 244.242 62.136 ;
+        RECT  240.108 59.232 240.192 59.256 ;
     END
   END renc_tdata[31]
   PIN renc_tdata[3]
@@ -223,7 +223,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.92 244.242 61.944 ;
+        RECT  240.108 59.136 240.192 59.16 ;
     END
   END renc_tdata[3]
   PIN renc_tdata[4]
@@ -231,7 +231,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.824 244.242 61.848 ;
+        RECT  240.108 59.04 240.192 59.064 ;
     END
   END renc_tdata[4]
   PIN renc_tdata[5]
@@ -239,7 +239,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.728 244.242 61.752 ;
+        RECT  240.108 58.944 240.192 58.968 ;
     END
   END renc_tdata[5]
   PIN renc_tdata[6]
@@ -247,7 +247,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.632 244.242 61.656 ;
+        RECT  240.108 58.848 240.192 58.872 ;
     END
   END renc_tdata[6]
   PIN renc_tdata[7]
@@ -255,7 +255,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.536 244.242 61.56 ;
+        RECT  240.108 58.752 240.192 58.776 ;
     END
   END renc_tdata[7]
   PIN renc_tdata[8]
@@ -263,7 +263,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.248 244.242 61.272 ;
+        RECT  240.108 58.656 240.192 58.68 ;
     END
   END renc_tdata[8]
   PIN renc_tdata[9]
@@ -271,7 +271,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.52 244.242 59.544 ;
+        RECT  240.108 58.56 240.192 58.584 ;
     END
   END renc_tdata[9]
   PIN renc_tlast
@@ -279,7 +279,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.44 244.242 61.464 ;
+        RECT  240.108 58.464 240.192 58.488 ;
     END
   END renc_tlast
   PIN renc_tready
@@ -287,7 +287,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.712 244.242 59.736 ;
+        RECT  240.108 58.272 240.192 58.296 ;
     END
   END renc_tready
   PIN renc_tvalid
@@ -295,7 +295,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.616 244.242 59.64 ;
+        RECT  240.108 58.176 240.192 58.2 ;
     END
   END renc_tvalid
   PIN rst_n
@@ -303,7 +303,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.008 0 187.032 0.084 ;
+        RECT  220.512 0 220.536 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -311,7 +311,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.264 0 39.288 0.084 ;
+        RECT  73.056 0 73.08 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -319,7 +319,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  6.144 0 6.168 0.084 ;
+        RECT  6.048 0 6.072 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -327,7 +327,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.768 0 156.792 0.084 ;
+        RECT  154.176 0 154.2 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -335,7 +335,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.84 0 171.864 0.084 ;
+        RECT  174.816 0 174.84 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -343,7 +343,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  186.912 0 186.936 0.084 ;
+        RECT  183.744 0 183.768 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -351,7 +351,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  201.984 0 202.008 0.084 ;
+        RECT  198.624 0 198.648 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -359,7 +359,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  222.912 0 222.936 0.084 ;
+        RECT  213.408 0 213.432 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -367,7 +367,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.224 0 232.248 0.084 ;
+        RECT  228.192 0 228.216 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -375,7 +375,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.216 0 21.24 0.084 ;
+        RECT  20.832 0 20.856 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -383,7 +383,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.144 0 42.168 0.084 ;
+        RECT  35.712 0 35.736 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -391,7 +391,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.36 0 51.384 0.084 ;
+        RECT  50.592 0 50.616 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -399,7 +399,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.432 0 66.456 0.084 ;
+        RECT  68.544 0 68.568 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -407,7 +407,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.504 0 81.528 0.084 ;
+        RECT  80.064 0 80.088 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -415,7 +415,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.576 0 96.6 0.084 ;
+        RECT  94.944 0 94.968 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -423,7 +423,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  111.648 0 111.672 0.084 ;
+        RECT  109.728 0 109.752 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -431,7 +431,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.72 0 126.744 0.084 ;
+        RECT  124.512 0 124.536 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -439,7 +439,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.792 0 141.816 0.084 ;
+        RECT  139.392 0 139.416 0.084 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -447,7 +447,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  12.096 0 12.12 0.084 ;
+        RECT  12 0 12.024 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -455,7 +455,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.824 0 157.848 0.084 ;
+        RECT  157.152 0 157.176 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -463,7 +463,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.416 0 172.44 0.084 ;
+        RECT  168.96 0 168.984 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -471,7 +471,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  187.392 0 187.416 0.084 ;
+        RECT  184.8 0 184.824 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -479,7 +479,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  203.04 0 203.064 0.084 ;
+        RECT  199.008 0 199.032 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -487,7 +487,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  217.056 0 217.08 0.084 ;
+        RECT  213.6 0 213.624 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -495,7 +495,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.128 0 232.152 0.084 ;
+        RECT  228.384 0 228.408 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -503,7 +503,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.072 0 27.096 0.084 ;
+        RECT  26.592 0 26.616 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -511,7 +511,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.288 0 36.312 0.084 ;
+        RECT  40.992 0 41.016 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -519,7 +519,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.216 0 57.24 0.084 ;
+        RECT  50.496 0 50.52 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -527,7 +527,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.384 0 72.408 0.084 ;
+        RECT  65.28 0 65.304 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -535,7 +535,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.36 0 87.384 0.084 ;
+        RECT  83.52 0 83.544 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -543,7 +543,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.432 0 102.456 0.084 ;
+        RECT  99.264 0 99.288 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -551,7 +551,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.928 0 116.952 0.084 ;
+        RECT  115.584 0 115.608 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -559,7 +559,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.232 0 131.256 0.084 ;
+        RECT  130.08 0 130.104 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -567,7 +567,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.648 0 147.672 0.084 ;
+        RECT  145.248 0 145.272 0.084 ;
     END
   END scan_out[9]
   PIN smp_tdata[0]
@@ -575,7 +575,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.64 0.084 68.664 ;
+        RECT  0 64.128 0.084 64.152 ;
     END
   END smp_tdata[0]
   PIN smp_tdata[10]
@@ -583,7 +583,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.392 0.084 67.416 ;
+        RECT  0 67.104 0.084 67.128 ;
     END
   END smp_tdata[10]
   PIN smp_tdata[11]
@@ -591,7 +591,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.488 0.084 67.512 ;
+        RECT  0 62.976 0.084 63 ;
     END
   END smp_tdata[11]
   PIN smp_tdata[12]
@@ -599,7 +599,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.296 0.084 67.32 ;
+        RECT  0 63.456 0.084 63.48 ;
     END
   END smp_tdata[12]
   PIN smp_tdata[13]
@@ -607,7 +607,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.776 0.084 67.8 ;
+        RECT  0 62.112 0.084 62.136 ;
     END
   END smp_tdata[13]
   PIN smp_tdata[14]
@@ -615,7 +615,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.152 0.084 73.176 ;
+        RECT  0 63.936 0.084 63.96 ;
     END
   END smp_tdata[14]
   PIN smp_tdata[15]
@@ -623,7 +623,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.272 0.084 70.296 ;
+        RECT  0 61.056 0.084 61.08 ;
     END
   END smp_tdata[15]
   PIN smp_tdata[16]
@@ -631,7 +631,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.368 0.084 70.392 ;
+        RECT  0 61.152 0.084 61.176 ;
     END
   END smp_tdata[16]
   PIN smp_tdata[17]
@@ -639,7 +639,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.576 0.084 72.6 ;
+        RECT  0 60.192 0.084 60.216 ;
     END
   END smp_tdata[17]
   PIN smp_tdata[18]
@@ -647,7 +647,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.056 0.084 73.08 ;
+        RECT  0 61.728 0.084 61.752 ;
     END
   END smp_tdata[18]
   PIN smp_tdata[19]
@@ -655,7 +655,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.584 0.084 67.608 ;
+        RECT  0 62.496 0.084 62.52 ;
     END
   END smp_tdata[19]
   PIN smp_tdata[1]
@@ -663,7 +663,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.16 0.084 68.184 ;
+        RECT  0 55.872 0.084 55.896 ;
     END
   END smp_tdata[1]
   PIN smp_tdata[20]
@@ -671,7 +671,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.96 0.084 72.984 ;
+        RECT  0 48.672 0.084 48.696 ;
     END
   END smp_tdata[20]
   PIN smp_tdata[21]
@@ -679,7 +679,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.2 0.084 67.224 ;
+        RECT  0 48.192 0.084 48.216 ;
     END
   END smp_tdata[21]
   PIN smp_tdata[22]
@@ -687,7 +687,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.864 0.084 72.888 ;
+        RECT  0 49.824 0.084 49.848 ;
     END
   END smp_tdata[22]
   PIN smp_tdata[23]
@@ -695,7 +695,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.712 0.084 71.736 ;
+        RECT  0 63.168 0.084 63.192 ;
     END
   END smp_tdata[23]
   PIN smp_tdata[24]
@@ -703,7 +703,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.792 0.084 69.816 ;
+        RECT  0 48.384 0.084 48.408 ;
     END
   END smp_tdata[24]
   PIN smp_tdata[25]
@@ -711,7 +711,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.768 0.084 72.792 ;
+        RECT  0 48.288 0.084 48.312 ;
     END
   END smp_tdata[25]
   PIN smp_tdata[26]
@@ -719,7 +719,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.672 0.084 72.696 ;
+        RECT  0 55.104 0.084 55.128 ;
     END
   END smp_tdata[26]
   PIN smp_tdata[27]
@@ -727,7 +727,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.48 0.084 72.504 ;
+        RECT  0 51.936 0.084 51.96 ;
     END
   END smp_tdata[27]
   PIN smp_tdata[28]
@@ -735,7 +735,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.384 0.084 72.408 ;
+        RECT  0 48.096 0.084 48.12 ;
     END
   END smp_tdata[28]
   PIN smp_tdata[29]
@@ -743,7 +743,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.288 0.084 72.312 ;
+        RECT  0 48.576 0.084 48.6 ;
     END
   END smp_tdata[29]
   PIN smp_tdata[2]
@@ -751,7 +751,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.104 0.084 67.128 ;
+        RECT  0 66.048 0.084 66.072 ;
     END
   END smp_tdata[2]
   PIN smp_tdata[30]
@@ -759,7 +759,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.192 0.084 72.216 ;
+        RECT  0 57.888 0.084 57.912 ;
     END
   END smp_tdata[30]
   PIN smp_tdata[31]
@@ -767,7 +767,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.064 0.084 68.088 ;
+        RECT  0 63.072 0.084 63.096 ;
     END
   END smp_tdata[31]
   PIN smp_tdata[32]
@@ -775,7 +775,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.096 0.084 72.12 ;
+        RECT  0 63.36 0.084 63.384 ;
     END
   END smp_tdata[32]
   PIN smp_tdata[33]
@@ -783,7 +783,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72 0.084 72.024 ;
+        RECT  0 57.12 0.084 57.144 ;
     END
   END smp_tdata[33]
   PIN smp_tdata[34]
@@ -791,7 +791,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.904 0.084 71.928 ;
+        RECT  0 62.4 0.084 62.424 ;
     END
   END smp_tdata[34]
   PIN smp_tdata[35]
@@ -799,7 +799,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.808 0.084 71.832 ;
+        RECT  0 60.576 0.084 60.6 ;
     END
   END smp_tdata[35]
   PIN smp_tdata[36]
@@ -807,7 +807,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.656 0.084 70.68 ;
+        RECT  0 69.984 0.084 70.008 ;
     END
   END smp_tdata[36]
   PIN smp_tdata[37]
@@ -815,7 +815,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.848 0.084 70.872 ;
+        RECT  0 65.664 0.084 65.688 ;
     END
   END smp_tdata[37]
   PIN smp_tdata[38]
@@ -823,7 +823,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.888 0.084 69.912 ;
+        RECT  0 66.624 0.084 66.648 ;
     END
   END smp_tdata[38]
   PIN smp_tdata[39]
@@ -831,7 +831,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.136 0.084 71.16 ;
+        RECT  0 69.6 0.084 69.624 ;
     END
   END smp_tdata[39]
   PIN smp_tdata[3]
@@ -839,7 +839,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.352 0.084 68.376 ;
+        RECT  0 63.84 0.084 63.864 ;
     END
   END smp_tdata[3]
   PIN smp_tdata[40]
@@ -847,7 +847,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.752 0.084 70.776 ;
+        RECT  0 67.296 0.084 67.32 ;
     END
   END smp_tdata[40]
   PIN smp_tdata[41]
@@ -855,7 +855,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.176 0.084 70.2 ;
+        RECT  0 64.416 0.084 64.44 ;
     END
   END smp_tdata[41]
   PIN smp_tdata[42]
@@ -863,7 +863,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.04 0.084 71.064 ;
+        RECT  0 65.28 0.084 65.304 ;
     END
   END smp_tdata[42]
   PIN smp_tdata[43]
@@ -871,7 +871,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.616 0.084 71.64 ;
+        RECT  0 68.64 0.084 68.664 ;
     END
   END smp_tdata[43]
   PIN smp_tdata[44]
@@ -879,7 +879,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.944 0.084 70.968 ;
+        RECT  0 59.136 0.084 59.16 ;
     END
   END smp_tdata[44]
   PIN smp_tdata[45]
@@ -887,7 +887,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.696 0.084 69.72 ;
+        RECT  0 61.632 0.084 61.656 ;
     END
   END smp_tdata[45]
   PIN smp_tdata[46]
@@ -895,7 +895,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.52 0.084 71.544 ;
+        RECT  0 60.48 0.084 60.504 ;
     END
   END smp_tdata[46]
   PIN smp_tdata[47]
@@ -903,7 +903,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.424 0.084 71.448 ;
+        RECT  0 61.248 0.084 61.272 ;
     END
   END smp_tdata[47]
   PIN smp_tdata[48]
@@ -911,7 +911,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.328 0.084 71.352 ;
+        RECT  0 69.888 0.084 69.912 ;
     END
   END smp_tdata[48]
   PIN smp_tdata[49]
@@ -919,7 +919,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.232 0.084 71.256 ;
+        RECT  0 64.992 0.084 65.016 ;
     END
   END smp_tdata[49]
   PIN smp_tdata[4]
@@ -927,7 +927,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.008 0.084 67.032 ;
+        RECT  0 64.896 0.084 64.92 ;
     END
   END smp_tdata[4]
   PIN smp_tdata[50]
@@ -935,7 +935,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.56 0.084 70.584 ;
+        RECT  0 70.272 0.084 70.296 ;
     END
   END smp_tdata[50]
   PIN smp_tdata[51]
@@ -943,7 +943,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.464 0.084 70.488 ;
+        RECT  0 68.544 0.084 68.568 ;
     END
   END smp_tdata[51]
   PIN smp_tdata[52]
@@ -951,7 +951,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.08 0.084 70.104 ;
+        RECT  0 70.464 0.084 70.488 ;
     END
   END smp_tdata[52]
   PIN smp_tdata[53]
@@ -959,7 +959,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.984 0.084 70.008 ;
+        RECT  0 68.928 0.084 68.952 ;
     END
   END smp_tdata[53]
   PIN smp_tdata[54]
@@ -967,7 +967,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.6 0.084 69.624 ;
+        RECT  0 70.368 0.084 70.392 ;
     END
   END smp_tdata[54]
   PIN smp_tdata[55]
@@ -975,7 +975,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.504 0.084 69.528 ;
+        RECT  0 69.792 0.084 69.816 ;
     END
   END smp_tdata[55]
   PIN smp_tdata[56]
@@ -983,7 +983,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.408 0.084 69.432 ;
+        RECT  0 67.776 0.084 67.8 ;
     END
   END smp_tdata[56]
   PIN smp_tdata[57]
@@ -991,7 +991,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.312 0.084 69.336 ;
+        RECT  0 66.912 0.084 66.936 ;
     END
   END smp_tdata[57]
   PIN smp_tdata[58]
@@ -999,7 +999,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.216 0.084 69.24 ;
+        RECT  0 65.952 0.084 65.976 ;
     END
   END smp_tdata[58]
   PIN smp_tdata[59]
@@ -1007,7 +1007,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.12 0.084 69.144 ;
+        RECT  0 68.832 0.084 68.856 ;
     END
   END smp_tdata[59]
   PIN smp_tdata[5]
@@ -1015,7 +1015,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.024 0.084 69.048 ;
+        RECT  0 63.744 0.084 63.768 ;
     END
   END smp_tdata[5]
   PIN smp_tdata[60]
@@ -1023,7 +1023,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.928 0.084 68.952 ;
+        RECT  0 50.688 0.084 50.712 ;
     END
   END smp_tdata[60]
   PIN smp_tdata[61]
@@ -1031,7 +1031,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.832 0.084 68.856 ;
+        RECT  0 54.24 0.084 54.264 ;
     END
   END smp_tdata[61]
   PIN smp_tdata[62]
@@ -1039,7 +1039,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.736 0.084 68.76 ;
+        RECT  0 62.88 0.084 62.904 ;
     END
   END smp_tdata[62]
   PIN smp_tdata[63]
@@ -1047,7 +1047,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.544 0.084 68.568 ;
+        RECT  0 51.744 0.084 51.768 ;
     END
   END smp_tdata[63]
   PIN smp_tdata[6]
@@ -1055,7 +1055,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.448 0.084 68.472 ;
+        RECT  0 65.76 0.084 65.784 ;
     END
   END smp_tdata[6]
   PIN smp_tdata[7]
@@ -1063,7 +1063,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.256 0.084 68.28 ;
+        RECT  0 64.512 0.084 64.536 ;
     END
   END smp_tdata[7]
   PIN smp_tdata[8]
@@ -1071,7 +1071,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.968 0.084 67.992 ;
+        RECT  0 65.088 0.084 65.112 ;
     END
   END smp_tdata[8]
   PIN smp_tdata[9]
@@ -1079,7 +1079,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.872 0.084 67.896 ;
+        RECT  0 65.856 0.084 65.88 ;
     END
   END smp_tdata[9]
   PIN smp_tlast
@@ -1087,7 +1087,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.68 0.084 67.704 ;
+        RECT  0 68.736 0.084 68.76 ;
     END
   END smp_tlast
   PIN smp_tready
@@ -1095,7 +1095,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.912 0.084 66.936 ;
+        RECT  0 69.216 0.084 69.24 ;
     END
   END smp_tready
   PIN smp_tuser
@@ -1103,7 +1103,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.816 0.084 66.84 ;
+        RECT  0 69.312 0.084 69.336 ;
     END
   END smp_tuser
   PIN smp_tvalid
@@ -1111,7 +1111,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.72 0.084 66.744 ;
+        RECT  0 69.12 0.084 69.144 ;
     END
   END smp_tvalid
   PIN soft_tdata[0]
@@ -1119,7 +1119,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.56 244.242 58.584 ;
+        RECT  240.108 58.368 240.192 58.392 ;
     END
   END soft_tdata[0]
   PIN soft_tdata[10]
@@ -1127,7 +1127,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.424 244.242 59.448 ;
+        RECT  240.108 58.08 240.192 58.104 ;
     END
   END soft_tdata[10]
   PIN soft_tdata[11]
@@ -1135,7 +1135,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.328 244.242 59.352 ;
+        RECT  240.108 57.984 240.192 58.008 ;
     END
   END soft_tdata[11]
   PIN soft_tdata[12]
@@ -1143,7 +1143,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.232 244.242 59.256 ;
+        RECT  240.108 57.888 240.192 57.912 ;
     END
   END soft_tdata[12]
   PIN soft_tdata[13]
@@ -1151,7 +1151,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.344 244.242 61.368 ;
+        RECT  240.108 57.792 240.192 57.816 ;
     END
   END soft_tdata[13]
   PIN soft_tdata[14]
@@ -1159,7 +1159,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.136 244.242 59.16 ;
+        RECT  240.108 57.696 240.192 57.72 ;
     END
   END soft_tdata[14]
   PIN soft_tdata[15]
@@ -1167,7 +1167,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.848 244.242 58.872 ;
+        RECT  240.108 57.6 240.192 57.624 ;
     END
   END soft_tdata[15]
   PIN soft_tdata[16]
@@ -1175,7 +1175,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.752 244.242 58.776 ;
+        RECT  240.108 57.504 240.192 57.528 ;
     END
   END soft_tdata[16]
   PIN soft_tdata[17]
@@ -1183,7 +1183,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.04 244.242 59.064 ;
+        RECT  240.108 57.408 240.192 57.432 ;
     END
   END soft_tdata[17]
   PIN soft_tdata[18]
@@ -1191,7 +1191,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.464 244.242 58.488 ;
+        RECT  240.108 57.312 240.192 57.336 ;
     END
   END soft_tdata[18]
   PIN soft_tdata[19]
@@ -1199,7 +1199,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.368 244.242 58.392 ;
+        RECT  240.108 57.216 240.192 57.24 ;
     END
   END soft_tdata[19]
   PIN soft_tdata[1]
@@ -1207,7 +1207,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.272 244.242 58.296 ;
+        RECT  240.108 57.12 240.192 57.144 ;
     END
   END soft_tdata[1]
   PIN soft_tdata[20]
@@ -1215,7 +1215,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.152 244.242 61.176 ;
+        RECT  240.108 57.024 240.192 57.048 ;
     END
   END soft_tdata[20]
   PIN soft_tdata[21]
@@ -1223,7 +1223,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 61.056 244.242 61.08 ;
+        RECT  240.108 56.928 240.192 56.952 ;
     END
   END soft_tdata[21]
   PIN soft_tdata[22]
@@ -1231,7 +1231,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.944 244.242 58.968 ;
+        RECT  240.108 56.832 240.192 56.856 ;
     END
   END soft_tdata[22]
   PIN soft_tdata[23]
@@ -1239,7 +1239,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.656 244.242 58.68 ;
+        RECT  240.108 56.736 240.192 56.76 ;
     END
   END soft_tdata[23]
   PIN soft_tdata[24]
@@ -1247,7 +1247,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.176 244.242 58.2 ;
+        RECT  240.108 56.64 240.192 56.664 ;
     END
   END soft_tdata[24]
   PIN soft_tdata[25]
@@ -1255,7 +1255,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 58.08 244.242 58.104 ;
+        RECT  240.108 56.544 240.192 56.568 ;
     END
   END soft_tdata[25]
   PIN soft_tdata[26]
@@ -1263,7 +1263,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.768 244.242 60.792 ;
+        RECT  240.108 56.448 240.192 56.472 ;
     END
   END soft_tdata[26]
   PIN soft_tdata[27]
@@ -1271,7 +1271,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.672 244.242 60.696 ;
+        RECT  240.108 56.352 240.192 56.376 ;
     END
   END soft_tdata[27]
   PIN soft_tdata[28]
@@ -1279,7 +1279,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.984 244.242 58.008 ;
+        RECT  240.108 56.256 240.192 56.28 ;
     END
   END soft_tdata[28]
   PIN soft_tdata[29]
@@ -1287,7 +1287,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.888 244.242 57.912 ;
+        RECT  240.108 56.16 240.192 56.184 ;
     END
   END soft_tdata[29]
   PIN soft_tdata[2]
@@ -1295,7 +1295,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.792 244.242 57.816 ;
+        RECT  240.108 56.064 240.192 56.088 ;
     END
   END soft_tdata[2]
   PIN soft_tdata[30]
@@ -1303,7 +1303,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.696 244.242 57.72 ;
+        RECT  240.108 55.968 240.192 55.992 ;
     END
   END soft_tdata[30]
   PIN soft_tdata[31]
@@ -1311,7 +1311,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.96 244.242 60.984 ;
+        RECT  240.108 55.872 240.192 55.896 ;
     END
   END soft_tdata[31]
   PIN soft_tdata[32]
@@ -1319,7 +1319,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.864 244.242 60.888 ;
+        RECT  240.108 55.776 240.192 55.8 ;
     END
   END soft_tdata[32]
   PIN soft_tdata[33]
@@ -1327,7 +1327,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.576 244.242 60.6 ;
+        RECT  240.108 55.68 240.192 55.704 ;
     END
   END soft_tdata[33]
   PIN soft_tdata[34]
@@ -1335,7 +1335,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.48 244.242 60.504 ;
+        RECT  240.108 55.584 240.192 55.608 ;
     END
   END soft_tdata[34]
   PIN soft_tdata[35]
@@ -1343,7 +1343,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.384 244.242 60.408 ;
+        RECT  240.108 55.488 240.192 55.512 ;
     END
   END soft_tdata[35]
   PIN soft_tdata[36]
@@ -1351,7 +1351,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.288 244.242 60.312 ;
+        RECT  240.108 55.392 240.192 55.416 ;
     END
   END soft_tdata[36]
   PIN soft_tdata[37]
@@ -1359,7 +1359,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.192 244.242 60.216 ;
+        RECT  240.108 55.296 240.192 55.32 ;
     END
   END soft_tdata[37]
   PIN soft_tdata[38]
@@ -1367,7 +1367,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60.096 244.242 60.12 ;
+        RECT  240.108 55.2 240.192 55.224 ;
     END
   END soft_tdata[38]
   PIN soft_tdata[39]
@@ -1375,7 +1375,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 60 244.242 60.024 ;
+        RECT  240.108 55.104 240.192 55.128 ;
     END
   END soft_tdata[39]
   PIN soft_tdata[3]
@@ -1383,7 +1383,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 59.808 244.242 59.832 ;
+        RECT  240.108 55.008 240.192 55.032 ;
     END
   END soft_tdata[3]
   PIN soft_tdata[40]
@@ -1391,7 +1391,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.6 244.242 57.624 ;
+        RECT  240.108 54.912 240.192 54.936 ;
     END
   END soft_tdata[40]
   PIN soft_tdata[41]
@@ -1399,7 +1399,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.504 244.242 57.528 ;
+        RECT  240.108 54.816 240.192 54.84 ;
     END
   END soft_tdata[41]
   PIN soft_tdata[42]
@@ -1407,7 +1407,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.408 244.242 57.432 ;
+        RECT  240.108 54.72 240.192 54.744 ;
     END
   END soft_tdata[42]
   PIN soft_tdata[43]
@@ -1415,7 +1415,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.312 244.242 57.336 ;
+        RECT  240.108 54.624 240.192 54.648 ;
     END
   END soft_tdata[43]
   PIN soft_tdata[44]
@@ -1423,7 +1423,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.216 244.242 57.24 ;
+        RECT  240.108 54.528 240.192 54.552 ;
     END
   END soft_tdata[44]
   PIN soft_tdata[45]
@@ -1431,7 +1431,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.12 244.242 57.144 ;
+        RECT  240.108 54.432 240.192 54.456 ;
     END
   END soft_tdata[45]
   PIN soft_tdata[46]
@@ -1439,7 +1439,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 57.024 244.242 57.048 ;
+        RECT  240.108 54.336 240.192 54.36 ;
     END
   END soft_tdata[46]
   PIN soft_tdata[47]
@@ -1447,7 +1447,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.928 244.242 56.952 ;
+        RECT  240.108 54.24 240.192 54.264 ;
     END
   END soft_tdata[47]
   PIN soft_tdata[48]
@@ -1455,7 +1455,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.832 244.242 56.856 ;
+        RECT  240.108 54.144 240.192 54.168 ;
     END
   END soft_tdata[48]
   PIN soft_tdata[49]
@@ -1463,7 +1463,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.736 244.242 56.76 ;
+        RECT  240.108 54.048 240.192 54.072 ;
     END
   END soft_tdata[49]
   PIN soft_tdata[4]
@@ -1471,7 +1471,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.64 244.242 56.664 ;
+        RECT  240.108 53.952 240.192 53.976 ;
     END
   END soft_tdata[4]
   PIN soft_tdata[50]
@@ -1479,7 +1479,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.544 244.242 56.568 ;
+        RECT  240.108 53.856 240.192 53.88 ;
     END
   END soft_tdata[50]
   PIN soft_tdata[51]
@@ -1487,7 +1487,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.448 244.242 56.472 ;
+        RECT  240.108 53.76 240.192 53.784 ;
     END
   END soft_tdata[51]
   PIN soft_tdata[52]
@@ -1495,7 +1495,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.352 244.242 56.376 ;
+        RECT  240.108 53.664 240.192 53.688 ;
     END
   END soft_tdata[52]
   PIN soft_tdata[53]
@@ -1503,7 +1503,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.256 244.242 56.28 ;
+        RECT  240.108 53.568 240.192 53.592 ;
     END
   END soft_tdata[53]
   PIN soft_tdata[54]
@@ -1511,7 +1511,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.16 244.242 56.184 ;
+        RECT  240.108 53.472 240.192 53.496 ;
     END
   END soft_tdata[54]
   PIN soft_tdata[55]
@@ -1519,7 +1519,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 56.064 244.242 56.088 ;
+        RECT  240.108 53.376 240.192 53.4 ;
     END
   END soft_tdata[55]
   PIN soft_tdata[56]
@@ -1527,7 +1527,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.968 244.242 55.992 ;
+        RECT  240.108 53.28 240.192 53.304 ;
     END
   END soft_tdata[56]
   PIN soft_tdata[57]
@@ -1535,7 +1535,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.872 244.242 55.896 ;
+        RECT  240.108 53.184 240.192 53.208 ;
     END
   END soft_tdata[57]
   PIN soft_tdata[58]
@@ -1543,7 +1543,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.776 244.242 55.8 ;
+        RECT  240.108 53.088 240.192 53.112 ;
     END
   END soft_tdata[58]
   PIN soft_tdata[59]
@@ -1551,7 +1551,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.68 244.242 55.704 ;
+        RECT  240.108 52.992 240.192 53.016 ;
     END
   END soft_tdata[59]
   PIN soft_tdata[5]
@@ -1559,7 +1559,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.584 244.242 55.608 ;
+        RECT  240.108 52.896 240.192 52.92 ;
     END
   END soft_tdata[5]
   PIN soft_tdata[60]
@@ -1567,7 +1567,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.488 244.242 55.512 ;
+        RECT  240.108 52.8 240.192 52.824 ;
     END
   END soft_tdata[60]
   PIN soft_tdata[61]
@@ -1575,7 +1575,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.392 244.242 55.416 ;
+        RECT  240.108 52.704 240.192 52.728 ;
     END
   END soft_tdata[61]
   PIN soft_tdata[62]
@@ -1583,7 +1583,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.296 244.242 55.32 ;
+        RECT  240.108 52.608 240.192 52.632 ;
     END
   END soft_tdata[62]
   PIN soft_tdata[63]
@@ -1591,7 +1591,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.2 244.242 55.224 ;
+        RECT  240.108 52.512 240.192 52.536 ;
     END
   END soft_tdata[63]
   PIN soft_tdata[6]
@@ -1599,7 +1599,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.104 244.242 55.128 ;
+        RECT  240.108 52.416 240.192 52.44 ;
     END
   END soft_tdata[6]
   PIN soft_tdata[7]
@@ -1607,7 +1607,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 55.008 244.242 55.032 ;
+        RECT  240.108 52.32 240.192 52.344 ;
     END
   END soft_tdata[7]
   PIN soft_tdata[8]
@@ -1615,7 +1615,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.912 244.242 54.936 ;
+        RECT  240.108 52.224 240.192 52.248 ;
     END
   END soft_tdata[8]
   PIN soft_tdata[9]
@@ -1623,7 +1623,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.816 244.242 54.84 ;
+        RECT  240.108 52.128 240.192 52.152 ;
     END
   END soft_tdata[9]
   PIN soft_tlast
@@ -1631,7 +1631,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.72 244.242 54.744 ;
+        RECT  240.108 52.032 240.192 52.056 ;
     END
   END soft_tlast
   PIN soft_tready
@@ -1639,7 +1639,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.624 244.242 54.648 ;
+        RECT  240.108 51.936 240.192 51.96 ;
     END
   END soft_tready
   PIN soft_tuser[0]
@@ -1647,7 +1647,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.528 244.242 54.552 ;
+        RECT  240.108 51.84 240.192 51.864 ;
     END
   END soft_tuser[0]
   PIN soft_tuser[1]
@@ -1655,7 +1655,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.432 244.242 54.456 ;
+        RECT  240.108 51.744 240.192 51.768 ;
     END
   END soft_tuser[1]
   PIN soft_tuser[2]
@@ -1663,7 +1663,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.336 244.242 54.36 ;
+        RECT  240.108 51.648 240.192 51.672 ;
     END
   END soft_tuser[2]
   PIN soft_tvalid
@@ -1671,7 +1671,7 @@ MACRO sicd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  244.158 54.24 244.242 54.264 ;
+        RECT  240.108 51.552 240.192 51.576 ;
     END
   END soft_tvalid
   PIN VDD
@@ -1679,14 +1679,14 @@ MACRO sicd
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  238.82 1.611 240.42 161.199 ;
-        RECT  206.42 1.611 208.02 161.199 ;
-        RECT  174.02 1.611 175.62 161.199 ;
-        RECT  141.62 1.611 143.22 161.199 ;
-        RECT  109.22 1.611 110.82 161.199 ;
-        RECT  76.82 1.611 78.42 161.199 ;
-        RECT  44.42 1.611 46.02 161.199 ;
-        RECT  12.02 1.611 13.62 161.199 ;
+        RECT  233.46 1.611 235.06 158.499 ;
+        RECT  201.06 1.611 202.66 158.499 ;
+        RECT  168.66 1.611 170.26 158.499 ;
+        RECT  136.26 1.611 137.86 158.499 ;
+        RECT  103.86 1.611 105.46 158.499 ;
+        RECT  71.46 1.611 73.06 158.499 ;
+        RECT  39.06 1.611 40.66 158.499 ;
+        RECT  6.66 1.611 8.26 158.499 ;
     END
   END VDD
   PIN VSS
@@ -1694,43 +1694,43 @@ MACRO sicd
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  235.62 1.611 237.22 161.199 ;
-        RECT  203.22 1.611 204.82 161.199 ;
-        RECT  170.82 1.611 172.42 161.199 ;
-        RECT  138.42 1.611 140.02 161.199 ;
-        RECT  106.02 1.611 107.62 161.199 ;
-        RECT  73.62 1.611 75.22 161.199 ;
-        RECT  41.22 1.611 42.82 161.199 ;
-        RECT  8.82 1.611 10.42 161.199 ;
+        RECT  230.26 1.611 231.86 158.499 ;
+        RECT  197.86 1.611 199.46 158.499 ;
+        RECT  165.46 1.611 167.06 158.499 ;
+        RECT  133.06 1.611 134.66 158.499 ;
+        RECT  100.66 1.611 102.26 158.499 ;
+        RECT  68.26 1.611 69.86 158.499 ;
+        RECT  35.86 1.611 37.46 158.499 ;
+        RECT  3.46 1.611 5.06 158.499 ;
     END
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER LVTP ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER SLVTN ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER SLVTP ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M1 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M2 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M3 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M4 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M5 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M6 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M7 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M8 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
     LAYER M9 ;
-     RECT  0 0 244.242 162.81 ;
+     RECT  0 0 240.192 160.11 ;
   END
 END sicd
 END LIBRARY

@@ -24,11 +24,11 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 # port budgets, 40% of the period on every port
 # Every port delay below counts from the clk port. It holds the clock
 # arrival at the register nearest the mean arrival at FF,
-#   u_desp.u_window.aligned_next[13]$_DFF_P_/CLK,
-# which is 167.022 ps late for -max delays and 143.19 ps early for -min
+#   u_cfg.cfg_pre_code[74]$_DFF_P_/CLK,
+# which is 162.361 ps late for -max delays and 137.884 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
-set_input_delay -clock clk -max 4167.022 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 143.19 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 3832.978 [all_outputs]
-set_output_delay -clock clk -min -143.19 [all_outputs]
+set_input_delay -clock clk -max 4162.361 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 137.884 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 3837.639 [all_outputs]
+set_output_delay -clock clk -min -137.884 [all_outputs]
