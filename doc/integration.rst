@@ -131,91 +131,91 @@ within their span, and the abstract gives each one.
      - Edge
      - Layer
      - Position (um)
-   * - ``smp_tvalid``
-     - in
-     - west
-     - M4
-     - 66.732
-   * - ``smp_tuser``
-     - in
-     - west
-     - M4
-     - 66.828
-   * - ``smp_tready``
-     - out
-     - west
-     - M4
-     - 66.924
    * - ``smp_tdata[63:0]``
      - in
      - west
      - M4
-     - 67.020 to 73.164
+     - 48.108 to 70.476
    * - ``smp_tlast``
      - in
      - west
      - M4
-     - 67.692
+     - 68.748
+   * - ``smp_tvalid``
+     - in
+     - west
+     - M4
+     - 69.132
+   * - ``smp_tready``
+     - out
+     - west
+     - M4
+     - 69.228
+   * - ``smp_tuser``
+     - in
+     - west
+     - M4
+     - 69.324
    * - ``soft_tvalid``
      - out
      - east
      - M4
-     - 54.252
+     - 51.564
    * - ``soft_tuser[2:0]``
      - out
      - east
      - M4
-     - 54.348 to 54.540
+     - 51.660 to 51.852
    * - ``soft_tready``
      - in
      - east
      - M4
-     - 54.636
+     - 51.948
    * - ``soft_tlast``
      - out
      - east
      - M4
-     - 54.732
+     - 52.044
    * - ``soft_tdata[63:0]``
      - out
      - east
      - M4
-     - 54.828 to 61.356
-   * - ``renc_tdata[31:0]``
-     - in
-     - east
-     - M4
-     - 59.532 to 64.236
+     - 52.140 to 58.380
    * - ``renc_tvalid``
      - in
      - east
      - M4
-     - 59.628
+     - 58.188
    * - ``renc_tready``
      - out
      - east
      - M4
-     - 59.724
+     - 58.284
    * - ``renc_tlast``
      - in
      - east
      - M4
-     - 61.452
+     - 58.476
+   * - ``renc_tdata[31:0]``
+     - in
+     - east
+     - M4
+     - 58.572 to 61.548
    * - ``scan_en``
      - in
      - south
      - M5
-     - 39.276
+     - 73.068
    * - ``clk``
      - in
      - south
      - M5
-     - 124.044
+     - 122.028
    * - ``rst_n``
      - in
      - south
      - M5
-     - 187.020
+     - 220.524
 
 .. end generated ports
 
@@ -261,22 +261,22 @@ gates, and the spread between the models' earliest and latest paths is wider.
      - Minimum period (ps)
    * - ``sicd_SS.lib``
      - 0.63 V, 100 C
-     - 9.79
-     - 137.7
-     - 277.3
-     - 968.4
+     - 7.79
+     - 163.3
+     - 279.1
+     - 966.9
    * - ``sicd_TT.lib``
      - 0.70 V, 25 C
-     - 9.97
-     - 107.8
-     - 210.5
-     - 700.2
+     - 7.97
+     - 124.4
+     - 210.1
+     - 695.1
    * - ``sicd_FF.lib``
      - 0.77 V, 0 C
-     - 10.24
-     - 89.5
-     - 173.4
-     - 564.8
+     - 8.24
+     - 101.9
+     - 171.0
+     - 552.5
 
 .. end generated clock
 
@@ -352,53 +352,53 @@ together below that stripe.
      - scan_in x (um)
      - scan_out x (um)
    * - 0
-     - 6.156
-     - 12.108
+     - 6.060
+     - 12.012
    * - 1
-     - 21.228
-     - 27.084
+     - 20.844
+     - 26.604
    * - 2
-     - 42.156
-     - 36.300
+     - 35.724
+     - 41.004
    * - 3
-     - 51.372
-     - 57.228
+     - 50.604
+     - 50.508
    * - 4
-     - 66.444
-     - 72.396
+     - 68.556
+     - 65.292
    * - 5
-     - 81.516
-     - 87.372
+     - 80.076
+     - 83.532
    * - 6
-     - 96.588
-     - 102.444
+     - 94.956
+     - 99.276
    * - 7
-     - 111.660
-     - 116.940
+     - 109.740
+     - 115.596
    * - 8
-     - 126.732
-     - 131.244
+     - 124.524
+     - 130.092
    * - 9
-     - 141.804
-     - 147.660
+     - 139.404
+     - 145.260
    * - 10
-     - 156.780
-     - 157.836
+     - 154.188
+     - 157.164
    * - 11
-     - 171.852
-     - 172.428
+     - 174.828
+     - 168.972
    * - 12
-     - 186.924
-     - 187.404
+     - 183.756
+     - 184.812
    * - 13
-     - 201.996
-     - 203.052
+     - 198.636
+     - 199.020
    * - 14
-     - 222.924
-     - 217.068
+     - 213.420
+     - 213.612
    * - 15
-     - 232.236
-     - 232.140
+     - 228.204
+     - 228.396
 
 .. end generated scan
 
@@ -456,14 +456,14 @@ outline.
      - M9
      - 8
      - 1.60
-     - 12.82, 45.22, 77.62, 110.02, 142.42, 174.82, 207.22, 239.62
-     - 1.611 to 161.199
+     - 7.46, 39.86, 72.26, 104.66, 137.06, 169.46, 201.86, 234.26
+     - 1.611 to 158.499
    * - VSS
      - M9
      - 8
      - 1.60
-     - 9.62, 42.02, 74.42, 106.82, 139.22, 171.62, 204.02, 236.42
-     - 1.611 to 161.199
+     - 4.26, 36.66, 69.06, 101.46, 133.86, 166.26, 198.66, 231.06
+     - 1.611 to 158.499
 
 .. end generated supplies
 
