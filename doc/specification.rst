@@ -817,7 +817,7 @@ supply pins. M6 and M7 appear only as landings inside the via stacks. Signals
 use M1 to M7. The SRAMs bring their supplies as horizontal M4 stripes, and
 denser M5 straps over each SRAM cross those stripes and rise to M8.
 
-.. list-table:: Power grid (``flow/power_grid.tcl``, routes 7 and 8)
+.. list-table:: Power grid (``flow/power_grid.tcl``, routes 7 to 9)
    :header-rows: 1
 
    * - Layer
@@ -849,7 +849,14 @@ denser M5 straps over each SRAM cross those stripes and rise to M8.
      - vertical
      - mesh and supply pins, VDD and VSS 1.6 um apart
      - 1.6
-     - 32.4, from 8.0
+     - 32.4, centred on the core (from 2.64 in route 9)
+
+The M9 pairs are as many as the core width holds, centred on the core, so
+that the outermost pair of each net lies over the east and west edge columns
+whatever the outline. With the offset of 8.0 um that routes 7 and 8 used, the
+1.1 outline lost its east VDD strap, and route 1 of 1.1 dropped 3.07% at the
+re-encoded RAM in the east column. Route 9 has eight pairs, from 4.26 um to
+235.86 um of the die.
 
 The M5 to M8 vias are cut at a pitch of 0.078 um in at most eight rows, and
 the M8 to M9 vias at 0.114 um. The default cut pitch breaks the deck's cut

@@ -136,3 +136,59 @@ zero. The flow's extracted timing read trial D's port paths 0 to 2.5 ps
 worse than sign-off, route 8's worst hold read +0.8 ps in the flow against
 +1.3 ps at sign-off, and the ECO stage mends what misses on the extracted
 wires. The margin is small by design.
+
+Release 1.1: earlier clock for the worst launches
+-------------------------------------------------
+
+Route 8's five worst setup paths run from the search feed's code line
+(``u_search.u_feed.line``) into the engines' accumulators, and each loses 40
+to 50 ps because the line's clock arrives after the engines'. The clock tree
+script got a step after the shared branches: for each gate that launches one
+of the 20 worst setup paths at SS, the gate's clock pin is tried on every tree
+net above its own and on the nets that feed the gates of the registers it
+reaches, and a move stays if it raises the setup WNS at SS by 1 ps and keeps
+the hold TNS at FF.
+
+On the 1.0 RTL with the 1.1 flow (trial A), the line gate hung from
+``clknet_leaf_8_clk`` launched at 278 ps against the engines' 227 ps (SS).
+Every candidate lowered the WNS of 9.1 ps or raised the hold TNS of
+-4,655 ps:
+
+==========================  ===========  ==============
+Line gate's clock on        Setup WNS    Hold TNS (FF)
+==========================  ===========  ==============
+as built (leaf 8)           +9.1 ps      -4,655 ps
+``clknet_3_1__f_clk``       +8.7 ps      -4,785 ps
+``clknet_0_clk``            +2.3 ps      -7,650 ps
+``clk`` (the root)          +10.1 ps     -26,379 ps
+an engine gate's feed net   -32.5 to +0.2 ps   -4,721 to -6,565 ps
+==========================  ===========  ==============
+
+An earlier line clock moves the worst paths to those that end in the line
+itself, and the line's own gated subtree (two buffer levels over the engine
+array) is where most of the 51 ps comes from, not the net that the gate
+hangs on. No move was kept on trial A, route 1 or route 9 of 1.1, so the step
+saved no setup slack and no repair cells. It stays in the script, since it
+costs 20 s and reports what it tried.
+
+Release 1.1: hold buffers over the layouts
+------------------------------------------
+
+================================  =========  =========  =========  =========
+Layout                            Trial A    Route 1    Trial 2    Route 9
+================================  =========  =========  =========  =========
+RTL                               1.0        1.1        1.1        1.1 (R24)
+Hold buffers after clock repair   562        1,050      1,040      396
+Hold buffers in all               789 (GR)   1,051      n/a        411
+Placed cells                      54,923 (GR) 50,624    50,621 (GR) 49,821
+================================  =========  =========  =========  =========
+
+Route 1's largest groups before repair were the subtraction's result into its
+held write word (108 endpoints) and the sample and re-encoded ports into
+their first registers (45 and 32), whose clock arrived 33 to 35 ps after the
+mean. Route 9 had 166 endpoints below zero before repair (``make
+hold-groups``), led by the re-encoded port into its first registers (32, clock
+18.8 ps after the mean) and the arbiter's read word into the re-estimation's
+queue (28). Neither the sample port nor the subtraction's held word missed
+there. The count follows the tree's shape more than the design, and moved by
+a factor of 2.6 over the layouts of 1.1.
