@@ -49,10 +49,13 @@ signoff: final handoff
 	$(MAKE) -j 4 checks
 
 # Release run: the sign-off run with the release bars, where nothing may be
-# open, and the project's own checks
+# open, and the project's own checks, which run whatever the sign-off gives.
+# The target fails if either fails.
 release: final handoff
-	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release
-	$(MAKE) -j 4 checks
+	status=0; \
+	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release || status=$$?; \
+	$(MAKE) -j 4 checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
