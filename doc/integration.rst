@@ -2,7 +2,7 @@ Huesca-SICD integration notes
 =============================
 
 The gateway die carries sixteen instances of ``sicd``, one for each return
-carrier. Each is a hard block of 244.242 x 162.810 um with its own clock tree,
+carrier. Each is a hard block of 240.192 x 160.110 um with its own clock tree,
 scan chains and power grid. In the data path it meets only two neighbours: the
 channelizer, which abuts its west edge, and the FEC decoder, which sits across
 the die to the east. What the block does is in the specification (Huesca-SICD
@@ -10,9 +10,12 @@ specification), and the port protocol with every ordering rule is in the
 interface description (Huesca-SICD interface). This note covers what the chip
 team needs to place, connect, time and test the block.
 
-Unless a table says otherwise, every figure comes from route 8, the layout
-that was signed off (flow of commit e5803cb, views of commit 46cd9de,
-sign-off run recorded in ``runs/signoff_route8.rst``). The block will be laid out again, so the figures
+Unless a table says otherwise, every figure comes from route 9, the layout of
+release 1.1 (flow of commit 6d75298, views of commit 10d2bf9, sign-off run
+recorded in ``runs/signoff_route9.rst``). Release 1.1 is not signed off: one
+item group of the gate-level runs is open (release notes, Release 1.1). What
+changed against release 1.0 for chip integration is listed in the release
+notes. The block will be laid out again, so the figures
 are kept in tables to be renewed with each layout. The tables of ports, scan
 pins, supply straps and clock paths are generated from the committed views:
 after ``make views``, ``python3 doc/view_tables.py`` writes them again.
@@ -102,14 +105,14 @@ done on the netlist and parasitics with the shift SDC.
 
 The SRAMs have a typical view only, and it is read at every corner, so arcs
 that pass through an SRAM carry typical values in the SS and FF models too. The
-model's ``area`` attribute (22,517 um2) is not the footprint. The footprint is
-the abstract's outline, 39,765 um2.
+model's ``area`` attribute (20,838 um2) is not the footprint. The footprint is
+the abstract's outline, 38,457 um2.
 
 Outline and pins
 ----------------
 
-The outline is 244.242 um wide and 162.810 um tall, with its origin at the
-south-west corner. Sixteen instances take about 636,240 um2 before any channel
+The outline is 240.192 um wide and 160.110 um tall, with its origin at the
+south-west corner. Sixteen instances take about 615,310 um2 before any channel
 between them. The pin edges follow the data flow for an instance placed
 without rotation (R0): samples on the west edge, both decoder streams on the
 east edge, and clock, reset and scan on the south edge. Mirroring the block
@@ -234,14 +237,14 @@ registers, on purpose, to help their hold.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (route 8, SS)
+   * - Figure (route 9, SS)
      - Value
    * - Insertion delay, clk pin to the registers' mean
-     - 266.0 ps
+     - 257.6 ps
    * - Skew over all registers
-     - 34.9 ps
+     - 42.2 ps
    * - Skew over the registers at the ports
-     - 9.9 ps
+     - 26.3 ps
 
 The timing models carry the tree as clock-tree path delays from the pin,
 given here for a rising edge with a transition of 20 ps at the pin. The skew
@@ -286,7 +289,7 @@ models accept up to about 307 ps, but the latency grows with the transition
 (at SS the latest path is 4.0 ps longer at 40 ps than at 20 ps).
 
 The port budgets of both neighbours are counted from the mean clock arrival at
-the block's registers, not from the pin. At SS that point lies 266.0 ps after
+the block's registers, not from the pin. At SS that point lies 257.6 ps after
 the edge at ``clk``. A channelizer register clocked at the same moment as the
 block's registers has the whole 400 ps of its budget. If the chip's tree clocks
 the channelizer 30 ps earlier than that, the channelizer gains 30 ps of setup
@@ -337,9 +340,9 @@ Scan
 ----
 
 Every flop of the block is on one of 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0, 4 and 8 hold 873 flops and the others 874, which
-makes 13,981 in all (route 8, scan stitch step). A load therefore takes 874
-shift cycles, 8.74 us at 100 MHz. Chain i runs through the i-th of sixteen
+``scan_out[i]``. The chains hold 765 to 767 flops, which makes 12,250 in all
+(route 9, scan shift check). A load therefore takes 767 shift cycles, 7.67 us
+at 100 MHz. Chain i runs through the i-th of sixteen
 upright stripes of the core, counted from the west, and its two ports stand
 together below that stripe.
 
@@ -429,9 +432,9 @@ functional mode with ``scan_en`` low, and the block is timed for it at
 The scan flops have an inverted output only, and each takes the previous one's
 output as its scan input, so a chain inverts its data once for each flop and
 once for each inverter that timing repair put on a chain net. The scan shift
-check accepts either polarity and prints each chain's. In route 8,
-chains 0, 4 and 8 invert and the others pass their data true (``make checks``
-on route 8). Each layout can change this, so the test pattern setup must take
+check accepts either polarity and prints each chain's. In route 9, chains 0,
+2, 4, 6, 9, 11, 13 and 15 invert and the others pass their data true (``make
+checks`` on route 9). Each layout can change this, so the test pattern setup must take
 the polarities from the netlist that it uses.
 
 Supplies and routing over the block
@@ -474,7 +477,7 @@ exception is the chip's M9 supply grid, whose straps must lie on the block's
 ``VDD`` and ``VSS`` straps. With the chip's M9 grid at the block's pitch of
 32.4 um, instances whose origins are a multiple of 32.4 um apart keep their
 straps on the chip's tracks. Eight pitches (259.2 um) leave a channel of
-14.958 um between two instances in a row.
+19.008 um between two instances in a row.
 
 The static drop is limited to 2% of the supply, and the drops of the chip grid
 and of the block add. The block's figure is taken from its M9 straps to the
@@ -488,21 +491,21 @@ grid therefore has what the block leaves, measured at the straps.
      - Static drop
      - Source
    * - Block, from its M9 straps to the worst cell
-     - 1.26% (8.8 mV at 0.70 V)
-     - route 8, estimate
+     - 1.06% (6.7 mV at 0.63 V)
+     - route 9, estimate
    * - Chip grid, up to the block's M9 straps
-     - at most 0.74% (5.2 mV at 0.70 V)
+     - at most 0.94% (5.9 mV at 0.63 V)
      - 2% less the block's figure
    * - Power of one instance
-     - 72.7 mW, about 104 mA at 0.70 V
-     - route 8, estimate
+     - 69.3 mW at SS, about 110 mA at 0.63 V
+     - route 9, estimate
    * - Power of sixteen instances
-     - 1,163 mW
-     - route 8, estimate
+     - 1,109 mW at SS
+     - route 9, estimate
 
 The block's sign-off holds it to 2% on its own, so a later layout may take more
-of the budget than route 8 did, and the chip grid's share must be worked out
-again from each layout's figure. The drop is computed at the typical corner
+of the budget than route 9 did, and the chip grid's share must be worked out
+again from each layout's figure. The drop is computed at the slow corner
 with the testbench's sustained workload as activity.
 
 Neighbours

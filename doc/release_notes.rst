@@ -16,6 +16,86 @@ clone shows a release only by the commit in this table.
      - route 8
      - ``make release`` from a fresh clone, SIGNOFF PASS with ``--release``
        (release 1.0 run record)
+   * - 1.1
+     - 79e5782
+     - route 9
+     - ``make release`` from a fresh clone, one open item (release 1.1 run
+       record)
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 79e5782. It is the same block with the same function
+at the ports, about 11% smaller: 49,821 placed cells against 56,220, in an
+outline of 240.192 x 160.110 um against 244.242 x 162.810 um. The area record
+of release 1.1 (``runs/area_1.1.rst``) lists every change and what it saved.
+The block is not signed off: its sign-off run passed every check but the
+gate-level runs of the synthesized netlist from one random start, where the
+locked testbench judges the soft-decision stream at power-up before reset has
+acted (``runs/signoff_route9.rst``). The item stands in ``signoff/pending``.
+
+What changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is 4.050 um narrower and 2.700 um lower. Sixteen instances take
+  about 615,310 um2 before channels, against 636,240 um2.
+- Every pin moved, since the pins are spread over the shorter edges by the
+  same rules. The pin table of the integration notes is generated from the
+  new abstract.
+- The M9 supply pairs are centred on the core: eight pairs at a pitch of
+  32.4 um from 4.26 um, against 9.62 um in release 1.0, so a chip grid at the
+  block's pitch must move its offset with the block's.
+- The abstract, the timing models and the standalone SDC are renewed. The
+  clock insertion delay at SS is 257.6 ps against 266.0 ps.
+- The re-estimation reads a word every other cycle, so fewer full iterations
+  fit in a window at the highest load (specification, Known limitations).
+
+1.0 against 1.1
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (route 8)
+     - Release 1.1 (route 9)
+   * - Placed cells
+     - 56,220
+     - 49,821
+   * - Synthesized cells
+     - 52,632
+     - 46,994
+   * - Cell area
+     - 9,920 um2
+     - 8,798 um2
+   * - Die
+     - 244.242 x 162.810 um (39,765 um2)
+     - 240.192 x 160.110 um (38,457 um2)
+   * - Power at SS, all, SRAMs, logic (estimate)
+     - 70.5, 55.7, 14.8 mW
+     - 69.3, 55.4, 13.9 mW
+   * - Worst setup slack, SS
+     - +34.3 ps
+     - +39.1 ps
+   * - Worst hold slack, FF
+     - +1.3 ps
+     - +2.2 ps
+   * - Hold buffers
+     - 739
+     - 411
+   * - Flow, synthesis to GDS and final reports
+     - FLOWTIME10
+     - FLOWTIME11
+   * - Release run, ``make release`` from a fresh clone
+     - 2,637 s
+     - RELTIME11
+   * - Sign-off command
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF OPEN (one item), FAIL with ``--release``
+
+Route 8's power at SS was measured on its rebuilt database with the power and
+drop checks alone, because its sign-off run reported power at TT
+(72.7 mW). Release 1.1's sign-off configuration reports power and drop at SS.
 
 Release 1.0
 -----------

@@ -899,9 +899,17 @@ still leaves about 0.4% of the 2% to the chip grid.
      - 5.4 um
      - not recorded
      - 1.26%
+   * - Route 1 of 1.1, M9 offset 8.0 um
+     - 5.4 um
+     - not recorded; seven VDD straps on M9
+     - 3.07%, at the re-encoded RAM
+   * - Route 9, M9 pairs centred
+     - 5.4 um
+     - not recorded
+     - 1.06% (at SS)
 
 The block and the chip grid share the 2%, because their drops add. How much
-route 8 leaves to the chip is worked out in the integration notes (Huesca-SICD
+route 9 leaves to the chip is worked out in the integration notes (Huesca-SICD
 integration notes, section Supplies and routing over the block).
 
 Clock tree and scan chains
@@ -943,35 +951,34 @@ the port budgets count from the register nearest the mean on those wires
 (``runs/clock_structure.rst``). The post-route ECO stage mends what still
 misses on the extracted wires (``runs/eco_stage.rst``).
 
-.. list-table:: Clock tree (route 8)
+.. list-table:: Clock tree (route 9)
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Flops
-     - 13,981
-     - route 8
-   * - Clock gates (ICGx1)
-     - 95
-     - route 8, synthesis
-   * - Gate pairs on one net
-     - 50 pairs: 29 on one net as built, 2 moved, 19 left
-     - route 8, clock tree stage
+     - 12,250
+     - route 9
+   * - Clock tree buffers
+     - 861
+     - route 9, area record of release 1.1
    * - Insertion delay at SS, clk to the registers' mean
-     - 266.0 ps
-     - route 8, sign-off
+     - 257.6 ps
+     - route 9, sign-off
    * - Skew at SS, all registers and port registers
-     - 34.9 ps and 9.9 ps
-     - route 8, sign-off
+     - 42.2 ps and 26.3 ps
+     - route 9, sign-off
    * - Hold buffers
-     - 739 (590 behind the tree, 148 at global routing, 1 in the ECO)
-     - route 8
+     - 411 (396 behind the tree, the rest at global routing and in the ECO)
+     - route 9
 
-The hold misses that remain behind the tree (254 endpoints before repair in
-the trial that preceded route 8) are mostly the fetch queues' words into the
-despreader's window, the ``renc_tdata`` inputs and the engines' result chains
-into the rank.
+The hold misses that remain behind the tree (166 endpoints before repair in
+route 9) are led by the ``renc_tdata`` inputs and the arbiter's read word into
+the re-estimation's queue. After the shared branches, the step tries an
+earlier tree net for each gate that launches one of the 20 worst setup paths
+and keeps a move only if it raises the setup WNS by 1 ps without losing hold
+TNS (``runs/clock_structure.rst``). No move was kept on the layouts of 1.1.
 
 Scan chains
 ~~~~~~~~~~~
@@ -989,9 +996,9 @@ nearest neighbour from the scan input, where a step to another leaf of the tree
 costs as much as 20 um of wire. Flops on one leaf then follow one another, and
 the hold check on each scan input sees the skew of one leaf instead of that
 between two branches (``runs/clock_tree_hold.rst``). scan_en reaches its loads
-through a tree of BUFx4 buffers with 24 loads on each leaf buffer.
+through a tree of BUFx4 buffers with 48 loads on each leaf buffer.
 
-.. list-table:: Scan chains (routes 7 and 8)
+.. list-table:: Scan chains (route 9)
    :header-rows: 1
 
    * - Figure
@@ -999,13 +1006,13 @@ through a tree of BUFx4 buffers with 24 loads on each leaf buffer.
    * - Chains
      - 16
    * - Flops on chains
-     - 13,981, every flop of the block
+     - 12,250, every flop of the block
    * - Chain length
-     - 873 flops (chains 0, 4 and 8), 874 flops (the others)
+     - 765 to 767 flops
    * - scan_en tree
-     - 3 levels
+     - 2 levels, 271 buffers
    * - Shift
-     - 100 MHz, 874 cycles for one load
+     - 100 MHz, 767 cycles for one load
 
 Budgets
 -------
@@ -1088,6 +1095,16 @@ largest first.
 Flip-flops that need no scan are not counted: every flip-flop stays on a
 chain. A reset is kept wherever the four-state reset check needs it.
 
+Route 9, the layout of release 1.1, places 49,821 cells with 8,798 um2 of
+cell area, 11.4% and 11.3% below release 1.0 (Huesca-SICD area record of
+release 1.1). The prefetch queue went altogether, since the despreader takes
+one word a cycle and the queue never held more than one. The configuration
+sets saved nothing: any exact scheme must hold the active set and a complete
+packet that arrived after it. The widths were already at the minimum that the
+arithmetic allows, and the savings of the search, sequencer, arbiter and
+receiver came from copies of values held elsewhere and from the rank's list
+comparison.
+
 Known limitations
 -----------------
 
@@ -1124,6 +1141,14 @@ runs. No test hides any of them.
   while a despread took 661 cycles and misses now that it takes 660, and the
   re-estimation's fetch requesting in idle cycles, which costs bank cycles
   only. The testbench is locked, so no run was added for them.
+- At power-up the soft-decision port can show a beat on the first two edges,
+  before the reset synchronizer has closed the ports. The locked testbench
+  judges those edges, and one random start of the gate-level runs of
+  release 1.1's synthesized netlist fails there (listed as open in
+  ``signoff/pending``).
+- The standalone hand-off SDC of route 9 times the port paths 0.57 ps (SS)
+  and 1.51 ps (FF) apart from the project's SDC, over the 0.5 ps of the
+  project's own check.
 - The RTL assertions assume that the flops start from a known value or X.
   Started from random values, some of them fire on the first edge, before the
   reset has acted.

@@ -1,10 +1,10 @@
 Area of release 1.1
 ===================
 
-Release 1.1 places 49,821 cells (8,942 um2 of standard cells) in route 9,
+Release 1.1 places 49,821 cells (8,798 um2 of standard cells) in route 9,
 against 56,220 cells (9,920 um2) in route 8 of release 1.0: 11.4% fewer cells
-and 9.9% less cell area, with the function at the ports unchanged and every
-target held. The savings were planned from the area record of release 1.0
+and 11.3% less cell area, by the sign-off command's figures, with the
+function at the ports unchanged and every target held. The savings were planned from the area record of release 1.0
 (``area_1.0.rst``) and written into the specification (section Area
 recovery) before the RTL changed. Each change below names the entry of that
 record that it answers.
@@ -243,9 +243,8 @@ Result against the aim
 ----------------------
 
 The aim was about 50,000 placed cells and about 11% less cell area. Route 9
-places 49,821 cells, 11.4% fewer than route 8, with 9.9% less cell area. The
-cell area falls less than the count because many of the cells that went
-are small buffers and inverters, while the clock tree gained 200 large
-buffers. The hold
-buffer count moved between 411 and 1,051 over the layouts of 1.1 (trials and
-routes 1 and 9), with the clock tree's shape.
+places 49,821 cells, 11.4% fewer than route 8, with 11.3% less cell area
+(sign-off figures, ``signoff_route9.rst``). The first attempt reached it;
+route 1 of 1.1, on the same changes before the fix R24, placed 50,624 cells
+(8,855 um2). The hold buffer count moved between 411 and 1,051 over the
+layouts of 1.1 (trials and routes 1 and 9), with the clock tree's shape.

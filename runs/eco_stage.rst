@@ -173,3 +173,24 @@ What was not checked
   itself. Sign-off found it met (+19.3 ps) before and after the ECO there.
 - The demonstration database had no full sign-off run: DRC, LVS, routing,
   equivalence and the project's own checks were not run on it.
+
+Route 9: a second round
+-----------------------
+
+On route 9 the routed database had 19 hold misses at FF (worst -5.8 ps, the
+sample port into ``u_rx.beat_data``) and two at SS. One round of the stage
+resized 16 cells and added 4 hold buffers, and the repair's own timing gave
++0.15 ps at its worst end, but once the changed nets were routed again and
+extracted, ``smp_tdata[12]`` into ``u_rx.beat_data[12]`` read -1.4 ps at FF.
+Aiming the mended ends 2 ps past zero (``-hold_beyond 2``, in the ECO hook)
+did not close it alone: the first try without it left -1.7 ps, the second
+-1.4 ps.
+
+The stage now runs a second round on the first round's database
+(``eco_round2`` in the flow's times). It found the one miss, mended it by
+sizing, and left route 9 with::
+
+    eco:        result repaired, 2 violations left, hold WNS -1.4 ps at FF, 4 cells added, 16 resized
+    eco_round2: result repaired, no violations left, hold WNS +0.7 ps at FF, no cell added, 1 resized
+
+Sign-off read +2.2 ps at FF on the final database.

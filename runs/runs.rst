@@ -274,3 +274,63 @@ all stages.
      - 56,220 cells, 9,920 um2
      - 739
      - ec2fdbb, a fresh clone beside the project's folder
+   * - Trial A of 1.1: 1.0 RTL, synthesis at high effort, no placement repair buffers (``area_1.1.rst``)
+     - global route
+     - +30.3 ps
+     - 0
+     - +3.2 ps
+     - 0
+     -
+     - 54,923 cells
+     - 789
+     - 1.0 RTL with working tree, ``/var/cache/sicd-exp-a``
+   * - Trial B of 1.1: trial A with scan enable leaves of 48
+     - global route
+     - +19.0 ps
+     - 0
+     - +4.6 ps
+     - 1
+     -
+     - 55,705 cells
+     - 1,621
+     - 1.0 RTL with working tree, ``/var/cache/sicd-exp-a``
+   * - Trial of the merged 1.1 RTL in the 1.0 outline
+     - global route
+     - +26.9 ps
+     - 0
+     - -0.0 ps
+     - 0
+     -
+     - 50,768 cells
+     - 635 after clock repair
+     - 25e9a7c, a trial folder
+   * - Route 1 of 1.1, new outline (``signoff_route9.rst``)
+     - sign-off, FAIL: IR drop 3.07% at the re-encoded RAM (seven VDD straps)
+     - +37.3 ps (sign-off +42.9)
+     - 0
+     - +2.8 ps (sign-off +2.6)
+     - 0
+     - 0, then 0
+     - 50,624 cells, 8,855 um2
+     - 1,051
+     - 7d9f62e, ``/var/cache/sicd-b11``
+   * - Trial 2 of 1.1: shared-branch setup floor 5 ps
+     - global route
+     - +26.7 ps
+     - 0
+     - +5.0 ps
+     - 0
+     -
+     - 50,621 cells
+     - 1,040 after clock repair
+     - 7d9f62e with working tree, a trial folder
+   * - Route 9, release 1.1 (``signoff_route9.rst``)
+     - sign-off, 28 passed, gatesim open (power-up beat of the locked testbench)
+     - +33.1 ps (sign-off +39.1)
+     - 0
+     - +0.7 ps after the second ECO round (sign-off +2.2)
+     - 0
+     - 0, then 0
+     - 49,821 cells, 8,798 um2
+     - 411
+     - 6d75298, ``build/flow/run``
