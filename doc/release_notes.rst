@@ -19,7 +19,8 @@ clone shows a release only by the commit in this table.
    * - 1.1
      - 79e5782
      - route 9
-     - ``make release`` from a fresh clone, one open item (release 1.1 run
+     - ``make release`` from a fresh clone, SIGNOFF FAIL with ``--release``
+       on the one open item, hand-off SDC check missed (release 1.1 run
        record)
 
 Release 1.1
@@ -84,11 +85,11 @@ What changes for chip integration
      - 739
      - 411
    * - Flow, synthesis to GDS and final reports
-     - FLOWTIME10
-     - FLOWTIME11
+     - 591 s (route 8's build, stage times)
+     - 657 s (release 1.1 run, stage times)
    * - Release run, ``make release`` from a fresh clone
      - 2,637 s
-     - RELTIME11
+     - 3,030 s
    * - Sign-off command
      - SIGNOFF PASS with ``--release``
      - SIGNOFF OPEN (one item), FAIL with ``--release``

@@ -334,3 +334,13 @@ all stages.
      - 49,821 cells, 8,798 um2
      - 411
      - 6d75298, ``build/flow/run``
+   * - Release 1.1, ``make release`` from a fresh clone (``release_1.1.rst``)
+     - sign-off with ``--release``, FAIL on the open gatesim item, 29 passed; own checks pass but the hand-off SDC check
+     - +33.1 ps (sign-off +39.1)
+     - 0
+     - +0.7 ps (sign-off +2.2)
+     - 0
+     - 0, then 0
+     - 49,821 cells, 8,798 um2
+     - 411
+     - 79e5782, a fresh clone beside the project's folder

@@ -21,7 +21,7 @@ and the repository carries no tags:
 | Release | Commit | Layout | Release run |
 | --- | --- | --- | --- |
 | 1.0 | ec2fdbb | route 8 | `runs/release_1.0.rst`: SIGNOFF PASS with `--release` |
-| 1.1 | 79e5782 | route 9 | `runs/release_1.1.rst` |
+| 1.1 | 79e5782 | route 9 | `runs/release_1.1.rst`: not signed off, SIGNOFF FAIL with `--release` on the one open item (29 checks passed), own checks pass but the hand-off SDC check |
 
 Release 1.1 recovers area: 49,821 placed cells against 56,220 in 1.0, with
 the function at the ports and every target held (`runs/area_1.1.rst`). Its
