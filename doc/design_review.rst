@@ -15,7 +15,7 @@ within the frozen outline.
 
 Rows R24 to R26 come from the review of the release 1.1 area changes
 (specification, section Area recovery), made by the same method on the changed
-RTL against the requirements and the specification. The reviewer compared the
+RTL against the requirements and the specification. The review compared the
 ports of both releases cycle by cycle on stimulus of its own, and ran the
 testbench.
 
@@ -253,7 +253,7 @@ testbench.
        start, not from the window base, so a lag of the previous started
        window is always at its lag less A, as in release 1.0. The same
        stimulus now gives release 1.0's status packets.
-     - the reviewer's skipped-window stimulus on both releases (not part of
+     - the review's skipped-window stimulus on both releases (not part of
        the testbench, which is unchanged); the twelve testbench runs
    * - R25
      - low
@@ -265,7 +265,7 @@ testbench.
        period at the highest sample rate to cause it.
      - None in this release: present since release 1.0 and not changed by the
        area work. Listed in the specification, section Known limitations.
-     - the reviewer's skipped-window stimulus (status windows 0, 2 and 3)
+     - the review's skipped-window stimulus (status windows 0, 2 and 3)
    * - R26
      - low
      - The re-estimation reads a word every other cycle (two-word queue), so
@@ -277,4 +277,4 @@ testbench.
        2,600 against 5,000, and the specification's busy-cycle section and
        Known limitations give how many full iterations fit.
      - test=workload (burst_cycles 2,602, window_cycles 92,043); the
-       reviewer's iteration costs, by calculation
+       review's iteration costs, by calculation
