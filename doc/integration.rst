@@ -336,6 +336,18 @@ TLAST. The first beat after the reset carries both the first-beat and the
 restart flag (``soft_tuser[1]`` and ``soft_tuser[2]``). The decoder's part in
 this is listed under Neighbours.
 
+At power-up the flops start at random values, and the reset reaches them only
+through the synchronizer. The port outputs (``smp_tready``, ``renc_tready``,
+``soft_tvalid`` with its beat, and ``scan_out``) are therefore undefined from
+power-up up to and including edge F + 2, and take their reset values from
+F + 3 on. ``clk`` must run from power-up while ``rst_n`` is low, at least until
+F + 3, or the ports stay undefined. The channelizer must not count a sample or
+configuration beat as taken before F + 3, and the decoder must ignore
+``soft_tvalid`` and its beat up to F + 2 and treat the first beat that it
+takes after power-up as the first beat of a new run, as it carries both the
+first-beat and the restart flag. Neither may act on ``smp_tready`` or
+``renc_tready`` as a sign of readiness before R + 5.
+
 Scan
 ----
 

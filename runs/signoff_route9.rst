@@ -24,9 +24,11 @@ the ports close only after that (interface description, section Reset). Until
 then soft_tvalid holds whatever its flop and the output buffer's flops
 started with, and the testbench judges beats from edge 2. The sign-off
 command's rule for these runs is to judge no output before reset has acted.
-No synchronous design with a reset synchronizer can close its ports at edge
-2 from every start, and the earlier netlists passed by the draw of their
-start values. The testbench is locked, so the item is listed in
+The interface description and the testbench's own rule that a beat stays
+offered up to F + 2 fix the ports' state only from F + 3 on, so from a random
+start the ports are undefined up to F + 2. (A synchronizer that asserted
+asynchronously could close them at once, but the interface does not ask for
+that.) The earlier netlists passed by the draw of their start values. The testbench is locked, so the item is listed in
 ``signoff/pending`` and the run with it gives SIGNOFF OPEN. The design was
 not changed for it.
 
