@@ -230,8 +230,21 @@ Soft word j (0 to 31) carries data symbols 4j to 4j + 3. Symbol 4j + u has its I
 decision in byte 2u and its Q decision in byte 2u + 1, each a 6-bit two's
 complement value sign-extended to eight bits.
 
-A status packet (soft_tuser[0] = 1) has two beats and is sent once a window, after
-every soft-decision packet of that window.
+A status packet (soft_tuser[0] = 1) has two beats and is sent once a window,
+after every soft-decision packet of that window. Windows are numbered from 0
+after reset, one number for each window-ready (wrapping after 65,535), and
+every window gets exactly one status packet, in window order.
+
+The sequencer starts a window only when it is idle, that is once the soft
+buffer has been emptied and the status packet of the window before has entered
+the output buffer. If more than one window has become ready by then, only the
+newest is searched. This takes a decoder that holds soft_tready low for most of
+a window period. Each older window that was never started is skipped. It gets
+no search and no soft-decision packet, but its status packet is sent right
+after the status packet before it, in window order, and before any
+soft-decision packet of the newest window. The last column of the table gives
+what a skipped window's packet holds. Its beat 1 carries and clears the dropped
+packet and configuration error counts like every status packet.
 
 .. list-table::
    :header-rows: 1
@@ -239,48 +252,63 @@ every soft-decision packet of that window.
    * - Beat
      - Bits
      - Field
+     - Skipped window
    * - 0
      - 15:0
+     - window number
      - window number
    * - 0
      - 19:16
      - searches started in the window, including one cut short by an overrun
+     - 0
    * - 0
      - 27:20
      - bursts despread to the end
+     - 0
    * - 0
      - 35:28
      - bursts subtracted
+     - 0
    * - 0
      - 43:36
      - re-encoded packets returned with a failed CRC
+     - 0
    * - 0
      - 51:44
      - tags skipped at the decoder time-out
+     - 0
    * - 0
      - 52
      - overrun: the window was ended by the next one
+     - 1
    * - 0
      - 53
      - the window ended because its iteration count reached the limit, whether
        or not the last iteration subtracted anything
+     - 0
    * - 0
      - 63:54
+     - 0
      - 0
    * - 1
      - 7:0
      - re-encoded packets dropped since the last status packet
+     - count since the last status packet
    * - 1
      - 15:8
      - configuration packets of the wrong length since the last status packet
+     - count since the last status packet
    * - 1
      - 35:16
      - window cycles, from window-ready to the end of the window (saturating)
+     - 0
    * - 1
      - 51:36
      - the most busy cycles of any burst of the window (saturating)
+     - 0
    * - 1
      - 63:52
+     - 0
      - 0
 
 The counts of beat 0 saturate at their largest value. A burst's busy cycles are
@@ -350,6 +378,9 @@ follows, or the order is free and changes no output.
    * - Window-ready during a window
      - Overrun: the current window ends at once as the specification describes,
        and the new one starts.
+   * - Window-ready while an earlier window waits to start
+     - The earlier window is skipped and reported by its own status packet (see
+       Soft-decision stream). Only the newest window is started.
    * - Re-encoded packet and the decoder time-out
      - At the edge where the time-out count reaches decoder_timeout the wait
        closes. A packet whose ninth word has not been accepted by then is

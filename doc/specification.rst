@@ -252,11 +252,12 @@ The sequencer keeps each listed lag as a position, (8 B + L) mod 16,384,
 where the list base B advances by A/8 = 683 words at every window start. A
 lag of the previous window keeps its position when the next window starts, and
 in that window the position is its lag less A. B counts started windows, not
-the buffer's advance, so a window-ready that starts no window (Overrun) changes
-nothing. The rank counts the position of each arriving lag beside the lag
-itself and compares it with all 32 entries, whichever window they came from. Listed lags,
-counted in the current window, lie between 8 and 11,256 and searched lags
-between 5,464 and 11,287, so two positions are equal only for equal lags.
+the buffer's advance, so a window-ready that starts no window (Overrun, and
+skipped windows under Window) changes nothing. The rank counts the position of
+each arriving lag beside the lag itself and compares it with all 32 entries,
+whichever window they came from. Listed lags, counted in the current window,
+lie between 8 and 11,256 and searched lags between 5,464 and 11,287, so two
+positions are equal only for equal lags.
 
 Despread and tracking
 ---------------------
@@ -443,6 +444,28 @@ the current window become previous ones less A, and the current part starts
 empty. The list holds up to 32 lags, and a lag that finds it full is not
 recorded.
 
+Windows are numbered from 0 after reset, one number for each window-ready, and
+the sequencer keeps the number of the last window that it started or reported
+(all ones after reset). A window can still be waiting to start when the next
+one becomes ready, because the sequencer first empties the soft buffer and
+sends the status packet of the window before, which takes long while the
+decoder holds soft_tready low. The waiting window is then skipped. When the
+sequencer is idle with a window waiting and the newest ready window is not the
+one after the kept number, the window after the kept number was skipped. The
+sequencer sends its status packet at once, without a search, and returns to
+idle. It repeats this for each skipped window in number order and then starts
+the newest window as usual, so every window gets exactly one status packet, in
+window order. A skipped window's packet carries the overrun flag and no counts
+of its own (Huesca-SICD interface, section Soft-decision stream).
+
+For example, the decoder holds soft_tready low during window 0, window 1
+becomes ready and overruns it, and window 2 becomes ready while window 0's
+status packet is still waiting. Once that packet is taken, the sequencer sends
+window 1's packet and then starts window 2. A skip takes only the few cycles of
+a status packet. It moves neither the window base nor the list base, leaves the
+decoded-lag list and the active configuration as they are, and starts no
+search.
+
 Iteration
 ~~~~~~~~~
 
@@ -502,8 +525,9 @@ If the next window becomes ready before the current one has ended, the sequencer
 ends the current window at once. A despread in progress closes its soft packet
 with the abort flag, a re-estimation stops, a subtraction stops at the next word
 after draining its write pipeline, and the status packet reports the overrun.
-The new window then starts as usual. The writer would otherwise overwrite
-samples that the canceller is still changing.
+The new window then starts as usual, after any windows that became ready in the
+meantime have been reported as skipped (Window). The writer would otherwise
+overwrite samples that the canceller is still changing.
 
 Units and pipelines
 -------------------
@@ -1128,10 +1152,6 @@ runs. No test hides any of them.
 - Some mutants survive every run (in the sign-off runs of routes 7 and 8, 1 of 30 over all
   modules and 2 of 20 in the control logic). Each was shown to change nothing
   at the ports (Huesca-SICD testbench, section Surviving mutants).
-- A window-ready that arrives while the sequencer aborts, drains or sends a
-  status packet, with a window already pending, is lost, and that window gets
-  no search and no status packet (design review R25). The decoder must hold
-  soft_tready low for most of a window period to cause it.
 - With eight bursts in every iteration, eight iterations fit in the window
   budget (design review R26). An iteration limit of 9 or more can then
   overrun at the highest sample rate.
@@ -1152,3 +1172,7 @@ runs. No test hides any of them.
 - The RTL assertions assume that the flops start from a known value or X.
   Started from random values, some of them fire on the first edge, before the
   reset has acted.
+
+From release 1.2, a window that becomes ready while an earlier one is still
+waiting is reported as a skipped window (Window) instead of being lost, as it
+was up to release 1.1 (design review R25).
