@@ -125,6 +125,9 @@ class Stream:
     def pace(self, cycles):
         self.entries.append((model.PACE, 0, cycles))
 
+    def hold(self, window):
+        self.entries.append((model.HOLD, 0, window))
+
 
 def render(bursts, windows, noise, seed, quiet=()):
     generator = np.random.default_rng(seed)
@@ -690,8 +693,46 @@ def phase():
                 stream.entries, Decoder(bursts, generator), total_samples(1), check)
 
 
+def skipped():
+    generator = np.random.default_rng(161)
+    config = dataclasses.replace(BASE, iteration_limit=1)
+
+    # The decoder holds window 0's status packet while windows 1 to 3 fill at
+    # full rate. Window 2 overruns window 1 in its first search, and window 3
+    # becomes ready while the sequencer waits to send window 1's status
+    # packet, so window 2 is never started. Its own burst is in no other
+    # window's searched range and must never be despread.
+    specs = [(6300.0, 50, 30, 0.0, "window 0"), (8810.25, 45, -60, 0.001, "window 0"),
+             (start_of(1, 8000.0), 48, 100, 0.0, "window 1, overrun"),
+             (start_of(2, 6000.0), 48, -120, 0.0, "window 2 alone, skipped"),
+             (start_of(3, 7400.0), 50, 60, 0.0, "window 3"), (start_of(3, 9910.5), 45, -30, -0.001, "window 3")]
+    bursts = bursts_from(generator, specs, config)
+    stream = Stream(*render(bursts, 4, 3, 162))
+    stream.config(config)
+    stream.fill(0)
+    stream.hold(0)
+    stream.wait(0)
+    stream.fill(1)
+    stream.fill(2)
+    stream.fill(3)
+    stream.wait(3)
+
+    def check(run, case):
+        assert [status_field(run, window, 52, 1) for window in range(4)] == [0, 1, 1, 0]
+        assert status_field(run, 1, 16, 4) == 1 and not steps(run, 1)
+        assert run.details[2].get("skipped") and run.status_packets[2] == [2 | 1 << 52, 0]
+        assert [row[0] for row in outcomes(case)] == [0, 0, 3, 3]
+        all_good(run, case)
+        alone = bursts[3]
+        assert not any(model.SEARCH_FIRST <= alone.start - start_of(window, 0) <= model.SEARCH_LAST
+                       for window in (0, 1, 3))
+
+    return Case("skipped", "a window skipped while the decoder holds a status packet", bursts, 4, stream.entries,
+                Decoder(bursts, generator), total_samples(4), check)
+
+
 CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, timeout, overrun, saturation,
-         offset, stale, rank_order, residue, phase]
+         offset, stale, rank_order, residue, phase, skipped]
 
 
 # files

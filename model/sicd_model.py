@@ -35,7 +35,7 @@ SOFT_WORDS = 32
 RENC_WORDS = 8
 
 # stream entry kinds
-SAMPLE, CONFIG, WAIT, PACE, RESET = range(5)
+SAMPLE, CONFIG, WAIT, PACE, RESET, HOLD = range(6)
 
 # decoder answer actions
 ANSWER, SILENT, SHORT, TWICE, UNKNOWN_FIRST, LATE = range(6)
@@ -550,6 +550,7 @@ class Sicd:
 
     def run(self, entries):
         overruns = iter(overrun_flags(entries))
+        skips = iter(skipped_flags(entries))
         for kind, last, data in entries:
             if kind == SAMPLE:
                 for lane in range(4):
@@ -561,7 +562,11 @@ class Sicd:
                 if self.samples >= WINDOW and (self.samples - WINDOW) % ADVANCE == 0:
                     if self.port.complete:
                         self.active = Config.from_beats(self.port.shadow)
-                    self.process_window(overrun=next(overruns))
+                    overrun = next(overruns)
+                    if next(skips):
+                        self.skip_window()
+                    else:
+                        self.process_window(overrun)
                     self.window = (self.window + 1) & 0xFFFF
             elif kind == CONFIG:
                 self.port.take(data, last)
@@ -680,6 +685,21 @@ class Sicd:
 
         self.buffer_i[positions] = window_i
         self.buffer_q[positions] = window_q
+        self.send_status(status, record)
+
+    def skip_window(self):
+        """Status packet of a window that was never started.
+
+        The list, the epoch and the buffer stay as they are, and the packet
+        takes the drops and configuration errors counted since the last one.
+        """
+        status = Status(self.window, overrun=True)
+        record = {"window": self.window, "config": self.active, "iterations": [], "skipped": True}
+        if self.keep_details:
+            self.details.append(record)
+        self.send_status(status, record)
+
+    def send_status(self, status, record):
         status.dropped = self.dropped
         status.config_errors = self.port.errors
         self.dropped = 0
@@ -718,6 +738,47 @@ def overrun_flags(entries):
             samples = 0
             window = -1
             waited = True
+    return flags
+
+
+def skipped_flags(entries):
+    """One flag a window in stream order, set where the window is skipped.
+
+    A hold entry names a window whose status packet the decoder holds at the
+    port, from its first offer until the stream reaches its next wait entry.
+    The port then has room for the first beat of one more status packet only.
+    So the first window that becomes ready during the hold is started and
+    overrun by the second, the sequencer waits at its status packet, and every
+    later window but the newest is skipped once the hold ends.
+    """
+    flags = []
+    samples = 0
+    held = None
+    span = None
+    for kind, _, data in entries:
+        if kind == SAMPLE:
+            samples += 4
+            if samples >= WINDOW and (samples - WINDOW) % ADVANCE == 0:
+                flags.append(False)
+                if span is not None:
+                    span.append(len(flags) - 1)
+        elif kind == HOLD:
+            held = data & 0xFFFF
+        elif kind == WAIT:
+            if span is not None:
+                for index in span[1:-1]:
+                    flags[index] = True
+                span = None
+            if data & 0xFFFF == held:
+                span = []
+                held = None
+        elif kind == RESET:
+            samples = 0
+            held = None
+            span = None
+    if span is not None:
+        for index in span[1:-1]:
+            flags[index] = True
     return flags
 
 
@@ -773,10 +834,13 @@ def dump(case_dir, window=None, tag=None, symbols=True, out=sys.stdout):
         if window is not None and record["window"] != window:
             continue
         config = record["config"]
-        write(f"window {record['window']}: threshold {config.threshold} kp {config.carrier_kp} "
-              f"kf {config.carrier_kf} kt {config.timing_kt} scale {config.soft_scale} "
-              f"limit {config.iteration_limit} timeout {config.decoder_timeout} "
-              f"preamble {config.preamble & 0xFFFF:04x}.. data code {config.data_code:04x}\n")
+        if record.get("skipped"):
+            write(f"window {record['window']}: skipped, never started\n")
+        else:
+            write(f"window {record['window']}: threshold {config.threshold} kp {config.carrier_kp} "
+                  f"kf {config.carrier_kf} kt {config.timing_kt} scale {config.soft_scale} "
+                  f"limit {config.iteration_limit} timeout {config.decoder_timeout} "
+                  f"preamble {config.preamble & 0xFFFF:04x}.. data code {config.data_code:04x}\n")
         for number, step in enumerate(record["iterations"]):
             ranked = " ".join(f"{lag}:{energy}" for energy, lag in step["ranked"])
             write(f"  iteration {number}: listed {' '.join(str(lag) for lag in step['listed']) or '-'}\n")
