@@ -1,0 +1,282 @@
+Testbench: the review run also plays the skipped case, and every run checks the window order of the soft stream and the status packet of a skipped window (design review R25).
+
+diff --git a/tb/README.rst b/tb/README.rst
+index d382bf2..2ab53ac 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -18,8 +18,13 @@ transfer is decided half a cycle before the rising edge that makes it, and
+ every edge number in a message counts rising edges from time zero.
+ 
+ The channelizer offers the entries of ``smp.hex`` in order: sample and
+-configuration beats, pauses until a window's status packet has arrived, and
+-changes of pace. The decoder takes every soft and status packet, holds
++configuration beats, pauses until a window's status packet has arrived,
++changes of pace, and holds of the soft stream. A hold entry names a window.
++The decoder then holds ``soft_tready`` low from the first offer of that
++window's status packet, which also ends the pause for it, until the
++channelizer pauses for another window or has no entry left, and at least 64
++edges after the last sample beat, so that the newest window-ready has reached
++the sequencer. The decoder takes every soft and status packet, holds
+ ``soft_tready`` high unless the run asks for back-pressure, and answers soft
+ packet *p* with entry *p* of ``renc.hex`` after its delay. The answer actions
+ are sent as they are named: once, never, with ``renc_tlast`` on data word 4,
+@@ -70,6 +75,14 @@ Checks in every run
+    * - Order
+      - no soft packet of a window after its status packet, and no status
+        packet before the window's last expected soft packet
++   * - Window order
++     - status packets in window order, exactly one a window, and every soft
++       packet after the status packet of the window before its own, counted
++       from window 0 again at each restart flag
++   * - Skipped window
++     - where the files expect a status packet with the overrun flag and no
++       search, beat 0 is compared whole and beat 1 shows 0 window cycles and
++       0 busy cycles
+    * - Ports in reset
+      - ``smp_tready``, ``renc_tready`` and ``soft_tvalid`` low from the third
+        edge after the first edge that sees ``rst_n`` low, up to and including
+@@ -190,10 +203,10 @@ Runs
+      - a burst at a 3/8-chip offset and the despreads that see its residue
+      - R14
+    * - ``+test=review``
+-     - the stale, rank, residue and phase cases in turn, with a decoder that
+-       is not reset with the block, the first case cut by a reset in the
+-       middle of a soft packet
+-     - R19 to R23
++     - the stale, rank, residue, phase and skipped cases in turn, with a
++       decoder that is not reset with the block, the first case cut by a
++       reset in the middle of a soft packet
++     - R19 to R23, R25
+ 
+ Reset run
+ ~~~~~~~~~
+@@ -285,11 +298,11 @@ Review run
+ ~~~~~~~~~~
+ 
+ The review run plays the cases named by ``+cases=`` (by default ``stale``,
+-``rank``, ``residue`` and ``phase``) one after the other, each after a reset
+-and each compared with its own files. The decoder is not reset with the
+-block in this run. It keeps an unfinished packet until the next beat with
+-``soft_tuser[1]``, drops it then, and drops every burst it still holds (its
+-answers not yet sent) at the next beat with ``soft_tuser[2]``.
++``rank``, ``residue``, ``phase`` and ``skipped``) one after the other, each
++after a reset and each compared with its own files. The decoder is not reset
++with the block in this run. It keeps an unfinished packet until the next
++beat with ``soft_tuser[1]``, drops it then, and drops every burst it still
++holds (its answers not yet sent) at the next beat with ``soft_tuser[2]``.
+ 
+ The first case is played once as far as beat 10 of its second soft packet.
+ The decoder holds the answer to the first packet from then on, lowers
+@@ -321,6 +334,13 @@ and the whole case that follows matches the model.
+    * - ``phase``
+      - bursts received at a quarter, half and three quarter turn and at
+        random phases must all decode.
++   * - ``skipped``
++     - the decoder holds window 0's status packet while windows 1 to 3 arrive
++       at full rate. Window 2 overruns window 1 in its first search, and
++       window 3 becomes ready while the sequencer waits to send window 1's
++       status packet, so window 2 is never started. Its status packet must
++       come between window 1's and window 3's first soft packet, with the
++       overrun flag and every count 0, and window 3 must match the model.
+ 
+ The generator asserts each of these outcomes on the model's result, and
+ checks the rank of the example energies of the specification directly.
+@@ -449,6 +469,12 @@ Each run, from before 2 and after 2:
+      - 42.7
+      - 30.9
+ 
++The skipped case was added to the review run after these measurements. It
++makes the run 360,232 cycles long, 85,538 more than in the table. In two
++sign-off runs of the bench on the RTL of the skipped-window ECO (load average
++about 8) the review run took 4.8 and 5.2 s of CPU time and all twelve runs
++31.9 and 29.8 s.
++
+ The main sequence still wakes on every rising edge while it waits for the
+ end of a case, which costs about 2% of a run in the same profiles, and was
+ left as it is. Of the cycles, 54,000 are the 3,000-cycle drains after each
+@@ -500,6 +526,11 @@ Not covered
+   subtracts.
+ * The cut of the review run lands in a soft packet of the first case alone.
+   A reset while the decoder holds a status packet is not played.
++* The skipped window of the review run has no drops or configuration errors
++  to report, so taking and clearing those counts at a skipped window is not
++  checked. One window is skipped at a time, and the window started before it
++  is always overrun in its first search, so the decoded-lag list is empty
++  across the skip and the list base is not seen at the ports.
+ 
+ Surviving mutants
+ -----------------
+diff --git a/tb/sicd_tb.sv b/tb/sicd_tb.sv
+index 1358b6e..6274104 100644
+--- a/tb/sicd_tb.sv
++++ b/tb/sicd_tb.sv
+@@ -60,7 +60,7 @@ module sicd_tb;
+   bit          sweep_timeout = 1'b0;
+   int          flood_window = -1;
+   int          header_stall = 0;
+-  string       review_cases = "stale,rank,residue,phase";
++  string       review_cases = "stale,rank,residue,phase,skipped";
+ 
+   // Clock and ports
+   logic        clk = 1'b0;
+@@ -201,6 +201,13 @@ module sicd_tb;
+   bit          status_holding = 1'b0;
+   int unsigned status_hold_delay = 0;
+ 
++  // Soft stream held from the first offer of the status packet of the window
++  // that a hold entry names, until the channelizer waits again. That
++  // window's wait entry passes once the packet is offered.
++  int          stream_hold_window = -1;
++  bit          stream_hold_seen = 1'b0;
++  bit          stream_holding = 1'b0;
++
+   // ------------------------------------------------------------------
+   // Reset and channelizer agent
+   // ------------------------------------------------------------------
+@@ -284,6 +291,9 @@ module sicd_tb;
+     active_timeout = 20'hFFFFF;
+     shadow_threshold = 20'hFFFFF;
+     active_threshold = 20'hFFFFF;
++    stream_hold_window = -1;
++    stream_hold_seen = 1'b0;
++    stream_holding = 1'b0;
+ 
+     // The first sample beat can go ahead of the configuration packet, since
+     // the active set is only copied at window-ready.
+@@ -435,7 +445,8 @@ module sicd_tb;
+             entry++;
+           end
+           4'd2: begin
+-            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window)) begin
++            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window) &&
++                !(stream_hold_seen && int'(line[15:0]) == stream_hold_window)) begin
+               smp_tvalid <= 1'b0;
+               return;
+             end
+@@ -453,6 +464,10 @@ module sicd_tb;
+             smp_tvalid <= 1'b0;
+             return;
+           end
++          4'd5: begin
++            stream_hold_window = int'(line[15:0]);
++            entry++;
++          end
+           default: begin
+             fail($sformatf("smp.hex entry %0d has unknown kind %0d", entry, line[71:68]));
+             entry++;
+@@ -1527,7 +1542,8 @@ module sicd_tb;
+                hold_status_window, cycle + 1, hold_status_window + 1, ready_edge[hold_status_window + 1]);
+     end
+ 
+-    ready = (next_ready() && !status_holding && !cut_hold) || (quiet && !decoder_kept);
++    stream_hold_step();
++    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding) || (quiet && !decoder_kept);
+     soft_tready <= ready;
+ 
+     // Soft beats held until taken. The kept decoder sees soft_tvalid fall
+@@ -1566,6 +1582,105 @@ module sicd_tb;
+ 
+   always @(negedge clk) decoder_step();
+ 
++  // ------------------------------------------------------------------
++  // Held soft stream and window order
++  // ------------------------------------------------------------------
++
++  // The hold ends once the channelizer waits for another window's status
++  // packet, or has no entry left, and STREAM_HOLD_MARGIN edges after its last
++  // sample beat, so that the newest window-ready has reached the sequencer
++  // before the port moves again.
++  localparam int STREAM_HOLD_MARGIN = 64;
++
++  task automatic stream_hold_step();
++    bit waiting;
++
++    if (stream_hold_window >= 0 && !stream_hold_seen && soft_tvalid === 1'b1 && soft_tuser[1:0] === 2'b11 &&
++        int'(soft_tdata[15:0]) == stream_hold_window) begin
++      stream_hold_seen = 1'b1;
++      stream_holding = 1'b1;
++      $display("soft stream held at the status packet of window %0d from edge %0d", stream_hold_window, cycle + 1);
++    end
++    if (!stream_holding || offering)
++      return;
++    waiting = entry <= smp_total && smp_mem[entry][71:68] == 4'd2 && int'(smp_mem[entry][15:0]) != stream_hold_window;
++    if ((case_done || waiting) && cycle + 1 >= last_sample_edge + STREAM_HOLD_MARGIN) begin
++      stream_holding = 1'b0;
++      $display("soft stream released at edge %0d, %0d windows ready, the last at edge %0d", cycle + 1, windows_ready,
++               ready_edge[windows_ready - 1]);
++    end
++  endtask
++
++  // Status packets come in window order, one a window, and every soft packet
++  // comes after the status packet of the window before its own. The restart
++  // flag starts the count again at window 0. A window that the case expects
++  // to be skipped has its status packet compared whole, and no window or busy
++  // cycles. A beat seen at one falling edge was taken at the next rising edge
++  // if soft_tready, which the decoder sets with a nonblocking assignment, is
++  // still high at the falling edge after it.
++  int          order_next = 0;
++  bit          order_offered = 1'b0;
++  logic [63:0] order_data;
++  logic [2:0]  order_user;
++  bit          order_skipped = 1'b0;
++  int          order_window;
++
++  function automatic int status_line(input int window);
++    for (int s = 0; s < status_total; s++)
++      if (int'(status_mem[1 + 2 * s][15:0]) == window)
++        return 1 + 2 * s;
++    return 0;
++  endfunction
++
++  task automatic check_order(input logic [63:0] data, input logic [2:0] user);
++    int          window;
++    int          line;
++    logic [63:0] expected;
++
++    // Beat 1 of a skipped window's status packet
++    if (order_skipped && user[1] !== 1'b1 && data[51:16] !== 36'd0)
++      fail($sformatf("skipped window %0d reports %0d window cycles and %0d busy cycles, none expected", order_window,
++                     data[35:16], data[51:36]));
++    order_skipped = 1'b0;
++    if (user[1] !== 1'b1)
++      return;
++
++    if (user[2] === 1'b1)
++      order_next = 0;
++    window = user[0] ? int'(data[15:0]) : int'(data[61:46]);
++    if (user[0] && window > order_next)
++      fail($sformatf("status packet of window %0d at edge %0d, but window %0d has sent none", window, cycle, order_next));
++    else if (user[0] && window < order_next)
++      fail($sformatf("status packet of window %0d at edge %0d, after window %0d's", window, cycle, order_next - 1));
++    else if (!user[0] && window > order_next)
++      fail($sformatf("soft packet of window %0d at edge %0d, but window %0d has sent no status packet", window, cycle,
++                     order_next));
++    if (!user[0] && window > order_next)
++      order_next = window;
++    if (!user[0])
++      return;
++    order_next = window + 1;
++
++    // Skipped windows: overrun flag and no search in the files
++    line = status_line(window);
++    expected = status_mem[line];
++    if (line == 0 || expected[52] !== 1'b1 || expected[19:16] !== 4'd0)
++      return;
++    order_skipped = 1'b1;
++    order_window = window;
++    $display("window %0d: status packet of a skipped window at edge %0d, beat 0 0x%016h", window, cycle, data);
++    if (data !== expected)
++      fail($sformatf("skipped window %0d, status beat 0: %s", window, status_difference(expected, data)));
++  endtask
++
++  always @(negedge clk) begin : window_order
++    if (order_offered && soft_tready === 1'b1)
++      check_order(order_data, order_user);
++    order_offered = soft_tvalid === 1'b1;
++    order_data = soft_tdata;
++    order_user = soft_tuser;
++  end
++
+   // ------------------------------------------------------------------
+   // Port rules
+   // ------------------------------------------------------------------
