@@ -114,7 +114,8 @@ Configuration
 
 Configuration packets arrive on the sample stream, flagged in TUSER. Each packet
 rewrites every field of a shadow set. The active set is copied from the shadow
-set at each window start, but only while the shadow set's complete flag is set.
+set each time a window becomes ready, but only while the shadow set's complete
+flag is set.
 The first beat of a packet clears the flag, and only a TLAST on the tenth beat
 sets it, so a short, long or half-arrived packet never reaches the active set.
 A packet that ends with TLAST on any other beat, or runs past ten beats, is
