@@ -243,16 +243,22 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# The hand-off SDC and timing reports are timed without the aim at sign-off
-# that the routed database keeps. The hook is named here rather than in
-# tools/tools.mk, since every change to that file reruns the layout stages.
+# The timing models and reports of the hand-off are timed without the aim at
+# sign-off that the routed database keeps. The hook is named here rather than
+# in tools/tools.mk, since every change to that file reruns the layout stages.
 TIMING_HOOK := $(ROOT)/tools/hooks/timing.tcl
 
-# $(call handoff_session,SCRIPT,SDC): one session of SCRIPT for the mode and
-# corner in the shell variables mode and corner
+# The standalone SDC is written in OpenROAD from the DEF, so that its
+# reference register and arrivals are the ones that the sign-off command and
+# the hand-off SDC check read.
+HANDOFF_SDC_TOOL = $(OPENROAD) -exit -no_init
+HANDOFF_TIMING_TOOL = FLOW_HOOK=$(TIMING_HOOK) $(PNR)
+
+# $(call handoff_session,SCRIPT,SDC,COMMAND): one session of SCRIPT for the
+# mode and corner in the shell variables mode and corner
 define handoff_session
-FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(2) FLOW_HOOK=$(TIMING_HOOK) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-  $(PNR) flow/$(1).tcl > $(HANDOFF)/$(1)_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)_$${mode}_$$corner.log; exit 1; }
+FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(2) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+  $(3) flow/$(1).tcl > $(HANDOFF)/$(1)_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)_$${mode}_$$corner.log; exit 1; }
 endef
 
 handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
@@ -270,8 +276,8 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 	@# Standalone SDC of each mode at SS and FF, then its timing reports
 	@for mode in $(HANDOFF_MODES); do for corner in SS FF; do \
 	  echo "handoff: $$mode $$corner"; \
-	  $(call handoff_session,handoff_sdc,constraints/sicd_$$mode.sdc); \
-	  $(call handoff_session,handoff_timing,$(HANDOFF)/sicd_$${mode}_$$corner.sdc); \
+	  $(call handoff_session,handoff_sdc,constraints/sicd_$$mode.sdc,$(HANDOFF_SDC_TOOL)); \
+	  $(call handoff_session,handoff_timing,$(HANDOFF)/sicd_$${mode}_$$corner.sdc,$(HANDOFF_TIMING_TOOL)); \
 	  grep -h "^handoff_sdc:" $(HANDOFF)/handoff_sdc_$${mode}_$$corner.log; \
 	done; done
 	cp $(FLOW_RUN)/final.gds $(HANDOFF)/sicd.gds

@@ -1,15 +1,24 @@
 # Standalone SDC of one mode at one corner, from the flow's SDC on the routed
-# database
+# design
 
 source [file join [file dirname [info script]] libraries.tcl]
 set run $::env(FLOW_RUN)
 set out $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-read_db $run/final.odb
-if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
-    source $::env(FLOW_HOOK)
+
+# The reference register and its arrival are taken in OpenROAD from the DEF,
+# as the sign-off command and the hand-off SDC check read them. Many registers
+# lie within 0.01 ps of the mean, and the layout tool's reading of the same
+# layout is up to 0.07 ps off, enough to pick one whose late arrival differs
+# by 1.5 ps.
+foreach lef $cell_lefs {
+    read_lef $lef
 }
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_def $run/final.def
 foreach file [dict get $corner_libs $corner] {
     read_liberty $file
 }
@@ -18,6 +27,13 @@ foreach file [dict get $corner_libs $corner] {
 # the extracted wires go in first and it picks by their delays.
 source [file join [file dirname [info script]] rc.tcl]
 read_spef $run/final.spef
+
+# OpenSTA passes no rising edge through a clock gate whose scan enable is held
+# at 1. The gates' SE pins are held at 0 so that shift mode counts the gated
+# registers into the mean, as the sign-off command does.
+set gates [get_cells -filter "ref_name =~ ICG*"]
+set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
@@ -29,7 +45,7 @@ read_sdc $::env(FLOW_SDC)
 # delay is then the budget plus that arrival on an input, or less it on an
 # output.
 set reference [dict get [at_mean_arrival clk] -reference_pin]
-with_output_to_variable text { report_arrival -digits 3 $reference }
+with_output_to_variable text [list report_arrival -digits 3 $reference]
 if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     puts "handoff_sdc: no rising clock arrival at [get_full_name $reference]"
     exit 1
@@ -166,7 +182,7 @@ foreach word {source at_mean_arrival mean_clock_arrival reference_pin /opt/signo
     }
 }
 set channel [open $out/sicd_${mode}_$corner.sdc w]
-puts $channel "# sicd $mode mode at $corner (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed database\n"
+puts $channel "# sicd $mode mode at $corner (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed DEF\n"
 puts $channel $sdc_text
 close $channel
 puts "handoff_sdc: sicd_${mode}_$corner.sdc, reference [get_full_name $reference] at $early:$late ps"
