@@ -1,4 +1,4 @@
-# sicd shift mode at FF (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed database
+# sicd shift mode at FF (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed DEF
 
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
@@ -24,11 +24,11 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 # port budgets, 40% of the period on every port
 # Every port delay below counts from the clk port. It holds the clock
 # arrival at the register nearest the mean arrival at FF,
-#   u_cfg.cfg_pre_code[74]$_DFF_P_/CLK,
-# which is 162.361 ps late for -max delays and 137.884 ps early for -min
+#   u_arb.joint_rdata[85]$_DFF_P_/CLK,
+# which is 160.853 ps late for -max delays and 139.377 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
-set_input_delay -clock clk -max 4162.361 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 137.884 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 3837.639 [all_outputs]
-set_output_delay -clock clk -min -137.884 [all_outputs]
+set_input_delay -clock clk -max 4160.853 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 139.377 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 3839.147 [all_outputs]
+set_output_delay -clock clk -min -139.377 [all_outputs]
