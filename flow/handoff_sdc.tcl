@@ -8,10 +8,10 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 
 # The reference register and its arrival are taken in OpenROAD from the DEF,
-# as the sign-off command and the hand-off SDC check read them. Many registers
-# lie within 0.01 ps of the mean, and the layout tool's reading of the same
-# layout is up to 0.07 ps off, enough to pick one whose late arrival differs
-# by 1.5 ps.
+# as the sign-off command and the hand-off SDC check take them. Registers
+# within 0.01 ps of the mean differ by up to 1.6 ps in their late arrival, and
+# the layout tool, whose mean and arrivals lie a few hundredths of a ps off
+# OpenROAD's, picks another one.
 foreach lef $cell_lefs {
     read_lef $lef
 }
