@@ -1146,9 +1146,6 @@ runs. No test hides any of them.
   judges those edges, and one random start of the gate-level runs of
   release 1.1's synthesized netlist fails there (listed as open in
   ``signoff/pending``).
-- The standalone hand-off SDC of route 9 times the port paths 0.57 ps (SS)
-  and 1.51 ps (FF) apart from the project's SDC, over the 0.5 ps of the
-  project's own check.
 - The RTL assertions assume that the flops start from a known value or X.
   Started from random values, some of them fire on the first edge, before the
   reset has acted.

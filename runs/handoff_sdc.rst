@@ -60,9 +60,10 @@ follows OpenROAD's: an input adds the reference register's late arrival to
 its ``-max`` delay and its early arrival to its ``-min`` delay, and an output
 takes them off in the same way. The arrival differs between corners (267.965
 ps late at SS, 158.908 ps at FF), so there is one file for each mode and
-corner. The reference register and its arrivals are taken in the layout tool,
-from the routed database. The flow's own repair keeps the layout tool's
-tighter reading of the outputs.
+corner. The reference register and its arrivals were taken in the layout
+tool, from the routed database, until route 9 showed that the layout tool
+picks another register (section Route 9 below). The flow's own repair keeps
+the layout tool's tighter reading of the outputs.
 
 Three more findings
 -------------------
@@ -145,3 +146,122 @@ What was not done
   sign-off command itself, whose extraction and reference register
   (``u_search.g_tap[1].g_engine[0].u_engine.chain_out[2]$_DFF_P_`` at SS)
   differ from the flow's.
+
+Route 9: the reference register taken in OpenROAD
+-------------------------------------------------
+
+On route 9 (release 1.1) the check failed on 1,265 of its 1,686 endpoints.
+Within a corner every endpoint was off by the same amount apart from its
+sign, 0.57 ps on setup and 0.47 ps on hold at SS, 1.51 and 1.49 ps at FF.
+The port paths themselves agreed, so only the arrival folded into the
+standalone delays was wrong. We read the project's SDC on the same layout in
+both tools (``final.odb`` in the layout tool, ``final.def`` in OpenROAD) with
+the same SPEF, one corner a session, and asked each which register it picks
+and what arrivals it reads there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Timer
+     - Mean
+     - Reference register
+     - Early, late arrival
+   * - SS
+     - layout tool
+     - 255.354 ps
+     - ``u_desp.soft_scale[1]$_DFF_P_``
+     - 234.848, 275.860 ps
+   * - SS
+     - OpenROAD
+     - 255.402 ps
+     - ``u_canc.u_sub.lane_quarters[3]$_DFF_P_``
+     - 234.375, 276.430 ps
+   * - FF
+     - layout tool
+     - 150.121 ps
+     - ``u_cfg.cfg_pre_code[74]$_DFF_P_``
+     - 137.884, 162.361 ps
+   * - FF
+     - OpenROAD
+     - 150.114 ps
+     - ``u_arb.joint_rdata[85]$_DFF_P_``
+     - 139.377, 160.853 ps
+
+The differences between the two registers' arrivals match the check's
+offsets to 0.001 ps. OpenROAD read the layout tool's register within 0.1 ps
+of the layout tool's own figures (``u_desp.soft_scale[1]`` at 234.850 and
+275.852 ps), so the miss comes from the choice of register.
+
+The register is chosen by the midpoint of its early and late arrival. Near
+the mean the midpoints lie close together, but the spread between early and
+late arrival does not. At SS 18 registers lie within 0.01 ps of the mean,
+with late arrivals from 275.734 to 277.297 ps, and at FF 13 registers, from
+160.757 to 161.921 ps. The two tools differ by more than 0.01 ps in two ways.
+The layout tool's session counts the ten SRAM clock pins into the mean,
+because the sign-off command's SDC script drops macros by their ``is_macro``
+property, which the layout tool gives as 0 for the SRAMs. That lowers its
+mean by 0.053 ps at SS and 0.030 ps at FF. Its arrivals at the 12,250
+registers also differ from OpenROAD's by up to 0.07 ps at SS and 0.10 ps at
+FF, so by our count from its arrivals it would still have picked a third
+register in each corner without the SRAMs. On route 8 the two picks happened
+to lie within 0.311 ps of each other.
+
+The fix is in ``flow/handoff_sdc.tcl``. ``make handoff`` now runs it in
+OpenROAD, which reads ``final.def`` with the kit's LEFs, the corner's Liberty
+and the SPEF, and holds the clock gates' SE pins at 0 before the SDC, as
+``checks/port_slack.tcl`` does. The writer itself is unchanged. The timing
+hook is not sourced there, since the DEF carries no aim. The timing models
+and the timing reports still come from the layout tool.
+
+``make handoff`` and ``make handoff-sdc-check`` ran on the route 9 copy
+without rebuilding the layout, and ``make views`` renewed the committed SDCs
+and summaries (flow of 134f3a9, views in 205c1d8). The abstract and the three
+timing models came out byte for byte as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Endpoints
+     - Before (release 1.1), over 0.5 ps
+     - Before, largest difference
+     - After (134f3a9), largest difference
+   * - func, SS
+     - 421
+     - 211
+     - -0.570 ps (setup at ``renc_tready``)
+     - +0.001 ps (setup at ``scan_out[5]``)
+   * - func, FF
+     - 421
+     - 421
+     - +1.508 ps (setup at ``scan_out[12]``)
+     - -0.001 ps (setup at ``scan_out[0]``)
+   * - shift, SS
+     - 422
+     - 211
+     - -0.570 ps (setup at ``scan_out[15]``)
+     - +0.001 ps (setup at ``scan_out[14]``)
+   * - shift, FF
+     - 422
+     - 422
+     - +1.509 ps (setup at ``scan_out[11]``)
+     - +0.001 ps (setup at ``scan_out[11]``)
+
+The check now ends ``sdc_compare: pass, 1686 endpoints within 0.5 ps,
+largest difference 0.001 ps``, which is the rounding of the delays to
+0.001 ps. ``make handoff-sdc-fault`` still fails as it must::
+
+    sdc_compare: FAIL func_SS: setup at u_rx.beat_data[0]$_DFF_P_/D (from smp_tdata[0]) has 412.114 ps under the flow's SDC and 407.114 ps under the standalone one
+    sdc_compare: FAIL 67 endpoints differ by more than 0.5 ps or are missing
+
+The sign-off command's rebuilt check (``build/signoff/rebuilt``) found all
+12 committed views equal to the ones just built. In the renewed summaries the
+hold of ``smp_tdata[23]`` at FF reads +1.4 ps instead of -0.1 ps, since the
+new reference's early arrival is 1.493 ps later.
+
+The rest of ``checks-faults``, the other own checks and the sign-off
+command's timing checks were not run again, since none of them reads the
+standalone SDC. The sign-off command extracts its own parasitics and may pick
+yet another reference register, so the standalone SDC matches the project's
+SDC on the flow's SPEF, which is what the check holds.

@@ -344,3 +344,13 @@ all stages.
      - 49,821 cells, 8,798 um2
      - 411
      - 79e5782, a fresh clone beside the project's folder
+   * - Hand-off SDC of route 9 taken in OpenROAD (``handoff_sdc.rst``)
+     - hand-off views, SDC check pass (0.001 ps at most), rebuilt check PASS
+     - +33.1 ps with the aim off
+     - 0
+     - +1.4 ps under the standalone SDC
+     - 0
+     - not run
+     - 49,821 cells, 8,798 um2
+     - 411
+     - layout of 6d75298, hand-off from 134f3a9, ``build/handoff``

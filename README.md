@@ -65,7 +65,7 @@ says otherwise.
 | Coverage | 90% of lines and branches | 99.2% of lines, 97.5% of branches, no exclusion | route 9's sign-off run |
 | Mutants | 85% of all and 70% of control mutants caught | 90% (27 of 30) and 85% (17 of 20) | route 9's sign-off run |
 | Clock skew, insertion | sign-off limits | 42.2 ps, 257.6 ps at SS; port registers within 26.3 ps | route 9 |
-| Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/` equal to `make handoff`'s; the standalone SDC times the port paths up to 1.51 ps (FF) and 0.57 ps (SS) apart, a miss | route 9 (rebuilt check, `make checks`) |
+| Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/` equal to `make handoff`'s; the standalone SDC within 0.001 ps of the project's on every port path (1.51 ps in release 1.1, `runs/handoff_sdc.rst`) | route 9 (rebuilt check, `make handoff-sdc-check`) |
 | Sign-off command | SIGNOFF PASS | not met: 28 checks passed, gatesim open (SIGNOFF OPEN with the pending row) | route 9 |
 
 ## Using it
@@ -128,8 +128,6 @@ Open:
   random start at power-up, where the locked testbench judges the soft stream
   before reset has acted (`signoff/pending`, `runs/signoff_route9.rst`).
   Release 1.1 is therefore not signed off.
-- The hand-off SDC check misses its 0.5 ps on route 9 by up to 1.01 ps
-  (`checks/README.rst`, Results on route 9).
 - Hold buffers moved between 396 and 1,050 after clock repair over the
   layouts of 1.1, more than the 20% of the layout aim.
 - Hold slack at sign-off is +2.2 ps at FF, since repair stops at zero.
