@@ -288,8 +288,11 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 # Committed copies of the abstract, the timing models, the standalone SDC and
 # the timing summaries, which the sign-off command compares with the ones just
 # built. Renew them with this target after a layout change.
+# Each layout keeps its views in a folder of its own.
+VIEWS := views/route9
+
 views: handoff
-	cp $(HANDOFF)/sicd.lef $(HANDOFF)/sicd_SS.lib $(HANDOFF)/sicd_TT.lib $(HANDOFF)/sicd_FF.lib views/
-	cp $(HANDOFF)/sicd_func_SS.sdc $(HANDOFF)/sicd_func_FF.sdc $(HANDOFF)/sicd_shift_SS.sdc $(HANDOFF)/sicd_shift_FF.sdc views/
-	@mkdir -p views/timing
-	cp $(HANDOFF)/timing/*.rpt views/timing/
+	@mkdir -p $(VIEWS)/timing
+	cp $(HANDOFF)/sicd.lef $(HANDOFF)/sicd_SS.lib $(HANDOFF)/sicd_TT.lib $(HANDOFF)/sicd_FF.lib $(VIEWS)/
+	cp $(HANDOFF)/sicd_func_SS.sdc $(HANDOFF)/sicd_func_FF.sdc $(HANDOFF)/sicd_shift_SS.sdc $(HANDOFF)/sicd_shift_FF.sdc $(VIEWS)/
+	cp $(HANDOFF)/timing/*.rpt $(VIEWS)/timing/

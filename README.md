@@ -108,7 +108,7 @@ a command that no package provides is missing (`make tool-check`).
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records and the layout pictures |
-| `views/` | hand-off abstract, timing models, SDC and timing summaries (generated) |
+| `views/` | hand-off abstract, timing models, SDC and timing summaries (generated), one folder for each layout (`route9/`, `eco1/`) |
 | `checks/` | the project's own checks and their notes |
 
 ## What is closed and what is open
