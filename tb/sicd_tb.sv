@@ -1482,6 +1482,7 @@ module sicd_tb;
     bit ready;
     bit quiet;
     bit closed;
+    bit powered;
 
     if (restart_token != decoder_restart_seen) begin
       decoder_restart_seen = restart_token;
@@ -1554,11 +1555,15 @@ module sicd_tb;
       valid_seen = 1'b1;
       valid_edge = cycle + 1;
     end
-    if (soft_tvalid === 1'b1 && ready)
+    // Up to the edge at which the initial reset must have closed the ports,
+    // soft_tvalid and its beat show only the values the flops started with,
+    // so no beat is taken or judged there.
+    powered = cycle + 1 >= 1 + CLOSE_EDGES;
+    if (powered && soft_tvalid === 1'b1 && ready)
       check_flags();
-    if (soft_tvalid === 1'b1 && ready && decoder_kept)
+    if (powered && soft_tvalid === 1'b1 && ready && decoder_kept)
       kept_flags();
-    if (soft_tvalid === 1'b1 && ready && (!quiet || decoder_kept))
+    if (powered && soft_tvalid === 1'b1 && ready && (!quiet || decoder_kept))
       take_soft_beat(soft_tdata, soft_tuser[0], soft_tlast);
 
     send_renc();
