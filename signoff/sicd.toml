@@ -80,3 +80,12 @@ max = 160.12
 figure = "core_area_um2"
 min = 37170
 max = 37172
+
+# Power-up faults that the testbench must catch
+[[fault]]
+patch = "tests/faults/powerup_port_open.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/powerup_no_restart.patch"
+fails = "bench:run/test=workload"
