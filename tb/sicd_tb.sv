@@ -41,9 +41,13 @@ module sicd_tb;
   localparam int BURST_PHASE  = 640;
   localparam int BURST_BUDGET = 5000;
   localparam int BUSY_MARGIN  = 2;
+  // About 2,600 for a burst without stalls, with 2% for the burst's word
+  // alignment and the stalls between a re-estimation and a despread
+  localparam int BURST_ALONE  = 2652;
 
   // Stimulus of single runs
   localparam int FLOOD_PACKETS      = 300;
+  localparam int FILL_BEATS         = 1000;
   localparam int HEADER_STALL       = 1000;
   localparam int STATUS_HOLD_MARGIN = 200;
 
@@ -59,6 +63,7 @@ module sicd_tb;
   bit          timing_run = 1'b0;
   bit          sweep_timeout = 1'b0;
   int          flood_window = -1;
+  int          fill_window = -1;
   int          header_stall = 0;
   string       review_cases = "stale,rank,residue,phase";
 
@@ -237,10 +242,18 @@ module sicd_tb;
   int unsigned jitter_random = 32'h2468_ace0;
 
   int unsigned sample_beats = 0;
-  int unsigned last_sample_edge = 0;
   int unsigned pass_start_edge = 0;
   int unsigned windows_ready = 0;
   int unsigned ready_edge [0:MAX_WINDOWS-1];
+  // First sample beat taken after each window-ready, 0 if none
+  int unsigned late_sample_edge [0:MAX_WINDOWS-1];
+
+  // Sample beats of the bench's own between fill_window's first soft header
+  // and its status packet
+  bit          filling = 1'b0;
+  bit          fill_offer = 1'b0;
+  int          fill_sent = 0;
+  int unsigned fill_random = 32'h5a5a_0f0f;
 
   // Configuration as the block sees it
   bit          config_open = 1'b0;
@@ -274,9 +287,10 @@ module sicd_tb;
     case_done = 1'b0;
     case_reset_state = 0;
     sample_beats = 0;
-    last_sample_edge = 0;
     pass_start_edge = 0;
     windows_ready = 0;
+    filling = 1'b0;
+    fill_sent = 0;
     config_open = 1'b0;
     config_beat = 0;
     config_complete = 1'b0;
@@ -315,7 +329,8 @@ module sicd_tb;
     // Samples and window-ready
     if (user == 1'b0) begin
       sample_beats++;
-      last_sample_edge = edge_index;
+      if (windows_ready > 0 && windows_ready <= MAX_WINDOWS && late_sample_edge[windows_ready - 1] == 0)
+        late_sample_edge[windows_ready - 1] = edge_index;
       if (sample_beats >= WINDOW_BEATS && (sample_beats - WINDOW_BEATS) % ADVANCE_BEATS == 0) begin
         if (config_complete) begin
           active_timeout = shadow_timeout;
@@ -327,6 +342,7 @@ module sicd_tb;
           ready_edge[windows_ready] <= edge_index;
           window_timeout[windows_ready] <= active_timeout;
           window_threshold[windows_ready] <= active_threshold;
+          late_sample_edge[windows_ready] = 0;
         end
         windows_ready++;
       end
@@ -428,6 +444,7 @@ module sicd_tb;
         line = smp_mem[entry];
         case (line[71:68])
           4'd0, 4'd1: begin
+            fill_offer = 1'b0;
             offer_data = line[63:0];
             offer_user = line[68];
             offer_last = line[64];
@@ -436,10 +453,19 @@ module sicd_tb;
           end
           4'd2: begin
             if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window)) begin
-              smp_tvalid <= 1'b0;
-              return;
+              if (!filling || int'(line[15:0]) != fill_window || fill_sent >= FILL_BEATS) begin
+                smp_tvalid <= 1'b0;
+                return;
+              end
+              offer_data = {next_random(fill_random), next_random(fill_random)};
+              offer_user = 1'b0;
+              offer_last = 1'b0;
+              offering = 1'b1;
+              fill_offer = 1'b1;
+              fill_sent++;
+            end else begin
+              entry++;
             end
-            entry++;
           end
           4'd3: begin
             pace = int'(line[31:0]);
@@ -483,6 +509,8 @@ module sicd_tb;
       gap = pace;
       if (jitter > 0)
         gap = gap + int'(next_random(jitter_random) % (jitter + 1));
+      if (fill_offer)
+        gap = int'(next_random(fill_random) % 4);
     end
   endtask
 
@@ -1039,14 +1067,17 @@ module sicd_tb;
 
   // Every phase of a burst takes at least BURST_PHASE cycles, so a window
   // with a complete soft packet shows at least one phase and a window that
-  // subtracted a burst at least three. When a window subtracts nothing and
-  // takes no sample beat after its window-ready, its despreads run alone on
-  // the banks and back to back, so none lasts longer than the gap between two
-  // consecutive headers.
-  task automatic check_busy(input int unsigned window, input int unsigned busy);
+  // subtracted a burst at least three. With no sample beat from window-ready
+  // to the status packet, only the block's own clients meet at the banks, and
+  // no burst may take longer than BURST_ALONE. When a window subtracts nothing
+  // and takes no sample beat before its first soft header, its first despread
+  // runs alone, later ones start as the one before ends and can only be
+  // longer, so none lasts longer than the gap between two consecutive headers.
+  task automatic check_busy(input int unsigned window, input int unsigned busy, input int unsigned status_edge);
     int          headers;
     int unsigned gap;
     int unsigned previous;
+    int unsigned late;
 
     if (complete_packets[window] > 0 && busy < BURST_PHASE)
       fail($sformatf("window %0d despread %0d bursts, but reports %0d busy cycles at most", window,
@@ -1057,8 +1088,14 @@ module sicd_tb;
     if (busy > BURST_BUDGET)
       fail($sformatf("window %0d reports %0d busy cycles for one burst, over the budget of %0d", window, busy, BURST_BUDGET));
 
-    if (status_beat0[35:28] != 8'd0 || ready_percent < 100 || header_stall > 0 || hold_status_window >= 0 ||
-        window >= windows_ready || last_sample_edge > ready_edge[window])
+    if (window >= windows_ready)
+      return;
+    late = late_sample_edge[window];
+    if ((late == 0 || late >= status_edge) && busy > BURST_ALONE)
+      fail($sformatf("window %0d took no sample beat after its window-ready, but reports %0d busy cycles, over %0d",
+                     window, busy, BURST_ALONE));
+
+    if (status_beat0[35:28] != 8'd0 || ready_percent < 100 || header_stall > 0 || hold_status_window >= 0)
       return;
     headers = 0;
     gap = 0;
@@ -1066,6 +1103,8 @@ module sicd_tb;
     for (int p = 0; p < soft_index; p++) begin
       if (expected_window(p) != int'(window))
         continue;
+      if (headers == 0 && late != 0 && late < soft_valid_edge[p])
+        return;
       if (headers > 0 && soft_valid_edge[p] - previous > gap)
         gap = soft_valid_edge[p] - previous;
       previous = soft_valid_edge[p];
@@ -1119,7 +1158,7 @@ module sicd_tb;
     end
 
     if (status_beat0[52] == 1'b0 && window < MAX_WINDOWS)
-      check_busy(window, 32'(beat1[51:36]));
+      check_busy(window, 32'(beat1[51:36]), status_edge);
 
     $display("window %0d: status at edge %0d, %0d window cycles (%0d at the ports), %0d busy cycles at most, beat 0 0x%016h",
              window, status_edge, beat1[35:16], (window < windows_ready) ? status_edge - ready_edge[window] : 0,
@@ -1172,6 +1211,8 @@ module sicd_tb;
       packet_beat = 0;
       packet_failed = 1'b0;
       packet_own = bench_window >= 0 && user == 1'b0 && int'(data[61:46]) == bench_window;
+      if (user == 1'b0 && int'(data[61:46]) == fill_window)
+        filling = 1'b1;
       if (packet_own) begin
         check_own_header(data);
       end else if (user == 1'b0) begin
@@ -2003,7 +2044,10 @@ module sicd_tb;
         ready_percent = 50;
         header_stall = HEADER_STALL;
       end
-      "decoder": flood_window = 1;
+      "decoder": begin
+        flood_window = 1;
+        fill_window = 1;
+      end
       "collide": jitter = 3;
       "timeout": begin
         timing_run = 1'b1;
