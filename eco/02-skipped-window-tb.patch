@@ -1,10 +1,9 @@
 Testbench: the review run also plays the skipped case, and every run checks the window order of the soft stream and the status packet of a skipped window (design review R25).
 
-diff --git a/tb/README.rst b/tb/README.rst
-index d382bf2..2ab53ac 100644
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -18,8 +18,13 @@ transfer is decided half a cycle before the rising edge that makes it, and
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst	2026-12-20 19:49:16.920103806 +0000
++++ b/tb/README.rst	2026-12-20 19:49:16.932087998 +0000
+@@ -18,8 +18,13 @@
  every edge number in a message counts rising edges from time zero.
  
  The channelizer offers the entries of ``smp.hex`` in order: sample and
@@ -20,7 +19,7 @@ index d382bf2..2ab53ac 100644
  ``soft_tready`` high unless the run asks for back-pressure, and answers soft
  packet *p* with entry *p* of ``renc.hex`` after its delay. The answer actions
  are sent as they are named: once, never, with ``renc_tlast`` on data word 4,
-@@ -70,6 +75,14 @@ Checks in every run
+@@ -75,6 +80,14 @@
     * - Order
       - no soft packet of a window after its status packet, and no status
         packet before the window's last expected soft packet
@@ -35,7 +34,7 @@ index d382bf2..2ab53ac 100644
     * - Ports in reset
       - ``smp_tready``, ``renc_tready`` and ``soft_tvalid`` low from the third
         edge after the first edge that sees ``rst_n`` low, up to and including
-@@ -190,10 +203,10 @@ Runs
+@@ -241,10 +254,10 @@
       - a burst at a 3/8-chip offset and the despreads that see its residue
       - R14
     * - ``+test=review``
@@ -50,7 +49,7 @@ index d382bf2..2ab53ac 100644
  
  Reset run
  ~~~~~~~~~
-@@ -285,11 +298,11 @@ Review run
+@@ -336,11 +349,11 @@
  ~~~~~~~~~~
  
  The review run plays the cases named by ``+cases=`` (by default ``stale``,
@@ -67,7 +66,7 @@ index d382bf2..2ab53ac 100644
  
  The first case is played once as far as beat 10 of its second soft packet.
  The decoder holds the answer to the first packet from then on, lowers
-@@ -321,6 +334,13 @@ and the whole case that follows matches the model.
+@@ -372,6 +385,13 @@
     * - ``phase``
       - bursts received at a quarter, half and three quarter turn and at
         random phases must all decode.
@@ -81,7 +80,7 @@ index d382bf2..2ab53ac 100644
  
  The generator asserts each of these outcomes on the model's result, and
  checks the rank of the example energies of the specification directly.
-@@ -449,6 +469,12 @@ Each run, from before 2 and after 2:
+@@ -500,6 +520,12 @@
       - 42.7
       - 30.9
  
@@ -94,7 +93,7 @@ index d382bf2..2ab53ac 100644
  The main sequence still wakes on every rising edge while it waits for the
  end of a case, which costs about 2% of a run in the same profiles, and was
  left as it is. Of the cycles, 54,000 are the 3,000-cycle drains after each
-@@ -500,6 +526,11 @@ Not covered
+@@ -559,6 +585,11 @@
    subtracts.
  * The cut of the review run lands in a soft packet of the first case alone.
    A reset while the decoder holds a status packet is not played.
@@ -103,23 +102,22 @@ index d382bf2..2ab53ac 100644
 +  checked. One window is skipped at a time, and the window started before it
 +  is always overrun in its first search, so the decoded-lag list is empty
 +  across the skip and the list base is not seen at the ports.
- 
- Surviving mutants
- -----------------
-diff --git a/tb/sicd_tb.sv b/tb/sicd_tb.sv
-index 1358b6e..6274104 100644
---- a/tb/sicd_tb.sv
-+++ b/tb/sicd_tb.sv
-@@ -60,7 +60,7 @@ module sicd_tb;
-   bit          sweep_timeout = 1'b0;
+ * The bound of 2,652 busy cycles is a margin over the specification's figure,
+   not an exact count, so a slowdown of fewer than 52 cycles a burst passes.
+   The overrun run's window 1 shows 2,649 under the re-estimation mutant
+diff -ruN a/tb/sicd_tb.sv b/tb/sicd_tb.sv
+--- a/tb/sicd_tb.sv	2026-12-20 19:49:16.920491286 +0000
++++ b/tb/sicd_tb.sv	2026-12-20 19:49:16.932185387 +0000
+@@ -65,7 +65,7 @@
    int          flood_window = -1;
+   int          fill_window = -1;
    int          header_stall = 0;
 -  string       review_cases = "stale,rank,residue,phase";
 +  string       review_cases = "stale,rank,residue,phase,skipped";
  
    // Clock and ports
    logic        clk = 1'b0;
-@@ -201,6 +201,13 @@ module sicd_tb;
+@@ -206,6 +206,13 @@
    bit          status_holding = 1'b0;
    int unsigned status_hold_delay = 0;
  
@@ -133,7 +131,23 @@ index 1358b6e..6274104 100644
    // ------------------------------------------------------------------
    // Reset and channelizer agent
    // ------------------------------------------------------------------
-@@ -284,6 +291,9 @@ module sicd_tb;
+@@ -242,6 +249,7 @@
+   int unsigned jitter_random = 32'h2468_ace0;
+ 
+   int unsigned sample_beats = 0;
++  int unsigned last_sample_edge = 0;
+   int unsigned pass_start_edge = 0;
+   int unsigned windows_ready = 0;
+   int unsigned ready_edge [0:MAX_WINDOWS-1];
+@@ -287,6 +295,7 @@
+     case_done = 1'b0;
+     case_reset_state = 0;
+     sample_beats = 0;
++    last_sample_edge = 0;
+     pass_start_edge = 0;
+     windows_ready = 0;
+     filling = 1'b0;
+@@ -298,6 +307,9 @@
      active_timeout = 20'hFFFFF;
      shadow_threshold = 20'hFFFFF;
      active_threshold = 20'hFFFFF;
@@ -143,17 +157,25 @@ index 1358b6e..6274104 100644
  
      // The first sample beat can go ahead of the configuration packet, since
      // the active set is only copied at window-ready.
-@@ -435,7 +445,8 @@ module sicd_tb;
+@@ -329,6 +341,7 @@
+     // Samples and window-ready
+     if (user == 1'b0) begin
+       sample_beats++;
++      last_sample_edge = edge_index;
+       if (windows_ready > 0 && windows_ready <= MAX_WINDOWS && late_sample_edge[windows_ready - 1] == 0)
+         late_sample_edge[windows_ready - 1] = edge_index;
+       if (sample_beats >= WINDOW_BEATS && (sample_beats - WINDOW_BEATS) % ADVANCE_BEATS == 0) begin
+@@ -452,7 +465,8 @@
              entry++;
            end
            4'd2: begin
 -            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window)) begin
 +            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window) &&
 +                !(stream_hold_seen && int'(line[15:0]) == stream_hold_window)) begin
-               smp_tvalid <= 1'b0;
-               return;
-             end
-@@ -453,6 +464,10 @@ module sicd_tb;
+               if (!filling || int'(line[15:0]) != fill_window || fill_sent >= FILL_BEATS) begin
+                 smp_tvalid <= 1'b0;
+                 return;
+@@ -479,6 +493,10 @@
              smp_tvalid <= 1'b0;
              return;
            end
@@ -164,7 +186,7 @@ index 1358b6e..6274104 100644
            default: begin
              fail($sformatf("smp.hex entry %0d has unknown kind %0d", entry, line[71:68]));
              entry++;
-@@ -1527,7 +1542,8 @@ module sicd_tb;
+@@ -1569,7 +1587,8 @@
                 hold_status_window, cycle + 1, hold_status_window + 1, ready_edge[hold_status_window + 1]);
      end
  
@@ -174,11 +196,10 @@ index 1358b6e..6274104 100644
      soft_tready <= ready;
  
      // Soft beats held until taken. The kept decoder sees soft_tvalid fall
-@@ -1566,6 +1582,105 @@ module sicd_tb;
- 
+@@ -1613,6 +1632,105 @@
    always @(negedge clk) decoder_step();
  
-+  // ------------------------------------------------------------------
+   // ------------------------------------------------------------------
 +  // Held soft stream and window order
 +  // ------------------------------------------------------------------
 +
@@ -277,6 +298,7 @@ index 1358b6e..6274104 100644
 +    order_user = soft_tuser;
 +  end
 +
-   // ------------------------------------------------------------------
++  // ------------------------------------------------------------------
    // Port rules
    // ------------------------------------------------------------------
+ 
