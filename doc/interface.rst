@@ -238,13 +238,19 @@ every window gets exactly one status packet, in window order.
 The sequencer starts a window only when it is idle, that is once the soft
 buffer has been emptied and the status packet of the window before has entered
 the output buffer. If more than one window has become ready by then, only the
-newest is searched. This takes a decoder that holds soft_tready low for most of
-a window period. Each older window that was never started is skipped. It gets
+newest is searched. This takes a decoder that holds soft_tready low for at
+least a whole window period (364,000 cycles at the highest sample rate), so
+that the sequencer stays on the status packet of the window before while two
+more windows become ready. Each older window that was never started is skipped. It gets
 no search and no soft-decision packet, but its status packet is sent right
 after the status packet before it, in window order, and before any
 soft-decision packet of the newest window. The last column of the table gives
 what a skipped window's packet holds. Its beat 1 carries and clears the dropped
-packet and configuration error counts like every status packet.
+packet and configuration error counts like every status packet. A skip also
+empties the decoded-lag list, so the newest window's search suppresses no lag
+of an earlier window. The window number has 16 bits, so the decoder must not
+hold soft_tready low for 65,536 window periods or more, or as many windows go
+without a status packet while the numbers still look consecutive.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +420,11 @@ of a soft-decision packet, soft_tvalid falls without a transfer, which
 AXI4-Stream does not allow towards a receiver that stays out of reset. The
 decoder must accept this and keep the unfinished packet until the next first
 beat, which carries both soft_tuser[1] and soft_tuser[2], and then drop it.
+
+At power-up the flops start at random values and the reset reaches them only
+through the two flops. The outputs (smp_tready, renc_tready, soft_tvalid with
+its beat, and scan_out) are therefore undefined up to and including the
+second edge after the first edge that sees rst_n low (F + 2), and clk must run
+from power-up. The channelizer must not count a beat as taken before F + 3, and
+the decoder must ignore soft_tvalid up to F + 2. The first beat that it takes
+after power-up is the first beat of a packet and carries the restart flag.

@@ -253,12 +253,14 @@ The sequencer keeps each listed lag as a position, (8 B + L) mod 16,384,
 where the list base B advances by A/8 = 683 words at every window start. A
 lag of the previous window keeps its position when the next window starts, and
 in that window the position is its lag less A. B counts started windows, not
-the buffer's advance, so a window-ready that starts no window (Overrun, and
-skipped windows under Window) changes nothing. The rank counts the position of
+the buffer's advance, so a window-ready that starts no window (Overrun)
+changes nothing. A skipped window (Window) empties the list, because the
+window started before it lies 2A back, and its lags would otherwise stand at
+positions of the next window's lags. The rank counts the position of
 each arriving lag beside the lag itself and compares it with all 32 entries,
 whichever window they came from. Listed lags, counted in the current window,
-lie between 8 and 11,256 and searched lags between 5,464 and 11,287, so two
-positions are equal only for equal lags.
+lie between 8 and 11,256 and searched lags between 5,464 and 11,287, so
+without a skip two positions are equal only for equal lags.
 
 Despread and tracking
 ---------------------
@@ -464,8 +466,10 @@ becomes ready and overruns it, and window 2 becomes ready while window 0's
 status packet is still waiting. Once that packet is taken, the sequencer sends
 window 1's packet and then starts window 2. A skip takes only the few cycles of
 a status packet. It moves neither the window base nor the list base, leaves the
-decoded-lag list and the active configuration as they are, and starts no
-search.
+active configuration as it is, starts no search and empties the decoded-lag
+list (Rank). A lag of window 0 lies 2A back in window 2, but the list base
+has moved by A only, so without that a lag L of window 0 between 10,934 and
+11,256 would hide a new burst of window 2 at L less A.
 
 Iteration
 ~~~~~~~~~

@@ -103,7 +103,25 @@ Skipped windows: a window that waited while a newer one became ready gets its ow
        end else if (next_search) begin
          searches <= searches + 4'd1;
        end
-@@ -599,12 +622,12 @@
+@@ -540,13 +563,15 @@
+ 
+   clock_gate u_flags_gate (
+       .clk        (clk),
+-      .enable     (window_start | list_insert | rst),
++      .enable     (window_due | list_insert | rst),
+       .test_enable(scan_en),
+       .gated_clk  (flags_clk)
+   );
+ 
++  // A skip empties the list, because the lags of the window before the
++  // skipped one lie 2A back and could otherwise match a new burst.
+   always @(posedge flags_clk) begin
+-    if (rst) begin
++    if (rst | window_skip) begin
+       list_valid <= 32'd0;
+       list_previous <= 32'd0;
+     end else if (window_start) begin
+@@ -599,12 +624,12 @@
    wire [8:0] skipped_sum = {1'b0, skipped_count} + {5'd0, skipped_tags};
  
    always @(posedge clk) begin
@@ -118,7 +136,7 @@ Skipped windows: a window that waited while a newer one became ready gets its ow
        limit_flag <= 1'b0;
      end else if (active) begin
        if (desp_end) begin
-@@ -725,13 +748,13 @@
+@@ -725,13 +750,13 @@
  
    clock_gate u_max_gate (
        .clk        (clk),
@@ -134,7 +152,7 @@ Skipped windows: a window that waited while a newer one became ready gets its ow
        busy_max <= 16'd0;
      end else if (candidate_canc_valid & (candidate_canc > busy_step)) begin
        busy_max <= candidate_canc;
-@@ -744,7 +767,7 @@
+@@ -744,7 +769,7 @@
    always @(posedge clk) begin
      if (rst) begin
        status_request <= 1'b0;
@@ -143,7 +161,7 @@ Skipped windows: a window that waited while a newer one became ready gets its ow
        status_request <= 1'b1;
      end else if (status_taken) begin
        status_request <= 1'b0;
-@@ -767,4 +790,12 @@
+@@ -767,4 +792,12 @@
    a_status_last: assert property (@(posedge clk) disable iff (rst !== 1'b0)
        status_request |-> (half_free == 2'b11) & ~desp_active);
  

@@ -1,8 +1,7 @@
 Testbench: the review run also plays the skipped case, and every run checks the window order of the soft stream and the status packet of a skipped window (design review R25).
 
-diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-20 19:49:16.920103806 +0000
-+++ b/tb/README.rst	2026-12-20 19:49:16.932087998 +0000
+--- a/tb/README.rst
++++ b/tb/README.rst
 @@ -18,8 +18,13 @@
  every edge number in a message counts rising edges from time zero.
  
@@ -105,9 +104,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * The bound of 2,652 busy cycles is a margin over the specification's figure,
    not an exact count, so a slowdown of fewer than 52 cycles a burst passes.
    The overrun run's window 1 shows 2,649 under the re-estimation mutant
-diff -ruN a/tb/sicd_tb.sv b/tb/sicd_tb.sv
---- a/tb/sicd_tb.sv	2026-12-20 19:49:16.920491286 +0000
-+++ b/tb/sicd_tb.sv	2026-12-20 19:49:16.932185387 +0000
+--- a/tb/sicd_tb.sv
++++ b/tb/sicd_tb.sv
 @@ -65,7 +65,7 @@
    int          flood_window = -1;
    int          fill_window = -1;
