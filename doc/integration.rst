@@ -558,11 +558,12 @@ limit there too.
 
 The channelizer's part is short. The block never back-pressures the sample
 stream, so the channelizer needs no buffer for it. ``smp_tready`` is low only
-around a reset, and a beat offered while it is low is lost. A configuration
-packet has ten beats, with ``smp_tlast`` on the last, and any other length is
-dropped and counted.
+around a reset, and a beat offered while it is low is lost. From power-up up to
+edge F + 2 it is undefined, so the channelizer must count no beat as taken
+before F + 3 (see Reset). A configuration packet has ten beats, with
+``smp_tlast`` on the last, and any other length is dropped and counted.
 
-The decoder has four rules to keep:
+The decoder has six rules to keep:
 
 - It returns each re-encoded packet within 700,000 cycles of the last beat of
   its soft-decision packet, or not at all. The 5-bit tag epoch repeats after
@@ -573,6 +574,12 @@ The decoder has four rules to keep:
   holds from this block and returns none of their re-encoded packets.
 - It accepts ``soft_tvalid`` falling without a transfer when the block is
   reset, because the decoder is not reset with the block.
+- It ignores ``soft_tvalid`` and its beat from power-up up to edge F + 2
+  (see Reset), and takes the first beat after power-up as the first beat of a
+  new run, with both flags set.
+- It does not hold ``soft_tready`` low for 65,536 window periods or more. A
+  hold of one whole window period can already make the block skip a window,
+  which then gets a status packet of its own without a search (release 1.2).
 
 Estimates
 ---------

@@ -1154,23 +1154,18 @@ runs. No test hides any of them.
 - The lags of a cancelled burst's residue still serve as neighbours in the
   rank. A weaker new burst within two samples of a stronger residue lag is
   therefore not a peak while that residue stays.
-- Some mutants survive every run (in the sign-off runs of routes 7 and 8, 1 of 30 over all
-  modules and 2 of 20 in the control logic). Each was shown to change nothing
-  at the ports (Huesca-SICD testbench, section Surviving mutants).
 - With eight bursts in every iteration, eight iterations fit in the window
   budget (design review R26). An iteration limit of 9 or more can then
   overrun at the highest sample rate.
-- Three mutants of all modules and three of the control logic survive the
-  twelve runs in release 1.1 (sign-off run of the 1.1 layout). Two are new:
-  the despread cycle count with bit 5 inverted, which the decoder run caught
-  while a despread took 661 cycles and misses now that it takes 660, and the
-  re-estimation's fetch requesting in idle cycles, which costs bank cycles
-  only. The testbench is locked, so no run was added for them.
-- At power-up the soft-decision port can show a beat on the first two edges,
-  before the reset synchronizer has closed the ports. The locked testbench
-  judges those edges, and one random start of the gate-level runs of
-  release 1.1's synthesized netlist fails there (listed as open in
-  ``signoff/pending``).
+- One mutant of all modules and two of the control logic survive every run
+  (mutants check of the corrected testbench on release 1.1's RTL, 29 of 30 and
+  18 of 20 caught). None of them changes what the ports show (Huesca-SICD
+  testbench, section Surviving mutants). The despread cycle count with bit 5
+  inverted is caught only through one stalled despread of the decoder run.
+- At power-up the ports are undefined up to and including edge F + 2, before
+  the reset synchronizer has closed them (Huesca-SICD interface, section
+  Reset). The chip must keep clk running from power-up, and the channelizer
+  and the decoder must ignore the ports until then.
 - The RTL assertions assume that the flops start from a known value or X.
   Started from random values, some of them fire on the first edge, before the
   reset has acted.
