@@ -19,6 +19,14 @@ RTL against the requirements and the specification. The review compared the
 ports of both releases cycle by cycle on stimulus of its own, and ran the
 testbench.
 
+Rows R27 to R31 come from the review of ECO 1 (the skipped-window fix of
+R25) and of the testbench's power-up correction in release 1.2, made by the
+same method on the patched RTL, the patched testbench and the documents. The
+review worked window-readies in every sequencer state, at reset, at the
+decoder time-out and at the iteration limit through the patch, ran the
+testbench, and ran a random test of the patched sequencer alone with its
+assertions on.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -263,9 +271,13 @@ testbench.
        1.0 as in 1.1, while the interface description gives one status packet
        a window. The decoder must hold soft_tready low for most of a window
        period at the highest sample rate to cause it.
-     - None in this release: present since release 1.0 and not changed by the
-       area work. Listed in the specification, section Known limitations.
-     - the review's skipped-window stimulus (status windows 0, 2 and 3)
+     - Release 1.1 left it as a known limitation. Release 1.2 fixes it by
+       ECO 1: a window that waits behind a newer one is skipped and gets a
+       status packet of its own, with the overrun flag and no counts, in
+       window order (specification, section Window). The decoder must hold
+       soft_tready low for at least a whole window period to cause it.
+     - test=review with the ECO's testbench patch (case skipped), which fails
+       on release 1.1's RTL at window 2's missing status packet
    * - R26
      - low
      - The re-estimation reads a word every other cycle (two-word queue), so
@@ -278,3 +290,60 @@ testbench.
        Known limitations give how many full iterations fit.
      - test=workload (burst_cycles 2,602, window_cycles 92,043); the
        review's iteration costs, by calculation
+   * - R27
+     - medium
+     - The first ECO patch left the decoded-lag list as it was at a skip.
+       Window 0 lists a burst at lag 11,111, window 1 overruns it while the
+       decoder holds window 0's second iteration, and window 2 becomes ready
+       during the drain, so window 1 is skipped. The list base has moved by A
+       only, so window 0's lag stands where window 2's new burst at 5,647
+       (11,111 less A) stands, and that burst is never despread. In the next
+       window it lies below the searched range, so it is lost.
+     - A skip empties the decoded-lag list (specification, sections Window
+       and Rank). The lags of the window before the skipped one lie 2A back
+       and cannot belong to a burst of the window after it.
+     - test=review with the ECO's testbench patch (case listskip), which
+       fails with the first ECO patch and passes with the fix
+   * - R28
+     - medium
+     - The window-order check of the ECO's testbench patch judged soft beats
+       from the first edge, without the power-up rule that the corrected
+       testbench gives its other soft-stream checks. From an all-ones start
+       every run failed at edge 2 on a status beat of window 65,535, so the
+       ECO's gate-level runs could not pass.
+     - The check takes no beat before the edge at which the ports must be
+       closed after power-up, as the other checks do (Huesca-SICD
+       testbench, section Power-up).
+     - the ECO configuration's gate-level runs, from three random starts and
+       from all ones, on both netlists
+   * - R29
+     - low
+     - The window number has 16 bits. A decoder that holds soft_tready low
+       for 65,536 window periods or more makes as many windows go without a
+       status packet while the numbers of the packets still look
+       consecutive, and the sequencer's number assertion fires.
+     - The interface description makes the bound a rule for the decoder
+       (section Soft-decision stream), as for the tag epoch.
+     - the review's random test of the sequencer alone, which held a status
+       packet over the bound; no testbench run, by calculation
+   * - R30
+     - low
+     - The interface description said that a skip takes a decoder that holds
+       soft_tready low for most of a window period. The sequencer must stay on
+       the status packet of the window before while two more windows become
+       ready, which takes at least a whole window period (364,000 cycles at
+       the highest sample rate).
+     - The interface description and R25 give the whole window period.
+     - by calculation; test=review reaches a skip sooner only because its
+       samples arrive at one beat a cycle
+   * - R31
+     - low
+     - Documents left behind by the two changes: R24 and R25 still gave the
+       state of release 1.1, the known limitations still listed the power-up
+       item as open, the interface description had no power-up rule for the
+       ports although the testbench cites it, and the integration notes gave
+       the decoder and the channelizer no power-up duties.
+     - The rows, the known limitations, the interface description (section
+       Reset) and the integration notes (section Neighbours) are brought up to
+       date.
+     - none; documents only
