@@ -354,3 +354,13 @@ all stages.
      - 49,821 cells, 8,798 um2
      - 411
      - layout of 6d75298, hand-off from 134f3a9, ``build/handoff``
+   * - Route 9 with the corrected testbench (``signoff_route9.rst``, Release 1.2)
+     - sign-off PASS, 31 passed
+     - +33.1 ps (sign-off +39.1)
+     - 0
+     - +0.7 ps (sign-off +2.2)
+     - 0
+     - 0, then 0
+     - 49,821 cells, 8,798 um2
+     - 411
+     - layout of 6d75298 from ``build/flow/run``, testbench of 9dc663f

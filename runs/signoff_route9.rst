@@ -239,3 +239,26 @@ Hold at FF, shift mode
      - SDFHx1_ASAP7_75t_L 32.9, wire 0.4
      - 140.0 / 167.2, credit 10.1
 
+Release 1.2: sign-off with the corrected testbench
+==================================================
+
+The testbench now takes and judges no soft beat before edge 4 after power-up,
+as its own port rule already did for the port levels (Huesca-SICD testbench,
+section Power-up), and two runs got tests for the mutants that release 1.1
+added. The row of the gate-level item left signoff/pending, which is now
+empty. The layout is route 9 as it stands: the stamps of every stage matched,
+so nothing was rebuilt, and ``make handoff`` wrote views equal to the
+committed ones in ``views/route9``. The whole run on commit 9dc663f took 27
+minutes::
+
+    PASS  gatesim      24 of 24 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1434 s
+    PASS  faults       2 of 2 items passed, 81 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sicd: 31 passed; not applicable: frozen, antenna, levels
+
+The gate-level runs pass from all four starts on both netlists. The mutants
+check caught 29 of 30 over all modules and 18 of 20 in the control logic
+(release 1.1: 27 and 17), and the two faults of a wrong power-up, a port still
+open at F + 3 and a first beat without the restart flag, each failed the
+workload run. Every other figure equals route 9's record above.
