@@ -363,4 +363,4 @@ all stages.
      - 0, then 0
      - 49,821 cells, 8,798 um2
      - 411
-     - layout of 6d75298 from ``build/flow/run``, testbench of 9dc663f
+     - layout of 6d75298 from ``build/flow/run``, sign-off on 6cf5c36

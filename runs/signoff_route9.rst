@@ -248,7 +248,7 @@ section Power-up), and two runs got tests for the mutants that release 1.1
 added. The row of the gate-level item left signoff/pending, which is now
 empty. The layout is route 9 as it stands: the stamps of every stage matched,
 so nothing was rebuilt, and ``make handoff`` wrote views equal to the
-committed ones in ``views/route9``. The whole run on commit 9dc663f took 27
+committed ones in ``views/route9``. The whole run on commit 6cf5c36 took 27
 minutes::
 
     PASS  gatesim      24 of 24 items passed, 1132 s
