@@ -125,8 +125,9 @@ class Stream:
     def pace(self, cycles):
         self.entries.append((model.PACE, 0, cycles))
 
-    def hold(self, window):
-        self.entries.append((model.HOLD, 0, window))
+    def hold(self, window, iteration=None):
+        data = window if iteration is None else window | model.HOLD_SOFT | iteration << 16
+        self.entries.append((model.HOLD, 0, data))
 
 
 def render(bursts, windows, noise, seed, quiet=()):
@@ -731,8 +732,60 @@ def skipped():
                 Decoder(bursts, generator), total_samples(4), check)
 
 
+def listed():
+    generator = np.random.default_rng(171)
+    config = dataclasses.replace(BASE, iteration_limit=2)
+
+    # X is decoded in window 0's first iteration and enters the list. B fails
+    # its CRC there, so the second iteration despreads it again, and the
+    # decoder holds that packet while windows 1 and 2 fill at full rate.
+    # Window 1 overruns window 0 while it waits for B's answer, and window 2
+    # becomes ready while the sequencer still waits to empty the soft buffer,
+    # so window 1 is skipped. Y starts A samples after X, so it lies at X's
+    # lag in the skipped window and at X's lag less A in window 2, its only
+    # other window. A list that kept X across the skip would hide Y there.
+    lag = 11111.0
+    specs = [(lag, 50, 30, 0.0, "X, listed in window 0"), (7500.0, 45, -60, 0.001, "B, held in iteration 1"),
+             (start_of(1, lag), 48, 100, 0.0, "Y, window 2 at X's lag less A")]
+    bursts = bursts_from(generator, specs, config)
+    stream = Stream(*render(bursts, 3, 3, 172))
+    stream.config(config)
+    stream.fill(0)
+    stream.hold(0, iteration=1)
+    stream.wait(0)
+
+    # one iteration is enough for Y
+    stream.config(dataclasses.replace(config, iteration_limit=1))
+    stream.fill(1)
+    stream.fill(2)
+    stream.wait(2)
+    coder = Decoder(bursts, generator)
+    coder.overrides = {(0, 0, 1): Override(crc=False)}
+
+    def check(run, case):
+        first, second = steps(run, 0)
+        assert [burst["lag"] for burst in first["bursts"]] == [int(lag), 7500]
+        assert [burst["lag"] for burst in second["bursts"]] == [7500]
+        assert status_field(run, 0, 52, 1) == 1 and status_field(run, 0, 20, 8) == 3
+        assert run.details[1].get("skipped") and run.status_packets[1] == [1 | 1 << 52, 0]
+
+        # Y is despread and decoded in window 2, at the lag where a stale
+        # entry of X would hide it
+        y_lag = int(lag) - ADVANCE
+        assert [(row[0], row[1], row[3], row[5]) for row in outcomes(case) if row[0] == 2] == [(2, 0, y_lag, True)]
+        assert abs(bursts[2].start - start_of(2, y_lag)) < 1
+        assert [window for window in range(4)
+                if model.SEARCH_FIRST <= bursts[2].start - start_of(window, 0) <= model.SEARCH_LAST] == [1, 2]
+
+        # B's second answer is stale and counted in window 2
+        assert [run.status_packets[window][1] & 255 for window in range(3)] == [0, 0, 1]
+
+    return Case("listed", "a listed lag across a skipped window", bursts, 3, stream.entries, coder,
+                total_samples(3), check)
+
+
 CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, timeout, overrun, saturation,
-         offset, stale, rank_order, residue, phase, skipped]
+         offset, stale, rank_order, residue, phase, skipped, listed]
 
 
 # files

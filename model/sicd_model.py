@@ -37,6 +37,10 @@ RENC_WORDS = 8
 # stream entry kinds
 SAMPLE, CONFIG, WAIT, PACE, RESET, HOLD = range(6)
 
+# hold entry: window in bits 15:0, and with HOLD_SOFT the iteration in bits
+# 19:16 whose first soft packet is held instead of the status packet
+HOLD_SOFT = 1 << 20
+
 # decoder answer actions
 ANSWER, SILENT, SHORT, TWICE, UNKNOWN_FIRST, LATE = range(6)
 
@@ -547,10 +551,11 @@ class Sicd:
         self.listed_previous = []
         self.dropped = 0
         self.late = []
+        self.cut_answers = 0
 
     def run(self, entries):
         overruns = iter(overrun_flags(entries))
-        skips = iter(skipped_flags(entries))
+        holds = iter(hold_flags(entries))
         for kind, last, data in entries:
             if kind == SAMPLE:
                 for lane in range(4):
@@ -563,10 +568,11 @@ class Sicd:
                     if self.port.complete:
                         self.active = Config.from_beats(self.port.shadow)
                     overrun = next(overruns)
-                    if next(skips):
+                    skipped, cut = next(holds)
+                    if skipped:
                         self.skip_window()
                     else:
-                        self.process_window(overrun)
+                        self.process_window(overrun, cut)
                     self.window = (self.window + 1) & 0xFFFF
             elif kind == CONFIG:
                 self.port.take(data, last)
@@ -586,10 +592,17 @@ class Sicd:
                 self.dropped += 1
         self.late = [late for late in self.late if late["left"] > 0]
 
-    def process_window(self, overrun):
+    def process_window(self, overrun, cut=None):
+        """Run one window to its end.
+
+        With cut set, the next window overruns this one in that iteration,
+        after its despread and while it waits for the decoder.
+        """
         config = self.active
         self.listed_previous = [lag - ADVANCE for lag in self.listed_current]
         self.listed_current = []
+        self.dropped += self.cut_answers
+        self.cut_answers = 0
         status = Status(self.window, overrun=overrun)
         record = {"window": self.window, "config": config, "iterations": []}
         if self.keep_details:
@@ -642,6 +655,18 @@ class Sicd:
                                "answer": answer})
             step["bursts"] = bursts
 
+            # The decoder holds this iteration's soft packet until the next
+            # window has overrun this one, so its answer comes back stale,
+            # after the status packets of the skipped windows. It is counted
+            # in the next window that starts.
+            if iteration == cut:
+                assert len(bursts) == 1, "a cut iteration must have exactly one despread"
+                assert bursts[0]["answer"].action in (ANSWER, SILENT), "a cut iteration's answer must be plain"
+                self.cut_answers += bursts[0]["answer"].action == ANSWER
+                bursts[0]["returned"] = False
+                status.overrun = True
+                break
+
             # decoder wait
             for burst in bursts:
                 answer = burst["answer"]
@@ -690,9 +715,13 @@ class Sicd:
     def skip_window(self):
         """Status packet of a window that was never started.
 
-        The list, the epoch and the buffer stay as they are, and the packet
-        takes the drops and configuration errors counted since the last one.
+        The epoch and the buffer stay as they are, and the packet takes the
+        drops and configuration errors counted since the last one. The list is
+        emptied, because the window started before this one lies 2A behind the
+        next, while the list base moves by A only.
         """
+        self.listed_previous = []
+        self.listed_current = []
         status = Status(self.window, overrun=True)
         record = {"window": self.window, "config": self.active, "iterations": [], "skipped": True}
         if self.keep_details:
@@ -741,45 +770,67 @@ def overrun_flags(entries):
     return flags
 
 
-def skipped_flags(entries):
-    """One flag a window in stream order, set where the window is skipped.
+def hold_flags(entries):
+    """One pair a window in stream order: whether the window is skipped, and
+    the iteration in which a hold cuts it, or None.
 
-    A hold entry names a window whose status packet the decoder holds at the
-    port, from its first offer until the stream reaches its next wait entry.
-    The port then has room for the first beat of one more status packet only.
-    So the first window that becomes ready during the hold is started and
-    overrun by the second, the sequencer waits at its status packet, and every
-    later window but the newest is skipped once the hold ends.
+    A hold entry names the packet at which the decoder holds the soft stream,
+    from its first offer until the stream reaches its next wait entry. The
+    hold entry's window passes its own wait entry once the packet is offered.
+
+    When the decoder holds a status packet, the port has room for the first
+    beat of one more status packet only. So the first window that becomes
+    ready during the hold is started and overrun by the second, the sequencer
+    waits at its status packet, and every later window but the newest is
+    skipped once the hold ends.
+
+    When it holds the first soft packet of an iteration, the held window
+    waits for the decoder in that iteration, so the first window that becomes
+    ready overruns it there. The sequencer then waits to empty the soft
+    buffer, and every later window but the newest is skipped.
     """
     flags = []
     samples = 0
+    first = 0
+    hold = None
     held = None
     span = None
+
+    def close():
+        if held & HOLD_SOFT:
+            if span:
+                flags[first + (held & 0xFFFF)][1] = held >> 16 & 15
+            skipped = span[:-1]
+        else:
+            skipped = span[1:-1]
+        for index in skipped:
+            flags[index][0] = True
+
     for kind, _, data in entries:
         if kind == SAMPLE:
             samples += 4
             if samples >= WINDOW and (samples - WINDOW) % ADVANCE == 0:
-                flags.append(False)
+                flags.append([False, None])
                 if span is not None:
                     span.append(len(flags) - 1)
         elif kind == HOLD:
-            held = data & 0xFFFF
+            hold = data
         elif kind == WAIT:
             if span is not None:
-                for index in span[1:-1]:
-                    flags[index] = True
+                close()
                 span = None
-            if data & 0xFFFF == held:
+            if hold is not None and data & 0xFFFF == hold & 0xFFFF:
+                held = hold
+                hold = None
                 span = []
-                held = None
         elif kind == RESET:
             samples = 0
-            held = None
+            first = len(flags)
+            hold = None
             span = None
     if span is not None:
-        for index in span[1:-1]:
-            flags[index] = True
-    return flags
+        close()
+    return [tuple(pair) for pair in flags]
 
 
 # case files
