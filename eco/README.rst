@@ -23,8 +23,9 @@ the patches in name order with ``patch -p1``.
      - Sequencer: the window number counts every start and skip, and a window
        that waited behind a newer one gets its status packet without a search
    * - ``02-skipped-window-tb.patch``
-     - Testbench: the review run also plays the case ``skipped`` and checks
-       window order and the skipped window's status packet
+     - Testbench: the review run also plays the cases ``skipped`` and
+       ``listed``, and every run checks window order and the skipped window's
+       status packet
 
 The patched copy is synthesized as the flow synthesizes
 (``build/eco1/synth/sicd.v``). That netlist is the reference against which the
