@@ -262,7 +262,9 @@ assertions on.
        window is always at its lag less A, as in release 1.0. The same
        stimulus now gives release 1.0's status packets.
      - the review's skipped-window stimulus on both releases (not part of
-       the testbench, which is unchanged); the twelve testbench runs
+       the testbench, which is unchanged); the twelve testbench runs; from
+       release 1.2, test=review with the ECO's testbench patch (case listed,
+       R27), which plays a listed lag across a skip
    * - R25
      - low
      - A window-ready that arrives while the sequencer aborts, drains or sends
@@ -302,7 +304,7 @@ assertions on.
      - A skip empties the decoded-lag list (specification, sections Window
        and Rank). The lags of the window before the skipped one lie 2A back
        and cannot belong to a burst of the window after it.
-     - test=review with the ECO's testbench patch (case listskip), which
+     - test=review with the ECO's testbench patch (case listed), which
        fails with the first ECO patch and passes with the fix
    * - R28
      - medium
