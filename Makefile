@@ -7,6 +7,7 @@ BUILD := build
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
+include flow/eco1.mk
 include checks/checks.mk
 
 .PHONY: all test bench mutants layout-checks ci tool-check signoff release lock clean
