@@ -6,11 +6,11 @@ ECO1_RUN     := $(ECO1_BUILD)/run
 ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO1_RTL      = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1
 
 # The stage macros log into FLOW_RUN. These targets set it privately, so
 # that the flow's stages among their prerequisites keep their own folder.
-$(ECO1_BUILD)/synth/sicd.v: private FLOW_RUN := $(ECO1_RUN)
+$(ECO1_BUILD)/synth/sicd.v $(ECO1_RUN)/eco1.summary: private FLOW_RUN := $(ECO1_RUN)
 
 # Patched sources
 # Each patch must apply exactly, with no fuzz, to copies of rtl/ and tb/.
@@ -39,3 +39,27 @@ $(ECO1_BUILD)/synth/sicd.v: $(ECO1_BUILD)/synth.stamp
 	rm -rf $(ECO1_BUILD)/synth
 	$(call timed,synth,$(SYNTH) $(ECO1_BUILD)/synth $(FUNC_SDC) sicd $(ECO1_RTL))
 	@grep -h "FLOW-040" $(ECO1_RUN)/synth.log
+
+# ECO stage
+# The edit starts from route 9's database after its post-route repair and
+# before fill. Its result is written as detail_route.odb in its own run
+# folder, from where the flow's own repair, fill, GDS and final reports go on
+# under FLOW_RUN=$(ECO1_RUN). The -o keeps that make from going back to
+# routing in the new folder.
+ECO1_START := $(FLOW_BUILD)/run/eco
+ECO1_ENV = FLOW_RUN=$(ECO1_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_START=$(ECO1_START).odb FLOW_EDIT=$(ECO1_RUN)/eco1_edit.tcl
+
+eco1: $(ECO1_RUN)/eco1.summary
+	$(MAKE) --no-print-directory FLOW_RUN=$(ECO1_RUN) -o $(ECO1_RUN)/detail_route.def final
+
+$(ECO1_RUN)/eco1.stamp: $(ECO1_START).def $(ECO1_BUILD)/synth/sicd.v FORCE
+	$(call stamp,$(ECO1_START).odb $(FLOW_BUILD)/synth/sicd.v $(ECO1_BUILD)/synth/sicd.v flow/eco1.tcl flow/eco_cones.py flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+
+$(ECO1_RUN)/eco1.summary: $(ECO1_RUN)/eco1.stamp
+	@mkdir -p $(ECO1_RUN)/reports
+	$(call timed,eco1_cones,python3 flow/eco_cones.py --old $(FLOW_BUILD)/synth/sicd.v --new $(ECO1_BUILD)/synth/sicd.v \
+	  --edit $(ECO1_RUN)/eco1_edit.tcl --report $(ECO1_RUN)/reports/eco1_cones.rpt)
+	@grep -h "^eco_cones:" $(ECO1_RUN)/eco1_cones.log
+	$(call timed,eco1,$(ECO1_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco1.tcl)
+	@awk '/DRT-0199/ {count = $$NF + 0; seen = 1} END {if (seen) print "router_violations", count}' $(ECO1_RUN)/eco1.log >> $@
+	@cat $@
