@@ -337,6 +337,18 @@ def unescape(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def register_base(name):
+    """A register's name without the suffix that tells its cell type."""
+    return name[:name.rfind("$_")] if "$_" in name else name
+
+
+def rename_instance(netlist, old, new):
+    netlist.instances[new] = netlist.instances.pop(old)
+    for net, (instance, pin) in list(netlist.driver.items()):
+        if instance == old:
+            netlist.driver[net] = (new, pin)
+
+
 # Classes of equal nets
 
 class Classes:
@@ -712,6 +724,32 @@ def main():
             if twin is None or pin not in twin.outputs or output_polarity(twin, pin) != output_polarity(cell, pin):
                 raise ValueError(f"{name}: scan twin of {master} differs on {pin}")
 
+    # Registers that synthesis named by another cell type, such as one that
+    # gained an enable ($_DFF_P_ to $_DFFE_PP_), are the same register. The
+    # layout takes the new name, and the old netlist is read with it too.
+    def registers(netlist):
+        return {name for name, (master, pins) in netlist.instances.items() if cells[master].kind == "register"}
+
+    renamed = {}
+    old_only = registers(old) - registers(new)
+    new_only = registers(new) - registers(old)
+    new_bases = {}
+    for name in new_only:
+        new_bases.setdefault(register_base(name), []).append(name)
+    old_bases = {}
+    for name in old_only:
+        old_bases.setdefault(register_base(name), []).append(name)
+    for base, names in sorted(old_bases.items()):
+        if len(names) == 1 and len(new_bases.get(base, [])) == 1:
+            old_master = old.instances[names[0]][0]
+            new_master = new.instances[new_bases[base][0]][0]
+            old_outputs = {pin: output_polarity(cells[old_master], pin) for pin in cells[old_master].outputs}
+            new_outputs = {pin: output_polarity(cells[new_master], pin) for pin in cells[new_master].outputs}
+            if old_outputs == new_outputs:
+                renamed[names[0]] = new_bases[base][0]
+    for before, after in renamed.items():
+        rename_instance(old, before, after)
+
     classes = Classes(cells, args.width, args.cut_limit)
     old_literals, old_values = classes.add(old, topological(old, cells))
     new_literals, new_values = classes.add(new, topological(new, cells))
@@ -788,6 +826,8 @@ def main():
 
     # Edit lines: new registers, then cells in name order, then the points
     lines = [f"# Written by flow/eco_cones.py from {args.old} and {args.new}"]
+    for before, after in sorted(renamed.items()):
+        lines.append(" ".join(["rename", tcl_word(before), tcl_word(after)]))
     for name in new_registers:
         master, pins = new.instances[name]
         clock = clock_source(new, cells, pins["CLK"])
@@ -829,6 +869,7 @@ def main():
     log.append(f"points new {len(added)}")
     log.append(f"points dropped {len(dropped)}")
     log.append(f"registers new {len(new_registers)}")
+    log.append(f"registers renamed {len(renamed)}")
     log.append(f"cone cells {len(cone)}")
     log.append(f"sweep proofs {classes.proofs}, merges {classes.merged}")
     summary = list(log)
@@ -841,6 +882,8 @@ def main():
     log += [point_name(point) for point in added]
     log.append(f"\nDropped, left in the layout ({len(dropped)})")
     log += [point_name(point) for point in dropped]
+    log.append(f"\nRenamed registers ({len(renamed)})")
+    log += [f"{before} -> {after}" for before, after in sorted(renamed.items())]
     log.append(f"\nCone cells by master ({len(cone)})")
     masters = {}
     for master in cone.values():
