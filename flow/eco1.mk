@@ -6,7 +6,7 @@ ECO1_RUN     := $(ECO1_BUILD)/run
 ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO1_RTL      = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-handoff eco1-views
 
 # The stage macros log into FLOW_RUN. These targets set it privately, so
 # that the flow's stages among their prerequisites keep their own folder.
@@ -63,3 +63,13 @@ $(ECO1_RUN)/eco1.summary: $(ECO1_RUN)/eco1.stamp
 	$(call timed,eco1,$(ECO1_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco1.tcl)
 	@awk '/DRT-0199/ {count = $$NF + 0; seen = 1} END {if (seen) print "router_violations", count}' $(ECO1_RUN)/eco1.log >> $@
 	@cat $@
+
+# Hand-off views of the ECO layout, by the flow's own recipe on its run folder
+eco1-handoff: eco1
+	$(MAKE) --no-print-directory FLOW_RUN=$(ECO1_RUN) HANDOFF=$(ECO1_BUILD)/handoff -o $(ECO1_RUN)/detail_route.def handoff
+
+eco1-views: eco1-handoff
+	@mkdir -p views/eco1/timing
+	cp $(ECO1_BUILD)/handoff/sicd.lef $(ECO1_BUILD)/handoff/sicd_SS.lib $(ECO1_BUILD)/handoff/sicd_TT.lib $(ECO1_BUILD)/handoff/sicd_FF.lib views/eco1/
+	cp $(ECO1_BUILD)/handoff/sicd_func_SS.sdc $(ECO1_BUILD)/handoff/sicd_func_FF.sdc $(ECO1_BUILD)/handoff/sicd_shift_SS.sdc $(ECO1_BUILD)/handoff/sicd_shift_FF.sdc views/eco1/
+	cp $(ECO1_BUILD)/handoff/timing/*.rpt views/eco1/timing/
