@@ -130,13 +130,10 @@ proc open_inputs {} {
     return $open
 }
 
-lassign [layout_snapshot] cells_before nets_before
-set wires_before [wire_snapshot]
-
 # The edit
-# Each line of the edit names a new register, a new cell or a point whose
-# driver moves to a new cone. Sources are named as the layout names them:
-# a register's output pin, a port or a macro output.
+# Each line of the edit renames a register, or names a new register, a new
+# cell or a point whose driver moves to a new cone. Sources are named as the
+# layout names them: a register's output pin, a port or a macro output.
 set edit {}
 set in [open $::env(FLOW_EDIT)]
 foreach line [split [read $in] \n] {
@@ -145,6 +142,25 @@ foreach line [split [read $in] \n] {
     }
 }
 close $in
+
+# Registers that the patched netlist names by another cell type take its
+# name first, so that the snapshot below already has it and their nets keep
+# their wires. The database keeps the brackets of register names escaped.
+set renamed {}
+foreach line $edit {
+    if {[lindex $line 0] ne "rename"} {
+        continue
+    }
+    lassign [lrange $line 1 end] old_name new_name
+    set inst [$block findInst $old_name]
+    if {$inst eq "NULL" || ![$inst rename [string map {[ \\[ ] \\]} $new_name]]} {
+        error "eco1: register $old_name cannot be renamed $new_name"
+    }
+    lappend renamed "$old_name -> $new_name"
+}
+
+lassign [layout_snapshot] cells_before nets_before
+set wires_before [wire_snapshot]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
@@ -194,21 +210,6 @@ proc reference_net {reference} {
         }
     }
     error "eco1: unknown source $reference"
-}
-
-# Registers that the patched netlist names by another cell type take its
-# name. The database keeps the brackets of register names escaped.
-set renamed {}
-foreach line $edit {
-    if {[lindex $line 0] ne "rename"} {
-        continue
-    }
-    lassign [lrange $line 1 end] old_name new_name
-    set inst [$block findInst $old_name]
-    if {$inst eq "NULL" || ![$inst rename [string map {[ \\[ ] \\]} $new_name]]} {
-        error "eco1: register $old_name cannot be renamed $new_name"
-    }
-    lappend renamed "$old_name -> $new_name"
 }
 
 # New registers, as the scan flops that the layout uses
@@ -382,68 +383,75 @@ while {[llength $work]} {
 }
 
 # First places
-# A new cell starts at the mean of the cells it reads from and the cells it
-# drives, with the new cells moving in a few rounds towards each other. Only
-# the driver of an input counts, not that net's other loads.
+# A new cell starts at the mean of what it reads from and what it drives,
+# ports included, with the new cells moving in a few rounds towards each
+# other. Only the driver of an input counts, not that net's other loads.
 set new_insts [concat [lmap entry $added_registers { lindex $entry 0 }] $added_cells]
 set is_new [dict create]
 foreach inst $new_insts {
     dict set is_new [$inst getName] 1
 }
-set place [dict create]
-proc neighbours {inst} {
+
+proc port_center {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Neighbours as {new NAME} or {fixed X Y}
+proc neighbours {inst is_new} {
     set found {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
             continue
         }
+        set others {}
+        set ports {}
         if {[$iterm isOutputSignal]} {
             foreach other [$net getITerms] {
                 if {[$other isInputSignal]} {
-                    lappend found [$other getInst]
+                    lappend others [$other getInst]
                 }
             }
+            set ports [$net getBTerms]
         } else {
             set driver [driver_of $net]
             if {$driver ne "NULL"} {
-                lappend found [$driver getInst]
+                lappend others [$driver getInst]
             }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    lappend ports $bterm
+                }
+            }
+        }
+        foreach other $others {
+            if {[dict exists $is_new [$other getName]]} {
+                lappend found [list new [$other getName]]
+            } else {
+                lappend found [list fixed {*}[center $other]]
+            }
+        }
+        foreach bterm $ports {
+            lappend found [list fixed {*}[port_center $bterm]]
         }
     }
     return $found
 }
-foreach inst $new_insts {
-    set x 0
-    set y 0
-    set count 0
-    foreach other [neighbours $inst] {
-        if {![dict exists $is_new [$other getName]]} {
-            lassign [center $other] other_x other_y
-            set x [expr {$x + $other_x}]
-            set y [expr {$y + $other_y}]
-            incr count
-        }
-    }
-    if {$count} {
-        dict set place [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]]
-    }
-}
-set core [$block getCoreArea]
+
+set place [dict create]
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_insts {
         set x 0
         set y 0
         set count 0
-        foreach other [neighbours $inst] {
-            set other_name [$other getName]
-            if {[dict exists $is_new $other_name]} {
-                if {![dict exists $place $other_name]} {
+        foreach entry [neighbours $inst $is_new] {
+            lassign $entry kind other_x other_y
+            if {$kind eq "new"} {
+                if {![dict exists $place $other_x]} {
                     continue
                 }
-                lassign [dict get $place $other_name] other_x other_y
-            } else {
-                lassign [center $other] other_x other_y
+                lassign [dict get $place $other_x] other_x other_y
             }
             set x [expr {$x + $other_x}]
             set y [expr {$y + $other_y}]
@@ -454,6 +462,7 @@ for {set round 0} {$round < 20} {incr round} {
         }
     }
 }
+set core [$block getCoreArea]
 foreach inst $new_insts {
     if {![dict exists $place [$inst getName]]} {
         dict set place [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
