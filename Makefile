@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/eco1.mk
 include checks/checks.mk
 
-.PHONY: all test bench mutants layout-checks ci tool-check signoff release lock clean
+.PHONY: all test bench bench-eco1 mutants layout-checks ci tool-check signoff release checks-eco1 lock clean
 
 all: place
 
@@ -20,6 +20,10 @@ lock:
 # Function checks on the RTL
 bench: cases-check
 	signoff run signoff/sicd.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# The ECO's configuration with the patches applied to copies of rtl/ and tb/
+bench-eco1: cases-check eco1-src
+	signoff run signoff/sicd_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/bench_eco1
 
 mutants:
 	signoff run signoff/sicd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 6
@@ -36,7 +40,7 @@ layout-checks:
 test: ci
 
 ci: cases-check
-	$(MAKE) -j 2 mutants layout-checks
+	$(MAKE) -j 3 mutants layout-checks bench-eco1
 
 # Commands that no package provides: the sign-off command, OpenROAD and the
 # tools of tools/README.rst
@@ -45,18 +49,36 @@ tool-check:
 		command -v $$tool > /dev/null || { echo "missing command $$tool, which no package provides (see README.md and tools/README.rst)"; exit 1; }; \
 	done
 
-signoff: final handoff
-	signoff run signoff/sicd.toml
-	$(MAKE) -j 4 checks
+# Sign-off of both layouts: route 9 as released in 1.1, and route 9 with
+# ECO 1. The two sign-off runs go side by side, the own checks follow on each
+# layout, and the target fails if any of them fails.
+ECO1_CHECKS = FLOW_RUN=$(ECO1_RUN) FLOW_BUILD=$(ECO1_BUILD) HANDOFF=$(ECO1_BUILD)/handoff CHECKS_BUILD=$(ECO1_BUILD)/checks
 
-# Release run: the sign-off run with the release bars, where nothing may be
-# open, and the project's own checks, which run whatever the sign-off gives.
-# The target fails if either fails.
-release: final handoff
+signoff: final handoff eco1-handoff
 	status=0; \
-	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release || status=$$?; \
+	signoff run signoff/sicd.toml & base=$$!; \
+	signoff run signoff/sicd_eco1.toml & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
 	$(MAKE) -j 4 checks || status=1; \
+	$(MAKE) -j 4 $(ECO1_CHECKS) checks || status=1; \
 	exit $$status
+
+# Release run: the sign-off runs with the release bars, where nothing may be
+# open, and the project's own checks, which run whatever the sign-off gives.
+release: final handoff eco1-handoff
+	status=0; \
+	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release & base=$$!; \
+	signoff run signoff/sicd_eco1.toml --release --out $(BUILD)/signoff/release_eco1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	$(MAKE) -j 4 checks || status=1; \
+	$(MAKE) -j 4 $(ECO1_CHECKS) checks || status=1; \
+	exit $$status
+
+# The ECO's own checks on its layout
+checks-eco1:
+	$(MAKE) -j 4 $(ECO1_CHECKS) checks
 
 clean:
 	rm -rf $(BUILD)/*

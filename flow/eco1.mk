@@ -14,10 +14,12 @@ $(ECO1_BUILD)/synth/sicd.v $(ECO1_RUN)/eco1.summary: private FLOW_RUN := $(ECO1_
 
 # Patched sources
 # Each patch must apply exactly, with no fuzz, to copies of rtl/ and tb/.
+# The ECO's design description is design.json with its RTL and testbench
+# files taken from the copies.
 eco1-src: $(ECO1_SRC)/patches.txt
 
 $(ECO1_BUILD)/src.stamp: FORCE
-	$(call stamp,$(shell find rtl tb -type f | sort) $(ECO1_PATCHES),patches: $(ECO1_PATCHES))
+	$(call stamp,$(shell find rtl tb -type f | sort) $(ECO1_PATCHES) design.json,patches: $(ECO1_PATCHES))
 
 $(ECO1_SRC)/patches.txt: $(ECO1_BUILD)/src.stamp
 	rm -rf $(ECO1_SRC)
@@ -28,6 +30,10 @@ $(ECO1_SRC)/patches.txt: $(ECO1_BUILD)/src.stamp
 	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO1_SRC) -i $$(realpath $$patch) || exit 1; \
 	done
 	@{ echo "# patches applied by make eco1-src"; for patch in $(ECO1_PATCHES); do sha256sum $$patch; done; } > $@
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + f for f in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + f for f in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=1)' $(ECO1_SRC) $(ECO1_BUILD)/design.json
 
 # Synthesis of the patched RTL, as make synth does it
 eco1-synth: $(ECO1_BUILD)/synth/sicd.v
