@@ -6,7 +6,7 @@ ECO1_RUN     := $(ECO1_BUILD)/run
 ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO1_RTL      = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth eco1 eco1-handoff eco1-views
+.PHONY: eco1-src eco1-synth eco1 eco1-handoff eco1-views eco1-frozen
 
 # The stage macros log into FLOW_RUN. These targets set it privately, so
 # that the flow's stages among their prerequisites keep their own folder.
@@ -79,3 +79,9 @@ eco1-views: eco1-handoff
 	cp $(ECO1_BUILD)/handoff/sicd.lef $(ECO1_BUILD)/handoff/sicd_SS.lib $(ECO1_BUILD)/handoff/sicd_TT.lib $(ECO1_BUILD)/handoff/sicd_FF.lib views/eco1/
 	cp $(ECO1_BUILD)/handoff/sicd_func_SS.sdc $(ECO1_BUILD)/handoff/sicd_func_FF.sdc $(ECO1_BUILD)/handoff/sicd_shift_SS.sdc $(ECO1_BUILD)/handoff/sicd_shift_FF.sdc views/eco1/
 	cp $(ECO1_BUILD)/handoff/timing/*.rpt views/eco1/timing/
+
+# Exceptions of the ECO configuration's frozen table: the cells that the ECO
+# removed, renamed or moved, from its change reports
+eco1-frozen: eco1
+	python3 flow/eco1_frozen.py --config signoff/sicd_eco1.toml --start $(ECO1_START).def \
+	  $(ECO1_RUN)/reports/eco1_changes.rpt $(ECO1_RUN)/reports/eco_changes.rpt $(ECO1_RUN)/reports/eco_round2_changes.rpt
