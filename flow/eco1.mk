@@ -25,7 +25,7 @@ $(ECO1_SRC)/patches.txt: $(ECO1_BUILD)/src.stamp
 	cp -r rtl tb $(ECO1_SRC)/
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "eco1-src: $$patch"; \
-	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO1_SRC) -i $$(realpath $$patch) || exit 1; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO1_SRC) -i $$(realpath $$patch) || exit 1; \
 	done
 	@{ echo "# patches applied by make eco1-src"; for patch in $(ECO1_PATCHES); do sha256sum $$patch; done; } > $@
 
