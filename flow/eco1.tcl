@@ -867,13 +867,9 @@ foreach scene $scenes {
         hold_fail_$tag [failing_ends min $scene]
 }
 lappend summary max_slew [sta::max_slew_violation_count] max_cap [sta::max_capacitance_violation_count]
-set out [open $run/eco1.summary w]
-foreach {key value} $summary {
-    puts $out "$key $value"
-}
-close $out
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {capacitance slew fanout} -digits 1 > $reports/eco1_setup_ss.rpt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $reports/eco1_hold_ff.rpt
+file delete $reports/eco1_points.rpt
 foreach point $moved_points {
     lassign [split [lindex $point 1] /] name pin
     if {[lindex $point 0] in {register gate}} {
@@ -887,3 +883,10 @@ foreach entry $added_registers {
 write_db $run/detail_route.odb
 write_def $run/detail_route.def
 write_verilog $run/eco1.v
+
+# The summary comes last, because make takes it for the stage's result.
+set out [open $run/eco1.summary w]
+foreach {key value} $summary {
+    puts $out "$key $value"
+}
+close $out
