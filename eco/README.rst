@@ -97,12 +97,20 @@ cells, as the post-route ECO stage added on route 9):
      - 1,500 at most
      - the nets of the new and removed cells and their neighbours
 
+On both patches the stage built 456 cells for 131 changed points and removed
+132, and the sign-off run counted 478 cells added, 154 removed, none resized
+or moved and 978 nets rerouted, since each of the 22 registers that synthesis
+renamed counts once as removed and once as added (the ECO stage's record,
+``runs/eco1_stage.rst``).
+
 Frozen
 ------
 
 The ECO's configuration compares the result with route 9's routed database
 (``build/flow/run/eco.def``, before fill) and keeps ports, pin shapes, pin
-order, outline, placement and the clock tree. Placement excepts the removed
-cells, whose names the ECO stage writes. The netlist and the logic change by
+order, outline, placement and the clock tree. ``make eco1-frozen`` writes the
+exceptions from the ECO stage's change reports: the removed cells, the old and
+new names of the renamed registers, and any cell of route 9 that repair
+moved. The netlist and the logic change by
 design, new cells take their places on the lower layers, and the changed nets
 are routed again, so the netlist, logic, base layers and wires are not kept.

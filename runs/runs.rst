@@ -364,3 +364,13 @@ all stages.
      - 49,821 cells, 8,798 um2
      - 411
      - layout of 6d75298 from ``build/flow/run``, sign-off on 6cf5c36
+   * - ECO 1 on route 9, skipped windows (``eco1_stage.rst``)
+     - sign-off of the ECO configuration, 30 passed, then the record
+     - +12.0 ps (sign-off +24.9)
+     - 0
+     - +0.8 ps (sign-off +2.2)
+     - 0
+     - 0, then 0
+     - 50,145 cells, 8,827 um2
+     - 411
+     - 9af4b8a, ``build/eco1/run``
