@@ -10,11 +10,12 @@ specification), and the port protocol with every ordering rule is in the
 interface description (Huesca-SICD interface). This note covers what the chip
 team needs to place, connect, time and test the block.
 
-Unless a table says otherwise, every figure comes from route 9, the layout of
-release 1.1 (flow of commit 6d75298, views of commit 10d2bf9, sign-off run
-recorded in ``runs/signoff_route9.rst``). Release 1.1 is not signed off: one
-item group of the gate-level runs is open (release notes, Release 1.1). What
-changed against release 1.0 for chip integration is listed in the release
+Unless a table says otherwise, every figure comes from route 9 with ECO 1,
+the layout of release 1.2 (``build/eco1/run``, ECO stage record
+``runs/eco1_stage.rst``), which is route 9 of release 1.1 with the
+skipped-window fix built into its routed database. Release 1.2 is signed off
+on both layouts (release notes, Release 1.2). What changed for chip
+integration in each release is listed in the release
 notes. The block will be laid out again, so the figures
 are kept in tables to be renewed with each layout. The tables of ports, scan
 pins, supply straps and clock paths are generated from the committed views:
@@ -23,10 +24,14 @@ after ``make views``, ``python3 doc/view_tables.py`` writes them again.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into
-``build/handoff``. The abstract and the timing models are also committed in
-``views/``, and the sign-off command checks that they equal the ones just
-built, so the committed copies match the layout of the last sign-off run.
+The hand-off of release 1.2 is route 9 with ECO 1, the skipped-window fix
+made on route 9's routed database. ``make eco1-handoff`` writes every view of
+that layout into ``build/eco1/handoff``, and the abstract, the timing models,
+the standalone SDC and the timing summaries are also committed in
+``views/eco1/``. The sign-off command checks that they equal the ones just
+built. Route 9's own views, as released in 1.1, stay in ``views/route9/``
+(``make handoff``, ``build/handoff``). The abstract is the same file in both,
+so the outline, the pins and the obstructions did not change.
 
 .. list-table::
    :header-rows: 1
@@ -35,31 +40,31 @@ built, so the committed copies match the layout of the last sign-off run.
      - File
      - Contents
    * - Layout
-     - ``build/handoff/sicd.gds``
+     - ``build/eco1/handoff/sicd.gds``
      - routed block with the kit's cell layouts, top cell ``sicd``
    * - Abstract
-     - ``views/sicd.lef``
+     - ``views/eco1/sicd.lef``
      - outline, signal pins, supply straps and obstructions
    * - Timing models
-     - ``views/sicd_SS.lib``, ``views/sicd_TT.lib``, ``views/sicd_FF.lib``
+     - ``views/eco1/sicd_SS.lib``, ``views/eco1/sicd_TT.lib``, ``views/eco1/sicd_FF.lib``
      - one model per corner, functional mode (see below)
    * - Netlist
-     - ``build/handoff/sicd.v``
+     - ``build/eco1/handoff/sicd.v``
      - routed netlist with the scan chains stitched, the clock tree and the
        hold buffers
    * - Parasitics
-     - ``build/handoff/sicd.spef``
+     - ``build/eco1/handoff/sicd.spef``
      - extracted from the routed block with the kit's single set of wire values
    * - Constraints
-     - ``build/handoff/sicd_func.sdc``, ``build/handoff/sicd_shift.sdc``
+     - ``build/eco1/handoff/sicd_func.sdc``, ``build/eco1/handoff/sicd_shift.sdc``
      - the block's SDC of each mode, as used for sign-off
    * - Standalone constraints
-     - ``views/sicd_func_SS.sdc``, ``views/sicd_func_FF.sdc``,
-       ``views/sicd_shift_SS.sdc``, ``views/sicd_shift_FF.sdc``
+     - ``views/eco1/sicd_func_SS.sdc``, ``views/eco1/sicd_func_FF.sdc``,
+       ``views/eco1/sicd_shift_SS.sdc``, ``views/eco1/sicd_shift_FF.sdc``
      - each mode's SDC at SS and FF with the port budgets written as plain
        delays at the ``clk`` port (views notes, section SDC)
    * - Timing reports
-     - ``build/handoff/reports/``, summaries in ``views/timing/``
+     - ``build/eco1/handoff/reports/``, summaries in ``views/eco1/timing/``
      - setup at SS and hold at FF in both modes on the extracted wires: worst
        paths, the port paths of every interface, and clock latency and skew
        at the port registers
@@ -237,14 +242,14 @@ registers, on purpose, to help their hold.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (route 9, SS)
+   * - Figure (ECO 1, SS)
      - Value
    * - Insertion delay, clk pin to the registers' mean
-     - 257.6 ps
+     - 257.8 ps
    * - Skew over all registers
      - 42.2 ps
    * - Skew over the registers at the ports
-     - 26.3 ps
+     - 26.1 ps
 
 The timing models carry the tree as clock-tree path delays from the pin,
 given here for a rising edge with a transition of 20 ps at the pin. The skew
@@ -265,21 +270,21 @@ gates, and the spread between the models' earliest and latest paths is wider.
    * - ``sicd_SS.lib``
      - 0.63 V, 100 C
      - 7.79
-     - 163.3
+     - 163.4
      - 279.1
-     - 966.9
+     - 988.0
    * - ``sicd_TT.lib``
      - 0.70 V, 25 C
      - 7.97
-     - 124.4
+     - 124.5
      - 210.1
-     - 695.1
+     - 710.4
    * - ``sicd_FF.lib``
      - 0.77 V, 0 C
      - 8.24
      - 101.9
      - 171.0
-     - 552.5
+     - 557.7
 
 .. end generated clock
 
@@ -353,7 +358,7 @@ Scan
 
 Every flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 765 to 767 flops, which makes 12,250 in all
-(route 9, scan shift check). A load therefore takes 767 shift cycles, 7.67 us
+(ECO 1, scan shift check). A load therefore takes 767 shift cycles, 7.67 us
 at 100 MHz. Chain i runs through the i-th of sixteen
 upright stripes of the core, counted from the west, and its two ports stand
 together below that stripe.
@@ -444,9 +449,9 @@ functional mode with ``scan_en`` low, and the block is timed for it at
 The scan flops have an inverted output only, and each takes the previous one's
 output as its scan input, so a chain inverts its data once for each flop and
 once for each inverter that timing repair put on a chain net. The scan shift
-check accepts either polarity and prints each chain's. In route 9, chains 0,
-2, 4, 6, 9, 11, 13 and 15 invert and the others pass their data true (``make
-checks`` on route 9). Each layout can change this, so the test pattern setup must take
+check accepts either polarity and prints each chain's. In route 9 and in
+ECO 1, chains 0, 2, 4, 6, 9, 11, 13 and 15 invert and the others pass their
+data true (``make checks`` on both layouts). Each layout can change this, so the test pattern setup must take
 the polarities from the netlist that it uses.
 
 Supplies and routing over the block
@@ -504,19 +509,19 @@ grid therefore has what the block leaves, measured at the straps.
      - Source
    * - Block, from its M9 straps to the worst cell
      - 1.06% (6.7 mV at 0.63 V)
-     - route 9, estimate
+     - ECO 1, estimate
    * - Chip grid, up to the block's M9 straps
      - at most 0.94% (5.9 mV at 0.63 V)
      - 2% less the block's figure
    * - Power of one instance
      - 69.3 mW at SS, about 110 mA at 0.63 V
-     - route 9, estimate
+     - ECO 1, estimate
    * - Power of sixteen instances
      - 1,109 mW at SS
-     - route 9, estimate
+     - ECO 1, estimate
 
 The block's sign-off holds it to 2% on its own, so a later layout may take more
-of the budget than route 9 did, and the chip grid's share must be worked out
+of the budget than ECO 1 did, and the chip grid's share must be worked out
 again from each layout's figure. The drop is computed at the slow corner
 with the testbench's sustained workload as activity.
 
