@@ -22,6 +22,92 @@ clone shows a release only by the commit in this table.
      - ``make release`` from a fresh clone, SIGNOFF FAIL with ``--release``
        on the one open item, hand-off SDC check missed (release 1.1 run
        record)
+   * - 1.2
+     - 5116806
+     - route 9 with ECO 1
+     - ``make release`` from a fresh clone (release 1.2 run record)
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5116806. It is release 1.1's block with two changes,
+and it is signed off on both layouts. The testbench no longer judges the
+soft-decision stream before the ports have closed after power-up, as the
+interface description's section Reset allows, so route 9 of release 1.1 now
+gives SIGNOFF PASS as it stands (``runs/signoff_route9.rst``). A window that
+becomes ready while an earlier one still waits to start no longer goes
+unreported (design review R25): the waiting window is skipped and gets a
+status packet of its own. That fix came as ECO 1, a patch to a copy of the
+frozen RTL built into route 9's routed database without laying the block out
+again (``eco/README.rst``, ``runs/eco1_stage.rst``). The hand-off views come
+from the ECO layout and are committed in ``views/eco1/``.
+
+What changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline, the pins and the abstract are unchanged: ``views/eco1/sicd.lef``
+  equals route 9's ``views/route9/sicd.lef``. The supply straps and the clock
+  tree are route 9's.
+- At the soft port, a window that waited behind a newer one now gets a status
+  packet with the overrun flag and no counts, in window order, where release
+  1.1 sent none. A skip also empties the decoded-lag list. The decoder sees
+  this only after holding soft_tready low for at least a whole window period,
+  and it must not hold it for 65,536 window periods (interface description,
+  section Soft-decision stream).
+- The port outputs are undefined from power-up up to edge F + 2, and clk must
+  run from power-up. The channelizer and the decoder ignore the ports until
+  then (integration notes, sections Reset and Neighbours).
+- The timing models and the standalone SDC are renewed. The standalone SDC's
+  reference register is now taken in OpenROAD, as the sign-off timer takes it,
+  so it agrees with the project's SDC within 0.001 ps on every port path.
+
+1.1 against 1.2
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (route 9)
+     - Release 1.2 (route 9 with ECO 1)
+   * - Placed cells
+     - 49,821
+     - 50,145
+   * - Cells added, removed, resized, moved by the ECO
+     - -
+     - 478, 154, 0, 0 (22 of the added and removed are renamed registers)
+   * - Nets rerouted by the ECO
+     - -
+     - 978
+   * - Cell area
+     - 8,798 um2
+     - 8,827 um2
+   * - Worst setup slack, SS
+     - +39.1 ps
+     - +24.9 ps
+   * - Worst hold slack, FF, TT, SS
+     - +2.2, +6.3, +12.0 ps
+     - +2.2, +6.3, +10.6 ps
+   * - Power at SS, all, SRAMs, logic (estimate)
+     - 69.3, 55.4, 13.9 mW
+     - 69.3, 55.4, 13.9 mW
+   * - Gate-level runs (both netlists, four starts)
+     - fail on the synthesized netlist from one start (locked testbench)
+     - pass, on route 9 and on the ECO layout
+   * - Sign-off command
+     - SIGNOFF OPEN (one item), FAIL with ``--release``
+     - SIGNOFF PASS on both configurations
+   * - Flow, synthesis to GDS and final reports
+     - 657 s (release 1.1 run, stage times)
+     - route 9 as in 1.1; ECO 1 adds 424 s (synthesis of the patched RTL
+       53 s, cone compare 55 s, edit 65 s, repair 115 s, fill, GDS and
+       reports 136 s)
+
+The sign-off figures of release 1.2 come from the sign-off runs recorded in
+``runs/signoff_route9.rst`` (section Release 1.2) and ``runs/eco1_stage.rst``.
+The setup slack fell by 14.2 ps, because the patch's compare of the newest
+window's number with the kept one now leads into the decoded-lag list. The
+power differs by 0.01 mW.
 
 Release 1.1
 -----------
