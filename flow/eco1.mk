@@ -6,7 +6,7 @@ ECO1_RUN     := $(ECO1_BUILD)/run
 ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO1_RTL      = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth eco1 eco1-handoff eco1-views eco1-frozen
+.PHONY: eco1-src eco1-synth eco1 eco1-handoff eco1-views eco1-frozen eco1-picture
 
 # The stage macros log into FLOW_RUN. These targets set it privately, so
 # that the flow's stages among their prerequisites keep their own folder.
@@ -85,3 +85,7 @@ eco1-views: eco1-handoff
 eco1-frozen: eco1
 	python3 flow/eco1_frozen.py --config signoff/sicd_eco1.toml --start $(ECO1_START).def \
 	  $(ECO1_RUN)/reports/eco1_changes.rpt $(ECO1_RUN)/reports/eco_changes.rpt $(ECO1_RUN)/reports/eco_round2_changes.rpt
+
+# Picture of the ECO layout
+eco1-picture: eco1
+	$(MAKE) --no-print-directory FLOW_RUN=$(ECO1_RUN) ROUTED_PICTURE=runs/sicd_eco1_routed.png -o $(ECO1_RUN)/detail_route.def routed_picture

@@ -10,10 +10,11 @@ burst that the decoder returns with a good CRC, so that weaker bursts show in
 the next search. The block is hardened flat on ASAP7 at 1.0 GHz with ten SRAM
 macros, and the gateway die carries sixteen of them.
 
-![Routed layout](runs/sicd_routed.png)
+![Routed layout](runs/sicd_eco1_routed.png)
 
-Route 9, the layout of release 1.1, which release 1.2 keeps with ECO 1 built
-into it. The banks stand in a row along the north edge, the two small SRAMs
+Route 9 with ECO 1, the layout of release 1.2 (`make eco1-picture`). It is
+route 9 of release 1.1 with the skipped-window fix built into its routed
+database. The banks stand in a row along the north edge, the two small SRAMs
 on the east edge, and the logic fills the south.
 
 **Status: released as 1.2, signed off.** Releases are named by commit, and
