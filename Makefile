@@ -50,16 +50,15 @@ tool-check:
 	done
 
 # Sign-off of both layouts: route 9 as released in 1.1, and route 9 with
-# ECO 1. The two sign-off runs go side by side, the own checks follow on each
-# layout, and the target fails if any of them fails.
+# ECO 1. The two sign-off runs go one after the other, because side by side
+# they ran out of the machine's 48 GB in the release 1.2 run. The own checks
+# follow on each layout, and the target fails if any of them fails.
 ECO1_CHECKS = FLOW_RUN=$(ECO1_RUN) FLOW_BUILD=$(ECO1_BUILD) HANDOFF=$(ECO1_BUILD)/handoff CHECKS_BUILD=$(ECO1_BUILD)/checks
 
 signoff: final handoff eco1-handoff
 	status=0; \
-	signoff run signoff/sicd.toml & base=$$!; \
-	signoff run signoff/sicd_eco1.toml & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
+	signoff run signoff/sicd.toml || status=1; \
+	signoff run signoff/sicd_eco1.toml || status=1; \
 	$(MAKE) -j 4 checks || status=1; \
 	$(MAKE) -j 4 $(ECO1_CHECKS) checks || status=1; \
 	exit $$status
@@ -68,10 +67,8 @@ signoff: final handoff eco1-handoff
 # open, and the project's own checks, which run whatever the sign-off gives.
 release: final handoff eco1-handoff
 	status=0; \
-	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release & base=$$!; \
-	signoff run signoff/sicd_eco1.toml --release --out $(BUILD)/signoff/release_eco1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
+	signoff run signoff/sicd.toml --release --out $(BUILD)/signoff/release || status=1; \
+	signoff run signoff/sicd_eco1.toml --release --out $(BUILD)/signoff/release_eco1 || status=1; \
 	$(MAKE) -j 4 checks || status=1; \
 	$(MAKE) -j 4 $(ECO1_CHECKS) checks || status=1; \
 	exit $$status

@@ -86,7 +86,7 @@ detailed placement, proves the placed netlist equal to the RTL, runs the
 early sign-off on the placed DEF and holds the placed design to the floorplan
 and scan targets. `make signoff` builds route 9 from the RTL to GDS, builds
 ECO 1 into its routed database, writes the hand-off views of both layouts,
-runs the sign-off command on both configurations side by side and the
+runs the sign-off command on both configurations, one after the other, and the
 project's own checks on each. Single stages run with `make synth`,
 `make place`, `make route`, `make eco` (timing on the extracted routed
 design and repair of what fails), `make final`, `make handoff`, `make eco1`
