@@ -13,8 +13,8 @@ team needs to place, connect, time and test the block.
 Unless a table says otherwise, every figure comes from route 9 with ECO 1,
 the layout of release 1.2 (``build/eco1/run``, ECO stage record
 ``runs/eco1_stage.rst``), which is route 9 of release 1.1 with the
-skipped-window fix built into its routed database. Release 1.2 is signed off
-on both layouts (release notes, Release 1.2). What changed for chip
+skipped-window fix built into its routed database. The sign-off state of
+each layout is in the release notes (Release 1.2). What changed for chip
 integration in each release is listed in the release
 notes. The block will be laid out again, so the figures
 are kept in tables to be renewed with each layout. The tables of ports, scan
