@@ -26,16 +26,15 @@ clone shows a release only by the commit in this table.
      - 5116806
      - route 9 with ECO 1
      - ``make release`` from a fresh clone, SIGNOFF PASS with ``--release``
-       on route 9, the ECO's ``--release`` run killed for lack of memory,
-       own checks pass on both layouts (release 1.2 run record)
+       on route 9, and on the ECO layout in a run of its own after the first
+       was killed for lack of memory, own checks pass on both layouts
+       (release 1.2 run record)
 
 Release 1.2
 -----------
 
 Release 1.2 is commit 5116806. It is release 1.1's block with two changes.
-Route 9 is signed off with the release bars, and the ECO layout passed a
-whole sign-off run but the record, which it then wrote, while its run with
-the release bars did not complete (``runs/release_1.2.rst``). The testbench no longer judges the
+Both layouts are signed off with the release bars (``runs/release_1.2.rst``). The testbench no longer judges the
 soft-decision stream before the ports have closed after power-up, as the
 interface description's section Reset allows, so route 9 of release 1.1 now
 gives SIGNOFF PASS as it stands (``runs/signoff_route9.rst``). A window that
@@ -100,8 +99,7 @@ What changes for chip integration
      - pass, on route 9 and on the ECO layout
    * - Sign-off command
      - SIGNOFF OPEN (one item), FAIL with ``--release``
-     - route 9: SIGNOFF PASS with ``--release``; ECO 1: 30 checks passed
-       and the record written, no completed ``--release`` run
+     - SIGNOFF PASS with ``--release`` on both configurations
    * - Flow, synthesis to GDS and final reports
      - 657 s (release 1.1 run, stage times)
      - route 9 as in 1.1; ECO 1 adds 424 s (synthesis of the patched RTL

@@ -51,8 +51,15 @@ run the two sign-off runs one after the other (commit b362d2c). The ECO's run
 with ``--release`` was started again alone in the same clone, on the same
 build. It was killed again 549 s in, with ``frozen`` passed, when a second
 sign-off run of route 9 started by mistake in the project's own folder took
-the rest of the memory. A third start, alone, was running when this record
-was written, and its verdict is not part of it.
+the rest of the memory. A third start, alone in the same clone on the same
+build and at the same commit, took 1355 s and passed::
+
+    PASS  frozen       7 of 7 items passed, 412 s
+    PASS  gatesim      24 of 24 items passed, 928 s
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sicd-eco1: 31 passed; not applicable: antenna, levels, faults
+
 
 The ECO configuration's whole sign-off run without ``--release``, on the
 layout that the project's folder had built from the same commit's patches
@@ -79,8 +86,7 @@ Hand-off SDC check                    1,686 endpoints, 0.001   1,686 endpoints, 
 What is open
 ------------
 
-- The ECO configuration has no completed run with ``--release``, so release
-  1.2 is signed off on route 9 and not yet on the ECO layout that it hands
-  over.
+- The ECO configuration's release sign-off passed in a run of its own, not
+  within one ``make release``.
 - ``make release`` with the sequential sign-off runs of commit b362d2c has
   not run whole.
