@@ -374,3 +374,13 @@ all stages.
      - 50,145 cells, 8,827 um2
      - 411
      - 9af4b8a, ``build/eco1/run``
+   * - Release 1.2, ``make release`` from a fresh clone (``release_1.2.rst``)
+     - route 9 SIGNOFF PASS with ``--release``; ECO 1 killed for lack of memory beside it, then SIGNOFF PASS with ``--release`` alone; own checks pass on both
+     - +33.1 ps and +12.0 ps (sign-off +39.1 and +24.9)
+     - 0
+     - +0.7 and +0.8 ps (sign-off +2.2 on both)
+     - 0
+     - 0, then 0
+     - 49,821 and 50,145 cells
+     - 411
+     - 5116806, a fresh clone beside the project's folder
