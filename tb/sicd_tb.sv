@@ -65,7 +65,7 @@ module sicd_tb;
   int          flood_window = -1;
   int          fill_window = -1;
   int          header_stall = 0;
-  string       review_cases = "stale,rank,residue,phase";
+  string       review_cases = "stale,rank,residue,phase,skipped,listed";
 
   // Clock and ports
   logic        clk = 1'b0;
@@ -206,6 +206,15 @@ module sicd_tb;
   bit          status_holding = 1'b0;
   int unsigned status_hold_delay = 0;
 
+  // Soft stream held from the first offer of the packet that a hold entry
+  // names, until the channelizer waits again: the window's status packet, or
+  // the first soft packet of one of its iterations. That window's wait entry
+  // passes once the packet is offered.
+  int          stream_hold_window = -1;
+  int          stream_hold_iteration = -1;
+  bit          stream_hold_seen = 1'b0;
+  bit          stream_holding = 1'b0;
+
   // ------------------------------------------------------------------
   // Reset and channelizer agent
   // ------------------------------------------------------------------
@@ -242,6 +251,7 @@ module sicd_tb;
   int unsigned jitter_random = 32'h2468_ace0;
 
   int unsigned sample_beats = 0;
+  int unsigned last_sample_edge = 0;
   int unsigned pass_start_edge = 0;
   int unsigned windows_ready = 0;
   int unsigned ready_edge [0:MAX_WINDOWS-1];
@@ -287,6 +297,7 @@ module sicd_tb;
     case_done = 1'b0;
     case_reset_state = 0;
     sample_beats = 0;
+    last_sample_edge = 0;
     pass_start_edge = 0;
     windows_ready = 0;
     filling = 1'b0;
@@ -298,6 +309,10 @@ module sicd_tb;
     active_timeout = 20'hFFFFF;
     shadow_threshold = 20'hFFFFF;
     active_threshold = 20'hFFFFF;
+    stream_hold_window = -1;
+    stream_hold_iteration = -1;
+    stream_hold_seen = 1'b0;
+    stream_holding = 1'b0;
 
     // The first sample beat can go ahead of the configuration packet, since
     // the active set is only copied at window-ready.
@@ -329,6 +344,7 @@ module sicd_tb;
     // Samples and window-ready
     if (user == 1'b0) begin
       sample_beats++;
+      last_sample_edge = edge_index;
       if (windows_ready > 0 && windows_ready <= MAX_WINDOWS && late_sample_edge[windows_ready - 1] == 0)
         late_sample_edge[windows_ready - 1] = edge_index;
       if (sample_beats >= WINDOW_BEATS && (sample_beats - WINDOW_BEATS) % ADVANCE_BEATS == 0) begin
@@ -452,7 +468,8 @@ module sicd_tb;
             entry++;
           end
           4'd2: begin
-            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window)) begin
+            if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window) &&
+                !(stream_hold_seen && int'(line[15:0]) == stream_hold_window)) begin
               if (!filling || int'(line[15:0]) != fill_window || fill_sent >= FILL_BEATS) begin
                 smp_tvalid <= 1'b0;
                 return;
@@ -478,6 +495,11 @@ module sicd_tb;
             case_reset_state = 1;
             smp_tvalid <= 1'b0;
             return;
+          end
+          4'd5: begin
+            stream_hold_window = int'(line[15:0]);
+            stream_hold_iteration = line[20] ? int'(line[19:16]) : -1;
+            entry++;
           end
           default: begin
             fail($sformatf("smp.hex entry %0d has unknown kind %0d", entry, line[71:68]));
@@ -1569,7 +1591,8 @@ module sicd_tb;
                hold_status_window, cycle + 1, hold_status_window + 1, ready_edge[hold_status_window + 1]);
     end
 
-    ready = (next_ready() && !status_holding && !cut_hold) || (quiet && !decoder_kept);
+    stream_hold_step();
+    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding) || (quiet && !decoder_kept);
     soft_tready <= ready;
 
     // Soft beats held until taken. The kept decoder sees soft_tvalid fall
@@ -1611,6 +1634,114 @@ module sicd_tb;
   endtask
 
   always @(negedge clk) decoder_step();
+
+  // ------------------------------------------------------------------
+  // Held soft stream and window order
+  // ------------------------------------------------------------------
+
+  // The hold ends once the channelizer waits for another window's status
+  // packet, or has no entry left, and STREAM_HOLD_MARGIN edges after its last
+  // sample beat, so that the newest window-ready has reached the sequencer
+  // before the port moves again.
+  localparam int STREAM_HOLD_MARGIN = 64;
+
+  task automatic stream_hold_step();
+    bit waiting;
+
+    if (stream_hold_window >= 0 && !stream_hold_seen && soft_tvalid === 1'b1 && soft_tuser[1] === 1'b1 &&
+        (stream_hold_iteration < 0 ? soft_tuser[0] === 1'b1 && int'(soft_tdata[15:0]) == stream_hold_window :
+         soft_tuser[0] === 1'b0 && int'(soft_tdata[61:46]) == stream_hold_window &&
+         int'(soft_tdata[45:42]) == stream_hold_iteration)) begin
+      stream_hold_seen = 1'b1;
+      stream_holding = 1'b1;
+      if (stream_hold_iteration < 0)
+        $display("soft stream held at the status packet of window %0d from edge %0d", stream_hold_window, cycle + 1);
+      else
+        $display("soft stream held at the first soft packet of window %0d, iteration %0d, from edge %0d",
+                 stream_hold_window, stream_hold_iteration, cycle + 1);
+    end
+    if (!stream_holding || offering)
+      return;
+    waiting = entry <= smp_total && smp_mem[entry][71:68] == 4'd2 && int'(smp_mem[entry][15:0]) != stream_hold_window;
+    if ((case_done || waiting) && cycle + 1 >= last_sample_edge + STREAM_HOLD_MARGIN) begin
+      stream_holding = 1'b0;
+      $display("soft stream released at edge %0d, %0d windows ready, the last at edge %0d", cycle + 1, windows_ready,
+               ready_edge[windows_ready - 1]);
+    end
+  endtask
+
+  // Status packets come in window order, one a window, and every soft packet
+  // comes after the status packet of the window before its own. The restart
+  // flag starts the count again at window 0. A window that the case expects
+  // to be skipped has its status packet compared whole, and no window or busy
+  // cycles. A beat seen at one falling edge was taken at the next rising edge
+  // if soft_tready, which the decoder sets with a nonblocking assignment, is
+  // still high at the falling edge after it.
+  int          order_next = 0;
+  bit          order_offered = 1'b0;
+  logic [63:0] order_data;
+  logic [2:0]  order_user;
+  bit          order_skipped = 1'b0;
+  int          order_window;
+
+  function automatic int status_line(input int window);
+    for (int s = 0; s < status_total; s++)
+      if (int'(status_mem[1 + 2 * s][15:0]) == window)
+        return 1 + 2 * s;
+    return 0;
+  endfunction
+
+  task automatic check_order(input logic [63:0] data, input logic [2:0] user);
+    int          window;
+    int          line;
+    logic [63:0] expected;
+
+    // Beat 1 of a skipped window's status packet
+    if (order_skipped && user[1] !== 1'b1 && data[51:16] !== 36'd0)
+      fail($sformatf("skipped window %0d reports %0d window cycles and %0d busy cycles, none expected", order_window,
+                     data[35:16], data[51:36]));
+    order_skipped = 1'b0;
+    if (user[1] !== 1'b1)
+      return;
+
+    if (user[2] === 1'b1)
+      order_next = 0;
+    window = user[0] ? int'(data[15:0]) : int'(data[61:46]);
+    if (user[0] && window > order_next)
+      fail($sformatf("status packet of window %0d at edge %0d, but window %0d has sent none", window, cycle, order_next));
+    else if (user[0] && window < order_next)
+      fail($sformatf("status packet of window %0d at edge %0d, after window %0d's", window, cycle, order_next - 1));
+    else if (!user[0] && window > order_next)
+      fail($sformatf("soft packet of window %0d at edge %0d, but window %0d has sent no status packet", window, cycle,
+                     order_next));
+    if (!user[0] && window > order_next)
+      order_next = window;
+    if (!user[0])
+      return;
+    order_next = window + 1;
+
+    // Skipped windows: overrun flag and no search in the files
+    line = status_line(window);
+    expected = status_mem[line];
+    if (line == 0 || expected[52] !== 1'b1 || expected[19:16] !== 4'd0)
+      return;
+    order_skipped = 1'b1;
+    order_window = window;
+    $display("window %0d: status packet of a skipped window at edge %0d, beat 0 0x%016h", window, cycle, data);
+    if (data !== expected)
+      fail($sformatf("skipped window %0d, status beat 0: %s", window, status_difference(expected, data)));
+  endtask
+
+  // A beat offered before the edge at which the initial reset must have
+  // closed the ports shows only the flops' start values, so it is not judged,
+  // as in the decoder.
+  always @(negedge clk) begin : window_order
+    if (order_offered && soft_tready === 1'b1)
+      check_order(order_data, order_user);
+    order_offered = soft_tvalid === 1'b1 && cycle + 1 >= 1 + CLOSE_EDGES;
+    order_data = soft_tdata;
+    order_user = soft_tuser;
+  end
 
   // ------------------------------------------------------------------
   // Port rules
