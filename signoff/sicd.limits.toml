@@ -89,8 +89,8 @@ max = 5000
 figure = "bench_window_cycles"
 max = 364000
 
-# Outline, fixed at RTL freeze: die 244.242 x 162.810 um, aspect 1.5:1,
-# 56% utilization of its core
+# Outline, fixed at the release 1.1 RTL freeze: die 240.192 x 160.110 um,
+# aspect 1.5:1, 56% utilization of its core
 [[goal]]
 figure = "die_area_um2"
-max = 39766
+max = 38458
