@@ -1,116 +1,51 @@
-ECO 1: skipped windows
-======================
+ECO scripts
+===========
 
-Release 1.1 loses a window whose window-ready arrives while an earlier window
-still waits to start (design review R25). Release 1.2 fixes this without laying
-the block out again. The RTL of release 1.1 stays as it is, the fix is a patch
-in this folder, and a stage of the flow changes route 9's routed database to
-the patched RTL. The specification (section Loop sequencer, Window) and the
-interface description (section Soft-decision stream) give the behaviour.
+ECO 1 (design review R25, skipped windows) was made in release 1.2 as a
+functional ECO on route 9's routed database. Its RTL and testbench patches
+were folded into ``rtl/`` and ``tb/`` for release 1.3, so the RTL is now
+release 1.2's design and route 10 is laid out from it. Nothing on this branch
+applies the patches again. Release 1.2 builds from its own commit (5116806),
+where ``make eco1`` and ``signoff/sicd_eco1.toml`` still stand.
 
-Patches
--------
+The synthesized netlist of the folded RTL has the checksum of the netlist that
+release 1.2's ECO configuration named as its reference (``build/eco1/synth/sicd.v``
+of the release 1.2 run)::
 
-``make eco1-src`` copies ``rtl/`` and ``tb/`` to ``build/eco1/src`` and applies
-the patches in name order with ``patch -p1``.
+    79251fcb5412027b30125e31caefa2db93b23c02427495c6c626319d79bd8bb1  build/flow/synth/sicd.v
 
-.. list-table::
-   :header-rows: 1
+What stays
+----------
 
-   * - Patch
-     - Change
-   * - ``01-skipped-window-rtl.patch``
-     - Sequencer: the window number counts every start and skip, and a window
-       that waited behind a newer one gets its status packet without a search
-   * - ``02-skipped-window-tb.patch``
-     - Testbench: the review run also plays the cases ``skipped`` and
-       ``listed``, and every run checks window order and the skipped window's
-       status packet
-
-The patched copy is synthesized as the flow synthesizes
-(``build/eco1/synth/sicd.v``). That netlist is the reference against which the
-sign-off command proves the ECO's netlist.
-
-Plan
-----
-
-The patch changes the next-state logic of these sequencer registers and the
-enables of two clock gates. It adds no flop and no clock gate, so the scan
-chains and the clock tree stay as they are.
+The stage scripts of ECO 1 stay as the base of the next ECO, which will be a
+metal-only change onto the spare cells (specification, section Spare cells).
+They are not called by make on this branch.
 
 .. list-table::
    :header-rows: 1
 
-   * - Registers
-     - Bits
-   * - ``window_number``
-     - 16
-   * - ``win_base``, ``list_base``
-     - 11 each
-   * - ``list_valid``, ``list_previous``
-     - 32 each
-   * - ``end_cycles``
-     - 20
-   * - ``state``, ``searches``
-     - 3 and 1 of their bits
-   * - ``pending``, ``overrun_flag``, ``search_start``, ``status_request``
-     - 1 each
-   * - enables of ``u_flags_gate`` and ``u_end_gate``
-     - 2
+   * - File
+     - Use in ECO 1
+     - Use in the next ECO
+   * - ``flow/eco_cones.py``
+     - finds the changed points by function, cone by cone, between the base
+       netlist and the patched one
+     - the same step, with the new cones mapped onto the spare kinds
+   * - ``flow/eco1.tcl``
+     - builds the new cones into the routed database, moves the loads and
+       removes the cells that then drive nothing, routes incrementally and
+       times at SS, TT and FF
+     - the edit and timing steps, with new cells taken from free spares
+       instead of new placements
+   * - ``flow/eco1_frozen.py``
+     - writes the ``[frozen]`` exceptions from the change reports
+     - the same, with ``base_layers`` and ``placement`` kept
+   * - ``eco/plan_cones.py``
+     - counts the cones in both netlists before the edit
+     - sizes the change against the free spares of each kind
 
-The ECO stage builds the fan-in cones of these 136 registers and gates from the
-patched netlist into the routed database, moves the registers' inputs to them
-and removes the old cells that then drive nothing. ``plan_cones.py`` counts the
-cones in both synthesized netlists::
+What went
+---------
 
-    python3 eco/plan_cones.py build/flow/synth/sicd.v build/eco1/synth/sicd.v \
-      --registers 'u_seq\.((window_number|win_base|list_base|list_valid|list_previous|end_cycles|state|searches|overrun_flag|pending|search_start|status_request)\[?|(u_flags_gate|u_end_gate)\.)'
-
-    build/flow/synth/sicd.v: 136 registers and gates, 389 cells in their cones, 232 of them shared with other registers, 157 their own
-    build/eco1/synth/sicd.v: 136 registers and gates, 480 cells in their cones, 241 of them shared with other registers, 239 their own
-
-So at most 480 cells are added if every cone is built anew, and about 157 of
-route 9's cells lose their last load, more where the layout added buffers in
-those cones. Every other cell keeps its place. The goals of the ECO's sign-off
-configuration leave room for repair after routing (hold buffers and resized
-cells, as the post-route ECO stage added on route 9):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal
-     - From
-   * - cells added
-     - 700 at most
-     - 480 cone cells and up to 220 repair cells
-   * - cells removed
-     - 300 at most
-     - 157 cells of the old cones and the buffers in them
-   * - cells resized
-     - 200 at most
-     - repair of the new cones' paths
-   * - cells moved
-     - 100 at most
-     - only resized cells may move, since the others are locked
-   * - nets rerouted
-     - 1,500 at most
-     - the nets of the new and removed cells and their neighbours
-
-On both patches the stage built 456 cells for 131 changed points and removed
-132, and the sign-off run counted 478 cells added, 154 removed, none resized
-or moved and 978 nets rerouted, since each of the 22 registers that synthesis
-renamed counts once as removed and once as added (the ECO stage's record,
-``runs/eco1_stage.rst``).
-
-Frozen
-------
-
-The ECO's configuration compares the result with route 9's routed database
-(``build/flow/run/eco.def``, before fill) and keeps ports, pin shapes, pin
-order, outline, placement and the clock tree. ``make eco1-frozen`` writes the
-exceptions from the ECO stage's change reports: the removed cells, the old and
-new names of the renamed registers, and any cell of route 9 that repair
-moved. The netlist and the logic change by
-design, new cells take their places on the lower layers, and the changed nets
-are routed again, so the netlist, logic, base layers and wires are not kept.
+The two patches, ``flow/eco1.mk``, the ECO's sign-off configuration and its
+hand-off views (``views/eco1/``) are at commit 5116806 only.
