@@ -837,6 +837,155 @@ within 3 um of the middle of the i-th sixteenth of the core, counted from the
 west. Each pin's position is in the integration notes (Huesca-SICD integration
 notes, section Outline and pins).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a fix found after
+masks changes metal only. The spares stand in small clusters on a grid over
+the standard-cell area. A fix takes the nearest free spares of the kinds it
+needs, cuts their inputs free of the cluster's tie cell and joins them to the
+logic in metal.
+
+The mix follows what a fix of this design is made of. ECO 1 (release 1.2,
+design review R25) is the one fix on record. Its 456 built cells were 159
+inverters, 82 AO32 (a register that keeps its value or takes a new one), 33
+AOI21, 31 AND2, 21 OR2, 16 AO21, 13 XNOR2 (window-number compares) and 10
+each of OR3 and NOR2, with 81 cells of 20 other kinds. A metal fix cannot
+choose from the whole library, so each cluster holds the common kinds above,
+the two-input NAND and NOR from which any function can be built, a 2:1 mux
+(AOI22), one strong buffer for a long net or a repair, and a scan flop and a
+clock gate for a fix that needs state. Every spare is LVT, since SLVT is
+capped and a fix has the LVT cells' delays to spend.
+
+.. list-table:: One spare cluster (``flow/spares.tcl``)
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - INVx1
+     - 4
+     - inversions, the most common cell of ECO 1
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - any function, two levels deep
+   * - AND2x2, OR2x2
+     - 1 each
+     - enables and flags
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - set and clear terms
+   * - AO32x1
+     - 1
+     - a register's hold-or-load term
+   * - AOI22x1
+     - 1
+     - 2:1 mux
+   * - XNOR2x2
+     - 1
+     - compares and counters
+   * - BUFx4
+     - 1
+     - a long net, a slew or hold repair
+   * - SDFHx1
+     - 1
+     - a new state bit
+   * - ICGx1
+     - 1
+     - a clock gate for new state
+   * - TIEHIx1
+     - 1
+     - a constant one for a fix
+   * - TIELOx1
+     - 1
+     - holds every other input of the cluster, and a constant zero for a fix
+
+A cluster is 20 cells and 2.17 um2 in two rows of 4.27 um. Its cells abut in
+the order of the table, so the tie net stays within the cluster.
+
+Reach
+^^^^^
+
+The clusters must stand close enough that a fix still meets 1.0 GHz. We
+allow a fix 100 ps of a path: on route 9, 12,104 of the 12,682 register
+inputs (95.4%) have at least that much setup slack at SS after the 30 ps
+uncertainty and the 5% derates. A typical fix adds two gate levels, which at
+SS with 40 ps input slew and 2.9 fF take about 25 ps each (NAND2x1 28 ps
+rising, 21 ps falling; AOI21x1 28 and 25 ps). That leaves about 50 ps for the
+detour to the spares and back. The detour adds its wire to two nets: the
+logic's net out to the spare, and the spare's net back. An x1 LVT driver
+costs about 4.5 ps per fF at SS (INVx1: 5.1 rising, 3.9 falling), and the
+flow prices signal wire at 0.173 fF/um and 32.3 ohm/um, so each micrometre
+of distance costs 2 x 0.173 x 4.5 = 1.6 ps. The wire's own RC adds under
+2 ps a net at 25 um. A detour of 50 ps therefore reaches about 31 um, and
+we set the reach to 25 um, by Manhattan distance between a cell's centre and
+a cluster's centre, to leave room for a weaker driver or a third gate.
+
+On a square grid of pitch p, the point farthest from every grid node is a
+corner of the square, at a Manhattan distance of p from the nearest node. A
+pitch of 20 um keeps that under the reach with 5 um to spare for clusters
+that had to move off their node.
+
+Placement
+^^^^^^^^^
+
+The spare stage runs after the first global placement and the scan stitch,
+and before the last global placement. The clusters are then fixed when the
+placer makes its final pass, so the logic is placed round them instead of
+being pushed aside by the legalizer. The stitch, which takes every scan flop
+of the database, has already run, so the spare flops join no chain, and the
+clock tree and every repair step come later and find them fixed.
+
+For every 20 um square of the core, the stage aims a cluster at the square's
+middle. It finds the standard-cell area by query: the rows, which the
+floorplan cut at the SRAM halos, less the tap cells and the soft blockages at
+the channel mouths, which the wires to the bank pins need. A cluster whose
+aim falls on an SRAM, a halo or a blockage takes the nearest place where both
+of its rows are free, and a cluster that lands within 10 um of one already
+placed is dropped. Squares over the bank row therefore put their clusters at
+the two sides of each channel.
+
+Electrical state
+^^^^^^^^^^^^^^^^
+
+Every input of a cluster, the flop's clock, data, scan input and scan enable
+and the clock gate's clock, enable and test enable included, is tied to the
+cluster's TIELO cell. No input floats, and none is on a rail, since a rail
+cannot be cut free in metal. Every other output is open. The spare flop is
+therefore on no chain and no clock net. The spare cells are named
+``spare_<cluster>_<kind>`` (for example ``spare_c07_nand2_1``), and the tie
+net ``spare_<cluster>_tie_lo``. They are fixed and marked don't-touch, so
+repair, resizing, buffer removal and the removal of cells without loads leave
+them alone, and the tie nets are don't-touch as well. The spare stage records
+each cell's place, master and orientation, and the floorplan check compares
+the routed layout with that record.
+
+Counting
+^^^^^^^^
+
+The flow reports placed functional cells and spare cells as separate
+figures. The SLVT share is taken over all cells, spares included. The
+utilization at the freeze counts the synthesized cells and the SRAMs, as the
+outline was fixed, and the spares' area is given beside it as the share of
+the core that they add.
+
+Use by the next ECO
+^^^^^^^^^^^^^^^^^^^
+
+A metal-only ECO starts, as ECO 1 did, from the changed RTL synthesized as
+the flow does and from the changed points found by function
+(``flow/eco_cones.py``). The new cones are then mapped onto the spare kinds
+only. Each new cell takes the nearest free spare of its kind to the cone's
+loads, its inputs are cut from the tie net and joined to the logic, and its
+output is joined to its loads. A new state bit takes a spare flop, which is
+put on the chain nearest to it in metal between two neighbouring flops, and
+its clock input is joined to the nearest tree leaf of the right gate. The
+spare cells keep their places, so the ECO's sign-off configuration carries a
+``[frozen]`` table that keeps ``base_layers``, ``placement``, pins, pin order
+and outline, with the used spares excepted where a check counts a changed
+connection. A fix that needs more of a kind than the clusters within the
+reach hold cannot be made in metal.
+
 Power grid
 ----------
 
