@@ -171,28 +171,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Pins
-# Ports stay clear of the SRAMs' edges, so the east ports sit below the
-# re-encoded queue RAM and the west ports below the bank row.
-proc port_names {pattern} {
-    lmap port [get_ports $pattern] { get_full_name $port }
-}
-set west_top [expr {$bank_y - 4}]
-set east_top [expr {$renc_y - 4}]
-set_io_pin_constraint -pin_names [port_names {smp_*}] -region left:[expr {$margin_y + 2}]-$west_top
-set_io_pin_constraint -pin_names [concat [port_names {soft_*}] [port_names {renc_*}]] \
-    -region right:[expr {$margin_y + 2}]-$east_top
-set die_middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names {clk} -region bottom:[expr {$die_middle - 2}]-[expr {$die_middle + 2}]
-
-# Chain i is stitched in the i-th sixteenth of the core from the west, so its
-# two ports stand together below that stripe.
-for {set index 0} {$index < 16} {incr index} {
-    set x [expr {$core_left + ($index + 0.5) * $core_width / 16}]
-    set_io_pin_constraint -pin_names [list scan_in\[$index\] scan_out\[$index\]] \
-        -region bottom:[expr {$x - 3}]-[expr {$x + 3}]
-}
-set_io_pin_constraint -pin_names {rst_n scan_en} -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+# The pins were frozen with the outline at the release 1.1 RTL freeze, when
+# the pin placer set them from the rules of the specification (section
+# Keep-outs and pins). They are now placed from the released abstract's
+# table, so that a new netlist cannot move them.
+source [file join [file dirname [info script]] pins.tcl]
 
 write_db $run/floorplan.odb
 write_def $run/floorplan.def

@@ -52,7 +52,7 @@ $(FLOW_BUILD)/synth/sicd.v: $(FLOW_BUILD)/synth.stamp
 floorplan: $(FLOW_RUN)/power_grid.odb
 
 $(FLOW_RUN)/floorplan.stamp: $(FLOW_BUILD)/synth/sicd.v FORCE
-	$(call stamp,$(FLOW_BUILD)/synth/sicd.v flow/floorplan.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(FLOW_BUILD)/synth/sicd.v flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
 
 $(FLOW_RUN)/floorplan.odb: $(FLOW_RUN)/floorplan.stamp
 	$(call timed,floorplan,$(STAGE_ENV) $(PNR) flow/floorplan.tcl)
