@@ -38,7 +38,7 @@ check-targets:
 
 # The floorplan and scan targets, held on the routed DEF as well
 check-floorplan:
-	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
+	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # The standalone hand-off SDC against the flow's SDC, endpoint by endpoint on
@@ -72,19 +72,27 @@ handoff-sdc-check: $(foreach case,$(SDC_CASES),$(SDC_CHECK)/$(case)_flow.txt $(S
 # hand-off SDC with one budget 5 ps longer.
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
-# The floorplan check on a placed DEF whose bank 0 is mirrored, and on a
-# routed DEF with one signal wire segment moved to M8
+# The floorplan check on a placed DEF whose bank 0 is mirrored, and on
+# routed DEFs with one signal wire segment moved to M8, one spare input cut
+# from its tie cell, and one spare cell moved by two sites
+FLOWCHECK = FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
 flowcheck-fault:
 	@mkdir -p $(FAULTS_BUILD)
 	sed -E 's/(u_bank0.u_mem fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) N /\1 FN /' $(FLOW_RUN)/detail_place.def > $(FAULTS_BUILD)/mirrored_bank.def
-	! ( FLOW_DEF=$(FAULTS_BUILD)/mirrored_bank.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
-	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl ) > $(FAULTS_BUILD)/flowcheck.log 2>&1
+	! ( FLOW_DEF=$(FAULTS_BUILD)/mirrored_bank.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck.log 2>&1
 	grep "u_bank0.u_mem is MY, not R0" $(FAULTS_BUILD)/flowcheck.log
 	awk '/^NETS /{nets = 1} nets && !moved && / NEW M4 /{sub(/ NEW M4 /, " NEW M8 "); moved = 1} {print}' \
 	  $(CHECK_DEF) > $(FAULTS_BUILD)/wire_on_m8.def
-	! ( FLOW_DEF=$(FAULTS_BUILD)/wire_on_m8.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
-	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl ) > $(FAULTS_BUILD)/flowcheck_m8.log 2>&1
+	! ( FLOW_DEF=$(FAULTS_BUILD)/wire_on_m8.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck_m8.log 2>&1
 	grep "signal wire segments above M7: 1$$" $(FAULTS_BUILD)/flowcheck_m8.log
+	sed 's/ ( spare_c00_nand2_1 A )//' $(CHECK_DEF) > $(FAULTS_BUILD)/untied_spare.def
+	! ( FLOW_DEF=$(FAULTS_BUILD)/untied_spare.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck_untied.log 2>&1
+	grep "spare_c00_nand2_1/A is not tied to spare_c00_tie_lo" $(FAULTS_BUILD)/flowcheck_untied.log
+	awk '!moved && /^ *- spare_c00_inv1 / {match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 108 " "); moved = 1} {print}' \
+	  $(CHECK_DEF) > $(FAULTS_BUILD)/moved_spare.def
+	! ( FLOW_DEF=$(FAULTS_BUILD)/moved_spare.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck_moved.log 2>&1
+	grep "spare spare_c00_inv1 is now" $(FAULTS_BUILD)/flowcheck_moved.log
 
 # The standalone func SDC at SS with the sample inputs' -max delay 5 ps longer
 handoff-sdc-fault: $(SDC_CHECK)/func_SS_flow.txt

@@ -18,10 +18,11 @@ def fail(message):
     sys.exit(1)
 
 
+# Functional flops: the spare flops, named spare_*, are on no chain
 def count_flops(netlist):
-    pattern = re.compile(r"^\s*(SDF|DFF)\w*_ASAP7_75t_\w+\s", re.M)
+    pattern = re.compile(r"^\s*(?:SDF|DFF)\w*_ASAP7_75t_\w+\s+\\?(\S+)", re.M)
     with open(netlist) as source:
-        return len(pattern.findall(source.read()))
+        return sum(1 for name in pattern.findall(source.read()) if not name.startswith("spare_"))
 
 
 # The delay and polarity at which scan_out repeats scan_in, or None

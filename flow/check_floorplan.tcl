@@ -11,7 +11,7 @@ proc pass {message} {
     puts "pass: $message"
 }
 
-foreach path [list $::env(FLOW_DEF) $::env(FLOW_NETLIST)] {
+foreach path [list $::env(FLOW_DEF) $::env(FLOW_NETLIST) $::env(FLOW_SPARES)] {
     if {![file readable $path]} {
         puts "FAIL: cannot read $path"
         exit 1
@@ -292,6 +292,9 @@ proc next_in_chain {net} {
 set flops {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
+    if {[is_spare $inst]} {
+        continue
+    }
     if {[string match SDFH* $cell]} {
         dict set flops [$inst getName] 0
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
@@ -364,6 +367,172 @@ if {[llength $first_stages] == 0} {
 }
 if {$unchained == 0 && [llength $lengths] == 16} {
     pass "16 chains over [dict size $flops] flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+
+# Spare cells
+# Each cluster holds the kinds of the specification's spare plan, all LVT.
+# Every input is tied to the cluster's own tie-low cell, every other output
+# is open, and each cell stands where the spare stage put it.
+set spare_kinds {
+    tie_lo TIELOx1 inv1 INVx1 inv2 INVx1 inv3 INVx1 inv4 INVx1
+    nand2_1 NAND2x1 nand2_2 NAND2x1 nor2_1 NOR2x1 nor2_2 NOR2x1
+    and2 AND2x2 or2 OR2x2 buf BUFx4 aoi22 AOI22x1 xnor2 XNOR2x2
+    flop SDFHx1 clock_gate ICGx1 aoi21 AOI21x1 oai21 OAI21x1 ao32 AO32x1
+    tie_hi TIEHIx1
+}
+set reach 25.0
+set spare_failures $failures
+set recorded [dict create]
+set record [open $::env(FLOW_SPARES)]
+while {[gets $record line] >= 0} {
+    if {[llength $line] != 5} {
+        fail "unreadable line in $::env(FLOW_SPARES): $line"
+        continue
+    }
+    dict set recorded [lindex $line 0] [lrange $line 1 end]
+}
+close $record
+set clusters [dict create]
+set kind_count [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![is_spare $inst]} {
+        continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    dict incr kind_count $master
+    if {![regexp {^spare_(c\d+)_(\w+)$} $name -> cluster role] || ![dict exists $spare_kinds $role]} {
+        fail "spare $name has no cluster or no kind of the plan"
+        continue
+    }
+    if {$master ne "[dict get $spare_kinds $role]_ASAP7_75t_L"} {
+        fail "spare $name is a $master, not the plan's LVT [dict get $spare_kinds $role]"
+    }
+    lassign [$inst getLocation] x y
+    set placed [list $master [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]]
+    if {![dict exists $recorded $name]} {
+        fail "spare $name is not in the spare stage's record"
+    } else {
+        if {$placed ne [dict get $recorded $name]} {
+            fail "spare $name is now '$placed', the spare stage put '[dict get $recorded $name]'"
+        }
+        dict unset recorded $name
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "spare $name is [$inst getPlacementStatus], not fixed"
+    }
+    dict set clusters $cluster $role $inst
+}
+dict for {name place} $recorded {
+    fail "spare $name of the spare stage is missing"
+}
+
+# Ties and open outputs, cluster by cluster
+set centres {}
+dict for {cluster members} $clusters {
+    set complete 1
+    foreach {role kind} $spare_kinds {
+        if {![dict exists $members $role]} {
+            fail "cluster $cluster has no $role"
+            set complete 0
+        }
+    }
+    if {!$complete} {
+        continue
+    }
+    set tie [dict get $members tie_lo]
+    set tie_net [[$tie findITerm L] getNet]
+    if {$tie_net eq "NULL" || [$tie_net isSpecial]} {
+        fail "spare_${cluster}_tie_lo drives no signal net"
+        continue
+    }
+    set left 1e30
+    set bottom 1e30
+    set right -1e30
+    set top -1e30
+    dict for {role inst} $members {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {$net ne $tie_net} {
+                    fail "$pin is not tied to spare_${cluster}_tie_lo"
+                    set complete 0
+                }
+            } elseif {[$iterm isOutputSignal] && $role ne "tie_lo" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                fail "$pin drives [$net getName]"
+                set complete 0
+            }
+        }
+        set box [$inst getBBox]
+        set left [expr {min($left, [$box xMin])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set right [expr {max($right, [$box xMax])}]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    foreach iterm [$tie_net getITerms] {
+        if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+            fail "[[$iterm getInst] getName] is tied to spare_${cluster}_tie_lo"
+            set complete 0
+        }
+    }
+    if {[llength [$tie_net getBTerms]]} {
+        fail "spare_${cluster}_tie_lo reaches a port"
+        set complete 0
+    }
+    if {$complete} {
+        lappend centres [list [um [expr {($left + $right) / 2}]] [um [expr {($bottom + $top) / 2}]]]
+    }
+}
+
+# Reach
+# Every functional cell must have a complete cluster within the reach, by
+# Manhattan distance between centres.
+set farthest 0.0
+set farthest_cell ""
+set beyond 0
+set functional 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr functional
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest 1e30
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $reach} {
+        incr beyond
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [$inst getName]
+    }
+}
+if {[llength $centres] == 0} {
+    fail "no complete spare cluster"
+} elseif {$beyond} {
+    fail [format "%d functional cells lie beyond %.0f um of a complete spare cluster, the farthest %s at %.1f um" $beyond $reach $farthest_cell $farthest]
+} else {
+    pass [format "every one of %d functional cells within %.1f um of a complete spare cluster (reach %.0f um, farthest %s)" $functional $farthest $reach $farthest_cell]
+}
+set kinds {}
+dict for {master count} $kind_count {
+    lappend kinds "[regsub {_ASAP7_75t_L$} $master {}] $count"
+}
+if {$failures == $spare_failures} {
+    pass [format "spares: %d complete clusters, %d cells, %.1f um2 (%.2f points of core utilization); %s" \
+        [llength $centres] [tcl::mathop::+ {*}[dict values $kind_count]] $spare_area \
+        [expr {100 * $spare_area / $core_area}] [join [lsort $kinds] ", "]]
 }
 
 if {$failures} {

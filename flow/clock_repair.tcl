@@ -65,9 +65,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 lassign [slvt_count] logic slvt
+set spares [spare_count]
 set summary [open $run/clock_repair.summary w]
-puts $summary [format "cells %d\nhold_buffers %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f\nlatency_ss_ps %.1f\nlatency_ff_ps %.1f" \
-    $logic $hold_buffers [expr {100.0 * $slvt / $logic}] \
+puts $summary [format "cells %d\nspare_cells %d\nhold_buffers %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f\nlatency_ss_ps %.1f\nlatency_ff_ps %.1f" \
+    [expr {$logic - $spares}] $spares $hold_buffers [expr {100.0 * $slvt / $logic}] \
     [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] [sta::worst_slack -min -scene FF] \
     [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
 close $summary

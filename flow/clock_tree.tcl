@@ -74,7 +74,7 @@ proc is_register {inst} {
 set gate_of [dict create]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         lappend gates $inst
         foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
             dict set gate_of $sink $inst

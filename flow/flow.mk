@@ -87,11 +87,20 @@ $(FLOW_RUN)/scan_stitch.odb: $(FLOW_RUN)/scan_stitch.stamp
 	$(call timed,scan_stitch,$(STAGE_ENV) $(PNR) flow/scan_stitch.tcl)
 	@grep -h "^scan_stitch:" $(FLOW_RUN)/scan_stitch.log
 
-$(FLOW_RUN)/global_place.stamp: $(FLOW_RUN)/scan_stitch.odb FORCE
-	$(call stamp,$(FLOW_RUN)/scan_stitch.odb flow/global_place.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC),)
+# Spare cell clusters, fixed before the last global placement, which then
+# places the logic round them
+$(FLOW_RUN)/spares.stamp: $(FLOW_RUN)/scan_stitch.odb FORCE
+	$(call stamp,$(FLOW_RUN)/scan_stitch.odb flow/spares.tcl flow/libraries.tcl,)
+
+$(FLOW_RUN)/spares.odb: $(FLOW_RUN)/spares.stamp
+	$(call timed,spares,$(STAGE_ENV) $(PNR) flow/spares.tcl)
+	@grep -h "^spares:" $(FLOW_RUN)/spares.log
+
+$(FLOW_RUN)/global_place.stamp: $(FLOW_RUN)/spares.odb FORCE
+	$(call stamp,$(FLOW_RUN)/spares.odb flow/global_place.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC),)
 
 $(FLOW_RUN)/global_place.odb: $(FLOW_RUN)/global_place.stamp
-	$(call timed,global_place,$(STAGE_ENV) FLOW_FROM=scan_stitch FLOW_TO=global_place FLOW_INCREMENTAL=1 $(PNR) flow/global_place.tcl)
+	$(call timed,global_place,$(STAGE_ENV) FLOW_FROM=spares FLOW_TO=global_place FLOW_INCREMENTAL=1 $(PNR) flow/global_place.tcl)
 
 $(FLOW_RUN)/detail_place.stamp: $(FLOW_RUN)/global_place.odb FORCE
 	$(call stamp,$(FLOW_RUN)/global_place.odb flow/detail_place.tcl flow/slvt_share.tcl flow/report_place.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(PNR_FILES),$(PNR_VERSION))
@@ -232,7 +241,7 @@ early: $(FLOW_RUN)/detail_place.def
 
 # Floorplan and scan targets on the placed design
 flowcheck: $(FLOW_RUN)/detail_place.def
-	FLOW_DEF=$(FLOW_RUN)/detail_place.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v \
+	FLOW_DEF=$(FLOW_RUN)/detail_place.def FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and one Liberty

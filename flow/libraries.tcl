@@ -24,4 +24,9 @@ foreach {corner tag} {SS SS FF FF} {
     dict set corner_libs $corner $files
 }
 
+# Spare cells carry this prefix, and every stage and check finds them by it.
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

@@ -61,9 +61,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 source [file join [file dirname [info script]] slvt_share.tcl]
 lassign [slvt_count] logic slvt
+set spares [spare_count]
 set summary [open $run/final.summary w]
-puts $summary [format "cells %d\nhold_buffers %d\nslvt_pct %.1f\nsetup_wns_ss_ps %.1f\nsetup_tns_ss_ps %.1f\nhold_wns_ss_ps %.1f\nhold_wns_ff_ps %.1f\nhold_tns_ff_ps %.1f\nhold_wns_shift_ps %.1f\nlatency_ss_ps %.1f\nlatency_ff_ps %.1f\nregister_spread_ss_ps %.1f\nregister_spread_ff_ps %.1f" \
-    $logic $hold_buffers [expr {100.0 * $slvt / $logic}] \
+puts $summary [format "cells %d\nspare_cells %d\nhold_buffers %d\nslvt_pct %.1f\nsetup_wns_ss_ps %.1f\nsetup_tns_ss_ps %.1f\nhold_wns_ss_ps %.1f\nhold_wns_ff_ps %.1f\nhold_tns_ff_ps %.1f\nhold_wns_shift_ps %.1f\nlatency_ss_ps %.1f\nlatency_ff_ps %.1f\nregister_spread_ss_ps %.1f\nregister_spread_ff_ps %.1f" \
+    [expr {$logic - $spares}] $spares $hold_buffers [expr {100.0 * $slvt / $logic}] \
     [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] \
     [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF] [sta::total_negative_slack -min -scene FF] \
     [expr {min([sta::worst_slack -min -scene shift_SS], [sta::worst_slack -min -scene shift_FF])}] \

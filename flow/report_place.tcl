@@ -26,11 +26,16 @@ check_setup -verbose > $reports/check_setup.rpt
 report_design_area > $reports/area.rpt
 report_cell_usage -verbose > $reports/cells.rpt
 set cells 0
+set spare_cells 0
 set flops 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        incr spare_cells
         continue
     }
     incr cells
@@ -43,8 +48,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set summary [open $run/detail_place.summary w]
-puts $summary [format "cells %d\nflops %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f" \
-    $cells $flops [expr {100.0 * $slvt / $cells}] \
+puts $summary [format "cells %d\nspare_cells %d\nflops %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f" \
+    $cells $spare_cells $flops [expr {100.0 * $slvt / ($cells + $spare_cells)}] \
     [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] [sta::worst_slack -min -scene FF]]
 close $summary
 

@@ -93,7 +93,7 @@ foreach chain $chains {
 }
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         incr flop_count
     }
 }
@@ -217,7 +217,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [is_spare $inst]} {
             continue
         }
         set out [[$inst findITerm Y] getNet]

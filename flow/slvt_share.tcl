@@ -18,6 +18,17 @@ proc slvt_count {} {
     list $logic $slvt
 }
 
+# Spare cells, which the share counts among all cells
+proc spare_count {} {
+    set spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_spare $inst]} {
+            incr spares
+        }
+    }
+    return $spares
+}
+
 # Repair swaps cells to SLVT freely. Where that passes the cap, the SLVT
 # cells with the most setup slack go back to their LVT twins. Returns the
 # number swapped back.
