@@ -53,12 +53,61 @@ proc register_skew {scene} {
     expr {$high - $low}
 }
 
+# Hold buffers by the unit of the register or port that they delay. A
+# string of buffers counts once for each buffer, at the end of the string.
+proc hold_load_unit {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net NULL
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} {
+                set net [$term getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return "open"
+        }
+        set next ""
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set next [$term getInst]
+                break
+            }
+        }
+        if {$next eq ""} {
+            return [expr {[llength [$net getBTerms]] ? "port" : "open"}]
+        }
+        set name [$next getName]
+        if {[string match input* $name]} {
+            return "input port buffers"
+        }
+        if {[string match _* $name]} {
+            return "unnamed logic cells"
+        }
+        if {![string match hold* $name]} {
+            set parts [split [regsub -all {\\?\[[0-9]+\\?\]} $name {}] .]
+            if {[lindex $parts 0] in {u_canc u_desp u_search u_seq} && [llength $parts] > 2} {
+                return [join [lrange $parts 0 1] .]
+            }
+            return [lindex $parts 0]
+        }
+        set inst $next
+    }
+    return "loop"
+}
 set hold_buffers 0
+set hold_units [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match hold* [$inst getName]]} {
         incr hold_buffers
+        dict incr hold_units [hold_load_unit $inst]
     }
 }
+set out [open $reports/final_hold_buffers.rpt w]
+puts $out "Hold buffers by the unit of their load ($hold_buffers)"
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $hold_units] {
+    puts $out [format "%6d  %s" $count $unit]
+}
+close $out
 source [file join [file dirname [info script]] slvt_share.tcl]
 lassign [slvt_count] logic slvt
 set spares [spare_count]
