@@ -679,9 +679,10 @@ one cycle before the logic enters reset and open no earlier than one cycle after
 it leaves, so no port accepts or offers a transfer while the logic behind it is
 in reset.
 
-Every flop is on one of 16 scan chains (scan_in[15:0] to scan_out[15:0],
-scan_en), balanced by length and stitched by location after a first global
-placement (see Scan chains). The RTL carries the scan ports and ties scan_out
+Every functional flop is on one of 16 scan chains (scan_in[15:0] to
+scan_out[15:0], scan_en), balanced by length and stitched by location after a
+first global placement (see Scan chains). The spare flops, whose clocks are
+tied low and which hold no state, are on no chain (see Spare cells). The RTL carries the scan ports and ties scan_out
 low. Shift runs at 100 MHz.
 
 Floorplan
@@ -754,18 +755,18 @@ SRAMs and channels
 ~~~~~~~~~~~~~~~~~~
 
 The bank row is pushed against the top of the core. The width left beside the
-eight banks and the soft RAM, 241.002 - 9 x 16.72 = 90.52 um, is shared by four
-full pin channels and a west channel 60% as wide, because the west channel
-serves bank 0 alone. That makes 90.52 / 4.6 = 19.68 um for a full channel and
-11.81 um for the west one. Each even bank starts on a site, and each odd bank
+eight banks and the soft RAM, 236.952 - 9 x 16.72 = 86.472 um, is shared by
+four full pin channels and a west channel 60% as wide, because the west channel
+serves bank 0 alone. That makes 86.472 / 4.6 = 18.798 um for a full channel and
+11.279 um for the west one. Each even bank starts on a site, and each odd bank
 abuts its even neighbour exactly, because a gap of a fraction of a site leaves
 their M4 shapes closer than the spacing rule allows. The channel east of bank
 7 also serves the soft RAM's pins.
 
 The soft RAM stands in the north-east corner. The re-encoded queue RAM stands
-below it on the east edge, 8.64 um lower, on a row boundary. Both face west.
+below it on the east edge, on the first row boundary at least 8.64 um lower (8.88 um). Both face west.
 
-.. list-table:: SRAM placement (routes 7 and 8, floorplan step)
+.. list-table:: SRAM placement (routes 9 and 10, floorplan step)
    :header-rows: 1
 
    * - Instance
@@ -774,47 +775,48 @@ below it on the east edge, 8.64 um lower, on a row boundary. Both face west.
      - Orientation
    * - u_bank0.u_mem
      - fakeram_256x128
-     - 13.446, 77.232
+     - 12.906, 74.496
      - R0
    * - u_bank1.u_mem
      - fakeram_256x128
-     - 30.166, 77.232
+     - 29.626, 74.496
      - MY
    * - u_bank2.u_mem
      - fakeram_256x128
-     - 66.582, 77.232
+     - 65.124, 74.496
      - R0
    * - u_bank3.u_mem
      - fakeram_256x128
-     - 83.302, 77.232
+     - 81.844, 74.496
      - MY
    * - u_bank4.u_mem
      - fakeram_256x128
-     - 119.718, 77.232
+     - 117.342, 74.496
      - R0
    * - u_bank5.u_mem
      - fakeram_256x128
-     - 136.438, 77.232
+     - 134.062, 74.496
      - MY
    * - u_bank6.u_mem
      - fakeram_256x128
-     - 172.854, 77.232
+     - 169.560, 74.496
      - R0
    * - u_bank7.u_mem
      - fakeram_256x128
-     - 189.574, 77.232
+     - 186.280, 74.496
      - MY
    * - u_soft_ram.u_mem
      - fakeram_256x64
-     - 225.902, 119.232
+     - 221.852, 116.496
      - R0
    * - u_renc_ram.u_mem
      - fakeram7_256x32
-     - 234.262, 68.352
+     - 230.212, 65.616
      - R0
 
-As placed, the west channel is 11.826 um wide, the three inner channels
-19.696 um and the channel between bank 7 and the soft RAM 19.608 um.
+As placed, the west channel is 11.286 um wide, the three inner channels
+18.778 um and the channel between bank 7 and the soft RAM 18.852 um. The
+halos leave 16.618 um of rows in an inner channel.
 
 Keep-outs and pins
 ~~~~~~~~~~~~~~~~~~
@@ -840,21 +842,21 @@ notes, section Outline and pins).
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 the block carries spare cells, so that a fix found after
-masks changes metal only. The spares stand in small clusters on a grid over
-the standard-cell area. A fix takes the nearest free spares of the kinds it
-needs, cuts their inputs free of the cluster's tie cell and joins them to the
-logic in metal.
+From release 1.3 the block carries spare cells, so that a small fix found
+after masks changes metal only. The spares stand in clusters of 20 cells on a
+grid over the standard-cell area. A fix takes the nearest free spares of the
+kinds it needs, cuts their inputs free of the cluster's tie cell and joins
+them to the logic in metal.
 
 The mix follows what a fix of this design is made of. ECO 1 (release 1.2,
 design review R25) is the one fix on record. Its 456 built cells were 159
 inverters, 82 AO32 (a register that keeps its value or takes a new one), 33
 AOI21, 31 AND2, 21 OR2, 16 AO21, 13 XNOR2 (window-number compares) and 10
-each of OR3 and NOR2, with 81 cells of 20 other kinds. A metal fix cannot
-choose from the whole library, so each cluster holds the common kinds above,
-the two-input NAND and NOR from which any function can be built, a 2:1 mux
-(AOI22), one strong buffer for a long net or a repair, and a scan flop and a
-clock gate for a fix that needs state. Every spare is LVT, since SLVT is
+each of OR3 and NOR2, with 81 cells of 20 other kinds. A cluster holds these
+kinds roughly in that order, four inverters and two AO32 first, with one
+two-input NAND and NOR from which any missing function can be built, a 2:1
+mux (AOI22), one strong buffer for a long net or a repair, and a scan flop and
+a clock gate for a fix that needs state. Every spare is LVT, since SLVT is
 capped and a fix has the LVT cells' delays to spend.
 
 .. list-table:: One spare cluster (``flow/spares.tcl``)
@@ -866,18 +868,18 @@ capped and a fix has the LVT cells' delays to spend.
    * - INVx1
      - 4
      - inversions, the most common cell of ECO 1
-   * - NAND2x1, NOR2x1
-     - 2 each
-     - any function, two levels deep
+   * - AO32x1
+     - 2
+     - a register's hold-or-load term
+   * - AOI21x1, OAI21x1, AO21x1
+     - 1 each
+     - set and clear terms
    * - AND2x2, OR2x2
      - 1 each
      - enables and flags
-   * - AOI21x1, OAI21x1
+   * - NAND2x1, NOR2x1
      - 1 each
-     - set and clear terms
-   * - AO32x1
-     - 1
-     - a register's hold-or-load term
+     - any other function
    * - AOI22x1
      - 1
      - 2:1 mux
@@ -900,31 +902,74 @@ capped and a fix has the LVT cells' delays to spend.
      - 1
      - holds every other input of the cluster, and a constant zero for a fix
 
-A cluster is 20 cells and 2.17 um2 in two rows of 4.27 um. Its cells abut in
-the order of the table, so the tie net stays within the cluster.
+A cluster is 2.20 um2 in two rows of at most 4.21 um. Its cells abut in the
+order of the rows in ``flow/spares.tcl``, so the tie net stays within the
+cluster.
+
+What a fix can use
+^^^^^^^^^^^^^^^^^^
+
+Within the reach of any point of the logic there are two to four clusters,
+so a metal fix near one place has about 32 to 64 gates, 4 to 8 AO32 and two
+to four flops and clock gates to draw on. That covers a fix of a few state
+bits and their next-state logic, such as a wrong compare, a missing enable or
+an added flag. A fix of ECO 1's size (82 AO32 near the sequencer, with
+resized cells to meet timing) cannot be made in metal. It is made as ECO 1
+was, as a functional ECO with new cells placed in the base layers.
 
 Reach
 ^^^^^
 
-The clusters must stand close enough that a fix still meets 1.0 GHz. We
-allow a fix 100 ps of a path: on route 9, 12,104 of the 12,682 register
-inputs (95.4%) have at least that much setup slack at SS after the 30 ps
-uncertainty and the 5% derates. A typical fix adds two gate levels, which at
-SS with 40 ps input slew and 2.9 fF take about 25 ps each (NAND2x1 28 ps
-rising, 21 ps falling; AOI21x1 28 and 25 ps). That leaves about 50 ps for the
-detour to the spares and back. The detour adds its wire to two nets: the
-logic's net out to the spare, and the spare's net back. An x1 LVT driver
-costs about 4.5 ps per fF at SS (INVx1: 5.1 rising, 3.9 falling), and the
-flow prices signal wire at 0.173 fF/um and 32.3 ohm/um, so each micrometre
-of distance costs 2 x 0.173 x 4.5 = 1.6 ps. The wire's own RC adds under
-2 ps a net at 25 um. A detour of 50 ps therefore reaches about 31 um, and
-we set the reach to 25 um, by Manhattan distance between a cell's centre and
-a cluster's centre, to leave room for a weaker driver or a third gate.
+The clusters must stand close enough that a fix still meets 1.0 GHz. We allow
+a fix 100 ps of a path: on route 9, 12,104 of the 12,682 register inputs
+(95.4%) have at least that much setup slack at SS after the 30 ps uncertainty
+and the 5% derates. ``doc/spare_reach.tcl`` times a fix cut into a net between
+an INVx1 driver and an INVx1 load at SS, with 40 ps input slew and the 5% late
+derate. The detour adds wire of the given length to the driver's net and to
+the fix's output net, at the flow's 0.173 fF/um. The wire's resistance, at
+32.3 ohm/um, adds under 2 ps a net at these lengths and is left out.
+
+.. list-table:: Cost of a fix at SS (``doc/spare_reach.tcl``)
+   :header-rows: 1
+
+   * - Gate levels
+     - 0 um
+     - 10 um
+     - 15 um
+     - 20 um
+     - 25 um
+     - 30 um
+   * - One (NAND2x1)
+     - 16.1 ps
+     - 42.4 ps
+     - 54.1 ps
+     - 65.2 ps
+     - 76.4 ps
+     - 87.7 ps
+   * - Two (NAND2x1, AOI21x1)
+     - 32.9 ps
+     - 56.9 ps
+     - 67.4 ps
+     - 77.2 ps
+     - 86.6 ps
+     - 95.9 ps
+   * - Three (NAND2x1, AOI21x1, INVx1)
+     - 41.5 ps
+     - 68.4 ps
+     - 80.1 ps
+     - 90.9 ps
+     - 101.5 ps
+     - 112.1 ps
+
+The reach is the longest distance at which a fix of three gate levels stays
+within 100 ps, which is 20 um. It is measured as the Manhattan distance
+between a cell's centre and a cluster's centre.
 
 On a square grid of pitch p, the point farthest from every grid node is a
 corner of the square, at a Manhattan distance of p from the nearest node. A
-pitch of 20 um keeps that under the reach with 5 um to spare for clusters
-that had to move off their node.
+pitch of 18 um leaves 2 um of the reach for clusters that had to move off
+their node. The floorplan check measures the farthest functional cell on the
+layout, and route 10's figure is in its run record.
 
 Placement
 ^^^^^^^^^
@@ -936,12 +981,12 @@ being pushed aside by the legalizer. The stitch, which takes every scan flop
 of the database, has already run, so the spare flops join no chain, and the
 clock tree and every repair step come later and find them fixed.
 
-For every 20 um square of the core, the stage aims a cluster at the square's
+For every 18 um square of the core, the stage aims a cluster at the square's
 middle. It finds the standard-cell area by query: the rows, which the
 floorplan cut at the SRAM halos, less the tap cells and the soft blockages at
 the channel mouths, which the wires to the bank pins need. A cluster whose
 aim falls on an SRAM, a halo or a blockage takes the nearest place where both
-of its rows are free, and a cluster that lands within 10 um of one already
+of its rows are free, and a cluster that lands within 9 um of one already
 placed is dropped. Squares over the bank row therefore put their clusters at
 the two sides of each channel.
 
@@ -952,19 +997,21 @@ Every input of a cluster, the flop's clock, data, scan input and scan enable
 and the clock gate's clock, enable and test enable included, is tied to the
 cluster's TIELO cell. No input floats, and none is on a rail, since a rail
 cannot be cut free in metal. Every other output is open. The spare flop is
-therefore on no chain and no clock net. The spare cells are named
-``spare_<cluster>_<kind>`` (for example ``spare_c07_nand2_1``), and the tie
-net ``spare_<cluster>_tie_lo``. They are fixed and marked don't-touch, so
-repair, resizing, buffer removal and the removal of cells without loads leave
-them alone, and the tie nets are don't-touch as well. The spare stage records
-each cell's place, master and orientation, and the floorplan check compares
-the routed layout with that record.
+therefore on no chain and no clock net, and it holds no state that a test
+could observe. The spare cells are named ``spare_<cluster>_<kind>`` (for
+example ``spare_c07_nand2``), and the tie net ``spare_<cluster>_tie_lo``.
+They are fixed and marked don't-touch, so repair, resizing, buffer removal
+and the removal of cells without loads leave them alone, and the tie nets are
+don't-touch as well. The spare stage records each cell's place, master and
+orientation, and the floorplan check compares the routed layout with that
+record.
 
 Counting
 ^^^^^^^^
 
 The flow reports placed functional cells and spare cells as separate
-figures. The SLVT share is taken over all cells, spares included. The
+figures. The SLVT share is given over all cells, spares included, and over
+the functional cells alone, and both must stay within the cap. The
 utilization at the freeze counts the synthesized cells and the SRAMs, as the
 outline was fixed, and the spares' area is given beside it as the share of
 the core that they add.
@@ -975,16 +1022,30 @@ Use by the next ECO
 A metal-only ECO starts, as ECO 1 did, from the changed RTL synthesized as
 the flow does and from the changed points found by function
 (``flow/eco_cones.py``). The new cones are then mapped onto the spare kinds
-only. Each new cell takes the nearest free spare of its kind to the cone's
-loads, its inputs are cut from the tie net and joined to the logic, and its
-output is joined to its loads. A new state bit takes a spare flop, which is
-put on the chain nearest to it in metal between two neighbouring flops, and
-its clock input is joined to the nearest tree leaf of the right gate. The
-spare cells keep their places, so the ECO's sign-off configuration carries a
-``[frozen]`` table that keeps ``base_layers``, ``placement``, pins, pin order
-and outline, with the used spares excepted where a check counts a changed
-connection. A fix that needs more of a kind than the clusters within the
-reach hold cannot be made in metal.
+only, within the spares that the reach offers. The edit keeps to these rules:
+
+- Each new cell takes the nearest free spare of its kind to the cone's loads.
+  The edit clears the spare's don't-touch mark, cuts its inputs from the tie
+  net, joins them to the logic and joins its output to its loads.
+- A used spare takes the name of the cell it becomes, so that the checks find
+  a new register by its RTL name, and the ECO writes the pairs of spare and
+  new name into a list of used spares. The floorplan check reads that list and
+  holds each used spare to the place that the spare stage recorded.
+- A cell that the fix frees stays where it is, with its inputs tied to the
+  nearest spare tie net, and becomes a spare. No cell is removed, resized or
+  moved, and no repair runs beyond the spare buffers.
+- A new state bit takes a spare flop. Its clock input is joined to the tree
+  leaf of the flops beside it, or through a spare clock gate to that leaf, and
+  it goes on a chain behind a flop of the same leaf, on a chain no longer than
+  the shortest one plus one, so that the chains stay within two flops of each
+  other and the shift hold check sees the skew of one leaf.
+- The ECO's sign-off configuration carries a ``[frozen]`` table that keeps
+  ``base_layers``, ``placement``, pins, pin order and outline.
+
+The stage scripts of ECO 1 count every scan flop as a chain flop, remove the
+cells that a change leaves without loads and repair after routing. Those
+steps must change as the rules above say before they serve a metal-only ECO
+(``eco/README.rst``).
 
 Power grid
 ----------
@@ -1184,7 +1245,8 @@ through a tree of BUFx4 buffers with 48 loads on each leaf buffer.
    * - Chains
      - 16
    * - Flops on chains
-     - 12,250, every flop of the block
+     - 12,250, every functional flop of the block (the spare flops are on
+       no chain)
    * - Chain length
      - 765 to 767 flops
    * - scan_en tree

@@ -44,6 +44,25 @@ They are not called by make on this branch.
      - counts the cones in both netlists before the edit
      - sizes the change against the free spares of each kind
 
+What must change for a metal-only ECO
+-------------------------------------
+
+ECO 1 placed new cells, removed the cells that it left without loads and
+repaired after routing, which a metal-only ECO must not do (specification,
+section Spare cells, Use by the next ECO). Before they serve one:
+
+- ``flow/eco1.tcl`` counts every scan flop as a chain flop. On route 10 it
+  would stop on the spare flops, so it must leave ``spare_*`` cells out.
+- Its cone builder must take each new cell from the nearest free spare of its
+  kind and rename it, and write the list of used spares that the floorplan
+  check reads (``FLOW_SPARES_USED``).
+- Cells that lose their loads must be tied to a spare tie net and kept in
+  place instead of removed.
+- The repair after routing must be limited to the spare buffers.
+- ``flow/eco_cones.py`` and the stage stop on a new clock gate. Either they
+  learn to take a spare clock gate, or a fix with new gated state waits for a
+  functional ECO.
+
 What went
 ---------
 
