@@ -86,9 +86,9 @@ flowcheck-fault:
 	  $(CHECK_DEF) > $(FAULTS_BUILD)/wire_on_m8.def
 	! ( FLOW_DEF=$(FAULTS_BUILD)/wire_on_m8.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck_m8.log 2>&1
 	grep "signal wire segments above M7: 1$$" $(FAULTS_BUILD)/flowcheck_m8.log
-	sed 's/ ( spare_c00_nand2_1 A )//' $(CHECK_DEF) > $(FAULTS_BUILD)/untied_spare.def
+	sed 's/ ( spare_c00_nand2 A )//' $(CHECK_DEF) > $(FAULTS_BUILD)/untied_spare.def
 	! ( FLOW_DEF=$(FAULTS_BUILD)/untied_spare.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck_untied.log 2>&1
-	grep "spare_c00_nand2_1/A is not tied to spare_c00_tie_lo" $(FAULTS_BUILD)/flowcheck_untied.log
+	grep "spare_c00_nand2/A is not tied to spare_c00_tie_lo" $(FAULTS_BUILD)/flowcheck_untied.log
 	awk '!moved && /^ *- spare_c00_inv1 / {match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 108 " "); moved = 1} {print}' \
 	  $(CHECK_DEF) > $(FAULTS_BUILD)/moved_spare.def
 	! ( FLOW_DEF=$(FAULTS_BUILD)/moved_spare.def $(FLOWCHECK) ) > $(FAULTS_BUILD)/flowcheck_moved.log 2>&1

@@ -37,9 +37,14 @@ lassign [slvt_count] logic slvt
 if {$logic == 0} {
     fail "no logic cells in $def_file"
 } else {
+    # The share is taken over all cells and, stricter, over the functional
+    # cells alone, since the spares are all LVT.
+    set spares [spare_count]
     set share [expr {double($slvt) / $logic}]
-    set text [format "SLVT share %.1f%% (%d of %d cells, cap %.0f%%)" [expr {100 * $share}] $slvt $logic [expr {100 * $slvt_cap}]]
-    if {$share > $slvt_cap} {
+    set functional_share [expr {double($slvt) / ($logic - $spares)}]
+    set text [format "SLVT share %.1f%% (%d of %d cells), %.1f%% of the %d functional cells, cap %.0f%%" \
+        [expr {100 * $share}] $slvt $logic [expr {100 * $functional_share}] [expr {$logic - $spares}] [expr {100 * $slvt_cap}]]
+    if {$functional_share > $slvt_cap} {
         fail $text
     } else {
         puts "layout_targets: pass, $text"

@@ -375,12 +375,12 @@ if {$unchained == 0 && [llength $lengths] == 16} {
 # is open, and each cell stands where the spare stage put it.
 set spare_kinds {
     tie_lo TIELOx1 inv1 INVx1 inv2 INVx1 inv3 INVx1 inv4 INVx1
-    nand2_1 NAND2x1 nand2_2 NAND2x1 nor2_1 NOR2x1 nor2_2 NOR2x1
-    and2 AND2x2 or2 OR2x2 buf BUFx4 aoi22 AOI22x1 xnor2 XNOR2x2
-    flop SDFHx1 clock_gate ICGx1 aoi21 AOI21x1 oai21 OAI21x1 ao32 AO32x1
-    tie_hi TIEHIx1
+    nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 ao21 AO21x1
+    buf BUFx4 aoi22 AOI22x1 xnor2 XNOR2x2
+    flop SDFHx1 clock_gate ICGx1 aoi21 AOI21x1 oai21 OAI21x1
+    ao32_1 AO32x1 ao32_2 AO32x1 tie_hi TIEHIx1
 }
-set reach 25.0
+set reach 20.0
 set spare_failures $failures
 set recorded [dict create]
 set record [open $::env(FLOW_SPARES)]
@@ -425,8 +425,37 @@ foreach inst [$block getInsts] {
     }
     dict set clusters $cluster $role $inst
 }
+
+# Spares that an ECO used carry the names of the cells that they became, as
+# its list of used spares gives them, and must still stand where the spare
+# stage put them.
+set used [dict create]
+if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
+    set list [open $::env(FLOW_SPARES_USED)]
+    while {[gets $list line] >= 0} {
+        if {[llength $line] != 2} {
+            fail "unreadable line in $::env(FLOW_SPARES_USED): $line"
+            continue
+        }
+        dict set used {*}$line
+    }
+    close $list
+}
 dict for {name place} $recorded {
-    fail "spare $name of the spare stage is missing"
+    if {![dict exists $used $name]} {
+        fail "spare $name of the spare stage is missing"
+        continue
+    }
+    set inst [$block findInst [dict get $used $name]]
+    if {$inst eq "NULL"} {
+        fail "spare $name, used as [dict get $used $name], is missing"
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set placed [list [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]]
+    if {$placed ne $place} {
+        fail "spare $name, used as [dict get $used $name], is now '$placed', the spare stage put '$place'"
+    }
 }
 
 # Ties and open outputs, cluster by cluster

@@ -13,12 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 # spare input of its cluster, and the tie-high cell is a spare itself.
 set lower_row {
     tie_lo TIELOx1 inv1 INVx1 inv2 INVx1 inv3 INVx1 inv4 INVx1
-    nand2_1 NAND2x1 nand2_2 NAND2x1 nor2_1 NOR2x1 nor2_2 NOR2x1
-    and2 AND2x2 or2 OR2x2 buf BUFx4 aoi22 AOI22x1 xnor2 XNOR2x2
+    nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 ao21 AO21x1
+    buf BUFx4 aoi22 AOI22x1 xnor2 XNOR2x2
 }
 set upper_row {
-    flop SDFHx1 clock_gate ICGx1 aoi21 AOI21x1 oai21 OAI21x1 ao32 AO32x1
-    tie_hi TIEHIx1
+    flop SDFHx1 clock_gate ICGx1 aoi21 AOI21x1 oai21 OAI21x1
+    ao32_1 AO32x1 ao32_2 AO32x1 tie_hi TIEHIx1
 }
 set site_width [expr {round(0.054 * $dbu)}]
 proc row_width {row} {
@@ -115,7 +115,7 @@ proc pair_spans {y} {
 # rings of growing distance. A cluster that lands within half a pitch of one
 # already placed is dropped, which thins the clusters that were pushed out of
 # an SRAM into the same channel.
-set pitch [expr {round(20.0 * $dbu)}]
+set pitch [expr {round(18.0 * $dbu)}]
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_bottom [$core yMin]
