@@ -27,6 +27,15 @@ decoder time-out and at the iteration limit through the patch, ran the
 testbench, and ran a random test of the patched sequencer alone with its
 assertions on.
 
+Rows R32 to R40 come from the review of release 1.3's spare cell plan
+(specification, section Spare cells) and of the fold of ECO 1 into the RTL,
+made by the same method on the requirements, the specification and the
+folded RTL. The review worked a new flop beside each stream port, a fix on
+the stall path, the reach at the die's corners and in the channels, repair
+and hold repair beside a spare, scan and equivalence with spare flops, LVS of
+the tie cells, and utilization, on a trial placement with spares, the kit's
+Liberty tables and a small equivalence proof of its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -349,3 +358,93 @@ assertions on.
        Reset) and the integration notes (section Neighbours) are brought up to
        date.
      - none; documents only
+   * - R32
+     - high
+     - A fix of ECO 1's size cannot be made from the spares: within the reach
+       of the sequencer stand about three clusters (3 AO32 and 12
+       inverters against ECO 1's 82 and 159), and ECO 1 needed resized
+       cells to meet timing. The first mix also held fewer AO32 than ECO
+       1's share.
+     - The plan states what a metal fix near one place can draw on (two to four
+       clusters) and that a fix of ECO 1's size stays a functional ECO.
+       The cluster takes a second AO32 and an AO21 in place of one NAND2
+       and one NOR2.
+     - specification, Spare cells (What a fix can use); route 10's floorplan
+       check (cluster kinds)
+   * - R33
+     - medium
+     - The reach rested on a NAND2x1 delay at 20 ps input slew and left out the
+       slew that 25 um of wire gives, so a two-level fix at 25 um cost
+       about 94 ps and a third level did not fit.
+     - The fix's cost is timed in OpenSTA at SS with slew and the 5% derate
+       (doc/spare_reach.tcl). The reach is 20 um, where a three-level
+       fix costs 90.9 ps, and the grid pitch is 18 um.
+     - doc/spare_reach.tcl; route 10's floorplan check (reach 20 um)
+   * - R34
+     - low
+     - On the trial grid the farthest cell, a sample-port input buffer on the
+       west edge, stood 21.4 um from a cluster, not the 20 um bound of
+       the square grid, because the west channel's mouth blockage moved
+       a cluster east.
+     - The specification gives the measured figure from the floorplan check
+       instead of the grid bound, and the 18 um pitch leaves 2 um for
+       moved clusters.
+     - route 10's floorplan check (farthest functional cell)
+   * - R35
+     - medium
+     - The checks knew a spare only by its name, so a spare that an ECO uses (a
+       new flop on a chain, a new stall bit) would fail the scan shift
+       count, the chain walk, the tie check and the stall check.
+     - A used spare takes the name of the cell it becomes, and the ECO writes
+       the pairs into a list of used spares. The floorplan check holds
+       each used spare to its recorded place through that list
+       (FLOW_SPARES_USED), and the scan shift count takes every flop not
+       named as a spare.
+     - specification, Use by the next ECO; floorplan check on route 10 (no used
+       spares)
+   * - R36
+     - medium
+     - The kept ECO 1 scripts would stop on the spare flops (they count every
+       scan flop as a chain flop), remove cells that lose their loads
+       and repair after routing, which a metal-only ECO must not do, and
+       refuse a new clock gate. A new flop put anywhere on a chain had
+       missed shift hold in ECO 1's trial.
+     - The specification gives the metal-only edit's rules (freed cells kept as
+       spares, no removal, resizing or repair beyond spare buffers, a
+       new flop behind one of its own leaf on a short chain), and the
+       ECO scripts' notes list what must change before they serve one.
+     - specification, Use by the next ECO; eco/README.rst; the next ECO's run
+   * - R37
+     - low
+     - The specification and the README still said that every flop is on a scan
+       chain, while the spare flops are on none.
+     - The scan sections say every functional flop, and give the spare flops'
+       exception and its reason once.
+     - none; documents only
+   * - R38
+     - low
+     - The SLVT share counted the spares in its denominator but the cell count
+       did not, which would let about 600 more functional cells be SLVT
+       at the cap.
+     - The share is reported and checked over all cells, as the plan counts it,
+       and over the functional cells alone, and both must stay within
+       32%.
+     - make checks (layout targets) on route 10
+   * - R39
+     - medium
+     - After the fold, the README, the tools notes, the views notes and the
+       integration notes still described ECO 1's targets, patches and
+       views, and the views folder would have held route 10's views
+       under route 9's name.
+     - The documents are rewritten for release 1.3, the release 1.2 account
+       stays in the release notes, and route 10's views are in
+       views/route10, which the rebuilt check names.
+     - the rebuilt check of route 10's sign-off run
+   * - R40
+     - low
+     - The specification's SRAM places and channel widths were those of the
+       release 1.0 outline (banks at y = 77.232 um would end outside the
+       1.1 core).
+     - The table and the channel derivation are taken from the 1.1 outline as
+       placed, with the row width left between the halos.
+     - route 10's floorplan (SRAM places unchanged from route 9)
