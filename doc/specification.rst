@@ -999,7 +999,7 @@ cluster's TIELO cell. No input floats, and none is on a rail, since a rail
 cannot be cut free in metal. Every other output is open. The spare flop is
 therefore on no chain and no clock net, and it holds no state that a test
 could observe. The spare cells are named ``spare_<cluster>_<kind>`` (for
-example ``spare_c07_nand2``), and the tie net ``spare_<cluster>_tie_lo``.
+example ``spare_c07_nand2``), and the tie net ``spare_<cluster>_low``.
 They are fixed and marked don't-touch, so repair, resizing, buffer removal
 and the removal of cells without loads leave them alone, and the tie nets are
 don't-touch as well. The spare stage records each cell's place, master and

@@ -69,9 +69,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew -scenes SS > $reports/global_route_skew.rpt
 report_clock_skew -hold -scenes FF >> $reports/global_route_skew.rpt
 lassign [slvt_count] logic slvt
+set spares [spare_count]
 set summary [open $run/global_route.summary w]
-puts $summary [format "cells %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f" \
-    $logic [expr {100.0 * $slvt / $logic}] \
+puts $summary [format "cells %d\nspare_cells %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f" \
+    [expr {$logic - $spares}] $spares [expr {100.0 * $slvt / $logic}] \
     [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] [sta::worst_slack -min -scene FF]]
 close $summary
 

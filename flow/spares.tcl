@@ -186,7 +186,7 @@ set index 0
 foreach place $places {
     lassign $place x y
     set cluster [format c%02d $index]
-    set tie_net [odb::dbNet_create $block spare_${cluster}_tie_lo]
+    set tie_net [odb::dbNet_create $block spare_${cluster}_low]
     set inputs {}
     foreach row [list $lower_row $upper_row] row_y [list $y [expr {$y + $row_height}]] {
         set orient [lindex [lindex [dict get $rows $row_y] 0] 2]
