@@ -10,28 +10,62 @@ specification), and the port protocol with every ordering rule is in the
 interface description (Huesca-SICD interface). This note covers what the chip
 team needs to place, connect, time and test the block.
 
-Unless a table says otherwise, every figure comes from route 9 with ECO 1,
-the layout of release 1.2 (``build/eco1/run``, ECO stage record
-``runs/eco1_stage.rst``), which is route 9 of release 1.1 with the
-skipped-window fix built into its routed database. The sign-off state of
-each layout is in the release notes (Release 1.2). What changed for chip
-integration in each release is listed in the release
-notes. The block will be laid out again, so the figures
-are kept in tables to be renewed with each layout. The tables of ports, scan
-pins, supply straps and clock paths are generated from the committed views:
-after ``make views``, ``python3 doc/view_tables.py`` writes them again.
+Unless a table says otherwise, every figure comes from route 10, the layout of
+release 1.3 (``build/flow/run``, run record ``runs/signoff_route10.rst``).
+Route 10 is laid out from release 1.2's design, with the skipped-window fix of
+ECO 1 now part of the RTL, and it carries spare cells for later metal-only
+fixes (see Spare cells). The sign-off state of each layout is in the release
+notes, and so is what changed for chip integration in each release. The block
+will be laid out again, so the figures are kept in tables to be renewed with
+each layout. The tables of ports, scan pins, supply straps and clock paths are
+generated from the committed views: after ``make views``,
+``python3 doc/view_tables.py`` writes them again.
 
 Hand-off views
 --------------
 
-The hand-off of release 1.2 is route 9 with ECO 1, the skipped-window fix
-made on route 9's routed database. ``make eco1-handoff`` writes every view of
-that layout into ``build/eco1/handoff``, and the abstract, the timing models,
-the standalone SDC and the timing summaries are also committed in
-``views/eco1/``. The sign-off command checks that they equal the ones just
-built. Route 9's own views, as released in 1.1, stay in ``views/route9/``
-(``make handoff``, ``build/handoff``). The abstract is the same file in both,
-so the outline, the pins and the obstructions did not change.
+The hand-off of release 1.3 is route 10. ``make handoff`` writes every view
+of that layout into ``build/handoff``, and ``make views`` copies the
+abstract, the timing models, the standalone SDC and the timing summaries into
+``views/route10/``, where they are committed. The sign-off command checks
+that they equal the ones just built. The views of earlier releases stay at
+their release commits. Release 1.2 is commit 5116806, with the views of
+route 9 with ECO 1 in ``views/eco1/`` and those of route 9 in
+``views/route9/``.
+
+Route 10's abstract is the same file as release 1.2's. A ``diff`` of
+``views/route10/sicd.lef`` against ``views/route9/sicd.lef`` of commit
+5116806 (which equals ``views/eco1/sicd.lef`` there) finds no difference at
+all, so the outline, every PIN section, the supply straps and the
+obstructions are exactly as before. The pins of route 10 are placed from a
+table generated from that abstract (``flow/freeze_pins.py``,
+``flow/pins.tcl``), and a chip floorplan made for release 1.2 takes route 10
+without a change.
+
+The sign-off run of route 10 gave SIGNOFF PASS, with 30 checks passed and
+without the release bars (``--release``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (route 10)
+     - Value
+     - Source
+   * - Worst setup slack, SS
+     - +45.6 ps
+     - sign-off
+   * - Worst hold slack, FF, TT, SS
+     - +0.85, +3.2, +4.1 ps
+     - sign-off
+   * - Placed cells
+     - 51,527 (49,587 functional and 1,940 spare)
+     - sign-off, flow summary
+   * - Flops on scan chains
+     - 12,250
+     - sign-off, scan stitch
+   * - Cell area, utilization
+     - 8,970 um2, 57.6%
+     - sign-off
 
 .. list-table::
    :header-rows: 1
@@ -40,31 +74,32 @@ so the outline, the pins and the obstructions did not change.
      - File
      - Contents
    * - Layout
-     - ``build/eco1/handoff/sicd.gds``
+     - ``build/handoff/sicd.gds``
      - routed block with the kit's cell layouts, top cell ``sicd``
    * - Abstract
-     - ``views/eco1/sicd.lef``
+     - ``views/route10/sicd.lef``
      - outline, signal pins, supply straps and obstructions
    * - Timing models
-     - ``views/eco1/sicd_SS.lib``, ``views/eco1/sicd_TT.lib``, ``views/eco1/sicd_FF.lib``
+     - ``views/route10/sicd_SS.lib``, ``views/route10/sicd_TT.lib``,
+       ``views/route10/sicd_FF.lib``
      - one model per corner, functional mode (see below)
    * - Netlist
-     - ``build/eco1/handoff/sicd.v``
-     - routed netlist with the scan chains stitched, the clock tree and the
-       hold buffers
+     - ``build/handoff/sicd.v``
+     - routed netlist with the scan chains stitched, the clock tree, the
+       hold buffers and the spare cells
    * - Parasitics
-     - ``build/eco1/handoff/sicd.spef``
+     - ``build/handoff/sicd.spef``
      - extracted from the routed block with the kit's single set of wire values
    * - Constraints
-     - ``build/eco1/handoff/sicd_func.sdc``, ``build/eco1/handoff/sicd_shift.sdc``
+     - ``build/handoff/sicd_func.sdc``, ``build/handoff/sicd_shift.sdc``
      - the block's SDC of each mode, as used for sign-off
    * - Standalone constraints
-     - ``views/eco1/sicd_func_SS.sdc``, ``views/eco1/sicd_func_FF.sdc``,
-       ``views/eco1/sicd_shift_SS.sdc``, ``views/eco1/sicd_shift_FF.sdc``
+     - ``views/route10/sicd_func_SS.sdc``, ``views/route10/sicd_func_FF.sdc``,
+       ``views/route10/sicd_shift_SS.sdc``, ``views/route10/sicd_shift_FF.sdc``
      - each mode's SDC at SS and FF with the port budgets written as plain
        delays at the ``clk`` port (views notes, section SDC)
    * - Timing reports
-     - ``build/eco1/handoff/reports/``, summaries in ``views/eco1/timing/``
+     - ``build/handoff/reports/``, summaries in ``views/route10/timing/``
      - setup at SS and hold at FF in both modes on the extracted wires: worst
        paths, the port paths of every interface, and clock latency and skew
        at the port registers
@@ -110,7 +145,7 @@ done on the netlist and parasitics with the shift SDC.
 
 The SRAMs have a typical view only, and it is read at every corner, so arcs
 that pass through an SRAM carry typical values in the SS and FF models too. The
-model's ``area`` attribute (20,838 um2) is not the footprint. The footprint is
+model's ``area`` attribute (21,009 um2) is not the footprint. The footprint is
 the abstract's outline, 38,457 um2.
 
 Outline and pins
@@ -242,14 +277,14 @@ registers, on purpose, to help their hold.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ECO 1, SS)
+   * - Figure (route 10, SS, sign-off)
      - Value
    * - Insertion delay, clk pin to the registers' mean
-     - 257.8 ps
+     - 239.5 ps
    * - Skew over all registers
-     - 42.2 ps
+     - 50.2 ps
    * - Skew over the registers at the ports
-     - 26.1 ps
+     - 25.2 ps
 
 The timing models carry the tree as clock-tree path delays from the pin,
 given here for a rising edge with a transition of 20 ps at the pin. The skew
@@ -269,32 +304,32 @@ gates, and the spread between the models' earliest and latest paths is wider.
      - Minimum period (ps)
    * - ``sicd_SS.lib``
      - 0.63 V, 100 C
-     - 7.79
-     - 163.4
-     - 279.1
-     - 988.0
+     - 9.15
+     - 134.8
+     - 247.7
+     - 959.5
    * - ``sicd_TT.lib``
      - 0.70 V, 25 C
-     - 7.97
-     - 124.5
-     - 210.1
-     - 710.4
+     - 9.33
+     - 103.3
+     - 185.3
+     - 689.7
    * - ``sicd_FF.lib``
      - 0.77 V, 0 C
-     - 8.24
-     - 101.9
-     - 171.0
-     - 557.7
+     - 9.61
+     - 84.8
+     - 151.1
+     - 545.1
 
 .. end generated clock
 
 The block was timed with ``clk`` driven by a BUFx4_ASAP7_75t_L, the driving
 cell of its SDC. We ask for a transition of at most 40 ps at the pin. The
-models accept up to about 307 ps, but the latency grows with the transition
-(at SS the latest path is 4.0 ps longer at 40 ps than at 20 ps).
+models accept up to about 308 ps, but the latency grows with the transition
+(at SS the latest path is 4.2 ps longer at 40 ps than at 20 ps).
 
 The port budgets of both neighbours are counted from the mean clock arrival at
-the block's registers, not from the pin. At SS that point lies 257.6 ps after
+the block's registers, not from the pin. At SS that point lies 239.5 ps after
 the edge at ``clk``. A channelizer register clocked at the same moment as the
 block's registers has the whole 400 ps of its budget. If the chip's tree clocks
 the channelizer 30 ps earlier than that, the channelizer gains 30 ps of setup
@@ -356,12 +391,12 @@ first-beat and the restart flag. Neither may act on ``smp_tready`` or
 Scan
 ----
 
-Every flop of the block is on one of 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. The chains hold 765 to 767 flops, which makes 12,250 in all
-(ECO 1, scan shift check). A load therefore takes 767 shift cycles, 7.67 us
-at 100 MHz. Chain i runs through the i-th of sixteen
-upright stripes of the core, counted from the west, and its two ports stand
-together below that stripe.
+Every functional flop of the block is on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``. The chains hold 765 to 767 flops, which
+makes 12,250 in all (route 10, scan stitch). A load therefore takes 767 shift
+cycles, 7.67 us at 100 MHz. The 97 spare flops are on no chain (see Spare
+cells). Chain i runs through the i-th of sixteen upright stripes of the core,
+counted from the west, and its two ports stand together below that stripe.
 
 .. begin generated scan
 
@@ -449,10 +484,11 @@ functional mode with ``scan_en`` low, and the block is timed for it at
 The scan flops have an inverted output only, and each takes the previous one's
 output as its scan input, so a chain inverts its data once for each flop and
 once for each inverter that timing repair put on a chain net. The scan shift
-check accepts either polarity and prints each chain's. In route 9 and in
-ECO 1, chains 0, 2, 4, 6, 9, 11, 13 and 15 invert and the others pass their
-data true (``make checks`` on both layouts). Each layout can change this, so the test pattern setup must take
-the polarities from the netlist that it uses.
+check accepts either polarity and prints each chain's. In route 10, as in
+route 9 and ECO 1, chains 0, 2, 4, 6, 9, 11, 13 and 15 invert and the others
+pass their data true (scan shift check on route 10's netlist). Each layout can
+change this, so the test pattern setup must take the polarities from the
+netlist that it uses.
 
 Supplies and routing over the block
 -----------------------------------
@@ -508,20 +544,20 @@ grid therefore has what the block leaves, measured at the straps.
      - Static drop
      - Source
    * - Block, from its M9 straps to the worst cell
-     - 1.06% (6.7 mV at 0.63 V)
-     - ECO 1, estimate
+     - 1.06% on VSS (6.7 mV at 0.63 V), 0.99% on VDD (6.2 mV)
+     - route 10, sign-off, estimate
    * - Chip grid, up to the block's M9 straps
-     - at most 0.94% (5.9 mV at 0.63 V)
+     - at most 0.94% on VSS (5.9 mV at 0.63 V), 1.01% on VDD (6.4 mV)
      - 2% less the block's figure
    * - Power of one instance
-     - 69.3 mW at SS, about 110 mA at 0.63 V
-     - ECO 1, estimate
+     - 69.1 mW at SS (55.4 mW SRAMs, 13.6 mW logic), about 110 mA at 0.63 V
+     - route 10, sign-off, estimate
    * - Power of sixteen instances
-     - 1,109 mW at SS
-     - ECO 1, estimate
+     - 1,105 mW at SS
+     - route 10, sign-off, estimate
 
 The block's sign-off holds it to 2% on its own, so a later layout may take more
-of the budget than ECO 1 did, and the chip grid's share must be worked out
+of the budget than route 10 does, and the chip grid's share must be worked out
 again from each layout's figure. The drop is computed at the slow corner
 with the testbench's sustained workload as activity.
 
@@ -584,7 +620,38 @@ The decoder has six rules to keep:
   new run, with both flags set.
 - It does not hold ``soft_tready`` low for 65,536 window periods or more. A
   hold of one whole window period can already make the block skip a window,
-  which then gets a status packet of its own without a search (release 1.2).
+  which then gets a status packet of its own without a search (since release
+  1.2).
+
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a small fix found
+after masks changes metal only (Huesca-SICD specification, section Spare
+cells). There are 1,940 of them, in 97 clusters of 20 LVT cells on an 18 um
+grid over the standard-cell area, 213.6 um2 in all (route 10, floorplan
+check). Each cluster holds four inverters, two AO32, one each of AOI21, OAI21,
+AO21, AND2, OR2, NAND2, NOR2, AOI22 and XNOR2, a BUFx4, a scan flop, a clock
+gate and a tie-high and a tie-low cell.
+
+Every input of a cluster is tied to the cluster's own tie-low cell, and every
+output but that cell's is open. The spares therefore hold no state, take no
+clock and connect to no port, and the spare flops are on no scan chain. They
+add nothing to the abstract, which is release 1.2's, and no arc to the timing
+models. They are in the GDS and the netlist as fixed cells named
+``spare_<cluster>_<kind>`` (for example ``spare_c07_nand2``), so the chip's
+LVS sees them like any other cell. The flow counts them apart from the 49,587
+functional cells.
+
+A metal-only fix takes the free spares nearest to the logic that it changes,
+cuts their inputs from the tie cell and joins them to the logic. Only the
+metal and via layers change. The base layers, the placement, the outline and
+the pins stay as route 10 has them, and the fix's own sign-off configuration
+holds them there. The abstract, the pins and the timing models can then change
+only through the fix's own logic, for example a timing arc of a port whose
+path the fix passes through, and such a fix comes with renewed views. A fix
+too large for the spares near it (ECO 1 was one) is made as a functional ECO,
+with new cells in the base layers.
 
 Estimates
 ---------

@@ -29,6 +29,81 @@ clone shows a release only by the commit in this table.
        on route 9, and on the ECO layout in a run of its own after the first
        was killed for lack of memory, own checks pass on both layouts
        (release 1.2 run record)
+   * - 1.3
+     - pending
+     - route 10
+     - release run pending
+
+Release 1.3
+-----------
+
+Release 1.3 is a base layout for metal-only fixes. Its function is release
+1.2's: ECO 1's RTL and testbench patches are folded into the RTL and the
+testbench, and the folded RTL synthesizes to the netlist that release 1.2's
+ECO configuration named as its reference, by checksum (``eco/README.rst``).
+The block is laid out anew as route 10, in the 1.1 outline with route 9's
+SRAM places and pins, and carries 97 clusters of 20 spare cells
+(specification, section Spare cells). The run record is
+``runs/signoff_route10.rst`` and the release run's ``runs/release_1.3.rst``.
+
+What changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline, the pins and the abstract are unchanged:
+  ``views/route10/sicd.lef`` equals release 1.2's abstract byte for byte.
+  The floorplan now places the pins from a table written from that
+  abstract, so a new netlist cannot move them.
+- The function at the ports is release 1.2's, skipped windows included.
+- The timing models, the standalone SDC and the timing summaries are new,
+  from route 10 (``views/route10/``).
+- The block carries 1,940 spare cells, all LVT, with every input tied low
+  through a tie cell of its cluster and every output open. They change
+  nothing at the ports. A later fix that uses them changes only the metal
+  layers, and with them the block's GDS, netlist, SPEF and timing views, but
+  not its base layers, outline or pins (integration notes, section Spare
+  cells).
+
+1.2 against 1.3
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (route 9 with ECO 1)
+     - Release 1.3 (route 10)
+   * - Functional cells, spare cells
+     - 50,145, none
+     - 49,587, 1,940
+   * - Cell area
+     - 8,827 um2
+     - 8,970 um2, 213.6 um2 of it spares
+   * - Worst setup slack, SS
+     - +24.9 ps
+     - +45.6 ps
+   * - Worst hold slack, FF, TT, SS
+     - +2.2, +6.3, +10.6 ps
+     - +0.85, +3.2, +4.1 ps
+   * - Hold buffers
+     - 411
+     - 577
+   * - Power at SS, all, SRAMs, logic (estimate)
+     - 69.3, 55.4, 13.9 mW
+     - 69.1, 55.4, 13.6 mW
+   * - Sign-off command
+     - SIGNOFF PASS with ``--release`` on both configurations
+     - SIGNOFF PASS (30 checks) in the project's folder; the release run's verdict is in the release 1.3 run record
+   * - Flow, synthesis to GDS and final reports
+     - 657 s for route 9 and 424 s for ECO 1
+     - 585 s
+
+The figures of release 1.3 come from route 10's sign-off run and flow
+reports (``runs/signoff_route10.rst``). Setup slack is 20.7 ps better than
+with ECO 1, whose compare of window numbers led into the decoded-lag list on
+route 9's placement. Hold slack at FF is 1.35 ps lower, because repair stops
+at zero on sign-off's reading. The hold buffers went up by 166, within the
+spread that the layouts of the same logic show (Huesca-SICD specification,
+section Known limitations).
 
 Release 1.2
 -----------

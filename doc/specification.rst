@@ -1190,31 +1190,31 @@ the port budgets count from the register nearest the mean on those wires
 (``runs/clock_structure.rst``). The post-route ECO stage mends what still
 misses on the extracted wires (``runs/eco_stage.rst``).
 
-.. list-table:: Clock tree (route 9)
+.. list-table:: Clock tree (route 10)
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Flops
-     - 12,250
-     - route 9
+     - 12,250 functional flops (spare flops are not clocked)
+     - route 10
    * - Clock tree buffers
-     - 861
-     - route 9, area record of release 1.1
+     - 552 built by the tree, and one BUFx4 for each SRAM
+     - route 10, clock tree stage
    * - Insertion delay at SS, clk to the registers' mean
-     - 257.6 ps
-     - route 9, sign-off
+     - 239.5 ps
+     - route 10, sign-off
    * - Skew at SS, all registers and port registers
-     - 42.2 ps and 26.3 ps
-     - route 9, sign-off
+     - 50.2 ps and 25.2 ps
+     - route 10, sign-off
    * - Hold buffers
-     - 411 (396 behind the tree, the rest at global routing and in the ECO)
-     - route 9
+     - 577 (576 behind the tree, one in the ECO stage)
+     - route 10
 
-The hold misses that remain behind the tree (166 endpoints before repair in
-route 9) are led by the ``renc_tdata`` inputs and the arbiter's read word into
-the re-estimation's queue. After the shared branches, the step tries an
+The hold misses that remain behind the tree (210 endpoints before repair in
+route 10, 166 in route 9) are led by the ``renc_tdata`` inputs, and in some
+layouts by the arbiter's read word into the re-estimation's queue. After the shared branches, the step tries an
 earlier tree net for each gate that launches one of the 20 worst setup paths
 and keeps a move only if it raises the setup WNS by 1 ps without losing hold
 TNS (``runs/clock_structure.rst``). No move was kept on the layouts of 1.1.
@@ -1237,7 +1237,7 @@ the hold check on each scan input sees the skew of one leaf instead of that
 between two branches (``runs/clock_tree_hold.rst``). scan_en reaches its loads
 through a tree of BUFx4 buffers with 48 loads on each leaf buffer.
 
-.. list-table:: Scan chains (route 9)
+.. list-table:: Scan chains (route 10)
    :header-rows: 1
 
    * - Figure
@@ -1250,7 +1250,7 @@ through a tree of BUFx4 buffers with 48 loads on each leaf buffer.
    * - Chain length
      - 765 to 767 flops
    * - scan_en tree
-     - 2 levels, 271 buffers
+     - 2 levels, 268 buffers
    * - Shift
      - 100 MHz, 767 cycles for one load
 
@@ -1380,6 +1380,14 @@ runs. No test hides any of them.
 - The RTL assertions assume that the flops start from a known value or X.
   Started from random values, some of them fire on the first edge, before the
   reset has acted.
+- The number of hold buffers moves with each layout of the same logic, from
+  372 to 828 after the clock tree over the five layouts of release 1.3's
+  work, because the tree builder balances the large gated branches against
+  the free tree differently each time (``runs/signoff_route10.rst``). Route
+  10 has 577 in all.
+- The spares within the reach of one place carry a fix of a few state bits
+  and their logic. A larger fix, such as ECO 1, needs new cells in the base
+  layers (Spare cells).
 
 From release 1.2, a window that becomes ready while an earlier one is still
 waiting is reported as a skipped window (Window) instead of being lost, as it

@@ -11,8 +11,8 @@ from collections import OrderedDict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-LEF = ROOT / "views" / "eco1" / "sicd.lef"
-LIBERTY = ROOT / "views" / "eco1" / "sicd_{}.lib"
+LEF = ROOT / "views" / "route10" / "sicd.lef"
+LIBERTY = ROOT / "views" / "route10" / "sicd_{}.lib"
 CORNERS = ("SS", "TT", "FF")
 NOTES = ROOT / "doc" / "integration.rst"
 

@@ -10,72 +10,66 @@ burst that the decoder returns with a good CRC, so that weaker bursts show in
 the next search. The block is hardened flat on ASAP7 at 1.0 GHz with ten SRAM
 macros, and the gateway die carries sixteen of them.
 
-![Routed layout](runs/sicd_eco1_routed.png)
+![Routed layout](runs/sicd_routed.png)
 
-Route 9 with ECO 1, the layout of release 1.2 (`make eco1-picture`). It is
-route 9 of release 1.1 with the skipped-window fix built into its routed
-database. The banks stand in a row along the north edge, the two small SRAMs
-on the east edge, and the logic fills the south.
+Route 10, the layout of release 1.3 (`make routed_picture`). The banks stand
+in a row along the north edge, the two small SRAMs on the east edge, and the
+logic fills the south. Clusters of spare cells stand on an 18 um grid over
+the logic and in the channels.
 
-**Status: released as 1.2, signed off on both layouts.** Releases are named by commit, and the
-repository carries no tags:
+**Status: route 10 signed off, SIGNOFF PASS (30 checks), own checks pass; release 1.3's release run is pending.** Releases are named by commit, and the repository
+carries no tags:
 
 | Release | Commit | Layout | Release run |
 | --- | --- | --- | --- |
 | 1.0 | ec2fdbb | route 8 | `runs/release_1.0.rst`: SIGNOFF PASS with `--release` |
 | 1.1 | 79e5782 | route 9 | `runs/release_1.1.rst`: not signed off, SIGNOFF FAIL with `--release` on the one open item (29 checks passed), own checks pass but the hand-off SDC check |
 | 1.2 | 5116806 | route 9 with ECO 1 | `runs/release_1.2.rst`: route 9 SIGNOFF PASS with `--release` (31 checks), own checks pass on both layouts; the ECO configuration's `--release` run was killed for lack of memory beside route 9's and then gave SIGNOFF PASS run alone in the same clone |
+| 1.3 | pending | route 10 | release run pending (`runs/signoff_route10.rst` has route 10's own sign-off run) |
 
-Release 1.2 signs off release 1.1's layout as it stands, now that the
-testbench judges no soft beat before the ports have closed after power-up
-(`runs/signoff_route9.rst`, section Release 1.2), and fixes a lost window
-(design review R25) by a functional ECO on route 9's routed database. The
-RTL of 1.1 stays frozen, and the fix is a patch in `eco/` that make applies
-to a copy, synthesizes, and builds into the routed database by query
-(`eco/README.rst`, `runs/eco1_stage.rst`). The hand-off views come from the
-ECO layout (`views/eco1/`), and route 9's stay in `views/route9/`. The ECO
-configuration's whole sign-off run passed every check but the record, whose
-figures it then wrote (`runs/eco1_stage.rst`), but its run with `--release`
-in the release run was killed for lack of memory, because the two sign-off
-runs went side by side. Run alone in the same clone, on the same build, it
-gave SIGNOFF PASS. The release target now runs the two one after the other.
+Release 1.3 is a base layout ready for metal-only fixes. ECO 1 of release
+1.2 is folded into the RTL and testbench, whose synthesized netlist equals
+the ECO's reference netlist (`eco/README.rst`). The block is laid out anew
+as route 10 in the 1.1 outline, with route 9's SRAM places and pins (the
+abstract equals release 1.2's byte for byte), and with 97 clusters of 20
+spare cells placed by `flow/spares.tcl` (specification, section Spare
+cells). The run record is `runs/signoff_route10.rst`. Release 1.2's ECO
+targets, patches and views stay at its commit.
 
 ## Targets and measured results
 
-The figures come from the ECO layout (route 9 with ECO 1, built by
-`make eco1` at commit 9af4b8a in `build/eco1/run`, sign-off run of
-`signoff/sicd_eco1.toml` in `build/signoff/sicd-eco1`, recorded in
-`runs/signoff.csv` and `runs/eco1_stage.rst`) unless the row says otherwise.
-Route 9's own figures, as signed off in release 1.2, are in
-`runs/signoff_route9.rst`.
+The figures come from route 10 (`make final` at commit e1bd395 in
+`build/flow/run`, sign-off run of `signoff/sicd.toml` in
+`build/signoff/sicd`, recorded in `runs/signoff.csv` and
+`runs/signoff_route10.rst`) unless the row says otherwise.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | met, worst setup slack +24.9 ps (route 9: +39.1 ps) | ECO 1 |
-| Hold at SS, TT and FF | 8 ps uncertainty | met, +2.2 ps at FF, +6.3 ps at TT, +10.6 ps at SS, in both modes | ECO 1 |
-| Placed cells | about 50,000 | 50,145 (route 9: 49,821; 411 hold buffers) | ECO 1 |
-| ECO goals | at most 700 cells added, 300 removed, 200 resized, 100 moved, 1,500 nets rerouted (`eco/README.rst`) | 478, 154, 0, 0 and 978 | ECO 1 (goals and frozen checks) |
-| Frozen | pins, pin order, outline, placement and clock tree of route 9 kept | kept, with the 132 removed cells and 22 renamed registers excepted | ECO 1 (frozen check) |
-| Cell area | about 11% below release 1.0 | 8,827 um2 (route 9: 8,798 um2; release 1.0: 9,920 um2) | ECO 1, sign-off figures |
-| Hold buffers | about 2,000 at most, within about 20% over the layouts that follow | 411; 396 to 1,050 after clock repair over the layouts of 1.1, so not within 20% | route 9, `runs/clock_structure.rst` |
+| Clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | met, worst setup slack +45.6 ps (route 9: +39.1 ps) | route 10, sign-off |
+| Hold at SS, TT and FF | 8 ps uncertainty | met, +0.85 ps at FF, +3.2 ps at TT, +4.1 ps at SS, in both modes | route 10, sign-off |
+| Placed cells | about 50,000 | 49,587 functional cells and 1,940 spare cells, 51,527 in all (route 9: 49,821; route 9 with ECO 1: 50,145) | route 10, sign-off and `final.summary` |
+| Spare cells | clusters of the planned mix within 20 um of every functional cell (specification, Spare cells) | 97 complete clusters, 1,940 cells, 213.6 um2; farthest functional cell 18.6 um; every input tied, none moved | route 10, `make check-floorplan` |
+| Cell area | about 11% below release 1.0 | 8,970 um2 with 213.6 um2 of spares (route 9: 8,798 um2; release 1.0: 9,920 um2) | route 10, sign-off |
+| Hold buffers | about 2,000 at most, within about 20% over the layouts that follow | 577 (576 after the clock tree); 372 to 828 after the tree over the five layouts of this work, so not within 20% | route 10, `runs/signoff_route10.rst` |
 | ENGINES | 32 to 64, nearest 50,000 cells | 32 | `runs/first_synthesis.rst`, commit d9c3209 |
-| Burst busy cycles | at most 5,000 | 2,602 | ECO 1's sign-off run (bench) |
-| Window cycles | at most 364,000 | 92,043 | ECO 1's sign-off run (bench) |
-| Bench | bit-exact against the model | 12 of 12 runs pass on the patched RTL and bench, and on release 1.1's | both sign-off runs |
-| Gate-level runs | every run on both netlists, from all ones and three random starts | all pass, on both layouts | both sign-off runs |
-| SLVT share | at most 32% of cells | 5.6% (2,784 of 50,145 cells) | ECO 1, `make checks-eco1` |
-| Outline | die area at most 39,766 um2 (locked limit `die_area_um2`); 1.5:1, 56% utilization, fixed at RTL freeze | die 240.192 x 160.110 um (38,457 um2), core 236.952 x 156.870 um (37,171 um2), 55.8% at the freeze | commit 7277b00, held by the limit and the goals on both layouts |
-| Pin edges | smp west, soft and renc east, clock, reset and scan south | held, abstract unchanged by the ECO | ECO 1, `make checks-eco1` |
-| Layers | signals M1 to M7, supplies up to M9 | held | ECO 1 (routing check, and the floorplan check on the routed DEF) |
-| Static IR drop | 2% per rail | 1.06% at SS (estimate: SRAM power from the limits) | ECO 1 |
-| Power at SS | reported | 69.3 mW: 55.4 mW SRAMs, 13.9 mW logic | ECO 1 |
-| Stall path | one cycle, no multicycle exception | no exception; worst setup slack +216.8 ps at SS, extracted | ECO 1, `make checks-eco1` |
-| Scan | every flop on 16 balanced chains | 16 chains, 765 to 767 flops, all 12,250 flops shift | ECO 1, `make checks-eco1` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches, no exclusion | ECO 1's sign-off run |
-| Mutants | 85% of all and 70% of control mutants caught | 93% (28 of 30) and 90% (18 of 20) on the patched RTL; 97% and 90% on route 9's | both sign-off runs |
-| Clock skew, insertion | sign-off limits | 42.2 ps, 257.8 ps at SS; port registers within 26.1 ps | ECO 1 |
-| Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/eco1/` equal to `make eco1-handoff`'s; standalone SDC within 0.001 ps on all 1,686 port endpoints (1.51 ps in release 1.1, `runs/handoff_sdc.rst`) | ECO 1 (rebuilt check, `make checks-eco1`) |
-| Sign-off command | SIGNOFF PASS | route 9: PASS with `--release`, 31 checks (release run); ECO 1: PASS with `--release`, run alone after the release run's side-by-side run was killed for lack of memory | `runs/release_1.2.rst`, `runs/eco1_stage.rst` |
+| Burst busy cycles | at most 5,000 | 2,602 | route 10's sign-off run (bench) |
+| Window cycles | at most 364,000 | 92,043 | route 10's sign-off run (bench) |
+| Bench | bit-exact against the model | 12 of 12 runs pass | route 10's sign-off run |
+| Gate-level runs | every run on both netlists, from all ones and three random starts | all pass | route 10's sign-off run |
+| SLVT share | at most 32% of cells | 5.1% of all 51,527 cells, 5.3% of the 49,587 functional cells | route 10, `make checks` |
+| Outline | die area at most 38,458 um2 (locked limit `die_area_um2`); 1.5:1, 56% utilization, fixed at RTL freeze | die 240.192 x 160.110 um (38,457 um2), core 236.952 x 156.870 um (37,171 um2), 55.7% at the freeze, spares add 0.57 points | route 10, limit and goals; `make check-floorplan` |
+| Pins | route 9's pins and pin order; smp west, soft and renc east, clock, reset and scan south | abstract equal to release 1.2's byte for byte | route 10, `views/route10/sicd.lef` |
+| Layers | signals M1 to M7, supplies up to M9 | held | route 10 (routing check, and the floorplan check on the routed DEF) |
+| Static IR drop | 2% per rail | 1.06% at SS (estimate: SRAM power from the limits) | route 10, sign-off |
+| Power at SS | reported | 69.1 mW: 55.4 mW SRAMs, 13.6 mW logic (estimate) | route 10, sign-off |
+| Stall path | one cycle, no multicycle exception | no exception; worst setup slack +290.8 ps at SS, extracted | route 10, `make checks` |
+| Scan | every functional flop on 16 chains, lengths within two flops | 16 chains, 765 to 767 flops, all 12,250 functional flops shift; spare flops on no chain | route 10, `make checks` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches, no exclusion | route 10's sign-off run |
+| Mutants | 85% of all and 70% of control mutants caught | 93% (28 of 30) and 90% (18 of 20) | route 10's sign-off run |
+| Clock skew, insertion | sign-off limits | 50.2 ps, 239.5 ps at SS; port registers within 25.2 ps | route 10, sign-off |
+| Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/route10/` equal to `make handoff`'s; standalone SDC within 0.001 ps on all 1,686 port endpoints | route 10 (rebuilt check, `make checks`) |
+| Own checks on bad inputs | each own check fails on its bad input | every bad input failed its check: a mirrored bank, a signal wire on M8, an untied spare input, a moved spare, a cut chain, a cut reset, all cells SLVT, a third of the period with a multicycle stall, and a hand-off budget 5 ps longer | route 10, `make checks-faults` |
+| Sign-off command | SIGNOFF PASS | PASS, 30 checks (record written) | route 10, `runs/signoff_route10.rst` |
 
 ## Using it
 
@@ -85,27 +79,24 @@ The test command, which the landing check runs, is:
 
 It checks the locked limits, compares the model's cases with the committed
 ones, runs the testbench, coverage and mutants through the sign-off command,
-applies the ECO's patches to copies of the RTL and testbench and runs the
-ECO configuration's lock, design and bench checks, runs the flow through
-detailed placement, proves the placed netlist equal to the RTL, runs the
-early sign-off on the placed DEF and holds the placed design to the floorplan
-and scan targets. `make signoff` builds route 9 from the RTL to GDS, builds
-ECO 1 into its routed database, writes the hand-off views of both layouts,
-runs the sign-off command on both configurations, one after the other, and the
-project's own checks on each. Single stages run with `make synth`,
-`make place`, `make route`, `make eco` (timing on the extracted routed
-design and repair of what fails), `make final`, `make handoff`, `make eco1`
-(the functional ECO on route 9's routed database), `make eco1-handoff`,
-`make checks`, `make checks-eco1` and `make release` (both layouts, their
-hand-off views, the sign-off runs with the release bars and the own checks).
+runs the flow through detailed placement (spare cells included), proves the
+placed netlist equal to the RTL, runs the early sign-off on the placed DEF and
+holds the placed design to the floorplan, spare and scan targets.
+`make signoff` builds route 10 from the RTL to GDS, writes its hand-off
+views, runs the sign-off command and then the project's own checks. Single
+stages run with `make synth`, `make place`, `make route`, `make eco` (timing
+on the extracted routed design and repair of what fails), `make final`,
+`make handoff`, `make checks`, `make checks-faults` (each own check on a bad
+input) and `make release` (the sign-off run with the release bars and the own
+checks).
 
 The sign-off command `signoff` must be on the path, and only its SIGNOFF PASS
 counts as signed off. The synthesis, layout, simulation and equivalence tools,
 their versions and the step each one runs are listed in `tools/README.rst`.
-Python 3 with numpy runs the model, and the ECO's cone compare uses z3.
-The landing check (`.ci/run`) installs make, Python 3 with pip, numpy,
-Verilator and Yosys where they are missing, and stops with a message when
-a command that no package provides is missing (`make tool-check`).
+Python 3 with numpy runs the model. The landing check (`.ci/run`) installs
+make, Python 3 with pip, numpy, Verilator and Yosys where they are missing,
+and stops with a message when a command that no package provides is missing
+(`make tool-check`).
 
 ## Layout of the repository
 
@@ -121,34 +112,33 @@ a command that no package provides is missing (`make tool-check`).
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records and the layout pictures |
-| `views/` | hand-off abstract, timing models, SDC and timing summaries (generated), one folder for each layout (`route9/`, `eco1/`) |
+| `views/` | hand-off abstract, timing models, SDC and timing summaries of route 10 (generated, `route10/`) |
 | `checks/` | the project's own checks and their notes |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface description and the design reviews
-(rows R1 to R31), the reference model, the RTL at full size, the testbench
-(twelve runs bit-exact, mutant bars met), constraints for both modes, the flow
-to GDS with scan, a clock tree that hangs directly talking clock gates on one
-net, repair aimed at sign-off's timing and a two-round post-route ECO stage,
-a functional ECO stage that builds an RTL patch into the routed database, the
-hand-off views (abstract, timing models, a standalone SDC per mode and
-corner, timing summaries) of both layouts, the project's own checks, each
-seen to fail on a bad input, the area recovery of release 1.1 and the
-skipped-window fix of release 1.2.
+(rows R1 to R40), the reference model, the RTL at full size with ECO 1
+folded in, the testbench (twelve runs bit-exact, mutant bars met),
+constraints for both modes, the flow to GDS with scan and spare cells, a
+clock tree that hangs directly talking clock gates on one net, repair aimed
+at sign-off's timing and a two-round post-route ECO stage, the hand-off
+views, the project's own checks, each seen to fail on a bad input, the area
+recovery of release 1.1, the skipped-window fix of release 1.2 and the spare
+cells of release 1.3.
 
 Open:
 
-- Hold buffers moved between 396 and 1,050 after clock repair over the
-  layouts of 1.1, more than the 20% of the layout aim.
-- Hold slack at sign-off is +2.2 ps at FF, since repair stops at zero.
-- ECO 1 takes 14.2 ps of setup slack at SS, on the patch's compare of window
-  numbers into the decoded-lag list.
-- The ECO configuration's sign-off with `--release` passed in a run of its
-  own after the release run's was killed for lack of memory
-  (`runs/release_1.2.rst`); `make release` with the two runs in sequence has
-  not run whole.
-- `make checks-faults` was not run again on either layout of release 1.2.
+- Hold buffers move with each layout of the same logic: 372 to 828 after the
+  clock tree over the five layouts of release 1.3's work (route 10: 576,
+  route 9: 396), more than the 20% of the layout aim. The cause and two
+  tries at it are in `runs/signoff_route10.rst`.
+- Hold slack at sign-off is +0.85 ps at FF, since repair stops at zero.
+- The metal-only ECO that uses the spares is planned (specification, section
+  Spare cells) but its scripts are not written. ECO 1's stage scripts must
+  change first (`eco/README.rst`).
+- The spares near one place carry a fix of a few state bits. A fix of ECO
+  1's size still needs new cells in the base layers.
 
 The design's known limitations are listed in the specification, section Known
 limitations.
