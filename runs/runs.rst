@@ -384,3 +384,53 @@ all stages.
      - 49,821 and 50,145 cells
      - 411
      - 5116806, a fresh clone beside the project's folder
+   * - Folded RTL, no spares, pin placer's pins (``signoff_route10.rst``)
+     - final reports
+     - +26.4 ps
+     - 0
+     - 0.0 ps
+     - 0
+     - 0
+     - 49,590 cells
+     - 563
+     - b6b467d, ``build/flow/run``
+   * - Spares, 84 clusters, pin placer's pins (trial)
+     - clock repair
+     - +18.4 ps
+     - 0
+     - +4.4 ps
+     - 0
+     -
+     - 50,131 and 1,680 spare cells
+     - 828 after the tree
+     - working tree over 743d857, ``build/flow/run_sp``
+   * - Trial 1 of route 10, 84 clusters, pins from release 1.2's abstract
+     - final reports
+     - +38.3 ps
+     - 0
+     - +2.9 ps
+     - 0
+     - 0
+     - 50,467 and 1,680 spare cells
+     - 1,088
+     - 241b6be, ``build/flow/run``
+   * - Route 10, 97 clusters, tie nets named after their cells
+     - sign-off stopped at the netlist reader (``rtl``, ``structure``, ``crossings``)
+     - +40.8 ps
+     - 0
+     - +0.3 ps
+     - 0
+     - 0
+     - 49,587 and 1,940 spare cells
+     - 577
+     - 7cd4d64, ``build/flow/run``
+   * - Route 10 (``signoff_route10.rst``)
+     - sign-off PASS, 30 passed, record written
+     - +40.8 ps (sign-off +45.6)
+     - 0
+     - +0.3 ps (sign-off +0.85)
+     - 0
+     - 0, then 0
+     - 51,527 cells (49,587 and 1,940 spare), 8,970 um2
+     - 577
+     - e1bd395, ``build/flow/run``

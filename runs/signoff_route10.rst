@@ -59,7 +59,7 @@ figures and hand-off views equal to the first build's.
 
    * - Figure
      - Route 9 (release 1.2 run)
-     - Folded RTL, no spares (743d857)
+     - Folded RTL, no spares (b6b467d)
      - Trial 1, 84 clusters
      - Route 10, 97 clusters
    * - Functional cells, spare cells
