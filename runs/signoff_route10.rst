@@ -14,7 +14,7 @@ What changed against route 9
 
 Pins
     The pin placer put 107 of the 208 signal pins elsewhere for the folded
-    netlist (a first layout of it without spares, from commit 743d857,
+    netlist (a first layout of it without spares, from commit b6b467d,
     compared with route 9's DEF). The pins had been frozen with the outline,
     so the floorplan now places them from a table that
     ``flow/freeze_pins.py`` wrote from release 1.2's abstract
