@@ -30,14 +30,16 @@ clone shows a release only by the commit in this table.
        was killed for lack of memory, own checks pass on both layouts
        (release 1.2 run record)
    * - 1.3
-     - pending
+     - 46dcc60
      - route 10
-     - release run pending
+     - ``make release`` from a fresh clone, route 10 rebuilt byte for byte,
+       SIGNOFF PASS with ``--release``, own checks pass (release 1.3 run
+       record)
 
 Release 1.3
 -----------
 
-Release 1.3 is a base layout for metal-only fixes. Its function is release
+Release 1.3 is commit 46dcc60, a base layout for metal-only fixes. Its function is release
 1.2's: ECO 1's RTL and testbench patches are folded into the RTL and the
 testbench, and the folded RTL synthesizes to the netlist that release 1.2's
 ECO configuration named as its reference, by checksum (``eco/README.rst``).
@@ -92,10 +94,10 @@ What changes for chip integration
      - 69.1, 55.4, 13.6 mW
    * - Sign-off command
      - SIGNOFF PASS with ``--release`` on both configurations
-     - SIGNOFF PASS (30 checks) in the project's folder; the release run's verdict is in the release 1.3 run record
+     - SIGNOFF PASS with ``--release`` (31 checks)
    * - Flow, synthesis to GDS and final reports
      - 657 s for route 9 and 424 s for ECO 1
-     - 585 s
+     - 492 s in the release run (2,823 s for the whole ``make release``)
 
 The figures of release 1.3 come from route 10's sign-off run and flow
 reports (``runs/signoff_route10.rst``). Setup slack is 20.7 ps better than

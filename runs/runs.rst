@@ -434,3 +434,13 @@ all stages.
      - 51,527 cells (49,587 and 1,940 spare), 8,970 um2
      - 577
      - e1bd395, ``build/flow/run``
+   * - Release 1.3, ``make release`` from a fresh clone (``release_1.3.rst``)
+     - SIGNOFF PASS with ``--release``, 31 passed; own checks pass
+     - +40.8 ps (sign-off +45.6)
+     - 0
+     - +0.3 ps (sign-off +0.85)
+     - 0
+     - 0, then 0
+     - 51,527 cells (49,587 and 1,940 spare), 8,970 um2
+     - 577
+     - 46dcc60, a fresh clone beside the project's folder

@@ -17,7 +17,7 @@ in a row along the north edge, the two small SRAMs on the east edge, and the
 logic fills the south. Clusters of spare cells stand on an 18 um grid over
 the logic and in the channels.
 
-**Status: route 10 signed off, SIGNOFF PASS (30 checks), own checks pass; release 1.3's release run is pending.** Releases are named by commit, and the repository
+**Status: released as 1.3, signed off.** Releases are named by commit, and the repository
 carries no tags:
 
 | Release | Commit | Layout | Release run |
@@ -25,7 +25,7 @@ carries no tags:
 | 1.0 | ec2fdbb | route 8 | `runs/release_1.0.rst`: SIGNOFF PASS with `--release` |
 | 1.1 | 79e5782 | route 9 | `runs/release_1.1.rst`: not signed off, SIGNOFF FAIL with `--release` on the one open item (29 checks passed), own checks pass but the hand-off SDC check |
 | 1.2 | 5116806 | route 9 with ECO 1 | `runs/release_1.2.rst`: route 9 SIGNOFF PASS with `--release` (31 checks), own checks pass on both layouts; the ECO configuration's `--release` run was killed for lack of memory beside route 9's and then gave SIGNOFF PASS run alone in the same clone |
-| 1.3 | pending | route 10 | release run pending (`runs/signoff_route10.rst` has route 10's own sign-off run) |
+| 1.3 | 46dcc60 | route 10 | `runs/release_1.3.rst`: route 10 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass |
 
 Release 1.3 is a base layout ready for metal-only fixes. ECO 1 of release
 1.2 is folded into the RTL and testbench, whose synthesized netlist equals
@@ -69,7 +69,7 @@ The figures come from route 10 (`make final` at commit e1bd395 in
 | Clock skew, insertion | sign-off limits | 50.2 ps, 239.5 ps at SS; port registers within 25.2 ps | route 10, sign-off |
 | Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/route10/` equal to `make handoff`'s; standalone SDC within 0.001 ps on all 1,686 port endpoints | route 10 (rebuilt check, `make checks`) |
 | Own checks on bad inputs | each own check fails on its bad input | every bad input failed its check: a mirrored bank, a signal wire on M8, an untied spare input, a moved spare, a cut chain, a cut reset, all cells SLVT, a third of the period with a multicycle stall, and a hand-off budget 5 ps longer | route 10, `make checks-faults` |
-| Sign-off command | SIGNOFF PASS | PASS, 30 checks (record written) | route 10, `runs/signoff_route10.rst` |
+| Sign-off command | SIGNOFF PASS | PASS with `--release`, 31 checks, in the release run; PASS, 30 checks, when the record was written | `runs/release_1.3.rst`, `runs/signoff_route10.rst` |
 
 ## Using it
 
