@@ -42,8 +42,10 @@ table generated from that abstract (``flow/freeze_pins.py``,
 ``flow/pins.tcl``), and a chip floorplan made for release 1.2 takes route 10
 without a change.
 
-The sign-off run of route 10 gave SIGNOFF PASS, with 30 checks passed and
-without the release bars (``--release``).
+The sign-off run of route 10 gave SIGNOFF PASS with 30 checks passed, and the
+release run of release 1.3 rebuilt route 10 byte for byte and gave SIGNOFF
+PASS with the release bars (``--release``, 31 checks, release 1.3 run
+record).
 
 .. list-table::
    :header-rows: 1

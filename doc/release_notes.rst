@@ -39,13 +39,13 @@ clone shows a release only by the commit in this table.
 Release 1.3
 -----------
 
-Release 1.3 is commit 46dcc60, a base layout for metal-only fixes. Its function is release
-1.2's: ECO 1's RTL and testbench patches are folded into the RTL and the
-testbench, and the folded RTL synthesizes to the netlist that release 1.2's
-ECO configuration named as its reference, by checksum (``eco/README.rst``).
-The block is laid out anew as route 10, in the 1.1 outline with route 9's
-SRAM places and pins, and carries 97 clusters of 20 spare cells
-(specification, section Spare cells). The run record is
+Release 1.3 is commit 46dcc60, a base layout for metal-only fixes. Its
+function is release 1.2's: ECO 1's RTL and testbench patches are folded into
+the RTL and the testbench, and the folded RTL synthesizes to the netlist that
+release 1.2's ECO configuration named as its reference, by checksum
+(``eco/README.rst``). The block is laid out anew as route 10, in the 1.1
+outline with route 9's SRAM places and pins, and carries 97 clusters of 20
+spare cells (specification, section Spare cells). The run record is
 ``runs/signoff_route10.rst`` and the release run's ``runs/release_1.3.rst``.
 
 What changes for chip integration
