@@ -30,3 +30,6 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
 # Commands of the steps that make test runs, which no package provides
 TEST_COMMANDS = gatesyn laypnr eqcheck
+
+# Four-state run on one thread, its build kept in a cache: $(call SIM_FOUR_STATE,CACHE_DIR,FILE_LIST,TOP,DEFINES)
+SIM_FOUR_STATE = $(SIM) --threads 1 --cache $(1) -f $(2) --top $(3) $(foreach define,$(4),-D $(define))
