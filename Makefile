@@ -8,6 +8,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
+include tb/campaign.mk
 
 .PHONY: all test bench mutants layout-checks ci tool-check signoff release lock clean
 

@@ -448,3 +448,45 @@ Liberty tables and a small equivalence proof of its own.
      - The table and the channel derivation are taken from the 1.1 outline as
        placed, with the row width left between the halos.
      - route 10's floorplan (SRAM places unchanged from route 9)
+   * - R41
+     - medium
+     - Random campaign, seeds 30 and 31 in their first draws: a hold entry
+       on window 1's first soft packet, while that window's search found no
+       peak (under a threshold of 260,388 in seed 30). The model held
+       nothing, yet still took window 2 to be skipped, and the block started
+       window 2 and had it overrun in its search (``skipped window 2, status
+       beat 0: searches expected 0 seen 1``). Model fault: it checked the
+       held iteration only when the window reached it.
+     - The model stops on a hold that names an iteration the window never
+       reaches, and the generator draws such a seed again. No directed case
+       changes.
+     - tests/cases/random_31 and random_30 through make cases-check;
+       make campaign SEEDS=1-400
+   * - R42
+     - low
+     - Random campaign, seed 1 in its first draw: a configuration packet of
+       14 beats sent right after the sample beat that made window 2 ready,
+       while window 2 was processed. The block counted it in window 2's
+       status packet, the model in window 3's (``status packet 2 (window 2)
+       beat 1: configuration errors expected 0 seen 1``). The block follows the
+       specification (the next status packet). The model, having no clock,
+       counts at the next window-ready, and its notes did not say so.
+     - The model's notes give the rule and its condition (Reference model,
+       Where the model chooses). The generator sends packets of the wrong
+       length only behind a wait entry, and good packets also in mid-window.
+     - tests/cases/random_1; make campaign SEEDS=1-400 (cfg_mid_window and
+       cfg_length bins)
+   * - R43
+     - low
+     - Random campaign, seed 217: the decoder held window 0's only soft
+       packet while three windows arrived, with soft_tready high 10% of the
+       time. Its answer came back between the status packets of window 0
+       and of skipped window 1, which counted it, where the model counts it
+       in window 3, the next window started (``status packet 1 (window 1)
+       beat 1: dropped packets expected 0 seen 1``). The block is right. The
+       model's reading holds only while the skipped windows' status packets
+       leave at once, which its notes did not say.
+     - The model's notes give the condition. A random case leaves a held soft
+       packet unanswered. The directed listed case keeps the answered one,
+       with soft_tready high.
+     - tests/cases/random_217; test=review (listed case)

@@ -790,12 +790,12 @@ CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, 
 
 # files
 
-def write_case(case, model_run, directory):
+def write_case(case, model_run, directory, header=HEADER):
     os.makedirs(directory, exist_ok=True)
 
     def write(name, digits, count, words):
         with open(os.path.join(directory, name), "w") as handle:
-            handle.write(HEADER + "\n")
+            handle.write(header + "\n")
             handle.write(f"{count:0{digits}x}\n")
             for word in words:
                 handle.write(f"{word:0{digits}x}\n")

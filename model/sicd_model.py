@@ -708,6 +708,9 @@ class Sicd:
             if not good:
                 break
 
+        # A hold on a soft packet that the window never sends holds nothing,
+        # so the windows that hold_flags took to be skipped would be started.
+        assert cut is None or status.overrun, "a hold names an iteration that the window never reaches"
         self.buffer_i[positions] = window_i
         self.buffer_q[positions] = window_q
         self.send_status(status, record)

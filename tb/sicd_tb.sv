@@ -66,6 +66,28 @@ module sicd_tb;
   int          fill_window = -1;
   int          header_stall = 0;
   string       review_cases = "stale,rank,residue,phase,skipped,listed";
+  string       case_root = "tests/cases";
+
+  // Random run. The bench draws its own settings from +seed, and starts its
+  // random streams again at every pass, so that a pass after a reset
+  // repeats the timing of the first one.
+  bit          random_run = 1'b0;
+  bit          cover_run = 1'b0;
+  int unsigned draw_state = 32'h7f4a_7c15;
+  int unsigned ready_seed;
+  int unsigned jitter_seed;
+  int unsigned fill_seed;
+  int unsigned gap_seed;
+  int unsigned length_seed;
+  int          renc_gap_max = 0;
+  int          fill_gap_max = 3;
+  int          fill_delay = 0;
+  bit          flood_drawn = 1'b0;
+  bit          reset_drawn = 1'b0;
+  int          reset_cycles = 10;
+  int          reset_point = -1;
+  bit          case_has_hold = 1'b0;
+  int          coverage_bins [string];
 
   // Clock and ports
   logic        clk = 1'b0;
@@ -91,6 +113,10 @@ module sicd_tb;
   logic        scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
+
+`ifdef SICD_PROBE
+  sicd_probe probe ();
+`endif
 
   sicd dut (
     .clk         (clk),
@@ -216,6 +242,124 @@ module sicd_tb;
   bit          stream_holding = 1'b0;
 
   // ------------------------------------------------------------------
+  // Coverage bins, printed by the random run and by any run with +cover
+  // ------------------------------------------------------------------
+
+  task automatic cover_hit(input string name);
+    if (!coverage_bins.exists(name))
+      fail($sformatf("coverage bin %s is not in the bench's list", name));
+    else
+      coverage_bins[name]++;
+  endtask
+
+  task automatic cover_init();
+    string fields [0:6];
+    string ends [0:2];
+    string counts [0:8];
+    string actions [0:7];
+    string delays [0:4];
+    string drops [0:4];
+
+    fields = '{"threshold", "carrier_kp", "carrier_kf", "timing_kt", "soft_scale", "iteration_limit", "decoder_timeout"};
+    ends = '{"min", "mid", "max"};
+    counts = '{"searches", "despread", "subtracted", "failed", "skipped", "dropped", "config_errors", "window_cycles",
+               "busy_cycles"};
+    actions = '{"plain_good", "plain_failed", "silent", "short", "twice", "unknown_first", "late", "after_close"};
+    delays = '{"1_9", "10_99", "100_999", "1000_9999", "10000_up"};
+    drops = '{"length", "other_epoch", "unknown_index", "duplicate", "after_close"};
+    foreach (fields[f])
+      foreach (ends[e])
+        coverage_bins[{"cfg_", fields[f], "_", ends[e]}] = 0;
+    foreach (ends[e]) begin
+      coverage_bins[{"cfg_preamble_", e == 0 ? "zeros" : e == 1 ? "mixed" : "ones"}] = 0;
+      coverage_bins[{"cfg_data_code_", e == 0 ? "zeros" : e == 1 ? "mixed" : "ones"}] = 0;
+    end
+    for (int n = 1; n <= 14; n++)
+      if (n != 10)
+        coverage_bins[$sformatf("cfg_length_%0d", n)] = 0;
+    foreach (counts[c])
+      coverage_bins[{"sat_", counts[c]}] = 0;
+    foreach (actions[a])
+      coverage_bins[{"answer_", actions[a]}] = 0;
+    foreach (delays[d])
+      coverage_bins[{"answer_delay_", delays[d]}] = 0;
+    foreach (drops[d])
+      coverage_bins[{"drop_", drops[d]}] = 0;
+    for (int n = 1; n <= 10; n++)
+      if (n != 9)
+        coverage_bins[$sformatf("renc_length_%0d", n)] = 0;
+    for (int n = 1; n <= 3; n++)
+      coverage_bins[$sformatf("skip_run_%0d", n)] = 0;
+    coverage_bins["cfg_reserved_set"] = 0;
+    coverage_bins["cfg_interleaved"] = 0;
+    coverage_bins["cfg_mid_window"] = 0;
+    coverage_bins["cfg_at_window_ready"] = 0;
+    coverage_bins["end_no_peak"] = 0;
+    coverage_bins["end_limit"] = 0;
+    coverage_bins["end_nothing_subtracted"] = 0;
+    coverage_bins["end_overrun"] = 0;
+    coverage_bins["end_skipped"] = 0;
+    coverage_bins["decoder_timeout_expired"] = 0;
+    coverage_bins["epoch_wrap"] = 0;
+    coverage_bins["flood"] = 0;
+    coverage_bins["fill"] = 0;
+    coverage_bins["smp_gap"] = 0;
+    coverage_bins["soft_ready_low"] = 0;
+    coverage_bins["renc_gap"] = 0;
+    coverage_bins["reset_random"] = 0;
+    coverage_bins["reset_single_cycle"] = 0;
+    coverage_bins["reset_first_access"] = 0;
+  endtask
+
+  task automatic cover_report();
+    foreach (coverage_bins[name])
+      $display("COVER %s %0d", name, coverage_bins[name]);
+  endtask
+
+  // Active configuration as the bench's own beats give it, at each window-ready
+  logic [63:0] shadow_words [0:9];
+  logic [63:0] active_words [0:9];
+  bit          after_ready = 1'b0;
+
+  task automatic reset_words();
+    for (int b = 0; b < 8; b++)
+      shadow_words[b] = 64'd0;
+    shadow_words[8] = {4'd0, 8'd1, 8'd0, 12'd0, 20'hFFFFF, 16'd0};
+    shadow_words[9] = 64'hFFFFF;
+    for (int b = 0; b < 10; b++)
+      active_words[b] = shadow_words[b];
+  endtask
+
+  function automatic string range_end(input longint value, input longint largest);
+    return value == 0 ? "min" : value == largest ? "max" : "mid";
+  endfunction
+
+  task automatic cover_config();
+    logic [63:0] fields;
+    bit          zeros;
+    bit          ones;
+
+    fields = active_words[8];
+    cover_hit({"cfg_threshold_", range_end(fields[35:16], 20'hFFFFF)});
+    cover_hit({"cfg_carrier_kp_", range_end(fields[39:36], 15)});
+    cover_hit({"cfg_carrier_kf_", range_end(fields[43:40], 15)});
+    cover_hit({"cfg_timing_kt_", range_end(fields[47:44], 15)});
+    cover_hit({"cfg_soft_scale_", range_end(fields[55:48], 255)});
+    cover_hit({"cfg_iteration_limit_", range_end(fields[59:56], 15)});
+    cover_hit({"cfg_decoder_timeout_", range_end(active_words[9][19:0], 20'hFFFFF)});
+    zeros = 1'b1;
+    ones = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      zeros &= active_words[b] == 64'd0;
+      ones &= active_words[b] == '1;
+    end
+    cover_hit({"cfg_preamble_", zeros ? "zeros" : ones ? "ones" : "mixed"});
+    cover_hit({"cfg_data_code_", fields[15:0] == 16'd0 ? "zeros" : fields[15:0] == 16'hFFFF ? "ones" : "mixed"});
+    if (fields[63:60] != 4'd0 || active_words[9][63:20] != 44'd0)
+      cover_hit("cfg_reserved_set");
+  endtask
+
+  // ------------------------------------------------------------------
   // Reset and channelizer agent
   // ------------------------------------------------------------------
 
@@ -264,6 +408,7 @@ module sicd_tb;
   bit          fill_offer = 1'b0;
   int          fill_sent = 0;
   int unsigned fill_random = 32'h5a5a_0f0f;
+  int unsigned fill_start_edge = 0;
 
   // Configuration as the block sees it
   bit          config_open = 1'b0;
@@ -313,6 +458,13 @@ module sicd_tb;
     stream_hold_iteration = -1;
     stream_hold_seen = 1'b0;
     stream_holding = 1'b0;
+    after_ready = 1'b0;
+    if (random_run) begin
+      jitter_random = jitter_seed;
+      fill_random = fill_seed;
+    end
+    if (cover_run)
+      reset_words();
 
     // The first sample beat can go ahead of the configuration packet, since
     // the active set is only copied at window-ready.
@@ -341,6 +493,22 @@ module sicd_tb;
     if (pass_start_edge == 0)
       pass_start_edge = edge_index;
 
+    if (cover_run) begin
+      if (after_ready && user == 1'b1)
+        cover_hit("cfg_at_window_ready");
+      after_ready = 1'b0;
+      if (user == 1'b1 && windows_ready > 0 && !status_done[windows_ready - 1])
+        cover_hit("cfg_mid_window");
+      if (user == 1'b0 && config_open)
+        cover_hit("cfg_interleaved");
+      if (user == 1'b0 && last_sample_edge != 0 && edge_index > last_sample_edge + 1)
+        cover_hit("smp_gap");
+      if (user == 1'b1 && (config_open ? config_beat : 0) < 10)
+        shadow_words[config_open ? config_beat : 0] = data;
+      if (user == 1'b1 && last && (config_open ? config_beat : 0) != 9)
+        cover_hit($sformatf("cfg_length_%0d", config_open ? config_beat + 1 : 1));
+    end
+
     // Samples and window-ready
     if (user == 1'b0) begin
       sample_beats++;
@@ -351,6 +519,13 @@ module sicd_tb;
         if (config_complete) begin
           active_timeout = shadow_timeout;
           active_threshold = shadow_threshold;
+          if (cover_run)
+            for (int b = 0; b < 10; b++)
+              active_words[b] = shadow_words[b];
+        end
+        if (cover_run) begin
+          cover_config();
+          after_ready = 1'b1;
         end
         if (active_timeout > largest_timeout)
           largest_timeout = active_timeout;
@@ -470,7 +645,7 @@ module sicd_tb;
           4'd2: begin
             if (!status_done[line[15:0]] && !(status_hold_seen && int'(line[15:0]) == hold_status_window) &&
                 !(stream_hold_seen && int'(line[15:0]) == stream_hold_window)) begin
-              if (!filling || int'(line[15:0]) != fill_window || fill_sent >= FILL_BEATS) begin
+              if (!filling || int'(line[15:0]) != fill_window || fill_sent >= FILL_BEATS || cycle + 1 < fill_start_edge) begin
                 smp_tvalid <= 1'b0;
                 return;
               end
@@ -532,7 +707,7 @@ module sicd_tb;
       if (jitter > 0)
         gap = gap + int'(next_random(jitter_random) % (jitter + 1));
       if (fill_offer)
-        gap = int'(next_random(fill_random) % 4);
+        gap = int'(next_random(fill_random) % (fill_gap_max + 1));
     end
   endtask
 
@@ -760,7 +935,46 @@ module sicd_tb;
       slot_word[s][w] = renc_mem[line + 1 + w][31:0];
       slot_last[s][w] = w == length - 1;
     end
+    slot_word[s][9] = renc_mem[line + 9][31:0];
+    slot_last[s][9] = length == 10;
     slot_word[s][0][7:0] = tag;
+  endtask
+
+  int unsigned gap_random = 32'h3c6e_f372;
+  int unsigned length_random = 32'ha54f_f53a;
+  int          renc_gap_left = 0;
+
+  // A short answer of the random run has 1 to 8 or 10 words. Each is a
+  // packet of the wrong length, dropped once like the six-word one.
+  function automatic int unsigned xorshift(input int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int short_length();
+    int pick;
+    length_random = xorshift(length_random);
+    pick = int'(length_random % 9);
+    return pick == 8 ? 10 : pick + 1;
+  endfunction
+
+  task automatic cover_answer(input int action, input int line, input int length);
+    int unsigned delay;
+    string       names [0:5];
+
+    names = '{"plain", "silent", "short", "twice", "unknown_first", "late"};
+    delay = renc_mem[line][31:0];
+    if (action == 0)
+      cover_hit(renc_mem[line + 1][8] ? "answer_plain_good" : "answer_plain_failed");
+    else if (action <= 5)
+      cover_hit({"answer_", names[action]});
+    if (action == 2)
+      cover_hit($sformatf("renc_length_%0d", length));
+    if (action != 1)
+      cover_hit(delay < 10 ? "answer_delay_1_9" : delay < 100 ? "answer_delay_10_99" : delay < 1000 ?
+                "answer_delay_100_999" : delay < 10000 ? "answer_delay_1000_9999" : "answer_delay_10000_up");
   endtask
 
   task automatic schedule_answer(input int packet, input int unsigned end_edge);
@@ -768,6 +982,7 @@ module sicd_tb;
     int          action;
     int unsigned start;
     logic [31:0] header;
+    int          length;
 
     if (packet >= renc_total) begin
       fail($sformatf("soft packet %0d has no entry in renc.hex (%0d entries)", packet, renc_total));
@@ -785,16 +1000,23 @@ module sicd_tb;
       return;
     end
 
+    length = (random_run && action == 2) ? short_length() : 6;
+    if (cover_run)
+      cover_answer(action, line, length);
     case (action)
       0: add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
       1: ;
-      2: add_answer(start, 0, line, 6, header[7:0], group_of[packet], 1'b0);
+      2: add_answer(start, 0, line, length, header[7:0], group_of[packet], 1'b0);
       3: begin
         add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
         add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
       end
       4: begin
-        add_answer(start, 0, line, 9, {header[7:3] - 5'd1, 3'd7}, group_of[packet], 1'b0);
+        // The random run also names an index that the iteration did not issue
+        if (random_run && group_count[group_of[packet]] < 8 && length_random[0])
+          add_answer(start, 0, line, 9, {header[7:3], 3'(group_count[group_of[packet]])}, group_of[packet], 1'b0);
+        else
+          add_answer(start, 0, line, 9, {header[7:3] - 5'd1, 3'd7}, group_of[packet], 1'b0);
         add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
       end
       5: begin
@@ -971,6 +1193,20 @@ module sicd_tb;
         group_race[group] = 1'b1;
     end
 
+    if (cover_run && !accepted) begin
+      if (slot_length[s] != 9)
+        cover_hit("drop_length");
+      else if (group < 0 || tag[7:3] != group_epoch[group] + epoch_offset(group_window[group]))
+        cover_hit("drop_other_epoch");
+      else if (int'(tag[2:0]) >= group_count[group])
+        cover_hit("drop_unknown_index");
+      else if (group_returned[group][tag[2:0]])
+        cover_hit("drop_duplicate");
+      else begin
+        cover_hit("drop_after_close");
+        cover_hit("answer_after_close");
+      end
+    end
     if (accepted) begin
       group_returned[group][tag[2:0]] = 1'b1;
       if (slot_word[s][0][8])
@@ -1187,6 +1423,8 @@ module sicd_tb;
              beat1[51:36], status_beat0);
     if (!packet_failed)
       check_counts(window, status_beat0, beat1, status_edge);
+    if (cover_run)
+      cover_status(window, status_beat0, beat1);
     status_done[window] <= 1'b1;
     status_index++;
   endtask
@@ -1215,6 +1453,51 @@ module sicd_tb;
   endtask
 
   logic [15:0] packet_window;
+  int          window_iterations [0:MAX_WINDOWS-1];
+  int          skipped_run = 0;
+
+  // How a window ended, and which counts saturated
+  task automatic cover_status(input int unsigned window, input logic [63:0] beat0, input logic [63:0] beat1);
+    int iterations;
+
+    iterations = (window < MAX_WINDOWS) ? window_iterations[window] : 0;
+    if (beat0[52] && beat0[19:16] == 4'd0) begin
+      cover_hit("end_skipped");
+      skipped_run++;
+    end else begin
+      if (skipped_run > 0)
+        cover_hit($sformatf("skip_run_%0d", skipped_run > 3 ? 3 : skipped_run));
+      skipped_run = 0;
+      if (beat0[52])
+        cover_hit("end_overrun");
+      else if (beat0[53])
+        cover_hit("end_limit");
+      else if (int'(beat0[19:16]) == iterations)
+        cover_hit("end_nothing_subtracted");
+      else
+        cover_hit("end_no_peak");
+    end
+    if (beat0[51:44] != 8'd0)
+      cover_hit("decoder_timeout_expired");
+    if (beat0[19:16] == 4'hF)
+      cover_hit("sat_searches");
+    if (beat0[27:20] == 8'hFF)
+      cover_hit("sat_despread");
+    if (beat0[35:28] == 8'hFF)
+      cover_hit("sat_subtracted");
+    if (beat0[43:36] == 8'hFF)
+      cover_hit("sat_failed");
+    if (beat0[51:44] == 8'hFF)
+      cover_hit("sat_skipped");
+    if (beat1[7:0] == 8'hFF)
+      cover_hit("sat_dropped");
+    if (beat1[15:8] == 8'hFF)
+      cover_hit("sat_config_errors");
+    if (beat1[35:16] == 20'hFFFFF)
+      cover_hit("sat_window_cycles");
+    if (beat1[51:36] == 16'hFFFF)
+      cover_hit("sat_busy_cycles");
+  endtask
 
   task automatic take_soft_beat(input logic [63:0] data, input logic user, input logic last);
     int unsigned edge_index;
@@ -1233,8 +1516,14 @@ module sicd_tb;
       packet_beat = 0;
       packet_failed = 1'b0;
       packet_own = bench_window >= 0 && user == 1'b0 && int'(data[61:46]) == bench_window;
-      if (user == 1'b0 && int'(data[61:46]) == fill_window)
+      if (user == 1'b0 && int'(data[61:46]) == fill_window) begin
+        if (!filling) begin
+          fill_start_edge = edge_index + fill_delay;
+          if (cover_run)
+            cover_hit("fill");
+        end
         filling = 1'b1;
+      end
       if (packet_own) begin
         check_own_header(data);
       end else if (user == 1'b0) begin
@@ -1244,6 +1533,10 @@ module sicd_tb;
         end else begin
           soft_valid_edge[soft_index] = valid_edge;
           current_group = group_of[soft_index];
+          if (int'(data[61:46]) < MAX_WINDOWS && int'(data[45:42]) + 1 > window_iterations[int'(data[61:46])])
+            window_iterations[int'(data[61:46])] = int'(data[45:42]) + 1;
+          if (cover_run && data[7:3] == 5'd0)
+            cover_hit("epoch_wrap");
           if (status_done[data[61:46]])
             fail($sformatf("soft packet %0d of window %0d arrives after that window's status packet", soft_index, data[61:46]));
         end
@@ -1343,7 +1636,12 @@ module sicd_tb;
         group = group_of[soft_index];
         if (soft_index == group_last[group])
           group_close[group] = edge_index + window_timeout[group_window[group]];
+        if (flood_drawn && !case_has_hold && flood_window < 0 && int'(packet_window) < MAX_WINDOWS &&
+            window_timeout[int'(packet_window)] >= 20'd2000)
+          flood_window = int'(packet_window);
         if (!flood_done && int'(packet_window) == flood_window) begin
+          if (cover_run)
+            cover_hit("flood");
           flood_done = 1'b1;
           flood_left = FLOOD_PACKETS;
           flood_tag = answer_tag(soft_index);
@@ -1412,6 +1710,17 @@ module sicd_tb;
     flood_done = 1'b0;
     if (!decoder_kept)
       clear_answers();
+    for (int w = 0; w < MAX_WINDOWS; w++)
+      window_iterations[w] = 0;
+    skipped_run = 0;
+    if (random_run) begin
+      ready_random = ready_seed;
+      gap_random = gap_seed;
+      length_random = length_seed;
+      ready_left = 0;
+      ready_state = 1'b1;
+      renc_gap_left = 0;
+    end
   endtask
 
   task automatic send_renc();
@@ -1467,6 +1776,11 @@ module sicd_tb;
       renc_tvalid <= 1'b0;
       return;
     end
+    if (renc_gap_left > 0) begin
+      renc_gap_left--;
+      renc_tvalid <= 1'b0;
+      return;
+    end
 
     renc_tvalid <= 1'b1;
     renc_tdata <= slot_word[active_slot][active_word];
@@ -1477,6 +1791,12 @@ module sicd_tb;
       if (active_word == 0)
         slot_header_edge[active_slot] = cycle + 1;
       active_word++;
+      if (renc_gap_max > 0) begin
+        gap_random = xorshift(gap_random);
+        renc_gap_left = int'(gap_random % (renc_gap_max + 1));
+        if (renc_gap_left > 0)
+          cover_hit("renc_gap");
+      end
       if (active_word == slot_length[active_slot]) begin
         classify_answer(active_slot, cycle + 1);
         slot_used[active_slot] = 1'b0;
@@ -1808,7 +2128,7 @@ module sicd_tb;
 
     // A missing file leaves its count all ones, not the previous case's.
     // Unknown values would read as 0 in a two-state simulator.
-    case_dir = {"tests/cases/", case_name};
+    case_dir = {case_root, "/", case_name};
     smp_mem[0] = '1;
     soft_mem[0] = '1;
     status_mem[0] = '1;
@@ -1831,6 +2151,10 @@ module sicd_tb;
       fail($sformatf("case %s is larger than the bench's tables", case_dir));
       finish_run();
     end
+    case_has_hold = 1'b0;
+    for (int e = 1; e <= smp_total; e++)
+      if (smp_mem[e][71:68] == 4'd5)
+        case_has_hold = 1'b1;
 
     // Iterations: runs of soft packets with one window and iteration
     group_total = 0;
@@ -1905,6 +2229,8 @@ module sicd_tb;
     start_pass();
     if (pass_start_edge != open_edge)
       fail($sformatf("first beat after the reset taken at edge %0d, but the port opened at edge %0d", pass_start_edge, open_edge));
+    else if (cover_run)
+      cover_hit("reset_first_access");
   endtask
 
   // Where the last subtraction of a window ends, from the port events of a
@@ -2135,6 +2461,79 @@ module sicd_tb;
     end
   endtask
 
+  // Random run: the case once, and where the draw asks for it, a reset at a
+  // point of a second pass (anywhere, or near one of the first pass's soft
+  // or status packets), then the whole case again. Every pass starts from a
+  // reset with the same random streams, so the second repeats the first.
+  task automatic run_random();
+    int unsigned finish_edge;
+    int unsigned point;
+    int          pick;
+    int          last_window;
+
+    // The bench's own sample beats go into the last window, behind its first
+    // soft header, where they cannot make another window ready.
+    last_window = (status_total > 0) ? int'(status_mem[2 * status_total - 1][15:0]) : -1;
+    if (next_random(draw_state) % 3 == 0 && !case_has_hold && last_window >= 0) begin
+      fill_window = last_window;
+      fill_delay = int'(next_random(draw_state) % 20000);
+      case (next_random(draw_state) % 4)
+        0: fill_gap_max = 0;
+        1: fill_gap_max = 3;
+        2: fill_gap_max = 15;
+        default: fill_gap_max = 40;
+      endcase
+    end
+    $display("random run: fill window %0d from %0d edges after its first soft header at gaps of 0 to %0d, hold entries %0d",
+             fill_window, fill_delay, fill_gap_max, case_has_hold);
+
+    wait_released();
+    wait_edge(release_edge + OPEN_EDGES - 1);
+    start_pass();
+`ifdef SICD_PROBE
+    probe.record_start(pass_start_edge);
+`endif
+    while (!case_finished())
+      @(posedge clk);
+    finish_edge = cycle + 1;
+`ifdef SICD_PROBE
+    probe.record_stop();
+`endif
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    if (!reset_drawn && reset_point < 0)
+      return;
+
+    // A reset begun at edge X of the pass reaches the sequencer's state
+    // register at edge X + 9 (four edges of beats offered ahead of rst_n, the
+    // synchronizer, the delay flop and the region's reset flop).
+    point = 0;
+    pick = -1;
+`ifdef SICD_PROBE
+    if (reset_point < 0 && next_random(draw_state) % 4 != 0)
+      pick = probe.pick(next_random(draw_state), next_random(draw_state), next_random(draw_state));
+`endif
+    if (reset_point >= 0) begin
+      point = reset_point;
+    end else if (pick >= 0) begin
+      point = (pick > 9) ? pick - 9 : 0;
+    end else if (next_random(draw_state) % 2 == 0 || soft_index + status_index == 0) begin
+      point = next_random(draw_state) % (finish_edge - pass_start_edge);
+    end else begin
+      pick = int'(next_random(draw_state) % (soft_index + status_index));
+      point = ((pick < soft_index) ? soft_valid_edge[pick] : status_valid_edge[pick - soft_index]) - pass_start_edge;
+      point = point + next_random(draw_state) % 33;
+      point = (point > 16) ? point - 16 : 0;
+    end
+    $display("random run: reset point %0d (+reset_point=%0d repeats it)", point, point);
+    reset_episode("after the case");
+    wait_edge(pass_start_edge + point);
+    cover_hit("reset_random");
+    if (reset_cycles == 1)
+      cover_hit("reset_single_cycle");
+    reset_episode($sformatf("at edge %0d of the pass", point), reset_cycles);
+    wait_case_end();
+  endtask
+
   // Plain runs
   task automatic run_case();
     wait_released();
@@ -2163,6 +2562,8 @@ module sicd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("cases=%s", review_cases));
+    void'($value$plusargs("case_root=%s", case_root));
+    void'($value$plusargs("reset_point=%d", reset_point));
     if (seed == 0)
       seed = 1;
     junk_random = junk_random ^ seed;
@@ -2185,8 +2586,52 @@ module sicd_tb;
         sweep_timeout = 1'b1;
       end
       "overrun": timing_run = 1'b1;
+      "random": begin
+        random_run = 1'b1;
+        draw_state = draw_state ^ (seed * 32'h2545_f491);
+        void'(next_random(draw_state));
+        case (next_random(draw_state) % 10)
+          0, 1, 2, 3, 4: ready_percent = 100;
+          5: ready_percent = 90;
+          6: ready_percent = 70;
+          7: ready_percent = 50;
+          8: ready_percent = 30;
+          default: ready_percent = 10;
+        endcase
+        case (next_random(draw_state) % 5)
+          0, 1: jitter = 0;
+          2: jitter = 1;
+          3: jitter = 3;
+          default: jitter = 7;
+        endcase
+        case (next_random(draw_state) % 4)
+          0, 1: renc_gap_max = 0;
+          2: renc_gap_max = 1;
+          default: renc_gap_max = 3;
+        endcase
+        flood_drawn = next_random(draw_state) % 8 == 0;
+        reset_drawn = next_random(draw_state) % 3 == 0;
+        reset_cycles = 1 + int'(next_random(draw_state) % 16);
+        sample_first = 1'b1;
+        cover_run = 1'b1;
+        ready_seed = next_random(draw_state);
+        jitter_seed = next_random(draw_state);
+        fill_seed = next_random(draw_state);
+        gap_seed = next_random(draw_state);
+        length_seed = next_random(draw_state);
+        $display("random run: seed %0d, soft_tready %0d%% high, sample gaps 0 to %0d, re-encoded gaps 0 to %0d, flood %0d, reset %0d of %0d cycles, streams %08h %08h %08h %08h %08h",
+                 seed, ready_percent, jitter, renc_gap_max, flood_drawn, reset_drawn, reset_cycles, ready_seed, jitter_seed,
+                 fill_seed, gap_seed, length_seed);
+      end
       default: ;
     endcase
+    // Any run prints its coverage with +cover
+    if ($test$plusargs("cover"))
+      cover_run = 1'b1;
+    if (cover_run) begin
+      cover_init();
+      reset_words();
+    end
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("jitter=%d", jitter));
     $display("run %s, case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
@@ -2208,6 +2653,7 @@ module sicd_tb;
       "timeout": run_timeout();
       "overrun": run_overrun();
       "review": run_review();
+      "random": run_random();
       default: run_case();
     endcase
 
@@ -2233,6 +2679,14 @@ module sicd_tb;
     $display("flags checked on %0d first beats, %0d of them after a reset", first_beats, restart_beats);
     if (decoder_kept)
       $display("kept decoder: %0d unfinished packets and %0d held bursts dropped", unfinished_dropped, held_dropped);
+    if (cover_run) begin
+      if (ready_low_cycles > 0)
+        cover_hit("soft_ready_low");
+      cover_report();
+`ifdef SICD_PROBE
+      probe.report();
+`endif
+    end
     if (sweep_timeout)
       $display("time-out sweep: %0d answers on time within 2 edges, %0d late within 3, offsets %0d to %0d",
                sweep_on_time, sweep_late, sweep_offset_low, sweep_offset_high);
