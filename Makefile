@@ -9,6 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
 include tb/campaign.mk
+include flow/eco2.mk
 
 .PHONY: all test bench mutants layout-checks ci tool-check signoff release lock clean
 

@@ -7,7 +7,7 @@ CHECK_DEF      ?= $(FLOW_RUN)/$(CHECK_STAGE).def
 CHECK_SYNTH    ?= $(FLOW_BUILD)/synth/sicd.v
 CHECK_TIMEOUT  ?= 1800
 
-.PHONY: checks check-scan check-reset check-targets check-floorplan checks-faults flowcheck-fault handoff-sdc-check handoff-sdc-fault
+.PHONY: checks check-scan check-reset check-targets check-floorplan check-floorplan-eco checks-faults flowcheck-fault handoff-sdc-check handoff-sdc-fault
 
 checks: check-scan check-reset check-targets check-floorplan handoff-sdc-check
 
@@ -39,6 +39,18 @@ check-targets:
 # The floorplan and scan targets, held on the routed DEF as well
 check-floorplan:
 	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt \
+	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+# The same targets on an ECO layout, whose lists of used spares and freed
+# cells the spare check reads, against the ECO's own synthesized netlist
+CHECK_FLOORPLAN_NETLIST ?= $(FLOW_BUILD)/synth/sicd.v
+CHECK_SPARES_USED ?=
+CHECK_SPARES_FREED ?=
+
+check-floorplan-eco:
+	@test -n "$(CHECK_SPARES_USED)" || { echo "check-floorplan-eco: no list of used spares (CHECK_SPARES_USED)"; exit 1; }
+	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(CHECK_FLOORPLAN_NETLIST) FLOW_SPARES=$(FLOW_RUN)/spares.txt \
+	  FLOW_SPARES_USED=$(CHECK_SPARES_USED) FLOW_SPARES_FREED=$(CHECK_SPARES_FREED) \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # The standalone hand-off SDC against the flow's SDC, endpoint by endpoint on

@@ -14,54 +14,145 @@ of the release 1.2 run)::
 
     79251fcb5412027b30125e31caefa2db93b23c02427495c6c626319d79bd8bb1  build/flow/synth/sicd.v
 
-What stays
-----------
+ECO 2: metal-only fixes on the spares
+-------------------------------------
 
-The stage scripts of ECO 1 stay as the base of the next ECO, which will be a
-metal-only change onto the spare cells (specification, section Spare cells).
-They are not called by make on this branch.
+Route 10 carries 97 clusters of spare cells (specification, section Spare
+cells). The ECO 2 stage makes a small RTL fix in metal on those spares,
+starting from route 10's final database with its fill, so that only signal
+wires and vias change. ``flow/eco2.mk`` drives it, with the patches in
+``ECO2_PATCHES``. Until a fix of the design exists, that is the test patch
+``tests/cases/eco2_test.patch``, which adds a copy of ``limit_flag`` and sends
+the limit bit of the status packet as the AND of both copies. A real fix
+replaces it on the command line::
+
+    make eco2 ECO2_PATCHES="eco/01-name.patch" THREADS=4
+
+Steps
+~~~~~
+
+Each step writes into ``build/eco2`` and reruns only when the contents of its
+inputs change, as the flow's stages do.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Use in ECO 1
-     - Use in the next ECO
-   * - ``flow/eco_cones.py``
-     - finds the changed points by function, cone by cone, between the base
-       netlist and the patched one
-     - the same step, with the new cones mapped onto the spare kinds
-   * - ``flow/eco1.tcl``
-     - builds the new cones into the routed database, moves the loads and
-       removes the cells that then drive nothing, routes incrementally and
-       times at SS, TT and FF
-     - the edit and timing steps, with new cells taken from free spares
-       instead of new placements
-   * - ``flow/eco1_frozen.py``
-     - writes the ``[frozen]`` exceptions from the change reports
-     - the same, with ``base_layers`` and ``placement`` kept
-   * - ``eco/plan_cones.py``
-     - counts the cones in both netlists before the edit
-     - sizes the change against the free spares of each kind
+   * - Target
+     - Script
+     - Result
+   * - ``eco2-src``
+     - patches applied with no fuzz
+     - copies of ``rtl/`` and ``tb/`` in ``src/`` and the ECO's ``design.json``
+   * - ``eco2-synth``
+     - synthesis as ``make synth`` runs it
+     - ``synth/sicd.v``, the reference for equivalence
+   * - ``eco2-cones``
+     - ``flow/eco_cones.py --mode spares``
+     - ``run/eco2_edit.txt``, ``run/reports/eco2_cones.rpt`` with the estimate
+       of rerouted nets
+   * - ``eco2-edit``
+     - ``flow/eco2_edit.tcl``
+     - ``run/eco2_edit.odb``, the lists of used spares and freed cells, and
+       ``run/reports/eco2_changes.rpt`` and ``eco2_chains.rpt``
+   * - ``eco2-route``
+     - ``flow/eco2_route.tcl``
+     - ``run/eco2_route.odb``, ``run/reports/eco2_rerouted.rpt``
+   * - ``eco2-repair``
+     - ``flow/eco2_repair.tcl``
+     - ``run/eco2_repair.odb``, with a spare BUFx4 in front of each end that
+       misses hold, and ``run/reports/eco2_repair.rpt``
+   * - ``eco2-timing``
+     - ``flow/eco2_timing.tcl``
+     - ``run/eco2_timing.summary`` at SS, TT and FF in both modes
+   * - ``eco2``
+     - ``flow/eco2_finish.tcl``, the GDS merge, the final reports and
+       ``flow/gds_layer_diff.py``
+     - ``run/final.def``, ``final.gds``, ``final.summary`` and
+       ``run/reports/gds_layers.rpt``
+   * - ``eco2-checks``
+     - the project's checks on the ECO layout
+     - scan shift, reset, layout targets, and the floorplan and spare check
+       with the lists of used spares and freed cells
+   * - ``eco2-checks-faults``
+     - bad inputs of the spare check
+     - a freed cell cut from its tie net, a used spare missing from the list
+   * - ``eco2-frozen``
+     - ``flow/eco2_frozen.py``
+     - the ``except`` entries of ``signoff/sicd_eco2.toml``
+   * - ``eco2-base-timing``
+     - ``flow/eco2_timing.tcl`` on route 10's final database
+     - the same figures before the change, in ``base/``
 
-What must change for a metal-only ECO
--------------------------------------
+How a fix is made
+~~~~~~~~~~~~~~~~~
 
-ECO 1 placed new cells, removed the cells that it left without loads and
-repaired after routing, which a metal-only ECO must not do (specification,
-section Spare cells, Use by the next ECO). Before they serve one:
+The cone step finds the changed points by function, as ECO 1's did, between
+route 10's netlist and the patched one. It then cuts each changed cone at
+every net whose function route 10 already has (a register output first, then
+a port or macro output, then any gate, inverted if need be), so that only
+the new logic is built. That logic is written as one module and mapped by
+Yosys and ABC onto a Liberty file that holds the spare kinds alone (INVx1,
+AO32x1, AOI21x1, OAI21x1, AO21x1, AND2x2, OR2x2, NAND2x1, NOR2x1, AOI22x1,
+XNOR2x2, BUFx4, TIEHIx1 and TIELOx1, LVT, at SS). A new register becomes an
+SDFHx1. The synthesis of ``tools/`` has no mode with a restricted library,
+which is why an open tool maps the cones. The step counts the nets that the
+edit will route again (new nets, base nets that gain or lose a load, the
+tie net of each spare taken and of each freed cell, and the clock leaf, scan
+enable and chain net of a new flop) and stops on a new clock gate, because a
+fix with new gated state is made as a functional ECO.
 
-- ``flow/eco1.tcl`` counts every scan flop as a chain flop. On route 10 it
-  would stop on the spare flops, so it must leave ``spare_*`` cells out.
-- Its cone builder must take each new cell from the nearest free spare of its
-  kind and rename it, and write the list of used spares that the floorplan
-  check reads (``FLOW_SPARES_USED``).
-- Cells that lose their loads must be tied to a spare tie net and kept in
-  place instead of removed.
-- The repair after routing must be limited to the spare buffers.
-- ``flow/eco_cones.py`` and the stage stop on a new clock gate. Either they
-  learn to take a spare clock gate, or a fix with new gated state waits for a
-  functional ECO.
+The edit keeps to the specification's rules (section Spare cells, Use by the
+next ECO):
+
+- Each new cell takes the nearest free spare of its kind to the mean of its
+  loads, working back from the changed points. The stage stops if none lies
+  within the reach of 20 um.
+- A used spare leaves its tie net and takes the name of the cell it becomes.
+  ``run/spares_used.txt`` pairs the spare's name with the new one, and the
+  floorplan check reads it (``FLOW_SPARES_USED``).
+- A point behind buffers that serve it alone is joined at the first of them,
+  so that the hold buffers of the old path stay in the new one.
+- A cell left without loads stays in place, with its inputs on the nearest
+  spare tie net and its outputs open. ``run/spares_freed.txt`` lists it with
+  that net for the floorplan check (``FLOW_SPARES_FREED``).
+- A new flop takes the clock leaf of the nearest flop under its own clock
+  source, and goes on the chain right behind the nearest flop of that leaf,
+  on a chain no longer than the shortest one plus one, with that flop's
+  scan enable.
+- The edit stops if any cell was added, removed, resized or moved, or if an
+  input is left without a driver or a chain without its flops.
+
+The nets whose pins changed lose their wires, the incremental global route
+covers them in the edit's own session, and the detailed route wires only
+them. Repair may use spare buffers alone. The repair step puts the nearest
+free spare BUFx4 within the reach in front of each end that misses hold in
+any scene, routes the nets that it cut, and adds the buffers to the list of
+used spares. It stops where no spare buffer is in reach. A setup miss has no
+such repair, so the timing step after it stops on any setup or hold miss.
+A changed output port stops the edit as well.
+
+Sign-off
+~~~~~~~~
+
+``signoff/sicd_eco2.toml`` judges the ECO layout against the patched RTL,
+with the same limits as the block. Its ``[frozen]`` table starts from route
+10's ``final.def`` and keeps base layers, placement, pins, pin order, outline
+and ports, with the supply layers M8 and M9 and their vias V7 and V8. The
+clock tree is not kept, because a new flop adds a sink to a leaf. The used
+spares are excepted from the placement item by their spare names
+(``make eco2-frozen``). The goals hold the cells added, removed, resized and
+moved at 0, and the nets rerouted at the cone step's estimate. The sign-off
+command counts a renamed spare as one cell removed and one added, so the
+first two goals read the number of used spares and fail. The record of the
+stage is ``runs/eco2_stage.rst``.
+
+ECO 1's scripts
+---------------
+
+``flow/eco1.tcl``, ``flow/eco1_frozen.py`` and ``eco/plan_cones.py`` stay as
+ECO 1 left them, and make does not call them on this branch.
+``flow/eco_cones.py`` still writes ECO 1's edit by default (``--mode
+functional``).
 
 What went
 ---------

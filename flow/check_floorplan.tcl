@@ -458,12 +458,45 @@ dict for {name place} $recorded {
     }
 }
 
+# Cells that an ECO freed keep their places and are tied to the spare tie
+# net that its list of freed cells names, with their outputs open.
+set freed [dict create]
+if {[info exists ::env(FLOW_SPARES_FREED)] && $::env(FLOW_SPARES_FREED) ne ""} {
+    set list [open $::env(FLOW_SPARES_FREED)]
+    while {[gets $list line] >= 0} {
+        if {[llength $line] != 2} {
+            fail "unreadable line in $::env(FLOW_SPARES_FREED): $line"
+            continue
+        }
+        dict set freed {*}$line
+    }
+    close $list
+}
+dict for {name tie_name} $freed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "freed cell $name is missing"
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie_name)} {
+            fail "$name/[[$iterm getMTerm] getName] of a freed cell is not tied to $tie_name"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            fail "$name/[[$iterm getMTerm] getName] of a freed cell drives [$net getName]"
+        }
+    }
+}
+if {[dict size $used] || [dict size $freed]} {
+    pass "ECO lists read: [dict size $used] used spares, [dict size $freed] freed cells"
+}
+
 # Ties and open outputs, cluster by cluster
 set centres {}
 dict for {cluster members} $clusters {
     set complete 1
     foreach {role kind} $spare_kinds {
-        if {![dict exists $members $role]} {
+        if {![dict exists $members $role] && ![dict exists $used spare_${cluster}_$role]} {
             fail "cluster $cluster has no $role"
             set complete 0
         }
@@ -502,7 +535,8 @@ dict for {cluster members} $clusters {
         set top [expr {max($top, [$box yMax])}]
     }
     foreach iterm [$tie_net getITerms] {
-        if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+        set load [[$iterm getInst] getName]
+        if {![string match spare_${cluster}_* $load] && !([dict exists $freed $load] && [dict get $freed $load] eq [$tie_net getName])} {
             fail "[[$iterm getInst] getName] is tied to spare_${cluster}_tie_lo"
             set complete 0
         }

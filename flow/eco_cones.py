@@ -679,6 +679,339 @@ def prove_with_solver(classes, pairs, timeout_ms):
     return {pair for pair, answer in zip(pairs, answers) if answer == "unsat"}
 
 
+# Metal-only edit onto spare cells
+
+SPARE_KINDS = ("INVx1", "AO32x1", "AOI21x1", "OAI21x1", "AO21x1", "AND2x2", "OR2x2", "NAND2x1",
+               "NOR2x1", "AOI22x1", "XNOR2x2", "BUFx4", "TIEHIx1", "TIELOx1")
+
+
+def liberty_groups(text, keyword):
+    """Name and text of every top-level group of one keyword inside a library."""
+    found = []
+    for match in re.finditer(r"\b" + keyword + r"\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+        depth = 0
+        for end in range(match.end() - 1, len(text)):
+            if text[end] == "{":
+                depth += 1
+            elif text[end] == "}":
+                depth -= 1
+                if depth == 0:
+                    found.append((match.group(1), text[match.start():end + 1]))
+                    break
+    return found
+
+
+def write_spare_liberty(paths, kinds, out):
+    """A Liberty file with the spare kinds alone, for mapping the cones."""
+    header = None
+    templates = {}
+    groups = {}
+    wanted = {f"{kind}_ASAP7_75t_L" for kind in kinds}
+    for path in paths:
+        with open_text(path) as handle:
+            text = handle.read()
+        first_cell = re.search(r"\bcell\s*\(", text)
+        head = text[:first_cell.start()] if first_cell else text
+        if header is None:
+            header = head[:head.index("{") + 1]
+            header += re.sub(r"\b(lu_table_template|power_lut_template)\s*\([^)]*\)\s*\{[^{}]*\}", "",
+                             head[head.index("{") + 1:])
+        for keyword in ("lu_table_template", "power_lut_template"):
+            for name, group in liberty_groups(head, keyword):
+                templates.setdefault(name, group)
+        for name, group in liberty_groups(text, "cell"):
+            if name in wanted:
+                groups[name] = group
+    missing = sorted(wanted - set(groups))
+    if missing:
+        raise ValueError(f"no Liberty view of the spare kinds {missing}")
+    with open(out, "w") as handle:
+        handle.write(header.replace("library (", "library (spares_", 1).rstrip() + "\n")
+        for group in templates.values():
+            handle.write("  " + group + "\n")
+        for name in sorted(groups):
+            handle.write("  " + groups[name] + "\n")
+        handle.write("}\n")
+
+
+def verilog_expression(term, names):
+    kind = term[0]
+    if kind == "var":
+        return names[term[1]]
+    if kind == "const":
+        return "1'b1" if term[1] else "1'b0"
+    if kind == "not":
+        return f"~{verilog_expression(term[1], names)}"
+    operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+    return "(" + operator.join(verilog_expression(part, names) for part in term[1]) + ")"
+
+
+def read_mapped(path):
+    """Cells and aliases of the mapper's structural netlist."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    body = text[text.index(");") + 2:]
+    cells = []
+    for master, name, pins in re.findall(r"^\s*(\w+_ASAP7_75t_L)\s+(\S+)\s*\((.*?)\);", body, re.S | re.M):
+        connections = {pin: unescape(net) for pin, net in re.findall(r"\.(\w+)\(\s*(\\?[^\s()]+)\s*\)", pins)}
+        cells.append((master, connections))
+    aliases = {unescape(left): unescape(right)
+               for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", body, re.M)}
+    return cells, aliases
+
+
+def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_points, new_points, changed, added):
+    """Edit for a metal-only ECO: the changed cones, cut at every net that the
+    base netlist already has, mapped onto the spare kinds."""
+    new_registers = [point[1] for point in added if point[0] == "register"]
+
+    # New gated state needs a new clock gate, whose branch of the clock tree
+    # a metal fix cannot build.
+    old_gates = {name for name, (master, _) in old.instances.items() if cells[master].kind == "clock_gate"}
+    for name, (master, pins) in new.instances.items():
+        if cells[master].kind == "clock_gate" and name not in old_gates:
+            raise SystemExit(f"eco_cones: {name} is a new clock gate. A fix with new gated state is made "
+                             "as a functional ECO, not on the spare cells.")
+    for name in new_registers:
+        clock = clock_source(new, cells, new.instances[name][1]["CLK"])
+        if clock[0] == "gate" and clock[1] not in old_gates:
+            raise SystemExit(f"eco_cones: new register {name} is clocked by {clock[1]}, which the base "
+                             "netlist lacks. It needs a functional ECO.")
+
+    # Nets of the base netlist by function. A register output is the best
+    # cut, then a port or macro output, then any gate.
+    rank = {"register": 0, "port": 1, "macro": 1}
+    old_nets = {}
+    for net, literal in old_literals.items():
+        source = source_of(old, cells, net)
+        if source is not None and source[0] == "undriven":
+            continue
+        order = rank.get(source[0], 3) if source else 2
+        if literal not in old_nets or order < old_nets[literal][0]:
+            old_nets[literal] = (order, net)
+
+    def old_reference(net):
+        source = source_of(old, cells, net)
+        if source is not None and source[0] == "port":
+            return f"port {source[1]}"
+        instance, pin = old.driver[net]
+        kind = source[0] if source is not None and source[0] in ("register", "macro") else "cell"
+        return f"{kind} {instance} {pin}"
+
+    # Cones cut at sources and at nets with a function the base already has
+    inputs = {}
+    gates = {}
+    seen = set()
+    outputs = []
+    for point in changed:
+        net = new_points[point]
+        if net is None:
+            continue
+        outputs.append((point, net))
+        stack = [net]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = source_of(new, cells, net)
+            literal = new_literals[net]
+            if source is not None and source[0] == "register" and source[1] in new_registers:
+                inputs[net] = ("new register", new.driver[net])
+                continue
+            if literal in old_nets:
+                inputs[net] = ("base", old_reference(old_nets[literal][1]))
+                continue
+            if literal ^ 1 in old_nets:
+                inputs[net] = ("base inverted", old_reference(old_nets[literal ^ 1][1]))
+                continue
+            if source is not None:
+                raise ValueError(f"cone input {net} comes from {source}, which the base netlist lacks")
+            instance, pin = new.driver[net]
+            gates[net] = (instance, pin)
+            master, pins = new.instances[instance]
+            for name in sorted(variables(parse_function(cells[master].outputs[pin]))):
+                stack.append(pins[name])
+
+    # Cones as one module of plain logic
+    identifiers = {}
+
+    def identifier(net):
+        if net not in identifiers:
+            identifiers[net] = f"n{len(identifiers)}"
+        return identifiers[net]
+
+    ports = []
+    lines = []
+    for net, (kind, reference) in sorted(inputs.items()):
+        if kind == "base inverted":
+            ports.append(f"input {identifier(net)}_base")
+            lines.append(f"  assign {identifier(net)} = ~{identifier(net)}_base;")
+            lines.insert(0, f"  wire {identifier(net)};")
+        else:
+            ports.append(f"input {identifier(net)}")
+    for net, (instance, pin) in sorted(gates.items()):
+        master, pins = new.instances[instance]
+        term = parse_function(cells[master].outputs[pin])
+        names = {name: identifier(pins[name]) for name in variables(term)}
+        lines.insert(0, f"  wire {identifier(net)};")
+        lines.append(f"  assign {identifier(net)} = {verilog_expression(term, names)};")
+    point_ports = {}
+    for index, (point, net) in enumerate(outputs):
+        port = f"p{index}"
+        point_ports[port] = (point, net)
+        ports.append(f"output {port}")
+        lines.append(f"  assign {port} = {identifier(net)};")
+    os.makedirs(args.work, exist_ok=True)
+    cone_file = os.path.join(args.work, "cones.v")
+    with open(cone_file, "w") as handle:
+        handle.write("module eco_cones (\n    " + ",\n    ".join(ports) + "\n);\n")
+        handle.write("\n".join(lines) + "\nendmodule\n")
+
+    # Mapping onto the spare kinds
+    lib_dir = os.path.join(args.platform, "lib/NLDM")
+    liberty = os.path.join(args.work, "spares.lib")
+    write_spare_liberty([path for group in ("AO", "INVBUF", "OA", "SIMPLE")
+                         for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_{group}_LVT_SS_nldm_*.lib*"))],
+                        SPARE_KINDS, liberty)
+    mapped_file = os.path.join(args.work, "mapped.v")
+    script = "; ".join([
+        f"read_verilog {cone_file}", "hierarchy -top eco_cones", "proc", "flatten", "opt",
+        "techmap", "opt -fast", f"abc -liberty {liberty}",
+        "hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L",
+        "opt_clean -purge", f"stat -liberty {liberty}", f"write_verilog -noattr -noexpr {mapped_file}"])
+    result = subprocess.run([args.mapper, "-q", "-l", os.path.join(args.work, "map.log"), "-p", script],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"mapping of the cones failed: {result.stderr[-800:]}")
+    mapped, aliases = read_mapped(mapped_file)
+    kinds = {re.sub(r"_ASAP7_75t_L$", "", kind) for kind in SPARE_KINDS}
+    for master, _ in mapped:
+        if re.sub(r"_ASAP7_75t_L$", "", master) not in kinds:
+            raise ValueError(f"the mapper used {master}, which is no spare kind")
+
+    # References as the layout script names them
+    by_identifier = {value: net for net, value in identifiers.items()}
+
+    def new_name(name):
+        return args.prefix + re.sub(r"\W", "_", name)
+
+    def resolve(signal):
+        while signal in aliases:
+            signal = aliases[signal]
+        if signal in point_ports:
+            signal = identifier(point_ports[signal][1])
+        if signal.endswith("_base") and signal[:-5] in by_identifier:
+            return inputs[by_identifier[signal[:-5]]][1]
+        if signal in by_identifier and by_identifier[signal] in inputs:
+            kind, reference = inputs[by_identifier[signal]]
+            if kind == "new register":
+                return f"net {new_name(by_identifier[signal])}"
+            if kind == "base":
+                return reference
+        if signal in ("1'b0", "1'b1", "1'h0", "1'h1"):
+            raise ValueError(f"the mapper left the constant {signal} without a tie cell")
+        return f"net {new_name('cone_' + re.sub(r'[^A-Za-z0-9]', '', signal))}"
+
+    edit = [f"# Written by flow/eco_cones.py from {args.old} and {args.new}, mapped onto the spare kinds"]
+    for before, after in sorted(renamed.items()):
+        edit.append(" ".join(["rename", tcl_word(before), tcl_word(after)]))
+    for name in new_registers:
+        master, pins = new.instances[name]
+        clock = clock_source(new, cells, pins["CLK"])
+        connections = []
+        for pin in cells[master].outputs:
+            if pins.get(pin) is not None:
+                connections += [pin, tcl_word(f"net {new_name(pins[pin])}")]
+        edit.append(" ".join(["register", tcl_word(name), "SDFHx1_ASAP7_75t_L", tcl_word(" ".join(clock)),
+                              tcl_word(" ".join(connections))]))
+    cell_lines = []
+    for index, (master, connections) in enumerate(mapped):
+        pins = []
+        for pin in cells[master].inputs:
+            pins += [pin, tcl_word(resolve(connections[pin]))]
+        for pin in cells[master].outputs:
+            if pin in connections:
+                pins += [pin, tcl_word(resolve(connections[pin]))]
+        cell_lines.append(" ".join(["cell", tcl_word(f"{args.prefix}cell_{index}"), master, tcl_word(" ".join(pins))]))
+    edit += cell_lines
+    for port, (point, net) in sorted(point_ports.items(), key=lambda item: int(item[0][1:])):
+        kind, name, pin = point
+        edit.append(" ".join(["connect", kind, tcl_word(name), tcl_word(pin), tcl_word(resolve(port))]))
+    with open(args.edit, "w") as handle:
+        handle.write("\n".join(edit) + "\n")
+
+    # Nets that the edit will route again, counted from the netlists: new
+    # nets, base nets that gain a load, the nets that the points leave and the
+    # base cells that this frees, the tie net of each spare taken, and for a
+    # new flop its clock leaf, scan enable and place on a chain.
+    new_nets = set()
+    base_nets = set()
+    for master, connections in mapped:
+        for pin, signal in connections.items():
+            reference = resolve(signal)
+            (new_nets if reference.startswith("net ") else base_nets).add(reference)
+    for port in point_ports:
+        reference = resolve(port)
+        (new_nets if reference.startswith("net ") else base_nets).add(reference)
+    loads = {}
+    for name, (master, pins) in old.instances.items():
+        for pin in cells[master].inputs:
+            if pins.get(pin) is not None:
+                loads.setdefault(pins[pin], []).append(name)
+    for port, direction in old.ports.items():
+        if direction == "output":
+            loads.setdefault(port, []).append("port")
+    left = {}
+    for point, net in outputs:
+        if point in added:
+            continue
+        old_net = old_points.get(point)
+        if old_net is not None:
+            left[old_net] = left.get(old_net, 0) + 1
+    freed = []
+    freed_nets = set(left)
+    work = list(left)
+    while work:
+        net = work.pop()
+        if len(loads.get(net, [])) > left.get(net, 0) or net not in old.driver:
+            continue
+        instance, pin = old.driver[net]
+        if instance == "port" or cells[old.instances[instance][0]].kind != "logic" or instance in freed:
+            continue
+        freed.append(instance)
+        master, pins = old.instances[instance]
+        for name in cells[master].inputs:
+            if pins.get(name) is not None:
+                freed_nets.add(pins[name])
+                left[pins[name]] = left.get(pins[name], 0) + 1
+                work.append(pins[name])
+    estimate = len(new_nets | base_nets | freed_nets) + len(mapped) + len(freed) + 4 * len(new_registers)
+    counts = {}
+    for master, _ in mapped:
+        counts[master] = counts.get(master, 0) + 1
+    summary = {
+        "cone_gates": len(gates),
+        "cone_inputs": len(inputs),
+        "cone_inputs_reused": sum(1 for kind, _ in inputs.values() if kind.startswith("base")),
+        "spare_cells": len(mapped) + len(new_registers),
+        "base_cells_freed": len(freed),
+        "nets_estimate": estimate,
+    }
+    details = [f"\nSpare cells by kind ({len(mapped) + len(new_registers)})"]
+    details += [f"{master} {count}" for master, count in sorted(counts.items())]
+    if new_registers:
+        details.append(f"SDFHx1_ASAP7_75t_L {len(new_registers)}")
+    details.append(f"\nMapped cells ({len(mapped)})")
+    details += [line[5:] for line in cell_lines]
+    details.append(f"\nBase cells that lose their loads ({len(freed)})")
+    details += sorted(freed)
+    details.append(f"\nNets estimate ({estimate}): {len(new_nets | base_nets | freed_nets)} new nets, base nets "
+                   f"read and nets left by points and freed cells, {len(mapped) + len(freed) + len(new_registers)} "
+                   f"tie nets, {3 * len(new_registers)} clock leaf, scan enable and chain nets of new flops")
+    return summary, details
+
+
 # Edit
 
 def tcl_word(text):
@@ -696,7 +1029,13 @@ def main():
     parser.add_argument("--width", type=int, default=4096, help="random patterns of the simulation")
     parser.add_argument("--cut-limit", type=int, default=8, help="largest cut of a sweep proof")
     parser.add_argument("--timeout-ms", type=int, default=60000, help="time for each proof")
+    parser.add_argument("--mode", choices=("functional", "spares"), default="functional",
+                        help="new cells placed anew (ECO 1), or cones mapped onto the spare kinds")
+    parser.add_argument("--work", help="folder for the cones and their mapping (spares mode)")
+    parser.add_argument("--mapper", default="yosys", help="synthesis command that maps the cones (spares mode)")
     args = parser.parse_args()
+    if args.mode == "spares" and not args.work:
+        parser.error("--mode spares needs --work")
     random.seed(1)
 
     # The slow corner's LVT and SLVT cells and the SRAMs, as synthesis reads them
@@ -782,6 +1121,9 @@ def main():
     proved = {point for point in open_points if pairs[point] in equal_pairs}
     unproved = sorted(set(open_points) - proved)
     changed = sorted(set(different) - proved) + added
+    if args.mode == "spares":
+        spare_summary, spare_details = spare_edit(args, cells, old, new, renamed, old_literals, new_literals,
+                                                  old_points, new_points, changed, added)
 
     # Cones of the changed points in the new netlist, cut at sources
     cone = {}
@@ -853,8 +1195,9 @@ def main():
         if net is None:
             continue
         lines.append(" ".join(["connect", kind, tcl_word(name), tcl_word(pin), tcl_word(reference(net))]))
-    with open(args.edit, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    if args.mode == "functional":
+        with open(args.edit, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
     # Report
     def point_name(point):
@@ -889,6 +1232,11 @@ def main():
     for master in cone.values():
         masters[master] = masters.get(master, 0) + 1
     log += [f"{master} {count}" for master, count in sorted(masters.items())]
+    if args.mode == "spares":
+        summary += [f"{key} {value}" for key, value in spare_summary.items()]
+        log[len(summary) - len(spare_summary):len(summary) - len(spare_summary)] = \
+            [f"{key} {value}" for key, value in spare_summary.items()]
+        log += spare_details
     with open(args.report, "w") as handle:
         handle.write("\n".join(log) + "\n")
     for line in summary:
