@@ -75,7 +75,7 @@
    "+test=overrun",
    "+test=saturation",
    "+test=offset",
-   "+test=review"
+   "+test=review +random=76,189,224"
   ]
  },
  "spec": "doc/specification.rst",

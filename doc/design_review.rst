@@ -457,11 +457,13 @@ Liberty tables and a small equivalence proof of its own.
        window 2 and had it overrun in its search (``skipped window 2, status
        beat 0: searches expected 0 seen 1``). Model fault: it checked the
        held iteration only when the window reached it.
-     - The model stops on a hold that names an iteration the window never
-       reaches, and the generator draws such a seed again. No directed case
+     - The model takes a hold on a soft packet that the window never sends
+       to hold nothing, skips no window for it and starts the windows behind
+       it as the block does (Reference model, Where the model chooses). The
+       generator no longer draws such a seed again. No directed case
        changes.
-     - tests/cases/random_31 and random_30 through make cases-check;
-       make campaign SEEDS=1-400
+     - test=random on tests/cases/random_30 and random_31, their stimulus
+       kept as first drawn; make cases-check; make campaign SEEDS=1-400
    * - R42
      - low
      - Random campaign, seed 1 in its first draw: a configuration packet of
@@ -471,11 +473,14 @@ Liberty tables and a small equivalence proof of its own.
        beat 1: configuration errors expected 0 seen 1``). The block follows the
        specification (the next status packet). The model, having no clock,
        counts at the next window-ready, and its notes did not say so.
-     - The model's notes give the rule and its condition (Reference model,
-       Where the model chooses). The generator sends packets of the wrong
-       length only behind a wait entry, and good packets also in mid-window.
-     - tests/cases/random_1; make campaign SEEDS=1-400 (cfg_mid_window and
-       cfg_length bins)
+     - The model marks the configuration-error count of every window that
+       may count such a packet, and the bench checks those counts against
+       its own record of the wrong-length packets that it sent (Huesca-SICD
+       testbench, Counts that the model cannot place). The generator sends
+       packets of the wrong length in mid-window again.
+     - test=random on tests/cases/random_1, its stimulus kept as first
+       drawn; make campaign SEEDS=1-400 (cfg_mid_window and cfg_length
+       bins)
    * - R43
      - low
      - Random campaign, seed 217: the decoder held window 0's only soft
@@ -486,7 +491,11 @@ Liberty tables and a small equivalence proof of its own.
        beat 1: dropped packets expected 0 seen 1``). The block is right. The
        model's reading holds only while the skipped windows' status packets
        leave at once, which its notes did not say.
-     - The model's notes give the condition. A random case leaves a held soft
-       packet unanswered. The directed listed case keeps the answered one,
-       with soft_tready high.
-     - tests/cases/random_217; test=review (listed case)
+     - The model marks the dropped count of every window from the held one
+       to the next one that starts, and the bench holds those counts to the
+       bounds of its acceptance rule only (Huesca-SICD testbench, Counts that
+       the model cannot place). A random case answers a held soft packet
+       again. The directed listed case keeps its answered packet, with
+       soft_tready high.
+     - test=random on tests/cases/random_217, drawn again from its seed;
+       test=review (listed case); make campaign SEEDS=1-400

@@ -12,7 +12,7 @@ MODEL_RANDOM = $(patsubst $(MODEL_CASES)/random_%,%,$(wildcard $(MODEL_CASES)/ra
 cases:
 	$(PYTHON) model/gen_cases.py --out $(MODEL_CASES) --quiet
 	@for seed in $(MODEL_RANDOM); do \
-		$(PYTHON) model/gen_random.py $$seed --out $(MODEL_CASES)/random_$$seed --quiet || exit 1; \
+		$(PYTHON) model/gen_random.py $$seed --out $(MODEL_CASES)/random_$$seed --kept $(MODEL_CASES)/random_$$seed --quiet || exit 1; \
 	done
 
 # Regenerate into scratch and compare each generated case with the committed one.
@@ -20,7 +20,7 @@ cases-check:
 	rm -rf $(MODEL_SCRATCH)
 	$(PYTHON) model/gen_cases.py --out $(MODEL_SCRATCH) --quiet
 	@for seed in $(MODEL_RANDOM); do \
-		$(PYTHON) model/gen_random.py $$seed --out $(MODEL_SCRATCH)/random_$$seed --quiet || exit 1; \
+		$(PYTHON) model/gen_random.py $$seed --out $(MODEL_SCRATCH)/random_$$seed --kept $(MODEL_CASES)/random_$$seed --quiet || exit 1; \
 	done
 	@for case in $(MODEL_SCRATCH)/*/; do \
 		name=$$(basename $$case); \

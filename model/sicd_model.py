@@ -41,6 +41,11 @@ SAMPLE, CONFIG, WAIT, PACE, RESET, HOLD = range(6)
 # 19:16 whose first soft packet is held instead of the status packet
 HOLD_SOFT = 1 << 20
 
+# status beat 1 bits of a case file: the testbench checks the window's
+# dropped or configuration-error count by its own rule, not against the file
+OPEN_DROPPED = 1 << 62
+OPEN_CONFIG = 1 << 63
+
 # decoder answer actions
 ANSWER, SILENT, SHORT, TWICE, UNKNOWN_FIRST, LATE = range(6)
 
@@ -539,6 +544,10 @@ class Sicd:
         self.status_packets = []
         self.answers = []
         self.details = []
+        # Windows whose dropped or configuration-error count the model cannot
+        # place, as status beat 1 bits OPEN_DROPPED and OPEN_CONFIG
+        self.open_counts = collections.Counter()
+        self.status_of = {}
         self.reset()
 
     def reset(self):
@@ -552,6 +561,10 @@ class Sicd:
         self.dropped = 0
         self.late = []
         self.cut_answers = 0
+        self.cut_window = None
+        self.settled = -1
+        self.hold_windows = set()
+        self.void_holds = set()
 
     def run(self, entries):
         overruns = iter(overrun_flags(entries))
@@ -568,16 +581,48 @@ class Sicd:
                     if self.port.complete:
                         self.active = Config.from_beats(self.port.shadow)
                     overrun = next(overruns)
-                    skipped, cut = next(holds)
-                    if skipped:
+                    skipped_by, cut = next(holds)
+                    # A hold on a soft packet that its window never sent held
+                    # nothing, so the windows behind it are started as usual.
+                    if skipped_by is not None and skipped_by not in self.void_holds:
                         self.skip_window()
-                    else:
-                        self.process_window(overrun, cut)
+                    elif self.process_window(overrun, cut):
+                        self.void_holds.add(self.window)
                     self.window = (self.window + 1) & 0xFFFF
             elif kind == CONFIG:
+                errors = self.port.errors
                 self.port.take(data, last)
+                if self.port.errors != errors:
+                    self.open_window_counts(OPEN_CONFIG)
+            elif kind == WAIT:
+                if data & 0xFFFF not in self.hold_windows:
+                    self.settled = max(self.settled, data & 0xFFFF)
+            elif kind == HOLD:
+                self.hold_windows.add(data & 0xFFFF)
             elif kind == RESET:
                 self.reset()
+
+    def marked_status(self):
+        """Status packets as a case file holds them, with the open counts marked."""
+        packets = [list(beats) for beats in self.status_packets]
+        for window, bits in self.open_counts.items():
+            if window in self.status_of:
+                packets[self.status_of[window]][1] |= bits
+        return packets
+
+    def open_window_counts(self, bit, first=None):
+        """Mark the windows whose status packet may count an event that the
+        model places in the next window, because they may not have sent
+        their status packet when it happens.
+
+        A wait entry settles every window up to its own, except a hold
+        entry's window, whose wait ends at the first offer of the held packet.
+        """
+        first = self.settled + 1 if first is None else first
+        if first >= self.window:
+            return
+        for window in range(first, self.window + 1):
+            self.open_counts[window] |= bit
 
     def late_arrivals(self, iteration):
         """Count the late packets that the decoder sends after the soft packet just sent.
@@ -593,7 +638,8 @@ class Sicd:
         self.late = [late for late in self.late if late["left"] > 0]
 
     def process_window(self, overrun, cut=None):
-        """Run one window to its end.
+        """Run one window to its end, and tell whether a hold in iteration
+        cut found no such iteration.
 
         With cut set, the next window overruns this one in that iteration,
         after its despread and while it waits for the decoder.
@@ -601,6 +647,8 @@ class Sicd:
         config = self.active
         self.listed_previous = [lag - ADVANCE for lag in self.listed_current]
         self.listed_current = []
+        if self.cut_answers:
+            self.open_window_counts(OPEN_DROPPED, self.cut_window)
         self.dropped += self.cut_answers
         self.cut_answers = 0
         status = Status(self.window, overrun=overrun)
@@ -663,6 +711,7 @@ class Sicd:
                 assert len(bursts) == 1, "a cut iteration must have exactly one despread"
                 assert bursts[0]["answer"].action in (ANSWER, SILENT), "a cut iteration's answer must be plain"
                 self.cut_answers += bursts[0]["answer"].action == ANSWER
+                self.cut_window = self.window
                 bursts[0]["returned"] = False
                 status.overrun = True
                 break
@@ -708,12 +757,10 @@ class Sicd:
             if not good:
                 break
 
-        # A hold on a soft packet that the window never sends holds nothing,
-        # so the windows that hold_flags took to be skipped would be started.
-        assert cut is None or status.overrun, "a hold names an iteration that the window never reaches"
         self.buffer_i[positions] = window_i
         self.buffer_q[positions] = window_q
         self.send_status(status, record)
+        return cut is not None and not status.overrun
 
     def skip_window(self):
         """Status packet of a window that was never started.
@@ -736,6 +783,7 @@ class Sicd:
         status.config_errors = self.port.errors
         self.dropped = 0
         self.port.errors = 0
+        self.status_of[self.window] = len(self.status_packets)
         self.status_packets.append(status.beats())
         record["status"] = status
 
@@ -774,8 +822,8 @@ def overrun_flags(entries):
 
 
 def hold_flags(entries):
-    """One pair a window in stream order: whether the window is skipped, and
-    the iteration in which a hold cuts it, or None.
+    """One pair a window in stream order: the held window whose hold skips
+    this one, or None, and the iteration in which a hold cuts it, or None.
 
     A hold entry names the packet at which the decoder holds the soft stream,
     from its first offer until the stream reaches its next wait entry. The
@@ -807,13 +855,13 @@ def hold_flags(entries):
         else:
             skipped = span[1:-1]
         for index in skipped:
-            flags[index][0] = True
+            flags[index][0] = held & 0xFFFF
 
     for kind, _, data in entries:
         if kind == SAMPLE:
             samples += 4
             if samples >= WINDOW and (samples - WINDOW) % ADVANCE == 0:
-                flags.append([False, None])
+                flags.append([None, None])
                 if span is not None:
                     span.append(len(flags) - 1)
         elif kind == HOLD:
@@ -917,7 +965,7 @@ def dump(case_dir, window=None, tag=None, symbols=True, out=sys.stdout):
               f"config errors {status.config_errors}\n")
     checks = [first_difference(read_hex(os.path.join(case_dir, name))[1:], words, name)
               for name, words in (("soft.hex", sum(model.soft_packets, [])),
-                                  ("status.hex", sum(model.status_packets, [])))]
+                                  ("status.hex", sum(model.marked_status(), [])))]
     for message in checks:
         if message:
             write(message + "\n")

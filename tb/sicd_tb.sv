@@ -18,6 +18,7 @@ module sicd_tb;
   localparam int MAX_PACKETS = 4096;
   localparam int MAX_GROUPS  = 1024;
   localparam int MAX_DROPS   = 4096;
+  localparam int MAX_CONFIG_ERRORS = 4096;
   localparam int SLOTS       = 32;
 
   // Port timing around reset, in edges from the first edge that sees rst_n change
@@ -66,6 +67,7 @@ module sicd_tb;
   int          fill_window = -1;
   int          header_stall = 0;
   string       review_cases = "stale,rank,residue,phase,skipped,listed";
+  string       review_random = "";
   string       case_root = "tests/cases";
 
   // Random run. The bench draws its own settings from +seed, and starts its
@@ -422,6 +424,12 @@ module sicd_tb;
   logic [19:0] window_threshold [0:MAX_WINDOWS-1];
   logic [19:0] largest_timeout = 20'd0;
 
+  // Wrong-length configuration packets, at the edge of the beat that the
+  // block counts: a TLAST before the tenth beat, or an eleventh beat
+  int unsigned config_error_edge [0:MAX_CONFIG_ERRORS-1];
+  int          config_error_total = 0;
+  int          config_errors_reported = 0;
+
   bit          status_done [0:65535];
 
   task automatic start_reset(input int length);
@@ -450,6 +458,8 @@ module sicd_tb;
     config_open = 1'b0;
     config_beat = 0;
     config_complete = 1'b0;
+    config_error_total = 0;
+    config_errors_reported = 0;
     shadow_timeout = 20'hFFFFF;
     active_timeout = 20'hFFFFF;
     shadow_threshold = 20'hFFFFF;
@@ -546,6 +556,8 @@ module sicd_tb;
       config_beat = 0;
       config_complete = 1'b0;
     end
+    if (((last && config_beat < 9) || config_beat == 10) && config_error_total < MAX_CONFIG_ERRORS)
+      config_error_edge[config_error_total++] = edge_index;
     if (config_beat == 8)
       shadow_threshold = data[35:16];
     if (config_beat == 9)
@@ -1376,6 +1388,44 @@ module sicd_tb;
                      window, busy, gap));
   endtask
 
+  // Configuration errors of a window whose count the model cannot place,
+  // from the bench's own record. Every other window is compared with the
+  // file, and all of them move the running total.
+  int          config_checks = 0;
+  int          open_config_windows = 0;
+  int          open_drop_windows = 0;
+
+  task automatic check_config_errors(input int unsigned window, input logic [7:0] reported, input int unsigned status_edge,
+                                     input bit own_rule);
+    int lower;
+    int upper;
+
+    lower = 0;
+    upper = 0;
+    for (int e = 0; e < config_error_total; e++) begin
+      if (config_error_edge[e] + WINDOW_MARGIN <= status_edge)
+        lower++;
+      if (config_error_edge[e] <= status_edge + RACE_MARGIN)
+        upper++;
+    end
+    if (reported == 8'hff) begin
+      if (own_rule && upper < config_errors_reported + 255)
+        fail($sformatf("window %0d: the configuration-error count is saturated, but the bench sent only %0d wrong-length packets since the last status packet",
+                       window, upper - config_errors_reported));
+      config_errors_reported = (lower > config_errors_reported + 255) ? lower : config_errors_reported + 255;
+    end else begin
+      config_errors_reported += int'(reported);
+      if (own_rule && (config_errors_reported < lower || config_errors_reported > upper))
+        fail($sformatf("window %0d: %0d configuration errors reported so far, but the bench sent %0d to %0d wrong-length packets by then",
+                       window, config_errors_reported, lower, upper));
+    end
+    if (own_rule) begin
+      config_checks++;
+      $display("window %0d: %0d configuration errors, %0d reported so far against %0d to %0d wrong-length packets sent",
+               window, reported, config_errors_reported, lower, upper);
+    end
+  endtask
+
   task automatic finish_status(input logic [63:0] beat1);
     int unsigned window;
     int unsigned reported;
@@ -1386,12 +1436,16 @@ module sicd_tb;
     window = 32'(status_beat0[15:0]);
     status_edge = status_valid_edge[status_index];
     expected1 = status_mem[2 + 2 * status_index];
-    if (!packet_failed && expected1[15:8] !== beat1[15:8])
+    if (!packet_failed && !expected1[63] && expected1[15:8] !== beat1[15:8])
       fail($sformatf("status packet %0d (window %0d) beat 1: configuration errors expected %0d seen %0d",
                      status_index, window, expected1[15:8], beat1[15:8]));
+    if (!packet_failed)
+      check_config_errors(window, beat1[15:8], status_edge, expected1[63]);
     if (int'(window) == flood_window)
       expected1[7:0] = (int'(expected1[7:0]) + FLOOD_PACKETS > 255) ? 8'hff : expected1[7:0] + 8'(FLOOD_PACKETS);
-    if (!packet_failed && !timing_run && expected1[7:0] !== beat1[7:0])
+    if (!packet_failed && expected1[62])
+      open_drop_windows++;
+    if (!packet_failed && !timing_run && !expected1[62] && expected1[7:0] !== beat1[7:0])
       fail($sformatf("status packet %0d (window %0d) beat 1: dropped packets expected %0d seen %0d",
                      status_index, window, expected1[7:0], beat1[7:0]));
     if (beat1[63:52] !== 12'd0)
@@ -2155,6 +2209,8 @@ module sicd_tb;
     for (int e = 1; e <= smp_total; e++)
       if (smp_mem[e][71:68] == 4'd5)
         case_has_hold = 1'b1;
+    for (int w = 0; w < status_total; w++)
+      open_config_windows += status_mem[2 + 2 * w][63];
 
     // Iterations: runs of soft packets with one window and iteration
     group_total = 0;
@@ -2459,20 +2515,42 @@ module sicd_tb;
       reset_episode({"before case ", names[c]}, EPISODE_RESET, names[c]);
       wait_case_end();
     end
+
+    // Kept random cases of +random=, each played as the random run plays it,
+    // with a decoder that is reset with the block again
+    count = split_cases(review_random, names);
+    for (int c = 0; c < count; c++) begin
+      int unsigned random_seed;
+
+      random_seed = names[c].atoi();
+      if (random_seed == 0) begin
+        fail($sformatf("+random= names seed '%s'", names[c]));
+        continue;
+      end
+      decoder_kept = 1'b0;
+      if (!cover_run)
+        cover_init();
+      seed_streams(random_seed);
+      draw_random(random_seed);
+      case_name = $sformatf("random_%0d", random_seed);
+      load_case();
+      draw_fill();
+      reset_episode({"before case ", case_name});
+      random_passes();
+    end
   endtask
 
   // Random run: the case once, and where the draw asks for it, a reset at a
   // point of a second pass (anywhere, or near one of the first pass's soft
   // or status packets), then the whole case again. Every pass starts from a
   // reset with the same random streams, so the second repeats the first.
-  task automatic run_random();
-    int unsigned finish_edge;
-    int unsigned point;
-    int          pick;
-    int          last_window;
+  task automatic draw_fill();
+    int last_window;
 
     // The bench's own sample beats go into the last window, behind its first
     // soft header, where they cannot make another window ready.
+    fill_window = -1;
+    flood_window = -1;
     last_window = (status_total > 0) ? int'(status_mem[2 * status_total - 1][15:0]) : -1;
     if (next_random(draw_state) % 3 == 0 && !case_has_hold && last_window >= 0) begin
       fill_window = last_window;
@@ -2486,10 +2564,22 @@ module sicd_tb;
     end
     $display("random run: fill window %0d from %0d edges after its first soft header at gaps of 0 to %0d, hold entries %0d",
              fill_window, fill_delay, fill_gap_max, case_has_hold);
+  endtask
 
+  task automatic run_random();
+    draw_fill();
     wait_released();
     wait_edge(release_edge + OPEN_EDGES - 1);
     start_pass();
+    random_passes();
+  endtask
+
+  // The first pass has started
+  task automatic random_passes();
+    int unsigned finish_edge;
+    int unsigned point;
+    int          pick;
+
 `ifdef SICD_PROBE
     probe.record_start(pass_start_edge);
 `endif
@@ -2555,6 +2645,53 @@ module sicd_tb;
     end
   end
 
+  // Random streams of a run, from its seed
+  task automatic seed_streams(input int unsigned run_seed);
+    junk_random = 32'h1357_9bdf ^ run_seed;
+    ready_random = 32'h9e37_79b9 ^ (run_seed * 32'h9e37_79b9);
+    jitter_random = 32'h2468_ace0 ^ (run_seed * 32'h85eb_ca6b);
+    renc_random = 32'h0bad_cafe ^ (run_seed * 32'hc2b2_ae35);
+  endtask
+
+  // Settings of a random run, drawn from its seed
+  task automatic draw_random(input int unsigned run_seed);
+    random_run = 1'b1;
+    draw_state = 32'h7f4a_7c15 ^ (run_seed * 32'h2545_f491);
+    void'(next_random(draw_state));
+    case (next_random(draw_state) % 10)
+      0, 1, 2, 3, 4: ready_percent = 100;
+      5: ready_percent = 90;
+      6: ready_percent = 70;
+      7: ready_percent = 50;
+      8: ready_percent = 30;
+      default: ready_percent = 10;
+    endcase
+    case (next_random(draw_state) % 5)
+      0, 1: jitter = 0;
+      2: jitter = 1;
+      3: jitter = 3;
+      default: jitter = 7;
+    endcase
+    case (next_random(draw_state) % 4)
+      0, 1: renc_gap_max = 0;
+      2: renc_gap_max = 1;
+      default: renc_gap_max = 3;
+    endcase
+    flood_drawn = next_random(draw_state) % 8 == 0;
+    reset_drawn = next_random(draw_state) % 3 == 0;
+    reset_cycles = 1 + int'(next_random(draw_state) % 16);
+    sample_first = 1'b1;
+    cover_run = 1'b1;
+    ready_seed = next_random(draw_state);
+    jitter_seed = next_random(draw_state);
+    fill_seed = next_random(draw_state);
+    gap_seed = next_random(draw_state);
+    length_seed = next_random(draw_state);
+    $display("random run: seed %0d, soft_tready %0d%% high, sample gaps 0 to %0d, re-encoded gaps 0 to %0d, flood %0d, reset %0d of %0d cycles, streams %08h %08h %08h %08h %08h",
+             run_seed, ready_percent, jitter, renc_gap_max, flood_drawn, reset_drawn, reset_cycles, ready_seed, jitter_seed,
+             fill_seed, gap_seed, length_seed);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
@@ -2562,14 +2699,12 @@ module sicd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("cases=%s", review_cases));
+    void'($value$plusargs("random=%s", review_random));
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("reset_point=%d", reset_point));
     if (seed == 0)
       seed = 1;
-    junk_random = junk_random ^ seed;
-    ready_random = ready_random ^ (seed * 32'h9e37_79b9);
-    jitter_random = jitter_random ^ (seed * 32'h85eb_ca6b);
-    renc_random = renc_random ^ (seed * 32'hc2b2_ae35);
+    seed_streams(seed);
 
     case (test_name)
       "backpressure": begin
@@ -2586,43 +2721,7 @@ module sicd_tb;
         sweep_timeout = 1'b1;
       end
       "overrun": timing_run = 1'b1;
-      "random": begin
-        random_run = 1'b1;
-        draw_state = draw_state ^ (seed * 32'h2545_f491);
-        void'(next_random(draw_state));
-        case (next_random(draw_state) % 10)
-          0, 1, 2, 3, 4: ready_percent = 100;
-          5: ready_percent = 90;
-          6: ready_percent = 70;
-          7: ready_percent = 50;
-          8: ready_percent = 30;
-          default: ready_percent = 10;
-        endcase
-        case (next_random(draw_state) % 5)
-          0, 1: jitter = 0;
-          2: jitter = 1;
-          3: jitter = 3;
-          default: jitter = 7;
-        endcase
-        case (next_random(draw_state) % 4)
-          0, 1: renc_gap_max = 0;
-          2: renc_gap_max = 1;
-          default: renc_gap_max = 3;
-        endcase
-        flood_drawn = next_random(draw_state) % 8 == 0;
-        reset_drawn = next_random(draw_state) % 3 == 0;
-        reset_cycles = 1 + int'(next_random(draw_state) % 16);
-        sample_first = 1'b1;
-        cover_run = 1'b1;
-        ready_seed = next_random(draw_state);
-        jitter_seed = next_random(draw_state);
-        fill_seed = next_random(draw_state);
-        gap_seed = next_random(draw_state);
-        length_seed = next_random(draw_state);
-        $display("random run: seed %0d, soft_tready %0d%% high, sample gaps 0 to %0d, re-encoded gaps 0 to %0d, flood %0d, reset %0d of %0d cycles, streams %08h %08h %08h %08h %08h",
-                 seed, ready_percent, jitter, renc_gap_max, flood_drawn, reset_drawn, reset_cycles, ready_seed, jitter_seed,
-                 fill_seed, gap_seed, length_seed);
-      end
+      "random": draw_random(seed);
       default: ;
     endcase
     // Any run prints its coverage with +cover
@@ -2662,6 +2761,8 @@ module sicd_tb;
       fail("no window's cycle count was checked against the ports");
     if (count_checks == 0 && status_total > 0)
       fail("no window's answer counts were checked");
+    if (open_config_windows > 0 && config_checks == 0)
+      fail($sformatf("the cases leave %0d configuration-error counts to the bench, but none was checked", open_config_windows));
     if (sweep_timeout && (sweep_on_time == 0 || sweep_late == 0))
       fail($sformatf("the time-out sweep placed %0d answers on time and %0d just late (offsets %0d to %0d)",
                      sweep_on_time, sweep_late, sweep_offset_low, sweep_offset_high));
@@ -2677,6 +2778,9 @@ module sicd_tb;
     $display("%0d cycles, %0d soft packets, %0d status packets, %0d re-encoded words, %0d window cycle checks, %0d count checks, %0d packets cut by resets",
              cycle, soft_index, status_index, renc_words, window_checks, count_checks, packets_lost);
     $display("flags checked on %0d first beats, %0d of them after a reset", first_beats, restart_beats);
+    if (open_config_windows > 0 || open_drop_windows > 0)
+      $display("bench's own counts: configuration errors in %0d status packets, dropped packets in %0d", config_checks,
+               open_drop_windows);
     if (decoder_kept)
       $display("kept decoder: %0d unfinished packets and %0d held bursts dropped", unfinished_dropped, held_dropped);
     if (cover_run) begin
