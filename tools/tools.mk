@@ -5,6 +5,10 @@ THREADS ?= 8
 # Synthesis: $(SYNTH) OUT SDC TOP FILES..
 SYNTH = gatesyn $(ROOT)/tools/synth.tcl
 
+# Cones of a metal-only ECO onto a Liberty file of the spare kinds: $(SYNTH_SPARES) OUT LIBERTY TOP FILES..
+SYNTH_SPARES = gatesyn $(ROOT)/tools/synth_spares.tcl
+SYNTH_SPARES_FILES = $(ROOT)/tools/tools.mk $(ROOT)/tools/synth_spares.tcl
+
 # Layout: $(PNR) SCRIPT, with the stage's settings in the environment
 PNR = laypnr -threads $(THREADS) -exit
 PNR_HOOK = $(ROOT)/tools/hooks/repair.tcl
