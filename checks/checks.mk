@@ -11,9 +11,10 @@ CHECK_TIMEOUT  ?= 1800
 
 checks: check-scan check-reset check-targets check-floorplan handoff-sdc-check
 
-# $(call scan_shift,NETLIST,WORK)
+# $(call scan_shift,NETLIST,WORK[,USED_SPARES])
 scan_shift = python3 checks/netlist_sim.py $(1) checks/scan_shift_tb.sv $(2) && \
-  python3 checks/scan_shift.py --netlist $(1) --work $(2) --timeout $(CHECK_TIMEOUT) -- $(call SIM_GATES,scan_shift_tb,$(2)/files.f)
+  python3 checks/scan_shift.py --netlist $(1) --work $(2) --timeout $(CHECK_TIMEOUT) $(if $(3),--spares-used $(3)) \
+    -- $(call SIM_GATES,scan_shift_tb,$(2)/files.f)
 
 # $(call reset_x,NETLIST,WORK)
 reset_x = python3 checks/netlist_sim.py $(1) checks/reset_tb.sv $(2) && \
@@ -21,20 +22,20 @@ reset_x = python3 checks/netlist_sim.py $(1) checks/reset_tb.sv $(2) && \
     grep -m 11 "reset_x" $(2)/simulation.log; test $$status -eq 0 || echo "reset_x: FAIL, the simulator ended with status $$status"; \
     test $$status -eq 0 && grep -q "^reset_x: pass" $(2)/simulation.log; }
 
-# $(call layout_targets,DEF,SDC,WORK)
+# $(call layout_targets,DEF,SDC,WORK[,USED_SPARES])
 layout_targets = mkdir -p $(3) && \
-  { CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_REPORTS=$(3) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init checks/layout_targets.tcl > $(3)/layout_targets.log 2>&1; status=$$?; \
+  { CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_REPORTS=$(3) CHECK_SPARES_USED=$(4) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init checks/layout_targets.tcl > $(3)/layout_targets.log 2>&1; status=$$?; \
     grep "^layout_targets:" $(3)/layout_targets.log || tail -5 $(3)/layout_targets.log; test $$status -eq 0; }
 
 check-scan:
-	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD)/scan_shift)
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD)/scan_shift,$(CHECK_SPARES_USED))
 
 check-reset:
 	$(call reset_x,$(CHECK_SYNTH),$(CHECKS_BUILD)/reset_synth)
 	$(call reset_x,$(CHECK_NETLIST),$(CHECKS_BUILD)/reset_$(CHECK_STAGE))
 
 check-targets:
-	$(call layout_targets,$(CHECK_DEF),$(FUNC_SDC),$(CHECKS_BUILD)/targets)
+	$(call layout_targets,$(CHECK_DEF),$(FUNC_SDC),$(CHECKS_BUILD)/targets,$(CHECK_SPARES_USED))
 
 # The floorplan and scan targets, held on the routed DEF as well
 check-floorplan:
@@ -42,7 +43,9 @@ check-floorplan:
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # The same targets on an ECO layout, whose lists of used spares and freed
-# cells the spare check reads, against the ECO's own synthesized netlist
+# cells the spare check reads, against the ECO's own synthesized netlist. The
+# scan shift and layout targets read the list of used spares too, where one
+# is given.
 CHECK_FLOORPLAN_NETLIST ?= $(FLOW_BUILD)/synth/sicd.v
 CHECK_SPARES_USED ?=
 CHECK_SPARES_FREED ?=

@@ -38,8 +38,25 @@ if {$logic == 0} {
     fail "no logic cells in $def_file"
 } else {
     # The share is taken over all cells and, stricter, over the functional
-    # cells alone, since the spares are all LVT.
+    # cells alone, since the spares are all LVT. Spares that an ECO used are
+    # functional cells, by its list of used spares.
     set spares [spare_count]
+    if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+        if {![file readable $::env(CHECK_SPARES_USED)]} {
+            puts "layout_targets: FAIL cannot read $::env(CHECK_SPARES_USED)"
+            exit 1
+        }
+        set list [open $::env(CHECK_SPARES_USED)]
+        foreach line [split [string trim [read $list]] \n] {
+            set inst [$block findInst [lindex $line 0]]
+            if {[llength $line] != 2 || $inst eq "NULL" || ![is_spare $inst]} {
+                fail "used spare '$line' is no spare cell of $def_file"
+                continue
+            }
+            incr spares -1
+        }
+        close $list
+    }
     set share [expr {double($slvt) / $logic}]
     set functional_share [expr {double($slvt) / ($logic - $spares)}]
     set text [format "SLVT share %.1f%% (%d of %d cells), %.1f%% of the %d functional cells, cap %.0f%%" \

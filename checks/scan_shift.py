@@ -18,11 +18,25 @@ def fail(message):
     sys.exit(1)
 
 
-# Functional flops: the spare flops, named spare_*, are on no chain
-def count_flops(netlist):
+# Functional flops: the spare flops, named spare_*, are on no chain, unless
+# an ECO's list of used spares names them
+def count_flops(netlist, used):
     pattern = re.compile(r"^\s*(?:SDF|DFF)\w*_ASAP7_75t_\w+\s+\\?(\S+)", re.M)
     with open(netlist) as source:
-        return sum(1 for name in pattern.findall(source.read()) if not name.startswith("spare_"))
+        return sum(1 for name in pattern.findall(source.read()) if not name.startswith("spare_") or name in used)
+
+
+def read_used(path):
+    if not os.path.isfile(path):
+        fail(f"no list of used spares {path}")
+    used = set()
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 2:
+                fail(f"unreadable line in {path}: {line.strip()}")
+            used.add(words[0])
+    return used
 
 
 # The delay and polarity at which scan_out repeats scan_in, or None
@@ -46,6 +60,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares-used", help="an ECO's list of used spares: spare name, what it stands for")
     parser.add_argument("simulator", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = [word for word in args.simulator if word != "--"]
@@ -54,7 +69,8 @@ def main():
     if not os.path.isfile(args.netlist):
         fail(f"no netlist {args.netlist}")
 
-    flops = count_flops(args.netlist)
+    used = read_used(args.spares_used) if args.spares_used else set()
+    flops = count_flops(args.netlist, used)
     if flops == 0:
         fail(f"no flops in {args.netlist}")
 

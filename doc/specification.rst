@@ -1024,13 +1024,17 @@ the flow does and from the changed points found by function
 (``flow/eco_cones.py``). The new cones are then mapped onto the spare kinds
 only, within the spares that the reach offers. The edit keeps to these rules:
 
-- Each new cell takes the nearest free spare of its kind to the cone's loads.
-  The edit clears the spare's don't-touch mark, cuts its inputs from the tie
+- Each new cell takes the nearest free spare of its kind to the mean of its
+  loads and of the existing cells that drive its inputs. The edit clears the spare's don't-touch mark, cuts its inputs from the tie
   net, joins them to the logic and joins its output to its loads.
-- A used spare takes the name of the cell it becomes, so that the checks find
-  a new register by its RTL name, and the ECO writes the pairs of spare and
-  new name into a list of used spares. The floorplan check reads that list and
-  holds each used spare to the place that the spare stage recorded.
+- A used spare keeps its name, because the sign-off's frozen figures count a
+  renamed cell as one removed and one added. The ECO writes a list of used
+  spares that names what each one became: the new register's RTL name for a
+  flop, the cone cell's name for a gate. The floorplan check, the scan shift
+  check and the layout targets read that list to count a used spare as a
+  functional cell, and the floorplan check holds each used spare to the place
+  that the spare stage recorded. Equivalence pairs the new register with the
+  RTL by its function, so the spare name does not hinder it.
 - A cell that the fix frees stays where it is, with its inputs tied to the
   nearest spare tie net, and becomes a spare. No cell is removed, resized or
   moved, and no repair runs beyond the spare buffers.

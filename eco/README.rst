@@ -71,14 +71,13 @@ inputs change, as the flow's stages do.
        ``run/reports/gds_layers.rpt``
    * - ``eco2-checks``
      - the project's checks on the ECO layout
-     - scan shift, reset, layout targets, and the floorplan and spare check
-       with the lists of used spares and freed cells
+     - scan shift, reset, layout targets, and the floorplan and spare check,
+       with the list of used spares and, for the spare check, the list of
+       freed cells
    * - ``eco2-checks-faults``
-     - bad inputs of the spare check
-     - a freed cell cut from its tie net, a used spare missing from the list
-   * - ``eco2-frozen``
-     - ``flow/eco2_frozen.py``
-     - the ``except`` entries of ``signoff/sicd_eco2.toml``
+     - bad inputs of the spare check and the scan shift
+     - a freed cell cut from its tie net, and the spare flop left out of the
+       list of used spares
    * - ``eco2-base-timing``
      - ``flow/eco2_timing.tcl`` on route 10's final database
      - the same figures before the change, in ``base/``
@@ -90,12 +89,14 @@ The cone step finds the changed points by function, as ECO 1's did, between
 route 10's netlist and the patched one. It then cuts each changed cone at
 every net whose function route 10 already has (a register output first, then
 a port or macro output, then any gate, inverted if need be), so that only
-the new logic is built. That logic is written as one module and mapped by
-Yosys and ABC onto a Liberty file that holds the spare kinds alone (INVx1,
-AO32x1, AOI21x1, OAI21x1, AO21x1, AND2x2, OR2x2, NAND2x1, NOR2x1, AOI22x1,
-XNOR2x2, BUFx4, TIEHIx1 and TIELOx1, LVT, at SS). A new register becomes an
-SDFHx1. The synthesis of ``tools/`` has no mode with a restricted library,
-which is why an open tool maps the cones. The step counts the nets that the
+the new logic is built. That logic is written as one module, and synthesis
+maps it onto a Liberty file that holds the spare kinds alone (INVx1, AO32x1,
+AOI21x1, OAI21x1, AO21x1, AND2x2, OR2x2, NAND2x1, NOR2x1, AOI22x1, XNOR2x2,
+BUFx4, TIEHIx1 and TIELOx1, LVT, at SS), through the command
+``SYNTH_SPARES`` of ``tools/``. The step then simulates the mapped cells
+against the cones on every input pattern (on 4,096 random ones above 16
+inputs) and stops on any difference or on a cell that is no spare kind. A
+new register becomes an SDFHx1. The step counts the nets that the
 edit will route again (new nets, base nets that gain or lose a load, the
 tie net of each spare taken and of each freed cell, and the clock leaf, scan
 enable and chain net of a new flop) and stops on a new clock gate, because a
@@ -105,11 +106,19 @@ The edit keeps to the specification's rules (section Spare cells, Use by the
 next ECO):
 
 - Each new cell takes the nearest free spare of its kind to the mean of its
-  loads, working back from the changed points. The stage stops if none lies
-  within the reach of 20 um.
-- A used spare leaves its tie net and takes the name of the cell it becomes.
-  ``run/spares_used.txt`` pairs the spare's name with the new one, and the
-  floorplan check reads it (``FLOW_SPARES_USED``).
+  loads and of the route 10 cells that drive its inputs, working back from
+  the changed points. The stage stops if none lies within the reach of 20 um.
+- A used spare leaves its tie net and keeps its name, because the sign-off
+  command counts a renamed cell as one removed and one added.
+  ``run/spares_used.txt`` pairs each spare's name with what it stands for
+  (``spare_c78_flop u_seq.limit_copy``, ``spare_c69_nor2 eco2_cell_4``).
+  The checks that tell spares from functional cells read it: the floorplan
+  and spare check (``FLOW_SPARES_USED``), the scan shift and the layout
+  targets (``CHECK_SPARES_USED``), and ``make eco2`` moves the used spares
+  from ``spare_cells`` to ``cells`` in ``final.summary``.
+- A register that synthesis names anew, such as one that gained an enable
+  (``$_DFF_P_`` to ``$_DFFE_PP_``), keeps its name in the layout, and the edit
+  finds it under that name.
 - A point behind buffers that serve it alone is joined at the first of them,
   so that the hold buffers of the old path stay in the new one.
 - A cell left without loads stays in place, with its inputs on the nearest
@@ -138,13 +147,10 @@ Sign-off
 with the same limits as the block. Its ``[frozen]`` table starts from route
 10's ``final.def`` and keeps base layers, placement, pins, pin order, outline
 and ports, with the supply layers M8 and M9 and their vias V7 and V8. The
-clock tree is not kept, because a new flop adds a sink to a leaf. The used
-spares are excepted from the placement item by their spare names
-(``make eco2-frozen``). The goals hold the cells added, removed, resized and
-moved at 0, and the nets rerouted at the cone step's estimate. The sign-off
-command counts a renamed spare as one cell removed and one added, so the
-first two goals read the number of used spares and fail. The record of the
-stage is ``runs/eco2_stage.rst``.
+clock tree is not kept, because a new flop adds a sink to a leaf. The table
+has no exceptions, since no cell is renamed. The goals hold the cells added,
+removed, resized and moved at 0, and the nets rerouted at the cone step's
+estimate. The record of the stage is ``runs/eco2_stage.rst``.
 
 ECO 1's scripts
 ---------------

@@ -250,6 +250,29 @@ if {$high_wires} {
     pass "no signal wire above M7"
 }
 
+# Spares that an ECO used keep their names and stand for the cells of its
+# list of used spares (spare name, then what it stands for). They count as
+# functional cells, and a used spare flop as a chain flop.
+set used [dict create]
+if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
+    if {![file readable $::env(FLOW_SPARES_USED)]} {
+        puts "FAIL: cannot read $::env(FLOW_SPARES_USED)"
+        exit 1
+    }
+    set list [open $::env(FLOW_SPARES_USED)]
+    while {[gets $list line] >= 0} {
+        if {[llength $line] != 2} {
+            fail "unreadable line in $::env(FLOW_SPARES_USED): $line"
+            continue
+        }
+        dict set used {*}$line
+    }
+    close $list
+}
+proc unused_spare {inst} {
+    expr {[is_spare $inst] && ![dict exists $::used [$inst getName]]}
+}
+
 # Scan chains
 # Each chain runs from scan_in[i] through SI and QN of its flops, and through
 # buffers and inverters only, to scan_out[i]. Together the 16 chains hold
@@ -292,7 +315,7 @@ proc next_in_chain {net} {
 set flops {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[is_spare $inst]} {
+    if {[unused_spare $inst]} {
         continue
     }
     if {[string match SDFH* $cell]} {
@@ -401,8 +424,10 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-    dict incr kind_count $master
+    if {![dict exists $used $name]} {
+        set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        dict incr kind_count $master
+    }
     if {![regexp {^spare_(c\d+)_(\w+)$} $name -> cluster role] || ![dict exists $spare_kinds $role]} {
         fail "spare $name has no cluster or no kind of the plan"
         continue
@@ -423,38 +448,38 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         fail "spare $name is [$inst getPlacementStatus], not fixed"
     }
-    dict set clusters $cluster $role $inst
+    if {![dict exists $used $name]} {
+        dict set clusters $cluster $role $inst
+    }
 }
 
-# Spares that an ECO used carry the names of the cells that they became, as
-# its list of used spares gives them, and must still stand where the spare
-# stage put them.
-set used [dict create]
-if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
-    set list [open $::env(FLOW_SPARES_USED)]
-    while {[gets $list line] >= 0} {
-        if {[llength $line] != 2} {
-            fail "unreadable line in $::env(FLOW_SPARES_USED): $line"
+dict for {name place} $recorded {
+    fail "spare $name of the spare stage is missing"
+}
+
+# Used spares join the logic: no input stays on a tie net, and the output
+# drives a load.
+dict for {name stands_for} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_spare $inst]} {
+        fail "used spare $name (as $stands_for) is no spare cell of the layout"
+        continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
             continue
         }
-        dict set used {*}$line
+        if {[$iterm isInputSignal] && [string match spare_*_low [$net getName]]} {
+            fail "$name/[[$iterm getMTerm] getName] of a used spare is still on [$net getName]"
+        }
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set loaded 1
+        }
     }
-    close $list
-}
-dict for {name place} $recorded {
-    if {![dict exists $used $name]} {
-        fail "spare $name of the spare stage is missing"
-        continue
-    }
-    set inst [$block findInst [dict get $used $name]]
-    if {$inst eq "NULL"} {
-        fail "spare $name, used as [dict get $used $name], is missing"
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set placed [list [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]]
-    if {$placed ne $place} {
-        fail "spare $name, used as [dict get $used $name], is now '$placed', the spare stage put '$place'"
+    if {!$loaded} {
+        fail "used spare $name (as $stands_for) drives nothing"
     }
 }
 
@@ -559,7 +584,7 @@ set beyond 0
 set functional 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [is_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    if {[$master isBlock] || [unused_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
     incr functional

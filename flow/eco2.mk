@@ -6,10 +6,9 @@ ECO2_RUN     := $(ECO2_BUILD)/run
 ECO2_PATCHES ?= tests/cases/eco2_test.patch
 ECO2_RTL      = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
 ECO2_START   := $(FLOW_BUILD)/run/final
-YOSYS        ?= yosys
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: eco2-src eco2-synth eco2-cones eco2-edit eco2-route eco2-repair eco2-timing eco2 eco2-base-timing eco2-checks eco2-checks-faults eco2-frozen
+.PHONY: eco2-src eco2-synth eco2-cones eco2-edit eco2-route eco2-repair eco2-timing eco2 eco2-base-timing eco2-checks eco2-checks-faults
 
 # The stage macros log into FLOW_RUN, which these targets set privately.
 $(ECO2_BUILD)/synth/sicd.v $(ECO2_RUN)/eco2_cones.summary $(ECO2_RUN)/eco2_edit.summary \
@@ -57,11 +56,11 @@ $(ECO2_BUILD)/synth/sicd.v: $(ECO2_BUILD)/synth.stamp
 eco2-cones: $(ECO2_RUN)/eco2_cones.summary
 
 $(ECO2_RUN)/eco2_cones.stamp: $(ECO2_BUILD)/synth/sicd.v FORCE
-	$(call stamp,$(FLOW_BUILD)/synth/sicd.v $(ECO2_BUILD)/synth/sicd.v flow/eco_cones.py,$(shell $(YOSYS) -V 2>/dev/null))
+	$(call stamp,$(FLOW_BUILD)/synth/sicd.v $(ECO2_BUILD)/synth/sicd.v flow/eco_cones.py $(SYNTH_SPARES_FILES),$(SYNTH_VERSION))
 
 $(ECO2_RUN)/eco2_cones.summary: $(ECO2_RUN)/eco2_cones.stamp
 	@mkdir -p $(ECO2_RUN)/reports
-	$(call timed,eco2_cones,python3 flow/eco_cones.py --mode spares --prefix eco2_ --mapper $(YOSYS) \
+	$(call timed,eco2_cones,python3 flow/eco_cones.py --mode spares --prefix eco2_ --mapper "$(SYNTH_SPARES)" \
 	  --old $(FLOW_BUILD)/synth/sicd.v --new $(ECO2_BUILD)/synth/sicd.v --work $(ECO2_RUN)/cones \
 	  --edit $(ECO2_RUN)/eco2_edit.txt --report $(ECO2_RUN)/reports/eco2_cones.rpt)
 	@sed -n 's/^eco_cones: //p' $(ECO2_RUN)/eco2_cones.log > $@
@@ -149,13 +148,19 @@ $(ECO2_RUN)/reports/gds_layers.rpt: $(ECO2_RUN)/final.gds
 $(ECO2_RUN)/report_final.stamp: $(ECO2_RUN)/final.def FORCE
 	$(call stamp,$(ECO2_RUN)/final.odb flow/report_final.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
 
+# The final report tells spares by their names. A used spare is a functional
+# cell, so the length of the list of used spares moves from spare_cells to
+# cells.
 $(ECO2_RUN)/final.summary: $(ECO2_RUN)/report_final.stamp
 	$(call timed,report_final,$(ECO2_ENV) $(PNR) flow/report_final.tcl)
+	@used=$$(grep -c . $(ECO2_RUN)/spares_used.txt); \
+	  awk -v used=$$used '$$1 == "cells" {$$2 += used} $$1 == "spare_cells" {$$2 -= used} {print}' $@ > $@.new && mv $@.new $@
 	@cat $@
 
 # The project's own checks on the ECO layout: scan shift through every chain,
 # reset with no unknown control output, the layout targets, and the floorplan
-# and spare check with the lists of used spares and freed cells. Each runs
+# and spare check. The scan shift, the targets and the spare check read the
+# list of used spares, and the spare check the list of freed cells. Each runs
 # whatever the others give, and the target fails if any fails.
 ECO2_CHECKS := $(ECO2_BUILD)/checks
 
@@ -168,15 +173,10 @@ eco2-checks: $(ECO2_RUN)/final.gds $(ECO2_RUN)/final.summary
 	done; \
 	exit $$status
 
-# Exceptions of the ECO configuration's frozen table: the used spares, which
-# read as removed under their spare names and added under their new ones
-eco2-frozen: $(ECO2_RUN)/final.def
-	python3 flow/eco2_frozen.py --config signoff/sicd_eco2.toml --start $(ECO2_START).def \
-	  --final $(ECO2_RUN)/final.def --used $(ECO2_RUN)/spares_used.txt
-
-# Bad inputs of the spare check on the ECO layout, each of which must fail:
-# one input of the first freed cell cut from its tie net, and the list of
-# used spares without its first line
+# Bad inputs of the checks on the ECO layout, each of which must fail: one
+# input of the first freed cell cut from its tie net, and the list of used
+# spares without the line of its spare flop (or its first line where the ECO
+# took no flop), which the spare check and the scan shift must both refuse
 ECO2_FAULTS := $(ECO2_CHECKS)/faults
 ECO2_FLOWCHECK = FLOW_NETLIST=$(ECO2_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt \
   FLOW_SPARES_FREED=$(ECO2_RUN)/spares_freed.txt $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
@@ -189,7 +189,13 @@ eco2-checks-faults: $(ECO2_RUN)/final.def
 	  $$0 = substr($$0, 1, at - 1) substr(rest, index(rest, ")") + 2); done = 1} {print}' $(ECO2_RUN)/final.def > $(ECO2_FAULTS)/untied_freed.def && \
 	! ( FLOW_DEF=$(ECO2_FAULTS)/untied_freed.def FLOW_SPARES_USED=$(ECO2_RUN)/spares_used.txt $(ECO2_FLOWCHECK) ) > $(ECO2_FAULTS)/untied_freed.log 2>&1 && \
 	grep -F "of a freed cell is not tied" $(ECO2_FAULTS)/untied_freed.log | grep -F "$$freed/"
-	tail -n +2 $(ECO2_RUN)/spares_used.txt > $(ECO2_FAULTS)/spares_used.txt
-	! ( FLOW_DEF=$(ECO2_RUN)/final.def FLOW_SPARES_USED=$(ECO2_FAULTS)/spares_used.txt $(ECO2_FLOWCHECK) ) > $(ECO2_FAULTS)/used_list.log 2>&1
-	grep -m 1 "spare $$(head -1 $(ECO2_RUN)/spares_used.txt | cut -d' ' -f1) of the spare stage is missing" $(ECO2_FAULTS)/used_list.log
+	flop=$$(grep -m 1 -o "^spare_c[0-9]*_flop" $(ECO2_RUN)/spares_used.txt); \
+	dropped=$${flop:-$$(head -1 $(ECO2_RUN)/spares_used.txt | cut -d' ' -f1)}; \
+	grep -v "^$$dropped " $(ECO2_RUN)/spares_used.txt > $(ECO2_FAULTS)/spares_used.txt && \
+	! ( FLOW_DEF=$(ECO2_RUN)/final.def FLOW_SPARES_USED=$(ECO2_FAULTS)/spares_used.txt $(ECO2_FLOWCHECK) ) > $(ECO2_FAULTS)/used_list.log 2>&1 && \
+	grep -m 2 "FAIL: .*$$dropped" $(ECO2_FAULTS)/used_list.log && \
+	if [ -n "$$flop" ]; then \
+	  ! ( $(call scan_shift,$(ECO2_RUN)/final.v,$(ECO2_FAULTS)/scan_shift,$(ECO2_FAULTS)/spares_used.txt) ) > $(ECO2_FAULTS)/scan_shift.log 2>&1 && \
+	  grep "FAIL the chains hold .* flops, the netlist" $(ECO2_FAULTS)/scan_shift.log; \
+	else echo "eco2-checks-faults: the ECO took no spare flop, so the scan shift has no bad list"; fi
 	@echo "eco2-checks-faults: every bad input failed its check"

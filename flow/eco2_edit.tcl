@@ -97,10 +97,11 @@ proc open_inputs {} {
 }
 
 # The edit
-# Each line renames a register, names a new register or a new cell with the
-# spare kind it takes, or a point whose driver moves to a new cone. Sources
-# are named as the layout names them: a register's or a base cell's output
-# pin, a port or a macro output.
+# Each line pairs a register's layout name with the name that synthesis now
+# gives it, names a new register or a new cell with the spare kind it takes,
+# or a point whose driver moves to a new cone. Sources are named as the
+# patched netlist names them: a register's or a base cell's output pin, a
+# port or a macro output.
 set edit {}
 set in [open $::env(FLOW_EDIT)]
 foreach line [split [read $in] \n] {
@@ -110,17 +111,33 @@ foreach line [split [read $in] \n] {
 }
 close $in
 
+# No cell is renamed, because the sign-off's frozen figures count a renamed
+# cell as one removed and one added. A register that synthesis named anew
+# keeps its layout name, and the edit finds it through this table.
+set layout_name [dict create]
 set renamed {}
 foreach line $edit {
     if {[lindex $line 0] ne "rename"} {
         continue
     }
     lassign [lrange $line 1 end] old_name new_name
-    set inst [$block findInst $old_name]
-    if {$inst eq "NULL" || ![$inst rename [string map {[ \\[ ] \\]} $new_name]]} {
-        error "eco2: register $old_name cannot be renamed $new_name"
+    if {[$block findInst $old_name] eq "NULL"} {
+        error "eco2: register $old_name is not in the database"
     }
-    lappend renamed "$old_name -> $new_name"
+    dict set layout_name $new_name $old_name
+    lappend renamed "$new_name is $old_name"
+}
+
+# A cell of the edit by its name in the patched netlist: a new cell on its
+# spare, a register under its layout name, or a base cell
+proc find_cell {name} {
+    if {[dict exists $::taken $name]} {
+        return [lindex [dict get $::taken $name] 0]
+    }
+    if {[dict exists $::layout_name $name]} {
+        set name [dict get $::layout_name $name]
+    }
+    [ord::get_db_block] findInst $name
 }
 
 lassign [layout_snapshot] cells_before nets_before
@@ -214,15 +231,33 @@ proc output_net_of {name} {
 # Spares for the new cells
 # Cells take their spares from the points backwards, so that every cell
 # knows where its loads are when it picks. Each takes the nearest free spare
-# of its kind to the mean of its loads, within the reach. A loop through a new
-# register is opened at the cell with the most loads already placed.
+# of its kind to the mean of its loads and of the route 10 cells that drive
+# its inputs, within the reach. A loop through a new register is opened at
+# the cell with the most loads already placed. The drivers count because a
+# cone that reads a state bit near its points would otherwise draw the whole
+# loop of that bit there, away from the rest of its inputs.
+proc fixed_drivers {name} {
+    set places {}
+    foreach {pin reference} [lindex [dict get $::new_cells $name] 1] {
+        if {$pin in {Y QN} || [lindex $reference 0] ni {register macro cell}} {
+            continue
+        }
+        set inst [find_cell [lindex $reference 1]]
+        if {$inst eq "NULL"} {
+            error "eco2: source $reference of $name is not in the database"
+        }
+        lappend places [center $inst]
+    }
+    return $places
+}
+
 proc placed_loads {name} {
     set loads {}
     set complete 1
     foreach reader [dict get $::readers [output_net_of $name]] {
         lassign $reader kind other
         if {$kind eq "connect" && ![dict exists $::new_cells $other]} {
-            set inst [[ord::get_db_block] findInst $other]
+            set inst [find_cell $other]
             if {$inst eq "NULL"} {
                 error "eco2: point $other is not in the database"
             }
@@ -271,7 +306,7 @@ while {[llength $pending]} {
     foreach name $pending {
         lassign [placed_loads $name] complete loads
         if {$complete} {
-            take_spare $name $loads
+            take_spare $name [concat $loads [fixed_drivers $name]]
             lappend done $name
         }
     }
@@ -288,7 +323,7 @@ while {[llength $pending]} {
         if {!$most} {
             error "eco2: the new cells $pending have no placed load"
         }
-        take_spare $first $first_loads
+        take_spare $first [concat $first_loads [fixed_drivers $first]]
         lappend done $first
     }
     set pending [lmap name $pending {
@@ -300,9 +335,11 @@ while {[llength $pending]} {
 }
 
 # Used spares
-# Each spare's inputs leave the tie net, and the spare takes the new cell's
-# name, so that a new register carries its RTL name.
+# Each spare's inputs leave the tie net, and the spare keeps its name. The
+# list of used spares says what each one stands for: a new register by its
+# RTL name, a mapped cell by the name that the cone step gave it.
 set used {}
+set used_names [dict create]
 dict for {name choice} $taken {
     lassign $choice spare spare_name gap anchor
     $spare setDoNotTouch 0
@@ -311,11 +348,13 @@ dict for {name choice} $taken {
             $iterm disconnect
         }
     }
-    if {![$spare rename [string map {[ \\[ ] \\]} $name]]} {
-        error "eco2: spare $spare_name cannot be renamed $name"
-    }
     lassign [$spare getLocation] x y
-    lappend used [list $spare_name $name [[$spare getMaster] getName] [um $x] [um $y] [um $gap]]
+    lappend used [list $spare_name [regsub {\$_\w+$} $name {}] [[$spare getMaster] getName] [um $x] [um $y] [um $gap]]
+    dict set used_names $spare_name 1
+}
+
+proc unused_spare {inst} {
+    expr {[is_spare $inst] && ![dict exists $::used_names [$inst getName]]}
 }
 
 proc new_net {name} {
@@ -341,7 +380,7 @@ proc reference_net {reference} {
             return [$bterm getNet]
         }
         register - macro - cell {
-            set inst [$block findInst $name]
+            set inst [find_cell $name]
             if {$inst eq "NULL"} {
                 error "eco2: no $kind $name in the database"
             }
@@ -360,7 +399,7 @@ proc reference_net {reference} {
 
 dict for {name cell} $new_cells {
     lassign $cell master pins
-    set inst [$block findInst $name]
+    set inst [find_cell $name]
     foreach {pin reference} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -402,14 +441,14 @@ foreach line $edit {
     if {$kind eq "port"} {
         error "eco2: point port $name needs a spare buffer in front of its pin, which this stage does not place"
     }
-    set inst [$block findInst $name]
+    set inst [find_cell $name]
     if {$inst eq "NULL"} {
         error "eco2: no $kind $name in the database"
     }
     set iterm [$inst findITerm $pin]
     if {[dict exists $new_cells $name]} {
         $iterm connect $net
-        lappend moved_points "$kind $name/$pin"
+        lappend moved_points "$kind $name/$pin on [$inst getName]"
         continue
     }
     set head [buffer_head $iterm]
@@ -423,7 +462,7 @@ foreach line $edit {
         }
     }
     set joined [[$head getInst] getName]/[[$head getMTerm] getName]
-    lappend moved_points "$kind $name/$pin[expr {$joined eq "[$inst getName]/$pin" ? "" : ", joined at $joined"}]"
+    lappend moved_points "$kind [$inst getName]/$pin[expr {$joined eq "[$inst getName]/$pin" ? "" : ", joined at $joined"}]"
 }
 
 # Cells that lose their loads
@@ -452,7 +491,7 @@ set work [lsort -unique $released]
 while {[llength $work]} {
     set inst [$block findInst [lindex $work 0]]
     set work [lrange $work 1 end]
-    if {$inst eq "NULL" || [kept $inst] || [dict exists $new_cells [$inst getName]]} {
+    if {$inst eq "NULL" || [kept $inst]} {
         continue
     }
     set loaded 0
@@ -522,7 +561,7 @@ foreach line $edit {
 }
 set clocked {}
 foreach name $added_registers {
-    set flop [$block findInst $name]
+    set flop [find_cell $name]
     lassign [lindex [dict get $new_cells $name] 2] kind source
     if {$kind eq "gate"} {
         set gate [$block findInst $source]
@@ -536,7 +575,7 @@ foreach name $added_registers {
     set leaf ""
     set best_distance -1
     foreach sink [tree_sinks $root] {
-        if {[dict exists $new_cells [$sink getName]]} {
+        if {[is_spare $sink]} {
             continue
         }
         set gap [distance [center $sink] [center $flop]]
@@ -549,12 +588,12 @@ foreach name $added_registers {
         error "eco2: no flop under $kind $source to take a clock leaf from"
     }
     [$flop findITerm CLK] connect $leaf
-    lappend clocked [format "%-40s %s %s, leaf %s (nearest flop %s um away)" $name $kind $source [$leaf getName] [um $best_distance]]
+    lappend clocked [format "%-40s %s %s, leaf %s (nearest flop %s um away)" [$flop getName] $kind $source [$leaf getName] [um $best_distance]]
 }
 
 # Scan chains as stitched
 # A chain runs from scan_in[i] through SI and QN, with buffers and inverters
-# between flops, to scan_out[i]. Spare flops are on no chain.
+# between flops, to scan_out[i]. Unused spare flops are on no chain.
 set chain_count 16
 
 proc next_scan_pin {net} {
@@ -615,7 +654,7 @@ proc chains {count} {
 proc chain_flop_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![unused_spare $inst]} {
             incr count
         }
     }
@@ -664,7 +703,7 @@ foreach chain $chains_before {
 }
 set insertions {}
 foreach name $added_registers {
-    set flop [$block findInst $name]
+    set flop [find_cell $name]
     set leaf [[$flop findITerm CLK] getNet]
     set shortest [tcl::mathfunc::min {*}$lengths]
     set best ""
@@ -698,7 +737,7 @@ foreach name $added_registers {
     [$flop findITerm SI] connect $from
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]
     lset lengths $chain_index [expr {[lindex $lengths $chain_index] + 1}]
-    lappend insertions [format "%-40s chain %2d, behind %s on its leaf (%s um away)" $name $chain_index \
+    lappend insertions [format "%-40s chain %2d, behind %s on its leaf (%s um away)" [$flop getName] $chain_index \
         [$best getName] [um $best_distance]]
 }
 
@@ -717,25 +756,16 @@ if {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_aft
 }
 
 # Changes
-# A used spare is compared under its spare name, so that only a real move,
-# resize, addition or removal counts.
-set spare_names [dict create]
-foreach entry $used {
-    dict set spare_names [lindex $entry 1] [lindex $entry 0]
-}
 lassign [layout_snapshot] cells_after nets_after
 set added {}
 set resized {}
 set moved {}
-set matched [dict create]
 dict for {name state} $cells_after {
-    set before_name [expr {[dict exists $spare_names $name] ? [dict get $spare_names $name] : $name}]
-    if {![dict exists $cells_before $before_name]} {
+    if {![dict exists $cells_before $name]} {
         lappend added "$name [lindex $state 0]"
         continue
     }
-    dict set matched $before_name 1
-    lassign [dict get $cells_before $before_name] old_master old_x old_y old_orient
+    lassign [dict get $cells_before $name] old_master old_x old_y old_orient
     lassign $state master x y orient
     if {$master ne $old_master} {
         lappend resized "$name $old_master $master"
@@ -746,7 +776,7 @@ dict for {name state} $cells_after {
 }
 set removed {}
 dict for {name state} $cells_before {
-    if {![dict exists $matched $name]} {
+    if {![dict exists $cells_after $name]} {
         lappend removed "$name [lindex $state 0]"
     }
 }
@@ -797,9 +827,9 @@ close $out
 
 # Change report
 set out [open $reports/eco2_changes.rpt w]
-puts $out "Renamed registers ([llength $renamed])"
+puts $out "Registers that synthesis named anew, under their layout names ([llength $renamed])"
 puts $out [join $renamed \n]
-puts $out "\nUsed spares ([llength $used]): spare, new name, master, x and y in um, distance to the mean of the loads in um"
+puts $out "\nUsed spares ([llength $used]): spare, what it stands for, master, x and y in um, distance to the mean of the loads and drivers in um"
 foreach entry $used {
     puts $out [format "%-22s %-32s %-22s %9s %9s %7s" {*}$entry]
 }
@@ -830,7 +860,7 @@ write_db $run/eco2_edit.odb
 
 set out [open $run/eco2_edit.summary w]
 foreach {key value} [list spares_used [llength $used] cells_freed [llength $freed] points_moved [llength $moved_points] \
-        registers_renamed [llength $renamed] cells_added [llength $added] cells_removed [llength $removed] \
+        registers_named_anew [llength $renamed] cells_added [llength $added] cells_removed [llength $removed] \
         cells_resized [llength $resized] cells_moved [llength $moved] nets_touched [llength $touched] \
         nets_removed [llength $gone] chain_lengths [join $lengths_after ,]] {
     puts $out "$key $value"

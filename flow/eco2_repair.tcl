@@ -40,12 +40,19 @@ proc hold_ends {margin} {
 extract_wires $run/eco2_repair_before.spef
 set ends_before [hold_ends $margin]
 
+# Spares that the edit used, from its list. Hold buffers of an earlier run
+# of this step are not in this database and leave the list.
+set in [open $run/spares_used.txt]
+set lines [lsearch -all -inline -not -glob [split [string trim [read $in]] \n] {* eco2_hold_*}]
+close $in
+set used_names [lmap line $lines { lindex $line 0 }]
+
 # Spare buffers
 # Each end below the margin gets the nearest free spare BUFx4 within the
 # reach in front of its pin. A port or a clock pin is not repaired here.
 set free {}
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_c\d+_buf$} [$inst getName]]} {
+    if {[regexp {^spare_c\d+_buf$} [$inst getName]] && [$inst getName] ni $used_names} {
         lappend free $inst
     }
 }
@@ -85,7 +92,6 @@ dict for {name end} $ends_before {
     $best setDoNotTouch 0
     [$best findITerm A] disconnect
     $tie_net setDoNotTouch 1
-    $best rename eco2_hold_$index
     set net [$iterm getNet]
     set delayed [odb::dbNet_create $block eco2_hold_${index}_net]
     $iterm disconnect
@@ -132,11 +138,8 @@ set inserted [lmap entry $inserted {
     linsert $entry 4 [format %.1f [end_slack [lindex $entry 2]]]
 }]
 
-# The hold buffers join the list of used spares, in place of those of an
-# earlier run of this step.
-set in [open $run/spares_used.txt]
-set lines [lsearch -all -inline -not -glob [split [string trim [read $in]] \n] {* eco2_hold_*}]
-close $in
+# The hold buffers join the list of used spares, each standing for
+# eco2_hold_<n>.
 set out [open $run/spares_used.txt w]
 foreach line $lines {
     puts $out $line
@@ -151,7 +154,7 @@ puts $out "Hold ends below $margin ps before repair ([dict size $ends_before])"
 dict for {name end} $ends_before {
     puts $out [format "%-60s %8.1f" $name [lindex $end 0]]
 }
-puts $out "\nSpare buffers inserted ([llength $inserted]): spare, new name, end, hold slack before and after in ps, x and y in um, distance in um"
+puts $out "\nSpare buffers inserted ([llength $inserted]): spare, what it stands for, end, hold slack before and after in ps, x and y in um, distance in um"
 foreach entry $inserted {
     puts $out $entry
 }

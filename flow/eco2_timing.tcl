@@ -39,10 +39,10 @@ set out [open $reports/${tag}_change.rpt w]
 close $out
 if {[file exists $run/spares_used.txt]} {
     set in [open $run/spares_used.txt]
-    set used [lmap line [split [string trim [read $in]] \n] { lindex $line 1 }]
+    set used [lmap line [split [string trim [read $in]] \n] { lindex $line 0 }]
     close $in
     foreach name $used {
-        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+        set inst [[ord::get_db_block] findInst $name]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]

@@ -8,6 +8,7 @@ import gzip
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 import tempfile
@@ -760,6 +761,72 @@ def read_mapped(path):
     return cells, aliases
 
 
+def cell_function(cells, master, pin, cache={}):
+    """Input pins and bitwise code of one output of a cell."""
+    if (master, pin) not in cache:
+        term = parse_function(cells[master].outputs[pin])
+        names = sorted(variables(term))
+        code = eval("lambda " + "".join(f"v_{name}, " for name in names) + "mask: " + python_expression(term))
+        cache[(master, pin)] = (names, code)
+    return cache[(master, pin)]
+
+
+def check_mapping(cells, new, inputs, gates, identifiers, point_ports, mapped, aliases):
+    """The mapped netlist against the cones, on every input pattern where the
+    cones have 16 inputs or fewer, and on 4096 random ones otherwise."""
+    port_of = {net: identifiers[net] + ("_base" if kind == "base inverted" else "") for net, (kind, _) in inputs.items()}
+    ports = sorted(port_of.values())
+    if len(ports) <= 16:
+        size = 1 << len(ports)
+        patterns = {port: sum(1 << row for row in range(size) if row >> index & 1) for index, port in enumerate(ports)}
+    else:
+        size = 4096
+        patterns = {port: random.getrandbits(size) for port in ports}
+    mask = (1 << size) - 1
+
+    # The cones as the new netlist has them
+    cone_values = {}
+
+    def cone_value(net):
+        if net not in cone_values:
+            if net in inputs:
+                value = patterns[port_of[net]]
+                cone_values[net] = value ^ mask if inputs[net][0] == "base inverted" else value
+            else:
+                instance, pin = gates[net]
+                master, pins = new.instances[instance]
+                names, code = cell_function(cells, master, pin)
+                cone_values[net] = code(*[cone_value(pins[name]) for name in names], mask)
+        return cone_values[net]
+
+    # The mapped cells, in any order that reaches every output
+    driven = {}
+    for master, connections in mapped:
+        for pin in cells[master].outputs:
+            if pin in connections:
+                driven[connections[pin]] = (master, connections, pin)
+    mapped_values = dict(patterns)
+
+    def mapped_value(signal, depth=0):
+        while signal in aliases:
+            signal = aliases[signal]
+        if signal not in mapped_values:
+            if signal in ("1'b0", "1'h0"):
+                return 0
+            if signal in ("1'b1", "1'h1"):
+                return mask
+            if signal not in driven or depth > len(mapped):
+                raise ValueError(f"the mapped netlist leaves {signal} undriven or in a loop")
+            master, connections, pin = driven[signal]
+            names, code = cell_function(cells, master, pin)
+            mapped_values[signal] = code(*[mapped_value(connections[name], depth + 1) for name in names], mask)
+        return mapped_values[signal]
+
+    for port, (point, net) in point_ports.items():
+        if mapped_value(port) != cone_value(net):
+            raise ValueError(f"the mapped netlist differs from the cones at {port} ({point[1]}/{point[2]})")
+
+
 def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_points, new_points, changed, added):
     """Edit for a metal-only ECO: the changed cones, cut at every net that the
     base netlist already has, mapped onto the spare kinds."""
@@ -874,21 +941,20 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
     write_spare_liberty([path for group in ("AO", "INVBUF", "OA", "SIMPLE")
                          for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_{group}_LVT_SS_nldm_*.lib*"))],
                         SPARE_KINDS, liberty)
+    # The mapping command takes the netlist to write, the Liberty file, the
+    # top and the source, and must leave the spare kinds alone in the netlist.
     mapped_file = os.path.join(args.work, "mapped.v")
-    script = "; ".join([
-        f"read_verilog {cone_file}", "hierarchy -top eco_cones", "proc", "flatten", "opt",
-        "techmap", "opt -fast", f"abc -liberty {liberty}",
-        "hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L",
-        "opt_clean -purge", f"stat -liberty {liberty}", f"write_verilog -noattr -noexpr {mapped_file}"])
-    result = subprocess.run([args.mapper, "-q", "-l", os.path.join(args.work, "map.log"), "-p", script],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise RuntimeError(f"mapping of the cones failed: {result.stderr[-800:]}")
+    command = shlex.split(args.mapper) + [mapped_file, liberty, "eco_cones", cone_file]
+    with open(os.path.join(args.work, "map.log"), "w") as log_file:
+        result = subprocess.run(command, stdout=log_file, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0 or not os.path.isfile(mapped_file):
+        raise RuntimeError(f"mapping of the cones failed with status {result.returncode}, see {args.work}/map.log")
     mapped, aliases = read_mapped(mapped_file)
     kinds = {re.sub(r"_ASAP7_75t_L$", "", kind) for kind in SPARE_KINDS}
     for master, _ in mapped:
         if re.sub(r"_ASAP7_75t_L$", "", master) not in kinds:
             raise ValueError(f"the mapper used {master}, which is no spare kind")
+    check_mapping(cells, new, inputs, gates, identifiers, point_ports, mapped, aliases)
 
     # References as the layout script names them
     by_identifier = {value: net for net, value in identifiers.items()}
@@ -1032,10 +1098,11 @@ def main():
     parser.add_argument("--mode", choices=("functional", "spares"), default="functional",
                         help="new cells placed anew (ECO 1), or cones mapped onto the spare kinds")
     parser.add_argument("--work", help="folder for the cones and their mapping (spares mode)")
-    parser.add_argument("--mapper", default="yosys", help="synthesis command that maps the cones (spares mode)")
+    parser.add_argument("--mapper", help="command that maps the cones onto a Liberty file (spares mode): "
+                        "MAPPER OUT LIBERTY TOP FILE")
     args = parser.parse_args()
-    if args.mode == "spares" and not args.work:
-        parser.error("--mode spares needs --work")
+    if args.mode == "spares" and not (args.work and args.mapper):
+        parser.error("--mode spares needs --work and --mapper")
     random.seed(1)
 
     # The slow corner's LVT and SLVT cells and the SRAMs, as synthesis reads them

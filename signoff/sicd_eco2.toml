@@ -100,18 +100,3 @@ max = 46
 start = "build/flow/run/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
 layers = ["M8", "M9", "V7", "V8"]
-# Exceptions, written by make eco2-frozen from the list of used spares
-# (9 used spares, by their spare names)
-except = [
-    "spare_c60_ao21",
-    "spare_c69_and2",
-    "spare_c69_ao21",
-    "spare_c69_flop",
-    "spare_c69_inv4",
-    "spare_c69_nor2",
-    "spare_c69_oai21",
-    "spare_c69_or2",
-    "spare_c78_ao21",
-]
-reason = "a used spare takes the name of the cell that it becomes, so the placement check reads it as removed. Under its new name it keeps its master, place and orientation, which make eco2-frozen checks."
-# End of the exceptions
