@@ -42,18 +42,19 @@ check-floorplan:
 	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(FLOW_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
-# The same targets on an ECO layout, whose lists of used spares and freed
-# cells the spare check reads, against the ECO's own synthesized netlist. The
+# The same targets on an ECO layout, whose lists of used spares, freed
+# cells and pins held at zero the spare check reads, against the ECO's own synthesized netlist. The
 # scan shift and layout targets read the list of used spares too, where one
 # is given.
 CHECK_FLOORPLAN_NETLIST ?= $(FLOW_BUILD)/synth/sicd.v
 CHECK_SPARES_USED ?=
 CHECK_SPARES_FREED ?=
+CHECK_SPARES_CONSTANTS ?=
 
 check-floorplan-eco:
 	@test -n "$(CHECK_SPARES_USED)" || { echo "check-floorplan-eco: no list of used spares (CHECK_SPARES_USED)"; exit 1; }
 	FLOW_DEF=$(CHECK_DEF) FLOW_NETLIST=$(CHECK_FLOORPLAN_NETLIST) FLOW_SPARES=$(FLOW_RUN)/spares.txt \
-	  FLOW_SPARES_USED=$(CHECK_SPARES_USED) FLOW_SPARES_FREED=$(CHECK_SPARES_FREED) \
+	  FLOW_SPARES_USED=$(CHECK_SPARES_USED) FLOW_SPARES_FREED=$(CHECK_SPARES_FREED) FLOW_SPARES_CONSTANTS=$(CHECK_SPARES_CONSTANTS) \
 	  $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 # The standalone hand-off SDC against the flow's SDC, endpoint by endpoint on

@@ -36,6 +36,18 @@ and hold repair beside a spare, scan and equivalence with spare flops, LVS of
 the tie cells, and utilization, on a trial placement with spares, the kit's
 Liberty tables and a small equivalence proof of its own.
 
+Rows R41 to R43 come from the random campaign of release 1.4 (Huesca-SICD
+testbench, Random campaign), each from a seed that failed while the campaign
+was built and is kept as a case. None was a fault of the RTL.
+
+Rows R44 to R51 come from the review of release 1.4's campaign plan, random
+run and coverage, and rows R52 to R58 from its review of the metal-only ECO
+stage and its run on a test patch (ECO 2). The review was made by the same
+method on the requirements, the specification, the plan and the stage. It
+read the campaign's logs and the ECO's database, DEF, timing reports and GDS
+comparison, swept reset points of a random seed, counted the bins' causes in
+its own build of the bench, and traced the spare pins of the touched clusters.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -497,5 +509,249 @@ Liberty tables and a small equivalence proof of its own.
        the model cannot place). A random case answers a held soft packet
        again. The directed listed case keeps its answered packet, with
        soft_tready high.
-     - test=random on tests/cases/random_217, drawn again from its seed;
+     - test=random on tests/cases/random_217, its stimulus kept as first drawn;
        test=review (listed case); make campaign SEEDS=1-400
+   * - R44
+     - medium
+     - Random campaign of commit 684bd1f, resets aimed at a sequencer state:
+       27 of 97 met another state (CLOSE aimed 16 times and met 4 times,
+       REESTIMATE 14 and 8, SUB_SCAN 10 and 5). Seed 130 aimed at CLOSE
+       (edges 40,185 to 40,187 of the pass) and met RUN at edge 40,186. The
+       reset's junk beats, offered on both input ports in the 4 edges ahead
+       of ``rst_n``, and the decoder's quiet period from the same edge,
+       changed the block in the 9 edges before the reset reached the
+       sequencer, so the pass did not repeat the recorded one up to the
+       reset.
+     - For an aimed reset the bench offers no junk beat on a port until that
+       port has closed, and keeps its decoder running until the re-encoded
+       port has closed (``+reset_clean`` asks for the same with
+       ``+reset_point``). The probe compares the state met with the state
+       aimed at and, where they differ, the run resets again at the state's
+       next visit, up to four attempts, and prints ``AIM <aimed> <met>
+       <attempts>``. ``reset_state_<STATE>`` counts the state met, and the
+       campaign's table lists aimed against met per state. Now 6 of 98
+       miss after the attempts (89 met at the first, 3 later). These are
+       states entered by a transfer that the closing ports hold back, which
+       no lead-in can reproduce (seed 354: a one-edge SUB_SCAN visit met RUN
+       at every point from 41,841 to 41,848), and the testbench notes list
+       it as not covered.
+     - make campaign SEEDS=1-400 (AIM lines, aimed-against-met table,
+       ``reset_state_*``); test=random +seed=130 and 354
+   * - R45
+     - low
+     - Random campaign of commit 684bd1f: the ``fill`` bin counted at the
+       first soft header of the fill window, before any beat was sent, and
+       the fill delay was drawn from 0 to 20,000 edges whatever the window's
+       length. Seeds 162, 110 and 102 drew 17,234, 13,840 and 12,966 edges,
+       their windows sent their status packets before the first beat was
+       due, and the bin was hit with 0 beats sent.
+     - ``fill`` counts when the first fill beat is taken. The delay is a
+       drawn fraction (0 to 0.999) of the least time left in the window
+       after its first soft header: that packet's 33 beats and 600 cycles
+       for each other soft packet of the window in the case. Now 165 passes
+       in 98 seeds (155 in 105 before).
+     - make campaign SEEDS=1-400 (``fill``)
+   * - R46
+     - low
+     - Random campaign of commit 684bd1f: ``soft_buffer_full`` counted the
+       cycles with both soft-buffer halves occupied (``half_free`` 0), not
+       a despread waiting for a half. Both halves are also occupied while
+       the iteration's last two bursts go out with no despread left to
+       start, so the bin showed waits that never happened (seeds 354 and 3
+       with 147 and 343 cycles, 344 seeds and 10,593,987 cycles in all).
+     - The probe counts the cycles in which the sequencer is in RUN with no
+       overrun, no despread active, a tag left to despread and the next half
+       not free, which is the condition that holds the despread back. Now
+       162 seeds, 5,799,055 cycles.
+     - make campaign SEEDS=1-400 (``soft_buffer_full``)
+   * - R47
+     - medium
+     - Random campaign of commit 684bd1f: the limit draw used only 5, 8, 12
+       and 15 (and 1 to 4 in plain windows), so limits 7, 9, 10, 11, 13
+       and 14 never ended a window, while ``cfg_iteration_limit_mid``
+       counted 1,116 window-readies.
+     - The limit draw takes 0 to 15 evenly, with weight 0.12 against 0.08
+       before, and ``end_limit_<n>`` (0 to 15) counts a window that ended at
+       limit n. Seeds 1 to 400 hit 15 of the 16. ``end_limit_12`` was not
+       hit, so the campaign's coverage fails on it. Open: more seeds or a
+       heavier limit draw were not tried in the time.
+     - make campaign SEEDS=1-400 (``end_limit_<n>``, ``COVERAGE FAIL`` on
+       ``end_limit_12``)
+   * - R48
+     - medium
+     - Random campaign of commit 684bd1f: the generator made every answer
+       silent when ``decoder_timeout`` was under 2,000 cycles (twice the
+       1,000-cycle margin kept from the time-out edge), so no answer ever
+       returned under a short time-out, and the plan's table did not say so.
+     - An answer is drawn wherever the time-out is at least 1,010 cycles,
+       with a delay from 1 to the time-out less 1,009, so the 1,000-cycle
+       margin still holds. The testbench notes state the rule. New bins
+       ``answer_timeout_short``, ``_middle`` and ``_long`` count plain
+       answers under time-outs below 2,000, from 2,000 to 59,999 and from
+       60,000 cycles: 39 (2 seeds), 14,411 and 797. Time-outs under 1,010
+       cycles still get no answer, which the notes list as not covered.
+     - make campaign SEEDS=1-400 (``answer_timeout_*``)
+   * - R49
+     - low
+     - Random campaign of commit 684bd1f: the ``cfg_<field>_*`` bins counted
+       the active set at every window-ready, also for fields that the window
+       never used. Windows with threshold 0xFFFFF despread nothing, yet
+       their loop gains, scale and limit were counted, and
+       ``cfg_decoder_timeout_min`` counted windows with no answer to wait
+       for.
+     - The active set is kept per window and counted at its status packet,
+       each field only where used: threshold and preamble when the window
+       searched, loop gains, soft_scale and data code when it sent a
+       complete soft packet, iteration_limit when it ended at the limit,
+       decoder_timeout when it closed by time-out. ``cfg_reserved_set``
+       still counts at window-ready. All 27 field bins are hit
+       (``cfg_iteration_limit_mid`` 289, ``cfg_decoder_timeout_min`` 92).
+     - make campaign SEEDS=1-400 (``cfg_*``)
+   * - R50
+     - medium
+     - ``tb/coverage.py`` printed COVERAGE PASS whenever no seed failed and
+       every log was read. An expected bin with 0 hits, or an unreachable
+       bin with hits, only got a note. On the logs of the campaign of
+       commit 684bd1f, ``renc_length_7`` had 0 hits and the verdict was PASS.
+     - The verdict fails on an expected bin with no hit and on a hit
+       unreachable bin. Bins that the design reaches but the generator
+       cannot draw are a class of their own with their reason, and never
+       fail it. Seen to fail on a constructed input (the campaign's logs
+       with ``end_limit_12`` and ``skip_run_3`` set to 1 gave PASS, and then
+       ``sat_nco_frequency`` zeroed in seed 291's log, its only seed, gave
+       ``COVERAGE FAIL: 1 expected bins not hit (sat_nco_frequency)``). On
+       the old logs it now fails on ``renc_length_7``. Short answers are now
+       drawn twice as often, and seeds 1 to 400 hit ``renc_length_7`` 6
+       times. The campaign itself fails on ``end_limit_12`` and
+       ``skip_run_3``, which stays open.
+     - make campaign SEEDS=1-400 (``COVERAGE FAIL: 2 expected bins not hit
+       (end_limit_12, skip_run_3)``); tb/coverage.py on the altered logs
+   * - R51
+     - low
+     - The plan listed ``state_ABORT`` and ``reset_state_ABORT`` as bins
+       that cannot be hit, but the design reaches ABORT (the directed
+       overrun run enters it). What cannot happen is a drawn case that
+       enters it, because the model's files cannot express an overrun
+       during a despread, a re-estimation or a subtraction. That is also
+       why mutants 94 and 101 survive.
+     - Both are listed as not drawn, with that reason, apart from the
+       unreachable bins, in the testbench notes and in ``tb/coverage.py``,
+       and they stay out of the failing rule of R50. Mutants 94 and 101
+       keep their stated reasons. make campaign-mutants SEEDS=1-400 on this campaign's cases: mutants 16, 26, 94 and 101 all survived every seed (2,107, 1,993, 2,009 and 2,008 CPU s).
+     - make campaign SEEDS=1-400; make campaign-mutants SEEDS=1-400;
+       test=overrun
+   * - R52
+     - medium
+     - A metal ECO anywhere can step the hold of every port by about a
+       picosecond. The SDCs count the port budgets from the register nearest
+       the mean clock arrival. ECO 2 on route 10 moved the sign-off's mean by
+       0.009 ps (``clock_latency_ns`` 0.239477 to 0.239486), which moved that
+       register from ``u_search.g_tap[0].g_engine[0].u_engine.operand[9]`` to
+       ``u_search.g_tap[3].g_engine[4].u_engine.acc_i[1]``, and the hold of
+       ``smp_tdata[22]`` at SS fell from 4.1 to 3.0 ps (sign-off timing of
+       route 10 and of the first build of the ECO layout). A step the other
+       way fails hold at the sample ports, where each west-edge cluster holds
+       one spare BUFx4 (a trial repair at a 2 ps margin was not repeated
+       here). The run record credited the whole step to the new flop moving
+       the mean.
+     - The base layout cannot change in this ECO. The timing step prints the
+       reference register and the mean at SS and FF of route 10 and of the
+       ECO layout (``reports/eco2_timing_clocks.rpt``). The run record gives
+       the cause as the choice of one register, and the specification lists
+       it under Known limitations.
+     - ``make eco2 ECO2_BUILD=build/eco2_dev``: the flow's own timing moves
+       the reference from ``u_canc.u_reest.u_window.previous_word[46]`` (mean
+       235.651 ps at SS) to ``acc_i[5]`` of ``g_tap[3].g_engine[4]`` (235.659
+       ps). Not repaired: open for a base layout with spare buffers at the
+       sample port.
+   * - R53
+     - medium
+     - A fix that needs a constant zero stopped the stage. The mapping ends a
+       constant in a TIELOx1, while the edit keeps every tie-low cell out of
+       the free spares, so the spare pick stopped with ``no free TIELOx1
+       within 20 um``. The specification offers the TIELO as a constant zero
+       for a fix.
+     - The cone step writes a constant cone net as a constant in the cones
+       and gives every pin that reads a mapped TIELOx1 as ``tie low``.
+       The edit joins each such pin to the tie net of the cluster nearest
+       that pin and lists it in ``run/spares_constants.txt``. A constant one
+       takes a free TIEHIx1, whose output pin the edit now knows.
+     - Scratch patch (``half_abort`` of the sequencer forced to 0) in
+       ``build/eco3_zero``: ``constants_tied_low 1``, ``spares_used 0``, the D
+       pin on ``spare_c69_low``, 2 nets rerouted against 2 estimated, 0
+       router violations. The floorplan and spare check failed on it
+       (``u_seq.half_abort$_DFF_P_ is tied to spare_c69_tie_lo``) and now
+       reads the list of constants (``FLOW_SPARES_CONSTANTS``): on the same
+       DEF it fails without the list and passes with it.
+   * - R54
+     - medium
+     - The mapping did not know how many spares of each kind were within
+       reach. A compare of five or more bits mapped onto XNOR2 needs as many
+       of them, while two to four clusters (two to four XNOR2) are in reach,
+       and the edit then stopped although NAND2 and NOR2 are there to build a
+       missing function.
+     - The cone step reads route 10's DEF and counts the free spares of each
+       kind within the reach of the box round the changed points and the
+       cells and registers that drive the cones. A kind needed more often is
+       left out of the Liberty file and the cones are mapped again. The step
+       stops if INVx1 or SDFHx1 would have to go. The count is an estimate,
+       since the places are fixed only in the edit.
+     - Scratch patch with a 6-bit compare (``match_flag``) in
+       ``build/eco3_cmp``: synthesis mapped it onto 5 AOI22 and no XNOR2,
+       which the 7 clusters in reach hold, so one mapping served. The same
+       cones run with the reach cut to 6, 7, 8 and 9 um left out AOI22, then
+       AND2 and AO21, then AOI21 and NAND2, and stopped each time on too few
+       INVx1 and NOR2 (run record). A mapping that fits only after a kind is
+       left out was not seen, and a kind once left out stays out. The edit and route of the
+       compare patch were not run.
+   * - R55
+     - low
+     - The spare clock gate is never used. The specification's rule that a
+       new flop may take its clock through a spare clock gate is not built,
+       and the cone step stops on any new clock gate.
+     - The specification (Spare cells, the cluster table and Use by the next
+       ECO) and the ECO notes say that the stage takes no spare clock gate,
+       that a fix with new gated state is made as a functional ECO, and that
+       each cluster's ICG stays tied low for a later stage that can take it.
+     - Documents only. The cone step's stop on a new clock gate was seen in
+       the first build of the stage (scratch patch, outside the repository).
+   * - R56
+     - low
+     - A detailed-route neighbour move could rewire a clock net that the edit
+       never touched (``clknet_0__013374_`` in one build of the stage, which
+       clocks ``u_soft.g_header[1]`` flops that launch into the changed
+       cone), and nothing checked its latency.
+     - The timing step gives each clock net in the route's list of rerouted
+       nets with the clock arrival at its loads at SS and FF on route 10 and
+       on the ECO layout, and stops when a load of a net that the edit did
+       not touch moves by more than ``ECO2_CLOCK_STEP`` (1.0 ps). A touched
+       net, such as the leaf of a new flop, is reported with its step.
+     - ``make eco2 ECO2_BUILD=build/eco2_dev``: one rerouted clock net,
+       ``clknet_leaf_73_clk`` (the new flop's leaf, touched). The check
+       failed as it must with that leaf left out of the list of touched nets
+       (2.40 ps against 1.0 ps).
+   * - R57
+     - low
+     - The ``nets_rerouted`` goal was loose by construction. The estimate
+       counted one tie net for each spare taken and each freed cell (11),
+       where the edit touched 3 tie nets, and a real patch would keep the
+       test patch's 46 unless edited by hand.
+     - The estimate counts the tie nets as at most the clusters in reach,
+       since every spare of a cluster hangs on its one tie net. ``make
+       eco2-cones`` writes the estimate into the goal of
+       ``signoff/sicd_eco2.toml`` between two marker lines, and a scratch
+       patch names a copy in ``ECO2_CONFIG``.
+     - ``make eco2 ECO2_BUILD=build/eco2_dev``: estimate 44 (10 clusters in
+       reach), written into the goal, against 29 nets rerouted by the route
+       and 32 counted by the sign-off's frozen check (34 in the first build).
+       The goal writer failed as it must on a configuration without the
+       marker lines. The estimate stays an upper bound, loose by up to 12.
+   * - R58
+     - low
+     - Cells that an ECO frees cannot be used by a later ECO. The
+       specification said that a freed cell becomes a spare, but the edit
+       takes only cells named ``spare_cNN_*`` and no later ECO reads the list
+       of freed cells.
+     - The specification and the ECO notes say that a freed cell is only
+       tied off and is not offered to a later ECO.
+     - Documents only.

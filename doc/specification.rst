@@ -855,8 +855,8 @@ AOI21, 31 AND2, 21 OR2, 16 AO21, 13 XNOR2 (window-number compares) and 10
 each of OR3 and NOR2, with 81 cells of 20 other kinds. A cluster holds these
 kinds roughly in that order, four inverters and two AO32 first, with one
 two-input NAND and NOR from which any missing function can be built, a 2:1
-mux (AOI22), one strong buffer for a long net or a repair, and a scan flop and
-a clock gate for a fix that needs state. Every spare is LVT, since SLVT is
+mux (AOI22), one strong buffer for a long net or a repair, a scan flop for a
+fix that needs state, and a clock gate that no ECO stage takes yet. Every spare is LVT, since SLVT is
 capped and a fix has the LVT cells' delays to spend.
 
 .. list-table:: One spare cluster (``flow/spares.tcl``)
@@ -894,13 +894,15 @@ capped and a fix has the LVT cells' delays to spend.
      - a new state bit
    * - ICGx1
      - 1
-     - a clock gate for new state
+     - none yet: a fix with new gated state is a functional ECO, and the gate
+       stays tied low for a later ECO stage that can take it
    * - TIEHIx1
      - 1
      - a constant one for a fix
    * - TIELOx1
      - 1
-     - holds every other input of the cluster, and a constant zero for a fix
+     - holds every other input of the cluster, and its tie net gives a
+       constant zero for a fix without the cell being taken
 
 A cluster is 2.20 um2 in two rows of at most 4.21 um. Its cells abut in the
 order of the rows in ``flow/spares.tcl``, so the tie net stays within the
@@ -911,7 +913,7 @@ What a fix can use
 
 Within the reach of any point of the logic there are two to four clusters,
 so a metal fix near one place has about 32 to 64 gates, 4 to 8 AO32 and two
-to four flops and clock gates to draw on. That covers a fix of a few state
+to four flops to draw on. That covers a fix of a few state
 bits and their next-state logic, such as a wrong compare, a missing enable or
 an added flag. A fix of ECO 1's size (82 AO32 near the sequencer, with
 resized cells to meet timing) cannot be made in metal. It is made as ECO 1
@@ -1035,14 +1037,26 @@ only, within the spares that the reach offers. The edit keeps to these rules:
   functional cell, and the floorplan check holds each used spare to the place
   that the spare stage recorded. Equivalence pairs the new register with the
   RTL by its function, so the spare name does not hinder it.
+- The cone step counts the free spares of each kind within the reach of the
+  changed points and of the cells that drive the cones. A kind that the
+  mapping needs more of is left out and the cones are mapped again, so that
+  NAND2 and NOR2 build the missing function.
+- A constant zero joins the tie net of the cluster nearest the pin that
+  reads it, and a constant one takes a spare TIEHIx1.
 - A cell that the fix frees stays where it is, with its inputs tied to the
-  nearest spare tie net, and becomes a spare. No cell is removed, resized or
+  nearest spare tie net. It is only tied off: a later ECO takes spares by
+  their names alone and is not offered it. No cell is removed, resized or
   moved, and no repair runs beyond the spare buffers.
 - A new state bit takes a spare flop. Its clock input is joined to the tree
-  leaf of the flops beside it, or through a spare clock gate to that leaf, and
-  it goes on a chain behind a flop of the same leaf, on a chain no longer than
-  the shortest one plus one, so that the chains stay within two flops of each
-  other and the shift hold check sees the skew of one leaf.
+  leaf of the flops beside it, and it goes on a chain behind a flop of the
+  same leaf, on a chain no longer than the shortest one plus one, so that the
+  chains stay within two flops of each other and the shift hold check sees
+  the skew of one leaf.
+- The ECO stage takes no spare clock gate. A fix that needs a new clock gate,
+  or a new flop under a gate that the layout lacks, is made as a functional
+  ECO, and the cone step stops on it. The clock gates of the clusters stay
+  tied low, kept for a later stage that can join one between a leaf and a
+  new flop.
 - The ECO's sign-off configuration carries a ``[frozen]`` table that keeps
   ``base_layers``, ``placement``, pins, pin order and outline.
 
@@ -1392,6 +1406,15 @@ runs. No test hides any of them.
 - The spares within the reach of one place carry a fix of a few state bits
   and their logic. A larger fix, such as ECO 1, needs new cells in the base
   layers (Spare cells).
+- The port budgets count from the register nearest the mean clock arrival,
+  so a metal ECO that adds a sink to a leaf or rewires a clock net can move
+  that register and step the hold at every port by about a picosecond. ECO 2
+  on route 10 moved the mean by 0.009 ps and the hold of ``smp_tdata[22]`` at
+  SS from 4.1 to 3.0 ps (run record of the ECO 2 stage, section Timing). A
+  step the other way can fail hold at the sample port, where a repair needs
+  a spare BUFx4 for each failing bit and each cluster near the west edge
+  holds one. The ECO's timing step therefore reports the reference register
+  and the mean before and after.
 
 From release 1.2, a window that becomes ready while an earlier one is still
 waiting is reported as a skipped window (Window) instead of being lost, as it

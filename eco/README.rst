@@ -31,8 +31,10 @@ replaces it on the command line::
 Steps
 ~~~~~
 
-Each step writes into ``build/eco2`` and reruns only when the contents of its
-inputs change, as the flow's stages do.
+Each step writes into ``build/eco2`` (``ECO2_BUILD``) and reruns only when
+the contents of its inputs change, as the flow's stages do. A trial while
+``build/eco2`` is in use runs in a folder of its own, for example ``make
+eco2 ECO2_BUILD=build/eco2_dev THREADS=4``.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +50,9 @@ inputs change, as the flow's stages do.
      - ``synth/sicd.v``, the reference for equivalence
    * - ``eco2-cones``
      - ``flow/eco_cones.py --mode spares``
-     - ``run/eco2_edit.txt``, ``run/reports/eco2_cones.rpt`` with the estimate
-       of rerouted nets
+     - ``run/eco2_edit.txt``, ``run/reports/eco2_cones.rpt`` with the spares
+       in reach and the estimate of rerouted nets, and that estimate as the
+       ``nets_rerouted`` goal of ``ECO2_CONFIG``
    * - ``eco2-edit``
      - ``flow/eco2_edit.tcl``
      - ``run/eco2_edit.odb``, the lists of used spares and freed cells, and
@@ -62,8 +65,10 @@ inputs change, as the flow's stages do.
      - ``run/eco2_repair.odb``, with a spare BUFx4 in front of each end that
        misses hold, and ``run/reports/eco2_repair.rpt``
    * - ``eco2-timing``
-     - ``flow/eco2_timing.tcl``
-     - ``run/eco2_timing.summary`` at SS, TT and FF in both modes
+     - ``flow/eco2_timing.tcl``, on route 10 first (``eco2-base-timing``)
+     - ``run/eco2_timing.summary`` at SS, TT and FF in both modes, and
+       ``run/reports/eco2_timing_clocks.rpt`` with the port budget reference
+       and the rerouted clock nets before and after
    * - ``eco2``
      - ``flow/eco2_finish.tcl``, the GDS merge, the final reports and
        ``flow/gds_layer_diff.py``
@@ -96,11 +101,34 @@ BUFx4, TIEHIx1 and TIELOx1, LVT, at SS), through the command
 ``SYNTH_SPARES`` of ``tools/``. The step then simulates the mapped cells
 against the cones on every input pattern (on 4,096 random ones above 16
 inputs) and stops on any difference or on a cell that is no spare kind. A
-new register becomes an SDFHx1. The step counts the nets that the
-edit will route again (new nets, base nets that gain or lose a load, the
-tie net of each spare taken and of each freed cell, and the clock leaf, scan
-enable and chain net of a new flop) and stops on a new clock gate, because a
-fix with new gated state is made as a functional ECO.
+new register becomes an SDFHx1.
+
+The step also reads route 10's ``final.def`` and counts the free spares of
+each kind within the reach of the box round the changed points and the route
+10 cells and registers that drive the cones. Where the mapping needs more of
+a kind than that (six XNOR2 for a 6-bit compare where two to four clusters
+are in reach), the kind is left out of the Liberty file and the cones are
+mapped again, so that NAND2, NOR2 and the other kinds build the function.
+The step stops where it would have to leave out INVx1 or needs more flops
+than the reach holds. The count is an estimate, since each cell's place is
+known only in the edit, and the report lists every mapping tried.
+
+The step counts the nets that the edit will route again: new nets, base nets
+that gain or lose a load, the tie nets, and the clock leaf, scan enable and
+chain net of a new flop. All spares of a cluster hang on its one tie net, so
+the tie nets are counted as at most the clusters in reach. ``make
+eco2-cones`` writes the figure into the ``nets_rerouted`` goal of
+``signoff/sicd_eco2.toml`` between its two marker lines (``make eco2-goal``).
+A trial with a scratch patch names a copy of the configuration in
+``ECO2_CONFIG``, so that the repository's goal stays that of the patch in
+``ECO2_PATCHES``.
+
+The stage takes no spare clock gate. The cone step stops on a new clock gate
+and on a new register under a clock gate that route 10 lacks, and such a fix
+with new gated state is made as a functional ECO. The clock gate of each
+cluster stays tied low. It is kept because the clusters are fixed in the base
+layers, for a later version of this stage that joins a gate between a leaf
+and a new flop.
 
 The edit keeps to the specification's rules (section Spare cells, Use by the
 next ECO):
@@ -123,7 +151,13 @@ next ECO):
   so that the hold buffers of the old path stay in the new one.
 - A cell left without loads stays in place, with its inputs on the nearest
   spare tie net and its outputs open. ``run/spares_freed.txt`` lists it with
-  that net for the floorplan check (``FLOW_SPARES_FREED``).
+  that net for the floorplan check (``FLOW_SPARES_FREED``). A freed cell is
+  only tied off. The next ECO takes spares by their names
+  (``spare_cNN_kind``) alone, so it is not offered the freed cells.
+- A constant zero takes no cell. The mapping ends in a TIELOx1, and the edit
+  joins each pin that reads it to the tie net of the cluster nearest that
+  pin. ``run/spares_constants.txt`` lists the pins with their tie nets. A
+  constant one takes a free spare TIEHIx1 like any other kind.
 - A new flop takes the clock leaf of the nearest flop under its own clock
   source, and goes on the chain right behind the nearest flop of that leaf,
   on a chain no longer than the shortest one plus one, with that flop's
@@ -138,6 +172,14 @@ free spare BUFx4 within the reach in front of each end that misses hold in
 any scene, routes the nets that it cut, and adds the buffers to the list of
 used spares. It stops where no spare buffer is in reach. A setup miss has no
 such repair, so the timing step after it stops on any setup or hold miss.
+
+The timing step also compares the layout with route 10, timed by the same
+script (``make eco2-base-timing``). It prints the register that the SDCs
+take as the reference of the port budgets, the one nearest the mean clock
+arrival, with the mean at SS and FF before and after. It gives each clock
+net in the route's list of rerouted nets with its latest arrival at its
+loads at SS and FF before and after (``run/reports/eco2_timing_clocks.rpt``),
+and stops where one moved by more than ``ECO2_CLOCK_STEP`` (1.0 ps).
 A changed output port stops the edit as well.
 
 Sign-off

@@ -497,6 +497,21 @@ if {[info exists ::env(FLOW_SPARES_FREED)] && $::env(FLOW_SPARES_FREED) ne ""} {
     }
     close $list
 }
+# Logic pins that an ECO holds at a constant zero are joined to a cluster's
+# tie net, as the ECO's list of constants names them.
+set constants [dict create]
+if {[info exists ::env(FLOW_SPARES_CONSTANTS)] && $::env(FLOW_SPARES_CONSTANTS) ne ""} {
+    set list [open $::env(FLOW_SPARES_CONSTANTS)]
+    while {[gets $list line] >= 0} {
+        if {[llength $line] != 2} {
+            fail "unreadable line in $::env(FLOW_SPARES_CONSTANTS): $line"
+            continue
+        }
+        dict set constants {*}$line
+    }
+    close $list
+}
+
 dict for {name tie_name} $freed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -561,6 +576,10 @@ dict for {cluster members} $clusters {
     }
     foreach iterm [$tie_net getITerms] {
         set load [[$iterm getInst] getName]
+        set pin $load/[[$iterm getMTerm] getName]
+        if {[dict exists $constants $pin] && [dict get $constants $pin] eq [$tie_net getName]} {
+            continue
+        }
         if {![string match spare_${cluster}_* $load] && !([dict exists $freed $load] && [dict get $freed $load] eq [$tie_net getName])} {
             fail "[[$iterm getInst] getName] is tied to spare_${cluster}_tie_lo"
             set complete 0

@@ -8,7 +8,7 @@ ECO2_RTL      = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
 ECO2_START   := $(FLOW_BUILD)/run/final
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: eco2-src eco2-synth eco2-cones eco2-edit eco2-route eco2-repair eco2-timing eco2 eco2-base-timing eco2-checks eco2-checks-faults
+.PHONY: eco2-goal eco2-src eco2-synth eco2-cones eco2-edit eco2-route eco2-repair eco2-timing eco2 eco2-base-timing eco2-checks eco2-checks-faults
 
 # The stage macros log into FLOW_RUN, which these targets set privately.
 $(ECO2_BUILD)/synth/sicd.v $(ECO2_RUN)/eco2_cones.summary $(ECO2_RUN)/eco2_edit.summary \
@@ -56,15 +56,38 @@ $(ECO2_BUILD)/synth/sicd.v: $(ECO2_BUILD)/synth.stamp
 eco2-cones: $(ECO2_RUN)/eco2_cones.summary
 
 $(ECO2_RUN)/eco2_cones.stamp: $(ECO2_BUILD)/synth/sicd.v FORCE
-	$(call stamp,$(FLOW_BUILD)/synth/sicd.v $(ECO2_BUILD)/synth/sicd.v flow/eco_cones.py $(SYNTH_SPARES_FILES),$(SYNTH_VERSION))
+	$(call stamp,$(FLOW_BUILD)/synth/sicd.v $(ECO2_BUILD)/synth/sicd.v $(ECO2_START).def flow/eco_cones.py $(SYNTH_SPARES_FILES),$(SYNTH_VERSION))
 
 $(ECO2_RUN)/eco2_cones.summary: $(ECO2_RUN)/eco2_cones.stamp
 	@mkdir -p $(ECO2_RUN)/reports
 	$(call timed,eco2_cones,python3 flow/eco_cones.py --mode spares --prefix eco2_ --mapper "$(SYNTH_SPARES)" \
-	  --old $(FLOW_BUILD)/synth/sicd.v --new $(ECO2_BUILD)/synth/sicd.v --work $(ECO2_RUN)/cones \
+	  --old $(FLOW_BUILD)/synth/sicd.v --new $(ECO2_BUILD)/synth/sicd.v --layout $(ECO2_START).def --work $(ECO2_RUN)/cones \
 	  --edit $(ECO2_RUN)/eco2_edit.txt --report $(ECO2_RUN)/reports/eco2_cones.rpt)
 	@sed -n 's/^eco_cones: //p' $(ECO2_RUN)/eco2_cones.log > $@
 	@cat $@
+	$(eco2_goal)
+
+# The nets_rerouted goal of the ECO's sign-off configuration is the cone
+# step's estimate, written between its two marker lines. A scratch patch
+# names a copy of the configuration in ECO2_CONFIG.
+ECO2_CONFIG ?= signoff/sicd_eco2.toml
+ECO2_GOAL_BEGIN := \# nets_rerouted goal, written by make eco2-cones
+ECO2_GOAL_END := \# end of the nets_rerouted goal
+
+define eco2_goal
+@estimate=$$(awk '$$1 == "nets_estimate" {print $$2}' $(ECO2_RUN)/eco2_cones.summary); \
+  test -n "$$estimate" || { echo "eco2-goal: no nets_estimate in $(ECO2_RUN)/eco2_cones.summary"; exit 1; }; \
+  grep -qx "$(ECO2_GOAL_BEGIN)" $(ECO2_CONFIG) && grep -qx "$(ECO2_GOAL_END)" $(ECO2_CONFIG) || \
+    { echo "eco2-goal: $(ECO2_CONFIG) lacks the marker lines of the goal"; exit 1; }; \
+  awk -v estimate=$$estimate -v begin="$(ECO2_GOAL_BEGIN)" -v end="$(ECO2_GOAL_END)" \
+    '$$0 == begin {print; print "[[goal]]"; print "figure = \"nets_rerouted\""; print "max = " estimate; skip = 1; next} \
+     $$0 == end {skip = 0} !skip {print}' $(ECO2_CONFIG) > $(ECO2_CONFIG).new && mv $(ECO2_CONFIG).new $(ECO2_CONFIG); \
+  echo "eco2-goal: nets_rerouted at most $$estimate in $(ECO2_CONFIG)"
+endef
+
+# The goal again from the last cone step, without running it
+eco2-goal:
+	$(eco2_goal)
 
 # Edit
 # Starts from route 10's final database, fill included. The new cells take
@@ -104,24 +127,39 @@ $(ECO2_RUN)/eco2_repair.summary: $(ECO2_RUN)/eco2_repair.stamp
 	@cat $@
 
 # Timing at SS, TT and FF in both modes
-# The stage stops where an end still misses. ECO2_BASE times route 10's final
-# database the same way, for the record.
+# The stage stops where an end still misses or a rerouted clock net moves its
+# latency by more than ECO2_CLOCK_STEP ps. ECO2_BASE times route 10's final
+# database the same way, with the clock nets that the route wired again, for
+# the figures before the edit.
 ECO2_BASE := $(ECO2_BUILD)/base
+ECO2_CLOCK_STEP ?= 1.0
+ECO2_TIMING_FILES = flow/eco2_timing.tcl flow/eco2_corners.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES)
 
 eco2-timing: $(ECO2_RUN)/eco2_timing.summary
 
-$(ECO2_RUN)/eco2_timing.stamp: $(ECO2_RUN)/eco2_repair.summary FORCE
-	$(call stamp,$(ECO2_RUN)/eco2_repair.odb flow/eco2_timing.tcl flow/eco2_corners.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+$(ECO2_RUN)/eco2_timing.stamp: $(ECO2_RUN)/eco2_repair.summary $(ECO2_BASE)/base_timing.summary FORCE
+	$(call stamp,$(ECO2_RUN)/eco2_repair.odb $(ECO2_BASE)/base_timing.summary $(ECO2_TIMING_FILES),$(PNR_VERSION) step $(ECO2_CLOCK_STEP))
 
 $(ECO2_RUN)/eco2_timing.summary: $(ECO2_RUN)/eco2_timing.stamp
-	$(call timed,eco2_timing,$(ECO2_ENV) FLOW_TIMING_DB=$(ECO2_RUN)/eco2_repair.odb FLOW_TIMING_TAG=eco2_timing FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco2_timing.tcl)
+	$(call timed,eco2_timing,$(ECO2_ENV) FLOW_TIMING_DB=$(ECO2_RUN)/eco2_repair.odb FLOW_TIMING_TAG=eco2_timing FLOW_HOOK=$(PNR_HOOK) \
+	  FLOW_TIMING_REROUTED=$(ECO2_RUN)/reports/eco2_rerouted.rpt FLOW_TIMING_BASE=$(ECO2_BASE)/base_timing FLOW_CLOCK_STEP_PS=$(ECO2_CLOCK_STEP) \
+	  $(PNR) flow/eco2_timing.tcl)
+	@grep -h "^eco2: port reference" $(ECO2_RUN)/eco2_timing.log
+	@cat $(ECO2_RUN)/reports/eco2_timing_clocks.rpt
 	@cat $@
 
-eco2-base-timing:
+eco2-base-timing: $(ECO2_BASE)/base_timing.summary
+
+$(ECO2_BASE)/base_timing.stamp: $(ECO2_RUN)/eco2_route.summary FORCE
+	$(call stamp,$(ECO2_START).odb $(ECO2_RUN)/reports/eco2_rerouted.rpt $(ECO2_TIMING_FILES),$(PNR_VERSION))
+
+$(ECO2_BASE)/base_timing.summary: $(ECO2_BASE)/base_timing.stamp
 	@mkdir -p $(ECO2_BASE)/reports
 	FLOW_RUN=$(ECO2_BASE) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_TIMING_DB=$(ECO2_START).odb FLOW_TIMING_TAG=base_timing \
-	  FLOW_TIMING_REPORT_ONLY=1 FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco2_timing.tcl > $(ECO2_BASE)/base_timing.log 2>&1 || { tail -20 $(ECO2_BASE)/base_timing.log; exit 1; }
-	@cat $(ECO2_BASE)/base_timing.summary
+	  FLOW_TIMING_REROUTED=$(ECO2_RUN)/reports/eco2_rerouted.rpt FLOW_TIMING_REPORT_ONLY=1 FLOW_HOOK=$(PNR_HOOK) \
+	  $(PNR) flow/eco2_timing.tcl > $(ECO2_BASE)/base_timing.log 2>&1 || { tail -20 $(ECO2_BASE)/base_timing.log; exit 1; }
+	@cat $@
 
 # Final database, GDS and the flow's final reports, and the GDS layers that
 # differ from route 10's, which are the masks that the change would cut
@@ -169,7 +207,7 @@ eco2-checks: $(ECO2_RUN)/final.gds $(ECO2_RUN)/final.summary
 	for check in check-scan check-reset check-targets check-floorplan-eco; do \
 	  $(MAKE) --no-print-directory CHECKS_BUILD=$(ECO2_CHECKS) CHECK_NETLIST=$(ECO2_RUN)/final.v CHECK_DEF=$(ECO2_RUN)/final.def \
 	    CHECK_SYNTH=$(ECO2_BUILD)/synth/sicd.v CHECK_FLOORPLAN_NETLIST=$(ECO2_BUILD)/synth/sicd.v \
-	    CHECK_SPARES_USED=$(ECO2_RUN)/spares_used.txt CHECK_SPARES_FREED=$(ECO2_RUN)/spares_freed.txt $$check || status=1; \
+	    CHECK_SPARES_USED=$(ECO2_RUN)/spares_used.txt CHECK_SPARES_FREED=$(ECO2_RUN)/spares_freed.txt CHECK_SPARES_CONSTANTS=$(ECO2_RUN)/spares_constants.txt $$check || status=1; \
 	done; \
 	exit $$status
 
@@ -179,7 +217,7 @@ eco2-checks: $(ECO2_RUN)/final.gds $(ECO2_RUN)/final.summary
 # took no flop), which the spare check and the scan shift must both refuse
 ECO2_FAULTS := $(ECO2_CHECKS)/faults
 ECO2_FLOWCHECK = FLOW_NETLIST=$(ECO2_BUILD)/synth/sicd.v FLOW_SPARES=$(FLOW_RUN)/spares.txt \
-  FLOW_SPARES_FREED=$(ECO2_RUN)/spares_freed.txt $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+  FLOW_SPARES_FREED=$(ECO2_RUN)/spares_freed.txt FLOW_SPARES_CONSTANTS=$(ECO2_RUN)/spares_constants.txt $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
 
 eco2-checks-faults: $(ECO2_RUN)/final.def
 	@mkdir -p $(ECO2_FAULTS)

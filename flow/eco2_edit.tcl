@@ -212,7 +212,7 @@ foreach line $edit {
         }
     }
     foreach {pin reference} $inputs {
-        if {[lindex $reference 0] eq "net" && $pin ni {Y QN}} {
+        if {[lindex $reference 0] eq "net" && $pin ni {Y QN H}} {
             dict lappend readers [lindex $reference 1] [list [lindex $line 0] $name]
         }
     }
@@ -221,7 +221,7 @@ foreach line $edit {
 proc output_net_of {name} {
     lassign [dict get $::new_cells $name] master pins
     foreach {pin reference} $pins {
-        if {$pin in {Y QN}} {
+        if {$pin in {Y QN H}} {
             return [lindex $reference 1]
         }
     }
@@ -239,7 +239,7 @@ proc output_net_of {name} {
 proc fixed_drivers {name} {
     set places {}
     foreach {pin reference} [lindex [dict get $::new_cells $name] 1] {
-        if {$pin in {Y QN} || [lindex $reference 0] ni {register macro cell}} {
+        if {$pin in {Y QN H} || [lindex $reference 0] ni {register macro cell}} {
             continue
         }
         set inst [find_cell [lindex $reference 1]]
@@ -397,6 +397,17 @@ proc reference_net {reference} {
     error "eco2: unknown source $reference"
 }
 
+set constants {}
+
+# A constant zero takes no cell. It joins the tie net of the cluster nearest
+# to the pin that reads it, and a constant one comes from a spare TIEHIx1.
+proc constant_net {reference inst} {
+    if {$reference eq "tie low"} {
+        return [nearest_tie_net [center $inst]]
+    }
+    reference_net $reference
+}
+
 dict for {name cell} $new_cells {
     lassign $cell master pins
     set inst [find_cell $name]
@@ -405,7 +416,10 @@ dict for {name cell} $new_cells {
         if {$iterm eq "NULL"} {
             error "eco2: $name ($master) has no pin $pin"
         }
-        $iterm connect [reference_net $reference]
+        $iterm connect [constant_net $reference $inst]
+        if {$reference eq "tie low"} {
+            lappend constants [list [$inst getName]/$pin [[$iterm getNet] getName]]
+        }
     }
 }
 
@@ -437,7 +451,6 @@ foreach line $edit {
         continue
     }
     lassign [lrange $line 1 end] kind name pin reference
-    set net [reference_net $reference]
     if {$kind eq "port"} {
         error "eco2: point port $name needs a spare buffer in front of its pin, which this stage does not place"
     }
@@ -445,6 +458,7 @@ foreach line $edit {
     if {$inst eq "NULL"} {
         error "eco2: no $kind $name in the database"
     }
+    set net [constant_net $reference $inst]
     set iterm [$inst findITerm $pin]
     if {[dict exists $new_cells $name]} {
         $iterm connect $net
@@ -455,6 +469,9 @@ foreach line $edit {
     set old_net [$head getNet]
     $head disconnect
     $head connect $net
+    if {$reference eq "tie low"} {
+        lappend constants [list [[$head getInst] getName]/[[$head getMTerm] getName] [$net getName]]
+    }
     if {$old_net ne "NULL"} {
         set driver [driver_of $old_net]
         if {$driver ne "NULL"} {
@@ -821,6 +838,11 @@ foreach entry $freed {
     puts $out $entry
 }
 close $out
+set out [open $run/spares_constants.txt w]
+foreach entry $constants {
+    puts $out $entry
+}
+close $out
 set out [open $run/eco2_touched.txt w]
 puts $out [join [lsort $touched] \n]
 close $out
@@ -835,6 +857,8 @@ foreach entry $used {
 }
 puts $out "\nPoints moved to new cones ([llength $moved_points])"
 puts $out [join $moved_points \n]
+puts $out "\nConstant zeros on tie nets ([llength $constants]): pin, tie net"
+puts $out [join $constants \n]
 puts $out "\nFreed cells, kept in place ([llength $freed]): name, tie net"
 puts $out [join $freed \n]
 puts $out "\nAdded cells ([llength $added])"
@@ -860,7 +884,7 @@ write_db $run/eco2_edit.odb
 
 set out [open $run/eco2_edit.summary w]
 foreach {key value} [list spares_used [llength $used] cells_freed [llength $freed] points_moved [llength $moved_points] \
-        registers_named_anew [llength $renamed] cells_added [llength $added] cells_removed [llength $removed] \
+        constants_tied_low [llength $constants] registers_named_anew [llength $renamed] cells_added [llength $added] cells_removed [llength $removed] \
         cells_resized [llength $resized] cells_moved [llength $moved] nets_touched [llength $touched] \
         nets_removed [llength $gone] chain_lengths [join $lengths_after ,]] {
     puts $out "$key $value"

@@ -57,11 +57,145 @@ if {[file exists $run/spares_used.txt]} {
     }
 }
 
+# Port budget reference
+# The SDCs count every port budget from the register nearest the mean clock
+# arrival, so a leaf that gains a sink can move the mean and pick another
+# register, which steps every port's hold by the gap between the two.
+set reference [lindex [at_mean_arrival clk] end]
+set reference_name [expr {[string match -* $reference] ? "none" : [get_full_name $reference]}]
+lappend summary port_reference $reference_name
+foreach scene {SS FF} {
+    lappend summary mean_arrival_[string tolower $scene]_ps [format %.3f [mean_clock_arrival clk $scene]]
+}
+
+# Clock arrival at a pin, midway between early and late
+proc arrival_ps {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 $pin
+    }
+    if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "eco2: no clock arrival at $pin in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Clock nets routed again
+# Each clock net in the list of rerouted nets, with the clock arrival at each
+# of its loads at SS and FF.
+set clock_nets {}
+set clock_pins {}
+if {[info exists ::env(FLOW_TIMING_REROUTED)]} {
+    set in [open $::env(FLOW_TIMING_REROUTED)]
+    gets $in
+    while {[gets $in name] >= 0 && $name ne ""} {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lappend clock_nets $name
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                lappend clock_pins [list $name $pin [format %.2f [arrival_ps $pin SS]] [format %.2f [arrival_ps $pin FF]]]
+            }
+        }
+    }
+    close $in
+}
+set out [open $reports/${tag}_clock_nets.txt w]
+foreach entry $clock_pins {
+    puts $out $entry
+}
+close $out
+lappend summary clock_nets_rerouted [llength $clock_nets]
+
 set out [open $run/$tag.summary w]
 foreach {key value} $summary {
     puts $out "$key $value"
 }
 close $out
+
+# Against route 10
+# The same script on route 10's database gives the figures before the edit.
+# A rerouted clock net that the edit did not touch must keep the arrival at
+# each of its loads within the bound at SS and FF, because a neighbour move of
+# the detailed route can wire a clock net anew and shift the hold of every
+# path launched or caught below it. A clock net that the edit touched, such as
+# the leaf of a new flop, is reported alone, since its paths are timed above.
+set clock_misses {}
+if {[info exists ::env(FLOW_TIMING_BASE)]} {
+    set bound [expr {[info exists ::env(FLOW_CLOCK_STEP_PS)] ? $::env(FLOW_CLOCK_STEP_PS) : 1.0}]
+    set in [open $::env(FLOW_TIMING_BASE).summary]
+    set before [dict create {*}[read $in]]
+    close $in
+    set before_pins [dict create]
+    set in [open [file dirname $::env(FLOW_TIMING_BASE)]/reports/[file tail $::env(FLOW_TIMING_BASE)]_clock_nets.txt]
+    while {[gets $in line] >= 0} {
+        dict set before_pins [lindex $line 1] [lrange $line 2 3]
+    }
+    close $in
+    set touched {}
+    if {[file exists $run/eco2_touched.txt]} {
+        set in [open $run/eco2_touched.txt]
+        set touched [split [string trim [read $in]] \n]
+        close $in
+    }
+    set after [dict create {*}$summary]
+    set out [open $reports/${tag}_clocks.rpt w]
+    puts $out "Port budget reference (register nearest the mean clock arrival)"
+    puts $out [format "%-8s %-64s %11s %11s" "" register "mean SS ps" "mean FF ps"]
+    foreach {label figures} [list "route 10" $before ECO $after] {
+        puts $out [format "%-8s %-64s %11s %11s" $label [dict get $figures port_reference] \
+            [dict get $figures mean_arrival_ss_ps] [dict get $figures mean_arrival_ff_ps]]
+    }
+    puts $out "\nRerouted clock nets ([llength $clock_nets]): the load whose clock arrival moved most, in ps,\
+        bound $bound ps on nets that the edit did not touch"
+    puts $out [format "%-26s %-44s %9s %9s %9s %9s %6s %s" net load "SS before" "SS after" "FF before" "FF after" step verdict]
+    foreach name $clock_nets {
+        set worst {}
+        set step -1
+        set new_loads 0
+        foreach entry $clock_pins {
+            lassign $entry net pin ss ff
+            if {$net ne $name} {
+                continue
+            }
+            if {![dict exists $before_pins $pin]} {
+                incr new_loads
+                continue
+            }
+            lassign [dict get $before_pins $pin] ss_before ff_before
+            set gap [expr {max(abs($ss - $ss_before), abs($ff - $ff_before))}]
+            if {$gap > $step} {
+                set step $gap
+                set worst [list $pin $ss_before $ss $ff_before $ff]
+            }
+        }
+        if {$step < 0} {
+            error "eco2: rerouted clock net $name has no load with a figure on route 10"
+        }
+        if {$name in $touched} {
+            set verdict "touched by the edit, $new_loads new loads"
+        } elseif {$step > $bound} {
+            set verdict FAIL
+            lappend clock_misses $name
+        } else {
+            set verdict ok
+        }
+        puts $out [format "%-26s %-44s %9.2f %9.2f %9.2f %9.2f %6.2f %s" $name {*}$worst $step $verdict]
+    }
+    close $out
+    puts "eco2: port reference [dict get $before port_reference] (mean SS [dict get $before mean_arrival_ss_ps] ps)\
+        -> [dict get $after port_reference] (mean SS [dict get $after mean_arrival_ss_ps] ps)"
+    set out [open $run/$tag.summary a]
+    puts $out "clock_nets_over_bound [llength $clock_misses]"
+    close $out
+}
+
+if {[llength $clock_misses]} {
+    error "eco2: rerouted clock nets [join $clock_misses {, }] moved a load's clock arrival by more than $bound ps\
+        (see $reports/${tag}_clocks.rpt)"
+}
 if {$failing && ![info exists ::env(FLOW_TIMING_REPORT_ONLY)]} {
     error "eco2: $failing ends miss setup or hold (see $run/$tag.summary). Repair may take spare buffers (BUFx4) only."
 }

@@ -735,6 +735,48 @@ def write_spare_liberty(paths, kinds, out):
         handle.write("}\n")
 
 
+def layout_components(path):
+    """Master and origin in um of every placed component of a DEF, by name."""
+    found = {}
+    units = 1000.0
+    in_components = False
+    for line in open_text(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", line)
+            if match:
+                name, master, x, y = match.groups()
+                found[name.replace("\\", "")] = (master, int(x) / units, int(y) / units)
+    if not found:
+        raise ValueError(f"no placed components in {path}")
+    return found
+
+
+def spares_in_reach(components, places, reach):
+    """Free spares by kind, and their clusters, within the reach of the box
+    round the given places. Tie cells of the clusters hold the other spares'
+    inputs and are never free."""
+    xs = [x for x, _ in places]
+    ys = [y for _, y in places]
+    supply = {}
+    clusters = set()
+    for name, (master, x, y) in components.items():
+        match = re.match(r"spare_(c\d+)_(\w+)$", name)
+        if not match or match.group(2) == "tie_lo":
+            continue
+        gap = max(min(xs) - x, 0, x - max(xs)) + max(min(ys) - y, 0, y - max(ys))
+        if gap <= reach:
+            kind = re.sub(r"_ASAP7_75t_L$", "", master)
+            supply[kind] = supply.get(kind, 0) + 1
+            clusters.add(match.group(1))
+    return supply, clusters
+
+
 def verilog_expression(term, names):
     kind = term[0]
     if kind == "var":
@@ -886,6 +928,10 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
             if source is not None and source[0] == "register" and source[1] in new_registers:
                 inputs[net] = ("new register", new.driver[net])
                 continue
+            if source is None and not variables(parse_function(
+                    cells[new.instances[new.driver[net][0]][0]].outputs[new.driver[net][1]])):
+                gates[net] = new.driver[net]
+                continue
             if literal in old_nets:
                 inputs[net] = ("base", old_reference(old_nets[literal][1]))
                 continue
@@ -935,26 +981,76 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
         handle.write("module eco_cones (\n    " + ",\n    ".join(ports) + "\n);\n")
         handle.write("\n".join(lines) + "\nendmodule\n")
 
+    # Spares within reach
+    # Counted round the box of the points and of the base cells and registers
+    # that drive the cones. Ports and macros are left out, since a macro's
+    # origin is far from its pins. The count is an estimate, because each
+    # cell's place is only known in the edit.
+    components = layout_components(args.layout)
+    layout_name = {after: before for before, after in renamed.items()}
+    places = []
+    for point, _ in outputs:
+        name = layout_name.get(point[1], point[1])
+        if name in components:
+            places.append(components[name][1:])
+    for kind, reference in inputs.values():
+        words = reference.split() if isinstance(reference, str) else []
+        if len(words) == 3 and words[0] in ("register", "cell") and words[1] in components:
+            places.append(components[words[1]][1:])
+    if not places:
+        raise ValueError("no point or cone driver of the change is placed in the layout")
+    supply, clusters = spares_in_reach(components, places, args.reach)
+
     # Mapping onto the spare kinds
+    # A kind that the mapping needs more of than the reach offers is left out
+    # of the Liberty file and the cones are mapped again, so that NAND2 and
+    # NOR2 build the function instead. A constant zero takes no cell, since
+    # the edit joins it to a cluster's tie net.
     lib_dir = os.path.join(args.platform, "lib/NLDM")
     liberty = os.path.join(args.work, "spares.lib")
-    write_spare_liberty([path for group in ("AO", "INVBUF", "OA", "SIMPLE")
-                         for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_{group}_LVT_SS_nldm_*.lib*"))],
-                        SPARE_KINDS, liberty)
-    # The mapping command takes the netlist to write, the Liberty file, the
-    # top and the source, and must leave the spare kinds alone in the netlist.
     mapped_file = os.path.join(args.work, "mapped.v")
-    command = shlex.split(args.mapper) + [mapped_file, liberty, "eco_cones", cone_file]
-    with open(os.path.join(args.work, "map.log"), "w") as log_file:
-        result = subprocess.run(command, stdout=log_file, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0 or not os.path.isfile(mapped_file):
-        raise RuntimeError(f"mapping of the cones failed with status {result.returncode}, see {args.work}/map.log")
-    mapped, aliases = read_mapped(mapped_file)
-    kinds = {re.sub(r"_ASAP7_75t_L$", "", kind) for kind in SPARE_KINDS}
-    for master, _ in mapped:
-        if re.sub(r"_ASAP7_75t_L$", "", master) not in kinds:
-            raise ValueError(f"the mapper used {master}, which is no spare kind")
-    check_mapping(cells, new, inputs, gates, identifiers, point_ports, mapped, aliases)
+    excluded = []
+    mappings = []
+    while True:
+        kinds = [kind for kind in SPARE_KINDS if kind not in excluded]
+        write_spare_liberty([path for group in ("AO", "INVBUF", "OA", "SIMPLE")
+                             for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_{group}_LVT_SS_nldm_*.lib*"))],
+                            kinds, liberty)
+        # The mapping command takes the netlist to write, the Liberty file, the
+        # top and the source, and must leave the spare kinds alone in the netlist.
+        if os.path.exists(mapped_file):
+            os.remove(mapped_file)
+        command = shlex.split(args.mapper) + [mapped_file, liberty, "eco_cones", cone_file]
+        with open(os.path.join(args.work, f"map{len(mappings)}.log"), "w") as log_file:
+            result = subprocess.run(command, stdout=log_file, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0 or not os.path.isfile(mapped_file):
+            raise RuntimeError(f"mapping of the cones without {excluded or 'no kind'} failed with status "
+                               f"{result.returncode}, see {args.work}/map{len(mappings)}.log")
+        mapped, aliases = read_mapped(mapped_file)
+        allowed = {f"{kind}_ASAP7_75t_L" for kind in kinds}
+        for master, _ in mapped:
+            if master not in allowed:
+                raise ValueError(f"the mapper used {master}, which is no spare kind left to it")
+        check_mapping(cells, new, inputs, gates, identifiers, point_ports, mapped, aliases)
+        demand = {}
+        for master, _ in mapped:
+            kind = re.sub(r"_ASAP7_75t_L$", "", master)
+            if kind != "TIELOx1":
+                demand[kind] = demand.get(kind, 0) + 1
+        if new_registers:
+            demand["SDFHx1"] = demand.get("SDFHx1", 0) + len(new_registers)
+        short = sorted(kind for kind, count in demand.items() if count > supply.get(kind, 0))
+        mappings.append((list(excluded), dict(demand), short))
+        print(f"mapping without {','.join(excluded) or 'no kind'}: "
+              + " ".join(f"{kind} {count}" for kind, count in sorted(demand.items()))
+              + f"; short {','.join(short) or 'none'}")
+        if not short:
+            break
+        if "SDFHx1" in short or "INVx1" in short or all(kind in excluded for kind in short):
+            raise SystemExit(f"eco_cones: the mapping needs {', '.join(f'{demand[kind]} {kind}' for kind in short)}, "
+                             f"and the reach offers {', '.join(f'{supply.get(kind, 0)}' for kind in short)}. "
+                             "The fix needs a functional ECO.")
+        excluded += [kind for kind in short if kind not in excluded]
 
     # References as the layout script names them
     by_identifier = {value: net for net, value in identifiers.items()}
@@ -962,9 +1058,13 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
     def new_name(name):
         return args.prefix + re.sub(r"\W", "_", name)
 
+    tie_low = {connections.get("L") for master, connections in mapped if master.startswith("TIELOx1")}
+
     def resolve(signal):
         while signal in aliases:
             signal = aliases[signal]
+        if signal in tie_low or signal in ("1'b0", "1'h0"):
+            return "tie low"
         if signal in point_ports:
             signal = identifier(point_ports[signal][1])
         if signal.endswith("_base") and signal[:-5] in by_identifier:
@@ -975,7 +1075,7 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
                 return f"net {new_name(by_identifier[signal])}"
             if kind == "base":
                 return reference
-        if signal in ("1'b0", "1'b1", "1'h0", "1'h1"):
+        if signal in ("1'b1", "1'h1"):
             raise ValueError(f"the mapper left the constant {signal} without a tie cell")
         return f"net {new_name('cone_' + re.sub(r'[^A-Za-z0-9]', '', signal))}"
 
@@ -993,6 +1093,8 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
                               tcl_word(" ".join(connections))]))
     cell_lines = []
     for index, (master, connections) in enumerate(mapped):
+        if master.startswith("TIELOx1"):
+            continue
         pins = []
         for pin in cells[master].inputs:
             pins += [pin, tcl_word(resolve(connections[pin]))]
@@ -1009,17 +1111,25 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
 
     # Nets that the edit will route again, counted from the netlists: new
     # nets, base nets that gain a load, the nets that the points leave and the
-    # base cells that this frees, the tie net of each spare taken, and for a
-    # new flop its clock leaf, scan enable and place on a chain.
+    # base cells that this frees, the tie nets that spares leave and freed
+    # cells and constants join, and for a new flop its clock leaf, scan enable
+    # and place on a chain. Every spare of a cluster hangs on the cluster's
+    # one tie net, so the tie nets are at most the clusters within reach.
+    cells_taken = [(master, connections) for master, connections in mapped if not master.startswith("TIELOx1")]
     new_nets = set()
     base_nets = set()
-    for master, connections in mapped:
+    for master, connections in cells_taken:
         for pin, signal in connections.items():
             reference = resolve(signal)
-            (new_nets if reference.startswith("net ") else base_nets).add(reference)
+            if reference != "tie low":
+                (new_nets if reference.startswith("net ") else base_nets).add(reference)
+    constants = 0
     for port in point_ports:
         reference = resolve(port)
-        (new_nets if reference.startswith("net ") else base_nets).add(reference)
+        if reference == "tie low":
+            constants += 1
+        else:
+            (new_nets if reference.startswith("net ") else base_nets).add(reference)
     loads = {}
     for name, (master, pins) in old.instances.items():
         for pin in cells[master].inputs:
@@ -1052,29 +1162,44 @@ def spare_edit(args, cells, old, new, renamed, old_literals, new_literals, old_p
                 freed_nets.add(pins[name])
                 left[pins[name]] = left.get(pins[name], 0) + 1
                 work.append(pins[name])
-    estimate = len(new_nets | base_nets | freed_nets) + len(mapped) + len(freed) + 4 * len(new_registers)
+    tie_users = len(cells_taken) + len(new_registers) + len(freed) + constants + \
+        sum(1 for _, connections in cells_taken for signal in connections.values() if resolve(signal) == "tie low")
+    tie_nets = min(tie_users, len(clusters))
+    estimate = len(new_nets | base_nets | freed_nets) + tie_nets + 3 * len(new_registers)
     counts = {}
-    for master, _ in mapped:
+    for master, _ in cells_taken:
         counts[master] = counts.get(master, 0) + 1
     summary = {
         "cone_gates": len(gates),
         "cone_inputs": len(inputs),
         "cone_inputs_reused": sum(1 for kind, _ in inputs.values() if kind.startswith("base")),
-        "spare_cells": len(mapped) + len(new_registers),
+        "spare_cells": len(cells_taken) + len(new_registers),
+        "constants_tied_low": constants + sum(1 for _, connections in cells_taken for signal in connections.values()
+                                              if resolve(signal) == "tie low"),
         "base_cells_freed": len(freed),
+        "clusters_in_reach": len(clusters),
+        "kinds_excluded": ",".join(excluded) or "none",
         "nets_estimate": estimate,
     }
-    details = [f"\nSpare cells by kind ({len(mapped) + len(new_registers)})"]
+    details = [f"\nSpares within reach of the points and cone drivers ({sum(supply.values())} in {len(clusters)} clusters)"]
+    details += [f"{kind} {count}" for kind, count in sorted(supply.items())]
+    details.append(f"\nMappings ({len(mappings)}): kinds left out, cells needed, kinds short")
+    for left_out, demand, short in mappings:
+        details.append(f"without {','.join(left_out) or 'none'}: "
+                       + " ".join(f"{kind} {count}" for kind, count in sorted(demand.items()))
+                       + f"; short {','.join(short) or 'none'}")
+    details.append(f"\nSpare cells by kind ({len(cells_taken) + len(new_registers)})")
     details += [f"{master} {count}" for master, count in sorted(counts.items())]
     if new_registers:
         details.append(f"SDFHx1_ASAP7_75t_L {len(new_registers)}")
-    details.append(f"\nMapped cells ({len(mapped)})")
+    details.append(f"\nMapped cells ({len(cell_lines)})")
     details += [line[5:] for line in cell_lines]
     details.append(f"\nBase cells that lose their loads ({len(freed)})")
     details += sorted(freed)
     details.append(f"\nNets estimate ({estimate}): {len(new_nets | base_nets | freed_nets)} new nets, base nets "
-                   f"read and nets left by points and freed cells, {len(mapped) + len(freed) + len(new_registers)} "
-                   f"tie nets, {3 * len(new_registers)} clock leaf, scan enable and chain nets of new flops")
+                   f"read and nets left by points and freed cells, {tie_nets} tie nets ({tie_users} users, "
+                   f"{len(clusters)} clusters in reach), {3 * len(new_registers)} clock leaf, scan enable and "
+                   f"chain nets of new flops")
     return summary, details
 
 
@@ -1100,9 +1225,11 @@ def main():
     parser.add_argument("--work", help="folder for the cones and their mapping (spares mode)")
     parser.add_argument("--mapper", help="command that maps the cones onto a Liberty file (spares mode): "
                         "MAPPER OUT LIBERTY TOP FILE")
+    parser.add_argument("--layout", help="DEF of the layout, for the spares within reach (spares mode)")
+    parser.add_argument("--reach", type=float, default=20.0, help="reach of a spare in um (spares mode)")
     args = parser.parse_args()
-    if args.mode == "spares" and not (args.work and args.mapper):
-        parser.error("--mode spares needs --work and --mapper")
+    if args.mode == "spares" and not (args.work and args.mapper and args.layout):
+        parser.error("--mode spares needs --work, --mapper and --layout")
     random.seed(1)
 
     # The slow corner's LVT and SLVT cells and the SRAMs, as synthesis reads them

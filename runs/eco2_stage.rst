@@ -148,11 +148,37 @@ These are the figures of the first build as well. The paths through the used spa
 have 473.7 ps of setup slack at SS and 21.1 ps of hold slack at FF
 (``reports/eco2_timing_change.rpt``), against 501.1 ps and 20.5 ps in the
 first build. The loop of the new bit now runs from c78 to c60 and back, about
-32 um each way. The smaller hold figures of the whole layout are the sample
-inputs (``smp_tdata[28]`` to ``u_rx.beat_data[28]``): their input budget
-counts from the registers' mean clock arrival, and the new flop on a leaf
-moves that mean. The sign-off command's timing checks were not run on this
-layout.
+32 um each way.
+
+The smaller hold figures of the whole layout are the sample inputs
+(``smp_tdata[28]`` to ``u_rx.beat_data[28]``). The new flop moves the mean
+clock arrival by a hundredth of a picosecond, which alone would not matter.
+The step comes from the SDCs counting every port budget from the one
+register nearest that mean, so a tiny move of the mean can pick another
+register whose own arrival differs by a picosecond. The sign-off timing of
+the first build (``build/signoff/eco2_timing``, against route 10's
+``build/signoff/sicd``) shows it:
+
+==========================  ==============================  ==============================
+Figure                      Route 10                        ECO 2, first build
+==========================  ==============================  ==============================
+``clock_latency_ns``        0.239477                        0.239486
+Reference register          ``g_tap[0].g_engine[0]``        ``g_tap[3].g_engine[4]``
+                            ``.u_engine.operand[9]``        ``.u_engine.acc_i[1]``
+``smp_tdata[22]`` hold, SS  4.1 ps                          3.0 ps
+==========================  ==============================  ==============================
+
+The flow's own timing of this build moves the reference too, from
+``u_canc.u_reest.u_window.previous_word[46]`` (mean 235.651 ps at SS) to
+``u_search.g_tap[3].g_engine[4].u_engine.acc_i[5]`` (235.659 ps), so the
+flow and the sign-off command do not pick the same register. A step the
+other way would fail hold at the sample ports, and a repair there would need
+one spare BUFx4 for each failing port bit from the few clusters near the
+west edge, each of which holds one.
+The base layout cannot change in a metal ECO, so the timing step now prints
+the reference and the mean before and after, and the specification lists
+the hazard among its known limitations. The sign-off command's timing checks
+were not run on this build.
 
 ``final.summary`` counts 49,596 functional cells and 1,931 spare cells, since
 the nine used spares move from the one figure to the other by the list.
@@ -160,9 +186,10 @@ the nine used spares move from the one figure to the other by the list.
 Nets and masks
 --------------
 
-The cone step estimated 46 nets to be routed again. The route step counted
-29 nets whose wires differ from route 10's, and the sign-off command's frozen
-check counted 32, the three removed nets included. ``flow/gds_layer_diff.py``
+The cone step estimated 46 nets to be routed again, and now estimates 44
+(below). The route step counted 29 nets whose wires differ from route 10's,
+and the sign-off command's frozen check counted 32, the three removed nets
+included. ``flow/gds_layer_diff.py``
 compares the two GDS files layer by layer (``reports/gds_layers.rpt``).
 Twelve of the 42 layers differ, and these are the masks that a metal spin
 would cut:
@@ -202,7 +229,8 @@ The frozen run's figures (``report.json``) were::
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 32
 
 so the goals of at most 0 cells added, removed, resized and moved and at
-most 46 nets rerouted hold. The goals check itself is not in a group that
+most 46 nets rerouted (44 since the estimate counts tie nets by cluster)
+hold. The goals check itself is not in a group that
 ``--only`` selects, and was not run.
 
 Equivalence takes the spare flop under its spare name. Against the
@@ -241,10 +269,78 @@ Used spares                 9, renamed                9, names kept
 Frozen ``except`` entries   9                         0
 Cells added, removed        9, 9                      0, 0
 Cells resized, moved        0, 0                      0, 0
-Nets rerouted (estimate)    34 (46)                   32 (46)
+Nets rerouted (estimate)    34 (46)                   32 (44)
 Setup at SS, hold at FF     +40.8, +0.4 ps            +40.8, +0.4 ps
 Paths through the spares    501.1 ps, 20.5 ps         473.7 ps, 21.1 ps
 ==========================  ========================  ========================
+
+Port reference, clock nets, constants and spare supply
+------------------------------------------------------
+
+The stage was run again on the test patch in ``build/eco2_dev`` (``make eco2
+ECO2_BUILD=build/eco2_dev THREADS=4``), since a sign-off run was reading
+``build/eco2``. The edit file, the used spares and the timing figures are
+those above, so the layout did not change. What changed are the cone step's
+counts and the timing step's comparison with route 10.
+
+The cone step now reads route 10's ``final.def`` and counts the free spares
+within the reach of the box round the points and the cells that drive the
+cones: 10 clusters for the test patch, with enough of every kind, so one
+mapping served. It counts the tie nets as at most those clusters, which gives
+an estimate of 44 nets (31 signal nets, 10 tie nets, 3 nets of the new flop)
+where the old count gave 46. ``make eco2-cones`` wrote 44 into the
+``nets_rerouted`` goal of ``signoff/sicd_eco2.toml``. The edit touched 3 tie
+nets and the route counted 29 nets, so the goal is still loose by 7 to 12
+nets. A configuration without the marker lines made ``make eco2-goal`` fail
+(``lacks the marker lines of the goal``).
+
+The timing step's comparison (``reports/eco2_timing_clocks.rpt``)::
+
+    route 10 u_canc.u_reest.u_window.previous_word[46]$_DFF_P_/CLK   235.651   139.314
+    ECO      u_search.g_tap[3].g_engine[4].u_engine.acc_i[5]$_DFF_P_/CLK   235.659   139.319
+    clknet_leaf_73_clk  u_seq.subtracted_count\[7\]$_DFFE_PP_/CLK  221.83  224.23  134.97  136.63  2.40
+      touched by the edit, 1 new loads
+
+The one rerouted clock net is the new flop's leaf, whose flops now see their
+clock 2.4 ps later at SS and 1.7 ps later at FF, because the leaf drives one
+more flop and its wire. The paths of that leaf are timed in every scene and
+meet. No clock net that the edit left alone was routed again in this build.
+The net ``clknet_0__013374_`` (which clocks ``u_soft.g_header[1]`` flops that
+launch into the changed cone) was rerouted by a neighbour move in an earlier
+build of the stage, and it would now be held to 1.0 ps. The check was seen
+to fail on this build, timed again in a scratch folder with the leaf left
+out of the list of touched nets::
+
+    eco2: rerouted clock nets clknet_leaf_73_clk moved a load's clock arrival
+    by more than 1.0 ps
+
+Two scratch patches were run in folders of their own, with a copy of the
+configuration in ``ECO2_CONFIG``, and are kept outside the repository:
+
+- A patch that forces ``half_abort`` of the sequencer to 0 gave one constant
+  point. The cone step mapped it onto a TIELOx1 and wrote ``connect register
+  {u_seq.half_abort$_DFF_P_} {D} {tie low}``, and the edit joined the D pin
+  to ``spare_c69_low`` with no spare taken (``build/eco3_zero``: 2 nets
+  estimated, 2 rerouted, 0 router violations). Before, the spare pick
+  stopped on the TIELOx1. The floorplan and spare check then fails
+  (``u_seq.half_abort$_DFF_P_ is tied to spare_c69_tie_lo``), because it
+  does not read ``run/spares_constants.txt`` yet.
+- A patch that adds a register ``match_flag`` set from a 6-bit compare of
+  ``skipped_count`` and ``failed_count`` and ORs it into bit 53 mapped onto
+  20 spares (5 AOI22, 3 AND2, 3 OR2 and others, no XNOR2), which the 7
+  clusters in reach hold (``build/eco3_cmp``, estimate 76 nets). The edit
+  and route were not run. The same cones with the reach cut to 6 to 9 um
+  ran the loop that leaves out short kinds (reach 8 um)::
+
+      mapping without no kind: ... AOI22x1 5 ...; short AOI22x1
+      mapping without AOI22x1: AND2x2 11 AO21x1 7 ...; short AND2x2,AO21x1
+      mapping without AOI22x1,AND2x2,AO21x1: AOI21x1 8 INVx1 6 NAND2x1 10 ...; short AOI21x1,NAND2x1
+      mapping without AOI22x1,AND2x2,AO21x1,AOI21x1,NAND2x1: INVx1 25 NOR2x1 13 ...
+      eco_cones: the mapping needs 25 INVx1, 13 NOR2x1, 6 OAI21x1, and the reach offers 12, 4, 4.
+
+  At those reaches every run ended in the stop, so a mapping that fits only
+  after a kind is left out was not seen. A kind once left out stays out,
+  although a later mapping might need only a few of it.
 
 What failed or stayed open
 --------------------------
@@ -266,7 +362,18 @@ What failed or stayed open
   three spare BUFx4 taken), when it still renamed the buffers.
 - A scratch patch (kept outside the repository) that put ``limit_copy``
   behind a new clock gate stopped the cone step in the first build. The stage
-  takes no spare clock gate, and a changed output port stops the edit.
+  takes no spare clock gate, and a changed output port stops the edit. A fix
+  with new gated state is made as a functional ECO, and the cluster's clock
+  gate stays tied low.
+- A cell that the edit frees is only tied off. No later ECO is offered it.
+- The floorplan and spare check refuses a constant zero on a tie net, so a
+  fix with a constant passes the stage but fails ``make eco2-checks`` until
+  that check reads ``run/spares_constants.txt``.
+- The hazard of the port budget reference is reported, not removed. The
+  sign-off command's timing was not run on this build, and no sample-port
+  hold repair with spare buffers was tried.
+- The ``nets_rerouted`` estimate is still an upper bound, 44 against 29 to 32
+  counted, because the cone step cannot know which clusters the edit takes.
 - The project's own checks passed on the ECO layout (``make eco2-checks``):
   scan shift through 16 chains over all 12,251 flops (765 to 767 a chain),
   reset with no unknown control output on both netlists, the layout targets

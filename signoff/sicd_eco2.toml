@@ -84,11 +84,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The cone step's estimate for the test patch (nets_estimate in
+# The cone step's estimate of the nets routed again (nets_estimate in
 # build/eco2/run/eco2_cones.summary)
+# nets_rerouted goal, written by make eco2-cones
 [[goal]]
 figure = "nets_rerouted"
-max = 46
+max = 44
+# end of the nets_rerouted goal
 
 # Route 10's final database. Cells, fill, pins and ports stay, and of the
 # wires only the supply layers above the signals (M8, M9 and their vias V7
