@@ -28,19 +28,23 @@ FIELD_WEIGHTS = (0.1, 0.1, 0.2, 0.6)
 
 # Answers are kept this far from the time-out edge, so that the bench's own
 # gaps, floods and queueing on the re-encoded port never move one across it.
+# A time-out under TIMEOUT_MARGIN + 10 cycles leaves no room, and every answer
+# of such a window stays silent.
 TIMEOUT_MARGIN = 1000
 
 # Tags that stay out cost the whole time-out, so they are drawn only below this.
 WAIT_LIMIT = 60000
 
 # draw kinds and their weights
-KINDS = {"plain": 0.64, "limit": 0.08, "long": 0.03, "held": 0.15, "window_cycles": 0.02, "config_flood": 0.05,
+KINDS = {"plain": 0.60, "limit": 0.12, "long": 0.03, "held": 0.15, "window_cycles": 0.02, "config_flood": 0.05,
          "clipped": 0.03}
 
 # odd answers
 FAILED, SILENT, SHORT, TWICE, UNKNOWN, LATE, TIMED_OUT = ("failed", "silent", "short", "twice", "unknown", "late",
                                                          "timed out")
 ODD = (FAILED, SILENT, SHORT, TWICE, UNKNOWN, LATE, TIMED_OUT)
+# Short answers count twice, because the bench spreads them over nine lengths
+ODD_WEIGHTS = (0.125, 0.125, 0.25, 0.125, 0.125, 0.125, 0.125)
 
 
 class Invalid(Exception):
@@ -139,7 +143,7 @@ def plan_windows(rng, kind, notes):
         return config
 
     if kind == "limit":
-        limit = int(rng.choice([5, 8, 12, 15, 15, 15]))
+        limit = int(rng.integers(0, 16))
         window = Window(bursts=min(limit + 2, 17), policy="first_only", amplitudes=(25, 60))
         window.packets.append(("good", new_config(iteration_limit=limit, threshold=5000, decoder_timeout=4000)))
         windows.append(window)
@@ -281,15 +285,13 @@ class RandomDecoder(gen_cases.Decoder):
         bits = burst.bits if good and burst else hard
         action = model.ANSWER
         after = 0
-        if timeout >= 2 * TIMEOUT_MARGIN:
-            delay = log_uniform(rng, 1, min(20000, timeout - TIMEOUT_MARGIN - 9))
-        else:
-            delay = 1
+        answers = timeout >= TIMEOUT_MARGIN + 10
+        delay = log_uniform(rng, 1, min(20000, timeout - TIMEOUT_MARGIN - 9)) if answers else 1
         odd = None
-        if window.policy == "silent" or timeout < 2 * TIMEOUT_MARGIN:
+        if window.policy == "silent" or not answers:
             odd = SILENT
         elif rng.random() < window.odd_rate:
-            odd = str(rng.choice(ODD))
+            odd = str(rng.choice(ODD, p=ODD_WEIGHTS))
             if odd in (SILENT, SHORT, TIMED_OUT) and timeout > WAIT_LIMIT:
                 odd = FAILED
         if odd == FAILED:

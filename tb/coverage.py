@@ -21,12 +21,18 @@ UNREACHABLE = {
     "arb_reestimation_subtraction": "a subtraction starts only once every queued re-estimation has ended",
     "arb_correlator_reestimation": "a search starts only after the iteration's last re-estimation and subtraction, "
                                    "and an overrun stops a running re-estimation before the next search",
-    "reset_state_ABORT": "the sequencer aborts only when an overrun cuts a re-estimation or a subtraction, which the "
-                         "model's files cannot express (the directed overrun run enters the state, with no reset there)",
-    "state_ABORT": "as reset_state_ABORT",
+}
+
+# Bins that the design reaches but the generator cannot draw, with the reason.
+# They neither fail the campaign when not hit nor when hit.
+NOT_DRAWN = {
+    "state_ABORT": "the sequencer aborts when an overrun cuts a despread, a re-estimation or a subtraction, and the "
+                   "model's files cannot express an overrun at those points (the directed overrun run enters the state)",
+    "reset_state_ABORT": "a reset can only meet the state where a drawn case enters it, as state_ABORT",
 }
 
 COVER = re.compile(r"^COVER (\S+) (\d+)$")
+AIM = re.compile(r"^AIM (\S+) (\S+) (\d+)$")
 CYCLES = re.compile(r"^(\d+) cycles, ")
 CPU = re.compile(r"^campaign: simulation exit (-?\d+), ([\d.]+) CPU s, generator ([\d.]+) CPU s$")
 
@@ -36,7 +42,7 @@ class BadLog(Exception):
 
 
 def read_log(path):
-    run = {"bins": {}, "cycles": None, "verdict": None, "exit": None, "cpu": 0.0, "failures": []}
+    run = {"bins": {}, "cycles": None, "verdict": None, "exit": None, "cpu": 0.0, "failures": [], "aim": None}
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or not lines[0].startswith("campaign seed "):
@@ -50,6 +56,11 @@ def read_log(path):
             if match.group(1) in run["bins"]:
                 raise BadLog(f"bin {match.group(1)} printed twice")
             run["bins"][match.group(1)] = int(match.group(2))
+        elif line.startswith("AIM"):
+            match = AIM.match(line)
+            if not match or run["aim"]:
+                raise BadLog(f"unparsed or repeated aim line '{line}'")
+            run["aim"] = (match.group(1), match.group(2), int(match.group(3)))
         elif CYCLES.match(line):
             run["cycles"] = int(CYCLES.match(line).group(1))
         elif line == "BENCH PASS":
@@ -107,15 +118,49 @@ def main():
     cpu = sum(run["cpu"] for run in runs)
 
     rows = [f"{'bin':40} {'hits':>12} {'seeds':>6}  note"]
+    missed = []
+    unexpected = []
     for name in sorted(names):
         note = ""
         if totals[name] == 0:
-            note = "not hit: " + UNREACHABLE.get(name, "no seed reached it")
+            if name in UNREACHABLE:
+                note = "unreachable: " + UNREACHABLE[name]
+            elif name in NOT_DRAWN:
+                note = "not drawn: " + NOT_DRAWN[name]
+            else:
+                note = "MISSED"
+                missed.append(name)
         elif name in UNREACHABLE:
-            note = "hit, although listed as unreachable"
+            note = "HIT, although listed as unreachable"
+            unexpected.append(name)
+        elif name in NOT_DRAWN:
+            note = "hit, although listed as not drawn"
         rows.append(f"{name:40} {totals[name]:12d} {seeds_hit[name]:6d}  {note}".rstrip())
+    for name in sorted(set(UNREACHABLE) | set(NOT_DRAWN)):
+        if name not in names:
+            bad.append(f"listed bin {name} is printed by no run")
+
+    # Aimed resets: the state aimed at, the state met at the first attempt and at the last
+    aims = {}
+    for run in runs:
+        if run["aim"]:
+            aimed, met, attempts = run["aim"]
+            row = aims.setdefault(aimed, [0, 0, 0, 0])
+            row[0] += 1
+            row[1] += met == aimed and attempts == 1
+            row[2] += met == aimed and attempts > 1
+            row[3] += met != aimed
+    rows += ["", f"{'reset aimed at':20} {'seeds':>6} {'met':>6} {'met later':>10} {'missed':>7}"]
+    for state in sorted(aims):
+        seeds, first, later, lost = aims[state]
+        rows.append(f"{state:20} {seeds:6d} {first:6d} {later:10d} {lost:7d}")
+
+    classes = (f"{len([n for n in names if n not in UNREACHABLE and n not in NOT_DRAWN])} expected, "
+               f"{len([n for n in names if n in UNREACHABLE])} unreachable, "
+               f"{len([n for n in names if n in NOT_DRAWN])} not drawn")
+    expected_hit = len([n for n in hit if n not in UNREACHABLE and n not in NOT_DRAWN])
     summary = (f"{len(runs)} seeds, {len(runs) - len(failed)} passed, {len(failed)} failed, {cycles:,} cycles, "
-               f"{cpu:.0f} CPU s, {len(hit)} of {len(names)} bins hit")
+               f"{cpu:.0f} CPU s, {len(hit)} of {len(names)} bins hit ({classes}; {expected_hit} expected hit)")
     text = "\n".join(rows + ["", summary])
     print(text)
     if arguments.table:
@@ -129,8 +174,15 @@ def main():
     if bad:
         print("COVERAGE FAIL: the logs above cannot be read")
         return 1
+    verdicts = []
     if failed:
-        print(f"COVERAGE FAIL: {len(failed)} seeds failed")
+        verdicts.append(f"{len(failed)} seeds failed")
+    if missed:
+        verdicts.append(f"{len(missed)} expected bins not hit ({', '.join(missed)})")
+    if unexpected:
+        verdicts.append(f"{len(unexpected)} unreachable bins hit ({', '.join(unexpected)})")
+    if verdicts:
+        print("COVERAGE FAIL: " + ", ".join(verdicts))
         return 1
     print("COVERAGE PASS")
     return 0

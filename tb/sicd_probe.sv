@@ -11,7 +11,7 @@ module sicd_probe;
   int unsigned reset_hits [0:STATES-1];
   int unsigned state_cycles [0:STATES-1];
   int unsigned meetings [0:CLIENTS-1][0:CLIENTS-1];
-  int unsigned buffer_full = 0;
+  int unsigned buffer_wait = 0;
   bit          reset_before = 1'b0;
   int          last_reset_state = -1;
 
@@ -24,6 +24,11 @@ module sicd_probe;
   bit          recording = 1'b0;
   int          previous_state = -1;
   int unsigned origin = 0;
+
+  // State aimed at, its visit and the attempts so far
+  int aimed_state = -1;
+  int aimed_visit = 0;
+  int aim_attempts = 0;
 
   task automatic record_start(input int unsigned start);
     for (int s = 0; s < STATES; s++)
@@ -53,10 +58,36 @@ module sicd_probe;
       return -1;
     state = visited[draw_one % count];
     visit = int'(draw_two % (entries[state] > ENTRIES ? ENTRIES : entries[state]));
-    $display("probe: reset aimed at state %s, visit %0d of %0d, edges %0d to %0d of the pass", state_name[state], visit,
-             entries[state], entry_edge[state][visit], entry_edge[state][visit] + entry_length[state][visit] - 1);
-    return int'(entry_edge[state][visit] + draw_three % entry_length[state][visit]);
+    aimed_state = state;
+    aimed_visit = visit;
+    aim_attempts = 0;
+    return aim_at(draw_three);
   endfunction
+
+  function automatic int aim_at(input int unsigned draw);
+    aim_attempts++;
+    $display("probe: reset aimed at state %s, visit %0d of %0d, edges %0d to %0d of the pass", state_name[aimed_state],
+             aimed_visit, entries[aimed_state], entry_edge[aimed_state][aimed_visit],
+             entry_edge[aimed_state][aimed_visit] + entry_length[aimed_state][aimed_visit] - 1);
+    return int'(entry_edge[aimed_state][aimed_visit] + draw % entry_length[aimed_state][aimed_visit]);
+  endfunction
+
+  function automatic bit aim_missed();
+    return aimed_state >= 0 && last_reset_state != aimed_state;
+  endfunction
+
+  // The next visit of the aimed state, or -1 when the pass has no more
+  function automatic int aim_next(input int unsigned draw);
+    if (aimed_visit + 1 >= (entries[aimed_state] > ENTRIES ? ENTRIES : entries[aimed_state]))
+      return -1;
+    aimed_visit++;
+    return aim_at(draw);
+  endfunction
+
+  task automatic aim_report();
+    $display("AIM %s %s %0d", state_name[aimed_state], last_reset_state >= 0 ? state_name[last_reset_state] : "none",
+             aim_attempts);
+  endtask
 
   // banks each client asks for in this cycle
   logic [7:0] bank_need [0:CLIENTS-1];
@@ -104,8 +135,11 @@ module sicd_probe;
         for (int b = a + 1; b < CLIENTS; b++)
           if ((bank_need[a] & bank_need[b]) != 8'd0)
             meetings[a][b]++;
-      if (sicd_tb.dut.u_seq.half_free === 2'b00)
-        buffer_full++;
+      // A despread that is due and waits for a free soft-buffer half
+      if (state == 3 && sicd_tb.dut.u_seq.overrun === 1'b0 && sicd_tb.dut.u_seq.desp_active === 1'b0 &&
+          sicd_tb.dut.u_seq.desp_next !== sicd_tb.dut.u_seq.tag_count &&
+          sicd_tb.dut.u_seq.half_free[sicd_tb.dut.u_seq.next_half] === 1'b0)
+        buffer_wait++;
     end
   end
 
@@ -117,7 +151,7 @@ module sicd_probe;
     for (int a = 0; a < CLIENTS; a++)
       for (int b = a + 1; b < CLIENTS; b++)
         $display("COVER arb_%s_%s %0d", client_name[a], client_name[b], meetings[a][b]);
-    $display("COVER soft_buffer_full %0d", buffer_full);
+    $display("COVER soft_buffer_full %0d", buffer_wait);
   endtask
 
 endmodule

@@ -34,6 +34,7 @@ module sicd_tb;
 
   // Nominal unit times for placing events inside a despread or a subtraction
   localparam int DESPREAD_CYCLES = 700;
+  localparam int AIM_ATTEMPTS = 4;
   localparam int SUBTRACT_CYCLES = 650;
   localparam int REESTIMATE_CYCLES = 640;
   localparam int MAX_FAILURES  = 10;
@@ -88,6 +89,7 @@ module sicd_tb;
   bit          reset_drawn = 1'b0;
   int          reset_cycles = 10;
   int          reset_point = -1;
+  bit          reset_clean = 1'b0;
   bit          case_has_hold = 1'b0;
   int          coverage_bins [string];
 
@@ -212,6 +214,12 @@ module sicd_tb;
   // Requests from the main sequence
   int          restart_token = 0;
   bit          junk_request = 1'b0;
+  // An aimed reset offers no junk beat until the port has closed, and the
+  // decoder keeps its answers and ready draws until the re-encoded port has
+  // closed, so the block sees the recorded pass up to the reset.
+  bit          smp_lead_in = 1'b0;
+  bit          renc_lead_in = 1'b0;
+  bit          soft_lead_in = 1'b0;
   int          reset_token = 0;
   int          reset_length = 0;
   bit          overrun_hold = 1'b0;
@@ -292,6 +300,11 @@ module sicd_tb;
         coverage_bins[$sformatf("renc_length_%0d", n)] = 0;
     for (int n = 1; n <= 3; n++)
       coverage_bins[$sformatf("skip_run_%0d", n)] = 0;
+    for (int n = 0; n <= 15; n++)
+      coverage_bins[$sformatf("end_limit_%0d", n)] = 0;
+    coverage_bins["answer_timeout_short"] = 0;
+    coverage_bins["answer_timeout_middle"] = 0;
+    coverage_bins["answer_timeout_long"] = 0;
     coverage_bins["cfg_reserved_set"] = 0;
     coverage_bins["cfg_interleaved"] = 0;
     coverage_bins["cfg_mid_window"] = 0;
@@ -336,29 +349,57 @@ module sicd_tb;
     return value == 0 ? "min" : value == largest ? "max" : "mid";
   endfunction
 
-  task automatic cover_config();
-    logic [63:0] fields;
-    bit          zeros;
-    bit          ones;
+  // Active configuration of each window, kept for its status packet
+  logic [63:0] window_fields [0:MAX_WINDOWS-1];
+  logic [19:0] window_timeout_field [0:MAX_WINDOWS-1];
+  string       window_preamble [0:MAX_WINDOWS-1];
 
-    fields = active_words[8];
-    cover_hit({"cfg_threshold_", range_end(fields[35:16], 20'hFFFFF)});
-    cover_hit({"cfg_carrier_kp_", range_end(fields[39:36], 15)});
-    cover_hit({"cfg_carrier_kf_", range_end(fields[43:40], 15)});
-    cover_hit({"cfg_timing_kt_", range_end(fields[47:44], 15)});
-    cover_hit({"cfg_soft_scale_", range_end(fields[55:48], 255)});
-    cover_hit({"cfg_iteration_limit_", range_end(fields[59:56], 15)});
-    cover_hit({"cfg_decoder_timeout_", range_end(active_words[9][19:0], 20'hFFFFF)});
+  task automatic cover_config(input int window);
+    bit zeros;
+    bit ones;
+
     zeros = 1'b1;
     ones = 1'b1;
     for (int b = 0; b < 8; b++) begin
       zeros &= active_words[b] == 64'd0;
       ones &= active_words[b] == '1;
     end
-    cover_hit({"cfg_preamble_", zeros ? "zeros" : ones ? "ones" : "mixed"});
-    cover_hit({"cfg_data_code_", fields[15:0] == 16'd0 ? "zeros" : fields[15:0] == 16'hFFFF ? "ones" : "mixed"});
-    if (fields[63:60] != 4'd0 || active_words[9][63:20] != 44'd0)
+    if (window < MAX_WINDOWS) begin
+      window_fields[window] = active_words[8];
+      window_timeout_field[window] = active_words[9][19:0];
+      window_preamble[window] = zeros ? "zeros" : ones ? "ones" : "mixed";
+    end
+    if (active_words[8][63:60] != 4'd0 || active_words[9][63:20] != 44'd0)
       cover_hit("cfg_reserved_set");
+  endtask
+
+  // A field's bin counts only in a window that used the field: a search for
+  // the threshold and preamble, a complete soft packet for the loop gains,
+  // scale and data code, an end at the limit for the limit and a close by
+  // time-out for the time-out.
+  task automatic cover_used(input int window, input logic [63:0] beat0);
+    logic [63:0] fields;
+
+    if (window >= MAX_WINDOWS || window >= int'(windows_ready))
+      return;
+    fields = window_fields[window];
+    if (beat0[19:16] != 4'd0) begin
+      cover_hit({"cfg_threshold_", range_end(fields[35:16], 20'hFFFFF)});
+      cover_hit({"cfg_preamble_", window_preamble[window]});
+    end
+    if (complete_packets[window] > 0) begin
+      cover_hit({"cfg_carrier_kp_", range_end(fields[39:36], 15)});
+      cover_hit({"cfg_carrier_kf_", range_end(fields[43:40], 15)});
+      cover_hit({"cfg_timing_kt_", range_end(fields[47:44], 15)});
+      cover_hit({"cfg_soft_scale_", range_end(fields[55:48], 255)});
+      cover_hit({"cfg_data_code_", fields[15:0] == 16'd0 ? "zeros" : fields[15:0] == 16'hFFFF ? "ones" : "mixed"});
+    end
+    if (beat0[53] && !beat0[52]) begin
+      cover_hit({"cfg_iteration_limit_", range_end(fields[59:56], 15)});
+      cover_hit($sformatf("end_limit_%0d", fields[59:56]));
+    end
+    if (beat0[51:44] != 8'd0)
+      cover_hit({"cfg_decoder_timeout_", range_end(window_timeout_field[window], 20'hFFFFF)});
   endtask
 
   // ------------------------------------------------------------------
@@ -409,6 +450,7 @@ module sicd_tb;
   bit          filling = 1'b0;
   bit          fill_offer = 1'b0;
   int          fill_sent = 0;
+  bit          fill_counted = 1'b0;
   int unsigned fill_random = 32'h5a5a_0f0f;
   int unsigned fill_start_edge = 0;
 
@@ -455,6 +497,7 @@ module sicd_tb;
     windows_ready = 0;
     filling = 1'b0;
     fill_sent = 0;
+    fill_counted = 1'b0;
     config_open = 1'b0;
     config_beat = 0;
     config_complete = 1'b0;
@@ -534,7 +577,7 @@ module sicd_tb;
               active_words[b] = shadow_words[b];
         end
         if (cover_run) begin
-          cover_config();
+          cover_config(int'(windows_ready));
           after_ready = 1'b1;
         end
         if (active_timeout > largest_timeout)
@@ -606,7 +649,9 @@ module sicd_tb;
     end
 
     // Junk beats around a reset, each held until taken
-    if (junk_request || case_reset_state != 0) begin
+    if (smp_lead_in && !released && smp_tready !== 1'b1)
+      smp_lead_in = 1'b0;
+    if ((junk_request && !smp_lead_in) || case_reset_state != 0) begin
       if (!junk_pending) begin
         junk_data = {next_random(junk_random), next_random(junk_random)};
         junk_user = next_random(junk_random) % 4 == 0;
@@ -718,8 +763,12 @@ module sicd_tb;
       gap = pace;
       if (jitter > 0)
         gap = gap + int'(next_random(jitter_random) % (jitter + 1));
-      if (fill_offer)
+      if (fill_offer) begin
         gap = int'(next_random(fill_random) % (fill_gap_max + 1));
+        if (cover_run && !fill_counted)
+          cover_hit("fill");
+        fill_counted = 1'b1;
+      end
     end
   endtask
 
@@ -972,14 +1021,23 @@ module sicd_tb;
     return pick == 8 ? 10 : pick + 1;
   endfunction
 
-  task automatic cover_answer(input int action, input int line, input int length);
+  task automatic cover_answer(input int action, input int line, input int length, input int packet);
     int unsigned delay;
+    int unsigned timeout;
+    int          window;
     string       names [0:5];
 
     names = '{"plain", "silent", "short", "twice", "unknown_first", "late"};
     delay = renc_mem[line][31:0];
-    if (action == 0)
+    if (action == 0) begin
       cover_hit(renc_mem[line + 1][8] ? "answer_plain_good" : "answer_plain_failed");
+      window = expected_window(packet);
+      if (window < MAX_WINDOWS && window < int'(windows_ready)) begin
+        timeout = window_timeout[window];
+        cover_hit(timeout < 2000 ? "answer_timeout_short" : timeout < 60000 ? "answer_timeout_middle" :
+                  "answer_timeout_long");
+      end
+    end
     else if (action <= 5)
       cover_hit({"answer_", names[action]});
     if (action == 2)
@@ -1014,7 +1072,7 @@ module sicd_tb;
 
     length = (random_run && action == 2) ? short_length() : 6;
     if (cover_run)
-      cover_answer(action, line, length);
+      cover_answer(action, line, length, packet);
     case (action)
       0: add_answer(start, 0, line, 9, header[7:0], group_of[packet], 1'b0);
       1: ;
@@ -1477,8 +1535,10 @@ module sicd_tb;
              beat1[51:36], status_beat0);
     if (!packet_failed)
       check_counts(window, status_beat0, beat1, status_edge);
-    if (cover_run)
+    if (cover_run) begin
       cover_status(window, status_beat0, beat1);
+      cover_used(window, status_beat0);
+    end
     status_done[window] <= 1'b1;
     status_index++;
   endtask
@@ -1571,11 +1631,8 @@ module sicd_tb;
       packet_failed = 1'b0;
       packet_own = bench_window >= 0 && user == 1'b0 && int'(data[61:46]) == bench_window;
       if (user == 1'b0 && int'(data[61:46]) == fill_window) begin
-        if (!filling) begin
-          fill_start_edge = edge_index + fill_delay;
-          if (cover_run)
-            cover_hit("fill");
-        end
+        if (!filling)
+          fill_start_edge = edge_index + fill_delay_for(int'(data[61:46]));
         filling = 1'b1;
       end
       if (packet_own) begin
@@ -1781,7 +1838,12 @@ module sicd_tb;
     int best;
 
     // Junk words around a reset, each held until taken
-    if (!decoder_kept && (junk_request || case_reset_state != 0 || (renc_junk_after_release && renc_tready !== 1'b1))) begin
+    if (renc_lead_in && !released && renc_tready !== 1'b1) begin
+      renc_lead_in = 1'b0;
+      soft_lead_in = 1'b0;
+    end
+    if (!decoder_kept && ((junk_request && !renc_lead_in) || case_reset_state != 0 ||
+                          (renc_junk_after_release && renc_tready !== 1'b1))) begin
       if (!renc_junk_pending) begin
         renc_junk_data = next_random(renc_random);
         renc_junk_last = next_random(renc_random) % 4 == 0;
@@ -1936,7 +1998,9 @@ module sicd_tb;
       cut_hold = 1'b0;
 
     // Packets in flight are lost at a reset, and the drop count restarts
-    quiet = !released || junk_request || case_reset_state != 0;
+    if (soft_lead_in && !released && renc_tready !== 1'b1)
+      soft_lead_in = 1'b0;
+    quiet = ((!released || junk_request) && !soft_lead_in) || case_reset_state != 0;
     if (quiet && !decoder_kept) begin
       if (packet_open)
         packets_lost++;
@@ -2239,6 +2303,9 @@ module sicd_tb;
   task automatic start_pass();
     restart_token++;
     junk_request = 1'b0;
+    smp_lead_in = 1'b0;
+    renc_lead_in = 1'b0;
+    soft_lead_in = 1'b0;
     @(posedge clk);
     @(posedge clk);
     while (pass_start_edge == 0)
@@ -2268,9 +2335,13 @@ module sicd_tb;
   // A reset with a beat offered on every input port in every cycle from four
   // cycles before rst_n falls until the ports open again. The case then
   // starts over, its first beat waiting for the first open edge.
-  task automatic reset_episode(input string where, input int length = EPISODE_RESET, input string next_case = "");
+  task automatic reset_episode(input string where, input int length = EPISODE_RESET, input string next_case = "",
+                               input bit aimed = 1'b0);
     $display("reset %s at edge %0d for %0d cycles, %0d edges into the pass", where, cycle + 5, length,
              cycle + 5 - pass_start_edge);
+    smp_lead_in = aimed;
+    renc_lead_in = aimed;
+    soft_lead_in = aimed;
     junk_request = 1'b1;
     repeat (4) @(posedge clk);
     reset_length = length;
@@ -2554,7 +2625,7 @@ module sicd_tb;
     last_window = (status_total > 0) ? int'(status_mem[2 * status_total - 1][15:0]) : -1;
     if (next_random(draw_state) % 3 == 0 && !case_has_hold && last_window >= 0) begin
       fill_window = last_window;
-      fill_delay = int'(next_random(draw_state) % 20000);
+      fill_delay = int'(next_random(draw_state) % 1000);
       case (next_random(draw_state) % 4)
         0: fill_gap_max = 0;
         1: fill_gap_max = 3;
@@ -2562,9 +2633,23 @@ module sicd_tb;
         default: fill_gap_max = 40;
       endcase
     end
-    $display("random run: fill window %0d from %0d edges after its first soft header at gaps of 0 to %0d, hold entries %0d",
+    $display("random run: fill window %0d from %0d/1000 of its least remaining time after its first soft header at gaps of 0 to %0d, hold entries %0d",
              fill_window, fill_delay, fill_gap_max, case_has_hold);
   endtask
+
+  // Least time from a window's first soft header to its status packet: the
+  // header's own packet, then a despread of at least 600 cycles for each of
+  // the window's other packets. The fill delay is drawn below it, so the fill
+  // beats come while the window is still busy.
+  function automatic int unsigned fill_delay_for(input int window);
+    int packets;
+
+    packets = 0;
+    for (int p = 0; p < soft_total; p++)
+      if (expected_window(p) == window)
+        packets++;
+    return (SOFT_BEATS + (packets > 1 ? packets - 1 : 0) * 600) * fill_delay / 1000;
+  endfunction
 
   task automatic run_random();
     draw_fill();
@@ -2579,6 +2664,8 @@ module sicd_tb;
     int unsigned finish_edge;
     int unsigned point;
     int          pick;
+    int          state_pick;
+    bit          aimed;
 
 `ifdef SICD_PROBE
     probe.record_start(pass_start_edge);
@@ -2594,18 +2681,18 @@ module sicd_tb;
       return;
 
     // A reset begun at edge X of the pass reaches the sequencer's state
-    // register at edge X + 9 (four edges of beats offered ahead of rst_n, the
-    // synchronizer, the delay flop and the region's reset flop).
+    // register at edge X + 9 (four edges ahead of rst_n, the synchronizer,
+    // the delay flop and the region's reset flop).
     point = 0;
-    pick = -1;
+    state_pick = -1;
 `ifdef SICD_PROBE
     if (reset_point < 0 && next_random(draw_state) % 4 != 0)
-      pick = probe.pick(next_random(draw_state), next_random(draw_state), next_random(draw_state));
+      state_pick = probe.pick(next_random(draw_state), next_random(draw_state), next_random(draw_state));
 `endif
     if (reset_point >= 0) begin
       point = reset_point;
-    end else if (pick >= 0) begin
-      point = (pick > 9) ? pick - 9 : 0;
+    end else if (state_pick >= 0) begin
+      point = (state_pick > 9) ? state_pick - 9 : 0;
     end else if (next_random(draw_state) % 2 == 0 || soft_index + status_index == 0) begin
       point = next_random(draw_state) % (finish_edge - pass_start_edge);
     end else begin
@@ -2614,13 +2701,31 @@ module sicd_tb;
       point = point + next_random(draw_state) % 33;
       point = (point > 16) ? point - 16 : 0;
     end
-    $display("random run: reset point %0d (+reset_point=%0d repeats it)", point, point);
+    aimed = reset_point < 0 ? state_pick >= 0 : reset_clean;
+    $display("random run: reset point %0d (+reset_point=%0d%s repeats it)", point, point, aimed ? " +reset_clean" : "");
     reset_episode("after the case");
     wait_edge(pass_start_edge + point);
     cover_hit("reset_random");
     if (reset_cycles == 1)
       cover_hit("reset_single_cycle");
-    reset_episode($sformatf("at edge %0d of the pass", point), reset_cycles);
+    reset_episode($sformatf("at edge %0d of the pass", point), reset_cycles, "", aimed);
+
+    // An aimed reset that met another state is aimed again at the state's
+    // next visit, in the pass that the reset began.
+`ifdef SICD_PROBE
+    if (state_pick >= 0 && reset_point < 0) begin
+      for (int attempt = 1; attempt < AIM_ATTEMPTS && probe.aim_missed(); attempt++) begin
+        state_pick = probe.aim_next(next_random(draw_state));
+        if (state_pick < 0)
+          break;
+        point = (state_pick > 9) ? state_pick - 9 : 0;
+        $display("random run: reset aimed again, point %0d", point);
+        wait_edge(pass_start_edge + point);
+        reset_episode($sformatf("at edge %0d of the pass", point), reset_cycles, "", 1'b1);
+      end
+      probe.aim_report();
+    end
+`endif
     wait_case_end();
   endtask
 
@@ -2702,6 +2807,7 @@ module sicd_tb;
     void'($value$plusargs("random=%s", review_random));
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("reset_point=%d", reset_point));
+    reset_clean = $test$plusargs("reset_clean");
     if (seed == 0)
       seed = 1;
     seed_streams(seed);
