@@ -396,8 +396,8 @@ Scan
 Every functional flop of the block is on one of 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The chains hold 765 to 767 flops, which
 makes 12,250 in all (route 10, scan stitch). A load therefore takes 767 shift
-cycles, 7.67 us at 100 MHz. The 97 spare flops are on no chain (see Spare
-cells). Chain i runs through the i-th of sixteen upright stripes of the core,
+cycles, 7.67 us at 100 MHz. The 97 spare flops of route 10 are on no chain
+(see Spare cells). Chain i runs through the i-th of sixteen upright stripes of the core,
 counted from the west, and its two ports stand together below that stripe.
 
 .. begin generated scan
@@ -654,6 +654,22 @@ only through the fix's own logic, for example a timing arc of a port whose
 path the fix passes through, and such a fix comes with renewed views. A fix
 too large for the spares near it (ECO 1 was one) is made as a functional ECO,
 with new cells in the base layers.
+
+Release 1.4 adds the metal-only stage (``make eco2``) and ran it on a test
+patch of the size the spares are meant for, one new state bit and a changed
+status bit, on route 10 (ECO 2 run record). Route 10 stays the released
+layout, since no fault of the design was found. On that patch the layers that
+differ between route 10's GDS and the ECO's are M2 to M7 and V1 to V6, so a
+metal spin of a fix of that size cuts those twelve masks. M1, M8, M9, V7, V8
+and the base layers are unchanged, and the abstract keeps its pins and
+obstructions. A used spare keeps its name in the netlist, DEF and GDS
+(``spare_c69_ao21`` stays ``spare_c69_ao21``), and the ECO's list of used
+spares names the register or cell it became. The chip's LVS therefore sees
+the same instances with new connections, and its netlist, SPEF and timing
+models of the block come from the ECO's own hand-off run. A spare flop that
+a fix takes joins a scan chain, which may then hold one flop more, and the
+new state bit is clocked from the leaf of the flops beside it, which moves
+their arrival by a few ps at most (2.4 ps on the test patch).
 
 Estimates
 ---------

@@ -36,6 +36,133 @@ clone shows a release only by the commit in this table.
        SIGNOFF PASS with ``--release``, own checks pass (release 1.3 run
        record)
 
+Release 1.4
+-----------
+
+Release 1.4 is named by its commit in the table above. Its layout is route
+10, as in release 1.3, since the verification campaign of this release found
+no fault of the RTL. The release adds three things. A constrained-random
+campaign drew 800 seeds through the reference model and held each one bit-exact against it at
+the ports, with functional coverage (Huesca-SICD testbench, Random campaign).
+The metal-only ECO stage (``make eco2``) takes a fix from an RTL patch onto
+route 10's spare cells and signs it off under a frozen table, and it was run
+on a test patch, ECO 2, whose layout is recorded but not released (ECO 2 run
+record). The testbench's review run now also plays three kept random seeds.
+
+The campaign
+~~~~~~~~~~~~
+
+The campaign ran 800 seeds, 248,660,456 cycles on release 1.3's RTL, with
+every seed's soft and status packets held bit-exact against the model at the
+ports, and every seed passed. Its 157 coverage bins cover the end values and
+a middle value of each configuration field, each way a window ends, the
+saturation of each status count and narrowing, each decoder outcome and each
+pair of bank clients that can meet. All 144 bins that a seed can reach were
+hit. Eleven cannot be reached by any input and two are not drawn, each listed
+with its reason (Huesca-SICD testbench, Campaign).
+
+While the campaign was built, four seeds failed. All four were faults or
+unwritten limits of the reference model, which has no clock, and none of the
+RTL (design review, R41 to R43). The model now treats a hold on a soft packet
+that its window never sends as empty, and the windows whose configuration
+error and drop counts the model cannot place in time are checked by the
+bench's own rule. The four seeds are kept as cases with the stimulus that
+failed, and pass. The review of the campaign (R44 to R51) made eight bins
+count the behaviour that they name, drew the iteration limit over its whole
+range, let answers return under short time-outs and made the coverage
+verdict fail on a bin that no seed hits. The four mutants that survive the
+sign-off's draw also survive every seed. Two of them need an overrun during
+a despread, re-estimation or subtraction, which the model's files cannot
+describe, and the other two change nothing at the ports (Huesca-SICD
+testbench, Surviving mutants).
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+The stage finds the changed cones by function, maps them by synthesis onto
+the spare kinds alone within the spares that the 20 um reach offers, joins
+each new cell on the nearest free spare of its kind, ties the cells that the
+fix frees to a spare tie net in place, puts a new state bit on a spare flop
+at the clock leaf of its neighbours and on a short chain, routes only the
+touched nets and times SS, TT and FF in both modes, with hold repair limited
+to spare buffers. A used spare keeps its name, and the list of used spares
+says what each became. The test patch adds a copy of the iteration-limit
+flag and sends the status bit as the AND of the two, so the ports show
+nothing. It took 9 spares in three clusters (8 gates and a flop), freed 3
+cells, and rerouted 32 nets against an estimate of 46 (44 with the estimate of design review R57).
+
+What changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing in the delivered views: the layout, abstract, timing models and
+  standalone SDC are route 10's, in ``views/route10/``, and the function at
+  the ports is release 1.3's.
+- A metal spin of a fix of the test patch's size cuts M2 to M7 and V1 to V6,
+  twelve masks. M1, M8, M9, V7, V8 and the base layers stay (integration
+  notes, section Spare cells).
+- A used spare keeps its instance name, and the block's netlist, SPEF and
+  timing views of a spin come from the ECO's own hand-off run. A spare flop
+  that a fix takes joins a scan chain.
+
+Testbench changes against 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run, check or assertion was removed or loosened, and the twelve runs of
+release 1.3 play as before. The bench gains the random run
+(``+test=random``), the coverage lines (``+cover``), the bench's own rule for
+the counts that the model marks, and ``+random=`` in the review run, which the
+sign-off's review run uses for seeds 76, 189 and 224. The campaign's build
+adds a probe of the sequencer's state and the bank arbiter's requests, which
+the sign-off build leaves out. The model gains ``model/gen_random.py`` and the
+marking of the counts that it cannot place.
+
+1.3 against 1.4
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (route 10)
+     - Release 1.4 (route 10)
+     - ECO 2 on route 10 (test patch, not released)
+   * - Functional cells, spare cells (used)
+     - 49,587, 1,940 (none)
+     - 49,587, 1,940 (none)
+     - 49,596, 1,931 (9 used)
+   * - Worst setup slack, SS
+     - +45.6 ps
+     - +45.6 ps
+     - +45.6 ps
+   * - Worst hold slack, FF, TT, SS
+     - +0.85, +3.2, +4.1 ps
+     - +0.85, +3.2, +4.1 ps
+     - +1.1, +3.4, +4.4 ps
+   * - Frozen figures: cells added, removed, resized, moved; nets rerouted
+     - -
+     - -
+     - 0, 0, 0, 0; 32 (goal 46)
+   * - Power at SS (estimate)
+     - 69.1 mW
+     - 69.1 mW
+     - 69.1 mW
+   * - Line and branch coverage
+     - 99.2%, 97.7%
+     - in the release run record
+     - 99.2%, 97.7%
+   * - Functional coverage bins
+     - none
+     - 144 of 144 expected bins over 800 seeds
+     - -
+   * - Sign-off command
+     - SIGNOFF PASS with ``--release`` (31 checks)
+     - in the release run record
+     - SIGNOFF PASS (29 checks, record written), not a release run
+   * - Run times
+     - 2,823 s for the whole ``make release``
+     - in the release run record
+     - 9 minutes for ``make eco2``, 40 minutes for its sign-off run
+
 Release 1.3
 -----------
 

@@ -681,8 +681,9 @@ in reset.
 
 Every functional flop is on one of 16 scan chains (scan_in[15:0] to
 scan_out[15:0], scan_en), balanced by length and stitched by location after a
-first global placement (see Scan chains). The spare flops, whose clocks are
-tied low and which hold no state, are on no chain (see Spare cells). The RTL carries the scan ports and ties scan_out
+first global placement (see Scan chains). The free spare flops, whose clocks are
+tied low and which hold no state, are on no chain. A spare flop that a
+metal-only ECO takes becomes functional and joins a chain (see Spare cells). The RTL carries the scan ports and ties scan_out
 low. Shift runs at 100 MHz.
 
 Floorplan
@@ -1263,8 +1264,8 @@ through a tree of BUFx4 buffers with 48 loads on each leaf buffer.
    * - Chains
      - 16
    * - Flops on chains
-     - 12,250, every functional flop of the block (the spare flops are on
-       no chain)
+     - 12,250, every functional flop of the block (the free spare flops
+       are on no chain)
    * - Chain length
      - 765 to 767 flops
    * - scan_en tree

@@ -230,8 +230,49 @@ The frozen run's figures (``report.json``) were::
 
 so the goals of at most 0 cells added, removed, resized and moved and at
 most 46 nets rerouted (44 since the estimate counts tie nets by cluster)
-hold. The goals check itself is not in a group that
-``--only`` selects, and was not run.
+hold.
+
+The whole sign-off run was made with ``--record`` on a clean checkout of
+commit 3feaf71 beside the project's folder, whose ``build/flow`` was route
+10's build: ``make eco2 THREADS=4`` (9 minutes, the same ``final.def`` as
+above, sha256 57bda8f5...), then ``signoff run signoff/sicd_eco2.toml
+--record`` (about 40 minutes, beside the campaign's runs). It wrote the
+``sicd-eco2`` rows of ``runs/signoff.csv``. The later changes of the stage
+(design review R52 to R58) leave the DEF byte for byte the same::
+
+    PASS  bench        15 of 15 items passed, 240 s
+    PASS  equiv        6 of 6 items passed, 506 s
+    PASS  frozen       10 of 10 items passed, 725 s
+    PASS  slack        36 of 36 items passed, 771 s
+    PASS  lvs          7 of 7 items passed, 1095 s
+    PASS  rtl          7 of 7 items passed, 1818 s
+    PASS  gatesim      24 of 24 items passed, 2048 s
+    PASS  drc          3 of 3 items passed, 2306 s
+    PASS  mutants      2 of 2 items passed, 2332 s
+    PASS  ir           2 of 2 items passed, 2378 s
+    PASS  goals        14 of 14 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sicd-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+============================  =================  =================
+Sign-off figure               Route 10           ECO 2
+============================  =================  =================
+Setup slack, SS               +45.6 ps           +45.6 ps
+Hold slack, SS, TT, FF        +4.1, +3.2, +0.85  +4.4, +3.4, +1.1
+Placed cells                  51,527             51,527
+Registers                     12,250             12,251
+Wire length                   442,625 um         442,926 um
+Power at SS                   69.05 mW           69.05 mW
+Static drop                   1.06%              1.06%
+Cells added, removed          -                  0, 0
+Cells resized, moved          -                  0, 0
+Nets rerouted                 -                  32 (goal 46)
+============================  =================  =================
+
+Hold is the sign-off's figure in both modes. The port-budget reference of
+this build is another register than that of the first build, so the hold at
+``smp_tdata[22]`` reads +4.4 ps at SS here, against 3.0 ps in the first
+build's timing run (design review R52).
 
 Equivalence takes the spare flop under its spare name. Against the
 synthesized netlist, equiv proved the next states of all 12,251 registers.

@@ -444,3 +444,23 @@ all stages.
      - 51,527 cells (49,587 and 1,940 spare), 8,970 um2
      - 577
      - 46dcc60, a fresh clone beside the project's folder
+   * - ECO 2, metal-only on route 10, test patch, first build (``eco2_stage.rst``)
+     - sign-off FAIL on the goals cells_added 9 and cells_removed 9 (renamed spares) and the record
+     - +40.8 ps (sign-off +45.6)
+     - 0
+     - +0.4 ps
+     - -
+     - 0, then 0
+     - 51,527 cells (49,596 and 1,931 spare, 9 used)
+     - 577
+     - working tree over 6b0cb75, ``build/eco2/run``
+   * - ECO 2, metal-only on route 10, test patch (``eco2_stage.rst``)
+     - SIGNOFF PASS, 29 passed, record written; 0 cells added, removed, resized, moved; 32 nets rerouted
+     - +40.8 ps (sign-off +45.6)
+     - 0
+     - +0.4 ps (sign-off +1.1)
+     - -
+     - 0, then 0
+     - 51,527 cells (49,596 and 1,931 spare, 9 used), 8,970 um2
+     - 577
+     - 3feaf71, a clean checkout beside the project's folder, ``build/eco2/run``

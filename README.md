@@ -17,7 +17,7 @@ in a row along the north edge, the two small SRAMs on the east edge, and the
 logic fills the south. Clusters of spare cells stand on an 18 um grid over
 the logic and in the channels.
 
-**Status: released as 1.3, signed off.** Releases are named by commit, and the repository
+**Status: release 1.4, route 10 signed off.** Releases are named by commit, and the repository
 carries no tags:
 
 | Release | Commit | Layout | Release run |
@@ -26,6 +26,17 @@ carries no tags:
 | 1.1 | 79e5782 | route 9 | `runs/release_1.1.rst`: not signed off, SIGNOFF FAIL with `--release` on the one open item (29 checks passed), own checks pass but the hand-off SDC check |
 | 1.2 | 5116806 | route 9 with ECO 1 | `runs/release_1.2.rst`: route 9 SIGNOFF PASS with `--release` (31 checks), own checks pass on both layouts; the ECO configuration's `--release` run was killed for lack of memory beside route 9's and then gave SIGNOFF PASS run alone in the same clone |
 | 1.3 | 46dcc60 | route 10 | `runs/release_1.3.rst`: route 10 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass |
+
+Release 1.4 keeps route 10 as the released layout and adds the
+verification campaign and the metal-only ECO stage. A constrained-random
+campaign of 800 seeds (249 million cycles) held the RTL bit-exact against
+the reference model with 144 of 144 reachable coverage bins hit and found no
+fault of the RTL (`tb/README.rst`, Random campaign). `make eco2` makes a fix
+metal-only on route 10's spare cells, and on a test patch of one new state
+bit (`tests/cases/eco2_test.patch`) it used 9 spares, added, removed, resized
+and moved no cell and gave SIGNOFF PASS under its frozen table
+(`runs/eco2_stage.rst`). That layout is a record of the stage and is not
+released.
 
 Release 1.3 is a base layout ready for metal-only fixes. ECO 1 of release
 1.2 is folded into the RTL and testbench, whose synthesized netlist equals
@@ -54,7 +65,9 @@ The figures come from route 10 (`make final` at commit e1bd395 in
 | ENGINES | 32 to 64, nearest 50,000 cells | 32 | `runs/first_synthesis.rst`, commit d9c3209 |
 | Burst busy cycles | at most 5,000 | 2,602 | route 10's sign-off run (bench) |
 | Window cycles | at most 364,000 | 92,043 | route 10's sign-off run (bench) |
-| Bench | bit-exact against the model | 12 of 12 runs pass | route 10's sign-off run |
+| Bench | bit-exact against the model | 12 of 12 runs pass; the review run also plays kept random seeds 76, 189 and 224 | route 10's sign-off run |
+| Random campaign | bit-exact against the model; every reachable coverage bin hit (plan in `tb/README.rst`) | 800 of 800 seeds pass, 248,660,456 cycles, 144 of 144 expected bins hit (157 bins, 11 unreachable and 2 not drawn, each with its reason); the four surviving mutants survive seeds 1 to 400 | `make campaign SEEDS=1-800` at commit 62bf572, `tb/README.rst` |
+| Metal-only ECO | frozen goals: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch: 9 spares used, 0, 0, 0, 0, 32 nets rerouted against 46; setup +45.6 ps, hold +1.1 ps at FF; masks M2 to M7 and V1 to V6; SIGNOFF PASS, 29 checks, record written | `make eco2` and `signoff run signoff/sicd_eco2.toml --record` at commit 3feaf71, `runs/eco2_stage.rst` |
 | Gate-level runs | every run on both netlists, from all ones and three random starts | all pass | route 10's sign-off run |
 | SLVT share | at most 32% of cells | 5.1% of all 51,527 cells, 5.3% of the 49,587 functional cells | route 10, `make checks` |
 | Outline | die area at most 38,458 um2 (locked limit `die_area_um2`); 1.5:1, 56% utilization, fixed at RTL freeze | die 240.192 x 160.110 um (38,457 um2), core 236.952 x 156.870 um (37,171 um2), 55.7% at the freeze, spares add 0.57 points | route 10, limit and goals; `make check-floorplan` |
@@ -82,6 +95,11 @@ ones, runs the testbench, coverage and mutants through the sign-off command,
 runs the flow through detailed placement (spare cells included), proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed DEF and
 holds the placed design to the floorplan, spare and scan targets.
+`make campaign SEEDS=1-800` runs the random campaign and sums its coverage,
+and `make eco2` runs the metal-only ECO stage on route 10 with the patches
+named by `ECO2_PATCHES` (by default the test patch), `make eco2-checks` the
+own checks on its layout and `signoff run signoff/sicd_eco2.toml` its
+sign-off.
 `make signoff` builds route 10 from the RTL to GDS, writes its hand-off
 views, runs the sign-off command and then the project's own checks. Single
 stages run with `make synth`, `make place`, `make route`, `make eco` (timing
@@ -105,8 +123,9 @@ and stops with a message when a command that no package provides is missing
 | `doc/` | specification, interface description, integration notes, release notes, design review |
 | `rtl/` | the RTL, one module per file, top `sicd` |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | generated cases (stimulus and expected packets) |
-| `tb/` | self-checking testbench and the project's SRAM models |
+| `tests/cases/` | generated cases (stimulus and expected packets), the kept random seeds and the metal-only ECO's test patch |
+| `eco/` | notes on the ECO stages and the cone-planning script |
+| `tb/` | self-checking testbench, the random campaign's scripts and probe, and the project's SRAM models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage, and their make rules |
 | `tools/` | tool commands, the synthesis script and hooks |
@@ -118,14 +137,15 @@ and stops with a message when a command that no package provides is missing
 ## What is closed and what is open
 
 Closed: the specification, the interface description and the design reviews
-(rows R1 to R40), the reference model, the RTL at full size with ECO 1
+(rows R1 to R58), the reference model, the RTL at full size with ECO 1
 folded in, the testbench (twelve runs bit-exact, mutant bars met),
 constraints for both modes, the flow to GDS with scan and spare cells, a
 clock tree that hangs directly talking clock gates on one net, repair aimed
 at sign-off's timing and a two-round post-route ECO stage, the hand-off
 views, the project's own checks, each seen to fail on a bad input, the area
-recovery of release 1.1, the skipped-window fix of release 1.2 and the spare
-cells of release 1.3.
+recovery of release 1.1, the skipped-window fix of release 1.2, the spare
+cells of release 1.3, and the random campaign with functional coverage and
+the metal-only ECO stage of release 1.4.
 
 Open:
 
@@ -134,11 +154,19 @@ Open:
   route 9: 396), more than the 20% of the layout aim. The cause and two
   tries at it are in `runs/signoff_route10.rst`.
 - Hold slack at sign-off is +0.85 ps at FF, since repair stops at zero.
-- The metal-only ECO that uses the spares is planned (specification, section
-  Spare cells) but its scripts are not written. ECO 1's stage scripts must
-  change first (`eco/README.rst`).
 - The spares near one place carry a fix of a few state bits. A fix of ECO
-  1's size still needs new cells in the base layers.
+  1's size, and a fix with new gated state, still needs new cells in the base
+  layers (functional ECO).
+- The metal-only stage has run on one test patch. Hold repair with spare
+  buffers, a constant one, a re-mapping that drops a kind that runs short,
+  a register named anew and a freed cell behind a hold buffer were not
+  exercised on a routed ECO (`runs/eco2_stage.rst`).
+- A metal ECO can move the port-budget reference register and with it the
+  hold of the sample ports by about a picosecond, and the west-edge clusters
+  hold few spare buffers to repair it (design review R52).
+- The random campaign cannot draw an overrun during a despread,
+  re-estimation or subtraction, because the model's files have no clock, so
+  two of the four surviving mutants stay uncaught (`tb/README.rst`).
 
 The design's known limitations are listed in the specification, section Known
 limitations.
