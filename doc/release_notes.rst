@@ -35,11 +35,17 @@ clone shows a release only by the commit in this table.
      - ``make release`` from a fresh clone, route 10 rebuilt byte for byte,
        SIGNOFF PASS with ``--release``, own checks pass (release 1.3 run
        record)
+   * - 1.4
+     - 61c4e50
+     - route 10
+     - ``make release`` from a fresh clone, route 10 rebuilt byte for byte,
+       SIGNOFF PASS with ``--release``, own checks pass (release 1.4 run
+       record); the ECO 2 test layout signed off on its own, not released
 
 Release 1.4
 -----------
 
-Release 1.4 is named by its commit in the table above. Its layout is route
+Release 1.4 is commit 61c4e50. Its layout is route
 10, as in release 1.3, since the verification campaign of this release found
 no fault of the RTL. The release adds three things. A constrained-random
 campaign drew 800 seeds through the reference model and held each one bit-exact against it at
@@ -148,7 +154,7 @@ marking of the counts that it cannot place.
      - 69.1 mW
    * - Line and branch coverage
      - 99.2%, 97.7%
-     - in the release run record
+     - 99.2%, 97.7%
      - 99.2%, 97.7%
    * - Functional coverage bins
      - none
@@ -156,12 +162,19 @@ marking of the counts that it cannot place.
      - -
    * - Sign-off command
      - SIGNOFF PASS with ``--release`` (31 checks)
-     - in the release run record
+     - SIGNOFF PASS with ``--release`` (31 checks)
      - SIGNOFF PASS (29 checks, record written), not a release run
    * - Run times
      - 2,823 s for the whole ``make release``
-     - in the release run record
+     - 3,009 s for the whole ``make release``, 631 s of it the flow
      - 9 minutes for ``make eco2``, 40 minutes for its sign-off run
+
+The figures of release 1.4 come from its release run (release 1.4 run
+record) and those of ECO 2 from its own sign-off run with ``--record`` (run
+record of the ECO 2 stage). ECO 2's worst hold slack differs from route
+10's by 0.2 to 0.3 ps at each corner. A metal ECO can move the port-budget
+reference register and with it the sample-port hold by about 1 ps (design
+review R52).
 
 Release 1.3
 -----------

@@ -444,6 +444,16 @@ all stages.
      - 51,527 cells (49,587 and 1,940 spare), 8,970 um2
      - 577
      - 46dcc60, a fresh clone beside the project's folder
+   * - Release 1.4, ``make release`` from a fresh clone (``release_1.4.rst``)
+     - SIGNOFF PASS with ``--release``, 31 passed; own checks pass
+     - +40.8 ps (sign-off +45.6)
+     - 0
+     - +0.3 ps (sign-off +0.85)
+     - 0
+     - 0, then 0
+     - 51,527 cells (49,587 and 1,940 spare), 8,970 um2
+     - 577
+     - 61c4e50, a fresh clone beside the project's folder
    * - ECO 2, metal-only on route 10, test patch, first build (``eco2_stage.rst``)
      - sign-off FAIL on the goals cells_added 9 and cells_removed 9 (renamed spares) and the record
      - +40.8 ps (sign-off +45.6)

@@ -17,7 +17,7 @@ in a row along the north edge, the two small SRAMs on the east edge, and the
 logic fills the south. Clusters of spare cells stand on an 18 um grid over
 the logic and in the channels.
 
-**Status: release 1.4, route 10 signed off.** Releases are named by commit, and the repository
+**Status: released as 1.4, signed off.** Releases are named by commit, and the repository
 carries no tags:
 
 | Release | Commit | Layout | Release run |
@@ -26,6 +26,7 @@ carries no tags:
 | 1.1 | 79e5782 | route 9 | `runs/release_1.1.rst`: not signed off, SIGNOFF FAIL with `--release` on the one open item (29 checks passed), own checks pass but the hand-off SDC check |
 | 1.2 | 5116806 | route 9 with ECO 1 | `runs/release_1.2.rst`: route 9 SIGNOFF PASS with `--release` (31 checks), own checks pass on both layouts; the ECO configuration's `--release` run was killed for lack of memory beside route 9's and then gave SIGNOFF PASS run alone in the same clone |
 | 1.3 | 46dcc60 | route 10 | `runs/release_1.3.rst`: route 10 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass |
+| 1.4 | 61c4e50 | route 10 | `runs/release_1.4.rst`: route 10 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass; the ECO 2 test layout is recorded, not released |
 
 Release 1.4 keeps route 10 as the released layout and adds the
 verification campaign and the metal-only ECO stage. A constrained-random
@@ -65,7 +66,7 @@ The figures come from route 10 (`make final` at commit e1bd395 in
 | ENGINES | 32 to 64, nearest 50,000 cells | 32 | `runs/first_synthesis.rst`, commit d9c3209 |
 | Burst busy cycles | at most 5,000 | 2,602 | route 10's sign-off run (bench) |
 | Window cycles | at most 364,000 | 92,043 | route 10's sign-off run (bench) |
-| Bench | bit-exact against the model | 12 of 12 runs pass; the review run also plays kept random seeds 76, 189 and 224 | route 10's sign-off run |
+| Bench | bit-exact against the model, all runs within 40 s of CPU | 12 of 12 runs pass; the review run also plays kept random seeds 76, 189 and 224; 36.6 s | release 1.4's run (`runs/release_1.4.rst`) |
 | Random campaign | bit-exact against the model; every reachable coverage bin hit (plan in `tb/README.rst`) | 800 of 800 seeds pass, 248,660,456 cycles, 144 of 144 expected bins hit (157 bins, 11 unreachable and 2 not drawn, each with its reason); the four surviving mutants survive seeds 1 to 400 | `make campaign SEEDS=1-800` at commit 62bf572, `tb/README.rst` |
 | Metal-only ECO | frozen goals: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch: 9 spares used, 0, 0, 0, 0, 32 nets rerouted against 46; setup +45.6 ps, hold +1.1 ps at FF; masks M2 to M7 and V1 to V6; SIGNOFF PASS, 29 checks, record written | `make eco2` and `signoff run signoff/sicd_eco2.toml --record` at commit 3feaf71, `runs/eco2_stage.rst` |
 | Gate-level runs | every run on both netlists, from all ones and three random starts | all pass | route 10's sign-off run |
@@ -81,8 +82,8 @@ The figures come from route 10 (`make final` at commit e1bd395 in
 | Mutants | 85% of all and 70% of control mutants caught | 93% (28 of 30) and 90% (18 of 20) | route 10's sign-off run |
 | Clock skew, insertion | sign-off limits | 50.2 ps, 239.5 ps at SS; port registers within 25.2 ps | route 10, sign-off |
 | Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/route10/` equal to `make handoff`'s; standalone SDC within 0.001 ps on all 1,686 port endpoints | route 10 (rebuilt check, `make checks`) |
-| Own checks on bad inputs | each own check fails on its bad input | every bad input failed its check: a mirrored bank, a signal wire on M8, an untied spare input, a moved spare, a cut chain, a cut reset, all cells SLVT, a third of the period with a multicycle stall, and a hand-off budget 5 ps longer | route 10, `make checks-faults` |
-| Sign-off command | SIGNOFF PASS | PASS with `--release`, 31 checks, in the release run; PASS, 30 checks, when the record was written | `runs/release_1.3.rst`, `runs/signoff_route10.rst` |
+| Own checks on bad inputs | each own check fails on its bad input | every bad input failed its check: a mirrored bank, a signal wire on M8, an untied spare input, a moved spare, a cut chain, a cut reset, all cells SLVT, a third of the period with a multicycle stall, and a hand-off budget 5 ps longer; on the ECO 2 test layout, an untied freed cell and a used-spare list without its flop | route 10, `make checks-faults` in release 1.4's clone; ECO 2, `make eco2-checks-faults` at commit 61c4e50 |
+| Sign-off command | SIGNOFF PASS | PASS with `--release`, 31 checks, in release 1.4's run (and 1.3's); PASS, 30 checks, when the record was written | `runs/release_1.4.rst`, `runs/release_1.3.rst`, `runs/signoff_route10.rst` |
 
 ## Using it
 
