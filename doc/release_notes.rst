@@ -147,7 +147,7 @@ marking of the counts that it cannot place.
    * - Frozen figures: cells added, removed, resized, moved; nets rerouted
      - -
      - -
-     - 0, 0, 0, 0; 32 (goal 46)
+     - 0, 0, 0, 0; 32 (goal 44, 46 in the recorded run)
    * - Power at SS (estimate)
      - 69.1 mW
      - 69.1 mW

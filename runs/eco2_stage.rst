@@ -266,7 +266,7 @@ Power at SS                   69.05 mW           69.05 mW
 Static drop                   1.06%              1.06%
 Cells added, removed          -                  0, 0
 Cells resized, moved          -                  0, 0
-Nets rerouted                 -                  32 (goal 46)
+Nets rerouted                 -                  32 (goal 44, 46 in the recorded run)
 ============================  =================  =================
 
 Hold is the sign-off's figure in both modes. The port-budget reference of
@@ -386,14 +386,14 @@ configuration in ``ECO2_CONFIG``, and are kept outside the repository:
 What failed or stayed open
 --------------------------
 
-- The whole sign-off run has not been made on this layout, so the record
-  check, the goals check and every check outside the two partial runs
-  (timing, power, drop, DRC, LVS, gate simulation, mutants) are unchecked
-  here. The record check will fail until ``runs/signoff.csv`` has a row for
-  sicd-eco2, which a run with ``--record`` writes.
+- The whole sign-off run was made on this layout with ``--record`` at commit
+  3feaf71 (Sign-off, above), and passed every check. Its goal of rerouted
+  nets was still the first estimate, 46. The goal that ``make eco2-cones``
+  writes now is 44 (design review R57), and the 32 nets rerouted hold it too.
 - ``make eco2-src`` copies ``tb/`` from the working tree, where another
-  change to the testbench was in progress during these runs. The bench was
-  not part of the two partial runs.
+  change to the testbench was in progress during the first runs. The bench was
+  not part of the two partial runs, and the record run was made in a clean
+  checkout, so its bench was the testbench of commit 3feaf71.
 - A register that synthesis names anew keeps its layout name, and the edit
   finds it through a table. The test patch names no register anew, so that
   path is unexercised, as are a freed cell behind a hold buffer and an
@@ -407,12 +407,12 @@ What failed or stayed open
   with new gated state is made as a functional ECO, and the cluster's clock
   gate stays tied low.
 - A cell that the edit frees is only tied off. No later ECO is offered it.
-- The floorplan and spare check refuses a constant zero on a tie net, so a
-  fix with a constant passes the stage but fails ``make eco2-checks`` until
-  that check reads ``run/spares_constants.txt``.
-- The hazard of the port budget reference is reported, not removed. The
-  sign-off command's timing was not run on this build, and no sample-port
-  hold repair with spare buffers was tried.
+- A fix with a constant zero joins the cluster's tie net, and the floorplan
+  and spare check reads ``run/spares_constants.txt`` (design review R53). That
+  path was exercised on a scratch patch only, since the test patch has no
+  constant.
+- The hazard of the port budget reference is reported, not removed. No
+  sample-port hold repair with spare buffers was tried.
 - The ``nets_rerouted`` estimate is still an upper bound, 44 against 29 to 32
   counted, because the cone step cannot know which clusters the edit takes.
 - The project's own checks passed on the ECO layout (``make eco2-checks``):

@@ -68,7 +68,7 @@ The figures come from route 10 (`make final` at commit e1bd395 in
 | Window cycles | at most 364,000 | 92,043 | route 10's sign-off run (bench) |
 | Bench | bit-exact against the model, all runs within 40 s of CPU | 12 of 12 runs pass; the review run also plays kept random seeds 76, 189 and 224; 36.6 s | release 1.4's run (`runs/release_1.4.rst`) |
 | Random campaign | bit-exact against the model; every reachable coverage bin hit (plan in `tb/README.rst`) | 800 of 800 seeds pass, 248,660,456 cycles, 144 of 144 expected bins hit (157 bins, 11 unreachable and 2 not drawn, each with its reason); the four surviving mutants survive seeds 1 to 400 | `make campaign SEEDS=1-800` at commit 62bf572, `tb/README.rst` |
-| Metal-only ECO | frozen goals: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch: 9 spares used, 0, 0, 0, 0, 32 nets rerouted against 46; setup +45.6 ps, hold +1.1 ps at FF; masks M2 to M7 and V1 to V6; SIGNOFF PASS, 29 checks, record written | `make eco2` and `signoff run signoff/sicd_eco2.toml --record` at commit 3feaf71, `runs/eco2_stage.rst` |
+| Metal-only ECO | frozen goals: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch: 9 spares used, 0, 0, 0, 0, 32 nets rerouted against the goal of 44 (46 in the recorded run at 3feaf71, before design review R57); setup +45.6 ps, hold +1.1 ps at FF; masks M2 to M7 and V1 to V6; SIGNOFF PASS, 29 checks, record written | `make eco2` and `signoff run signoff/sicd_eco2.toml --record` at commit 3feaf71, `runs/eco2_stage.rst` |
 | Gate-level runs | every run on both netlists, from all ones and three random starts | all pass | route 10's sign-off run |
 | SLVT share | at most 32% of cells | 5.1% of all 51,527 cells, 5.3% of the 49,587 functional cells | route 10, `make checks` |
 | Outline | die area at most 38,458 um2 (locked limit `die_area_um2`); 1.5:1, 56% utilization, fixed at RTL freeze | die 240.192 x 160.110 um (38,457 um2), core 236.952 x 156.870 um (37,171 um2), 55.7% at the freeze, spares add 0.57 points | route 10, limit and goals; `make check-floorplan` |
