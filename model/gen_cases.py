@@ -3,6 +3,7 @@
 
 import argparse
 import dataclasses
+import itertools
 import math
 import os
 import time
@@ -784,8 +785,64 @@ def listed():
                 total_samples(3), check)
 
 
+def realrate():
+    sustained = workload()
+    bursts = sustained.bursts
+    stream = Stream(*render(bursts, 3, 3, 12))
+    stream.entries += [entry for entry in sustained.entries if entry[0] == model.CONFIG]
+    stream.fill(0)
+
+    # From window 1 on the channelizer sends at the carrier's own rate, 7.5
+    # Mchip/s or one beat of four samples every 266.67 cycles. The bench waits
+    # pace cycles after each beat, so a period of n cycles is pace n - 1.
+    periods = itertools.cycle((266, 267, 267))
+
+    def paced_to(last):
+        while stream.sent < last:
+            stream.pace(next(periods) - 1)
+            stream.samples_to(stream.sent + 4)
+
+    # Window 0 has ended long before window 1's last beat, so this wait costs
+    # the bench nothing. It only tells the model that window 0 was not overrun.
+    paced_to(window_end(1) - 4)
+    stream.wait(0)
+
+    # Window 1 ends well inside the 450 beats that follow, and window 2 never
+    # becomes ready.
+    paced_to(window_end(1) + 4 * 450)
+    stream.wait(1)
+
+    def check(run, case):
+        # both windows decoded, cancelled and not overrun
+        all_good(run, case)
+        assert len(run.status_packets) == 2 and case.samples < window_end(2)
+        for window in range(2):
+            assert status_field(run, window, 52, 1) == 0, window
+            assert status_field(run, window, 28, 8) == status_field(run, window, 20, 8) > 0, window
+
+        # mean period of the paced beats
+        gaps = []
+        pace = 0
+        for kind, _, data in case.entries:
+            if kind == model.PACE:
+                pace = data
+            elif kind == model.SAMPLE and pace:
+                gaps.append(pace + 1)
+        assert len(gaps) == ADVANCE // 4 + 450 and abs(sum(gaps) / len(gaps) - 800 / 3) < 0.01
+
+        # windows 0 and 1 give exactly what they give in the workload run
+        reference_case = workload()
+        reference = model.Sicd(reference_case.decoder)
+        reference.run(reference_case.entries)
+        assert run.status_packets == reference.status_packets[:2]
+        assert run.soft_packets == reference.soft_packets[:len(run.soft_packets)]
+
+    return Case("realrate", "windows 0 and 1 of the workload with samples at 15 Msample/s", bursts, 2, stream.entries,
+                sustained.decoder, stream.sent, check)
+
+
 CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, timeout, overrun, saturation,
-         offset, stale, rank_order, residue, phase, skipped, listed]
+         offset, stale, rank_order, residue, phase, skipped, listed, realrate]
 
 
 # files
