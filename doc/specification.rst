@@ -1364,6 +1364,191 @@ arithmetic allows, and the savings of the search, sequencer, arbiter and
 receiver came from copies of values held elsewhere and from the rank's list
 comparison.
 
+Power
+-----
+
+The block spends most of its time waiting for samples. A carrier of 7.5
+Mchip/s brings one 64-bit beat of four samples every 266.67 cycles, so a
+window advance lasts 364,266 cycles, and a window with the workload's bursts
+is processed in about 92,000 of them. The workload run of the testbench
+offers samples at the full input rate and measures the busiest case. The
+real-rate case (``tests/cases/realrate``) fills window 0 at the full rate and
+then paces every beat at the carrier's rate for window 1's whole advance and
+450 beats beyond, with the workload's bursts in windows 0 and 1, so that the
+block processes two windows in 491,386 cycles and waits for the rest. Both
+runs give the sign-off's power on the final netlist, the workload through
+``signoff/sicd.toml`` and the real rate through ``signoff/sicd_realrate.toml``.
+
+Every figure below includes the limits' SRAM estimates, 3 mW for each window
+bank and 1.5 mW for each other macro (27 mW), which the sign-off adds to the
+SRAM views' own power. Both rest on typical-only SRAM views and are
+estimates. The logic's power is the total less the macros'.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Route 10 (release 1.4), ``--only power`` runs on its final netlist. Parts
+are split by ``runs/power_parts.py`` from the instance table. A combinational
+cell counts for the unit whose registers its output reaches first.
+
+.. list-table:: Route 10 power in mW
+   :header-rows: 1
+
+   * - Part
+     - Workload, SS
+     - Real rate, SS
+     - Workload, TT
+     - Real rate, TT
+   * - Total
+     - 69.05
+     - 61.87
+     - 71.09
+     - 62.35
+   * - SRAM estimates of the limits
+     - 27.00
+     - 27.00
+     - 27.00
+     - 27.00
+   * - SRAM views (ten)
+     - 28.43
+     - 28.27
+     - 28.44
+     - 28.27
+   * - Logic
+     - 13.62
+     - 6.60
+     - 15.65
+     - 7.08
+   * - Clock tree buffers, SRAM clock buffers, clock gates
+     - 2.04
+     - 1.42
+     - 2.54
+     - 1.75
+   * - Registers of the correlator engines
+     - 2.77
+     - 0.94
+     - 3.27
+     - 1.04
+   * - Other registers
+     - 3.10
+     - 2.08
+     - 3.53
+     - 2.27
+   * - Logic of the correlator engines
+     - 3.96
+     - 1.38
+     - 4.55
+     - 1.43
+   * - Other combinational logic, hold buffers and spares
+     - 1.75
+     - 0.78
+     - 1.76
+     - 0.59
+   * - Energy of the run
+     - 14.52 uJ
+     - 30.40 uJ
+     - 14.95 uJ
+     - 30.64 uJ
+
+An SRAM view charges 1.345 pJ on every clock edge, enabled or not, so each
+macro draws 2.69 mW at 1.0 GHz whatever it does. That is 26.9 mW, and it is
+the one large part that the design can change. A window bank is enabled in
+12.3% of the cycles of the workload run and 3.8% of the real-rate run's, the
+two other macros in under 0.5%. At the real rate, 1,123 registers on the
+free tree (509 of them in the arbiter) and the 116 buffers of the free tree
+draw 2.2 mW of the logic's 6.6, because they see every edge while the block
+waits. The registers behind the 89 clock gates are still while their unit
+waits.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - What changes
+     - Estimated saving, SS
+     - Cost
+   * - SRAM clock gates
+     - Each SRAM wrapper clocks its macro through a gate enabled by the
+       macro's own chip enable. For the banks that is the arbiter's
+       registered ``bank_ce``, so a bank sees an edge only in a cycle that
+       reads or writes it. The read word stays on the macro's output until
+       the next access, where the model gave X. The gate takes the place of
+       release 1.4's clock buffer beside the clock pin (see Clock tree).
+     - 24.3 mW on the workload, 26.1 mW at the real rate, all of it in the
+       SRAM views' clock power
+     - The enable has the cycle less the gate's setup, as the chip enable
+       pin has now. The gate's delay is taken in the choice of tree net.
+       Ten cells.
+   * - Arbiter registers off the free tree
+     - The two read registers load only in the cycle after a read of their
+       own (they loaded zero otherwise, and no client takes them without
+       their valid). The row addresses load only when a bank is enabled in
+       the next cycle, and the write data only for a write.
+     - 448 registers that see every edge at the real rate, about 0.4 mW
+     - The enables of the address and write-data gates come from the
+       grants, in the same cycle as ``bank_ce``. Four gates.
+   * - Subtraction's held request
+     - The held request of the subtraction loads only while a burst is
+       active. It loaded in every cycle without a stall, so its 150 flops
+       saw every edge while the canceller waited.
+     - about 0.15 mW at the real rate
+     - none
+   * - Threshold voltage by slack
+     - After the repair at global routing, LVT cells with setup slack to
+       spare take their RVT twins, which leak about 6.4 times less and have
+       the same footprint. Clock cells, gates, spares and hold buffers keep
+       their flavour.
+     - up to 0.5 mW of the logic's 0.9 mW of leakage
+     - Setup slack where it is spare. Hold gains.
+   * - Coarse gates for whole units
+     - Set aside in this release. The registers of the engines, the
+       despreader and the canceller already sit behind 89 gates whose
+       enables are closed while their unit waits (11,127 of 12,250
+       registers), so a coarse gate above them would stop only the free tree
+       buffers that reach those gates and the gates' own clock pins. Those
+       draw under 0.5 mW at the real rate, and a gate over a unit needs an
+       enable that covers every register of the unit that still changes
+       (the search's tail steps, the rank's finish, the stale request
+       flags), which no run of this release was able to prove.
+     - under 0.5 mW
+     - one gate level more in the tree, with its hold
+   * - Broadcast buses and operands
+     - Already held. The broadcast words load on a pop, the far register
+       and the code line on a step, and the engines' operands behind their
+       own gate, so the buses are still while the search waits.
+     - none left
+     - none
+   * - Port registers
+     - Kept free. ``smp_tdata`` and ``renc_tdata`` load into their port
+       registers every cycle, so that no port input reaches a gate enable
+       within its 400 ps or 500 ps budget.
+     - 96 registers, under 0.1 mW
+     - none
+
+The savings of the SRAM gates rest on the SRAM views' clock power. A real
+memory's idle clock power differs, and so would the saving.
+
+Not recovered: the limits' 27 mW of SRAM estimates, which belong to the
+drop analysis and are added to every figure, the SRAM views' leakage (1.29
+mW), the tree's trunk, which must reach every gate, and the processing of
+each window, which the waits do not change.
+
+Hold margin
+~~~~~~~~~~~
+
+A metal-only ECO can move the port-budget reference register and with it
+the sample-port hold by about 1 ps (design review R52). Repair after the
+tree and at global routing therefore aims 2.5 ps past zero, and the
+post-route ECO stage mends every end under 2.5 ps, so that sign-off reads at
+least +2 ps at FF in both modes. A hold buffer adds at least about 8 ps, so
+every end that sat between zero and 2.5 ps gets one. Most of them are
+register-to-register transfers with no logic between two branches of the
+tree.
+
+
 Known limitations
 -----------------
 
