@@ -173,6 +173,7 @@ module sicd #(
   bank_arb u_arb (
       .clk         (clk),
       .rst         (rst_bank),
+      .scan_en     (scan_en),
       .wr_req      (wr_req),
       .wr_addr     (wr_addr),
       .wr_data     (wr_data),
@@ -207,7 +208,8 @@ module sicd #(
   );
 
   win_bank u_bank0 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[0]),
       .we   (bank_we[0]),
       .addr (bank_addr[7:0]),
@@ -216,7 +218,8 @@ module sicd #(
   );
 
   win_bank u_bank1 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[1]),
       .we   (bank_we[1]),
       .addr (bank_addr[15:8]),
@@ -225,7 +228,8 @@ module sicd #(
   );
 
   win_bank u_bank2 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[2]),
       .we   (bank_we[2]),
       .addr (bank_addr[23:16]),
@@ -234,7 +238,8 @@ module sicd #(
   );
 
   win_bank u_bank3 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[3]),
       .we   (bank_we[3]),
       .addr (bank_addr[31:24]),
@@ -243,7 +248,8 @@ module sicd #(
   );
 
   win_bank u_bank4 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[4]),
       .we   (bank_we[4]),
       .addr (bank_addr[39:32]),
@@ -252,7 +258,8 @@ module sicd #(
   );
 
   win_bank u_bank5 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[5]),
       .we   (bank_we[5]),
       .addr (bank_addr[47:40]),
@@ -261,7 +268,8 @@ module sicd #(
   );
 
   win_bank u_bank6 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[6]),
       .we   (bank_we[6]),
       .addr (bank_addr[55:48]),
@@ -270,7 +278,8 @@ module sicd #(
   );
 
   win_bank u_bank7 (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (bank_ce[7]),
       .we   (bank_we[7]),
       .addr (bank_addr[63:56]),
@@ -526,7 +535,8 @@ module sicd #(
   );
 
   soft_ram u_soft_ram (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (soft_ram_ce),
       .we   (soft_ram_we),
       .addr (soft_ram_addr),
@@ -596,7 +606,8 @@ module sicd #(
   );
 
   renc_ram u_renc_ram (
-      .clk  (clk),
+      .clk    (clk),
+      .scan_en(scan_en),
       .ce   (renc_ram_ce),
       .we   (renc_ram_we),
       .addr (renc_ram_addr),
