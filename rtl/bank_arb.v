@@ -9,6 +9,7 @@
 module bank_arb (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
 
     input  wire          wr_req,
     input  wire [10:0]   wr_addr,
@@ -171,20 +172,44 @@ module bank_arb (
     end
   end
 
+  wire [7:0] ce_next = wr_use | corr_use | desp_use | reest_use | sub_rd_use | sub_wr_use;
+  wire [7:0] we_next = wr_use | sub_wr_use;
+
   always @(posedge clk) begin
     if (rst) begin
       bank_ce <= 8'd0;
       bank_we <= 8'd0;
     end else begin
-      bank_ce <= wr_use | corr_use | desp_use | reest_use | sub_rd_use | sub_wr_use;
-      bank_we <= wr_use | sub_wr_use;
+      bank_ce <= ce_next;
+      bank_we <= we_next;
     end
   end
 
+  // Rows and write data load only for an access. A bank that is not enabled
+  // ignores its address and data pins, so between accesses they hold still.
+  wire        address_clk;
+  wire        write_clk;
   reg [127:0] write_data;
 
-  always @(posedge clk) begin
+  clock_gate u_address_gate (
+      .clk        (clk),
+      .enable     (|ce_next),
+      .test_enable(scan_en),
+      .gated_clk  (address_clk)
+  );
+
+  clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (|we_next),
+      .test_enable(scan_en),
+      .gated_clk  (write_clk)
+  );
+
+  always @(posedge address_clk) begin
     bank_addr <= row_next;
+  end
+
+  always @(posedge write_clk) begin
     write_data <= wr_req ? wr_data : sub_wr_data;
   end
 
@@ -231,8 +256,9 @@ module bank_arb (
     end
   end
 
-  // An idle bank reads as unknown, so only the selected bank is let through
-  // and a read register with no read this cycle loads zero.
+  // An idle bank reads as unknown, so only the selected bank is let through.
+  // A read register loads only in the cycle after a read of its own, and
+  // otherwise holds the last word, which no client takes without its valid.
   reg [127:0] joint_word;
   reg [127:0] reest_word;
 
@@ -245,8 +271,28 @@ module bank_arb (
     end
   end
 
-  always @(posedge clk) begin
+  wire joint_clk;
+  wire reest_clk;
+
+  clock_gate u_joint_gate (
+      .clk        (clk),
+      .enable     (|joint_output),
+      .test_enable(scan_en),
+      .gated_clk  (joint_clk)
+  );
+
+  clock_gate u_reest_gate (
+      .clk        (clk),
+      .enable     (|reest_output),
+      .test_enable(scan_en),
+      .gated_clk  (reest_clk)
+  );
+
+  always @(posedge joint_clk) begin
     joint_rdata <= joint_word;
+  end
+
+  always @(posedge reest_clk) begin
     reest_rdata <= reest_word;
   end
 

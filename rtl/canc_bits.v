@@ -99,4 +99,9 @@ module canc_bits (
     always @(posedge next_clock)
         next_word <= q_rdata;
 
+    // The queue RAM's clock is gated, so its output holds between reads. A
+    // word is taken only in the cycle after its read.
+    a_fill_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        fill_current || fill_next |-> $past(q_rd_req && q_rd_gnt));
+
 endmodule

@@ -162,12 +162,13 @@ module canc_sub (
     // Held request. The result stage moves on in the cycle that presents a
     // write, before its stall is known, and the arbiter's write register
     // takes the writer's data when the writer wins, so the data of a denied
-    // write must be kept here.
+    // write must be kept here. Only an active burst presents requests, so
+    // the register is clocked only then.
     wire held_clock;
 
     clock_gate u_held_gate (
         .clk(clk),
-        .enable(!sub_stall || rst),
+        .enable(active && !sub_stall || rst),
         .test_enable(scan_en),
         .gated_clk(held_clock)
     );

@@ -254,11 +254,15 @@ module out_stream (
   end
 
   // output register
+  // The beat and its flags load only with a beat to send. With no beat the
+  // port shows the last one under soft_tvalid low, where it loaded a stale
+  // buffer entry before, so the register no longer sees every edge while
+  // the block waits.
   wire out_clk;
 
   clock_gate u_out_gate (
       .clk        (clk),
-      .enable     (load | rst),
+      .enable     (pop | rst),
       .test_enable(scan_en),
       .gated_clk  (out_clk)
   );
@@ -312,5 +316,10 @@ module out_stream (
       (soft_tvalid & ~soft_tready & port_open) |=> soft_tvalid);
   a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ~((fifo_count == 2'd2) & push_q & ~pop));
+
+  // The soft RAM's clock is gated, so its output holds between reads. A
+  // word is taken only in the cycle after its read.
+  a_word_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      push_q && push_kind_q == KIND_WORD |-> $past(word_push));
 
 endmodule
