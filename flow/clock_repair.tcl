@@ -33,7 +33,9 @@ repair_timing -setup
 # The dont-use list bars every cell under x1 drive, the hold buffers (HB*)
 # among them. They are freed for hold repair alone, where one of them does
 # the work of several BUFx2. Repair stops at zero, because a 3 ps margin
-# cost about 2,000 more buffers (runs/clock_structure.rst).
+# cost about 2,000 more buffers (runs/clock_structure.rst), and a 2.5 ps one
+# 2,500 on the first layout of release 1.5. The post-route ECO stage lifts
+# the few ends that sign-off reads under 2.5 ps.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin -0.1
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -20,16 +20,21 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
 # at 19. The higher figure would make the tree deeper than it needs to be.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
-# Left on, they would get a macro tree of their own, balanced apart from the
-# registers. They go back on the register tree after it is built.
+# SRAM clock gates off the tree
+# Each SRAM is clocked through a gate of its own. Left on, the gates and the
+# SRAMs behind them would get a tree of their own, balanced apart from the
+# registers. The gates go back on the register tree after it is built.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend srams [list $inst [$pin getNet]]
-        $pin disconnect
+        set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "clock_tree: [$inst getName] is not clocked through a gate"
+        }
+        set gate [$driver getInst]
+        lappend srams [list $inst $gate]
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -74,12 +79,33 @@ proc is_register {inst} {
 set gate_of [dict create]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
         lappend gates $inst
         foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
             dict set gate_of $sink $inst
         }
     }
+}
+
+# The gate above a tree net, or NULL on the free tree. A gate's clock pin
+# may move only between nets below the same gate, or the move would take
+# its registers out from under a unit's gate.
+proc gate_above {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+    }
+    return NULL
 }
 
 set links [dict create]
@@ -142,6 +168,10 @@ foreach entry [lsort -integer -decreasing -index 0 $pairs] {
     set result [format "clock_tree: %s -> %s, %d registers" [$launch getName] [$capture getName] $count]
     if {$launch_feed eq $capture_feed} {
         puts "$result, already on one net"
+        continue
+    }
+    if {[gate_above $launch_feed] ne [gate_above $capture_feed]} {
+        puts "$result, below different gates"
         continue
     }
     set best {}
@@ -225,7 +255,7 @@ dict for {gate captures} $launches {
     set candidates [lsort -unique [concat [tree_nets_above $old] $captures]]
     set best {}
     foreach feed $candidates {
-        if {$feed eq $old} {
+        if {$feed eq $old || [gate_above $feed] ne [gate_above $old]} {
             continue
         }
         $term disconnect
@@ -259,11 +289,12 @@ proc clock_arrival {pin scene} {
     return $late
 }
 
-# SRAM clock buffers
-# Each SRAM gets a buffer in its pin channel, beside its clock pin, fed from
-# an ungated tree net. The net is the one, of the eight nearest that arrive
-# early enough, that brings the SRAM's edge closest to 30 ps (FF) before the
-# registers' mean. The launching flop's clock-to-output then covers part of
+# SRAM clock gates
+# Each SRAM's gate goes in its pin channel, beside the clock pin, fed from an
+# ungated tree net. The net is the one that brings the SRAM's edge closest
+# to 30 ps (FF) before the registers' mean, of the twelve nearest nets that
+# arrive 40 ps before the aim or earlier and the six earliest trunk nets,
+# since the path through the gate and up the channel takes about 60 ps. The launching flop's clock-to-output then covers part of
 # the 50 ps hold at the SRAM inputs, and the paths from the arbiter's
 # registers into the SRAMs can spare the setup that it costs. The clock pins
 # sit at the north edge, 84 um up the channels, so the wire to them counts
@@ -308,66 +339,88 @@ foreach net [$block getNets] {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set halo [expr {round(1.3 * $dbu)}]
 set row [expr {round(0.27 * $dbu)}]
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_names {}
 foreach entry $srams {
-    lassign $entry inst old_net
+    lassign $entry inst gate
     set pin [$inst findITerm clk]
     lassign [center $pin] pin_x pin_y
     set inst_box [$inst getBBox]
+    set gate_width [$gate_master getWidth]
     if {$pin_x - [$inst_box xMin] < [$inst_box xMax] - $pin_x} {
-        set x [expr {[$inst_box xMin] - $halo - [$buffer_master getWidth]}]
+        set x [expr {[$inst_box xMin] - $halo - $gate_width}]
     } else {
         set x [expr {[$inst_box xMax] + $halo}]
     }
-    regsub -all {[^A-Za-z0-9]+} [$inst getName] _ stem
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$stem]
-    set net [odb::dbNet_create $block sram_clock_$stem]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x [expr {$pin_y - 2 * $row}]
-    $buffer setPlacementStatus PLACED
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
+    # The RTL's gate is the smallest. Here it drives the macro's pin as the
+    # BUFx4 of release 1.4 did, so it takes a size that can.
+    if {![$gate swapMaster $gate_master]} {
+        error "clock_tree: [$gate getName] could not take [$gate_master getName]"
     }
+    $gate setLocation $x [expr {$pin_y - 2 * $row}]
+    $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    lappend gate_names [$gate getName]
 
     set ranked {}
     foreach tap $taps {
         lassign $tap tap_net tap_x tap_y arrival
-        if {$arrival < $target - 20} {
+        if {$arrival < $target - 40} {
             lappend ranked [list [expr {abs($tap_x - $x) + abs($tap_y - $pin_y)}] $tap_net]
         }
     }
+    set candidates {}
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 11] {
+        lappend candidates [lindex $candidate 1]
+    }
+    foreach tap [lrange [lsort -real -index 3 $taps] 0 5] {
+        lappend candidates [lindex $tap 0]
+    }
+    set clock_pin [$gate findITerm CLK]
     set best {}
-    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 7] {
-        set tap_net [lindex $candidate 1]
-        [$buffer findITerm A] connect $tap_net
+    foreach tap_net [lsort -unique $candidates] {
+        $clock_pin connect $tap_net
         estimate_parasitics -placement
         set arrival [clock_arrival [get_pins [$inst getName]/clk] FF]
         if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
             set best [list $tap_net $arrival]
         }
-        [$buffer findITerm A] disconnect
+        $clock_pin disconnect
+    }
+    if {![llength $best]} {
+        error "clock_tree: no tree net arrives early enough for [$inst getName]"
     }
     lassign $best tap_net arrival
-    [$buffer findITerm A] connect $tap_net
-    puts [format "clock_tree: %s from %s at %.1f ps (FF), aim %.1f" [$inst getName] [$tap_net getName] $arrival $target]
+    $clock_pin connect $tap_net
+    puts [format "clock_tree: %s gated from %s at %.1f ps (FF), aim %.1f" [$inst getName] [$tap_net getName] $arrival $target]
 }
 global_connect
 detailed_placement
-set_dont_touch [get_cells sram_clock_buffer_*]
+foreach name $gate_names {
+    set_dont_touch [get_cells $name]
+}
 
 # Report
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 set register_ff [mean_clock_arrival clk FF]
 set register_ss [mean_clock_arrival clk SS]
+set late {}
 foreach entry $srams {
     set pin [get_pins [[lindex $entry 0] getName]/clk]
-    puts [format "clock_tree: %s clock %.1f ps before the registers (FF), %.1f (SS)" \
-        [[lindex $entry 0] getName] [expr {$register_ff - [clock_arrival $pin FF]}] [expr {$register_ss - [clock_arrival $pin SS]}]]
+    set ahead [expr {$register_ff - [clock_arrival $pin FF]}]
+    puts [format "clock_tree: %s clock %.1f ps before the registers (FF), %.1f (SS), through %s" \
+        [[lindex $entry 0] getName] $ahead [expr {$register_ss - [clock_arrival $pin SS]}] [[[lindex $entry 1] getMaster] getName]]
+    if {$ahead < 0} {
+        lappend late [[lindex $entry 0] getName]
+    }
+}
+# An SRAM clocked after the registers needs hold buffers on its inputs,
+# which the gates were placed to avoid, so the stage stops.
+if {[llength $late]} {
+    error "clock_tree: [llength $late] SRAMs are clocked after the registers' mean at FF: $late"
 }
 puts [format "clock_tree: register mean %.1f ps (FF), %.1f ps (SS)" $register_ff $register_ss]
 report_clock_skew -scenes SS

@@ -65,11 +65,17 @@ proc extract_and_time {} {
     }
 }
 
+# Hold counts as failing below 2.5 ps, so that sign-off reads at least 2 ps
+# at every corner and a metal ECO's step of about 1 ps at the port-budget
+# reference cannot break it.
+set ::hold_target 2.5
+
 proc failing_ends {path_delay scene} {
+    set limit [expr {$path_delay eq "min" ? $::hold_target : 0}]
     with_output_to_variable text {
-        report_checks -path_delay $path_delay -scenes $scene -format end -slack_max 0 -group_path_count 100000 -digits 1
+        report_checks -path_delay $path_delay -scenes $scene -format end -slack_max $limit -group_path_count 100000 -digits 1
     }
-    regexp -all {\(VIOLATED\)} $text
+    regexp -all {\((VIOLATED|MET)\)} $text
 }
 
 # Failing ends and limits, with the worst slacks in ps
@@ -223,7 +229,7 @@ if {$setup_fail > 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacita
 set missed_hold_options [expr {[info exists ::missed_hold_options] ? $::missed_hold_options : {}}]
 if {[failing_ends min SS] + [failing_ends min FF] + [failing_ends min shift_SS] + [failing_ends min shift_FF] > 0} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 0 {*}$missed_hold_options
+    repair_timing -hold -hold_margin $::hold_target {*}$missed_hold_options
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 
@@ -269,7 +275,7 @@ dict for {name state} $cells_after {
         lappend resized [format "%-60s %-28s %s" $name $old_master $master]
         # A swap between Vt flavours keeps the footprint and pins, so its
         # wires need not be taken off.
-        if {[regsub {_SL$} $master _L] ne [regsub {_SL$} $old_master _L]} {
+        if {[regsub {_(SL|R)$} $master _L] ne [regsub {_(SL|R)$} $old_master _L]} {
             lappend touched $name
         }
     }
