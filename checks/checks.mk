@@ -83,9 +83,9 @@ handoff-sdc-check: $(foreach case,$(SDC_CASES),$(SDC_CHECK)/$(case)_flow.txt $(S
 	  $(foreach case,$(SDC_CASES),--pair $(case) $(SDC_CHECK)/$(case)_flow.txt $(SDC_CHECK)/$(case)_standalone.txt)
 
 # Bad inputs, each of which must fail its check: a scan chain cut at one
-# flop's SI, the region reset of the output stream cut, every LVT cell made
-# SLVT, a func SDC with a third of the period and a multicycle stall, and a
-# hand-off SDC with one budget 5 ps longer.
+# flop's SI, the region reset of the output stream cut, every LVT and RVT
+# cell made SLVT, a func SDC with a third of the period and a multicycle
+# stall, and a hand-off SDC with one budget 5 ps longer.
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
 # The floorplan check on a placed DEF whose bank 0 is mirrored, and on
@@ -129,7 +129,7 @@ checks-faults: flowcheck-fault handoff-sdc-fault
 	python3 checks/cut_pin.py $(CHECK_SYNTH) 'rst_ctrl$$_DFF_P_' D $(FAULTS_BUILD)/reset_cut.v
 	! ( $(call reset_x,$(FAULTS_BUILD)/reset_cut.v,$(FAULTS_BUILD)/reset_x) ) > $(FAULTS_BUILD)/reset_x.log 2>&1
 	grep -m 1 "unknown control output" $(FAULTS_BUILD)/reset_x.log
-	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(CHECK_DEF) > $(FAULTS_BUILD)/all_slvt.def
+	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /g' $(CHECK_DEF) > $(FAULTS_BUILD)/all_slvt.def
 	sed 's/^set period 1000$$/set period 330/' $(FUNC_SDC) > $(FAULTS_BUILD)/func.sdc
 	echo 'set_multicycle_path 2 -setup -from [get_cells u_arb.sub_stall*]' >> $(FAULTS_BUILD)/func.sdc
 	! ( $(call layout_targets,$(FAULTS_BUILD)/all_slvt.def,$(FAULTS_BUILD)/func.sdc,$(FAULTS_BUILD)/targets) ) > $(FAULTS_BUILD)/targets.log 2>&1

@@ -184,7 +184,7 @@ $(ECO2_RUN)/reports/gds_layers.rpt: $(ECO2_RUN)/final.gds
 	@grep -h "^gds_layer_diff:" $(ECO2_RUN)/gds_layer_diff.log
 
 $(ECO2_RUN)/report_final.stamp: $(ECO2_RUN)/final.def FORCE
-	$(call stamp,$(ECO2_RUN)/final.odb flow/report_final.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(ECO2_RUN)/final.odb flow/report_final.tcl flow/slvt_share.tcl flow/leakage.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
 
 # The final report tells spares by their names. A used spare is a functional
 # cell, so the length of the list of used spares moves from spare_cells to

@@ -7,7 +7,8 @@ read_db $run/eco.odb
 # Fill every gap in the rows, each with fillers of its neighbours' Vt.
 # Decap cells stay out, because placed after routing they can break
 # spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement
 

@@ -139,7 +139,7 @@ $(FLOW_RUN)/clock_repair.def: $(FLOW_RUN)/clock_repair.stamp
 global_route: $(FLOW_RUN)/global_route.def
 
 $(FLOW_RUN)/global_route.stamp: $(FLOW_RUN)/clock_repair.def FORCE
-	$(call stamp,$(FLOW_RUN)/clock_repair.odb flow/global_route.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION)$(if $(FLOW_SKIP_REPAIR), skip_repair=$(FLOW_SKIP_REPAIR)))
+	$(call stamp,$(FLOW_RUN)/clock_repair.odb flow/global_route.tcl flow/slvt_share.tcl flow/leakage.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION)$(if $(FLOW_SKIP_REPAIR), skip_repair=$(FLOW_SKIP_REPAIR)))
 
 $(FLOW_RUN)/global_route.def: $(FLOW_RUN)/global_route.stamp
 	$(call timed,global_route,$(STAGE_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/global_route.tcl)
@@ -188,7 +188,7 @@ $(FLOW_RUN)/final.gds: $(FLOW_RUN)/gds.stamp
 	@grep -h "^gds_merge:" $(FLOW_RUN)/gds_merge.log
 
 $(FLOW_RUN)/report_final.stamp: $(FLOW_RUN)/final.def FORCE
-	$(call stamp,$(FLOW_RUN)/final.odb flow/report_final.tcl flow/slvt_share.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(FLOW_RUN)/final.odb flow/report_final.tcl flow/slvt_share.tcl flow/leakage.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
 
 $(FLOW_RUN)/final.summary: $(FLOW_RUN)/report_final.stamp
 	$(call timed,report_final,$(STAGE_ENV) $(PNR) flow/report_final.tcl)

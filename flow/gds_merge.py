@@ -11,11 +11,12 @@ lefs = [
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
     "fakeram_256x128.lef",
     "fakeram_256x64.lef",
     "fakeram7_256x32.lef",
 ]
-cell_gds = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
+cell_gds = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"]
 
 # The technology file gives the layer map (pins on datatype 251). Its LEF
 # paths count from the DEF's folder, so the full paths are set here, or the

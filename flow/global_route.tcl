@@ -44,6 +44,7 @@ report_tns
 # FLOW_SKIP_REPAIR=1 leaves the repair out, which gives the post-route ECO a
 # routed design with real violations to close.
 source [file join [file dirname [info script]] slvt_share.tcl]
+source [file join [file dirname [info script]] leakage.tcl]
 if {![info exists ::env(FLOW_SKIP_REPAIR)] || $::env(FLOW_SKIP_REPAIR) ne "1"} {
     global_route -start_incremental
     repair_design
@@ -58,6 +59,13 @@ if {![info exists ::env(FLOW_SKIP_REPAIR)] || $::env(FLOW_SKIP_REPAIR) ne "1"} {
     }
     check_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+    # Leakage recovery
+    # LVT cells with setup slack to spare become their RVT twins, which keep
+    # the footprint and pins, so placement and routes stay as they are. Every
+    # path keeps 10 ps of setup slack at SS on the global routes.
+    estimate_parasitics -global_routing
+    recover_leakage 10
 }
 
 # Reports
@@ -71,8 +79,8 @@ report_clock_skew -hold -scenes FF >> $reports/global_route_skew.rpt
 lassign [slvt_count] logic slvt
 set spares [spare_count]
 set summary [open $run/global_route.summary w]
-puts $summary [format "cells %d\nspare_cells %d\nslvt_pct %.1f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f" \
-    [expr {$logic - $spares}] $spares [expr {100.0 * $slvt / $logic}] \
+puts $summary [format "cells %d\nspare_cells %d\nslvt_pct %.1f\nrvt_pct %.1f\nleakage_ss_mw %.4f\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ff_ps %.1f" \
+    [expr {$logic - $spares}] $spares [expr {100.0 * $slvt / $logic}] [expr {100.0 * [rvt_count] / $logic}] [logic_leakage] \
     [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] [sta::worst_slack -min -scene FF]]
 close $summary
 

@@ -11,10 +11,8 @@ read_db $run/final.odb
 # the fast view the slow clock-to-output.
 set tag [dict get {SS SS TT TT FF FF} $corner]
 set files {}
-foreach vt {L SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
-    }
+foreach vt $vt_flavours {
+    lappend files {*}[kit_libs $vt $tag]
 }
 foreach master $macro_masters {
     lappend files $lib_dir/$master.lib

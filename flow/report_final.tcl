@@ -109,11 +109,13 @@ foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $hold_units]
 }
 close $out
 source [file join [file dirname [info script]] slvt_share.tcl]
+source [file join [file dirname [info script]] leakage.tcl]
 lassign [slvt_count] logic slvt
 set spares [spare_count]
 set summary [open $run/final.summary w]
-puts $summary [format "cells %d\nspare_cells %d\nhold_buffers %d\nslvt_pct %.1f\nsetup_wns_ss_ps %.1f\nsetup_tns_ss_ps %.1f\nhold_wns_ss_ps %.1f\nhold_wns_ff_ps %.1f\nhold_tns_ff_ps %.1f\nhold_wns_shift_ps %.1f\nlatency_ss_ps %.1f\nlatency_ff_ps %.1f\nregister_spread_ss_ps %.1f\nregister_spread_ff_ps %.1f" \
+puts $summary [format "cells %d\nspare_cells %d\nhold_buffers %d\nslvt_pct %.1f\nrvt_pct %.1f\nleakage_ss_mw %.4f\nsetup_wns_ss_ps %.1f\nsetup_tns_ss_ps %.1f\nhold_wns_ss_ps %.1f\nhold_wns_ff_ps %.1f\nhold_tns_ff_ps %.1f\nhold_wns_shift_ps %.1f\nlatency_ss_ps %.1f\nlatency_ff_ps %.1f\nregister_spread_ss_ps %.1f\nregister_spread_ff_ps %.1f" \
     [expr {$logic - $spares}] $spares $hold_buffers [expr {100.0 * $slvt / $logic}] \
+    [expr {100.0 * [rvt_count] / $logic}] [logic_leakage] \
     [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] \
     [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF] [sta::total_negative_slack -min -scene FF] \
     [expr {min([sta::worst_slack -min -scene shift_SS], [sta::worst_slack -min -scene shift_FF])}] \
