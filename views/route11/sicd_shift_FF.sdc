@@ -1,4 +1,4 @@
-# sicd shift mode at SS (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed DEF
+# sicd shift mode at FF (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed DEF
 
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
@@ -23,12 +23,12 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 
 # port budgets, 40% of the period on every port
 # Every port delay below counts from the clk port. It holds the clock
-# arrival at the register nearest the mean arrival at SS,
-#   u_search.g_tap[0].g_engine[4].u_engine.q_hold[8]$_DFF_P_/CLK,
-# which is 255.445 ps late for -max delays and 215.868 ps early for -min
+# arrival at the register nearest the mean arrival at FF,
+#   u_desp.u_fetch.address_held[4]$_DFFE_PP_/CLK,
+# which is 173.613 ps late for -max delays and 151.782 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
-set_input_delay -clock clk -max 4255.445 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 215.868 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 3744.555 [all_outputs]
-set_output_delay -clock clk -min -215.868 [all_outputs]
+set_input_delay -clock clk -max 4173.613 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 151.782 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 3826.387 [all_outputs]
+set_output_delay -clock clk -min -151.782 [all_outputs]

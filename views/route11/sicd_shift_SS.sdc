@@ -1,4 +1,4 @@
-# sicd shift mode at FF (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed DEF
+# sicd shift mode at SS (ps, fF), written by make handoff (flow/handoff_sdc.tcl) from the routed DEF
 
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
@@ -23,12 +23,12 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 
 # port budgets, 40% of the period on every port
 # Every port delay below counts from the clk port. It holds the clock
-# arrival at the register nearest the mean arrival at FF,
-#   u_search.g_tap[2].g_engine[4].u_engine.energy[8]$_DFF_P_/CLK,
-# which is 150.602 ps late for -max delays and 128.069 ps early for -min
+# arrival at the register nearest the mean arrival at SS,
+#   u_desp.soft_waddr[6]$_DFFE_PP_/CLK,
+# which is 293.232 ps late for -max delays and 255.116 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
-set_input_delay -clock clk -max 4150.602 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 128.069 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 3849.398 [all_outputs]
-set_output_delay -clock clk -min -128.069 [all_outputs]
+set_input_delay -clock clk -max 4293.232 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 255.116 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 3706.768 [all_outputs]
+set_output_delay -clock clk -min -255.116 [all_outputs]

@@ -1709,6 +1709,10 @@ MACRO sicd
      RECT  0 0 240.192 160.11 ;
     LAYER LVTP ;
      RECT  0 0 240.192 160.11 ;
+    LAYER RVTN ;
+     RECT  0 0 240.192 160.11 ;
+    LAYER RVTP ;
+     RECT  0 0 240.192 160.11 ;
     LAYER SLVTN ;
      RECT  0 0 240.192 160.11 ;
     LAYER SLVTP ;
