@@ -48,6 +48,16 @@ read the campaign's logs and the ECO's database, DEF, timing reports and GDS
 comparison, swept reset points of a random seed, counted the bins' causes in
 its own build of the bench, and traced the spare pins of the touched clusters.
 
+Rows R59 to R63 come from the review of release 1.5's power plan
+(specification, section Power), made by the same method on the requirements,
+the specification with its Power section and the plan of the measures, before
+the RTL changed. The review worked a bank read in the cycle a gate opens, the
+read registers and valid behind a gated macro, the SRAMs' hold behind a gate
+at FF, scan shift and capture, a reset with gates closed, a sample beat and a
+status count while a unit waits, the real-rate case against the carrier's
+timing, the drop with the power moved and the cost of the hold margin, on
+route 10's sign-off tables and the first layout with the measures.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -755,3 +765,61 @@ its own build of the bench, and traced the spare pins of the touched clusters.
      - The specification and the ECO notes say that a freed cell is only
        tied off and is not offered to a later ECO.
      - Documents only.
+   * - R59
+     - medium
+     - The SRAMs' gates clocked most SRAMs after the registers. On the first
+       layout with the gates, the stage tried only the eight nearest tree
+       nets, which arrive too late once the path runs through a gate and up
+       the channel, so eight of the ten SRAM edges came up to 22 ps after the
+       registers' mean at FF. Applied to route 10's sign-off hold, that puts
+       165 of the 1,218 SRAM input pins under zero. The gate's resize was
+       not checked either.
+     - The tree stage sizes each SRAM gate to ICGx3 and stops if the swap
+       fails, tries the six earliest trunk nets beside the twelve nearest,
+       and stops if an SRAM's edge comes after the registers' mean at FF.
+     - Route 11's tree stage: all ten SRAM edges 13.1 to 61.0 ps before the
+       registers' mean at FF, each through an ICGx3.
+   * - R60
+     - medium
+     - A 2.5 ps hold aim at the tree and global-route repairs bought about
+       2,500 hold buffers (3,103 against 577) for about 15 ends that sign-off
+       reads under 2.5 ps on route 10. The estimated wires there read many
+       ends near zero that the extracted ones do not.
+     - Repair at the tree and at global routing stops at zero again. The
+       post-route ECO stage mends every end under 2.5 ps on the extracted
+       wires, at every corner and in both modes.
+     - Route 11: 685 hold buffers, sign-off hold +4.3 ps at FF in both
+       modes.
+   * - R61
+     - low
+     - The first layout with the arbiter's gates had a tree of 881 buffers
+       against 551, and its logic power at the real rate fell only 0.20 mW
+       in all, so the measure's saving was not seen at the block.
+     - The tree's size moved with the placement, not with the gates: 883
+       buffers on that layout, 627 on the second and 537 on route 11, all
+       with the same four gates. The arbiter's registers draw 0.19 to 0.20 mW at the
+       real rate on each layout against 0.59 on route 10, and the measure
+       stays.
+     - Route 11 against route 10 by part (``runs/power_route11.rst``).
+   * - R62
+     - low
+     - With their clocks gated, the soft and queue RAMs hold their words
+       between reads, so the models' X no longer catches a reader that takes
+       a word a cycle late.
+     - The output stream and the canceller's decision fetch assert that they
+       take a word only in the cycle after its read
+       (``a_word_after_read``, ``a_fill_after_read``).
+     - All twelve runs. A scratch copy with the decision fetch one cycle late
+       failed its assertion in the workload run.
+   * - R63
+     - low
+     - The specification still said that every gate's enable holds the
+       reset, that each SRAM hangs on a BUFx4, that read data is valid for
+       one cycle only, and that no client takes a read register without its
+       valid, where the despreader's and re-estimation's windows load it in
+       their tail steps.
+     - Bank access, Memories, Clocking, Clock tree and Power now say what
+       the design does, with the gates that have no reset term and the tail
+       steps.
+     - Documents only. The offset and edges runs pass bit-exact on the gated
+       RTL.

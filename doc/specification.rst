@@ -590,7 +590,9 @@ Units and pipelines
 Bank access
 ~~~~~~~~~~~
 
-The banks have one port, and read data is valid for one cycle only. Each client
+The banks have one port, and read data is valid in the cycle after the read.
+Since the macros' clocks are gated (see Power), a macro holds its output
+until its next access, and no reader relies on it later than that. Each client
 presents next cycle's bank request a cycle early. The arbiter decides per bank,
 registers the grant and one stall bit per client, and the stall freezes the
 client in the cycle its bank is denied. The writer always wins its bank, and the
@@ -653,7 +655,11 @@ setup and hold) and all pins on the west edge in M4. Figures that rest on these
 views are estimates. The kit's simulation models OR a write into the old word,
 so the project keeps its own models of the three macros (tb/models), which
 replace the word on a write, give the old word on a read during a write, and
-give X after an idle cycle. Every simulation names them.
+give X after an idle cycle. With the clock gates a macro sees no edge in an
+idle cycle, so its model keeps the word instead. The banks' words pass the
+arbiter only in the cycle after their read, and the readers of the soft and
+queue RAMs assert that they take a word only then. Every simulation names
+them.
 
 Clocking, reset and test
 ------------------------
@@ -662,14 +668,18 @@ There is one clock, clk, which enters on the south edge. Every enable group of
 more than a few flops is clock-gated through the clock_gate wrapper, whose ICG
 cell takes scan_en as its test enable. The four engines of one code tap share
 their control, so they share their gates. Groups under about 16 flops load
-through an enable instead. The SRAM clock pins hang on the register tree, early enough that
-their 50 ps hold is met with few buffers.
+through an enable instead. Each SRAM is clocked through a gate of its own,
+enabled by its chip enable, and the gate hangs on the register tree early
+enough that the SRAM's 50 ps hold is met with few buffers. The search stands
+behind one more gate between searches (see Power).
 
 rst_n is asynchronous at the pin and is sampled by sync_2ff, two scan flops with
 no reset of their own, because ASAP7 scan flops have no asynchronous reset.
 Every other register uses the synchronized reset synchronously. Each clock
 gate's enable is its function enable or the reset, so gated registers see the
-reset edges. Reset clears all control state (datapath registers that are always
+reset edges. The SRAMs' gates and the gates of the arbiter's row addresses,
+write data and read registers have no reset term, because they clock macros
+and registers without a reset, and ``bank_ce`` is cleared by the reset. Reset clears all control state (datapath registers that are always
 written before they are read need none) and restarts the window fill, so the
 first window after reset is processed only after W new samples.
 
@@ -1185,11 +1195,15 @@ ones.
 
 The SRAM clock pins are taken off before the tree is built, because the tree
 builder would otherwise give them a tree of their own, balanced apart from the
-registers. Afterwards each SRAM gets a BUFx4 in its pin channel, beside its
-clock pin, fed from the one of the eight nearest ungated tree nets that brings
-the SRAM's edge closest to 30 ps (FF) before the registers' mean. The
-launching flop's clock-to-output then covers part of the SRAMs' 50 ps hold, and
-the paths from the arbiter into the SRAMs can spare the setup that this costs.
+registers. The SRAMs' own gates are taken off in the same way. Afterwards each
+gate is sized to ICGx3 and placed in its SRAM's pin channel, beside the clock
+pin, fed from the ungated tree net that brings the SRAM's edge closest to 30 ps
+(FF) before the registers' mean, of the twelve nearest nets early enough and
+the six earliest trunk nets. The path through the gate and up the channel
+takes about 60 ps, so leaf nets near the bank row arrive too late. The stage
+stops if an SRAM's edge comes after the registers' mean at FF. The launching
+flop's clock-to-output then covers part of the SRAMs' 50 ps hold, and the
+paths from the arbiter into the SRAMs can spare the setup that this costs.
 
 Right after the tree is built, clock gates whose registers feed each other
 directly are hung on one tree net where that helps. The stage lists the gate
@@ -1293,7 +1307,8 @@ Budgets
        soft_tready, which steers the output register's load enable in the same
        cycle
    * - Vt
-     - LVT unrestricted, SLVT at most 32% of cells
+     - LVT unrestricted, SLVT at most 32% of cells, RVT where setup slack
+       allows (see Power)
    * - Burst
      - at most 5,000 busy cycles (FIGURE burst_cycles)
    * - Window
@@ -1480,12 +1495,15 @@ Measures
      - 24.3 mW on the workload, 26.1 mW at the real rate, all of it in the
        SRAM views' clock power
      - The enable has the cycle less the gate's setup, as the chip enable
-       pin has now. The gate's delay is taken in the choice of tree net.
-       Ten cells.
+       pin has now. The gate's delay is taken in the choice of tree net,
+       among the trunk nets too, and an SRAM clocked after the registers
+       would need hold buffers on its inputs (design review R59). Ten cells.
    * - Arbiter registers off the free tree
      - The two read registers load only in the cycle after a read of their
-       own (they loaded zero otherwise, and no client takes them without
-       their valid). The row addresses load only when a bank is enabled in
+       own. They loaded zero otherwise. The clients push a word only with its
+       valid, but the despreader's and the re-estimation's windows also load
+       the read register in their tail steps, past the burst's last sample,
+       where they now take the held word instead of zero. The row addresses load only when a bank is enabled in
        the next cycle, and the write data only for a write.
      - 448 registers that see every edge at the real rate, about 0.4 mW
      - The enables of the address and write-data gates come from the
@@ -1496,25 +1514,46 @@ Measures
        saw every edge while the canceller waited.
      - about 0.15 mW at the real rate
      - none
+   * - Output register
+     - The soft stream's output register loads only with a beat to send. It
+       loaded a stale buffer entry under ``soft_tvalid`` low in every idle
+       cycle, and now holds the last beat there instead.
+     - 68 registers that saw every edge, under 0.1 mW at the real rate
+     - none
    * - Threshold voltage by slack
      - After the repair at global routing, LVT cells with setup slack to
        spare take their RVT twins, which leak about 6.4 times less and have
-       the same footprint. Clock cells, gates, spares and hold buffers keep
-       their flavour.
+       the same footprint. A round that leaves a path under 10 ps of setup
+       at SS, loses hold or breaks a slew or load limit swaps the cells on
+       it back for good. Clock cells, gates, spares, hold buffers, ties and
+       the 1,869 cells of the stall path keep their flavour, and so do XOR2
+       and XNOR2, whose RVT view at FF has a timing arc that the flow does
+       not read.
      - up to 0.5 mW of the logic's 0.9 mW of leakage
      - Setup slack where it is spare. Hold gains.
-   * - Coarse gates for whole units
-     - Set aside in this release. The registers of the engines, the
-       despreader and the canceller already sit behind 89 gates whose
-       enables are closed while their unit waits (11,127 of 12,250
-       registers), so a coarse gate above them would stop only the free tree
-       buffers that reach those gates and the gates' own clock pins. Those
-       draw under 0.5 mW at the real rate, and a gate over a unit needs an
-       enable that covers every register of the unit that still changes
-       (the search's tail steps, the rank's finish, the stale request
-       flags), which no run of this release was able to prove.
-     - under 0.5 mW
-     - one gate level more in the tree, with its hold
+   * - A gate for the whole search
+     - Tried and set aside. The feed, the engines' gates and the rank took
+       their clock from one gate, closed between searches, with an enable
+       that held it open while any register of the feed or the rank still
+       held part of a search. The testbench's runs passed bit-exact, but on
+       the layout the free tree kept its trunk (0.97 mW at the real rate
+       against 0.98 without the gate), because the other gates and free
+       registers still span the die, and the search's registers and gates
+       drew only 0.05 mW less. Against route 11, built the same way without
+       it, the extra gate level made the insertion delay 298.6 ps at SS
+       against 274.2, spread the registers' arrivals over 192 ps against
+       171, and took the hold buffers from 685 to 2,035 and the flow's setup
+       slack from +11.0 to +8.6 ps (``runs/power_route11.rst``).
+     - 0.05 mW measured
+     - one gate level more, 24 ps of insertion delay and 1,350 hold
+       buffers
+   * - Gates for the despreader and the canceller
+     - The despreader's core already stands behind one gate while no burst
+       runs. The canceller's 137 free registers are small counters and
+       flags in five modules, each with its own end of activity, and would
+       need a gate each. Set aside.
+     - under 0.15 mW at the real rate
+     - five gates and their enables
    * - Broadcast buses and operands
      - Already held. The broadcast words load on a pop, the far register
        and the code line on a step, and the engines' operands behind their
@@ -1540,14 +1579,14 @@ Hold margin
 ~~~~~~~~~~~
 
 A metal-only ECO can move the port-budget reference register and with it
-the sample-port hold by about 1 ps (design review R52). Repair after the
-tree and at global routing therefore aims 2.5 ps past zero, and the
-post-route ECO stage mends every end under 2.5 ps, so that sign-off reads at
-least +2 ps at FF in both modes. A hold buffer adds at least about 8 ps, so
-every end that sat between zero and 2.5 ps gets one. Most of them are
-register-to-register transfers with no logic between two branches of the
-tree.
-
+the sample-port hold by about 1 ps (design review R52). The post-route ECO
+stage therefore mends every end that reads under 2.5 ps on the extracted
+wires, at every corner and in both modes, so that sign-off reads at least
++2 ps at FF. Route 10 had 15 such ends at FF in each mode, nine of them on
+``smp_tdata``. Repair after the tree and at global routing still stops at
+zero, because the estimated wires there read many more ends near zero than
+the extracted ones do, and a 2.5 ps aim at those stages bought about 2,500
+hold buffers on the first layout of this release (design review R60).
 
 Known limitations
 -----------------
