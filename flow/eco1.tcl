@@ -8,10 +8,8 @@ read_db $::env(FLOW_START)
 # Timing at SS, TT and FF in both modes
 define_corners SS TT FF
 dict set corner_libs TT {}
-foreach vt {L SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        dict lappend corner_libs TT {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]]
-    }
+foreach vt $vt_flavours {
+    dict lappend corner_libs TT {*}[kit_libs $vt TT]
 }
 foreach master $macro_masters {
     dict lappend corner_libs TT $lib_dir/$master.lib

@@ -1,4 +1,4 @@
-# Metal-only ECO 2 on route 10's spare cells
+# Metal-only ECO 2 on the base layout's spare cells
 
 ECO2_BUILD   := $(BUILD)/eco2
 ECO2_SRC     := $(ECO2_BUILD)/src
@@ -50,8 +50,8 @@ $(ECO2_BUILD)/synth/sicd.v: $(ECO2_BUILD)/synth.stamp
 	@grep -h "FLOW-040" $(ECO2_RUN)/synth.log
 
 # Changed cones
-# Found by function between route 10's netlist and the patched one, cut at
-# every net that route 10 already has, and mapped onto the spare kinds. The
+# Found by function between the base layout's netlist and the patched one, cut at
+# every net that the base layout already has, and mapped onto the spare kinds. The
 # report gives the nets that the edit is expected to route again.
 eco2-cones: $(ECO2_RUN)/eco2_cones.summary
 
@@ -90,7 +90,7 @@ eco2-goal:
 	$(eco2_goal)
 
 # Edit
-# Starts from route 10's final database, fill included. The new cells take
+# Starts from the base layout's final database, fill included. The new cells take
 # free spares, the points move onto the new cones, freed cells are tied off,
 # and the global route is updated for the nets whose pins changed.
 ECO2_ENV = FLOW_RUN=$(ECO2_RUN) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
@@ -128,7 +128,7 @@ $(ECO2_RUN)/eco2_repair.summary: $(ECO2_RUN)/eco2_repair.stamp
 
 # Timing at SS, TT and FF in both modes
 # The stage stops where an end still misses or a rerouted clock net moves its
-# latency by more than ECO2_CLOCK_STEP ps. ECO2_BASE times route 10's final
+# latency by more than ECO2_CLOCK_STEP ps. ECO2_BASE times the base layout's final
 # database the same way, with the clock nets that the route wired again, for
 # the figures before the edit.
 ECO2_BASE := $(ECO2_BUILD)/base
@@ -162,7 +162,7 @@ $(ECO2_BASE)/base_timing.summary: $(ECO2_BASE)/base_timing.stamp
 	@cat $@
 
 # Final database, GDS and the flow's final reports, and the GDS layers that
-# differ from route 10's, which are the masks that the change would cut
+# differ from the base layout's, which are the masks that the change would cut
 eco2: $(ECO2_RUN)/final.gds $(ECO2_RUN)/final.summary $(ECO2_RUN)/reports/gds_layers.rpt
 
 $(ECO2_RUN)/finish.stamp: $(ECO2_RUN)/eco2_timing.summary FORCE

@@ -231,7 +231,7 @@ proc output_net_of {name} {
 # Spares for the new cells
 # Cells take their spares from the points backwards, so that every cell
 # knows where its loads are when it picks. Each takes the nearest free spare
-# of its kind to the mean of its loads and of the route 10 cells that drive
+# of its kind to the mean of its loads and of the base layout's cells that drive
 # its inputs, within the reach. A loop through a new register is opened at
 # the cell with the most loads already placed. The drivers count because a
 # cone that reads a state bit near its points would otherwise draw the whole
@@ -709,6 +709,9 @@ foreach chain $chains_before {
 # Each goes right behind the nearest flop on its own clock leaf, in a chain
 # that is no longer than the shortest one plus one, and takes that flop's
 # scan_en net. The shift from a flop on the same leaf then sees no skew.
+# Where every flop of the leaf sits on a longer chain, the nearest flop of
+# any leaf on a short chain takes it, and the timing step's shift-mode hold
+# covers the skew between the two leaves.
 set lengths $lengths_before
 set chain_of [dict create]
 set index 0
@@ -725,23 +728,29 @@ foreach name $added_registers {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set best ""
     set best_distance -1
-    for {set index 0} {$index < $chain_count} {incr index} {
-        if {[lindex $lengths $index] > $shortest + 1} {
-            continue
-        }
-        foreach other [lindex $chains_before $index] {
-            if {[$other getName] in $first_stages || [[$other findITerm CLK] getNet] ne $leaf} {
+    foreach same_leaf {1 0} {
+        for {set index 0} {$index < $chain_count} {incr index} {
+            if {[lindex $lengths $index] > $shortest + 1} {
                 continue
             }
-            set gap [distance [center $other] [center $flop]]
-            if {$best_distance < 0 || $gap < $best_distance} {
-                set best $other
-                set best_distance $gap
+            foreach other [lindex $chains_before $index] {
+                if {[$other getName] in $first_stages || ($same_leaf && [[$other findITerm CLK] getNet] ne $leaf)} {
+                    continue
+                }
+                set gap [distance [center $other] [center $flop]]
+                if {$best_distance < 0 || $gap < $best_distance} {
+                    set best $other
+                    set best_distance $gap
+                }
             }
         }
+        if {$best ne ""} {
+            break
+        }
+        puts "eco2: no flop of leaf [$leaf getName] stands on a chain of at most [expr {$shortest + 1}] flops, so $name goes behind the nearest flop of another leaf"
     }
     if {$best eq ""} {
-        error "eco2: no flop of leaf [$leaf getName] stands on a chain of at most [expr {$shortest + 1}] flops, so $name has no place on a chain"
+        error "eco2: no chain of at most [expr {$shortest + 1}] flops takes $name"
     }
     set chain_index [dict get $chain_of [$best getName]]
     set successor [next_scan_pin [[$best findITerm QN] getNet]]
@@ -754,8 +763,9 @@ foreach name $added_registers {
     [$flop findITerm SI] connect $from
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]
     lset lengths $chain_index [expr {[lindex $lengths $chain_index] + 1}]
-    lappend insertions [format "%-40s chain %2d, behind %s on its leaf (%s um away)" [$flop getName] $chain_index \
-        [$best getName] [um $best_distance]]
+    lappend insertions [format "%-40s chain %2d, behind %s on %s (%s um away)" [$flop getName] $chain_index \
+        [$best getName] [expr {[[$best findITerm CLK] getNet] eq $leaf ? "its leaf" : [[[$best findITerm CLK] getNet] getName]}] \
+        [um $best_distance]]
 }
 
 # Checks of the netlist

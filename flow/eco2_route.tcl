@@ -53,7 +53,7 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set antennas [check_antennas -report_file $reports/eco2_antenna.rpt]
 
-# Nets routed again, against route 10's wires
+# Nets routed again, against the base layout's wires
 set wires_before [dict create]
 set in [open $run/eco2_wires_before.txt]
 while {[gets $in line] >= 0} {

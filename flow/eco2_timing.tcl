@@ -115,8 +115,8 @@ foreach {key value} $summary {
 }
 close $out
 
-# Against route 10
-# The same script on route 10's database gives the figures before the edit.
+# Against the base layout
+# The same script on the base layout's database gives the figures before the edit.
 # A rerouted clock net that the edit did not touch must keep the arrival at
 # each of its loads within the bound at SS and FF, because a neighbour move of
 # the detailed route can wire a clock net anew and shift the hold of every
@@ -144,7 +144,7 @@ if {[info exists ::env(FLOW_TIMING_BASE)]} {
     set out [open $reports/${tag}_clocks.rpt w]
     puts $out "Port budget reference (register nearest the mean clock arrival)"
     puts $out [format "%-8s %-64s %11s %11s" "" register "mean SS ps" "mean FF ps"]
-    foreach {label figures} [list "route 10" $before ECO $after] {
+    foreach {label figures} [list "base" $before ECO $after] {
         puts $out [format "%-8s %-64s %11s %11s" $label [dict get $figures port_reference] \
             [dict get $figures mean_arrival_ss_ps] [dict get $figures mean_arrival_ff_ps]]
     }
@@ -172,7 +172,7 @@ if {[info exists ::env(FLOW_TIMING_BASE)]} {
             }
         }
         if {$step < 0} {
-            error "eco2: rerouted clock net $name has no load with a figure on route 10"
+            error "eco2: rerouted clock net $name has no load with a figure on the base layout"
         }
         if {$name in $touched} {
             set verdict "touched by the edit, $new_loads new loads"

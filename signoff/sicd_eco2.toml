@@ -1,5 +1,5 @@
-# Metal-only ECO 2 on route 10: the patched RTL's changed cones on free spare
-# cells of route 10's final database, fill included
+# Metal-only ECO 2 on the base layout (route 11): the patched RTL's changed
+# cones on free spare cells of its final database, fill included
 include = "signoff/sicd.limits.toml"
 name = "sicd-eco2"
 design = "build/eco2/design.json"
@@ -89,10 +89,10 @@ max = 0
 # nets_rerouted goal, written by make eco2-cones
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 45
 # end of the nets_rerouted goal
 
-# Route 10's final database. Cells, fill, pins and ports stay, and of the
+# The base layout's final database. Cells, fill, pins and ports stay, and of the
 # wires only the supply layers above the signals (M8, M9 and their vias V7
 # and V8) are held, since the signal layers M2 to M7 and their vias change
 # by design. The clock tree is not kept, because the new state bit takes a
