@@ -58,6 +58,10 @@ status count while a unit waits, the real-rate case against the carrier's
 timing, the drop with the power moved and the cost of the hold margin, on
 route 10's sign-off tables and the first layout with the measures.
 
+Rows R64 to R68 come from a review, by the same method, of the two measures
+added after that review (the output register and the threshold voltage by
+slack), on the RTL, the flow and route 11's build and sign-off timing.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -823,3 +827,46 @@ route 10's sign-off tables and the first layout with the measures.
        steps.
      - Documents only. The offset and edges runs pass bit-exact on the gated
        RTL.
+   * - R64
+     - medium
+     - The threshold-voltage recovery spends the slack that the spare reach
+       is built on. The reach gives a metal fix 100 ps of a path because
+       95.4% of route 9's register inputs had that much. On route 11 10,942
+       of 12,226 (89.5%) have it at SS, and 409 endpoints are under 41.5 ps,
+       the cost of a three-level fix at no distance. An RVT cell cannot go
+       back to LVT in metal.
+     - The specification (Spare cells, Reach, and the Power measure) gives
+       route 11's share and says that a fix in the cone of such an endpoint
+       is made as a functional ECO. The swap keeps its 10 ps bound; a reserve
+       of 110 ps was not tried in this release.
+     - Open. The metal-only stage's run on route 11 times the test patch's
+       fix (``runs/eco2_stage.rst``).
+   * - R65
+     - low
+     - The interface description said nothing of what the soft stream's data
+       and flags show while ``soft_tvalid`` is low, which the output register
+       now changes.
+     - The interface description says that they carry no transfer then, and
+       what they hold in this release.
+     - Documents only.
+   * - R66
+     - low
+     - A comment in ``out_stream`` still says that the buffer's flag bits are
+       reset so that the idle output carries known flags. The output register
+       now holds its own reset flags, so those resets no longer reach the
+       port.
+     - Left for the next change of the RTL, since route 11 is built from this
+       file. The resets are harmless.
+     - Open.
+   * - R67
+     - low
+     - The specification gave 1,869 stall-path cells that keep their flavour,
+       a figure of a trial build. Route 11's stage reports 1,754.
+     - The specification gives route 11's figure.
+     - Documents only.
+   * - R68
+     - low
+     - The functional ECO stage of release 1.2 still read only the LVT and
+       SLVT views at TT, so it could not time RVT cells.
+     - It reads every flavour that the flow uses, as the other stages do.
+     - Not run in this release.

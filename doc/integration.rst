@@ -10,11 +10,15 @@ specification), and the port protocol with every ordering rule is in the
 interface description (Huesca-SICD interface). This note covers what the chip
 team needs to place, connect, time and test the block.
 
-Unless a table says otherwise, every figure comes from route 10, the layout of
-release 1.3 (``build/flow/run``, run record ``runs/signoff_route10.rst``).
-Route 10 is laid out from release 1.2's design, with the skipped-window fix of
-ECO 1 now part of the RTL, and it carries spare cells for later metal-only
-fixes (see Spare cells). The sign-off state of each layout is in the release
+Release 1.5 hands over route 11 (run record ``runs/signoff_route11.rst``),
+laid out from the power-recovery RTL of release 1.5 with route 10's outline,
+pins and SRAM places. Its power, timing models and setup slack differ from
+route 10's (see Power, and the release notes). Unless a table says otherwise,
+the other figures of this note come from route 10, the layout of releases 1.3
+and 1.4 (``runs/signoff_route10.rst``), and hold for route 11 where its
+release notes do not give a new one. Route 10 is laid out from release 1.2's
+design, with the skipped-window fix of ECO 1 now part of the RTL, and it
+carries spare cells for later metal-only fixes (see Spare cells). The sign-off state of each layout is in the release
 notes, and so is what changed for chip integration in each release. The block
 will be laid out again, so the figures are kept in tables to be renewed with
 each layout. The tables of ports, scan pins, supply straps and clock paths are
@@ -24,10 +28,13 @@ generated from the committed views: after ``make views``,
 Hand-off views
 --------------
 
-The hand-off of release 1.3 is route 10. ``make handoff`` writes every view
+The hand-off of release 1.5 is route 11. ``make handoff`` writes every view
 of that layout into ``build/handoff``, and ``make views`` copies the
 abstract, the timing models, the standalone SDC and the timing summaries into
-``views/route10/``, where they are committed. The sign-off command checks
+``views/route11/``, where they are committed. Route 11's abstract has route
+10's outline and the same 210 PIN sections, so a chip floorplan made for
+releases 1.2 to 1.4 takes it without a change. Route 10's views stay at
+commit 61c4e50. The sign-off command checks
 that they equal the ones just built. The views of earlier releases stay at
 their release commits. Release 1.2 is commit 5116806, with the views of
 route 9 with ECO 1 in ``views/eco1/`` and those of route 9 in
@@ -149,6 +156,42 @@ The SRAMs have a typical view only, and it is read at every corner, so arcs
 that pass through an SRAM carry typical values in the SS and FF models too. The
 model's ``area`` attribute (21,009 um2) is not the footprint. The footprint is
 the abstract's outline, 38,457 um2.
+
+Power
+-----
+
+The die budget takes the block's power at the rate that its carrier sends
+samples. At 7.5 Mchip/s the block waits for samples most of the time, so the
+real-rate run is the figure for a loaded carrier, and the workload run, which
+offers samples at the full input rate, is the busiest case. Route 11, sign-off
+power check on the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SS
+     - TT
+   * - Real-rate run
+     - 34.28 mW
+     - 35.08 mW
+   * - Workload run
+     - 43.01 mW
+     - 45.53 mW
+   * - SRAM share of the above (the limits' 27 mW of estimates and the SRAM views)
+     - 29.17 and 31.11 mW
+     - 29.17 and 31.11 mW
+
+Every figure holds the limits' SRAM estimates (3 mW for each window bank and
+1.5 mW for each other macro), which are also what the drop analysis uses, and
+the SRAM views are typical-only, so all of them are estimates. Sixteen blocks
+at the real rate take about 548 mW at SS.
+
+The SRAMs' clocks are gated inside the block: each macro sees a clock edge
+only in a cycle that reads or writes it, through an ICGx3 beside its clock
+pin. Nothing of this shows at the block's pins, and ``scan_en`` opens every
+gate in shift. About 72% of the block's cells are RVT, so a chip-level DRC
+or LVS must read the kit's RVT cell library beside the LVT and SLVT ones.
 
 Outline and pins
 ----------------

@@ -118,6 +118,10 @@ A transfer takes place at a rising clock edge where both valid and ready are
 high. Every output comes from a flop and every input goes to a flop first,
 except soft_tready, which steers the output register's load enable in the same
 cycle. The sample and re-encoded streams are never back-pressured after reset.
+While soft_tvalid is low, soft_tdata, soft_tuser and soft_tlast carry no
+transfer and the decoder must not read them. In this release they hold the
+last beat sent (after reset, flags of zero and data that is unknown until
+the first beat), so they do not toggle while the block waits.
 
 Sample stream
 -------------

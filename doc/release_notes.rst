@@ -41,6 +41,145 @@ clone shows a release only by the commit in this table.
      - ``make release`` from a fresh clone, route 10 rebuilt byte for byte,
        SIGNOFF PASS with ``--release``, own checks pass (release 1.4 run
        record); the ECO 2 test layout signed off on its own, not released
+   * - 1.5
+     - see the release 1.5 run record
+     - route 11
+     - ``make release`` from a fresh clone (release 1.5 run record)
+
+Release 1.5
+-----------
+
+Release 1.5 is the commit that first carries this section, named in the
+table above by its release run. Its layout is route 11, laid out anew from a
+changed RTL in the 1.1 outline, with route 10's pins and SRAM places and the
+spare plan of release 1.3. It draws less power, measured where the block
+spends its time. A carrier of 7.5 Mchip/s keeps the block waiting for samples
+most of the time, and a new real-rate case of the testbench, run by a second
+power configuration (``signoff/sicd_realrate.toml``), measures power there
+(route 10 power record, route 11 power record). The function at the ports is
+release 1.4's, cycle for cycle: the twelve runs are bit-exact and give the
+same burst and window cycles, and 800 random seeds pass with the same
+248,660,456 cycles and every reachable bin hit.
+
+The measures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving at SS, route 11 against route 10
+   * - SRAM clock gates: each macro clocked only in a cycle that reads or
+       writes it, through an ICGx3 in its pin channel
+     - SRAM views 28.27 to 2.17 mW at the real rate, 28.43 to 4.11 mW on the
+       workload (the SRAM views' clock power, an estimate)
+   * - Arbiter's addresses, write data and read registers behind gates
+     - arbiter registers 0.59 to 0.19 mW at the real rate
+   * - Subtraction's held request clocked only while a burst is active
+     - canceller registers 0.40 to 0.20 mW at the real rate
+   * - Output register loaded only with a beat to send
+     - output stream registers 0.10 to 0.03 mW at the real rate
+   * - RVT twins for LVT cells with setup slack to spare (72.1% of cells)
+     - leakage 2.16 to 1.69 mW at the real rate (all cells, SRAM views
+       included); logic leakage 0.72 to 0.31 mW by the flow's estimate
+   * - Gate over the whole search (tried on a layout, set aside)
+     - 0.05 mW, against 24 ps more insertion delay and 1,350 more hold
+       buffers
+
+Coarse gates for the despreader and the canceller, holding the broadcast
+buses and gating the port registers were considered and set aside, each with
+its reason (specification, section Power).
+
+What changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power for the die budget: at SS 43.0 mW on the workload run and 34.3 mW on the real-rate run, at TT 45.5 and 35.1 mW, each with the limits' 27 mW of SRAM estimates. Sixteen blocks at the real rate
+  draw 548 mW at SS.
+- The views are route 11's, in ``views/route11/``. The abstract's outline and
+  210 pins equal route 10's, so a chip floorplan made for release 1.4 takes
+  route 11 without a change. The timing models and standalone SDC are new.
+- The SRAMs' clocks are gated inside the block. Nothing changes at the
+  block's pins, and scan shift (``scan_en`` high) opens every gate.
+- The GDS holds RVT cells beside LVT and SLVT ones, from the kit's RVT
+  library. A chip-level DRC or LVS must read that library too.
+- While ``soft_tvalid`` is low, the soft stream's data and flags hold the
+  last beat sent (interface description).
+- Setup slack at SS is +17.4 ps, against +45.6 on route 10, so fewer paths
+  keep the 100 ps that a metal fix is planned with (design review R64).
+
+1.4 against 1.5
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (route 10)
+     - Release 1.5 (route 11)
+   * - Power at SS, workload run
+     - 69.05 mW (logic 13.62)
+     - 43.01 mW (logic 11.89), -37.7%
+   * - Power at SS, real-rate run
+     - 61.87 mW (logic 6.60)
+     - 34.28 mW (logic 5.11), -44.6% (logic -22.6%)
+   * - Power at TT, workload run
+     - 71.09 mW (logic 15.65)
+     - 45.53 mW (logic 14.41)
+   * - Power at TT, real-rate run
+     - 62.35 mW (logic 7.08)
+     - 35.08 mW (logic 5.91)
+   * - SRAM views at SS, workload and real rate (estimate)
+     - 28.43 and 28.27 mW
+     - 4.11 and 2.17 mW
+   * - Clock tree, registers, logic at SS, real rate
+     - 1.42, 3.03, 2.15 mW
+     - 1.30, 2.02, 1.79 mW
+   * - Energy per window advance at the real rate, SS
+     - 22.54 uJ
+     - 12.49 uJ
+   * - Functional cells, spare cells
+     - 49,587, 1,940
+     - 49,931, 1,940
+   * - Cell area
+     - 8,970 um2
+     - 9,021 um2
+   * - RVT, SLVT share of all cells
+     - 0%, 5.1%
+     - 72.1%, 5.0%
+   * - Worst setup slack, SS
+     - +45.6 ps
+     - +17.4 ps
+   * - Worst hold slack, FF, TT, SS (both modes)
+     - +0.85, +3.2, +4.1 ps
+     - +4.3, +9.9, +17.1 ps
+   * - Hold buffers
+     - 577
+     - 685
+   * - Clock tree buffers, skew at SS, port registers
+     - 552, 50.2 ps, 25.2 ps
+     - 537, 44.3 ps, 20.7 ps
+   * - Static drop
+     - 1.06%
+     - 0.76%
+   * - Line and branch coverage
+     - 99.2%, 97.7%
+     - 99.3%, 97.8%
+   * - Mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Functional coverage bins
+     - 144 of 144 over 800 seeds
+     - 144 of 144 over 800 seeds, the same 248,660,456 cycles
+   * - Sign-off command
+     - SIGNOFF PASS with ``--release`` (31 checks)
+     - SIGNOFF PASS (30 checks, record written); the release run is in the release 1.5 run record
+   * - Run times
+     - 3,009 s for the whole ``make release``
+     - about 10 minutes for the flow at eight threads, 2,200 s for the sign-off run
+
+The figures of route 10 come from its release and power runs, those of
+route 11 from its sign-off run with ``--record`` and its ``--only power``
+runs (route 11 power record).
 
 Release 1.4
 -----------

@@ -978,6 +978,13 @@ The reach is the longest distance at which a fix of three gate levels stays
 within 100 ps, which is 20 um. It is measured as the Manhattan distance
 between a cell's centre and a cluster's centre.
 
+Route 11 spends slack on leakage (see Power), so fewer paths keep the 100 ps.
+Its sign-off at SS gives 10,942 of its 12,226 register inputs (89.5%) at least
+100 ps, and 409 endpoints under 41.5 ps, the cost of a three-level fix at no
+distance at all (design review R64). A fix in the cone of such an endpoint is
+made as a functional ECO, and the metal-only stage's timing step says which
+by failing. The grid and the reach stay as planned.
+
 On a square grid of pitch p, the point farthest from every grid node is a
 corner of the square, at a Manhattan distance of p from the nearest node. A
 pitch of 18 um leaves 2 um of the reach for clusters that had to move off
@@ -1526,11 +1533,13 @@ Measures
        the same footprint. A round that leaves a path under 10 ps of setup
        at SS, loses hold or breaks a slew or load limit swaps the cells on
        it back for good. Clock cells, gates, spares, hold buffers, ties and
-       the 1,869 cells of the stall path keep their flavour, and so do XOR2
+       the cells of the stall path (1,754 on route 11) keep their flavour, and so do XOR2
        and XNOR2, whose RVT view at FF has a timing arc that the flow does
        not read.
      - up to 0.5 mW of the logic's 0.9 mW of leakage
-     - Setup slack where it is spare. Hold gains.
+     - Setup slack where it is spare: route 11 signs off at +17.4 ps at SS,
+       and fewer paths keep the 100 ps that a metal fix is planned with (see
+       Spare cells, Reach). Hold gains.
    * - A gate for the whole search
      - Tried and set aside. The feed, the engines' gates and the rank took
        their clock from one gate, closed between searches, with an enable

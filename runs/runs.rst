@@ -474,3 +474,43 @@ all stages.
      - 51,527 cells (49,596 and 1,931 spare, 9 used), 8,970 um2
      - 577
      - 3feaf71, a clean checkout beside the project's folder, ``build/eco2/run``
+   * - Release 1.5 attempt 1: SRAM gates, arbiter registers, 2.5 ps hold aim at the tree and global routing (``power_route11.rst``)
+     - final, ``--only power`` on both runs
+     - +37.2 ps
+     - 0
+     - +9.1 ps
+     - 1
+     - 0
+     - 52,670 and 1,940 spare cells
+     - 3,103
+     - working tree over c0890a4, ``build/flow/run``
+   * - Release 1.5 attempt 2: held request, gate over the search, ICGx3 SRAM gates, hold aim only after routing (``power_route11.rst``)
+     - final, ``--only power`` on both runs
+     - +8.6 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 51,484 and 1,940 spare cells
+     - 2,035
+     - working tree over c0890a4, ``build/flow/run``, six threads
+   * - Release 1.5 RVT trial on attempt 1's inputs (``power_route11.rst``)
+     - final, ``--only power`` on both runs, ``--only timing`` PASS
+     - +13.1 ps (sign-off +19.0)
+     - 0
+     - +10.7 ps (sign-off +10.1)
+     - 1
+     - 0
+     - 51,766 and 1,940 spare cells
+     - 2,694
+     - working tree over c0890a4, a copy of the build
+   * - Route 11 (``signoff_route11.rst``)
+     - SIGNOFF PASS, 30 passed, record written
+     - +11.0 ps (sign-off +17.4)
+     - 0
+     - +4.4 ps (sign-off +4.3)
+     - 1
+     - 0, then 0
+     - 51,871 cells (49,931 and 1,940 spare), 9,021 um2
+     - 685
+     - a033e7e, ``build/flow/run``
