@@ -119,7 +119,7 @@ $(ECO2_RUN)/eco2_route.summary: $(ECO2_RUN)/eco2_route.stamp
 eco2-repair: $(ECO2_RUN)/eco2_repair.summary
 
 $(ECO2_RUN)/eco2_repair.stamp: $(ECO2_RUN)/eco2_route.summary FORCE
-	$(call stamp,$(ECO2_RUN)/eco2_route.odb flow/eco2_repair.tcl flow/eco2_corners.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
+	$(call stamp,$(ECO2_RUN)/eco2_route.odb $(ECO2_RUN)/spares_used_edit.txt flow/eco2_repair.tcl flow/eco2_corners.tcl flow/shift_mode.tcl flow/port_budgets.tcl flow/rc.tcl flow/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_FILES),$(PNR_VERSION))
 
 $(ECO2_RUN)/eco2_repair.summary: $(ECO2_RUN)/eco2_repair.stamp
 	$(call timed,eco2_repair,$(ECO2_ENV) FLOW_HOOK=$(PNR_HOOK) $(PNR) flow/eco2_repair.tcl)

@@ -837,8 +837,9 @@ foreach tie $tie_cells {
     [[$tie findITerm L] getNet] setDoNotTouch 1
 }
 
-# Lists of used and freed cells for the floorplan check
-set out [open $run/spares_used.txt w]
+# Lists of used and freed cells for the floorplan check. The repair step
+# writes the list of used cells that the check reads, with its buffers.
+set out [open $run/spares_used_edit.txt w]
 foreach entry $used {
     puts $out [lrange $entry 0 1]
 }

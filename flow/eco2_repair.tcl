@@ -40,10 +40,11 @@ proc hold_ends {margin} {
 extract_wires $run/eco2_repair_before.spef
 set ends_before [hold_ends $margin]
 
-# Spares that the edit used, from its list. Hold buffers of an earlier run
-# of this step are not in this database and leave the list.
-set in [open $run/spares_used.txt]
-set lines [lsearch -all -inline -not -glob [split [string trim [read $in]] \n] {* eco2_hold_*}]
+# Spares that the edit used, from its own list. This step writes the whole
+# list anew, so an edit run again without a change of layout, which does not
+# run this step again, leaves the repair's buffers on the list.
+set in [open $run/spares_used_edit.txt]
+set lines [split [string trim [read $in]] \n]
 close $in
 set used_names [lmap line $lines { lindex $line 0 }]
 

@@ -1,5 +1,5 @@
-ECO 2 stage: a metal-only change on route 10's spares
-=====================================================
+ECO 2 stage: a metal-only change on the spares of route 10 and route 11
+======================================================================
 
 Route 10 (release 1.3) carries 97 clusters of 20 spare cells so that a small
 fix found after masks changes metal only. The ECO 2 stage takes such a fix
@@ -10,6 +10,59 @@ figures below come from ``make eco2 THREADS=4`` in ``build/eco2`` and the
 sign-off runs named with them, made on the working tree on top of commit
 dea26ec. The first build of the stage (commit dea26ec) renamed the used
 spares, and section Before and after gives its figures.
+
+On route 11
+-----------
+
+Release 1.5 lays the block out anew as route 11, with the same spare plan,
+and ran the stage again on it with the same test patch (``make eco2
+THREADS=4`` at commit 7ab4cbf, then ``signoff run signoff/sicd_eco2.toml
+--record`` on that commit, 2,060 s). It gave SIGNOFF PASS with 29 checks and
+wrote the ``sicd-eco2`` rows of ``runs/signoff.csv`` anew. The stage needed
+one change. The new flop's clock leaf on route 11 had flops only on chains of
+767, so none could take it within the two-flop spread, and the edit now puts
+such a flop behind the nearest flop of a short chain on another leaf
+(``eco2_chains.rpt``)::
+
+    spare_c69_flop    chain 14, behind u_seq.end_cycles\[1\]$_DFF_P_ on clknet_0__013378_ (14.47 um away)
+
+The shift from that flop missed hold by 1.5 ps at FF, and the repair took a
+spare buffer for it, the first routed use of that step::
+
+    spare_c69_buf eco2_hold_0 spare_c69_flop/SI -1.5 19.9
+
+=============================  ================  ================
+Figure                         Route 11          ECO 2 on route 11
+=============================  ================  ================
+Spares used, cells freed       -                 9 and 1 buffer, 3
+Cells added, removed           -                 0, 0
+Cells resized, moved           -                 0, 0
+Nets rerouted                  -                 33 (goal 45)
+Chain lengths                  765 to 767        765 to 767
+Setup slack, SS                +17.4 ps          +17.4 ps
+Hold slack, FF, TT, SS         +4.3, +9.9, +17.1 +4.3, +9.9, +17.1
+Power at SS, workload run      43.00 mW          43.01 mW
+Static drop                    0.76%             0.76%
+=============================  ================  ================
+
+The project's own checks on this layout first failed: the floorplan check
+read the spare buffer of the hold repair as a free spare with an untied
+input. A second ``make eco2`` had run the edit again (a comment changed),
+which wrote the list of used spares anew without the repair's buffer, and the
+repair, whose database had not changed, did not run again to add it. The
+edit now writes a list of its own, and the repair writes the list that the
+checks read from it, with the repair's list as an input of its step. The
+stage then rebuilt the same ``final.def`` (sha256 70d7ce81...), and ``make
+eco2-checks`` passed (16 chains over 12,251 flops, 765 to 767 a chain, 10
+used spares and 3 freed cells read, every functional cell within 18.7 um of
+a complete cluster, SLVT and stall path as on route 11). ``make
+eco2-checks-faults`` saw every bad input fail its check.
+
+The port-budget reference stayed on ``u_rx.ready_base[2]``, and the mean
+clock arrival moved by 0.004 ps at SS, so the sample-port hold kept its
+margin. The GDS differs from route 11's on M2 to M7 and V1 to V6 alone. The
+figures above are the sign-off's, and the figures in the rest of this record
+are those of route 10's runs of release 1.4.
 
 The test patch
 --------------

@@ -514,3 +514,13 @@ all stages.
      - 51,871 cells (49,931 and 1,940 spare), 9,021 um2
      - 685
      - a033e7e, ``build/flow/run``
+   * - ECO 2, metal-only on route 11, test patch (``eco2_stage.rst``)
+     - SIGNOFF PASS, 29 passed, record written; 0 cells added, removed, resized, moved; 33 nets rerouted
+     - +11.0 ps (sign-off +17.4)
+     - 0
+     - +4.4 ps (sign-off +4.3)
+     - -
+     - 0, then 0
+     - 51,871 cells (49,941 and 1,930 spare, 10 used), 9,021 um2
+     - 685
+     - 7ab4cbf, ``build/eco2/run``

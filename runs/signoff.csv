@@ -16,16 +16,16 @@ sicd,timed_endpoints,51768
 sicd,wire_length_um,446848
 sicd-eco2,bench_burst_cycles,2602
 sicd-eco2,bench_window_cycles,92043
-sicd-eco2,cell_area_um2,8969.91
+sicd-eco2,cell_area_um2,9021.36
 sicd-eco2,core_area_um2,37170.7
 sicd-eco2,die_area_um2,38457.1
 sicd-eco2,excepted_endpoints,2
 sicd-eco2,exceptions,4
-sicd-eco2,hold_slack_ns,0.001129
+sicd-eco2,hold_slack_ns,0.004261
 sicd-eco2,max_delays_ns,0.5
 sicd-eco2,period_ns,1
-sicd-eco2,power_mw,69.0537
-sicd-eco2,setup_slack_ns,0.045567
-sicd-eco2,synth_cells,46897
-sicd-eco2,timed_endpoints,51744
-sicd-eco2,wire_length_um,442926
+sicd-eco2,power_mw,43.0063
+sicd-eco2,setup_slack_ns,0.017431
+sicd-eco2,synth_cells,46913
+sicd-eco2,timed_endpoints,51772
+sicd-eco2,wire_length_um,447060

@@ -86,7 +86,7 @@ figures are those of release 1.4.
 | Window cycles | at most 364,000 | 92,043 | route 11's sign-off run (bench) |
 | Bench | bit-exact against the model, all runs within 40 s of CPU | 12 of 12 runs pass; the review run also plays kept random seeds 76, 189 and 224 | route 11's sign-off run |
 | Random campaign | bit-exact against the model; every reachable coverage bin hit (plan in `tb/README.rst`) | 800 of 800 seeds pass, the same 248,660,456 cycles as release 1.4, 144 of 144 expected bins hit | `make campaign SEEDS=1-800` on the RTL of commit 5720273 |
-| Metal-only ECO | frozen goals on the new base: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch on route 11: 9 spares used, 0, 0, 0, 0, 28 nets rerouted against the goal of 45; one spare buffer for hold; setup +11.0 ps, hold +4.4 ps at FF (flow); masks M2 to M7 and V1 to V6; its sign-off run is recorded in `runs/eco2_stage.rst` | `make eco2` at commit 7ab4cbf, `runs/eco2_stage.rst` |
+| Metal-only ECO | frozen goals on the new base: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch on route 11: 9 spares used and a spare buffer for shift hold, 0, 0, 0, 0, 33 nets rerouted against the goal of 45; setup +17.4 ps, hold +4.3 ps at FF; masks M2 to M7 and V1 to V6; SIGNOFF PASS, 29 checks, record written | `make eco2` and `signoff run signoff/sicd_eco2.toml --record` at commit 7ab4cbf, `runs/eco2_stage.rst` |
 | Gate-level runs | every run on both netlists, from all ones and three random starts | all pass | route 11's sign-off run |
 | Vt share | SLVT at most 32% of cells | SLVT 5.0% of all 51,871 cells, 5.2% of the functional cells; RVT 72.1% | route 11, `make checks`, `final.summary` |
 | Outline | die area at most 38,458 um2 (locked limit `die_area_um2`); 1.5:1, 56% utilization, fixed at RTL freeze | die 240.192 x 160.110 um (38,457 um2), core 236.952 x 156.870 um (37,171 um2) | route 11, limit and goals; `make check-floorplan` |
