@@ -42,24 +42,27 @@ clone shows a release only by the commit in this table.
        SIGNOFF PASS with ``--release``, own checks pass (release 1.4 run
        record); the ECO 2 test layout signed off on its own, not released
    * - 1.5
-     - see the release 1.5 run record
+     - a84d7cf
      - route 11
-     - ``make release`` from a fresh clone (release 1.5 run record)
+     - ``make release`` from a fresh clone, route 11 rebuilt byte for byte,
+       SIGNOFF PASS with ``--release``, own checks pass (release 1.5 run
+       record); the ECO 2 test layout on route 11 signed off on its own, not
+       released
 
 Release 1.5
 -----------
 
-Release 1.5 is the commit that first carries this section, named in the
-table above by its release run. Its layout is route 11, laid out anew from a
-changed RTL in the 1.1 outline, with route 10's pins and SRAM places and the
-spare plan of release 1.3. It draws less power, measured where the block
-spends its time. A carrier of 7.5 Mchip/s keeps the block waiting for samples
-most of the time, and a new real-rate case of the testbench, run by a second
-power configuration (``signoff/sicd_realrate.toml``), measures power there
-(route 10 power record, route 11 power record). The function at the ports is
-release 1.4's, cycle for cycle: the twelve runs are bit-exact and give the
-same burst and window cycles, and 800 random seeds pass with the same
-248,660,456 cycles and every reachable bin hit.
+Release 1.5 is commit a84d7cf; this section was first committed at 80582f4.
+Its layout is route 11, laid out anew from a changed RTL in the 1.1 outline,
+with route 10's pins and SRAM places and the spare plan of release 1.3. It
+draws less power, measured where the block spends its time. A carrier of 7.5
+Mchip/s keeps the block waiting for samples most of the time, and a new
+real-rate case of the testbench, run by a second power configuration
+(``signoff/sicd_realrate.toml``), measures power there (route 10 power
+record, route 11 power record). The function at the ports is release 1.4's,
+cycle for cycle: the twelve runs are bit-exact and give the same burst and
+window cycles, and 800 random seeds pass with the same 248,660,456 cycles and
+every reachable bin hit.
 
 The measures
 ~~~~~~~~~~~~
@@ -172,14 +175,14 @@ What changes for chip integration
      - 144 of 144 over 800 seeds, the same 248,660,456 cycles
    * - Sign-off command
      - SIGNOFF PASS with ``--release`` (31 checks)
-     - SIGNOFF PASS (30 checks, record written); the release run is in the release 1.5 run record
+     - SIGNOFF PASS (30 checks, record written); SIGNOFF PASS with ``--release`` (31 checks, record held)
    * - Run times
      - 3,009 s for the whole ``make release``
-     - about 10 minutes for the flow at eight threads, 2,200 s for the sign-off run
+     - 2,779 s for the whole ``make release`` (522 s of it the flow at eight threads)
 
 The figures of route 10 come from its release and power runs, those of
-route 11 from its sign-off run with ``--record`` and its ``--only power``
-runs (route 11 power record).
+route 11 from its sign-off run with ``--record``, its release run (release
+1.5 run record) and its ``--only power`` runs (route 11 power record).
 
 Release 1.4
 -----------

@@ -524,3 +524,13 @@ all stages.
      - 51,871 cells (49,941 and 1,930 spare, 10 used), 9,021 um2
      - 685
      - 7ab4cbf, ``build/eco2/run``
+   * - Release 1.5, ``make release`` from a fresh clone (``release_1.5.rst``)
+     - SIGNOFF PASS with ``--release``, 31 passed; own checks pass; route 11 rebuilt byte for byte
+     - +11.0 ps (sign-off +17.4)
+     - 0
+     - +4.4 ps (sign-off +4.3)
+     - 1
+     - 0, then 0
+     - 51,871 cells (49,931 and 1,940 spare), 9,021 um2
+     - 685
+     - a84d7cf, a fresh clone beside the project's folder

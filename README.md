@@ -17,7 +17,7 @@ in a row along the north edge, the two small SRAMs on the east edge, and the
 logic fills the south. Clusters of spare cells stand on an 18 um grid over
 the logic and in the channels.
 
-**Status: release 1.5 made, route 11 signed off; its release run is recorded in `runs/release_1.5.rst`.** Releases are named by commit, and the repository
+**Status: release 1.5 (commit a84d7cf, route 11) signed off; its release run from a fresh clone rebuilt route 11 byte for byte and gave SIGNOFF PASS with `--release` (`runs/release_1.5.rst`).** Releases are named by commit, and the repository
 carries no tags:
 
 | Release | Commit | Layout | Release run |
@@ -27,7 +27,7 @@ carries no tags:
 | 1.2 | 5116806 | route 9 with ECO 1 | `runs/release_1.2.rst`: route 9 SIGNOFF PASS with `--release` (31 checks), own checks pass on both layouts; the ECO configuration's `--release` run was killed for lack of memory beside route 9's and then gave SIGNOFF PASS run alone in the same clone |
 | 1.3 | 46dcc60 | route 10 | `runs/release_1.3.rst`: route 10 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass |
 | 1.4 | 61c4e50 | route 10 | `runs/release_1.4.rst`: route 10 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass; the ECO 2 test layout is recorded, not released |
-| 1.5 | named in `runs/release_1.5.rst` | route 11 | `runs/release_1.5.rst` |
+| 1.5 | a84d7cf | route 11 | `runs/release_1.5.rst`: route 11 rebuilt byte for byte, SIGNOFF PASS with `--release` (31 checks), own checks pass; the ECO 2 test layout on route 11 is recorded, not released |
 
 Release 1.5 cuts power where the block spends its time and lays the block
 out anew as route 11, in the 1.1 outline with route 10's pins and SRAM
@@ -84,7 +84,7 @@ figures are those of release 1.4.
 | ENGINES | 32 to 64, nearest 50,000 cells | 32 | `runs/first_synthesis.rst`, commit d9c3209 |
 | Burst busy cycles | at most 5,000 | 2,602 | route 11's sign-off run (bench) |
 | Window cycles | at most 364,000 | 92,043 | route 11's sign-off run (bench) |
-| Bench | bit-exact against the model, all runs within 40 s of CPU | 12 of 12 runs pass; the review run also plays kept random seeds 76, 189 and 224 | route 11's sign-off run |
+| Bench | bit-exact against the model, all runs within 40 s of CPU | 12 of 12 runs pass in 38.4 s of CPU; the review run also plays kept random seeds 76, 189 and 224 | route 11's sign-off run; CPU time from the release run at a84d7cf (`runs/release_1.5.rst`) |
 | Random campaign | bit-exact against the model; every reachable coverage bin hit (plan in `tb/README.rst`) | 800 of 800 seeds pass, the same 248,660,456 cycles as release 1.4, 144 of 144 expected bins hit | `make campaign SEEDS=1-800` on the RTL of commit 5720273 |
 | Metal-only ECO | frozen goals on the new base: 0 cells added, removed, resized and moved, nets rerouted within the estimate; every target held | test patch on route 11: 9 spares used and a spare buffer for shift hold, 0, 0, 0, 0, 33 nets rerouted against the goal of 45; setup +17.4 ps, hold +4.3 ps at FF; masks M2 to M7 and V1 to V6; SIGNOFF PASS, 29 checks, record written | `make eco2` and `signoff run signoff/sicd_eco2.toml --record` at commit 7ab4cbf, `runs/eco2_stage.rst` |
 | Gate-level runs | every run on both netlists, from all ones and three random starts | all pass | route 11's sign-off run |
@@ -99,8 +99,8 @@ figures are those of release 1.4.
 | Mutants | 85% of all and 70% of control mutants caught | 97% (29 of 30) and 90% (18 of 20) | route 11's sign-off run |
 | Clock skew, insertion | sign-off limits | 44.3 ps, 279.5 ps at SS; port registers within 20.7 ps | route 11, sign-off |
 | Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/route11/` equal to `make handoff`'s; standalone SDC within 0.001 ps on all 1,686 port endpoints | route 11 (rebuilt check, `make checks`) |
-| Own checks on bad inputs | each own check fails on its bad input | recorded with the release run (`runs/release_1.5.rst`) | route 11, `make checks-faults` |
-| Sign-off command | SIGNOFF PASS | PASS, 30 checks, with the record written; the release run is in `runs/release_1.5.rst` | `runs/signoff_route11.rst` |
+| Own checks on bad inputs | each own check fails on its bad input | every bad input fails its check (mirrored SRAM, wire above M7, untied and moved spare, shifted SDC, cut chain, cut reset, all-SLVT layout with a multicycle stall path at a 330 ps period) | route 11 rebuilt by the release run, `make checks-faults` at a84d7cf (`runs/release_1.5.rst`) |
+| Sign-off command | SIGNOFF PASS | PASS, 30 checks, with the record written; PASS with `--release`, 31 checks, record held | `runs/signoff_route11.rst` (a033e7e and 9c5fb57); release run at a84d7cf, `runs/release_1.5.rst` |
 
 ## Using it
 
@@ -192,6 +192,9 @@ Open:
   two of the surviving mutants stay uncaught (`tb/README.rst`).
 - A comment in the output stream describes the buffer flags' reset as it was
   before release 1.5 (design review R66).
+- The bench's twelve runs took 38.4 s of CPU of the 40 s budget in the
+  release 1.5 run, so about one and a half seconds remain for more kept seeds
+  (`runs/release_1.5.rst`).
 - The flow's own power estimate at global routing was not used to judge the
   measures; each attempt was judged on the sign-off command's power check of
   its routed layout.
