@@ -37,3 +37,11 @@ TEST_COMMANDS = gatesyn laypnr eqcheck
 
 # Four-state run on one thread, its build kept in a cache: $(call SIM_FOUR_STATE,CACHE_DIR,FILE_LIST,TOP,DEFINES)
 SIM_FOUR_STATE = $(SIM) --threads 1 --cache $(1) -f $(2) --top $(3) $(foreach define,$(4),-D $(define))
+
+# Netlist run of the testbench for activity, with more tops beside it (a dump
+# module): $(call SIM_GATES_ACTIVITY,TOPS,FILE_LIST,MODULE). MODULE runs in two
+# states from random flop values. In four states the SRAM models' X (before a
+# word is written and read) reaches scan_out through the data flops at the
+# ends of the chains, and the testbench fails on it. One thread ran faster
+# than four.
+SIM_GATES_ACTIVITY = $(SIM) -nospecify --threads 1 --two-state=random:1 --two-state-module $(3) $(foreach top,$(1),--top $(top)) -f $(2)
