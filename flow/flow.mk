@@ -146,6 +146,44 @@ $(FLOW_RUN)/global_route.def: $(FLOW_RUN)/global_route.stamp
 	@awk '/^Total / {overflow = $$NF} /GRT-9010/ && match($$0, /by [0-9]+ tracks/) {overflow = substr($$0, RSTART + 3, RLENGTH - 10)} END {print "overflow", overflow}' $(FLOW_RUN)/global_route.log >> $(FLOW_RUN)/global_route.summary
 	@cat $(FLOW_RUN)/global_route.summary
 
+# Power estimate at global routing, on the activity of one testbench run
+# (POWER_TEST=realrate for the real-rate run) of the global-route netlist,
+# with the SRAM estimates of the limits added. It reads the database that
+# make global_route left and never starts the layout stages itself.
+POWER_TEST  ?= workload
+POWER_SCOPE ?= sicd_tb/dut
+POWER_MIN_ANNOTATED_PCT ?= 90
+POWER_BUILD := $(FLOW_BUILD)/power_$(POWER_TEST)
+POWER_SUMMARY := $(FLOW_RUN)/power_estimate_$(POWER_TEST).summary
+POWER_MACRO_MW := $(shell python3 -c 'import tomllib; print(" ".join(f"{cell} {mw}" for cell, mw in tomllib.load(open("signoff/sicd.limits.toml", "rb"))["power"]["macro_mw"].items()))' 2>/dev/null)
+
+.PHONY: power-estimate
+
+$(FLOW_RUN)/global_route.odb:
+	@echo "power-estimate: no $@, run make global_route first"; exit 1
+
+# The raw dump holds the nets alone and is removed once the pins have their
+# signals, since the workload run's dump takes several gigabytes.
+$(POWER_BUILD)/activity.vcd: $(FLOW_RUN)/global_route.odb tb/sicd_tb.sv tb/models/*.v tests/cases/$(POWER_TEST)/*.hex flow/activity_dump.sv flow/vcd_pins.py
+	rm -rf $(POWER_BUILD)
+	@mkdir -p $(POWER_BUILD)
+	$(call timed,power_netlist_$(POWER_TEST),FLOW_RUN=$(FLOW_RUN) POWER_NETLIST=$(POWER_BUILD)/global_route.v $(PNR) flow/power_netlist.tcl)
+	python3 checks/netlist_sim.py $(POWER_BUILD)/global_route.v tb/sicd_tb.sv $(POWER_BUILD)
+	echo $(abspath flow/activity_dump.sv) >> $(POWER_BUILD)/files.f
+	$(call timed,power_sim_$(POWER_TEST),$(call SIM_GATES_ACTIVITY,sicd_tb activity_dump,$(POWER_BUILD)/files.f,sicd) \
+	  +test=$(POWER_TEST) +period_ns=1 +activity_vcd=$(POWER_BUILD)/nets.vcd)
+	@grep -h "^BENCH PASS" $(FLOW_RUN)/power_sim_$(POWER_TEST).log || { echo "power-estimate: the $(POWER_TEST) run did not end with BENCH PASS"; exit 1; }
+	python3 flow/vcd_pins.py $(POWER_BUILD)/global_route.v $(POWER_SCOPE) $(POWER_BUILD)/nets.vcd $@.new
+	rm $(POWER_BUILD)/nets.vcd
+	mv $@.new $@
+
+power-estimate: $(POWER_BUILD)/activity.vcd
+	@rm -f $(POWER_SUMMARY)
+	$(call timed,power_estimate_$(POWER_TEST),FLOW_RUN=$(FLOW_RUN) FLOW_SDC=$(FUNC_SDC) POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_MACRO_MW="$(POWER_MACRO_MW)" POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) POWER_SUMMARY=$(POWER_SUMMARY) $(PNR) flow/power_estimate.tcl)
+	@cat $(FLOW_RUN)/reports/power_estimate_$(POWER_TEST).rpt
+	@cat $(POWER_SUMMARY)
+
 # Detailed routing
 route: $(FLOW_RUN)/detail_route.def
 
