@@ -124,12 +124,42 @@ Leakage weighs less at TT (1.34 mW on route 11 against 1.69 at SS), so the
 RVT recovery saves less there, and the logic's power at the real rate falls
 16.5% at TT against 22.6% at SS. The target is set at SS.
 
+Flow estimate at global routing
+-------------------------------
+
+After release 1.5 the flow gained its own power estimate (``make
+power-estimate``, commit c369ae7). It runs the testbench on the netlist of
+the global-route database, gives each cell pin its net's activity, and reads
+the layout tool's power report at SS on the estimated wires, with the limits'
+SRAM estimates added. It was run at commit c369ae7 on route 11's global-route
+database, rebuilt at eight threads byte for byte equal to the release 1.5
+run's (``global_route.odb`` and ``global_route.def``), against the ``--only
+power`` runs above:
+
+==========================  ============  ============  ============  ============
+SS (mW)                     Workload,     Workload,     Real rate,    Real rate,
+                            estimate      sign-off      estimate      sign-off
+==========================  ============  ============  ============  ============
+Total                       43.34         43.01         34.42         34.28
+SRAM views and estimates    31.12         31.12         29.17         29.17
+Logic                       12.22         11.89         5.24          5.11
+Leakage                     1.64          1.64          1.69          1.69
+==========================  ============  ============  ============  ============
+
+Both runs passed the testbench on the netlist, and 224,270 of 224,465 pins
+(99.91%) took activity from the dump; the 195 left are on port bits and
+constants. The estimate reads the logic 2.6 to 2.8% above the sign-off
+figure of the routed layout, which has the extracted wires, the tree's final
+buffers and the ECO stage's changes. The workload run took 4,684 s of
+netlist simulation and 1,038 s for the estimate (1,033 s of it reading the
+8 GB dump), the real-rate run 3,624 s and 838 s, each on one thread.
+
 What was not run
 ----------------
 
-The flow's own power estimate at global routing was not used to judge the
-attempts, which were judged on the sign-off command's power check of each
-routed layout. Each attempt is one layout, so the share of a change in a
+The flow's own power estimate at global routing did not exist when the
+attempts were made, and was not used to judge them; they were judged on the
+sign-off command's power check of each routed layout. Each attempt is one layout, so the share of a change in a
 figure that comes from placement and tree noise rather than from the
 measures is not known. The tree's size alone moved from 537 to 883 buffers
 between layouts with the same gates.

@@ -124,7 +124,9 @@ stages run with `make synth`, `make place`, `make route`, `make eco` (timing
 on the extracted routed design and repair of what fails), `make final`,
 `make handoff`, `make checks`, `make checks-faults` (each own check on a bad
 input) and `make release` (the sign-off run with the release bars and the own
-checks).
+checks). `make power-estimate` (with `POWER_TEST=realrate` for the real-rate
+case) estimates the power at SS on the global-route database left by `make
+global_route`, from a netlist run of the testbench.
 
 The sign-off command `signoff` must be on the path, and only its SIGNOFF PASS
 counts as signed off. The synthesis, layout, simulation and equivalence tools,
@@ -195,9 +197,13 @@ Open:
 - The bench's twelve runs took 38.4 s of CPU of the 40 s budget in the
   release 1.5 run, so about one and a half seconds remain for more kept seeds
   (`runs/release_1.5.rst`).
-- The flow's own power estimate at global routing was not used to judge the
-  measures; each attempt was judged on the sign-off command's power check of
-  its routed layout.
+- The flow's own power estimate at global routing came after release 1.5
+  and was not used to judge its measures; each attempt was judged on the
+  sign-off command's power check of its routed layout. On route 11 the
+  estimate reads 43.34 mW on the workload and 34.42 mW at the real rate
+  against sign-off's 43.01 and 34.28, the logic 2.6 to 2.8% high
+  (`runs/power_route11.rst`, commit c369ae7). A netlist run of the workload
+  and its estimate take about 95 minutes on one thread.
 
 The design's known limitations are listed in the specification, section Known
 limitations.
