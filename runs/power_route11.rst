@@ -153,6 +153,11 @@ figure of the routed layout, which has the extracted wires, the tree's final
 buffers and the ECO stage's changes. The workload run took 4,684 s of
 netlist simulation and 1,038 s for the estimate (1,033 s of it reading the
 8 GB dump), the real-rate run 3,624 s and 838 s, each on one thread.
+Run on the configuration case with ``POWER_MIN_ANNOTATED_PCT=100``, a bar
+that the 195 port-bit and constant pins cannot meet, the estimate stopped
+with an error and wrote no summary (``make`` exit 2)::
+
+    Error: power_estimate.tcl, 36 power_estimate: the dump under sicd_tb/dut gives 224270 of 224465 pins their activity (99.9%, at least 100% needed)
 
 What was not run
 ----------------
