@@ -28,6 +28,7 @@
   "rtl/desp_soft.v",
   "rtl/desp_top.v",
   "rtl/desp_window.v",
+  "rtl/list_map.v",
   "rtl/out_stream.v",
   "rtl/renc_ram.v",
   "rtl/renc_rx.v",

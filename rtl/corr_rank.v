@@ -2,7 +2,7 @@
 // After each pass we shift the engines' energies out of the chain, one lag a
 // cycle, and the lags of the whole search arrive in ascending order. A lag is
 // judged as the second lag after it arrives, against its four neighbours, the
-// threshold and the decoded-lag list, and a peak is then inserted into a table
+// threshold and the decoded-lag map, and a peak is then inserted into a table
 // of eight kept strongest first.
 
 module corr_rank #(
@@ -17,8 +17,9 @@ module corr_rank #(
     input  wire [10:0]      list_base,
     input  wire [19:0]      cfg_threshold,
 
-    input  wire [31:0]      list_valid,
-    input  wire [32*14-1:0] list_position,
+    output wire             map_read,
+    output wire [6:0]       map_word,
+    input  wire [63:0]      map_data,
 
     input  wire             chain_ready,
     input  wire [19:0]      chain_head,
@@ -82,8 +83,8 @@ module corr_rank #(
       .gated_clk  (count_clk)
   );
 
-  // The list holds positions rather than lags, so that one position beside
-  // the lag serves the entries of both windows. The position of lag L is
+  // The map is kept by position rather than by lag, so that one position
+  // beside the lag serves the lags of both windows. The position of lag L is
   // (8 list_base + L) mod 16,384, and a lag of the previous window keeps its
   // position, which is its lag less A in this window.
   always @(posedge count_clk) begin
@@ -102,14 +103,18 @@ module corr_rank #(
   end
 
   // arrival
-  // Each lag is compared with every listed position here, and the centre flag
-  // says whether the lag two before it lies in the accepted range.
+  // Each lag takes its bit of the decoded-lag map here, and the centre flag
+  // says whether the lag two before it lies in the accepted range. The map
+  // word of the next lag is read at the start of each pass and as the lags
+  // cross into the next word, and the RAM holds it on its output until then.
   reg        arrived;
   reg [19:0] arrived_energy;
   reg        arrived_centre;
   reg        arrived_listed;
-  reg [31:0] listed_match;
   wire       arrival_clk;
+
+  assign map_read = chain_ready | (chain_shift & (position[5:0] == 6'd63));
+  assign map_word = position[12:6] + {6'd0, chain_shift};
 
   always @(posedge clk) begin
     if (rst | restart) begin
@@ -126,16 +131,10 @@ module corr_rank #(
       .gated_clk  (arrival_clk)
   );
 
-  always @* begin
-    for (slot = 0; slot < 32; slot = slot + 1) begin
-      listed_match[slot] = list_valid[slot] & (list_position[14*slot +: 14] == position);
-    end
-  end
-
   always @(posedge arrival_clk) begin
     arrived_energy <= chain_head;
     arrived_centre <= (lag >= CENTRE_LOW) & (lag <= CENTRE_HIGH);
-    arrived_listed <= |listed_match;
+    arrived_listed <= map_data[position[5:0]];
   end
 
   // five-lag window
@@ -315,8 +314,7 @@ module corr_rank #(
   a_search_drained: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       finish[4] |-> !arrived && !candidate && !placing);
 
-  // The kept peaks are a sorted prefix of the table, apart from each other
-  // and clear of every listed lag.
+  // The kept peaks are a sorted prefix of the table and apart from each other.
   a_ahead_prefix: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
       placing |-> (placing_ahead & (placing_ahead + 8'd1)) == 8'd0);
 
@@ -331,11 +329,6 @@ module corr_rank #(
         a_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
             kept[other] |-> kept_lag[entry] > kept_lag[other] + 14'd2 || kept_lag[other] > kept_lag[entry] + 14'd2);
       end
-    end
-    for (entry = 0; entry < 32; entry = entry + 1) begin : g_listed
-      a_clear_of_list: assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart)
-          insert && list_valid[entry]
-          |-> list_position[14*entry +: 14] - {list_base + candidate_lag[13:3], candidate_lag[2:0]} + 14'd2 > 14'd4);
     end
   endgenerate
 

@@ -35,7 +35,8 @@ module out_stream (
     input  wire [63:0]  status_beat1,
     output wire         status_taken,
 
-    output reg          packet_sent
+    output reg          packet_sent,
+    output reg  [4:0]   packet_epoch
 );
 
   localparam [1:0] IDLE = 2'd0;
@@ -289,11 +290,20 @@ module out_stream (
     end
   end
 
+  // packets sent
+  // A soft packet counts when its last word is taken, with the epoch of the
+  // header taken before it. An aborted header counts as no packet.
+  always @(posedge clk) begin
+    if (soft_tvalid & soft_tready & soft_tuser[1] & ~soft_tuser[0]) begin
+      packet_epoch <= soft_tdata[7:3];
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       packet_sent <= 1'b0;
     end else begin
-      packet_sent <= soft_tvalid & soft_tready & soft_tlast & ~soft_tuser[0];
+      packet_sent <= soft_tvalid & soft_tready & soft_tlast & ~soft_tuser[0] & ~soft_tuser[1];
     end
   end
 

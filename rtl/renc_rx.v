@@ -1,7 +1,8 @@
 // Re-encoded packet receiver and queue.
-// A packet is taken when its header names a tag of the current iteration that
-// has not yet returned, while the sequencer still waits for the decoder, and
-// it ends with TLAST on its ninth word. Its eight data words go to the tag's
+// A packet is taken when its header names a tag of the current iteration whose
+// soft packet the decoder has taken and that has not yet returned, while the
+// sequencer still waits for the decoder, and it ends with TLAST on its ninth
+// word. Its eight data words go to the tag's
 // slot of the queue RAM as they arrive, and every other packet is dropped and
 // counted once. The receiver's write wins the RAM and the canceller repeats
 // its read.
@@ -18,7 +19,7 @@ module renc_rx (
 
     input  wire        tags_issue,
     input  wire [4:0]  epoch,
-    input  wire [3:0]  tag_count,
+    input  wire [3:0]  sent_count,
     input  wire        wait_open,
 
     output reg         tag_return,
@@ -77,7 +78,9 @@ module renc_rx (
 
   wire header = word_index == 4'd0;
   wire [2:0] header_index = word_data[2:0];
-  wire tag_known = (word_data[7:3] == epoch) & ({1'b0, header_index} < tag_count);
+  // The iteration's soft packets leave in index order, so an index below the
+  // count of packets sent names one that the decoder has taken whole.
+  wire tag_known = (word_data[7:3] == epoch) & ({1'b0, header_index} < sent_count);
   wire header_ok = wait_open & tag_known & (tags_issue | ~returned[header_index]);
   wire data_word = ~header & (word_index != 4'd9);
   wire accept = word_valid & word_last & (word_index == 4'd8) & ~dropped & wait_open & ~tags_issue;

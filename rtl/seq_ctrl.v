@@ -25,8 +25,10 @@ module seq_ctrl (
     input  wire [3:0]       peak_count,
     input  wire [8*14-1:0]  peak_lag,
     input  wire [8*20-1:0]  peak_energy,
-    output reg  [31:0]      list_valid,
-    output wire [32*14-1:0] list_lag,
+    output wire             list_start,
+    output wire             list_skip,
+    output wire             list_insert,
+    output wire [13:0]      list_position,
 
     output reg              desp_start,
     output reg              desp_abort,
@@ -43,6 +45,7 @@ module seq_ctrl (
     output reg              half_abort,
 
     input  wire             packet_sent,
+    input  wire [4:0]       packet_epoch,
     output reg              status_request,
     output wire [63:0]      status_beat0,
     output wire [63:0]      status_beat1,
@@ -60,6 +63,7 @@ module seq_ctrl (
     output reg              tags_issue,
     output reg  [4:0]       epoch,
     output reg  [3:0]       tag_count,
+    output reg  [3:0]       sent_count,
     output reg              wait_open,
     input  wire             tag_return,
     input  wire [2:0]       return_index,
@@ -70,6 +74,10 @@ module seq_ctrl (
 );
 
   localparam [10:0] ADVANCE_WORDS = 11'd683;
+
+  // Tags are issued at least this many cycles apart, so that 32 epochs span
+  // more than the decoder's bound of 700,000 cycles (see the tag issue below).
+  localparam [14:0] ISSUE_SPACING = 15'd23334;
 
   localparam [3:0] IDLE = 4'd0;
   localparam [3:0] SEARCH = 4'd1;
@@ -106,7 +114,6 @@ module seq_ctrl (
   reg        next_half;
   reg [7:0]  despread_mask;
   reg [7:0]  reestimated_mask;
-  reg [3:0]  sent_count;
   reg        timer_run;
   reg [19:0] timer;
   reg [1:0]  close_wait;
@@ -148,7 +155,8 @@ module seq_ctrl (
   wire window_start = window_due & (ready_number == next_number);
   wire window_skip = window_due & (ready_number != next_number);
   wire no_peaks = (state == SEARCH) & rank_done & (peak_count == 4'd0);
-  wire issue_now = (state == TAGS) & ~overrun;
+  wire issue_allowed;
+  wire issue_now = (state == TAGS) & ~overrun & issue_allowed;
 
   wire desp_launch = (state == RUN) & ~overrun & ~desp_active & (desp_next != tag_count) &
                      half_free[next_half];
@@ -191,7 +199,9 @@ module seq_ctrl (
           end
         end
         TAGS: begin
-          state <= RUN;
+          if (issue_now) begin
+            state <= RUN;
+          end
         end
         RUN: begin
           if (wait_done) begin
@@ -359,6 +369,36 @@ module seq_ctrl (
     end
   end
 
+  // tag issue spacing
+  // An answer comes back within 700,000 cycles of its packet's last beat, and
+  // that beat is taken before the second tag issue after its own, because
+  // the next window's status packet cannot pass it in the output stream. With
+  // issues 23,334 cycles apart, 30 more issues take over 700,000 cycles, so
+  // the epoch of any answer still due differs from the current one. At 32
+  // engines a search alone takes longer, so the wait only acts at 40 engines
+  // and more.
+  reg [14:0] issue_gap;
+  wire       gap_clk;
+
+  assign issue_allowed = issue_gap == ISSUE_SPACING;
+
+  clock_gate u_gap_gate (
+      .clk        (clk),
+      .enable     (issue_now | ~issue_allowed | rst),
+      .test_enable(scan_en),
+      .gated_clk  (gap_clk)
+  );
+
+  always @(posedge gap_clk) begin
+    if (rst) begin
+      issue_gap <= ISSUE_SPACING;
+    end else if (issue_now) begin
+      issue_gap <= 15'd1;
+    end else begin
+      issue_gap <= issue_gap + 15'd1;
+    end
+  end
+
   // despread
   assign half_start = desp_launch;
   assign start_select = next_half;
@@ -417,8 +457,11 @@ module seq_ctrl (
   // decoder wait
   // The time-out counts from the cycle after the last beat of the last soft
   // packet. Returns accepted just before the wait closes are still on their
-  // way from the receiver for two cycles, so we wait for them.
-  wire timer_start = (state == RUN) & packet_sent & (sent_count + 4'd1 == tag_count);
+  // way from the receiver for two cycles, so we wait for them. A packet of
+  // the window before can still leave the port after the tags are issued,
+  // so only packets of the current epoch count.
+  wire own_sent = packet_sent & (packet_epoch == epoch);
+  wire timer_start = (state == RUN) & own_sent & (sent_count + 4'd1 == tag_count);
   wire timer_step = timer_run & (timer < cfg_timeout);
   wire timer_clk;
 
@@ -446,7 +489,7 @@ module seq_ctrl (
     end else begin
       if (issue_now) begin
         sent_count <= 4'd0;
-      end else if (packet_sent) begin
+      end else if (own_sent) begin
         sent_count <= sent_count + 4'd1;
       end
       if (issue_now | overrun) begin
@@ -543,71 +586,13 @@ module seq_ctrl (
   end
 
   // decoded-lag list
-  // A new lag shifts in at entry 0, so the valid entries are always entries 0
-  // up, the current window's ahead of the previous one's, and a window start
-  // drops the previous ones from the far end. The rank compares every entry
-  // with every lag, so the order of the entries changes nothing. Every shift
-  // inverts the lags that move on, which saves an inverter behind each of the
-  // kit's flops, so the odd entries hold their lag inverted.
-  // Each lag is kept as its position, (8 list_base + lag) mod 16,384, which
-  // stays the same when the next window starts, and is its lag less A there.
-  // The rank then compares every entry with one position, whichever window the
-  // entry came from.
-  reg  [31:0] list_previous;
-
-  wire list_full = list_valid[31];
-  wire list_insert = sub_finish & ~list_full;
-  wire [13:0] list_position = {list_base + canc_lag[13:3], canc_lag[2:0]};
-
-  wire flags_clk;
-
-  clock_gate u_flags_gate (
-      .clk        (clk),
-      .enable     (window_due | list_insert | rst),
-      .test_enable(scan_en),
-      .gated_clk  (flags_clk)
-  );
-
-  // A skip empties the list, because the lags of the window before the
-  // skipped one lie 2A back and could otherwise match a new burst.
-  always @(posedge flags_clk) begin
-    if (rst | window_skip) begin
-      list_valid <= 32'd0;
-      list_previous <= 32'd0;
-    end else if (window_start) begin
-      list_valid <= list_valid & ~list_previous;
-      list_previous <= 32'hffffffff;
-    end else begin
-      list_valid <= {list_valid[30:0], 1'b1};
-      list_previous <= {list_previous[30:0], 1'b0};
-    end
-  end
-
-  reg  [32*14-1:0] list_entries;
-  wire             list_clk;
-
-  clock_gate u_list_gate (
-      .clk        (clk),
-      .enable     (list_insert | rst),
-      .test_enable(scan_en),
-      .gated_clk  (list_clk)
-  );
-
-  always @(posedge list_clk) begin
-    list_entries <= {~list_entries[31*14-1:0], list_position};
-  end
-
-  genvar entry;
-
-  generate
-    for (entry = 0; entry < 32; entry = entry + 1) begin : g_list
-      if (entry % 2 == 1) begin : g_inverted
-        assign list_lag[14*entry +: 14] = ~list_entries[14*entry +: 14];
-      end else begin : g_plain
-        assign list_lag[14*entry +: 14] = list_entries[14*entry +: 14];
-      end
-    end
-  endgenerate
+  // The list is a map of positions, (8 list_base + lag) mod 8,192, which stay
+  // the same when the next window starts, where they stand at the lag less A.
+  // The map takes the lag of every burst that is subtracted to the end.
+  assign list_start = window_start;
+  assign list_skip = window_skip;
+  assign list_insert = sub_finish;
+  assign list_position = {list_base + canc_lag[13:3], canc_lag[2:0]};
 
   // status counts
   reg [3:0] returned_count;
@@ -623,11 +608,20 @@ module seq_ctrl (
   wire [3:0] skipped_tags = tag_count - returned_count;
   wire [8:0] skipped_sum = {1'b0, skipped_count} + {5'd0, skipped_tags};
 
+  // A failed packet accepted in the cycle of an overrun returns after the
+  // sequencer has left its active states, and still counts in this window.
+  always @(posedge clk) begin
+    if (rst | window_due) begin
+      failed_count <= 8'd0;
+    end else if (tag_return & ~return_good) begin
+      failed_count <= inc8(failed_count);
+    end
+  end
+
   always @(posedge clk) begin
     if (rst | window_due) begin
       despread_count <= 8'd0;
       subtracted_count <= 8'd0;
-      failed_count <= 8'd0;
       skipped_count <= 8'd0;
       overrun_flag <= window_skip & ~rst;
       limit_flag <= 1'b0;
@@ -637,9 +631,6 @@ module seq_ctrl (
       end
       if (sub_finish) begin
         subtracted_count <= inc8(subtracted_count);
-      end
-      if (tag_return & ~return_good) begin
-        failed_count <= inc8(failed_count);
       end
       if ((state == REESTIMATE) & reest_idle) begin
         skipped_count <= skipped_sum[8] ? 8'hff : skipped_sum[7:0];

@@ -296,8 +296,9 @@ module sicd #(
   wire [3:0]       peak_count;
   wire [8*14-1:0]  peak_lag;
   wire [8*20-1:0]  peak_energy;
-  wire [31:0]      list_valid;
-  wire [32*14-1:0] list_lag;
+  wire             map_read;
+  wire [6:0]       map_word;
+  wire [63:0]      soft_ram_rdata;
 
   corr_search #(
       .ENGINES(ENGINES)
@@ -311,8 +312,9 @@ module sicd #(
       .list_base    (list_base),
       .cfg_pre_code (cfg_pre_code),
       .cfg_threshold(cfg_threshold),
-      .list_valid   (list_valid),
-      .list_lag     (list_lag),
+      .map_read     (map_read),
+      .map_word     (map_word),
+      .map_data     (soft_ram_rdata),
       .corr_req     (corr_req),
       .corr_addr    (corr_addr),
       .corr_stall   (corr_stall),
@@ -421,6 +423,12 @@ module sicd #(
   wire        half_abort;
   wire [61:0] half_header;
   wire        packet_sent;
+  wire [4:0]  packet_epoch;
+  wire [3:0]  sent_count;
+  wire        list_start;
+  wire        list_skip;
+  wire        list_insert;
+  wire [13:0] list_position;
   wire        status_request;
   wire [63:0] status_beat0;
   wire [63:0] status_beat1;
@@ -451,8 +459,10 @@ module sicd #(
       .peak_count     (peak_count),
       .peak_lag       (peak_lag),
       .peak_energy    (peak_energy),
-      .list_valid     (list_valid),
-      .list_lag       (list_lag),
+      .list_start     (list_start),
+      .list_skip      (list_skip),
+      .list_insert    (list_insert),
+      .list_position  (list_position),
       .desp_start     (desp_start),
       .desp_abort     (desp_abort),
       .desp_lag       (desp_lag),
@@ -466,6 +476,7 @@ module sicd #(
       .half_done      (half_done),
       .half_abort     (half_abort),
       .packet_sent    (packet_sent),
+      .packet_epoch   (packet_epoch),
       .status_request (status_request),
       .status_beat0   (status_beat0),
       .status_beat1   (status_beat1),
@@ -481,6 +492,7 @@ module sicd #(
       .tags_issue     (tags_issue),
       .epoch          (epoch),
       .tag_count      (tag_count),
+      .sent_count     (sent_count),
       .wait_open      (wait_open),
       .tag_return     (tag_return),
       .return_index   (return_index),
@@ -503,7 +515,29 @@ module sicd #(
   wire         soft_ram_we;
   wire [7:0]   soft_ram_addr;
   wire [63:0]  soft_ram_wdata;
-  wire [63:0]  soft_ram_rdata;
+  wire         map_ce;
+  wire         map_we;
+  wire [7:0]   map_addr;
+  wire [63:0]  map_wdata;
+  wire         map_clearing;
+
+  list_map u_list (
+      .clk            (clk),
+      .rst            (rst_ctrl),
+      .window_start   (list_start),
+      .window_skip    (list_skip),
+      .list_base      (list_base),
+      .insert         (list_insert),
+      .insert_position(list_position),
+      .rank_read      (map_read),
+      .rank_word      (map_word),
+      .clearing       (map_clearing),
+      .map_ce         (map_ce),
+      .map_we         (map_we),
+      .map_addr       (map_addr),
+      .map_wdata      (map_wdata),
+      .map_rdata      (soft_ram_rdata)
+  );
 
   soft_buf u_soft (
       .clk           (clk),
@@ -527,6 +561,10 @@ module sicd #(
       .rd_addr       (out_rd_addr),
       .rd_gnt        (out_rd_gnt),
       .rd_data       (out_rd_data),
+      .map_ce        (map_ce),
+      .map_we        (map_we),
+      .map_addr      (map_addr),
+      .map_wdata     (map_wdata),
       .ram_ce        (soft_ram_ce),
       .ram_we        (soft_ram_we),
       .ram_addr      (soft_ram_addr),
@@ -566,7 +604,8 @@ module sicd #(
       .status_beat0  (status_beat0),
       .status_beat1  (status_beat1),
       .status_taken  (status_taken),
-      .packet_sent   (packet_sent)
+      .packet_sent   (packet_sent),
+      .packet_epoch  (packet_epoch)
   );
 
   // re-encoded queue
@@ -586,7 +625,7 @@ module sicd #(
       .renc_tready (renc_tready),
       .tags_issue  (tags_issue),
       .epoch       (epoch),
-      .tag_count   (tag_count),
+      .sent_count  (sent_count),
       .wait_open   (wait_open),
       .tag_return  (tag_return),
       .return_index(return_index),

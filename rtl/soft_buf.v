@@ -2,7 +2,9 @@
 // The RAM holds two halves of 128 words, one burst each, written by the
 // despreader and read by the output stream. Each half is free, being written
 // or full, and keeps the header of its burst in registers. The despreader's
-// write wins a shared cycle and the output stream repeats its read.
+// write wins a shared cycle and the output stream repeats its read. The
+// decoded-lag map uses the words that the halves leave free, and only while
+// neither the despreader nor the output stream uses the RAM.
 
 module soft_buf (
     input  wire         clk,
@@ -30,6 +32,11 @@ module soft_buf (
     input  wire [7:0]   rd_addr,
     output wire         rd_gnt,
     output wire [63:0]  rd_data,
+
+    input  wire         map_ce,
+    input  wire         map_we,
+    input  wire [7:0]   map_addr,
+    input  wire [63:0]  map_wdata,
 
     output wire         ram_ce,
     output wire         ram_we,
@@ -118,10 +125,10 @@ module soft_buf (
   endgenerate
 
   // RAM port
-  assign ram_ce = soft_we | rd_req;
-  assign ram_we = soft_we;
-  assign ram_addr = soft_we ? soft_waddr : rd_addr;
-  assign ram_wdata = soft_wdata;
+  assign ram_ce = soft_we | rd_req | map_ce;
+  assign ram_we = soft_we | (~rd_req & map_we);
+  assign ram_addr = soft_we ? soft_waddr : rd_req ? rd_addr : map_addr;
+  assign ram_wdata = soft_we ? soft_wdata : map_wdata;
   assign rd_gnt = rd_req & ~soft_we;
   assign rd_data = ram_rdata;
 
@@ -131,6 +138,8 @@ module soft_buf (
       soft_we |-> ((soft_waddr[7] ? state_1 : state_0) == WRITING));
   a_read_half: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       rd_gnt |-> ((rd_addr[7] ? state_1 : state_0) == FULL));
+  a_map_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      map_ce |-> ~soft_we & ~rd_req);
   a_start_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       half_start |-> ((start_select ? state_1 : state_0) == FREE));
 
