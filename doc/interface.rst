@@ -179,8 +179,9 @@ as it arrives.
 The first configuration beat after reset or after a beat with smp_tlast = 1
 starts a packet and clears the complete flag. smp_tlast on beat 9 sets it. A
 packet that ends with smp_tlast on beat 0 to 8, or that has more than ten beats,
-leaves the flag clear and adds one to the configuration error count. Beats after
-the tenth write nothing.
+leaves the flag clear and adds one to the configuration error count. A packet of
+more than ten beats is counted at its eleventh beat, and beats after the tenth
+write nothing.
 
 Soft-decision stream
 --------------------
@@ -285,7 +286,9 @@ without a status packet while the numbers still look consecutive.
      - 0
    * - 0
      - 51:44
-     - tags skipped at the decoder time-out
+     - tags skipped at the decoder time-out, counted when the iteration's
+       subtraction phase starts, so an overrun before then counts none of that
+       iteration's tags
      - 0
    * - 0
      - 52
@@ -294,7 +297,9 @@ without a status packet while the numbers still look consecutive.
    * - 0
      - 53
      - the window ended because its iteration count reached the limit, whether
-       or not the last iteration subtracted anything
+       or not the last iteration subtracted anything. The flag is set when that
+       iteration's subtraction phase ends, so it is 0 when the iteration's
+       search finds no peak and when the window is overrun.
      - 0
    * - 0
      - 63:54
@@ -321,6 +326,17 @@ without a status packet while the numbers still look consecutive.
      - 0
      - 0
 
+Each dropped packet and each length error is counted once in beat 1, in the
+first status packet whose beat 1 enters the output buffer at least two edges
+after the edge that takes the word or beat that makes it a drop or an error.
+That is the re-encoded word with renc_tlast or a tenth word, or the
+configuration beat with smp_tlast or an eleventh beat. The output buffer is the
+two-entry buffer in front of the output register, and while soft_tready stays
+high, beat 1 enters it two edges before the edge that takes it from the port.
+For example, with soft_tready high, a packet dropped at a word taken at edge P
+is counted in a status packet whose beat 1 is taken at edge P + 4, and one
+dropped at edge P + 1 in the next status packet.
+
 The counts of beat 0 saturate at their largest value. A burst's busy cycles are
 the cycles of its despread, its re-estimation and its subtraction, stalls
 included, each counted from the cycle the sequencer starts it to the cycle it
@@ -334,8 +350,8 @@ Re-encoded stream
 
 A re-encoded packet has a header word and eight data words, renc_tlast on the
 ninth. The header carries the tag in bits 7:0 and the CRC result in bit 8 (1 for
-a good CRC). Data word j carries data symbols 16j to 16j + 15, symbol 16j + u
-with its I bit in bit 2u and its Q bit in bit 2u + 1.
+a good CRC), and its bits 31:9 are ignored. Data word j carries data symbols 16j
+to 16j + 15, symbol 16j + u with its I bit in bit 2u and its Q bit in bit 2u + 1.
 
 A packet is accepted when its header names a tag of the current iteration
 (epoch equal to the current epoch and index below the number of tags issued)
@@ -392,8 +408,11 @@ follows, or the order is free and changes no output.
      - The earlier window is skipped and reported by its own status packet (see
        Soft-decision stream). Only the newest window is started.
    * - Re-encoded packet and the decoder time-out
-     - At the edge where the time-out count reaches decoder_timeout the wait
-       closes. A packet whose ninth word has not been accepted by then is
+     - Let T be the edge that takes the last beat of the iteration's last soft
+       packet. The time-out count becomes 1 at edge T + 1, and the wait closes
+       at the edge where it reaches decoder_timeout, T + decoder_timeout (T + 1
+       when decoder_timeout is 0). A packet for a tag still out is accepted
+       when its ninth word is taken at that edge or earlier. A later one is
        dropped, and its tag is skipped.
    * - Two re-encoded packets for one tag
      - The first to complete is taken. Any later one is a duplicate and is
