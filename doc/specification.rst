@@ -323,7 +323,8 @@ the timing loop an accumulator Acc in 1/256 of an eighth of a chip, limited to
     Acc = limit( Acc - rnd(e_t[m-3], timing_kt), -1,024, 1,023 )
 
 Before symbol 4, P is set to the acquired phase P_0 (below) and F stays 0.
-Before symbol m, for m >= 7, the carrier error of symbol m - 3 is applied::
+Before symbol m, for m >= 7, the carrier error of symbol m - 3 is applied, to F
+first, so that P adds the new F::
 
     F   = sat16( F + rnd(e_c[m-3], carrier_kf) )
     P   = ( P + F + rnd(e_c[m-3], carrier_kp) ) mod 65,536
@@ -530,6 +531,8 @@ If the next window becomes ready before the current one has ended, the sequencer
 ends the current window at once. A despread in progress closes its soft packet
 with the abort flag, a re-estimation stops, a subtraction stops at the next word
 after draining its write pipeline, and the status packet reports the overrun.
+A subtraction stopped this way is not counted in bursts subtracted, and its lag
+does not enter the decoded-lag list.
 The new window then starts as usual, after any windows that became ready in the
 meantime have been reported as skipped (Window). The writer would otherwise
 overwrite samples that the canceller is still changing.
