@@ -240,14 +240,30 @@ after every soft-decision packet of that window. Windows are numbered from 0
 after reset, one number for each window-ready (wrapping after 65,535), and
 every window gets exactly one status packet, in window order.
 
-The sequencer starts a window only when it is idle, that is once the soft
-buffer has been emptied and the status packet of the window before has entered
-the output buffer. If more than one window has become ready by then, only the
-newest is searched. This takes a decoder that holds soft_tready low for at
-least a whole window period (364,000 cycles at the highest sample rate), so
-that the sequencer stays on the status packet of the window before while two
-more windows become ready. Each older window that was never started is skipped. It gets
-no search and no soft-decision packet, but its status packet is sent right
+The output stream holds up to four beats behind the port: one in a register
+stage, two in the output buffer (a two-entry buffer) and one in the output
+register, whose beat is the one offered on the port. A beat moves from the
+register stage into the buffer at the next edge, and a new beat enters the
+register stage only when the buffer is empty, or holds one beat and the stage
+is empty. The sequencer starts a window only when it is idle, that is once the
+soft buffer has been emptied (every word of the window's soft packets has been
+read into the output stream) and the second beat of the status packet of the
+window before has entered the output buffer. Up to three beats of the window
+before can then still wait: the last beat of its last soft packet, or its
+aborted header, in the output register and the two beats of its status packet
+in the buffer. They leave the port while the new window is searched and
+processed, and count for nothing there, because the decoder time-out and the
+acceptance of re-encoded packets count only the current iteration's own soft
+packets. While a status packet is held at the port, the next one (a skipped
+window's) can follow it: its first beat enters the register stage once only
+the held packet's second beat waits in the buffer, and its second beat enters
+the buffer two edges after the port takes the held packet's first beat, which
+is when the sequencer moves on. If more than one window has become ready by
+then, only the newest is searched. This takes a decoder that holds soft_tready
+low for at least a whole window period (364,000 cycles at the highest sample
+rate), so that the sequencer stays on the status packet of the window before
+while two more windows become ready. Each older window that was never started
+is skipped. It gets no search and no soft-decision packet, but its status packet is sent right
 after the status packet before it, in window order, and before any
 soft-decision packet of the newest window. The last column of the table gives
 what a skipped window's packet holds. Its beat 1 carries and clears the dropped
@@ -354,9 +370,14 @@ a good CRC), and its bits 31:9 are ignored. Data word j carries data symbols 16j
 to 16j + 15, symbol 16j + u with its I bit in bit 2u and its Q bit in bit 2u + 1.
 
 A packet is accepted when its header names a tag of the current iteration
-(epoch equal to the current epoch and index below the number of tags issued)
-that has not yet returned, while the iteration still waits for the decoder. A
-tag has returned when its ninth word is accepted with renc_tlast. Every other
+whose soft-decision packet the decoder has taken whole and that has not yet
+returned, while the iteration still waits for the decoder. The epoch must equal
+the current epoch, and the iteration's soft packets leave in index order, so
+index i is known from the edge after the one that takes the last beat of the
+iteration's soft packet i, and a header that names it is dropped when it is
+taken before then. This also drops a packet for a burst of the run before a
+reset that arrives before the new run's soft packet with the same tag. A tag
+has returned when its ninth word is accepted with renc_tlast. Every other
 packet is dropped and counted once: unknown or stale tag, a tag that has already
 returned (duplicate), renc_tlast on any word but the ninth, or more than nine
 words.
@@ -364,11 +385,19 @@ words.
 A packet that comes back after its iteration has stopped waiting carries an
 older epoch, so it is stale and is dropped, even when the same index has been
 issued again in a later iteration. The 5-bit epoch repeats after 32
-iterations, and each iteration starts with a full search of about 24,000
-cycles, so the decoder must return each packet within 700,000 cycles of the
-last beat of its soft-decision packet, or not at all. After a reset the epoch
-restarts at 0, which is why the decoder drops the bursts it holds when it sees
-the restart flag.
+iterations. The sequencer issues an iteration's tags no sooner than 23,334
+cycles after the previous iteration's (the first after a reset at once), and a soft packet leaves the port
+before the second tag issue after its own, since the status packet of its
+window cannot pass it. An epoch therefore comes back more than 30 x 23,334 =
+700,020 cycles after the last beat of any soft packet that carried it, at
+every engine count, and the decoder must return each packet within 700,000
+cycles of the last beat of its soft-decision packet, or not at all. At 32
+engines a search takes 24,087 cycles or more, so the spacing never delays a
+tag issue there. At 40 engines and more it does, and at 64 engines a window
+of one iteration then takes at least 23,334 cycles instead of about 15,900.
+After a reset the epoch restarts at 0, which is why the decoder drops the
+bursts it holds when it sees the restart flag and returns none of their
+packets after that.
 
 Meeting requests
 ----------------
@@ -414,6 +443,15 @@ follows, or the order is free and changes no output.
        when decoder_timeout is 0). A packet for a tag still out is accepted
        when its ninth word is taken at that edge or earlier. A later one is
        dropped, and its tag is skipped.
+   * - Re-encoded packet and its own soft-decision packet
+     - A header taken at the edge that takes the soft packet's last beat, or
+       earlier, names no packet taken whole, and the packet is dropped.
+   * - Re-encoded packet and the window-ready that overruns its wait
+     - With R the edge that takes the sample beat completing the next window,
+       a packet whose ninth word is taken at edge R + 1 or earlier is accepted,
+       and one whose ninth word is taken at R + 2 or later is dropped. An
+       accepted packet with a failed CRC counts in the overrun window's status
+       packet, and one with a good CRC is not subtracted.
    * - Two re-encoded packets for one tag
      - The first to complete is taken. Any later one is a duplicate and is
        dropped.

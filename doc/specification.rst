@@ -249,18 +249,19 @@ bursts, which often stay above the threshold, never crowd out a weaker new
 burst. The list is not changed during a search.
 
 The rank judges lag L in the cycle in which lag L + 2 arrives from the chain.
-The sequencer keeps each listed lag as a position, (8 B + L) mod 16,384,
-where the list base B advances by A/8 = 683 words at every window start. A
-lag of the previous window keeps its position when the next window starts, and
-in that window the position is its lag less A. B counts started windows, not
+The list is kept as a map of positions, one bit for each position
+(8 B + L) mod 8,192, where the list base B advances by A/8 = 683 words at every
+window start. A lag of the previous window keeps its position when the next
+window starts, and in that window the position is its lag less A. B counts started windows, not
 the buffer's advance, so a window-ready that starts no window (Overrun)
 changes nothing. A skipped window (Window) empties the list, because the
 window started before it lies 2A back, and its lags would otherwise stand at
 positions of the next window's lags. The rank counts the position of
-each arriving lag beside the lag itself and compares it with all 32 entries,
-whichever window they came from. Listed lags, counted in the current window,
-lie between 8 and 11,256 and searched lags between 5,464 and 11,287, so
-without a skip two positions are equal only for equal lags.
+each arriving lag beside the lag itself and takes its bit from the map,
+whichever window set it. The words that a window uses stand for its lags
+from 5,408 at the lowest to 11,351 at the highest, fewer than 8,192 apart, so
+two lags that share a bit are equal, and a previous window's lag that is kept
+stands at its lag less A.
 
 Despread and tracking
 ---------------------
@@ -445,8 +446,19 @@ Window
 When a window becomes ready and the sequencer is idle, it starts the window.
 The decoded-lag list moves on: lags of the previous window are dropped, lags of
 the current window become previous ones less A, and the current part starts
-empty. The list holds up to 32 lags, and a lag that finds it full is not
-recorded.
+empty. The list has no limit on its number of lags, because it is a map with
+one bit for each position (Rank) in 128 words of the soft RAM that the soft
+buffer leaves free. At a window start the sequencer clears every word of the
+map except the seven that hold the new window's lags from 5,464 up to at least
+5,855, in 121 cycles, and after a reset or a skip it clears all 128 words. The
+kept words hold every previous lag that can suppress a peak, those from 10,936
+(5,472 in the new window) to 11,256. A previous lag below them stands below
+5,472 in the new window, where it suppresses no accepted lag, so dropping it
+changes nothing. A subtracted burst sets its bit by a read and a write. The
+rank reads one word at the start of each pass and one each time the lags cross
+into the next word, and the RAM holds the word on its output in between. A
+pass takes at least 128 cycles, so the clear is over before the rank's first
+read, and nothing else uses the RAM during a search.
 
 Windows are numbered from 0 after reset, one number for each window-ready, and
 the sequencer keeps the number of the last window that it started or reported
@@ -482,7 +494,11 @@ then the subtraction of every burst with a good CRC in tag order.
    of a listed lag. If it gives none, the window ends.
 2. Tags. The iteration's epoch counter (5 bits, counting every iteration since
    reset) advances, and the remaining peaks get tags {epoch, index} with index 0
-   upwards in rank order.
+   upwards in rank order. The tags are issued no sooner than 23,334 cycles
+   after those of the iteration before, so that an epoch comes back only after
+   the decoder's bound on its answers (Huesca-SICD interface, section
+   Re-encoded stream). At 32 engines a search takes 24,087 cycles or more, so
+   this never delays the tags.
 3. Despread. Each peak is despread into a free half of the soft buffer. When
    both halves hold unsent bursts, the next despread waits. It never starts a
    burst that it cannot finish.
@@ -490,7 +506,9 @@ then the subtraction of every burst with a good CRC in tag order.
    soon as it is queued, during later despreads, since both only read the
    window. Re-estimations run one at a time in the order the packets completed.
 5. Decoder wait. The decoder time-out starts in the cycle after the last beat of
-   the iteration's last soft packet is accepted. Subtraction starts once every
+   the iteration's last soft packet is accepted. Only the iteration's own soft
+   packets count, so a beat of the window before that leaves the port after the
+   tags were issued starts nothing. Subtraction starts once every
    despread has finished, every queued packet has been re-estimated, and either
    every tag has returned or decoder_timeout cycles have passed. A tag that has
    not returned then is skipped and counted, and a packet that arrives later is
@@ -577,6 +595,10 @@ Units and pipelines
    * - Soft buffer
      - soft_buf, soft_ram
      - two halves of 128 words, one burst each
+   * - Decoded-lag map
+     - list_map
+     - clear at a window start, a subtracted burst's bit, the rank's reads, in
+       the soft RAM's free words
    * - Output stream
      - out_stream
      - soft-decision and status packets, two-entry skid buffer
@@ -647,7 +669,7 @@ Memories
    * - u_soft_ram
      - fakeram_256x64
      - 16.72 x 42.0
-     - soft decisions, two bursts
+     - soft decisions, two bursts, decoded-lag map
    * - u_renc_ram
      - fakeram7_256x32
      - 8.36 x 42.0
@@ -1613,10 +1635,14 @@ runs. No test hides any of them.
   sets this limit.
 - The de-rotated symbol never reaches its 13-bit saturation, since its largest
   value is 2,888.
-- The tag epoch repeats after 32 iterations. A decoder that returned a packet
-  more than about 700,000 cycles late could have it taken for a later burst,
-  so the interface description makes that bound a rule for the decoder
-  (Huesca-SICD interface, section Re-encoded stream).
+- The tag epoch repeats after 32 iterations. Tags are issued at least 23,334
+  cycles apart, so an epoch comes back only after the decoder's bound of
+  700,000 cycles, but a decoder that returned a packet later than that could
+  have it taken for a later burst. The interface description therefore makes
+  that bound a rule for the decoder (Huesca-SICD interface, section Re-encoded
+  stream). At 40 engines and more the spacing, not the search, sets the
+  shortest iteration (23,334 cycles against a search of about 13,100 at 64
+  engines).
 - The lags of a cancelled burst's residue still serve as neighbours in the
   rank. A weaker new burst within two samples of a stronger residue lag is
   therefore not a peak while that residue stays.
