@@ -15,6 +15,7 @@ CAMPAIGN_SOURCES = tb/sicd_tb.sv tb/sicd_probe.sv tb/icg_lvt.v $(wildcard $(CAMP
 # The campaign's bench carries the coverage probe, which reaches inside the
 # block, so it is built apart from the sign-off bench.
 $(CAMPAIGN_BENCH): $(CAMPAIGN_SOURCES)
+	mkdir -p $(CAMPAIGN)/obj
 	$(VERILATOR) --binary --timing -Wno-fatal --top-module sicd_tb -DSICD_PROBE --Mdir $(CAMPAIGN)/obj -o sicd_tb \
 		-j 4 $(CAMPAIGN_SOURCES) -v $(STDCELL_SEQ)
 
