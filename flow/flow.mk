@@ -336,7 +336,7 @@ handoff: $(FLOW_RUN)/final.gds $(FLOW_RUN)/final.summary
 # the timing summaries, which the sign-off command compares with the ones just
 # built. Renew them with this target after a layout change.
 # Each layout keeps its views in a folder of its own.
-VIEWS := views/route11
+VIEWS := views/route12
 
 views: handoff
 	@mkdir -p $(VIEWS)/timing

@@ -44,19 +44,19 @@ reason = "rst_n is asynchronous at the pin and is sampled by the two flops of sy
 
 # Hand-off views, committed for integration and rebuilt by make handoff
 [[rebuilt]]
-committed = "views/route11/sicd.lef"
+committed = "views/route12/sicd.lef"
 built = "build/handoff/sicd.lef"
 
 [[rebuilt]]
-committed = "views/route11/sicd_*.lib"
+committed = "views/route12/sicd_*.lib"
 built = "build/handoff/sicd_*.lib"
 
 [[rebuilt]]
-committed = "views/route11/sicd_*_*.sdc"
+committed = "views/route12/sicd_*_*.sdc"
 built = "build/handoff/sicd_*_*.sdc"
 
 [[rebuilt]]
-committed = "views/route11/timing/*.rpt"
+committed = "views/route12/timing/*.rpt"
 built = "build/handoff/timing/*.rpt"
 
 # Activity for power and drop, from the testbench's workload run, with power
