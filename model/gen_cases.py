@@ -845,6 +845,122 @@ CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, 
          offset, stale, rank_order, residue, phase, skipped, listed, realrate]
 
 
+# Re-encoded packets that name a tag issued again: after a reset (owed) and
+# after the epoch has come round at 40 engines or more (wrap)
+
+OWED_CONFIG = dataclasses.replace(BASE, threshold=20000, soft_scale=8, iteration_limit=1, decoder_timeout=30000)
+
+
+def owed_before():
+    generator = np.random.default_rng(181)
+    bursts = bursts_from(generator, [(10300.0, 45, 50, 0.0, "O, answered after the reset")], OWED_CONFIG)
+    stream = plain_stream(bursts, 1, 3, 182, OWED_CONFIG)
+
+    def check(run, case):
+        assert [(row[0], row[2], row[5]) for row in outcomes(case)] == [(0, 0, True)]
+        assert run.soft_packets[0][0] & 0xFF == 0x08
+
+    return Case("owed/before", "the run before the owed case's reset", bursts, 1, stream.entries,
+                Decoder(bursts, generator), total_samples(1), check)
+
+
+def owed():
+    generator = np.random.default_rng(191)
+
+    # N takes tag 1.0 again after the reset, and W in window 1 lies under
+    # N's tail, so a subtraction of N with O's bits shows in W's packet.
+    specs = [(10510.25, 48, -40, 0.001, "N, tag 1.0 after the reset"),
+             (start_of(1, 6000.0), 40, 120, 0.0, "W, under N's tail")]
+    bursts = bursts_from(generator, specs, OWED_CONFIG)
+    stream = plain_stream(bursts, 2, 3, 192, OWED_CONFIG)
+    old = owed_before().bursts[0]
+
+    def check(run, case):
+        assert [(row[0], row[2], row[5]) for row in outcomes(case)] == [(0, 0, True), (1, 0, True)]
+        assert [packet[0] & 0xFF for packet in run.soft_packets] == [0x08, 0x10]
+        assert bursts[1].start < bursts[0].end and old.bits != bursts[0].bits
+
+        # N subtracted with O's bits leaves another packet for W
+        plain = Decoder(bursts, np.random.default_rng(193))
+
+        def taken_for_old(request):
+            answer = plain(request)
+            if request.window == 0:
+                answer.words = model.renc_words(request.tag, True, old.bits)
+            return answer
+
+        wrong = model.Sicd(taken_for_old)
+        wrong.run(case.entries)
+        energy = [packets[1][0] >> 22 & 0xFFFFF for packets in (run.soft_packets, wrong.soft_packets)]
+        assert energy[0] != energy[1], energy
+
+        # The answer owed from before the reset is dropped in window 0's
+        # wait. This run of the model starts at the reset and cannot see it,
+        # so the case counts it here.
+        assert run.status_packets[0][1] & 255 == 0
+        run.status_packets[0][1] += 1
+
+    return Case("owed", "an answer owed from before a reset names the first tag after it", bursts, 2,
+                stream.entries, Decoder(bursts, generator), total_samples(2), check)
+
+
+def wrap():
+    generator = np.random.default_rng(201)
+    config = dataclasses.replace(BASE, threshold=20000, soft_scale=8, iteration_limit=1, decoder_timeout=1500)
+
+    # One burst a window. Window 32 takes tag 1.0 again, and window 33's
+    # burst lies under its tail.
+    windows = 34
+    specs = [(start_of(window, 7000.0 + 100 * window + 0.25 * (window % 4)), 45, -150 + 9 * window, 0.0)
+             for window in range(windows - 1)]
+    specs.append((start_of(33, 6000.0), 40, 60, 0.0, "under window 32's tail"))
+    bursts = bursts_from(generator, specs, config)
+    stream = plain_stream(bursts, windows, 3, 202, config)
+
+    # Window 0's answer goes out 20 cycles after window 32's packet, which
+    # carries the same tag, unless the testbench's bound of 699,990 cycles
+    # after its own packet comes first. Every other burst is answered after
+    # 40 cycles.
+    coder = Decoder(bursts, generator, delays=(40, 41))
+    coder.overrides = {(0, 0, 0): Override(action=model.LATE, delay=20, after=32)}
+
+    def check(run, case):
+        rows = outcomes(case)
+        assert [(row[0], row[1], row[2], row[5]) for row in rows] == [(window, 0, 0, True) for window in range(windows)]
+        tags = [packet[0] & 0xFF for packet in run.soft_packets]
+        assert tags == [(window + 1) % 32 << 3 for window in range(windows)] and tags[0] == tags[32]
+        assert status_field(run, 0, 44, 8) == 1 and status_field(run, 0, 28, 8) == 0
+        assert all(status_field(run, window, 28, 8) == 1 for window in range(1, windows))
+        assert bursts[33].start < bursts[32].end
+
+        # window 32's burst subtracted with window 0's bits leaves another
+        # packet for window 33
+        plain = Decoder(bursts, np.random.default_rng(203), delays=(40, 41))
+
+        def taken_for_old(request):
+            answer = plain(request)
+            if request.window == 32:
+                answer.words = model.renc_words(request.tag, True, bursts[0].bits)
+            return answer
+
+        wrong = model.Sicd(taken_for_old)
+        wrong.run(case.entries)
+        energy = [packets[33][0] >> 22 & 0xFFFFF for packets in (run.soft_packets, wrong.soft_packets)]
+        assert energy[0] != energy[1], energy
+
+        # The model drops the late answer in window 32, but the block drops
+        # it wherever it lands, which depends on the spacing of the tags, so
+        # the testbench counts it by its own rule.
+        for window in range(1, 33):
+            run.status_packets[window][1] |= model.OPEN_DROPPED
+
+    return Case("wrap", "a late answer against an epoch that comes round at 64 engines", bursts, windows,
+                stream.entries, coder, total_samples(windows), check)
+
+
+CASES += [owed_before, owed, wrap]
+
+
 # files
 
 def write_case(case, model_run, directory, header=HEADER):
