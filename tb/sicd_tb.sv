@@ -1227,6 +1227,15 @@ module sicd_tb;
     return 1'b1;
   endfunction
 
+  // A tag's soft packet must have been taken whole at least one edge
+  // before the header of its answer.
+  function automatic bit packet_taken(input int group, input int index, input int unsigned header_edge);
+    int packet;
+
+    packet = group_first[group] + index;
+    return packet < soft_index && soft_end_edge[packet] < header_edge;
+  endfunction
+
   task automatic classify_answer(input int s, input int unsigned end_edge);
     logic [7:0] tag;
     int         group;
@@ -1249,7 +1258,7 @@ module sicd_tb;
       return;
     end
     if (slot_length[s] == 9 && group >= 0 && tag[7:3] == group_epoch[group] + epoch_offset(group_window[group]) &&
-        int'(tag[2:0]) < group_count[group] &&
+        int'(tag[2:0]) < group_count[group] && packet_taken(group, int'(tag[2:0]), slot_header_edge[s]) &&
         !group_returned[group][tag[2:0]] && group_open(group, end_edge))
       accepted = 1'b1;
 
@@ -1268,7 +1277,7 @@ module sicd_tb;
         cover_hit("drop_length");
       else if (group < 0 || tag[7:3] != group_epoch[group] + epoch_offset(group_window[group]))
         cover_hit("drop_other_epoch");
-      else if (int'(tag[2:0]) >= group_count[group])
+      else if (int'(tag[2:0]) >= group_count[group] || !packet_taken(group, int'(tag[2:0]), slot_header_edge[s]))
         cover_hit("drop_unknown_index");
       else if (group_returned[group][tag[2:0]])
         cover_hit("drop_duplicate");
