@@ -67,9 +67,10 @@ module sicd_tb;
   int          flood_window = -1;
   int          fill_window = -1;
   int          header_stall = 0;
-  string       review_cases = "stale,rank,residue,phase,skipped,listed";
+  string       review_cases = "stale,rank,residue,phase,skipped,listed,owed";
   string       review_random = "";
   string       case_root = "tests/cases";
+  string       owed_case;
 
   // Random run. The bench draws its own settings from +seed, and starts its
   // random streams again at every pass, so that a pass after a reset
@@ -233,6 +234,10 @@ module sicd_tb;
   bit          cut_hold = 1'b0;
   int unsigned cut_edge = 0;
   bit          stale_answers = 1'b0;
+
+  // Owed case: soft_tready low from the old run's packet until the owed
+  // answer is back
+  bit          owed_hold = 1'b0;
 
   // Status packet of hold_status_window held from its first offer until the
   // next window has run its first despread. Its wait entry passes once the
@@ -2039,7 +2044,7 @@ module sicd_tb;
     end
 
     stream_hold_step();
-    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding) || (quiet && !decoder_kept);
+    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding && !owed_hold) || (quiet && !decoder_kept);
     soft_tready <= ready;
 
     // Soft beats held until taken. The kept decoder sees soft_tvalid fall
@@ -2560,6 +2565,62 @@ module sicd_tb;
     return count;
   endfunction
 
+  // Owed case. The run before the reset (folder before/) plays until its
+  // only soft packet is taken, and the decoder keeps that packet's answer
+  // and holds soft_tready low over the reset. It sends the answer
+  // OWED_ANSWER_EDGES after rst_n rises, while the new run's packet of the
+  // same tag waits at the port, and takes that packet OWED_RELEASE edges
+  // after the answer.
+  localparam int OWED_RESET_DELAY  = 500;
+  localparam int OWED_RESET_CYCLES = 3;
+  localparam int OWED_ANSWER_EDGES = 31532;
+  localparam int OWED_RELEASE      = 20;
+
+  task automatic play_owed(input string name);
+    int unsigned owed_edge;
+    int          owed_slot;
+
+    // The first packet carries the restart flag, which releases held bursts
+    while (!packet_open)
+      @(posedge clk);
+    hold_answers = 1'b1;
+    while (packet_open || soft_index == 0)
+      @(posedge clk);
+    owed_hold = 1'b1;
+    wait_edge(soft_end_edge[0] + OWED_RESET_DELAY);
+    owed_slot = -1;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_used[s])
+        owed_slot = s;
+    if (owed_slot < 0) begin
+      fail("the decoder holds no answer of the run before the reset");
+      owed_hold = 1'b0;
+      return;
+    end
+    reset_episode({"before case ", name}, OWED_RESET_CYCLES, name);
+
+    // A waiting packet shows that the new tags are out
+    owed_edge = release_edge + OWED_ANSWER_EDGES;
+    wait_edge(owed_edge - 2);
+    if (!valid_seen || valid_edge <= release_edge)
+      fail($sformatf("no soft packet of the new run waits at edge %0d, when the owed answer goes out", owed_edge));
+    slot_start[owed_slot] = owed_edge;
+    hold_answers = 1'b0;
+    while (!answers_idle())
+      @(posedge clk);
+    $display("owed answer's header taken at edge %0d, %0d edges after rst_n rose, while the new run's first soft packet waits from edge %0d",
+             slot_header_edge[owed_slot], slot_header_edge[owed_slot] - release_edge, valid_edge);
+    repeat (OWED_RELEASE) @(posedge clk);
+    owed_hold = 1'b0;
+    wait_case_end();
+  endtask
+
+  task automatic run_owed();
+    wait_released();
+    start_pass();
+    play_owed(owed_case);
+  endtask
+
   task automatic run_review();
     string names [0:7];
     int    count;
@@ -2592,8 +2653,13 @@ module sicd_tb;
       fail("the decoder dropped no held burst at the restart flag");
 
     for (int c = 1; c < count; c++) begin
-      reset_episode({"before case ", names[c]}, EPISODE_RESET, names[c]);
-      wait_case_end();
+      if (names[c] == "owed") begin
+        reset_episode({"before case ", names[c], "/before"}, EPISODE_RESET, {names[c], "/before"});
+        play_owed(names[c]);
+      end else begin
+        reset_episode({"before case ", names[c]}, EPISODE_RESET, names[c]);
+        wait_case_end();
+      end
     end
 
     // Kept random cases of +random=, each played as the random run plays it,
@@ -2836,6 +2902,11 @@ module sicd_tb;
         sweep_timeout = 1'b1;
       end
       "overrun": timing_run = 1'b1;
+      "owed": begin
+        decoder_kept = 1'b1;
+        owed_case = case_name;
+        case_name = {case_name, "/before"};
+      end
       "random": draw_random(seed);
       default: ;
     endcase
@@ -2858,6 +2929,8 @@ module sicd_tb;
         fail("the review run names no case");
         finish_run();
       end
+      if (names[0] == "owed")
+        fail("the owed case needs the reset before it, so it cannot be the review run's first case");
       case_name = names[0];
     end
     load_case();
@@ -2867,6 +2940,7 @@ module sicd_tb;
       "timeout": run_timeout();
       "overrun": run_overrun();
       "review": run_review();
+      "owed": run_owed();
       "random": run_random();
       default: run_case();
     endcase
