@@ -10,7 +10,7 @@ STDCELL_SEQ = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 
 CAMPAIGN_SOURCES = tb/sicd_tb.sv tb/sicd_probe.sv tb/icg_lvt.v $(wildcard $(CAMPAIGN_RTL)/*.v) $(wildcard tb/models/*.v)
 
-.PHONY: campaign campaign-bench campaign-coverage campaign-four-state
+.PHONY: campaign campaign-bench campaign-coverage campaign-four-state bench-engines
 
 # The campaign's bench carries the coverage probe, which reaches inside the
 # block, so it is built apart from the sign-off bench.
@@ -52,3 +52,28 @@ campaign-mutants:
 			--out $(CAMPAIGN)/mutant_$$number --cases $(CAMPAIGN)/cases --jobs $(CAMPAIGN_JOBS) \
 			| tail -1 | tee $(CAMPAIGN)/mutant_$$number/summary.txt; \
 	done
+
+# The wrap and owed runs on a bench whose block has 64 engines, which the
+# sign-off bench cannot build because it overrides no parameter. The wrap run
+# needs 40 engines or more to bring the epoch round within the decoder's bound.
+ENGINES ?= 64
+ENGINES_RTL ?= rtl
+ENGINES_DIR ?= $(BUILD)/engines_$(ENGINES)
+ENGINES_BENCH = $(ENGINES_DIR)/obj/sicd_tb
+ENGINES_SOURCES = tb/sicd_tb.sv tb/icg_lvt.v $(wildcard $(ENGINES_RTL)/*.v) $(wildcard tb/models/*.v)
+ENGINES_RUNS = wrap owed
+
+$(ENGINES_BENCH): $(ENGINES_SOURCES)
+	mkdir -p $(ENGINES_DIR)/obj
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module sicd_tb -DSICD_ENGINES=$(ENGINES) --Mdir $(ENGINES_DIR)/obj \
+		-o sicd_tb -j 4 $(ENGINES_SOURCES) -v $(STDCELL_SEQ) > $(ENGINES_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(ENGINES_DIR)/build.log; exit 1; }
+
+bench-engines: $(ENGINES_BENCH)
+	@status=0; \
+	for run in $(ENGINES_RUNS); do \
+		$(ENGINES_BENCH) +test=$$run > $(ENGINES_DIR)/$$run.log 2>&1 || status=1; \
+		echo "+test=$$run at $(ENGINES) engines:"; \
+		grep -E "BENCH (PASS|FAIL)" $(ENGINES_DIR)/$$run.log | head -n 11; \
+	done; \
+	exit $$status

@@ -123,7 +123,13 @@ module sicd_tb;
   sicd_probe probe ();
 `endif
 
+  // Engine count of the 64-engine build. The sign-off build overrides no
+  // parameter.
+`ifdef SICD_ENGINES
+  sicd #(.ENGINES(`SICD_ENGINES)) dut (
+`else
   sicd dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .smp_tdata   (smp_tdata),
@@ -810,11 +816,19 @@ module sicd_tb;
   bit          cut_offered = 1'b0;
   bit          cut_fell = 1'b0;
 
-  // Late answers: sent after a later soft packet of the case
+  // Late answers: sent after a later soft packet of the case. In the wrap
+  // run they go out at the decoder's bound after their own packet if that
+  // comes first, 10 cycles short of it so that the ninth word lands inside.
+  // The other runs keep the cases' timing, since the random draws place
+  // some late answers past the bound.
   localparam int LATE_SLOTS = 8;
+  localparam int DECODER_BOUND = 700000;
+  localparam int LATE_BOUND = DECODER_BOUND - 10;
   int          late_total = 0;
   int          late_source [0:LATE_SLOTS-1];
   int          late_target [0:LATE_SLOTS-1];
+  int unsigned late_deadline [0:LATE_SLOTS-1];
+  bit          late_bounded = 1'b0;
   int          stale_sent = 0;
 
   int unsigned ready_random = 32'h9e37_79b9;
@@ -879,6 +893,7 @@ module sicd_tb;
   int          slot_length [0:SLOTS-1];
   bit          slot_swept [0:SLOTS-1];
   bit          slot_own [0:SLOTS-1];
+  int          slot_source [0:SLOTS-1];
   int          slot_group [0:SLOTS-1];
   logic [31:0] slot_word [0:SLOTS-1][0:9];
   bit          slot_last [0:SLOTS-1][0:9];
@@ -996,6 +1011,7 @@ module sicd_tb;
     slot_length[s] = length;
     slot_swept[s] = swept;
     slot_own[s] = 1'b0;
+    slot_source[s] = -1;
     slot_group[s] = group;
     for (int w = 0; w < 9; w++) begin
       slot_word[s][w] = renc_mem[line + 1 + w][31:0];
@@ -1100,6 +1116,7 @@ module sicd_tb;
         end else begin
           late_source[late_total] = packet;
           late_target[late_total] = packet + int'(renc_mem[line][39:32]);
+          late_deadline[late_total] = end_edge + LATE_BOUND;
           late_total++;
         end
       end
@@ -1111,17 +1128,49 @@ module sicd_tb;
   task automatic schedule_late(input int packet, input int unsigned end_edge);
     int kept;
     int line;
+    int s;
 
     kept = 0;
     for (int l = 0; l < late_total; l++) begin
       if (late_target[l] == packet) begin
         line = 1 + 10 * late_source[l];
+        s = free_slot();
         add_answer(end_edge + renc_mem[line][31:0], 0, line, 9, answer_tag(late_source[l]), group_of[late_source[l]], 1'b0);
+        if (s >= 0)
+          slot_source[s] = late_source[l];
         $display("late answer of soft packet %0d (tag 0x%02h) due at edge %0d, after soft packet %0d", late_source[l],
                  answer_tag(late_source[l]), end_edge + renc_mem[line][31:0], packet);
       end else begin
         late_source[kept] = late_source[l];
         late_target[kept] = late_target[l];
+        late_deadline[kept] = late_deadline[l];
+        kept++;
+      end
+    end
+    late_total = kept;
+  endtask
+
+  // Late answers whose later packet has not come by the decoder's bound
+  task automatic send_overdue();
+    int kept;
+    int line;
+    int s;
+
+    kept = 0;
+    for (int l = 0; l < late_total; l++) begin
+      if (cycle + 1 >= late_deadline[l]) begin
+        line = 1 + 10 * late_source[l];
+        s = free_slot();
+        add_answer(cycle + 1, 0, line, 9, answer_tag(late_source[l]), group_of[late_source[l]], 1'b0);
+        if (s >= 0)
+          slot_source[s] = late_source[l];
+        $display("late answer of soft packet %0d (tag 0x%02h) due at edge %0d, %0d edges after its packet, before soft packet %0d",
+                 late_source[l], answer_tag(late_source[l]), cycle + 1, cycle + 1 - soft_end_edge[late_source[l]],
+                 late_target[l]);
+      end else begin
+        late_source[kept] = late_source[l];
+        late_target[kept] = late_target[l];
+        late_deadline[kept] = late_deadline[l];
         kept++;
       end
     end
@@ -1246,6 +1295,8 @@ module sicd_tb;
     int         group;
     bit         accepted;
     int         window;
+    int         source;
+    string      verdict;
 
     tag = slot_word[s][0][7:0];
     group = current_group;
@@ -1266,6 +1317,21 @@ module sicd_tb;
         int'(tag[2:0]) < group_count[group] && packet_taken(group, int'(tag[2:0]), slot_header_edge[s]) &&
         !group_returned[group][tag[2:0]] && group_open(group, end_edge))
       accepted = 1'b1;
+
+    // Within the decoder's bound a late answer must never meet its own tag
+    // again in a later iteration.
+    source = slot_source[s];
+    verdict = "dropped";
+    if (accepted)
+      verdict = "taken";
+    if (source >= 0)
+      $display("late answer of soft packet %0d (tag 0x%02h) ends at edge %0d, %0d edges after its packet, in an iteration of window %0d with epoch %0d, %s",
+               source, tag, end_edge, end_edge - soft_end_edge[source], group >= 0 ? group_window[group] : -1,
+               group >= 0 ? int'(group_epoch[group]) : -1, verdict);
+    if (accepted && source >= 0 && group_of[source] != group && end_edge <= soft_end_edge[source] + DECODER_BOUND)
+      fail($sformatf("late answer of soft packet %0d (window %0d, tag 0x%02h) ends %0d edges after its packet, within the decoder's bound of %0d, but window %0d has issued its tag again (packet taken at edge %0d)",
+                     source, group_window[group_of[source]], tag, end_edge - soft_end_edge[source], DECODER_BOUND,
+                     group_window[group], soft_end_edge[group_first[group] + int'(tag[2:0])]));
 
     // Answers that end close to the next window-ready race with the overrun
     if (group >= 0) begin
@@ -2082,6 +2148,8 @@ module sicd_tb;
     if (powered && soft_tvalid === 1'b1 && ready && (!quiet || decoder_kept))
       take_soft_beat(soft_tdata, soft_tuser[0], soft_tlast);
 
+    if (late_bounded && late_total > 0)
+      send_overdue();
     send_renc();
   endtask
 
@@ -2621,6 +2689,20 @@ module sicd_tb;
     play_owed(owed_case);
   endtask
 
+  // Wrap run. The epoch can come round within the decoder's bound only when
+  // 32 searches take less, so a longer search of window 0 fails the run.
+  task automatic run_wrap();
+    int unsigned search;
+
+    run_case();
+    if (windows_ready == 0 || soft_total == 0)
+      return;
+    search = soft_valid_edge[0] - ready_edge[0];
+    if (32 * search >= LATE_BOUND)
+      fail($sformatf("window 0's first soft header came %0d edges after its window-ready, so 32 iterations take over %0d cycles and no epoch can come round within the decoder's bound (ENGINES of 40 or more needed)",
+                     search, 32 * search));
+  endtask
+
   task automatic run_review();
     string names [0:7];
     int    count;
@@ -2907,6 +2989,7 @@ module sicd_tb;
         owed_case = case_name;
         case_name = {case_name, "/before"};
       end
+      "wrap": late_bounded = 1'b1;
       "random": draw_random(seed);
       default: ;
     endcase
@@ -2941,6 +3024,7 @@ module sicd_tb;
       "overrun": run_overrun();
       "review": run_review();
       "owed": run_owed();
+      "wrap": run_wrap();
       "random": run_random();
       default: run_case();
     endcase
