@@ -67,9 +67,10 @@ module sicd_tb;
   int          flood_window = -1;
   int          fill_window = -1;
   int          header_stall = 0;
-  string       review_cases = "stale,rank,residue,phase,skipped,listed";
+  string       review_cases = "stale,rank,residue,phase,skipped,listed,owed";
   string       review_random = "";
   string       case_root = "tests/cases";
+  string       owed_case;
 
   // Random run. The bench draws its own settings from +seed, and starts its
   // random streams again at every pass, so that a pass after a reset
@@ -122,7 +123,13 @@ module sicd_tb;
   sicd_probe probe ();
 `endif
 
+  // Engine count of the 64-engine build. The sign-off build overrides no
+  // parameter.
+`ifdef SICD_ENGINES
+  sicd #(.ENGINES(`SICD_ENGINES)) dut (
+`else
   sicd dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .smp_tdata   (smp_tdata),
@@ -233,6 +240,10 @@ module sicd_tb;
   bit          cut_hold = 1'b0;
   int unsigned cut_edge = 0;
   bit          stale_answers = 1'b0;
+
+  // Owed case: soft_tready low from the old run's packet until the owed
+  // answer is back
+  bit          owed_hold = 1'b0;
 
   // Status packet of hold_status_window held from its first offer until the
   // next window has run its first despread. Its wait entry passes once the
@@ -805,11 +816,19 @@ module sicd_tb;
   bit          cut_offered = 1'b0;
   bit          cut_fell = 1'b0;
 
-  // Late answers: sent after a later soft packet of the case
+  // Late answers: sent after a later soft packet of the case. In the wrap
+  // run they go out at the decoder's bound after their own packet if that
+  // comes first, 10 cycles short of it so that the ninth word lands inside.
+  // The other runs keep the cases' timing, since the random draws place
+  // some late answers past the bound.
   localparam int LATE_SLOTS = 8;
+  localparam int DECODER_BOUND = 700000;
+  localparam int LATE_BOUND = DECODER_BOUND - 10;
   int          late_total = 0;
   int          late_source [0:LATE_SLOTS-1];
   int          late_target [0:LATE_SLOTS-1];
+  int unsigned late_deadline [0:LATE_SLOTS-1];
+  bit          late_bounded = 1'b0;
   int          stale_sent = 0;
 
   int unsigned ready_random = 32'h9e37_79b9;
@@ -874,6 +893,7 @@ module sicd_tb;
   int          slot_length [0:SLOTS-1];
   bit          slot_swept [0:SLOTS-1];
   bit          slot_own [0:SLOTS-1];
+  int          slot_source [0:SLOTS-1];
   int          slot_group [0:SLOTS-1];
   logic [31:0] slot_word [0:SLOTS-1][0:9];
   bit          slot_last [0:SLOTS-1][0:9];
@@ -991,6 +1011,7 @@ module sicd_tb;
     slot_length[s] = length;
     slot_swept[s] = swept;
     slot_own[s] = 1'b0;
+    slot_source[s] = -1;
     slot_group[s] = group;
     for (int w = 0; w < 9; w++) begin
       slot_word[s][w] = renc_mem[line + 1 + w][31:0];
@@ -1095,6 +1116,7 @@ module sicd_tb;
         end else begin
           late_source[late_total] = packet;
           late_target[late_total] = packet + int'(renc_mem[line][39:32]);
+          late_deadline[late_total] = end_edge + LATE_BOUND;
           late_total++;
         end
       end
@@ -1106,17 +1128,49 @@ module sicd_tb;
   task automatic schedule_late(input int packet, input int unsigned end_edge);
     int kept;
     int line;
+    int s;
 
     kept = 0;
     for (int l = 0; l < late_total; l++) begin
       if (late_target[l] == packet) begin
         line = 1 + 10 * late_source[l];
+        s = free_slot();
         add_answer(end_edge + renc_mem[line][31:0], 0, line, 9, answer_tag(late_source[l]), group_of[late_source[l]], 1'b0);
+        if (s >= 0)
+          slot_source[s] = late_source[l];
         $display("late answer of soft packet %0d (tag 0x%02h) due at edge %0d, after soft packet %0d", late_source[l],
                  answer_tag(late_source[l]), end_edge + renc_mem[line][31:0], packet);
       end else begin
         late_source[kept] = late_source[l];
         late_target[kept] = late_target[l];
+        late_deadline[kept] = late_deadline[l];
+        kept++;
+      end
+    end
+    late_total = kept;
+  endtask
+
+  // Late answers whose later packet has not come by the decoder's bound
+  task automatic send_overdue();
+    int kept;
+    int line;
+    int s;
+
+    kept = 0;
+    for (int l = 0; l < late_total; l++) begin
+      if (cycle + 1 >= late_deadline[l]) begin
+        line = 1 + 10 * late_source[l];
+        s = free_slot();
+        add_answer(cycle + 1, 0, line, 9, answer_tag(late_source[l]), group_of[late_source[l]], 1'b0);
+        if (s >= 0)
+          slot_source[s] = late_source[l];
+        $display("late answer of soft packet %0d (tag 0x%02h) due at edge %0d, %0d edges after its packet, before soft packet %0d",
+                 late_source[l], answer_tag(late_source[l]), cycle + 1, cycle + 1 - soft_end_edge[late_source[l]],
+                 late_target[l]);
+      end else begin
+        late_source[kept] = late_source[l];
+        late_target[kept] = late_target[l];
+        late_deadline[kept] = late_deadline[l];
         kept++;
       end
     end
@@ -1227,11 +1281,22 @@ module sicd_tb;
     return 1'b1;
   endfunction
 
+  // A tag's soft packet must have been taken whole at least one edge
+  // before the header of its answer.
+  function automatic bit packet_taken(input int group, input int index, input int unsigned header_edge);
+    int packet;
+
+    packet = group_first[group] + index;
+    return packet < soft_index && soft_end_edge[packet] < header_edge;
+  endfunction
+
   task automatic classify_answer(input int s, input int unsigned end_edge);
     logic [7:0] tag;
     int         group;
     bit         accepted;
     int         window;
+    int         source;
+    string      verdict;
 
     tag = slot_word[s][0][7:0];
     group = current_group;
@@ -1249,9 +1314,24 @@ module sicd_tb;
       return;
     end
     if (slot_length[s] == 9 && group >= 0 && tag[7:3] == group_epoch[group] + epoch_offset(group_window[group]) &&
-        int'(tag[2:0]) < group_count[group] &&
+        int'(tag[2:0]) < group_count[group] && packet_taken(group, int'(tag[2:0]), slot_header_edge[s]) &&
         !group_returned[group][tag[2:0]] && group_open(group, end_edge))
       accepted = 1'b1;
+
+    // Within the decoder's bound a late answer must never meet its own tag
+    // again in a later iteration.
+    source = slot_source[s];
+    verdict = "dropped";
+    if (accepted)
+      verdict = "taken";
+    if (source >= 0)
+      $display("late answer of soft packet %0d (tag 0x%02h) ends at edge %0d, %0d edges after its packet, in an iteration of window %0d with epoch %0d, %s",
+               source, tag, end_edge, end_edge - soft_end_edge[source], group >= 0 ? group_window[group] : -1,
+               group >= 0 ? int'(group_epoch[group]) : -1, verdict);
+    if (accepted && source >= 0 && group_of[source] != group && end_edge <= soft_end_edge[source] + DECODER_BOUND)
+      fail($sformatf("late answer of soft packet %0d (window %0d, tag 0x%02h) ends %0d edges after its packet, within the decoder's bound of %0d, but window %0d has issued its tag again (packet taken at edge %0d)",
+                     source, group_window[group_of[source]], tag, end_edge - soft_end_edge[source], DECODER_BOUND,
+                     group_window[group], soft_end_edge[group_first[group] + int'(tag[2:0])]));
 
     // Answers that end close to the next window-ready race with the overrun
     if (group >= 0) begin
@@ -1268,7 +1348,7 @@ module sicd_tb;
         cover_hit("drop_length");
       else if (group < 0 || tag[7:3] != group_epoch[group] + epoch_offset(group_window[group]))
         cover_hit("drop_other_epoch");
-      else if (int'(tag[2:0]) >= group_count[group])
+      else if (int'(tag[2:0]) >= group_count[group] || !packet_taken(group, int'(tag[2:0]), slot_header_edge[s]))
         cover_hit("drop_unknown_index");
       else if (group_returned[group][tag[2:0]])
         cover_hit("drop_duplicate");
@@ -2030,7 +2110,7 @@ module sicd_tb;
     end
 
     stream_hold_step();
-    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding) || (quiet && !decoder_kept);
+    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding && !owed_hold) || (quiet && !decoder_kept);
     soft_tready <= ready;
 
     // Soft beats held until taken. The kept decoder sees soft_tvalid fall
@@ -2068,6 +2148,8 @@ module sicd_tb;
     if (powered && soft_tvalid === 1'b1 && ready && (!quiet || decoder_kept))
       take_soft_beat(soft_tdata, soft_tuser[0], soft_tlast);
 
+    if (late_bounded && late_total > 0)
+      send_overdue();
     send_renc();
   endtask
 
@@ -2551,6 +2633,76 @@ module sicd_tb;
     return count;
   endfunction
 
+  // Owed case. The run before the reset (folder before/) plays until its
+  // only soft packet is taken, and the decoder keeps that packet's answer
+  // and holds soft_tready low over the reset. It sends the answer
+  // OWED_ANSWER_EDGES after rst_n rises, while the new run's packet of the
+  // same tag waits at the port, and takes that packet OWED_RELEASE edges
+  // after the answer.
+  localparam int OWED_RESET_DELAY  = 500;
+  localparam int OWED_RESET_CYCLES = 3;
+  localparam int OWED_ANSWER_EDGES = 31532;
+  localparam int OWED_RELEASE      = 20;
+
+  task automatic play_owed(input string name);
+    int unsigned owed_edge;
+    int          owed_slot;
+
+    // The first packet carries the restart flag, which releases held bursts
+    while (!packet_open)
+      @(posedge clk);
+    hold_answers = 1'b1;
+    while (packet_open || soft_index == 0)
+      @(posedge clk);
+    owed_hold = 1'b1;
+    wait_edge(soft_end_edge[0] + OWED_RESET_DELAY);
+    owed_slot = -1;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_used[s])
+        owed_slot = s;
+    if (owed_slot < 0) begin
+      fail("the decoder holds no answer of the run before the reset");
+      owed_hold = 1'b0;
+      return;
+    end
+    reset_episode({"before case ", name}, OWED_RESET_CYCLES, name);
+
+    // A waiting packet shows that the new tags are out
+    owed_edge = release_edge + OWED_ANSWER_EDGES;
+    wait_edge(owed_edge - 2);
+    if (!valid_seen || valid_edge <= release_edge)
+      fail($sformatf("no soft packet of the new run waits at edge %0d, when the owed answer goes out", owed_edge));
+    slot_start[owed_slot] = owed_edge;
+    hold_answers = 1'b0;
+    while (!answers_idle())
+      @(posedge clk);
+    $display("owed answer's header taken at edge %0d, %0d edges after rst_n rose, while the new run's first soft packet waits from edge %0d",
+             slot_header_edge[owed_slot], slot_header_edge[owed_slot] - release_edge, valid_edge);
+    repeat (OWED_RELEASE) @(posedge clk);
+    owed_hold = 1'b0;
+    wait_case_end();
+  endtask
+
+  task automatic run_owed();
+    wait_released();
+    start_pass();
+    play_owed(owed_case);
+  endtask
+
+  // Wrap run. The epoch can come round within the decoder's bound only when
+  // 32 searches take less, so a longer search of window 0 fails the run.
+  task automatic run_wrap();
+    int unsigned search;
+
+    run_case();
+    if (windows_ready == 0 || soft_total == 0)
+      return;
+    search = soft_valid_edge[0] - ready_edge[0];
+    if (32 * search >= LATE_BOUND)
+      fail($sformatf("window 0's first soft header came %0d edges after its window-ready, so 32 iterations take over %0d cycles and no epoch can come round within the decoder's bound (ENGINES of 40 or more needed)",
+                     search, 32 * search));
+  endtask
+
   task automatic run_review();
     string names [0:7];
     int    count;
@@ -2583,8 +2735,13 @@ module sicd_tb;
       fail("the decoder dropped no held burst at the restart flag");
 
     for (int c = 1; c < count; c++) begin
-      reset_episode({"before case ", names[c]}, EPISODE_RESET, names[c]);
-      wait_case_end();
+      if (names[c] == "owed") begin
+        reset_episode({"before case ", names[c], "/before"}, EPISODE_RESET, {names[c], "/before"});
+        play_owed(names[c]);
+      end else begin
+        reset_episode({"before case ", names[c]}, EPISODE_RESET, names[c]);
+        wait_case_end();
+      end
     end
 
     // Kept random cases of +random=, each played as the random run plays it,
@@ -2827,6 +2984,12 @@ module sicd_tb;
         sweep_timeout = 1'b1;
       end
       "overrun": timing_run = 1'b1;
+      "owed": begin
+        decoder_kept = 1'b1;
+        owed_case = case_name;
+        case_name = {case_name, "/before"};
+      end
+      "wrap": late_bounded = 1'b1;
       "random": draw_random(seed);
       default: ;
     endcase
@@ -2849,6 +3012,8 @@ module sicd_tb;
         fail("the review run names no case");
         finish_run();
       end
+      if (names[0] == "owed")
+        fail("the owed case needs the reset before it, so it cannot be the review run's first case");
       case_name = names[0];
     end
     load_case();
@@ -2858,6 +3023,8 @@ module sicd_tb;
       "timeout": run_timeout();
       "overrun": run_overrun();
       "review": run_review();
+      "owed": run_owed();
+      "wrap": run_wrap();
       "random": run_random();
       default: run_case();
     endcase
