@@ -32,12 +32,12 @@ layout-checks:
 	$(MAKE) early
 	$(MAKE) flowcheck
 
-# Everything that a landing must pass: the function checks and the layout
-# checks run side by side.
+# Everything that a landing must pass: the function checks, the runs at 64
+# engines and the layout checks, side by side.
 test: ci
 
 ci: cases-check
-	$(MAKE) -j 2 mutants layout-checks
+	$(MAKE) -j 3 mutants layout-checks bench-engines
 
 # Commands that no package provides: the sign-off command, OpenROAD and the
 # tools of tools/README.rst
