@@ -74,6 +74,7 @@ bench-engines: $(ENGINES_BENCH)
 	@status=0; \
 	for run in $(ENGINES_RUNS); do \
 		$(ENGINES_BENCH) +test=$$run > $(ENGINES_DIR)/$$run.log 2>&1 || status=1; \
+		grep -q "BENCH PASS" $(ENGINES_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(ENGINES_DIR)/$$run.log || status=1; \
 		echo "+test=$$run at $(ENGINES) engines:"; \
 		grep -E "BENCH (PASS|FAIL)" $(ENGINES_DIR)/$$run.log | head -n 11; \
 	done; \
