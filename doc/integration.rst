@@ -653,7 +653,10 @@ The decoder has six rules to keep:
 
 - It returns each re-encoded packet within 700,000 cycles of the last beat of
   its soft-decision packet, or not at all. The 5-bit tag epoch repeats after
-  32 iterations, so a later answer could be taken for another burst.
+  32 iterations, which the block spreads over more than 700,000 cycles, so a
+  later answer could be taken for another burst. The block takes an answer
+  only after the decoder has taken the whole soft-decision packet that it
+  answers.
 - It drops an unfinished soft-decision packet when a beat with the first-beat
   flag (``soft_tuser[1]``) arrives.
 - On the restart flag (``soft_tuser[2]``) it drops every burst that it still
