@@ -19,7 +19,6 @@ ACCEPT_FIRST = 5472
 ACCEPT_LAST = 11256
 SUPPRESS = 2
 PEAKS = 8
-LIST_SIZE = 32
 
 # burst format
 PREAMBLE_CHIPS = 512
@@ -745,8 +744,7 @@ class Sicd:
                 burst["changed"] = subtract(values_i, values_q, burst["lag"], burst["despread"].segment_tau,
                                             burst["gains"], burst["bits"], config)
                 status.subtracted += 1
-                if len(self.listed_previous) + len(self.listed_current) < LIST_SIZE:
-                    self.listed_current.append(burst["lag"])
+                self.listed_current.append(burst["lag"])
             window_i = np.array(values_i, np.int64)
             window_q = np.array(values_q, np.int64)
 
