@@ -841,8 +841,137 @@ def realrate():
                 sustained.decoder, stream.sent, check)
 
 
+# Decoded-lag list, time-out start and overrun race
+
+class NoiseDecoder(Decoder):
+    """Decoder stand-in that also passes every packet of the given windows,
+    with a good CRC and the packet's own hard decisions."""
+
+    def __init__(self, bursts, generator, delays, passing_windows):
+        super().__init__(bursts, generator, delays)
+        self.passing_windows = passing_windows
+
+    def __call__(self, request):
+        answer = super().__call__(request)
+        if request.window not in self.passing_windows:
+            return answer
+        self.log[-1] = self.log[-1][:3] + (True,) + self.log[-1][4:]
+        words = model.renc_words(request.tag, True, model.hard_bits(request.soft))
+        return model.Answer(answer.action, answer.delay, words, answer.after)
+
+
+def window_peaks(samples, window, config):
+    """Peaks that a search of the window would give, before any subtraction."""
+    positions = start_of(window, 0) + np.arange(WINDOW)
+    energy = model.correlate(samples[0][positions], samples[1][positions], config.preamble_chips())
+    return model.rank(energy, config.threshold)
+
+
+def crowded():
+    generator = np.random.default_rng(181)
+    first = dataclasses.replace(BASE, threshold=0, iteration_limit=4)
+    second = dataclasses.replace(BASE, threshold=15000, iteration_limit=3)
+
+    # Window 0 is noise from offset 5,472 to 7,000 and zero elsewhere. With a
+    # threshold of 0 every local maximum is a peak, and the decoder passes all
+    # of them, so four iterations list 32 lags. Window 1's clean bursts start
+    # after sample 12,281, the last that window 0's search reads.
+    specs = [(start_of(1, 6912.0), 60, 40, 0.0, "window 1"), (start_of(1, 8047.0), 55, -70, 0.001, "window 1"),
+             (start_of(1, 9369.0), 56, 150, 0.0, "window 1"), (start_of(1, 10886.0), 58, -20, -0.001, "window 1")]
+    bursts = bursts_from(generator, specs, second)
+    quiet = [(0, 5472), (7001, total_samples(2))]
+    stream = Stream(*render(bursts, 2, 12, 182, quiet))
+    stream.config(first)
+    stream.fill(0)
+    stream.config(second)
+    stream.wait(0)
+    stream.fill(1)
+    stream.wait(1)
+    coder = NoiseDecoder(bursts, generator, (10, 101), {0})
+
+    def check(run, case):
+        assert [len(step["bursts"]) for step in steps(run, 0)] == [model.PEAKS] * 4
+        assert status_field(run, 0, 28, 8) == 32 and status_field(run, 0, 53, 1) == 1
+        assert all(start_of(1, 0) + lag > 12281 for lag in (6912, 8047, 9369, 10886))
+
+        # Window 1 despreads its four bursts once, although their residues
+        # stay above the threshold next to their listed lags
+        first_step, *later = steps(run, 1)
+        lags = sorted(burst["lag"] for burst in first_step["bursts"])
+        assert [(row[0], row[1], row[5]) for row in outcomes(case) if row[0] == 1] == [(1, 0, True)] * 4
+        assert later and not any(step["bursts"] for step in later)
+        energy = later[0]["energy"]
+        for lag in lags:
+            residue = max(int(energy[lag + offset - model.SEARCH_FIRST]) for offset in range(-2, 3))
+            assert residue >= second.threshold, (lag, residue)
+        assert len(later[0]["listed"]) == 36
+
+    return Case("crowded", "32 listed lags of the window before and four bursts with strong residues", bursts, 2,
+                stream.entries, coder, total_samples(2), check)
+
+
+def aborted():
+    generator = np.random.default_rng(191)
+    config = dataclasses.replace(BASE, threshold=20000, iteration_limit=1, decoder_timeout=400)
+
+    # Window 1 fills at full rate behind window 0, so the model takes window
+    # 0 to be overrun in its search. The testbench holds window 1's last beat
+    # until window 0's fourth despread, and checks window 0 by rule.
+    specs = [(5600.0, 50, 30, 0.0, "window 0"), (6760.5, 48, -60, 0.001, "window 0"),
+             (8120.0, 46, 120, 0.0, "window 0"), (9486.25, 45, -150, -0.001, "window 0"),
+             (start_of(1, 6300.0), 50, 60, 0.0, "window 1"), (start_of(1, 7916.25), 47, -30, 0.001, "window 1"),
+             (start_of(1, 9700.0), 45, 100, 0.0, "window 1")]
+    bursts = bursts_from(generator, specs, config)
+    samples = render(bursts, 2, 3, 192)
+    stream = Stream(*samples)
+    stream.config(config)
+    stream.fill(0)
+    stream.fill(1)
+    stream.wait(1)
+    coder = Decoder(bursts, generator, delays=(10, 101))
+
+    def check(run, case):
+        assert status_field(run, 0, 52, 1) == 1 and not steps(run, 0)
+        assert sorted(lag for _, lag in window_peaks(samples, 0, config)) == [5600, 6761, 8120, 9486]
+        assert [(row[0], row[1], row[5]) for row in outcomes(case)] == [(1, 0, True)] * 3
+        assert status_field(run, 1, 28, 8) == 3
+
+    return Case("aborted", "four despreads in window 0 and three bursts in window 1", bursts, 2, stream.entries,
+                coder, total_samples(2), check)
+
+
+def race():
+    generator = np.random.default_rng(201)
+    config = dataclasses.replace(BASE, threshold=25000, iteration_limit=1, decoder_timeout=30000)
+
+    # Windows 1 to 3 fill at full rate behind the window before, so the model
+    # takes windows 0 to 2 to be overrun in their search. The testbench holds
+    # the last beat of each until the window before waits for the decoder,
+    # and checks those windows by rule. Each burst lies in the accepted range
+    # of its own window only.
+    specs = [(7000.0, 50, 30, 0.0, "window 0"), (start_of(1, 8000.25), 48, -60, 0.001, "window 1"),
+             (start_of(2, 9000.0), 50, 120, 0.0, "window 2"), (start_of(3, 7510.5), 47, -20, 0.0, "window 3")]
+    bursts = bursts_from(generator, specs, config)
+    samples = render(bursts, 4, 3, 202)
+    stream = Stream(*samples)
+    stream.config(config)
+    for window in range(4):
+        stream.fill(window)
+    stream.wait(3)
+
+    def check(run, case):
+        assert [status_field(run, window, 52, 1) for window in range(4)] == [1, 1, 1, 0]
+        for window, (start, *_) in enumerate(specs[:3]):
+            assert [lag for _, lag in window_peaks(samples, window, config)] == [round(start - start_of(window, 0))]
+        assert [(row[0], row[3], row[5]) for row in outcomes(case)] == [(3, 7510, True)]
+        all_good(run, case)
+
+    return Case("race", "one burst in each of four windows, the first three overrun while they wait", bursts, 4,
+                stream.entries, Decoder(bursts, generator), total_samples(4), check)
+
+
 CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, timeout, overrun, saturation,
-         offset, stale, rank_order, residue, phase, skipped, listed, realrate]
+         offset, stale, rank_order, residue, phase, skipped, listed, realrate, crowded, aborted, race]
 
 
 # files
