@@ -52,6 +52,9 @@ module sicd_tb;
   localparam int FILL_BEATS         = 1000;
   localparam int HEADER_STALL       = 1000;
   localparam int STATUS_HOLD_MARGIN = 200;
+  localparam int ABORT_LEAD         = 250;
+  localparam int ABORT_HOLD         = 3000;
+  localparam int RACE_LEAD          = 500;
 
   // Run options
   string       test_name = "workload";
@@ -582,8 +585,10 @@ module sicd_tb;
         end
         if (active_timeout > largest_timeout)
           largest_timeout = active_timeout;
+        // The edge is set at once, like windows_ready, because the decoder
+        // may judge an answer against it in the same step.
         if (windows_ready < MAX_WINDOWS) begin
-          ready_edge[windows_ready] <= edge_index;
+          ready_edge[windows_ready] = edge_index;
           window_timeout[windows_ready] <= active_timeout;
           window_threshold[windows_ready] <= active_threshold;
           late_sample_edge[windows_ready] = 0;
@@ -832,17 +837,32 @@ module sicd_tb;
   int          aborted_packets = 0;
   int          complete_packets [0:MAX_WINDOWS-1];
 
-  // A window whose packets the bench checks by rule alone, and the epoch
-  // offset of the model's later tags
-  int          bench_window = -1;
-  int          epoch_shift = 0;
+  // Windows whose packets the bench checks by rule alone. Each issues an
+  // epoch that the model's files do not have, so the model's later tags
+  // come one epoch later for each. The own counters describe own_window, the
+  // latest of them to send a soft packet.
+  bit          rule_window [0:MAX_WINDOWS-1];
+  int          rule_windows = 0;
+  int          own_window = -1;
+  logic [4:0]  own_epoch = 5'd0;
+  logic [4:0]  last_epoch = 5'd0;
   bit          packet_own = 1'b0;
   int          own_complete = 0;
   int          own_aborted = 0;
   int unsigned own_valid_edge [0:7];
+  int unsigned own_end_edge [0:7];
+  int unsigned own_abort_edge = 0;
   int          own_returned = 0;
+  logic [7:0]  own_returned_tags = 8'd0;
+  int          own_failed = 0;
   int unsigned own_answer_end = 0;
+  int unsigned own_last_end = 0;
   logic [63:0] own_previous;
+
+  // The decoder holds soft_tready low once this many complete packets of the
+  // rule window have been taken, until the main sequence ends the hold
+  int          own_hold_after = 0;
+  bit          own_holding = 1'b0;
 
   // Iterations as the expected soft packets give them
   int          group_of [0:MAX_PACKETS-1];
@@ -856,7 +876,6 @@ module sicd_tb;
   logic [7:0]  group_returned [0:MAX_GROUPS-1];
   int          group_failed [0:MAX_GROUPS-1];
   int          group_good [0:MAX_GROUPS-1];
-  bit          group_race [0:MAX_GROUPS-1];
   int          current_group = -1;
 
   // Re-encoded packets the block must drop
@@ -905,7 +924,12 @@ module sicd_tb;
   endfunction
 
   function automatic logic [4:0] epoch_offset(input int window);
-    return (bench_window >= 0 && window > bench_window) ? 5'(epoch_shift) : 5'd0;
+    int shift;
+
+    shift = 0;
+    for (int w = 0; rule_windows > 0 && w < window && w < MAX_WINDOWS; w++)
+      shift += int'(rule_window[w]);
+    return 5'(shift);
   endfunction
 
   function automatic logic [63:0] shifted_header(input int packet);
@@ -1132,12 +1156,12 @@ module sicd_tb;
 
     for (int k = 0; k < 2 && k < own_complete; k++) begin
       s = free_slot();
-      add_answer(end_edge + 1, 0, 1, 9, {group_epoch[0], 3'(k)}, 0, 1'b0);
+      add_answer(end_edge + 1, 0, 1, 9, {own_epoch, 3'(k)}, 0, 1'b0);
       if (s >= 0)
         slot_word[s][0][8] = k == 0;
       stale_sent++;
     end
-    $display("%0d stale answers of window %0d due at edge %0d", stale_sent, bench_window, end_edge + 1);
+    $display("%0d stale answers of window %0d due at edge %0d", stale_sent, own_window, end_edge + 1);
   endtask
 
   // Plain answers of one iteration are placed around its time-out: the ninth
@@ -1182,15 +1206,15 @@ module sicd_tb;
     end
   endtask
 
-  // Answer to a complete packet of the window checked by rule, with a good
-  // CRC. It returns its tag while the window still waits for the decoder.
-  task automatic answer_own(input int index);
+  // Answer to a complete packet of the window checked by rule, its header
+  // taken from edge start and its ninth word held until edge ninth
+  task automatic answer_own(input int index, input bit good, input int unsigned start, input int unsigned ninth);
     int s;
 
     s = free_slot();
-    add_answer(cycle + 1, 0, 1, 9, {group_epoch[0], 3'(index)}, -1, 1'b0);
+    add_answer(start, ninth, 1, 9, {own_epoch, 3'(index)}, -1, 1'b0);
     if (s >= 0) begin
-      slot_word[s][0][8] = 1'b1;
+      slot_word[s][0][8] = good;
       slot_own[s] = 1'b1;
     end
   endtask
@@ -1213,18 +1237,18 @@ module sicd_tb;
   endfunction
 
   // The acceptance rule of the re-encoded stream, applied to each packet
-  // that the bench finishes sending
-  function automatic bit group_open(input int group, input int unsigned end_edge);
-    int window;
+  // that the bench finishes sending. A window-ready that overruns the wait
+  // at edge R still lets a ninth word in at R + 1.
+  function automatic bit window_waits(input int window, input int unsigned end_edge);
+    if (windows_ready > window + 1 && end_edge > ready_edge[window + 1] + 1)
+      return 1'b0;
+    return !status_done[window];
+  endfunction
 
-    window = group_window[group];
+  function automatic bit group_open(input int group, input int unsigned end_edge);
     if (group_close[group] != 0 && end_edge > group_close[group])
       return 1'b0;
-    if (windows_ready > window + 1 && ready_edge[window + 1] <= end_edge)
-      return 1'b0;
-    if (status_done[window])
-      return 1'b0;
-    return 1'b1;
+    return window_waits(group_window[group], end_edge);
   endfunction
 
   task automatic classify_answer(input int s, input int unsigned end_edge);
@@ -1237,9 +1261,13 @@ module sicd_tb;
     group = current_group;
     accepted = 1'b0;
     if (slot_own[s]) begin
-      if (slot_length[s] == 9 && !status_done[bench_window] &&
-          (windows_ready <= bench_window + 1 || end_edge + RACE_MARGIN < ready_edge[bench_window + 1])) begin
+      own_last_end = end_edge;
+      if (slot_length[s] == 9 && own_window >= 0 && tag[7:3] == own_epoch && int'(tag[2:0]) < own_complete &&
+          !own_returned_tags[tag[2:0]] && slot_header_edge[s] > own_end_edge[tag[2:0]] &&
+          window_waits(own_window, end_edge)) begin
         own_returned++;
+        own_returned_tags[tag[2:0]] = 1'b1;
+        own_failed += int'(!slot_word[s][0][8]);
         own_answer_end = end_edge;
       end else if (drop_total < MAX_DROPS) begin
         drop_header_edge[drop_total] = slot_header_edge[s];
@@ -1253,14 +1281,10 @@ module sicd_tb;
         !group_returned[group][tag[2:0]] && group_open(group, end_edge))
       accepted = 1'b1;
 
-    // Answers that end close to the next window-ready race with the overrun
     if (group >= 0) begin
       window = group_window[group];
       if (window < MAX_WINDOWS && end_edge > last_answer_edge[window])
         last_answer_edge[window] = end_edge;
-      if (windows_ready > window + 1 && end_edge + RACE_MARGIN >= ready_edge[window + 1] &&
-          end_edge <= ready_edge[window + 1] + RACE_MARGIN)
-        group_race[group] = 1'b1;
     end
 
     if (cover_run && !accepted) begin
@@ -1311,7 +1335,6 @@ module sicd_tb;
     int  good;
     int  skipped;
     bit  skipped_known;
-    bit  race;
     int  returned;
     int  lower;
     int  upper;
@@ -1331,17 +1354,15 @@ module sicd_tb;
                      window, complete_packets[window], beat0[27:20]));
 
     // Counts from the answers sent
-    failed = 0;
+    failed = (int'(window) == own_window) ? own_failed : 0;
     good = 0;
     skipped = 0;
     skipped_known = 1'b1;
-    race = 1'b0;
     for (int g = 0; g <= current_group && g < group_total; g++) begin
       if (group_window[g] != int'(window))
         continue;
       failed += group_failed[g];
       good += group_good[g];
-      race |= group_race[g];
       returned = $countones(group_returned[g]);
       if (returned < group_count[g]) begin
         if (group_close[g] != 0 && group_close[g] < status_edge &&
@@ -1356,19 +1377,14 @@ module sicd_tb;
                          window, status_edge, group_count[g] - returned, group_close[g]));
       end
     end
-    if (race) begin
-      $display("note: window %0d has an answer within %0d edges of the next window-ready, so its answer counts are not checked",
-               window, RACE_MARGIN);
-    end else begin
-      count_checks++;
-      if (beat0[43:36] != 8'(failed))
-        fail($sformatf("window %0d: the bench's answers give %0d failed CRC, the status packet %0d", window, failed, beat0[43:36]));
-      if (beat0[52] == 1'b0 && beat0[35:28] != 8'(good))
-        fail($sformatf("window %0d: the bench's answers give %0d bursts to subtract, the status packet %0d", window, good, beat0[35:28]));
-      if (beat0[52] == 1'b0 && skipped_known && beat0[51:44] != 8'(skipped))
-        fail($sformatf("window %0d: the bench's answers give %0d tags skipped at the time-out, the status packet %0d",
-                       window, skipped, beat0[51:44]));
-    end
+    count_checks++;
+    if (beat0[43:36] != 8'(failed))
+      fail($sformatf("window %0d: the bench's answers give %0d failed CRC, the status packet %0d", window, failed, beat0[43:36]));
+    if (beat0[52] == 1'b0 && beat0[35:28] != 8'(good))
+      fail($sformatf("window %0d: the bench's answers give %0d bursts to subtract, the status packet %0d", window, good, beat0[35:28]));
+    if (beat0[52] == 1'b0 && skipped_known && beat0[51:44] != 8'(skipped))
+      fail($sformatf("window %0d: the bench's answers give %0d tags skipped at the time-out, the status packet %0d",
+                     window, skipped, beat0[51:44]));
 
     // Dropped packets, counted somewhere between their header and the status
     // snapshot. A count of 255 stands for 255 or more.
@@ -1543,26 +1559,39 @@ module sicd_tb;
     status_index++;
   endtask
 
-  // Header of a soft packet that the model's files do not hold
+  // Header of a soft packet that the model's files do not hold. The first
+  // one of a rule window starts its counters, with the epoch after the last
+  // one seen.
   task automatic check_own_header(input logic [63:0] data);
     int index;
 
+    if (int'(data[61:46]) != own_window) begin
+      own_window = int'(data[61:46]);
+      own_epoch = last_epoch + 5'd1;
+      own_complete = 0;
+      own_aborted = 0;
+      own_returned = 0;
+      own_returned_tags = 8'd0;
+      own_failed = 0;
+      own_answer_end = 0;
+      own_abort_edge = 0;
+    end
     index = own_complete + own_aborted;
     if (index < 8)
       own_valid_edge[index] = valid_edge;
     if (own_aborted > 0)
-      fail($sformatf("soft packet of window %0d after its aborted packet", bench_window));
-    if (data[45:42] != 4'd0 || data[62] != 1'b0 || data[7:0] != {group_epoch[0], 3'(index)})
+      fail($sformatf("soft packet of window %0d after its aborted packet", own_window));
+    if (data[45:42] != 4'd0 || data[62] != 1'b0 || data[7:0] != {own_epoch, 3'(index)})
       fail($sformatf("soft packet %0d of window %0d has header 0x%016h: tag 0x%02h and iteration 0 expected",
-                     index, bench_window, data, {group_epoch[0], 3'(index)}));
+                     index, own_window, data, {own_epoch, 3'(index)}));
     if (data[21:8] < 14'd5472 || data[21:8] > 14'd11256)
-      fail($sformatf("soft packet %0d of window %0d has lag %0d, outside the accepted range", index, bench_window, data[21:8]));
-    if (data[41:22] < window_threshold[bench_window])
-      fail($sformatf("soft packet %0d of window %0d has energy %0d, under the threshold %0d", index, bench_window,
-                     data[41:22], window_threshold[bench_window]));
+      fail($sformatf("soft packet %0d of window %0d has lag %0d, outside the accepted range", index, own_window, data[21:8]));
+    if (data[41:22] < window_threshold[own_window])
+      fail($sformatf("soft packet %0d of window %0d has energy %0d, under the threshold %0d", index, own_window,
+                     data[41:22], window_threshold[own_window]));
     if (index > 0 && (data[41:22] > own_previous[41:22] || (data[41:22] == own_previous[41:22] && data[21:8] < own_previous[21:8])))
       fail($sformatf("soft packet %0d of window %0d (energy %0d, lag %0d) is stronger than the one before (energy %0d, lag %0d)",
-                     index, bench_window, data[41:22], data[21:8], own_previous[41:22], own_previous[21:8]));
+                     index, own_window, data[41:22], data[21:8], own_previous[41:22], own_previous[21:8]));
     own_previous = data;
   endtask
 
@@ -1629,7 +1658,7 @@ module sicd_tb;
       packet_status = user;
       packet_beat = 0;
       packet_failed = 1'b0;
-      packet_own = bench_window >= 0 && user == 1'b0 && int'(data[61:46]) == bench_window;
+      packet_own = user == 1'b0 && int'(data[61:46]) < MAX_WINDOWS && rule_window[int'(data[61:46])];
       if (user == 1'b0 && int'(data[61:46]) == fill_window) begin
         if (!filling)
           fill_start_edge = edge_index + fill_delay_for(int'(data[61:46]));
@@ -1661,6 +1690,8 @@ module sicd_tb;
             fail($sformatf("status packet of window %0d arrives before soft packet %0d of that window", data[15:0], soft_index));
         end
       end
+      if (user == 1'b0)
+        last_epoch = data[7:3];
     end else if (user !== packet_status) begin
       fail($sformatf("%s packet interleaved with a %s beat at beat %0d", packet_status ? "status" : "soft",
                      user ? "status" : "soft", packet_beat));
@@ -1672,7 +1703,7 @@ module sicd_tb;
       for (int b = 0; b < 8; b++)
         if (packet_beat > 0 && data[8*b+5 +: 3] != 3'b000 && data[8*b+5 +: 3] != 3'b111)
           fail($sformatf("soft packet of window %0d, tag 0x%02h, beat %0d byte %0d is 0x%02h, not a 6-bit value",
-                         bench_window, own_previous[7:0], packet_beat, b, data[8*b +: 8]));
+                         own_window, own_previous[7:0], packet_beat, b, data[8*b +: 8]));
     end else if (!packet_failed) begin
       if (!packet_status) begin
         expected = (packet_beat == 0) ? shifted_header(soft_index) : soft_mem[1 + SOFT_BEATS * soft_index + packet_beat];
@@ -1693,8 +1724,11 @@ module sicd_tb;
         mask = timing_run ? ~64'h000F_FFFF_F000_0000 : ~64'd0;
         if (expected[52] || data[52])
           mask = mask & ~64'h000F_F00F_F00F_0000;
-        if (bench_window >= 0 && int'(data[15:0]) == bench_window) begin
-          expected = {10'd0, 1'b0, 1'b1, data[51:44], 8'd0, 8'd0, 8'(own_complete), 4'd1, data[15:0]};
+        if (int'(data[15:0]) < MAX_WINDOWS && rule_window[int'(data[15:0])]) begin
+          if (int'(data[15:0]) == own_window)
+            expected = {10'd0, 1'b0, 1'b1, data[51:44], 8'(own_failed), 8'd0, 8'(own_complete), 4'd1, data[15:0]};
+          else
+            expected = {10'd0, 1'b0, 1'b1, data[51:44], 8'd0, 8'd0, 8'd0, 4'd1, data[15:0]};
           mask = ~64'd0;
         end
         if ((data & mask) !== (expected & mask)) begin
@@ -1738,10 +1772,19 @@ module sicd_tb;
       if (!packet_status && packet_beat == SOFT_BEATS && int'(packet_window) < MAX_WINDOWS)
         complete_packets[int'(packet_window)]++;
       if (packet_own) begin
-        if (packet_beat == 1)
+        if (packet_beat == 1) begin
           own_aborted++;
-        else
+          own_abort_edge = edge_index;
+        end else begin
+          if (own_complete < 8)
+            own_end_edge[own_complete] = edge_index;
           own_complete++;
+          if (own_complete == own_hold_after) begin
+            own_holding = 1'b1;
+            $display("decoder holds soft_tready low from edge %0d, after %0d complete packets of window %0d",
+                     edge_index + 1, own_complete, own_window);
+          end
+        end
       end else if (!packet_status && soft_index < soft_total) begin
         soft_end_edge[soft_index] = edge_index;
         group = group_of[soft_index];
@@ -1797,10 +1840,16 @@ module sicd_tb;
       packet_open = 1'b0;
     valid_seen = 1'b0;
     current_group = -1;
+    own_window = -1;
     own_complete = 0;
     own_aborted = 0;
     own_returned = 0;
+    own_returned_tags = 8'd0;
+    own_failed = 0;
     own_answer_end = 0;
+    own_abort_edge = 0;
+    last_epoch = 5'd0;
+    own_holding = 1'b0;
     for (int w = 0; w < MAX_WINDOWS; w++)
       complete_packets[w] = 0;
     for (int w = 0; w < 65536; w++)
@@ -1810,7 +1859,6 @@ module sicd_tb;
       group_returned[g] = 8'd0;
       group_failed[g] = 0;
       group_good[g] = 0;
-      group_race[g] = 1'b0;
     end
     for (int p = 0; p < MAX_PACKETS; p++)
       sweep_pending[p] = 1'b0;
@@ -2030,7 +2078,7 @@ module sicd_tb;
     end
 
     stream_hold_step();
-    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding) || (quiet && !decoder_kept);
+    ready = (next_ready() && !status_holding && !cut_hold && !stream_holding && !own_holding) || (quiet && !decoder_kept);
     soft_tready <= ready;
 
     // Soft beats held until taken. The kept decoder sees soft_tvalid fall
@@ -2505,30 +2553,142 @@ module sicd_tb;
     if (overrun_windows == 0)
       fail("no overrun in the overrun case as given");
 
-    bench_window = 0;
-    epoch_shift = 1;
+    set_rule_windows(1);
     overrun_window = 1;
     overrun_hold = 1'b1;
     stale_answers = 1'b1;
     reset_episode("after the case");
     while (own_complete + own_aborted < 2)
       @(posedge clk);
-    answer_own(0);
+    answer_own(0, 1'b1, cycle + 1, 0);
     release_overrun(own_valid_edge[1] + DESPREAD_CYCLES / 2);
     wait_case_end();
     if (own_returned != 1)
-      fail($sformatf("window %0d's answer to its first packet was not taken ahead of the overrun", bench_window));
+      fail($sformatf("window %0d's answer to its first packet was not taken ahead of the overrun", own_window));
     else if (ready_edge[overrun_window] >= own_answer_end + REESTIMATE_CYCLES)
       fail($sformatf("window %0d became ready %0d edges after window %0d's answer, too late to cut its re-estimation",
-                     overrun_window, ready_edge[overrun_window] - own_answer_end, bench_window));
+                     overrun_window, ready_edge[overrun_window] - own_answer_end, own_window));
     else
       $display("window %0d became ready %0d edges after window %0d's answer, inside its re-estimation",
-               overrun_window, ready_edge[overrun_window] - own_answer_end, bench_window);
+               overrun_window, ready_edge[overrun_window] - own_answer_end, own_window);
     if (own_aborted != 1 || own_complete < 2)
       fail($sformatf("window %0d sent %0d complete and %0d aborted soft packets, at least two and exactly one expected",
-                     bench_window, own_complete, own_aborted));
+                     own_window, own_complete, own_aborted));
     if (stale_sent != 2)
-      fail($sformatf("%0d stale answers sent during window %0d's first decoder wait, 2 expected", stale_sent, bench_window + 1));
+      fail($sformatf("%0d stale answers sent during window %0d's first decoder wait, 2 expected", stale_sent, own_window + 1));
+    stale_answers = 1'b0;
+
+    overrun_race();
+    overrun_aborted();
+  endtask
+
+  // Windows 0 to count - 1 of the next pass are checked by rule
+  task automatic set_rule_windows(input int count);
+    for (int w = 0; w < MAX_WINDOWS; w++)
+      rule_window[w] = w < count;
+    rule_windows = count;
+  endtask
+
+  // Let the held beat that completes window overrun_window be taken at edge R
+  task automatic release_at(input int unsigned ready);
+    if (!beat_waiting)
+      fail($sformatf("the beat that completes window %0d was not waiting at edge %0d", overrun_window, cycle + 1));
+    overrun_release_edge = ready;
+    wait_edge(ready + 1);
+    if (windows_ready <= overrun_window || ready_edge[overrun_window] != ready)
+      fail($sformatf("the beat that completes window %0d was not taken at edge %0d", overrun_window, ready));
+  endtask
+
+  // Fourth pass, case aborted. The decoder holds soft_tready low after window
+  // 0's third packet, and window 1 overruns the fourth despread, so its
+  // aborted header and window 0's status packet wait at the port through
+  // window 1's search. The hold ends ABORT_HOLD edges after window 1's first
+  // header would have come, when both soft-buffer halves are full and the
+  // third despread waits. Window 1's answers then come 10 to 100 cycles after
+  // each packet, inside a time-out of 400 cycles that only its own last
+  // packet may start.
+  task automatic overrun_aborted();
+    int unsigned first_header;
+    int unsigned hold_end;
+    int          group;
+    int          last;
+
+    set_rule_windows(1);
+    overrun_window = 1;
+    overrun_hold = 1'b1;
+    overrun_release_edge = 0;
+    own_hold_after = 3;
+    reset_episode("before case aborted", EPISODE_RESET, "aborted");
+    while (own_complete < 3)
+      @(posedge clk);
+    release_at(own_end_edge[2] + ABORT_LEAD);
+    first_header = own_valid_edge[0] - ready_edge[0];
+    hold_end = ready_edge[1] + first_header + ABORT_HOLD;
+    wait_edge(hold_end);
+    own_holding = 1'b0;
+    own_hold_after = 0;
+    $display("decoder takes the soft stream again at edge %0d, %0d edges after window 1 became ready", hold_end,
+             hold_end - ready_edge[1]);
+    wait_case_end();
+
+    if (own_complete != 3 || own_aborted != 1)
+      fail($sformatf("window 0 sent %0d complete and %0d aborted soft packets, 3 and 1 expected", own_complete, own_aborted));
+    else if (own_abort_edge < ready_edge[1] + first_header)
+      fail($sformatf("window 0's aborted header was taken at edge %0d, before window 1 could have issued its tags (ready at edge %0d, first header %0d edges later)",
+                     own_abort_edge, ready_edge[1], first_header));
+    group = group_of[soft_total - 1];
+    last = group_last[group];
+    if (group_window[group] != 1 || group_good[group] != group_count[group] || drop_total != 0)
+      fail($sformatf("window 1: %0d of %0d answers taken with a good CRC and %0d dropped by the bench's rule, every answer in time expected",
+                     group_good[group], group_count[group], drop_total));
+    else if (last == group_first[group] || soft_end_edge[last] - soft_end_edge[last - 1] <= window_timeout[1])
+      fail($sformatf("window 1's last soft packet ended %0d edges after the one before, not more than its time-out of %0d",
+                     soft_end_edge[last] - soft_end_edge[last - 1], window_timeout[1]));
+    else
+      $display("window 0's aborted header taken at edge %0d, window 1's last two packets ended at edges %0d and %0d, time-out %0d",
+               own_abort_edge, soft_end_edge[last - 1], soft_end_edge[last], window_timeout[1]);
+  endtask
+
+  // Third pass, case race. Windows 0 to 2 each despread one burst and wait
+  // for the decoder, which keeps the packet unanswered. The beat that
+  // completes the next window is taken at edge R, RACE_LEAD edges into the
+  // wait, and a failed-CRC answer ends at R + 1, R and R + 2 in turn. The
+  // first two must count as failed in the window's own status packet and the
+  // third as dropped.
+  task automatic overrun_race();
+    int          offsets [0:2];
+    int unsigned ready;
+
+    offsets = '{1, 0, 2};
+    set_rule_windows(3);
+    overrun_window = 1;
+    overrun_hold = 1'b1;
+    overrun_release_edge = 0;
+    reset_episode("before case race", EPISODE_RESET, "race");
+    for (int w = 0; w < 3; w++) begin
+      while (own_window != w || own_complete < 1)
+        @(posedge clk);
+      ready = own_end_edge[0] + RACE_LEAD;
+      answer_own(0, 1'b0, ready + offsets[w] - 8, ready + offsets[w]);
+      release_at(ready);
+      wait_edge(ready + offsets[w] + 1);
+      if (own_last_end != ready + offsets[w])
+        fail($sformatf("window %0d: the failed-CRC answer ended at edge %0d, R + %0d expected with R at edge %0d", w,
+                       own_last_end, offsets[w], ready));
+      if (own_failed == 1)
+        $display("window %0d: failed-CRC answer ended at R + %0d (window %0d ready at edge %0d), taken as failed", w,
+                 offsets[w], w + 1, ready);
+      else
+        $display("window %0d: failed-CRC answer ended at R + %0d (window %0d ready at edge %0d), dropped", w, offsets[w],
+                 w + 1, ready);
+      overrun_window = w + 2;
+      overrun_release_edge = 0;
+    end
+    overrun_hold = 1'b0;
+    wait_case_end();
+
+    if (drop_total != 1)
+      fail($sformatf("the race windows left %0d packets to drop, 1 expected", drop_total));
   endtask
 
   // Review run: the cases of +cases= in turn, with a reset before each and a
