@@ -70,7 +70,7 @@ module sicd_tb;
   int          flood_window = -1;
   int          fill_window = -1;
   int          header_stall = 0;
-  string       review_cases = "stale,rank,residue,phase,skipped,listed";
+  string       review_cases = "stale,rank,residue,phase,skipped,listed,crowded";
   string       review_random = "";
   string       case_root = "tests/cases";
 
@@ -864,6 +864,14 @@ module sicd_tb;
   int          own_hold_after = 0;
   bit          own_holding = 1'b0;
 
+  // Subtracted lags as the bench's answers give them: expected packets
+  // accepted with a good CRC, and the searches and overrun flag of each window
+  bit          packet_listed [0:MAX_PACKETS-1];
+  int          window_searches [0:MAX_WINDOWS-1];
+  bit          window_overrun [0:MAX_WINDOWS-1];
+  int          listed_headers = 0;
+  int          listed_pairs = 0;
+
   // Iterations as the expected soft packets give them
   int          group_of [0:MAX_PACKETS-1];
   int          group_total = 0;
@@ -1303,9 +1311,10 @@ module sicd_tb;
     end
     if (accepted) begin
       group_returned[group][tag[2:0]] = 1'b1;
-      if (slot_word[s][0][8])
+      if (slot_word[s][0][8]) begin
         group_good[group]++;
-      else
+        packet_listed[group_first[group] + int'(tag[2:0])] = 1'b1;
+      end else
         group_failed[group]++;
     end else if (drop_total < MAX_DROPS) begin
       drop_header_edge[drop_total] = slot_header_edge[s];
@@ -1526,6 +1535,10 @@ module sicd_tb;
       fail($sformatf("status packet %0d beat 1: bits 63:52 are 0x%0h, not 0", status_index, beat1[63:52]));
     if (status_beat0[52])
       overrun_windows++;
+    if (window < MAX_WINDOWS) begin
+      window_searches[window] = int'(status_beat0[19:16]);
+      window_overrun[window] = status_beat0[52];
+    end
 
     // Busy and window cycles
     if (32'(beat1[51:36]) > most_burst_cycles)
@@ -1593,6 +1606,41 @@ module sicd_tb;
       fail($sformatf("soft packet %0d of window %0d (energy %0d, lag %0d) is stronger than the one before (energy %0d, lag %0d)",
                      index, own_window, data[41:22], data[21:8], own_previous[41:22], own_previous[21:8]));
     own_previous = data;
+  endtask
+
+  // No search takes a peak within two samples of a listed lag: one that the
+  // bench's answers had subtracted in an earlier iteration of the window, or
+  // in the window before it, less A. A burst of an overrun window counts
+  // only when a later search of its window shows that its subtraction ended.
+  task automatic check_listed(input logic [63:0] data);
+    int          window;
+    int          lag;
+    int          other_window;
+    int          other_iteration;
+    int          other_lag;
+    logic [63:0] header;
+
+    window = int'(data[61:46]);
+    lag = int'(data[21:8]);
+    for (int p = 0; p < soft_total; p++) begin
+      if (!packet_listed[p])
+        continue;
+      header = expected_header(p);
+      other_window = int'(header[61:46]);
+      other_iteration = int'(header[45:42]);
+      other_lag = int'(header[21:8]);
+      if ((other_window == window && other_iteration < int'(data[45:42])) || other_window + 1 == window)
+        listed_pairs++;
+      if (other_window == window && other_iteration < int'(data[45:42]) && lag >= other_lag - 2 && lag <= other_lag + 2)
+        fail($sformatf("soft header of window %0d, iteration %0d, at lag %0d: lag %0d was subtracted in iteration %0d",
+                       window, data[45:42], lag, other_lag, other_iteration));
+      if (other_window + 1 == window && other_window < MAX_WINDOWS && status_done[other_window] &&
+          (!window_overrun[other_window] || other_iteration + 1 < window_searches[other_window]) &&
+          lag >= other_lag - 4 * ADVANCE_BEATS - 2 && lag <= other_lag - 4 * ADVANCE_BEATS + 2)
+        fail($sformatf("soft header of window %0d, iteration %0d, at lag %0d: lag %0d of window %0d (%0d less A) was subtracted",
+                       window, data[45:42], lag, other_lag - 4 * ADVANCE_BEATS, other_window, other_lag));
+    end
+    listed_headers++;
   endtask
 
   logic [15:0] packet_window;
@@ -1664,6 +1712,8 @@ module sicd_tb;
           fill_start_edge = edge_index + fill_delay_for(int'(data[61:46]));
         filling = 1'b1;
       end
+      if (user == 1'b0)
+        check_listed(data);
       if (packet_own) begin
         check_own_header(data);
       end else if (user == 1'b0) begin
@@ -1850,6 +1900,8 @@ module sicd_tb;
     own_abort_edge = 0;
     last_epoch = 5'd0;
     own_holding = 1'b0;
+    for (int p = 0; p < MAX_PACKETS; p++)
+      packet_listed[p] = 1'b0;
     for (int w = 0; w < MAX_WINDOWS; w++)
       complete_packets[w] = 0;
     for (int w = 0; w < 65536; w++)
@@ -3044,6 +3096,7 @@ module sicd_tb;
     $display("%0d cycles, %0d soft packets, %0d status packets, %0d re-encoded words, %0d window cycle checks, %0d count checks, %0d packets cut by resets",
              cycle, soft_index, status_index, renc_words, window_checks, count_checks, packets_lost);
     $display("flags checked on %0d first beats, %0d of them after a reset", first_beats, restart_beats);
+    $display("listed lags: %0d soft headers checked against %0d lags subtracted before them", listed_headers, listed_pairs);
     if (open_config_windows > 0 || open_drop_windows > 0)
       $display("bench's own counts: configuration errors in %0d status packets, dropped packets in %0d", config_checks,
                open_drop_windows);
