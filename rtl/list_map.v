@@ -3,7 +3,7 @@
 // mod 8,192, in 128 words of the soft RAM that the soft buffer does not use.
 // A window start clears every word but the seven from its first searched lag
 // up, which hold the previous window's lags that can still suppress a peak,
-// and a reset or a skip clears all of them. A subtracted burst sets its bit by
+// and a reset, a skip or a start during a clear clears all of them. A subtracted burst sets its bit by
 // a read-modify-write, and the rank reads the words in lag order.
 
 module list_map (
@@ -55,11 +55,17 @@ module list_map (
     end
   end
 
+  // A window that starts while the last start's clear still runs follows a
+  // window cut in its first search, which listed nothing, so it clears all
+  // the words. Keeping seven would keep lags of the window before that one,
+  // which the cut clear had not reached.
+  wire full_clear = clear_all | clearing;
+
   always @(posedge clk) begin
     if (rst) begin
       clear_left <= 8'd0;
     end else if (window_start) begin
-      clear_left <= clear_all ? ALL_WORDS : CLEAR_WORDS;
+      clear_left <= full_clear ? ALL_WORDS : CLEAR_WORDS;
     end else if (clear_write) begin
       clear_left <= clear_left - 8'd1;
     end
@@ -67,7 +73,7 @@ module list_map (
 
   always @(posedge clk) begin
     if (window_start) begin
-      clear_word <= clear_all ? keep_first : keep_first + KEEP_WORDS;
+      clear_word <= full_clear ? keep_first : keep_first + KEEP_WORDS;
     end else if (clear_write) begin
       clear_word <= clear_word + 7'd1;
     end
