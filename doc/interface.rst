@@ -393,8 +393,10 @@ window cannot pass it. An epoch therefore comes back more than 30 x 23,334 =
 every engine count, and the decoder must return each packet within 700,000
 cycles of the last beat of its soft-decision packet, or not at all. At 32
 engines a search takes 24,087 cycles or more, so the spacing never delays a
-tag issue there. At 40 engines and more it does, and at 64 engines a window
-of one iteration then takes at least 23,334 cycles instead of about 15,900.
+tag issue there. At 40 engines and more it delays an issue that would come
+less than 23,334 cycles after the one before. At 64 engines a search takes
+about 12,500 cycles, so windows of one iteration each that follow each other
+at full rate then come at least 23,334 cycles apart instead of about 15,400.
 After a reset the epoch restarts at 0, which is why the decoder drops the
 bursts it holds when it sees the restart flag and returns none of their
 packets after that.

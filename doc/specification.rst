@@ -450,11 +450,14 @@ empty. The list has no limit on its number of lags, because it is a map with
 one bit for each position (Rank) in 128 words of the soft RAM that the soft
 buffer leaves free. At a window start the sequencer clears every word of the
 map except the seven that hold the new window's lags from 5,464 up to at least
-5,855, in 121 cycles, and after a reset or a skip it clears all 128 words. The
-kept words hold every previous lag that can suppress a peak, those from 10,936
-(5,472 in the new window) to 11,256. A previous lag below them stands below
-5,472 in the new window, where it suppresses no accepted lag, so dropping it
-changes nothing. A subtracted burst sets its bit by a read and a write. The
+5,855, in 121 cycles. After a reset or a skip it clears all 128 words, and so
+it does at a window start that comes while the last start's clear still runs,
+because the window before was then cut in its first search and listed
+nothing. The kept words hold every previous lag that can suppress a peak,
+those from 10,934 (5,470 in the new window, two samples from the first
+accepted lag) to 11,256. A previous lag below them stands below 5,470 in the
+new window, where it suppresses no accepted lag, so dropping it changes
+nothing. A subtracted burst sets its bit by a read and a write. The
 rank reads one word at the start of each pass and one each time the lags cross
 into the next word, and the RAM holds the word on its output in between. A
 pass takes at least 128 cycles, so the clear is over before the rank's first
@@ -1641,8 +1644,8 @@ runs. No test hides any of them.
   have it taken for a later burst. The interface description therefore makes
   that bound a rule for the decoder (Huesca-SICD interface, section Re-encoded
   stream). At 40 engines and more the spacing, not the search, sets the
-  shortest iteration (23,334 cycles against a search of about 13,100 at 64
-  engines).
+  shortest time between two tag issues (23,334 cycles against a search of
+  about 12,500 at 64 engines).
 - The lags of a cancelled burst's residue still serve as neighbours in the
   rank. A weaker new burst within two samples of a stronger residue lag is
   therefore not a peak while that residue stays.
