@@ -62,6 +62,18 @@ Rows R64 to R68 come from a review, by the same method, of the two measures
 added after that review (the output register and the threshold voltage by
 slack), on the RTL, the flow and route 11's build and sign-off timing.
 
+Rows R69 to R72 come from a review, by the same method, of the repairs made
+after release 1.5 (a re-encoded packet only for a soft packet of the current
+epoch taken whole, tag issues spaced so that an epoch outlasts the decoder's
+bound, the time-out counting only the iteration's own packets, the failed
+count after an overrun, and the decoded-lag list as a map in the soft RAM),
+on the RTL, the specification, the interface description and the testbench,
+before route 12's second layout. The review worked the epoch arithmetic at
+32 and 64 engines, the beats that can wait at the port at a window start, the
+map's clear and kept words at starts, skips and resets, the soft RAM's users
+during a search and an insert, and the edges given for a re-encoded packet
+against its own soft packet and against an overrun.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -870,3 +882,43 @@ slack), on the RTL, the flow and route 11's build and sign-off timing.
        SLVT views at TT, so it could not time RVT cells.
      - It reads every flavour that the flow uses, as the other stages do.
      - Not run in this release.
+   * - R69
+     - medium
+     - A window that starts while the last start's map clear still runs keeps
+       stale words. Window 0 subtracts a burst at lag 8,300 (map word 87).
+       Window 1 overruns it and is itself overrun in its first search, and
+       window 2 starts 57 cycles after window 1, when window 1's clear has
+       reached word 62 only. Window 2 keeps words 85 to 91, so window 0's
+       bit stays where window 2's lag 5,564 stands, and a new burst there is
+       never a peak and is lost in window 3.
+     - A start during a clear clears all 128 words. The window before was then
+       cut within 128 cycles of its start and listed nothing, so this is
+       exact. The specification (Window) says so.
+     - To be filled with the testbench's run.
+   * - R70
+     - medium
+     - The reference model still kept 32 listed lags, so a case with more than
+       32 subtracted lags expected the residues to be despread again where
+       the repaired RTL suppresses them (one window of six iterations with
+       every packet good: eight header mismatches from iteration 5).
+     - The model keeps every listed lag, as the specification states.
+     - The ``crowded`` case of the review run (32 lags of the window before,
+       then four bursts whose residues must stay suppressed). No run lists
+       more than 32 lags within one window.
+   * - R71
+     - low
+     - The specification kept previous lags "from 10,936 (5,472 in the new
+       window)", but a listed lag at 5,470 suppresses a peak at 5,472, so the
+       bound is 10,934. The RTL keeps words from 5,408 up and is right.
+     - The specification gives 10,934 (5,470).
+     - Documents only.
+   * - R72
+     - low
+     - The interface said that at 64 engines a window of one iteration takes
+       at least 23,334 cycles, and the specification gave a search of about
+       13,100 cycles there. The spacing delays only an issue within 23,334
+       cycles of the one before, and a search at 64 engines takes about 12,500
+       cycles (12,471 measured).
+     - Both documents now say this.
+     - The wrap run of ``make bench-engines`` at 64 engines, whose windows
+       come 23,334 cycles apart.
