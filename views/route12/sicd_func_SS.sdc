@@ -24,39 +24,39 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 # port budgets, counted from the mean clock arrival at the registers
 # Every port delay below counts from the clk port. It holds the clock
 # arrival at the register nearest the mean arrival at SS,
-#   u_arb.joint_rdata[116]$_DFF_P_/CLK,
-# which is 301.258 ps late for -max delays and 255.137 ps early for -min
+#   u_cfg.shadow_code[234]$_DFF_P_/CLK,
+# which is 283.452 ps late for -max delays and 237.766 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
 # sample stream (channelizer, abutting)
-set_input_delay -clock clk -max 701.258 [get_ports {smp_tdata* smp_tuser smp_tlast smp_tvalid}]
-set_input_delay -clock clk -min 255.137 [get_ports {smp_tdata* smp_tuser smp_tlast smp_tvalid}]
-set_output_delay -clock clk -max 98.742 [get_ports smp_tready]
-set_output_delay -clock clk -min -255.137 [get_ports smp_tready]
+set_input_delay -clock clk -max 683.452 [get_ports {smp_tdata* smp_tuser smp_tlast smp_tvalid}]
+set_input_delay -clock clk -min 237.766 [get_ports {smp_tdata* smp_tuser smp_tlast smp_tvalid}]
+set_output_delay -clock clk -max 116.548 [get_ports smp_tready]
+set_output_delay -clock clk -min -237.766 [get_ports smp_tready]
 
 # soft-decision stream (decoder, across the die)
-set_output_delay -clock clk -max 198.742 [get_ports {soft_tdata* soft_tuser* soft_tlast soft_tvalid}]
-set_output_delay -clock clk -min -255.137 [get_ports {soft_tdata* soft_tuser* soft_tlast soft_tvalid}]
-set_input_delay -clock clk -max 801.258 [get_ports soft_tready]
-set_input_delay -clock clk -min 255.137 [get_ports soft_tready]
+set_output_delay -clock clk -max 216.548 [get_ports {soft_tdata* soft_tuser* soft_tlast soft_tvalid}]
+set_output_delay -clock clk -min -237.766 [get_ports {soft_tdata* soft_tuser* soft_tlast soft_tvalid}]
+set_input_delay -clock clk -max 783.452 [get_ports soft_tready]
+set_input_delay -clock clk -min 237.766 [get_ports soft_tready]
 
 # re-encoded stream (decoder, across the die)
-set_input_delay -clock clk -max 801.258 [get_ports {renc_tdata* renc_tlast renc_tvalid}]
-set_input_delay -clock clk -min 255.137 [get_ports {renc_tdata* renc_tlast renc_tvalid}]
-set_output_delay -clock clk -max 198.742 [get_ports renc_tready]
-set_output_delay -clock clk -min -255.137 [get_ports renc_tready]
+set_input_delay -clock clk -max 783.452 [get_ports {renc_tdata* renc_tlast renc_tvalid}]
+set_input_delay -clock clk -min 237.766 [get_ports {renc_tdata* renc_tlast renc_tvalid}]
+set_output_delay -clock clk -max 216.548 [get_ports renc_tready]
+set_output_delay -clock clk -min -237.766 [get_ports renc_tready]
 
 # scan ports, 40% of the period
-set_input_delay -clock clk -max 701.258 [get_ports {scan_en scan_in*}]
-set_input_delay -clock clk -min 255.137 [get_ports {scan_en scan_in*}]
-set_output_delay -clock clk -max 98.742 [get_ports scan_out*]
-set_output_delay -clock clk -min -255.137 [get_ports scan_out*]
+set_input_delay -clock clk -max 683.452 [get_ports {scan_en scan_in*}]
+set_input_delay -clock clk -min 237.766 [get_ports {scan_en scan_in*}]
+set_output_delay -clock clk -max 116.548 [get_ports scan_out*]
+set_output_delay -clock clk -min -237.766 [get_ports scan_out*]
 
 # reset
 # rst_n only feeds the first stage of the two-flop synchronizer. A zero input
 # delay has that one path timed.
-set_input_delay -clock clk -max 301.258 [get_ports rst_n]
-set_input_delay -clock clk -min 255.137 [get_ports rst_n]
+set_input_delay -clock clk -max 283.452 [get_ports rst_n]
+set_input_delay -clock clk -min 237.766 [get_ports rst_n]
 
 # rst_n is asynchronous at the pin, so its wire to the synchronizer is bounded
 # to half a period instead of being timed against the clock.

@@ -24,11 +24,11 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 # port budgets, 40% of the period on every port
 # Every port delay below counts from the clk port. It holds the clock
 # arrival at the register nearest the mean arrival at FF,
-#   u_arb.joint_rdata[116]$_DFF_P_/CLK,
-# which is 181.056 ps late for -max delays and 154.93 ps early for -min
+#   u_canc.u_sub.write_data_held[73]$_DFF_P_/CLK,
+# which is 165.197 ps late for -max delays and 140.773 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
-set_input_delay -clock clk -max 4181.056 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 154.93 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 3818.944 [all_outputs]
-set_output_delay -clock clk -min -154.93 [all_outputs]
+set_input_delay -clock clk -max 4165.197 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 140.773 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 3834.803 [all_outputs]
+set_output_delay -clock clk -min -140.773 [all_outputs]

@@ -24,11 +24,11 @@ set_load 6 [get_ports {soft_t* renc_tready}]
 # port budgets, 40% of the period on every port
 # Every port delay below counts from the clk port. It holds the clock
 # arrival at the register nearest the mean arrival at SS,
-#   u_arb.joint_rdata[116]$_DFF_P_/CLK,
-# which is 301.258 ps late for -max delays and 255.137 ps early for -min
+#   u_cfg.shadow_code[234]$_DFF_P_/CLK,
+# which is 283.452 ps late for -max delays and 237.766 ps early for -min
 # delays. Inputs add it to their budget and outputs take it off.
 
-set_input_delay -clock clk -max 4301.258 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 255.137 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 3698.742 [all_outputs]
-set_output_delay -clock clk -min -255.137 [all_outputs]
+set_input_delay -clock clk -max 4283.452 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 237.766 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 3716.548 [all_outputs]
+set_output_delay -clock clk -min -237.766 [all_outputs]
