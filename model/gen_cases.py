@@ -970,8 +970,58 @@ def race():
                 stream.entries, Decoder(bursts, generator), total_samples(4), check)
 
 
+def cleared():
+    generator = np.random.default_rng(211)
+    config = dataclasses.replace(BASE, iteration_limit=2)
+
+    # A is decoded in window 0's first iteration and enters the list, and C
+    # fails its CRC there. The decoder holds C's packet of the second
+    # iteration while windows 1 and 2 fill at full rate, so the model skips
+    # window 1. The testbench ends the hold just before window 2 completes,
+    # so that window 1 starts and window 2 overruns its first search, and
+    # checks window 1 by rule. B lies at window 2's lag whose map position is
+    # A's (8,300 less 2A, plus 8,192), in no other searched range but window
+    # 1's, where it is never despread.
+    lag = 8300.0
+    b_lag = lag - 2 * ADVANCE + 8192
+    specs = [(lag, 50, 30, 0.0, "A, listed in window 0"), (6000.0, 40, -60, 0.001, "C, held in iteration 1"),
+             (start_of(2, b_lag), 40, 100, 0.0, "B, window 2 at A's map position")]
+    bursts = bursts_from(generator, specs, config)
+    stream = Stream(*render(bursts, 3, 3, 212))
+    stream.config(config)
+    stream.fill(0)
+    stream.hold(0, iteration=1)
+    stream.wait(0)
+
+    # one iteration is enough for B
+    stream.config(dataclasses.replace(config, iteration_limit=1))
+    stream.fill(1)
+    stream.fill(2)
+    stream.wait(2)
+    coder = Decoder(bursts, generator)
+    coder.overrides = {(0, 0, 1): Override(crc=False)}
+
+    def check(run, case):
+        first, second = steps(run, 0)
+        assert [burst["lag"] for burst in first["bursts"]] == [int(lag), 6000]
+        assert [burst["lag"] for burst in second["bursts"]] == [6000]
+        assert status_field(run, 0, 52, 1) == 1 and status_field(run, 0, 20, 8) == 3
+        assert run.details[1].get("skipped") and run.status_packets[1] == [1 | 1 << 52, 0]
+
+        # B is despread and decoded in window 2, where its map position is A's
+        assert [(row[0], row[1], row[3], row[5]) for row in outcomes(case) if row[0] == 2] == [(2, 0, int(b_lag), True)]
+        assert (8 * 2 * (ADVANCE // 8) + int(b_lag) - int(lag)) % 8192 == 0
+        search = steps(run, 2)[0]
+        assert not search["listed"] and not model.rank(search["energy"], config.threshold, [int(b_lag)])
+        assert [window for window in range(4)
+                if model.SEARCH_FIRST <= bursts[2].start - start_of(window, 0) <= model.SEARCH_LAST] == [1, 2]
+
+    return Case("cleared", "a listed lag of window 0 at window 2's map position after a window cut in its search",
+                bursts, 3, stream.entries, coder, total_samples(3), check)
+
+
 CASES = [workload, reset, configuration, backpressure, collide, edges, decoder, timeout, overrun, saturation,
-         offset, stale, rank_order, residue, phase, skipped, listed, realrate, crowded, aborted, race]
+         offset, stale, rank_order, residue, phase, skipped, listed, realrate, crowded, aborted, race, cleared]
 
 
 # Re-encoded packets that name a tag issued again: after a reset (owed) and
