@@ -55,6 +55,11 @@ module sicd_tb;
   localparam int ABORT_LEAD         = 250;
   localparam int ABORT_HOLD         = 3000;
   localparam int RACE_LEAD          = 500;
+  localparam int CLEAR_LEAD         = 100;
+
+  // Cycles of the decoded-lag map's clear at a window start that keeps the
+  // previous window's words
+  localparam int MAP_CLEAR_CYCLES = 121;
 
   // Run options
   string       test_name = "workload";
@@ -264,6 +269,12 @@ module sicd_tb;
   int          stream_hold_iteration = -1;
   bit          stream_hold_seen = 1'b0;
   bit          stream_holding = 1'b0;
+
+  // The overrun run can end the hold instead once this many sample beats
+  // have been taken, while the channelizer still sends
+  int unsigned stream_release_beats = 0;
+  int unsigned stream_release_edge = 0;
+  int unsigned stream_release_ready = 0;
 
   // ------------------------------------------------------------------
   // Coverage bins, printed by the random run and by any run with +cover
@@ -525,6 +536,8 @@ module sicd_tb;
     stream_hold_iteration = -1;
     stream_hold_seen = 1'b0;
     stream_holding = 1'b0;
+    stream_release_edge = 0;
+    stream_release_ready = 0;
     after_ready = 1'b0;
     if (random_run) begin
       jitter_random = jitter_seed;
@@ -807,6 +820,7 @@ module sicd_tb;
   int unsigned soft_valid_edge [0:MAX_PACKETS-1];
   int unsigned soft_end_edge [0:MAX_PACKETS-1];
   int unsigned status_valid_edge [0:MAX_WINDOWS-1];
+  int unsigned status_end_edge [0:MAX_WINDOWS-1];
   int          packets_lost = 0;
 
   // Soft-stream flags as the bench expects them
@@ -856,11 +870,12 @@ module sicd_tb;
   int          aborted_packets = 0;
   int          complete_packets [0:MAX_WINDOWS-1];
 
-  // Windows whose packets the bench checks by rule alone. Each issues an
-  // epoch that the model's files do not have, so the model's later tags
-  // come one epoch later for each. The own counters describe own_window, the
-  // latest of them to send a soft packet.
+  // Windows whose packets the bench checks by rule alone. Each that sends a
+  // soft packet issues an epoch that the model's files do not have, so the
+  // model's later tags come one epoch later for each. The own counters
+  // describe own_window, the latest of them to send a soft packet.
   bit          rule_window [0:MAX_WINDOWS-1];
+  bit          rule_tags [0:MAX_WINDOWS-1];
   int          rule_windows = 0;
   int          own_window = -1;
   logic [4:0]  own_epoch = 5'd0;
@@ -956,7 +971,7 @@ module sicd_tb;
 
     shift = 0;
     for (int w = 0; rule_windows > 0 && w < window && w < MAX_WINDOWS; w++)
-      shift += int'(rule_window[w]);
+      shift += int'(rule_window[w] && rule_tags[w]);
     return 5'(shift);
   endfunction
 
@@ -1598,6 +1613,7 @@ module sicd_tb;
 
     window = 32'(status_beat0[15:0]);
     status_edge = status_valid_edge[status_index];
+    status_end_edge[status_index] = cycle + 1;
     expected1 = status_mem[2 + 2 * status_index];
     if (!packet_failed && !expected1[63] && expected1[15:8] !== beat1[15:8])
       fail($sformatf("status packet %0d (window %0d) beat 1: configuration errors expected %0d seen %0d",
@@ -1660,6 +1676,7 @@ module sicd_tb;
 
     if (int'(data[61:46]) != own_window) begin
       own_window = int'(data[61:46]);
+      rule_tags[own_window] = 1'b1;
       own_epoch = last_epoch + 5'd1;
       own_complete = 0;
       own_aborted = 0;
@@ -1982,8 +1999,10 @@ module sicd_tb;
     own_holding = 1'b0;
     for (int p = 0; p < MAX_PACKETS; p++)
       packet_listed[p] = 1'b0;
-    for (int w = 0; w < MAX_WINDOWS; w++)
+    for (int w = 0; w < MAX_WINDOWS; w++) begin
       complete_packets[w] = 0;
+      rule_tags[w] = 1'b0;
+    end
     for (int w = 0; w < 65536; w++)
       status_done[w] <= 1'b0;
     for (int g = 0; g < MAX_GROUPS; g++) begin
@@ -2281,6 +2300,16 @@ module sicd_tb;
         $display("soft stream held at the first soft packet of window %0d, iteration %0d, from edge %0d",
                  stream_hold_window, stream_hold_iteration, cycle + 1);
     end
+    if (stream_holding && stream_release_beats > 0) begin
+      if (sample_beats >= stream_release_beats) begin
+        stream_holding = 1'b0;
+        stream_release_edge = cycle + 1;
+        stream_release_ready = windows_ready;
+        $display("soft stream released at edge %0d after %0d sample beats, %0d windows ready", cycle + 1, sample_beats,
+                 windows_ready);
+      end
+      return;
+    end
     if (!stream_holding || offering)
       return;
     waiting = entry <= smp_total && smp_mem[entry][71:68] == 4'd2 && int'(smp_mem[entry][15:0]) != stream_hold_window;
@@ -2341,10 +2370,11 @@ module sicd_tb;
       return;
     order_next = window + 1;
 
-    // Skipped windows: overrun flag and no search in the files
+    // Skipped windows: overrun flag and no search in the files, unless the
+    // window is checked by rule
     line = status_line(window);
     expected = status_mem[line];
-    if (line == 0 || expected[52] !== 1'b1 || expected[19:16] !== 4'd0)
+    if (line == 0 || expected[52] !== 1'b1 || expected[19:16] !== 4'd0 || (window < MAX_WINDOWS && rule_window[window]))
       return;
     order_skipped = 1'b1;
     order_window = window;
@@ -2688,7 +2718,7 @@ module sicd_tb;
     if (overrun_windows == 0)
       fail("no overrun in the overrun case as given");
 
-    set_rule_windows(1);
+    set_rule_windows(0, 1);
     overrun_window = 1;
     overrun_hold = 1'b1;
     stale_answers = 1'b1;
@@ -2715,12 +2745,13 @@ module sicd_tb;
 
     overrun_race();
     overrun_aborted();
+    overrun_cleared();
   endtask
 
-  // Windows 0 to count - 1 of the next pass are checked by rule
-  task automatic set_rule_windows(input int count);
+  // Windows first to first + count - 1 of the next pass are checked by rule
+  task automatic set_rule_windows(input int first, input int count);
     for (int w = 0; w < MAX_WINDOWS; w++)
-      rule_window[w] = w < count;
+      rule_window[w] = w >= first && w < first + count;
     rule_windows = count;
   endtask
 
@@ -2748,7 +2779,7 @@ module sicd_tb;
     int          group;
     int          last;
 
-    set_rule_windows(1);
+    set_rule_windows(0, 1);
     overrun_window = 1;
     overrun_hold = 1'b1;
     overrun_release_edge = 0;
@@ -2795,7 +2826,7 @@ module sicd_tb;
     int unsigned ready;
 
     offsets = '{1, 0, 2};
-    set_rule_windows(3);
+    set_rule_windows(0, 3);
     overrun_window = 1;
     overrun_hold = 1'b1;
     overrun_release_edge = 0;
@@ -2824,6 +2855,47 @@ module sicd_tb;
 
     if (drop_total != 1)
       fail($sformatf("the race windows left %0d packets to drop, 1 expected", drop_total));
+  endtask
+
+  // Fifth pass, case cleared. Window 0 lists A in its first iteration, and
+  // the decoder holds soft_tready low from its second iteration's packet, so
+  // window 1 overruns window 0 while it waits. The hold ends CLEAR_LEAD
+  // sample beats before the beat that completes window 2, so window 1 starts
+  // shortly before window 2 becomes ready and is overrun in its first
+  // search. Window 2 then starts while the map is still being cleared for
+  // window 1, and must find B at A's map position. Window 1 is checked by
+  // rule and issues no tags.
+  task automatic overrun_cleared();
+    int unsigned spacing;
+
+    set_rule_windows(1, 1);
+    overrun_hold = 1'b0;
+    stream_release_beats = WINDOW_BEATS + 2 * ADVANCE_BEATS - CLEAR_LEAD;
+    reset_episode("before case cleared", EPISODE_RESET, "cleared");
+    wait_case_end();
+    stream_release_beats = 0;
+
+    if (!stream_hold_seen || stream_release_ready != 2)
+      fail($sformatf("the soft stream was not held from window 0's second iteration until window 1 was ready (%0d windows ready at the release, edge %0d)",
+                     stream_release_ready, stream_release_edge));
+    if (rule_tags[1])
+      fail("window 1 sent a soft packet, but window 2 should have overrun its first search");
+
+    // A window starts once the second beat of the status packet before it
+    // has entered the output buffer, two edges before the port takes it
+    // while soft_tready stays high, so the two beats' edges are as far apart
+    // as the starts of windows 1 and 2.
+    if (status_index < 2) begin
+      fail($sformatf("%0d status packets in case cleared, so the start of window 2 cannot be placed", status_index));
+    end else begin
+      spacing = status_end_edge[1] - status_end_edge[0];
+      if (spacing >= MAP_CLEAR_CYCLES)
+        fail($sformatf("window 2 started %0d edges after window 1 (status beats at edges %0d and %0d), not within the %0d cycles of window 1's map clear",
+                       spacing, status_end_edge[0], status_end_edge[1], MAP_CLEAR_CYCLES));
+      else
+        $display("window 2 started %0d edges after window 1 (status beats at edges %0d and %0d), during window 1's map clear",
+                 spacing, status_end_edge[0], status_end_edge[1]);
+    end
   endtask
 
   // Review run: the cases of +cases= in turn, with a reset before each and a
