@@ -894,7 +894,10 @@ against its own soft packet and against an overrun.
      - A start during a clear clears all 128 words. The window before was then
        cut within 128 cycles of its start and listed nothing, so this is
        exact. The specification (Window) says so.
-     - To be filled with the testbench's run.
+     - The overrun run's fifth pass (case ``cleared``), where window 2
+       starts 57 cycles after window 1 and must despread the burst at
+       window 0's lag less 2A. On the RTL before the fix it fails with
+       ``bursts despread expected 1 seen 0``.
    * - R70
      - medium
      - The reference model still kept 32 listed lags, so a case with more than
