@@ -10,6 +10,16 @@ specification), and the port protocol with every ordering rule is in the
 interface description (Huesca-SICD interface). This note covers what the chip
 team needs to place, connect, time and test the block.
 
+The repository's main line now carries route 12 (run record
+``runs/signoff_route12.rst``), release 1.5's design with four faults of its
+RTL repaired: a re-encoded packet is taken only after its soft packet, tag
+issues are spaced so that an epoch outlasts the decoder's bound, the
+time-out counts only the iteration's own packets, and the decoded-lag list
+has no limit. Route 12 is not a release, and its views in ``views/route12/``
+have route 11's abstract byte for byte. The ports behave as the interface
+description of this line states, which differs from release 1.5's in the
+rows of those repairs. The figures below are those of the releases.
+
 Release 1.5 hands over route 11 (run record ``runs/signoff_route11.rst``),
 laid out from the power-recovery RTL of release 1.5 with route 10's outline,
 pins and SRAM places. Its power, timing models and setup slack differ from
@@ -29,9 +39,11 @@ Hand-off views
 --------------
 
 The hand-off of release 1.5 is route 11. ``make handoff`` writes every view
-of that layout into ``build/handoff``, and ``make views`` copies the
+of the current layout into ``build/handoff``, and ``make views`` copies the
 abstract, the timing models, the standalone SDC and the timing summaries into
-``views/route11/``, where they are committed. Route 11's abstract has route
+the layout's folder under ``views/``, where they are committed: route 11's
+stay at commit a84d7cf in ``views/route11/``, and this line holds route
+12's. Route 11's abstract has route
 10's outline and the same 210 PIN sections, so a chip floorplan made for
 releases 1.2 to 1.4 takes it without a change. Route 10's views stay at
 commit 61c4e50. The sign-off command checks

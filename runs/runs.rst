@@ -534,3 +534,33 @@ all stages.
      - 51,871 cells (49,931 and 1,940 spare), 9,021 um2
      - 685
      - a84d7cf, a fresh clone beside the project's folder
+   * - Route 12, first layout, the four repairs on route 11's flow (``signoff_route12.rst``)
+     - final; sign-off without the function checks, every layout check PASS
+     - +12.1 ps (sign-off +14.2)
+     - 0
+     - +2.6 ps (sign-off +5.4)
+     - 0
+     - 0, then 0
+     - 51,278 cells (49,338 and 1,940 spare), 8,829 um2
+     - 1,083
+     - 23b8e14, ``build/flow/run``
+   * - Route 12 trial, a header's epoch copied while it waits in the output register (``signoff_route12.rst``)
+     - clock tree, stopped: u_bank4's SRAM clocked 10.0 ps after the registers' mean at FF
+     - +45.5 ps (placement)
+     - 0
+     - -14.5 ps (placement)
+     - 0
+     - -
+     - 47,964 cells at placement
+     - -
+     - working tree over 2ed6835, ``build/flow/run``
+   * - Route 12 (``signoff_route12.rst``)
+     - SIGNOFF PASS, 30 passed, record written
+     - +13.1 ps (sign-off +19.4)
+     - 0
+     - +3.7 ps (sign-off +4.7)
+     - 0
+     - 0, then 0
+     - 50,597 cells (48,657 and 1,940 spare), 8,772 um2
+     - 447
+     - d940e1a (layout from 73ffdf1's RTL), ``build/flow/run``
