@@ -209,8 +209,9 @@ Bench CPU (rtl_simulation_s)        17.7 s        19.3 s
 ==================================  ============  ============
 
 The bench's CPU time is the sign-off run's, on a machine that ran the random
-campaign and power runs beside it. The new cases add 407,803 cycles to the
-twelve runs' 2,370,715, then 88,794 for the cleared pass.
+campaign and power runs beside it. The new cases and passes add 591,284
+cycles to the twelve runs' 2,370,715: 94,687 for owed, 407,803 for crowded,
+race and aborted, and 88,794 for cleared.
 
 Power
 -----

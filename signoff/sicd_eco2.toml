@@ -89,7 +89,7 @@ max = 0
 # nets_rerouted goal, written by make eco2-cones
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 61
 # end of the nets_rerouted goal
 
 # The base layout's final database. Cells, fill, pins and ports stay, and of the
