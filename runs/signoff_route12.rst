@@ -264,3 +264,14 @@ What was not run
 - The cleared pass guards that the two starts are under 121 cycles apart. The
   fault it covers needs under about 90, so a later timing change could keep
   the guard and stop reaching it.
+- ``make eco2`` with the test patch on route 12 found the patch's cone (2
+  changed points, 1 new register, 16 spares, an estimate of 61 nets) and then
+  stopped in its edit step::
+
+      Error: eco2_edit.tcl, 335 eco2: source cell _052714_ Y of eco2_cell_9 is not in the database
+
+  ``_052714_`` is an OR3 of the synthesized netlist that is still in the
+  global placement's DEF and not in detailed placement's, so the layout's
+  repair removed it, and the cone step took it as a net that the base layout
+  has. The stage was not mended, and its figures in the README stay route
+  11's.

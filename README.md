@@ -207,8 +207,12 @@ Open:
   named anew and a freed cell behind a hold buffer were not exercised on a
   routed ECO (`runs/eco2_stage.rst`); hold repair with a spare buffer was, on
   route 11.
-- The metal-only ECO stage's figures in the table are route 11's; the stage
-  was not signed off on route 12.
+- The metal-only ECO stage's figures in the table are route 11's. On route
+  12, `make eco2` with the test patch stops in its edit step (`eco2: source
+  cell _052714_ Y of eco2_cell_9 is not in the database`): a cone input comes
+  from an OR3 of the synthesized netlist that the layout's repair removed
+  before detailed placement. The stage was not mended or signed off on
+  route 12.
 - The random campaign cannot draw an overrun during a despread,
   re-estimation or subtraction, because the model's files have no clock, so
   two of the surviving mutants stay uncaught (`tb/README.rst`).
