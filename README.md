@@ -129,11 +129,13 @@ runs the flow through detailed placement (spare cells included), proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed DEF and
 holds the placed design to the floorplan, spare and scan targets.
 `make campaign SEEDS=1-800` runs the random campaign and sums its coverage,
-and `make eco2` runs the metal-only ECO stage on route 11 with the patches
+and `make eco2` runs the metal-only ECO stage on the built layout with the patches
 named by `ECO2_PATCHES` (by default the test patch), `make eco2-checks` the
 own checks on its layout and `signoff run signoff/sicd_eco2.toml` its
-sign-off.
-`make signoff` builds route 11 from the RTL to GDS, writes its hand-off
+sign-off. `make bench-engines` builds the testbench at 64 engines and plays
+the wrap and owed cases there, which the sign-off bench cannot, since it
+keeps the design's parameters.
+`make signoff` builds route 12 from the RTL to GDS, writes its hand-off
 views, runs the sign-off command and then the project's own checks. Single
 stages run with `make synth`, `make place`, `make route`, `make eco` (timing
 on the extracted routed design and repair of what fails), `make final`,
