@@ -125,7 +125,8 @@ The test command, which the landing check runs, is:
 
 It checks the locked limits, compares the model's cases with the committed
 ones, runs the testbench, coverage and mutants through the sign-off command,
-runs the flow through detailed placement (spare cells included), proves the
+plays the wrap and owed cases at 64 engines, runs the flow through detailed
+placement (spare cells included), proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed DEF and
 holds the placed design to the floorplan, spare and scan targets.
 `make campaign SEEDS=1-800` runs the random campaign and sums its coverage,
