@@ -252,9 +252,9 @@ The rank judges lag L in the cycle in which lag L + 2 arrives from the chain.
 The list is kept as a map of positions, one bit for each position
 (8 B + L) mod 8,192, where the list base B advances by A/8 = 683 words at every
 window start. A lag of the previous window keeps its position when the next
-window starts, and in that window the position is its lag less A. B counts started windows, not
-the buffer's advance, so a window-ready that starts no window (Overrun)
-changes nothing. A skipped window (Window) empties the list, because the
+window starts, and in that window the position is its lag less A. B counts
+started windows, not the buffer's advance, so a window-ready that starts no
+window (Overrun) changes nothing. A skipped window (Window) empties the list, because the
 window started before it lies 2A back, and its lags would otherwise stand at
 positions of the next window's lags. The rank counts the position of
 each arriving lag beside the lag itself and takes its bit from the map,
