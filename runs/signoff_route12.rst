@@ -248,7 +248,10 @@ within 18.6 um of a complete spare cluster; the standalone SDC within 0.001
 ps on 1,726 port endpoints. ``make campaign SEEDS=1-800`` on the RTL and
 model of commit d940e1a passed 800 of 800 seeds with the same 248,660,456
 cycles as release 1.4, and hit 144 of 144 expected bins. ``make
-bench-engines`` passes the wrap and owed cases at 64 engines.
+bench-engines`` passes the wrap and owed cases at 64 engines. ``make
+checks-faults`` on route 12 (363 s) ended with ``checks-faults: every bad
+input failed its check``, the all-SLVT layout at 100.0% of 50,597 cells and
+its multicycle stall path at -423.2 ps among them.
 
 What was not run
 ----------------

@@ -114,7 +114,7 @@ figures are those of release 1.5, and route 10's those of release 1.4.
 | Mutants | 85% of all and 70% of control mutants caught | 100% (30 of 30, two set aside by rule) and 90% (18 of 20) | route 12's sign-off run |
 | Clock skew, insertion | sign-off limits | 30.3 ps, 264.0 ps at SS; port registers within 15.0 ps | route 12, sign-off |
 | Hand-off views | rebuilt equal to the committed ones; standalone SDC within 0.5 ps of the project's | `views/route12/` equal to `make handoff`'s; standalone SDC within 0.001 ps on all 1,726 port endpoints | route 12 (rebuilt check, `make checks`) |
-| Own checks on bad inputs | each own check fails on its bad input | every bad input fails its check (mirrored SRAM, wire above M7, untied and moved spare, shifted SDC, cut chain, cut reset, all-SLVT layout with a multicycle stall path at a 330 ps period) | route 11 rebuilt by the release run, `make checks-faults` at a84d7cf (`runs/release_1.5.rst`) |
+| Own checks on bad inputs | each own check fails on its bad input | every bad input fails its check (mirrored SRAM, wire above M7, untied and moved spare, shifted SDC, cut chain, cut reset, all-SLVT layout with a multicycle stall path at a 330 ps period) | route 12, `make checks-faults` (`runs/signoff_route12.rst`) |
 | Sign-off command | SIGNOFF PASS | PASS, 30 checks, with the record written (route 11 of release 1.5: PASS with `--release`, 31 checks, record held) | `runs/signoff_route12.rst`, commit d940e1a; release run of route 11 at a84d7cf, `runs/release_1.5.rst` |
 
 ## Using it
