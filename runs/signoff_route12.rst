@@ -91,7 +91,13 @@ The repairs
   start clears all but the seven words that hold the previous window's lags
   that can still suppress a peak, and a reset, a skip or a start during a
   clear clears all 128 words. This took 463 flops out of the design: 11,787
-  against 12,250.
+  against 12,250. The rank's assertion ``a_clear_of_list``, which compared
+  every kept peak with each of the 32 entries, went with the entries. In its
+  place ``a_lag_unlisted`` in ``list_map`` checks, at each insert, that the
+  subtracted burst's map word holds no listed lag within two samples of it,
+  which covers subtracted bursts only and their own word only. The bench's
+  decoded-lag check holds every soft header of every run to the same rule at
+  the ports.
 
 Layout attempts
 ---------------
